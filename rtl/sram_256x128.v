@@ -1,0 +1,54 @@
+// Transition or edge-window memory of 256 words by 128 bits with its BIST collar.
+module sram_256x128 (
+  input               clk,
+  input               ce,
+  input               we,
+  input      [7:0]    addr,
+  input      [127:0]  wdata,
+  output     [127:0]  rdata,
+  input               bist_mode,
+  input               bist_ce,
+  input               bist_we,
+  input      [7:0]    bist_addr,
+  input               bist_data,
+  input               bist_check,
+  input               bist_expect,
+  input               bist_clear,
+  output reg          bist_fail,
+  output reg [7:0]    bist_fail_addr
+);
+
+  // MACRO SIDE MUX
+  wire         macro_ce = bist_mode ? bist_ce : ce;
+  wire         macro_we = bist_mode ? bist_we : we;
+  wire [7:0]   macro_addr = bist_mode ? bist_addr : addr;
+  wire [127:0] macro_wdata = bist_mode ? {128{bist_data}} : wdata;
+
+  fakeram_256x128 memory (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // READ COMPARATOR
+  reg  [7:0] check_address;
+  wire         mismatch = bist_mode & bist_check & (rdata != {128{bist_expect}});
+
+  always @(posedge clk) begin
+    check_address <= bist_addr;
+  end
+
+  always @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+      bist_fail_addr <= 8'd0;
+    end else if (mismatch & ~bist_fail) begin
+      bist_fail <= 1'b1;
+      bist_fail_addr <= check_address;
+    end
+  end
+
+endmodule

@@ -1,0 +1,54 @@
+// Node memory of 256 words by 64 bits with its BIST collar.
+module sram_256x64 (
+  input               clk,
+  input               ce,
+  input               we,
+  input      [7:0]    addr,
+  input      [63:0]   wdata,
+  output     [63:0]   rdata,
+  input               bist_mode,
+  input               bist_ce,
+  input               bist_we,
+  input      [7:0]    bist_addr,
+  input               bist_data,
+  input               bist_check,
+  input               bist_expect,
+  input               bist_clear,
+  output reg          bist_fail,
+  output reg [7:0]    bist_fail_addr
+);
+
+  // MACRO SIDE MUX
+  wire         macro_ce = bist_mode ? bist_ce : ce;
+  wire         macro_we = bist_mode ? bist_we : we;
+  wire [7:0]   macro_addr = bist_mode ? bist_addr : addr;
+  wire [63:0]  macro_wdata = bist_mode ? {64{bist_data}} : wdata;
+
+  fakeram_256x64 memory (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+  // READ COMPARATOR
+  reg  [7:0] check_address;
+  wire         mismatch = bist_mode & bist_check & (rdata != {64{bist_expect}});
+
+  always @(posedge clk) begin
+    check_address <= bist_addr;
+  end
+
+  always @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+      bist_fail_addr <= 8'd0;
+    end else if (mismatch & ~bist_fail) begin
+      bist_fail <= 1'b1;
+      bist_fail_addr <= check_address;
+    end
+  end
+
+endmodule
