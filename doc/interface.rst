@@ -353,11 +353,11 @@ Order is kept only within one job: the type 0 or type 1 events of one segment or
 Scanning rules
 ~~~~~~~~~~~~~~
 
-Each engine runs the DFA of the tables (see Tables). A scan that starts in state s gives, at each byte, the entry's match flag and rule ID. The rule compiler places in each entry the lowest rule ID among the patterns that end at that byte, so there is at most one match per byte. A run that starts from state 0 sees only patterns that start at or after its first byte. A run that continues a saved state sees everything since the stream's start or its last restart.
+Each engine runs the DFA of the tables (see Tables). A scan that starts in state s gives, at each byte, the entry's match flag and rule ID. The rule compiler places in each entry the lowest rule ID among the patterns that end at that byte, so there is at most one match per byte. A run that starts from state 0 sees only patterns that start at or after its first byte. A run that continues a saved state sees everything since the run it continues started from state 0.
 
 By kind, a segment starts as follows:
 
-* open: state 0. Anything stored for an earlier stream of the context is released as at a close, and degraded and restart marks are cleared.
+* open: state 0. Anything stored for an earlier stream of the context is released as at a close, and the context leaves degraded mode.
 * in order or close: the end state of the context's in-order data. When the previous in-order segment of the context is still being scanned, the segment waits for its end state.
 * out of order: state 0, in a free slot. Its first and last 32 bytes are stored with a node.
 
@@ -365,14 +365,20 @@ A boundary is the left end of a piece, or the joint between two adjacent pieces.
 
 Matches inside a segment are reported once, as type 0, by the segment's own scan. Together with type 1 and type 2 this gives the coverage rule that the testbench checks: every pair of adjacent bytes of a stream is scanned in one run, covered by exactly one boundary job, or reported once as not inspected.
 
-Close, degraded mode and restart
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Close and degraded mode
+~~~~~~~~~~~~~~~~~~~~~~~
 
-* Close: once the close segment has been scanned, each boundary of the context that is still open is reported as type 2, its stored pieces are released, and the context goes to restart.
-* Degraded mode: a piece that finds none of the 242 general nodes free is scanned from state 0 and stored nowhere. One error event (code 3) is sent with the piece's context and sequence number, each open boundary of the context is reported as type 2 (the piece's own left end included), and the context's stored pieces are released. From then on every segment of the context, of any kind other than open, starts from state 0 in a free slot, takes no node, and reports its left end as type 2. The context leaves degraded mode with its next open segment.
-* Restart: a context is in restart after a close, after a list-head sweep, and at power-up. Its next in-order or close segment starts from state 0 and reports its left end as type 2, and the context is then back in normal operation. Pieces are stored as usual while a context is in restart.
+A context without an open stream is in degraded mode. Every segment of such a context, except an open segment, starts from state 0 in a free slot, takes no node, and reports its left end (its first byte) as type 2. The context leaves degraded mode with its next open segment. A context enters degraded mode:
 
-A table load puts every context that had stored pieces into degraded mode instead of restart, with its open boundaries reported as type 2 during the sweep. A core reset and a BIST session drop the stored pieces without a report, since the list heads and nodes are lost. After either, the source must send an open segment for every stream that had out-of-order segments outstanding. Otherwise the joints at those pieces can go unreported.
+* at power-up and after every list-head sweep (core reset, end of BIST, table load)
+* after a close, once the close segment and every earlier segment of the context have been scanned. Each boundary of the context that is still open is then reported as type 2, and its pieces are released.
+* when a piece finds none of the 242 general nodes free. The piece is scanned from state 0 and stored nowhere. One error event (code 3) is sent with its context and sequence number, every open boundary of the context whose right side has already arrived is reported as type 2 (the piece's own left end included), and the context's pieces are released.
+
+Each boundary is reported at most once, so a boundary reported at entry is not reported again by the segment that later arrives on its left.
+
+The sweep that follows a table load reports the open left boundary of every stored piece as type 2 and then frees every node. A segment that is open across the load continues afterwards as a segment of a degraded context, so its first byte after the load is reported as type 2. A core reset and a BIST session drop the stored pieces without a report, because the node RAM is not trusted after either. After one of them, the source should send an open segment for each stream that had out-of-order segments outstanding, since the joints at those pieces are otherwise lost.
+
+A piece's node is held until its left boundary has been scanned or reported and the segment on its right has arrived. ``NODES_USED`` therefore reads 0 once every stream that had pieces has been closed and every job has ended.
 
 Through bus
 -----------
@@ -522,7 +528,7 @@ These live on ``core_clk``. Reset values are those after ``core_rst_n``.
      - ``NODES_USED``
      - RO
      - 0
-     - nodes held, 0 to 256
+     - nodes held by pieces and jobs, reserved nodes included, 0 to 256
    * - 0x003
      - ``LIMITS``
      - RO
@@ -554,7 +560,6 @@ Notes on the bits:
 * ``tables_valid`` is cleared by core reset, by the start of a BIST session and by the first accepted table write after it was set. Load complete is taken only while it is 0 and no BIST session runs, and it starts a list-head sweep.
 * quiesced means that ``seg_ready`` is held at 0 by quiesce or by ``tables_valid`` at 0, no beat waits anywhere in the slice, no job is queued or running, and no sweep runs. Stored pieces and events still waiting for ``evt_ready`` do not count.
 * clear_counters zeroes ``EVENTS_SENT``, ``ERRORS_SENT`` and ``table_write_refused``. An event sent in the cycle of the clear may or may not be counted.
-* ``NODES_USED`` counts nodes held by stored pieces and by jobs, the reserved ones included. With no stored piece and no job it reads 0.
 
 Macro numbers for ``MBIST_RESULT``:
 
@@ -629,7 +634,7 @@ Core reset alone (``core_rst_n`` low):
 * The ring keeps serving frames. ``STATUS.core_in_reset`` is 1, then ``core_initializing`` during the sweep that follows the release.
 * A command written during the reset keeps ``cmd_busy`` at 1 and is executed once the core is out of reset. A ``WRITE_TABLE`` executed then is refused, because the sweep runs. A command caught by the reset before the ring saw its acknowledge is executed again after it, which is harmless for every op because the reset has undone its effect on the core registers.
 * Core registers take their reset values, so ``tables_valid`` is 0 and ``seg_ready`` stays 0 after the sweep until load complete is written.
-* Every context is in restart afterwards.
+* Every context is in degraded mode afterwards, until its next open segment.
 * A BIST session in progress stops, and the ``MBIST_RESULT`` registers read 0.
 
 The sweep takes about 300 ``core_clk`` cycles, and at most 1,024 after a table load that finds stored pieces. The first segment beat can be taken on the first edge at which ``seg_ready`` is 1.
