@@ -101,24 +101,21 @@ class Piece:
 
 
 class Context:
-    def __init__(self, frontier):
-        self.frontier = frontier    # seq after the in-order data
+    def __init__(self, degraded=False):
+        self.degraded = degraded
+        self.frontier = None        # seq after the in-order data, None in restart
         self.state = 0
         self.pieces = {}            # start seq -> Piece
         self.tail = None            # last piece joined to the in-order data, node still held
 
 
 class OpenSegment:
-    def __init__(self, key, fields):
-        self.key = key
+    def __init__(self, fields):
         self.fields = fields
         self.data = bytearray()
         self.beats = 0
         self.node = False
-        self.continued = False      # remainder of a segment cut by a table load
-
-
-FLAG_MASK = ~(3 << 56)
+        self.continued = False      # remainder of a segment cut by a sweep
 
 
 # SCANNER
@@ -130,9 +127,9 @@ class Scanner:
         self.piece_nodes = piece_nodes
         self.events = []
         self.counts = Counter()
-        self.contexts = {}
+        self.contexts = {}          # a context without an entry is in restart
         self.open = {}
-        self.dropping = {}
+        self.discarding = set()
         self.nodes_used = 0
 
     def _emit(self, event_type, rule, ctx, seq):
@@ -174,17 +171,23 @@ class Scanner:
             self._free_if_done(context.tail)
             context.tail = None
 
-    def _release(self, ctx):
+    def _release(self, ctx, degraded=False, report=True):
         context = self.contexts.pop(ctx, None)
-        if context is None:
-            return
-        for piece in context.pieces.values():
-            if piece.left_open:
-                self._emit(EVENT_NOT_INSPECTED, 0, ctx, piece.start)
-            if piece.held:
+        if context is not None:
+            for piece in context.pieces.values():
+                if piece.left_open and report:
+                    self._emit(EVENT_NOT_INSPECTED, 0, ctx, piece.start)
+                if piece.held:
+                    self.nodes_used -= 1
+            if context.tail is not None and context.tail.held:
                 self.nodes_used -= 1
-        if context.tail is not None and context.tail.held:
-            self.nodes_used -= 1
+        if degraded:
+            self.contexts[ctx] = Context(degraded=True)
+
+    def _context(self, ctx):
+        if ctx not in self.contexts:
+            self.contexts[ctx] = Context()
+        return self.contexts[ctx]
 
     # Gap closing
     def _advance(self, ctx, context):
@@ -199,7 +202,7 @@ class Scanner:
                 context.tail = piece
 
     def _check_room(self, context, seq, length):
-        if ahead(seq, context.frontier) >= HALF_RANGE:
+        if context.frontier is not None and ahead(seq, context.frontier) >= HALF_RANGE:
             raise StreamError(f"segment at {seq:#x} lies behind the in-order data ({context.frontier:#x})")
         for piece in context.pieces.values():
             if ahead(piece.start, seq) < length or ahead(seq, piece.start) < piece.length:
@@ -208,23 +211,26 @@ class Scanner:
     # SEGMENT KINDS
 
     def _open_stream(self, ctx, seq, data):
-        context = Context((seq + len(data)) & SEQ_MASK)
+        context = self._context(ctx)
         context.state = self._scan(ctx, 0, seq, data)
-        self.contexts[ctx] = context
+        context.frontier = (seq + len(data)) & SEQ_MASK
 
-    # A context without a stream (never opened, closed, swept or degraded) scans
-    # every segment alone and reports its left edge.
+    # A degraded context scans every segment alone and reports its left edge.
     def _unattached(self, ctx, seq, data):
         self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
         self._scan(ctx, 0, seq, data)
 
     def _in_order(self, ctx, seq, data, close):
-        context = self.contexts.get(ctx)
-        if context is None:
+        context = self._context(ctx)
+        if context.degraded:
             self._unattached(ctx, seq, data)
             return
 
-        if seq != context.frontier:
+        if context.frontier is None:
+            self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
+            context.frontier = seq
+            context.state = 0
+        elif seq != context.frontier:
             raise StreamError(f"in-order segment of context {ctx} at {seq:#x}, "
                               f"the in-order data ends at {context.frontier:#x}")
         self._check_room(context, seq, len(data))
@@ -237,12 +243,13 @@ class Scanner:
 
     def _degrade(self, ctx, seq):
         self._emit(EVENT_ERROR, ERROR_NODE_POOL_EMPTY, ctx, seq)
-        self._release(ctx)
+        self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
+        self._release(ctx, degraded=True)
 
     def _out_of_order(self, ctx, seq, data, has_node):
-        context = self.contexts.get(ctx)
-        if context is None or not has_node:
-            self._unattached(ctx, seq, data)
+        context = self._context(ctx)
+        if not has_node:
+            self._scan(ctx, 0, seq, data)
             return
 
         self._check_room(context, seq, len(data))
@@ -265,17 +272,19 @@ class Scanner:
 
     # BEAT INPUT
 
-    def _admit(self, ctx, fields, key):
-        segment = OpenSegment(key, fields)
+    def _admit(self, ctx, fields):
+        segment = OpenSegment(fields)
         self.open[ctx] = segment
         self.counts["segments"] += 1
-        context = self.contexts.get(ctx)
         if fields.kind == KIND_OPEN:
             self._release(ctx)
-        elif context is None:
-            pass
-        elif fields.kind != KIND_OUT_OF_ORDER:
+            return segment
+
+        context = self._context(ctx)
+        if fields.kind != KIND_OUT_OF_ORDER:
             self._free_tail(context)
+        elif context.degraded:
+            self._emit(EVENT_NOT_INSPECTED, 0, ctx, fields.seq)
         elif self.nodes_used >= self.piece_nodes:
             self._degrade(ctx, fields.seq)
         else:
@@ -294,40 +303,41 @@ class Scanner:
         else:
             self._in_order(ctx, fields.seq, data, fields.kind == KIND_CLOSE)
 
-    def _drop(self, ctx, fields, key, code):
+    def _refuse(self, ctx, fields, code):
         self._emit(EVENT_ERROR, code, ctx, fields.seq)
         self.counts["dropped_segments"] += 1
         if not fields.last:
-            self.dropping[ctx] = [key, beat_count(fields.length) - 1]
+            self.discarding.add(ctx)
 
     def beat(self, side, data):
         mark = len(self.events)
         fields = decode_side(side)
         ctx = fields.ctx
-        key = side & FLAG_MASK
 
+        # Non-first beats follow their context's open segment, whatever their other fields say.
         if fields.first:
-            self.dropping.pop(ctx, None)
-            bad = (fields.reserved != 0
-                   or fields.length == 0
-                   or (fields.kind == KIND_OUT_OF_ORDER and fields.length < MIN_PIECE)
-                   or ctx in self.open
-                   or fields.last != (fields.length <= BEAT_BYTES))
-            if bad:
-                self._drop(ctx, fields, key, ERROR_MALFORMED)
+            self.discarding.discard(ctx)
+            if ctx in self.open:
+                self._emit(EVENT_ERROR, ERROR_MALFORMED, ctx, fields.seq)
+                self.counts["dropped_segments"] += 1
+                return self.events[mark:]
+            if (fields.reserved != 0
+                    or fields.length == 0
+                    or (fields.kind == KIND_OUT_OF_ORDER and fields.length < MIN_PIECE)
+                    or fields.last != (fields.length <= BEAT_BYTES)):
+                self._refuse(ctx, fields, ERROR_MALFORMED)
                 return self.events[mark:]
             if len(self.open) >= self.max_open:
-                self._drop(ctx, fields, key, ERROR_TOO_MANY_OPEN)
+                self._refuse(ctx, fields, ERROR_TOO_MANY_OPEN)
                 return self.events[mark:]
-            segment = self._admit(ctx, fields, key)
+            segment = self._admit(ctx, fields)
 
-        elif ctx in self.open and self.open[ctx].key == key:
+        elif ctx in self.open:
             segment = self.open[ctx]
 
-        elif ctx in self.dropping and self.dropping[ctx][0] == key:
-            self.dropping[ctx][1] -= 1
-            if fields.last or self.dropping[ctx][1] <= 0:
-                del self.dropping[ctx]
+        elif ctx in self.discarding:
+            if fields.last:
+                self.discarding.discard(ctx)
             return self.events[mark:]
 
         else:
@@ -349,49 +359,61 @@ class Scanner:
 
         if fields.last != counted_last:
             self._emit(EVENT_ERROR, ERROR_MALFORMED, ctx, fields.seq)
+            if not fields.last:
+                self.discarding.add(ctx)
         if fields.last or counted_last:
             self._finish(ctx, segment)
         return self.events[mark:]
 
     # SWEEPS
 
+    # A table load reports the open boundaries of every context with stored
+    # pieces and leaves those contexts degraded, the others in restart.
     def table_load(self, tables=None):
         mark = len(self.events)
-        for ctx, segment in list(self.open.items()):
-            self._finish_part(ctx, segment)
+        self._cut_open_segments()
         for ctx in list(self.contexts):
-            self._release(ctx)
+            context = self.contexts[ctx]
+            if context.degraded:
+                continue
+            self._release(ctx, degraded=bool(context.pieces))
         if tables is not None:
             self.tables = tables
         return self.events[mark:]
 
-    # A segment open at a table load is scanned up to the load. Its remainder
-    # continues as an in-order segment of a swept context.
-    def _finish_part(self, ctx, segment):
-        fields = segment.fields
-        data = bytes(segment.data)
-        if fields.kind == KIND_OPEN and not segment.continued:
-            self._open_stream(ctx, fields.seq, data)
-        elif fields.kind == KIND_OUT_OF_ORDER:
-            self._out_of_order(ctx, fields.seq, data, segment.node)
-        else:
-            self._in_order(ctx, fields.seq, data, False)
-        segment.node = False
-        remaining_beats = beat_count(fields.length) - segment.beats
-        final_size = (fields.length - 1) % BEAT_BYTES + 1
-        kind = KIND_CLOSE if fields.kind == KIND_CLOSE else KIND_IN_ORDER
-        segment.fields = fields._replace(seq=(fields.seq + len(data)) & SEQ_MASK,
-                                         length=(remaining_beats - 1) * BEAT_BYTES + final_size,
-                                         kind=kind)
-        segment.data = bytearray()
-        segment.beats = 0
-        segment.continued = True
+    def bist_session(self):
+        self._cut_open_segments()
+        for ctx in list(self.contexts):
+            self._release(ctx, report=False)
 
     def core_reset(self):
         self.contexts = {}
         self.open = {}
-        self.dropping = {}
+        self.discarding = set()
         self.nodes_used = 0
+
+    # A segment open at a sweep is scanned up to the sweep. Its remainder then
+    # counts as an in-order segment of the swept context.
+    def _cut_open_segments(self):
+        for ctx, segment in list(self.open.items()):
+            fields = segment.fields
+            data = bytes(segment.data)
+            if fields.kind == KIND_OPEN and not segment.continued:
+                self._open_stream(ctx, fields.seq, data)
+            elif fields.kind == KIND_OUT_OF_ORDER:
+                self._out_of_order(ctx, fields.seq, data, segment.node)
+            else:
+                self._in_order(ctx, fields.seq, data, False)
+            remaining_beats = beat_count(fields.length) - segment.beats
+            final_size = (fields.length - 1) % BEAT_BYTES + 1
+            kind = KIND_CLOSE if fields.kind == KIND_CLOSE else KIND_IN_ORDER
+            segment.fields = fields._replace(seq=(fields.seq + len(data)) & SEQ_MASK,
+                                             length=(remaining_beats - 1) * BEAT_BYTES + final_size,
+                                             kind=kind)
+            segment.data = bytearray()
+            segment.beats = 0
+            segment.node = False
+            segment.continued = True
 
 
 # HELPERS FOR THE BENCH

@@ -311,6 +311,62 @@ class ScannerTest(unittest.TestCase):
         self.scanner.beat(*beats[1])
         self.assertEqual(self.scanner.events[before:], [event_word(EVENT_ERROR, ERROR_MALFORMED, 32, 0)])
 
+    def test_restart_after_close(self):
+        self.send(60, 0, b"." * 20 + b"ab", KIND_OPEN)
+        self.send(60, 22, b"c.", KIND_CLOSE)
+        self.send(60, 24, b"." * 10 + b"ab", KIND_IN_ORDER)
+        self.send(60, 100, b"cd" + b"." * 62, KIND_OUT_OF_ORDER)
+        self.send(60, 36, b"c" + b"." * 62 + b"b", KIND_IN_ORDER)
+        self.send(60, 164, b"cd", KIND_IN_ORDER)
+        self.assertEqual(self.events(), [(0, 0, 60, 22), (0, 0, 60, 36), (0, 2, 60, 101), (0, 2, 60, 165),
+                                         (1, 1, 60, 101), (2, 0, 60, 24)])
+        self.assertEqual(self.scanner.nodes_used, 0)
+
+    def test_restart_stores_pieces(self):
+        self.send(61, 300, b"cd" + b"." * 62, KIND_OUT_OF_ORDER)
+        self.send(61, 200, b"." * 99 + b"b", KIND_IN_ORDER)
+        self.assertEqual(self.events(), [(0, 2, 61, 301), (1, 1, 61, 301), (2, 0, 61, 200)])
+
+    def test_degraded_until_open(self):
+        self.scanner = ref_scan.Scanner(self.tables, piece_nodes=0)
+        self.send(62, 0, b"." * 40, KIND_OPEN)
+        self.send(62, 100, b"." * 64, KIND_OUT_OF_ORDER)
+        self.send(62, 40, b"." * 60, KIND_CLOSE)
+        self.send(62, 164, b"." * 10, KIND_IN_ORDER)
+        self.assertEqual(self.events(), [(2, 0, 62, 40), (2, 0, 62, 100), (2, 0, 62, 164),
+                                         (3, ERROR_NODE_POOL_EMPTY, 62, 100)])
+        self.send(62, 500, b"." * 10, KIND_OPEN)
+        self.send(62, 510, b"." * 10, KIND_IN_ORDER)
+        self.assertEqual(len(self.events()), 4)
+
+    def test_second_first_beat_and_missing_last_flag(self):
+        first, second, third = segment_beats(63, 0, b"." * 30 + b"abc" + b"." * 7, KIND_OPEN)
+        self.scanner.beat(*first)
+        self.scanner.beat(*segment_beats(63, 900, b"abc", KIND_OPEN)[0])
+        self.scanner.beat(*second)
+        self.scanner.beat(third[0] & ~(1 << 57), third[1])
+        self.scanner.beat(ref_scan.make_side(63, 0, 40, KIND_OPEN, 0, 0), b"abc" * 6)
+        self.scanner.beat(ref_scan.make_side(63, 0, 40, KIND_OPEN, 0, 1), b"abc" * 6)
+        self.scanner.beat(ref_scan.make_side(63, 0, 40, KIND_OPEN, 0, 1), b"abc" * 6)
+        self.assertEqual(self.events(), [(0, 0, 63, 32), (3, ERROR_MALFORMED, 63, 0), (3, ERROR_MALFORMED, 63, 0),
+                                         (3, ERROR_MALFORMED, 63, 900)])
+
+    def test_table_load_leaves_plain_streams_in_restart(self):
+        self.send(64, 0, b"." * 30 + b"ab", KIND_OPEN)
+        self.assertEqual(self.scanner.table_load(), [])
+        self.send(64, 32, b"c" + b"." * 9, KIND_IN_ORDER)
+        self.send(64, 42, b"ab", KIND_IN_ORDER)
+        self.send(64, 44, b"c", KIND_IN_ORDER)
+        self.assertEqual(self.events(), [(0, 0, 64, 44), (2, 0, 64, 32)])
+
+    def test_bist_session_drops_pieces_silently(self):
+        self.send(65, 0, b"." * 40, KIND_OPEN)
+        self.send(65, 100, b"." * 64, KIND_OUT_OF_ORDER)
+        self.scanner.bist_session()
+        self.assertEqual(self.scanner.nodes_used, 0)
+        self.send(65, 40, b"." * 60, KIND_IN_ORDER)
+        self.assertEqual(self.events(), [(2, 0, 65, 40)])
+
     def test_sequence_wraps(self):
         start = (1 << 32) - 50
         self.send(40, start, b"." * 40, KIND_OPEN)
@@ -328,55 +384,88 @@ class ScannerTest(unittest.TestCase):
 
 # SCANNER ON RANDOM PIECES
 
+def cut_stream(rng, ctx, data, seq):
+    cuts = sorted(rng.sample(range(1, len(data)), 6))
+    parts = list(zip([0] + cuts, cuts + [len(data)]))
+    pieces = [index for index, (a, b) in enumerate(parts) if index and b - a >= 64 and rng.random() < 0.6]
+    in_order = [index for index in range(len(parts)) if index not in pieces]
+
+    # Pieces may come early and in any order, but after the open
+    early = [index for index in pieces if rng.random() < 0.7]
+    rng.shuffle(early)
+    schedule = [in_order[0]] + early
+    for index in in_order[1:]:
+        late = [piece for piece in pieces if piece not in schedule and piece < index]
+        rng.shuffle(late)
+        schedule += late + [index]
+    schedule += [piece for piece in pieces if piece not in schedule]
+
+    closed = max(in_order) == len(parts) - 1
+    segments = []
+    for index in schedule:
+        a, b = parts[index]
+        if index == 0:
+            kind = KIND_OPEN
+        elif index in pieces:
+            kind = KIND_OUT_OF_ORDER
+        elif closed and index == len(parts) - 1:
+            kind = KIND_CLOSE
+        else:
+            kind = KIND_IN_ORDER
+        segments.append(segment_beats(ctx, seq + a, data[a:b], kind))
+    return segments, closed
+
+
+# Up to 14 segments of different contexts are open at once, one beat of each in turn.
+def interleave(rng, streams):
+    waiting = [list(segments) for segments in streams]
+    active = []
+    beats = []
+    while any(waiting) or active:
+        busy = {segment[0][0] & 0xFF for segment in active}
+        ready = [queue for queue in waiting if queue and (queue[0][0][0] & 0xFF) not in busy]
+        rng.shuffle(ready)
+        for queue in ready[:ref_scan.MAX_OPEN - len(active)]:
+            active.append(list(queue.pop(0)))
+        for segment in list(active):
+            beats.append(segment.pop(0))
+            if not segment:
+                active.remove(segment)
+    return beats
+
+
 class CoverageTest(unittest.TestCase):
-    # Cut a stream into pieces of at least 64 bytes and in-order segments, send
-    # them in a random legal order and close. Every match of the whole stream
-    # must come out as a match or a boundary match, with no boundary reported.
+    # Every match of each whole stream must come out once as a match or a
+    # boundary match, and no boundary is reported.
     def test_random_piece_orders(self):
         rng = random.Random(5)
         rules = dfa_compile.read_rules(BASE_RULES)
         tables = base_tables()
-        for trial in range(40):
-            ctx = trial
+        streams, truth = [], {}
+        for ctx in range(60):
             data = planted_stream(rng, rules, BASE_ALPHABET, rng.randint(300, 900))
             seq = rng.randrange(1 << 32)
-            cuts = sorted(rng.sample(range(1, len(data)), 6))
-            parts = [(a, b) for a, b in zip([0] + cuts, cuts + [len(data)])]
-            pieces = [index for index, (a, b) in enumerate(parts)
-                      if index and b - a >= 64 and rng.random() < 0.6]
-            in_order = [index for index in range(len(parts)) if index not in pieces]
-            beats = []
-            # Pieces may come early, in any order, but after the open.
-            early = [index for index in pieces if rng.random() < 0.7]
-            rng.shuffle(early)
-            schedule = [in_order[0]] + early
-            for index in in_order[1:]:
-                late = [p for p in pieces if p not in schedule and p < index]
-                rng.shuffle(late)
-                schedule += late + [index]
-            schedule += [p for p in pieces if p not in schedule]
-            last_in_order = max(in_order)
-            for index in schedule:
-                a, b = parts[index]
-                kind = (KIND_OPEN if index == 0 else
-                        KIND_OUT_OF_ORDER if index in pieces else
-                        KIND_CLOSE if index == last_in_order and last_in_order == len(parts) - 1 else
-                        KIND_IN_ORDER)
-                beats += segment_beats(ctx, seq + a, data[a:b], kind)
-            scanner = ref_scan.run(tables, beats)
-            events = [ref_scan.decode_event(word) for word in scanner.events]
+            segments, closed = cut_stream(rng, ctx, data, seq)
+            streams.append(segments)
+            truth[ctx] = ({(seq + end) & 0xFFFFFFFF: rule for end, rule in naive_matches(rules, data).items()}, closed)
+        scanner = ref_scan.run(tables, interleave(rng, streams))
+        self.assertEqual(scanner.counts["errors"], 0)
+        self.assertGreater(scanner.counts["boundary_matches"], 20)
 
-            ideal = {(seq + end) & 0xFFFFFFFF: rule for end, rule in naive_matches(rules, data).items()}
+        for ctx, (ideal, closed) in truth.items():
+            events = [event for event in map(ref_scan.decode_event, scanner.events) if event.ctx == ctx]
             reported = {(event.seq, event.rule) for event in events if event.type in (0, 1)}
             boundary = [(event.seq, event.rule) for event in events if event.type == 1]
             own = {(event.seq, event.rule) for event in events if event.type == 0}
-            self.assertFalse(own & set(boundary), f"trial {trial}: match reported twice")
-            self.assertTrue(set(ideal.items()) <= reported, f"trial {trial}: match missed")
-            self.assertTrue(set(boundary) <= set(ideal.items()), f"trial {trial}: false boundary match")
-            self.assertEqual(len(boundary), len(set(boundary)), f"trial {trial}: boundary match repeated")
-            self.assertTrue({event.seq for event in events} <= set(ideal), f"trial {trial}: stray event")
-            if last_in_order == len(parts) - 1:
-                self.assertEqual(scanner.nodes_used, 0, f"trial {trial}: node leaked")
+            self.assertFalse(own & set(boundary), f"context {ctx}: match reported twice")
+            self.assertTrue(set(ideal.items()) <= reported, f"context {ctx}: match missed")
+            self.assertTrue(set(boundary) <= set(ideal.items()), f"context {ctx}: false boundary match")
+            self.assertEqual(len(boundary), len(set(boundary)), f"context {ctx}: boundary match repeated")
+            self.assertTrue({event.seq for event in events} <= set(ideal), f"context {ctx}: stray event")
+            if closed:
+                self.assertNotIn(ctx, scanner.contexts, f"context {ctx}: not released")
+        self.assertEqual(scanner.nodes_used, sum(piece.held for c in scanner.contexts.values() for piece in c.pieces.values())
+                         + sum(1 for c in scanner.contexts.values() if c.tail is not None and c.tail.held))
 
 
 if __name__ == "__main__":
