@@ -1,0 +1,56 @@
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/dpi_slice.v
+SYNTH_SDC := constraints/func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl netlist $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Cells by unit, from a second build that keeps the module borders
+.PHONY: synth-units
+synth-units:
+	@mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synth.tcl units $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/units.log 2>&1 || { tail -30 $(SYNTH_DIR)/units.log; exit 1; }
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/units.log
+	@sort $(SYNTH_DIR)/units.rpt
+
+# EQUIVALENCE
+# eqcheck refuses inputs in its working folder and paths through links, so the job runs in the real
+# folder with its inputs one level below.
+EQUIV_DIR := $(SYNTH_DIR)/equiv
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,$(LIB_DIR)/$(macro).lib)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: equiv
+equiv: $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo reference model of the RTL
+	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	@printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	  "verilog_design1_top: 'dpi_slice'" \
+	  "verilog_design2_top: 'dpi_slice'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [core_clk, ring_clk]" \
+	  "control_rule: off" \
+	  "hints: [in/stages]" \
+	  "threads: 4" \
+	  "budget_wall_s: 1200" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status; }
