@@ -1,0 +1,355 @@
+Boxwood-DPI slice specification
+===============================
+
+The slice ``dpi_slice`` scans reassembled TCP payload against one rule set, compiled into a DFA of up to 512 states over 16 byte classes. Seven scan engines (``ENGINES`` = 7) each take one byte per cycle at 1.41 GHz by alternating two segments. A segment that arrives out of order is scanned on its own from the start state, its first and last 32 bytes are kept, and each boundary that it shares with a neighbor is scanned again once both sides have been seen. The slice is one flat ASAP7 block with 42 SRAM macros, full scan and at-speed memory BIST.
+
+What is seen at the ports and registers, with every number that the testbench checks, is in the interface specification. This note covers how the slice meets it, the sizes and margins behind it, and the floorplan and clocking.
+
+Data flow
+---------
+
+Data flows west to east through the middle band of the floorplan.
+
+* ``seg_dispatcher`` registers the segment input, checks the stream rules, gives each segment a slot and asks the gap tracker for its start while the beats already move. It drives a pipelined feed bus (128 data bits, slot, byte count, flags and, on a job's first beat, its context, sequence number and rescan fields) to every engine, with a register stage about every 90 um. Each engine keeps the beats of its own two slots.
+* ``scan_engine`` has two slots, A and B, each with a beat FIFO of ``SLOT_BEATS`` = 6 beats and a queue of two start messages. It alternates the slots every cycle, so each slot scans one byte every two cycles. It captures each job's first and last 32 bytes and writes them to the edge windows when the job ends, then reports the job's end state.
+* ``gap_tracker`` holds the list heads (one 256x32 macro), the nodes (two 256x64 macros read as one 128-bit word), the edge windows (four 256x128 macros), the node free list, the 32-entry rescan queue and the rescan feeder. All list-head and node accesses go through one read-modify-write pipeline.
+* ``event_merge`` takes the engines' event FIFOs round robin, drops boundary-job matches that do not cross their boundary, adds the tracker's and dispatcher's own events, and drives ``evt_*`` from a register slice.
+* ``reg_ring`` is the ring node on ``ring_clk``. ``core_ctrl`` executes its commands on ``core_clk``, holds the core registers, broadcasts table writes to every engine and starts BIST and the list-head sweep.
+* ``mbist_ctrl`` runs one March C- controller for each engine and one for the gap tracker. The collar in each SRAM wrapper holds the BIST mux on address, data, write enable and chip enable, and the read comparator.
+* ``pbuf_pipe`` is the through bus, two register stages on ``core_clk`` with no reset and no enable.
+* Every macro, clock gate and synchronizer sits behind a wrapper: ``sram_256x128``, ``sram_256x64``, ``sram_256x32``, ``sram_64x21``, ``clock_gate``, ``sync_2ff``, ``reset_sync`` and ``clock_mux``.
+
+Slots
+-----
+
+Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free once the last beat of its current segment has been accepted and its start queue has room, so its FIFO can hold the end of one segment and the start of the next.
+
+* A rescan job takes a free slot ahead of any new segment.
+* A segment prefers the slot that holds its context's in-order run, when that slot is free. Otherwise it takes any free slot. A piece is never refused a slot because of its context.
+* A segment waits at the dispatcher only when no slot is free, when rescan queue admission fails (see Sizes and margins), or when an in-order segment needs a reserved node and none is free.
+
+The dispatcher counts credits per slot and sends a beat only into a FIFO with room. The engine returns a credit when a beat leaves the FIFO and a job credit when a start-queue entry is freed.
+
+State loop
+----------
+
+Each slot's state register closes a two-cycle loop through the transition macros:
+
+#. The state register drives the row address (state[8:1]) through the BIST mux to all four banks. Only bank {state[0], class[3]} is enabled. The class of the byte comes from the class map, read one cycle ahead.
+#. The macro returns a 128-bit row. The registered entry select (class[2:0]) and bank select pick the 16-bit entry, whose next state is captured into the state register.
+
+The other slot uses the macros in the cycle between, so the macros are busy every cycle while both slots have bytes. The alternation is fixed. A slot that has nothing to scan gives up its turn, and the other slot does not take it, because the two-cycle loop is only legal on alternate cycles.
+
+The class map's single port is read for every byte. A boundary-job match also needs the rule's length from the class map, which costs the slot one turn.
+
+Start states
+------------
+
+The gap tracker sends every job its start state by message on the start bus, in the slot's job order. A slot does not scan a job's first byte before its start message has arrived. The start is one of these:
+
+* state 0, for an open segment, a piece, a boundary job with a full window, and every segment of a degraded context
+* the context's in-order state read from its list head, for an in-order or close segment whose predecessor has ended
+* the end state of the predecessor, for an in-order or close segment that is sent while the previous in-order segment of its context is still being scanned. The tracker holds the start message until that end report arrives, in whichever slot the predecessor runs.
+* continue, for an in-order segment placed in its context's run slot right behind that context's previous in-order segment, when no gap closes at the joint. The slot keeps its live state and starts the job on the turn after the previous job's last byte.
+* the left side's end state, for a head-only boundary job
+
+The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason the window writes and the end report of a job are made from the capture registers after the slot has moved on to its next job.
+
+Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write goes through the tracker pipeline, in segment order for each context.
+
+Boundaries and rescans
+----------------------
+
+A boundary is the left end of a piece, or the joint between two adjacent pieces. The end of a stream is never a boundary. A boundary closes when the bytes on both of its sides have been scanned, and the rescan queue then takes a job that names the boundary's sequence number and the window rows that hold its left tail and right head.
+
+* A full job scans the 64-byte joined window from state 0 with the boundary at byte 32.
+* A head-only job scans the right head alone from the left side's end state, with the boundary at byte 0. It is used whenever the left side's job scanned fewer than 31 bytes, however that job started. A shorter left job leaves bytes of an older stream or of nothing in the window's tail, and a 24-byte pattern over 2 such bytes, 20 real ones and 2 bytes of the piece would otherwise be reported.
+* ``event_merge`` keeps a boundary-job match only when it ends at or right of the boundary and its start (the last byte's sequence number less the rule length minus one, from class-map bits 20:16) lies left of it, with wrapping compares.
+
+When an in-order run reaches a pending piece, the gap closes. The in-order state becomes the end state of the last piece that is now contiguous with the in-order data, and that piece's right end is covered by continuation. An in-order job that will reach a piece (known at its first beat from its sequence number and length) writes its tail to a reserved node, so the left side of the boundary is in the windows when the job is queued.
+
+Nodes are held and freed as follows:
+
+* A piece's node carries two flags. The left flag stays set while a job for its left boundary can still be created, and the right flag while its tail may still be needed by the segment on its right. The right flag clears when that segment arrives in order, since continuation then covers the joint. A flag also clears when its job is queued, and the job then holds the node.
+* A node is free once both flags are clear and no queued or running job names it.
+* A close releases its context once the close segment and every earlier segment of the context that was dispatched have reported their end, and every boundary job that can still be created has been queued. Open boundaries are then reported as not inspected, unheld nodes are freed and held ones are freed by their jobs. Releasing on the close segment's own end loses the end report of a piece still in a slot.
+
+The tracker pipeline has read, modify and write stages over single-port macros. A read waits for a cycle in which no write is due, so back-to-back requests take two cycles each. When two requests of one context follow each other, the word in the write stage is forwarded to the request in the modify stage, since the second request would otherwise read the old list head and lose the first update.
+
+Every pair of adjacent bytes of a stream is scanned in one run, covered by exactly one boundary job, or reported once as not inspected. The message model (``make model``) checks this rule with ownership of nodes and slots, order and freedom from deadlock, and the pipeline model checks that every list-head read sees the latest update. Their sizes and what they leave out are in the notes of the protocol models.
+
+Events
+------
+
+Each engine has an event FIFO of about 8 entries. A match in an ordinary job becomes a match event (type 0), and a match in a boundary job goes to ``event_merge`` with its boundary and rule length. The tracker sends not-inspected events (type 2), and the dispatcher and tracker send error events (type 3). When an engine's FIFO is nearly full, the engine skips turns, its slots fill, and ``seg_ready`` falls. ``event_merge`` counts events and error events for ``EVENTS_SENT`` and ``ERRORS_SENT``.
+
+Limits
+------
+
+* At most 14 segments are open. A first beat beyond that is dropped with the rest of its segment and an error event, so a faulty source cannot hang the input by holding every slot.
+* 242 general nodes take pieces and 14 reserved nodes take the tails of in-order jobs that reach a piece. A piece that finds no general node puts its context in degraded mode.
+* The rescan queue holds 32 jobs and admits new segments so that it never overflows.
+* Event backpressure stops the engines and then the input. No event is dropped.
+
+Rule-breaking input and the outcome of each case are given in the interface specification, section Rule-breaking input.
+
+Degraded mode
+-------------
+
+A context without an open stream is degraded. This covers power-up, the time after a close or a list-head sweep, and a piece that found no free node. Every segment of a degraded context, except an open segment, starts from state 0 in a free slot, takes no node and reports its left end as not inspected. Each joint is reported once. At entry the tracker reports every joint whose right side has already arrived and which is neither covered nor queued, and each later segment reports its own left joint as it is dispatched. The context leaves degraded mode with its next open segment.
+
+Resets of each domain alone
+---------------------------
+
+Each domain has a ``reset_sync`` that asserts asynchronously and releases on its own clock. ``test_mode`` bypasses it. Every other register has a synchronous reset or none, because the ASAP7 scan flop has no reset pin.
+
+Core reset alone:
+
+* ``seg_ready`` and ``evt_valid`` are gated after their registers by the synchronizer's output, so they fall on the reset itself and no transfer completes on the edge at which it is asserted.
+* Every core register, FIFO and job is reset. The macros are not, so the tables survive, but the list heads and nodes are not trusted.
+* After the release, the tracker writes all 256 list heads and rebuilds the free list (the sweep) while ``seg_ready`` stays low, and every context is degraded. Boundaries pending at the reset are lost without a report, like the bytes and events in flight.
+* ``tables_valid`` is 0, so the input stays closed until load complete is written.
+* The ring keeps answering and shows the core in reset and then initializing. A command waits until the core is out of reset.
+
+Ring reset alone:
+
+* The ring node, its registers and the ring side of the command handshake are reset. The held command fields have no reset, so a request that the core has already seen keeps its data.
+* The ring side raises a new request only after the core's acknowledge is low, because a ring reset can end a command whose acknowledge has not yet fallen.
+* The core keeps scanning with the tables it holds. ``CONTROL`` and ``tables_valid`` are on ``core_clk`` and do not change.
+
+Mode changes
+------------
+
+The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``tables_valid`` at 0, no unscanned byte is held anywhere, no job is queued or running and no sweep runs. Segments may still be open, because their remaining beats cannot arrive while ``seg_ready`` is low. Stored pieces may remain.
+
+Table loads:
+
+* A table write is refused unless the slice is quiesced and not in BIST. It is written into every engine at once by the table-write broadcast.
+* ``tables_valid`` is a ``core_clk`` flag that gates ``seg_ready``. Core reset, the start of a BIST session and the first accepted table write clear it, and load complete sets it. A ring reset leaves it unchanged, so a ring reset in the middle of a load keeps the input closed until the load is repeated, and traffic is never scanned with half-written tables.
+* Load complete starts a sweep. The tracker walks the 256 nodes alongside the list heads, reports the open left boundary of every held node as not inspected and then frees every node. Every context is degraded afterwards, because saved states are numbered for the old DFA.
+* A segment that was open across the load continues as a segment of a degraded context. Its remaining bytes start from state 0 and its left end is reported.
+
+Entering and leaving ``bist``:
+
+* Software quiesces the slice and raises ``mbist_mode``. Every SRAM then takes the BIST side of its mux and ``seg_ready`` is low.
+* ``CONTROL.mbist_start`` starts all controllers together and clears ``tables_valid``. The controllers run March C- at ``core_clk`` and report done, pass and the first failing address per macro.
+* BIST overwrites every macro, so leaving ``bist`` needs the sweep and a table load. The sweep starts once ``mbist_mode`` is low, because the list heads only take it on the functional side of their collar.
+* In ``func`` the same mux stays in every macro path, with no timing exception on the functional memory paths.
+
+Sizes and margins
+-----------------
+
+Slot buffering
+~~~~~~~~~~~~~~
+
+In the rate-target order each slot takes 16 bytes every 32 cycles. The feed bus, the engine FIFO and the credit return make a round trip of about 12 cycles, well inside 32, so two beats keep a slot busy in steady state (one being scanned and one waiting).
+
+A boundary job holds a slot for 64 bytes, which is 128 cycles. The segment queued behind it in the same slot keeps receiving beats at one every 32 cycles, so four more beats arrive during the pause. A slot therefore needs 2 + 4 = 6 beats to absorb a rescan without stopping the input.
+
+We considered two beats a slot with a shared overflow of about 16 beats. That saves about 14 x 4 x 140 - 16 x 140, or about 5,600 flops, but the overflow needs its own path into 14 slots across the band and per-slot order tracking. We chose six beats a slot (``SLOT_BEATS`` = 6). The cell estimate counts it.
+
+Rescan queue admission
+~~~~~~~~~~~~~~~~~~~~~~
+
+A segment in a slot can close at most two boundaries when it ends: a piece closes its left end and the joint to a stored piece on its right, and an in-order job closes the left end of the piece it reaches. With k segments in slots, up to 2k jobs can still be created. The dispatcher gives a slot to a new segment only while
+
+  queue entries + 2 x (segments in slots + 1) <= 32
+
+so every job that can be created has a place, and an ending job never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. With all 14 slots loaded, 28 of the 32 entries are reserved and new segments are admitted while at most 4 jobs wait. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
+
+Node reserve
+~~~~~~~~~~~~
+
+An in-order job that reaches a piece needs a node for its tail. General nodes can all be held by pieces, and the context would then be degraded for lack of a node that only its filler needs. We set aside one node per slot, 14, for these tails, which leaves 242 general nodes for pieces. A reserved node is taken at the job's start message and freed when its boundary job has read the window. If all 14 are held by queued boundary jobs, the next in-order segment that needs one waits at the dispatcher. Boundary jobs take slots ahead of new segments and need no reserved node, so one is freed within about one job's time (128 cycles). The wait never degrades a context.
+
+Throughput
+~~~~~~~~~~
+
+* In order: 7 engines x 1 byte per cycle = 7 bytes per cycle. This is the peak, with no margin against the 7.0 target, so the continue start and background end reports are required (see Start states).
+* With one boundary closing per 512 bytes, every 512 new bytes cost 576 bytes of scanning, giving 7 x 512 / 576 = 6.22 bytes per cycle. The margin against 6.0 is 3.7%. A head-only job costs 32 bytes instead of 64.
+* Whole segments back to back load one slot at a time. A long segment holds the input at its slot's rate of 0.5 bytes per cycle once its FIFO is full, less the turn between jobs.
+* Each segment makes two tracker requests, its start and its end report, and the pipeline takes one request every two cycles. At 7 bytes per cycle it keeps up while segments average at least 28 bytes (2 x 7 / L <= 0.5). Streams of shorter segments are scanned correctly at a lower rate. Pieces are at least 64 bytes long.
+
+Sweep and BIST
+~~~~~~~~~~~~~~
+
+The sweep writes one list head per cycle, 256 cycles plus the pipeline, about 300 cycles. After a table load it walks the 256 nodes alongside and queues their not-inspected events, which can take up to 1,024 cycles when the event path is backed up.
+
+March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes about 2,560 cycles plus a few cycles to start and finish, against the 40,000-cycle limit.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The planned cell count is 85,000. It will be corrected from the first synthesis, and ``ENGINES`` stays 7 either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - main contents
+   * - scan engines, 7 x 7,600
+     - 53,200
+     - slot FIFOs (2 x 6 x 140 bits), head and tail capture (2 x 64 bytes), event FIFO, start queues, state path
+   * - BIST controllers and collars
+     - 11,500
+     - 8 controllers, 42 collars with their muxes and comparators (about 330 cells on a 128-bit macro)
+   * - gap tracker
+     - 8,000
+     - pipeline, free list, 32-entry rescan queue, rescan feeder
+   * - dispatcher and bus stages
+     - 6,500
+     - input registers, open-segment table, credits, feed, start and table bus stages
+   * - event merge
+     - 1,500
+     - round robin, boundary filter, output slice, counters
+   * - ring node and core control
+     - 2,500
+     - staging word, held command, registers
+   * - through bus
+     - 1,100
+     - 2 x 544 flops
+   * - clocks, resets, others
+     - 700
+     -
+   * - total
+     - 85,000
+     -
+
+At an average of 0.141 um2 per cell, the cells take about 12,000 um2. The macros take 47,131 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``fakeram_256x128`` (transition banks and edge windows)
+     - 32
+     - 16.72 x 84
+     - 44,943
+   * - ``fakeram_256x64`` (nodes)
+     - 2
+     - 16.72 x 42
+     - 1,404
+   * - ``fakeram7_256x32`` (list heads)
+     - 1
+     - 8.36 x 42
+     - 351
+   * - ``fakeram7_64x21`` (class maps)
+     - 7
+     - 5.51 x 11.2
+     - 432
+
+At 63% utilization the core needs (12,000 + 47,131) / 0.63 = 93,860 um2. At 1.45:1 that is 368.9 um wide and 254.4 um high. The outline is fixed at RTL freeze from the synthesized netlist.
+
+Floorplan
+---------
+
+::
+
+   north   pbuf_out (centered on the corridor)
+   +--------------------------------------------------------------+
+   | E0 E0 | E0 E0 | E1 E1 | E1 E1 |C| E2 E2 | E2 E2 | E3 E3 | E3 E3 |   north row, 16 x 256x128
+   |---------------------------------|C|-----------------------------|
+   | ring  dispatch  E0 E1 datapaths  |C| gap tracker  E2 E3 datapaths |   middle band
+   | scan  E4 E5 datapaths            |C| E6 datapath  event_merge     |   about 86 um high
+   |---------------------------------|C|-----------------------------|
+   | E4 E4 | E4 E4 | E5 E5 | E5 E5 |C| W  W  | W  W  | E6 E6 | E6 E6 |   south row, 16 x 256x128
+   +--------------------------------------------------------------+
+   west: seg, ring, scan, clocks      south: pbuf_in      east: evt
+
+* Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 254.4 - 2 x 84 = 86.4 um high.
+* Macros stand in face-to-face pairs with a pin channel of about 8 um. Across a row: 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 368.9 um, leaving 7.4 um.
+* The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
+* An engine owns two adjacent pairs. Its 8-entry select sits in the two pin channels, and its bank select, state registers and class map in the band beside them. The edge-window pairs (W) sit next to the corridor in the south row.
+* The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
+* The list-head, node and class-map macros sit in the band near the units that use them.
+* Pins: segment input, ring, scan, clocks and resets on the west edge, events on the east edge, the through bus on the south and north edges in the same bit order and at the same x.
+* The scripts find macros by master and instance name, and derive the rows, channels and corridor from the outline.
+
+Clocks and test
+---------------
+
+* ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths.
+* ``ring_clk`` clocks only ``reg_ring``, near the west edge. Ring and core are asynchronous. Single bits cross through ``sync_2ff``, and the command, its 128-bit data and the read data are held and qualified by a four-phase request and acknowledge. The crossings are bounded by a maximum delay of one core period.
+* The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
+* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
+* In ``shift`` the constraints do not hold ``scan_en`` by case analysis, and they time the ring and core registers as one domain on ``core_clk``. Scan capture then gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
+* Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers. Their test enable is ``test_mode`` or ``scan_en``.
+
+Power
+-----
+
+The mesh is on M8 and M9. Below it, supply metal is only the M1 and M2 followpin rails, the via stacks that join them to the mesh, and the connections to the macros' M4 supply pins. The chip feeds the slice from its bump array, with VDD and VSS bumps each on a 50 um grid and the two grids offset by 25 um. Static drop must stay within 2.5% on each rail, with these estimates added to the simulated workload's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - power per macro
+   * - 256x128
+     - 3.0 mW
+   * - 256x64
+     - 1.5 mW
+   * - 256x32
+     - 1.0 mW
+   * - 64x21
+     - 0.4 mW
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - path
+     - budget
+     - note
+   * - transition read
+     - 709 - 21 ps
+     - 240 ps access with the 10% derate of a typical-only macro view, then the 8:1 and 4:1 select and about 50 um of wire, helped by the 50 ps macro clock lead (about 29 ps at the fast corner, so short paths into the macros need some hold buffering)
+   * - state to macro address
+     - 709 - 21 ps
+     - BIST mux, up to 140 um of wire to the far address pins, 55 ps setup and the 50 ps lead
+   * - segment input
+     - 709 - 280 - 21 ps
+     - pin to first register within 20 um of the west edge
+   * - through bus
+     - 709 - 320 - 21 ps at each end
+     - one full period for the 250 um between the stages
+   * - ring
+     - 4.0 - 1.6 - 0.021 ns
+     -
+   * - SLVT
+     - at most 28% of cells
+     - LVT elsewhere, RVT where slack allows
+
+Figures that rest on the macros' abstract or typical-only timing are estimates until sign-off extracts the routed design.
+
+Verification
+------------
+
+The self-checking testbench is written from the interface specification and the reference model. Its runs are selected by the plusarg ``+test``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``workload``
+     - table load, the in-order and rescan rate windows with their figures, all events against the reference model
+   * - ``ooo_joints``
+     - pieces and fillers in either order, head-only jobs, a close while its boundary job waits, a close that fills the last gap while a piece still scans, back-to-back segments of one context, node occupancy back to zero
+   * - ``limits``
+     - a 15th open segment, node pool exhaustion, rule-breaking segments, whole segments back to back, ``evt_ready`` held low
+   * - ``resets``
+     - each reset alone in mid-traffic with an access in the first cycle after it, no transfer on the edge at which reset asserts, a stream cut by a core reset, a ring reset during a table load
+   * - ``tables``
+     - two loads with traffic between, a table write refused while not quiesced
+   * - ``mbist``
+     - one session over all 42 macros, results read over the ring, the cycle count
+
+The design review lists the failing cases behind these runs.
