@@ -101,10 +101,9 @@ class Piece:
 
 
 class Context:
-    def __init__(self, degraded=False):
-        self.degraded = degraded
-        self.frontier = None        # seq after the in-order data, None in restart
-        self.state = 0
+    def __init__(self, frontier, state):
+        self.frontier = frontier    # seq after the in-order data
+        self.state = state
         self.pieces = {}            # start seq -> Piece
         self.tail = None            # last piece joined to the in-order data, node still held
 
@@ -127,7 +126,7 @@ class Scanner:
         self.piece_nodes = piece_nodes
         self.events = []
         self.counts = Counter()
-        self.contexts = {}          # a context without an entry is in restart
+        self.contexts = {}          # a context without an entry is degraded
         self.open = {}
         self.discarding = set()
         self.nodes_used = 0
@@ -171,23 +170,17 @@ class Scanner:
             self._free_if_done(context.tail)
             context.tail = None
 
-    def _release(self, ctx, degraded=False, report=True):
+    def _release(self, ctx, report=True):
         context = self.contexts.pop(ctx, None)
-        if context is not None:
-            for piece in context.pieces.values():
-                if piece.left_open and report:
-                    self._emit(EVENT_NOT_INSPECTED, 0, ctx, piece.start)
-                if piece.held:
-                    self.nodes_used -= 1
-            if context.tail is not None and context.tail.held:
+        if context is None:
+            return
+        for piece in context.pieces.values():
+            if piece.left_open and report:
+                self._emit(EVENT_NOT_INSPECTED, 0, ctx, piece.start)
+            if piece.held:
                 self.nodes_used -= 1
-        if degraded:
-            self.contexts[ctx] = Context(degraded=True)
-
-    def _context(self, ctx):
-        if ctx not in self.contexts:
-            self.contexts[ctx] = Context()
-        return self.contexts[ctx]
+        if context.tail is not None and context.tail.held:
+            self.nodes_used -= 1
 
     # Gap closing
     def _advance(self, ctx, context):
@@ -202,7 +195,7 @@ class Scanner:
                 context.tail = piece
 
     def _check_room(self, context, seq, length):
-        if context.frontier is not None and ahead(seq, context.frontier) >= HALF_RANGE:
+        if ahead(seq, context.frontier) >= HALF_RANGE:
             raise StreamError(f"segment at {seq:#x} lies behind the in-order data ({context.frontier:#x})")
         for piece in context.pieces.values():
             if ahead(piece.start, seq) < length or ahead(seq, piece.start) < piece.length:
@@ -211,26 +204,21 @@ class Scanner:
     # SEGMENT KINDS
 
     def _open_stream(self, ctx, seq, data):
-        context = self._context(ctx)
-        context.state = self._scan(ctx, 0, seq, data)
-        context.frontier = (seq + len(data)) & SEQ_MASK
+        state = self._scan(ctx, 0, seq, data)
+        self.contexts[ctx] = Context((seq + len(data)) & SEQ_MASK, state)
 
-    # A degraded context scans every segment alone and reports its left edge.
+    # A context without a stream scans every segment alone and reports its left edge.
     def _unattached(self, ctx, seq, data):
         self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
         self._scan(ctx, 0, seq, data)
 
     def _in_order(self, ctx, seq, data, close):
-        context = self._context(ctx)
-        if context.degraded:
+        context = self.contexts.get(ctx)
+        if context is None:
             self._unattached(ctx, seq, data)
             return
 
-        if context.frontier is None:
-            self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
-            context.frontier = seq
-            context.state = 0
-        elif seq != context.frontier:
+        if seq != context.frontier:
             raise StreamError(f"in-order segment of context {ctx} at {seq:#x}, "
                               f"the in-order data ends at {context.frontier:#x}")
         self._check_room(context, seq, len(data))
@@ -241,15 +229,10 @@ class Scanner:
         if close:
             self._release(ctx)
 
-    def _degrade(self, ctx, seq):
-        self._emit(EVENT_ERROR, ERROR_NODE_POOL_EMPTY, ctx, seq)
-        self._emit(EVENT_NOT_INSPECTED, 0, ctx, seq)
-        self._release(ctx, degraded=True)
-
     def _out_of_order(self, ctx, seq, data, has_node):
-        context = self._context(ctx)
-        if not has_node:
-            self._scan(ctx, 0, seq, data)
+        context = self.contexts.get(ctx)
+        if context is None or not has_node:
+            self._unattached(ctx, seq, data)
             return
 
         self._check_room(context, seq, len(data))
@@ -280,13 +263,14 @@ class Scanner:
             self._release(ctx)
             return segment
 
-        context = self._context(ctx)
-        if fields.kind != KIND_OUT_OF_ORDER:
+        context = self.contexts.get(ctx)
+        if context is None:
+            pass
+        elif fields.kind != KIND_OUT_OF_ORDER:
             self._free_tail(context)
-        elif context.degraded:
-            self._emit(EVENT_NOT_INSPECTED, 0, ctx, fields.seq)
         elif self.nodes_used >= self.piece_nodes:
-            self._degrade(ctx, fields.seq)
+            self._emit(EVENT_ERROR, ERROR_NODE_POOL_EMPTY, ctx, fields.seq)
+            self._release(ctx)
         else:
             self.nodes_used += 1
             segment.node = True
@@ -367,16 +351,11 @@ class Scanner:
 
     # SWEEPS
 
-    # A table load reports the open boundaries of every context with stored
-    # pieces and leaves those contexts degraded, the others in restart.
     def table_load(self, tables=None):
         mark = len(self.events)
         self._cut_open_segments()
         for ctx in list(self.contexts):
-            context = self.contexts[ctx]
-            if context.degraded:
-                continue
-            self._release(ctx, degraded=bool(context.pieces))
+            self._release(ctx)
         if tables is not None:
             self.tables = tables
         return self.events[mark:]

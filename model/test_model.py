@@ -311,21 +311,19 @@ class ScannerTest(unittest.TestCase):
         self.scanner.beat(*beats[1])
         self.assertEqual(self.scanner.events[before:], [event_word(EVENT_ERROR, ERROR_MALFORMED, 32, 0)])
 
-    def test_restart_after_close(self):
+    def test_no_stream_after_close(self):
         self.send(60, 0, b"." * 20 + b"ab", KIND_OPEN)
         self.send(60, 22, b"c.", KIND_CLOSE)
         self.send(60, 24, b"." * 10 + b"ab", KIND_IN_ORDER)
         self.send(60, 100, b"cd" + b"." * 62, KIND_OUT_OF_ORDER)
         self.send(60, 36, b"c" + b"." * 62 + b"b", KIND_IN_ORDER)
-        self.send(60, 164, b"cd", KIND_IN_ORDER)
-        self.assertEqual(self.events(), [(0, 0, 60, 22), (0, 0, 60, 36), (0, 2, 60, 101), (0, 2, 60, 165),
-                                         (1, 1, 60, 101), (2, 0, 60, 24)])
+        self.assertEqual(self.events(), [(0, 0, 60, 22), (0, 2, 60, 101),
+                                         (2, 0, 60, 24), (2, 0, 60, 36), (2, 0, 60, 100)])
         self.assertEqual(self.scanner.nodes_used, 0)
-
-    def test_restart_stores_pieces(self):
-        self.send(61, 300, b"cd" + b"." * 62, KIND_OUT_OF_ORDER)
-        self.send(61, 200, b"." * 99 + b"b", KIND_IN_ORDER)
-        self.assertEqual(self.events(), [(0, 2, 61, 301), (1, 1, 61, 301), (2, 0, 61, 200)])
+        self.send(60, 500, b"ab", KIND_OPEN)
+        self.send(60, 502, b"c", KIND_IN_ORDER)
+        self.assertIn((0, 0, 60, 502), self.events())
+        self.assertEqual(len(self.events()), 6)
 
     def test_degraded_until_open(self):
         self.scanner = ref_scan.Scanner(self.tables, piece_nodes=0)
@@ -351,13 +349,13 @@ class ScannerTest(unittest.TestCase):
         self.assertEqual(self.events(), [(0, 0, 63, 32), (3, ERROR_MALFORMED, 63, 0), (3, ERROR_MALFORMED, 63, 0),
                                          (3, ERROR_MALFORMED, 63, 900)])
 
-    def test_table_load_leaves_plain_streams_in_restart(self):
+    def test_table_load_ends_plain_streams(self):
         self.send(64, 0, b"." * 30 + b"ab", KIND_OPEN)
         self.assertEqual(self.scanner.table_load(), [])
         self.send(64, 32, b"c" + b"." * 9, KIND_IN_ORDER)
         self.send(64, 42, b"ab", KIND_IN_ORDER)
         self.send(64, 44, b"c", KIND_IN_ORDER)
-        self.assertEqual(self.events(), [(0, 0, 64, 44), (2, 0, 64, 32)])
+        self.assertEqual(self.events(), [(2, 0, 64, 32), (2, 0, 64, 42), (2, 0, 64, 44)])
 
     def test_bist_session_drops_pieces_silently(self):
         self.send(65, 0, b"." * 40, KIND_OPEN)
