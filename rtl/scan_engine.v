@@ -77,28 +77,581 @@ module scan_engine #(
   output [39:0]  bist_fail_addr
 );
 
-  assign beat_credit = 2'b00;
-  assign job_credit = 2'b00;
-  assign end_valid = 1'b0;
-  assign end_slot = 4'd0;
-  assign end_ctx = 8'd0;
-  assign end_state = 9'd0;
-  assign end_seq = 32'd0;
-  assign end_rescan = 1'b0;
-  assign win_valid = 1'b0;
-  assign win_node = 8'd0;
-  assign win_part = 2'd0;
-  assign win_data = 128'd0;
-  assign ev_valid = 1'b0;
+  localparam [2:0] ENGINE_INDEX = ENGINE_ID;
+  localparam       BEAT_BITS = 208;
+  localparam       START_BITS = 19;
+  localparam       EVENT_BITS = 84;
+  localparam [3:0] EVENT_DEPTH = 4'd8;
+
+  localparam [1:0] SLOT_IDLE = 2'd0;
+  localparam [1:0] SLOT_SCAN = 2'd1;
+  localparam [1:0] SLOT_DRAIN = 2'd2;
+  localparam [1:0] SLOT_DONE = 2'd3;
+
+  // TURN
+  // The slots alternate on a free-running phase, whether or not a slot has work.
+  // This is what gives each slot's state loop its two cycles.
+  reg phase;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // SLOT CONTROL REGISTERS
+  reg [1:0]  slot_state [0:1];
+  reg [3:0]  beat_index [0:1];
+  reg [8:0]  dfa_state [0:1];
+  reg [31:0] scan_seq [0:1];
+  reg [7:0]  job_ctx [0:1];
+  reg        job_rescan [0:1];
+  reg [31:0] job_boundary [0:1];
+  reg [5:0]  head_count [0:1];
+
+  // PIPELINE REGISTERS
+  reg        fetch_valid;
+  reg        fetch_slot;
+  reg        fetch_rule_item;
+  reg        fetch_first;
+  reg [7:0]  fetch_byte;          // byte, or rule ID of a rule item
+  reg [31:0] fetch_rule_seq;
+
+  reg        map_valid;
+  reg        map_slot;
+  reg        map_rule_item;
+  reg [1:0]  map_column;
+  reg [5:0]  map_rule;
+  reg [31:0] map_rule_seq;
+
+  reg        class_valid;
+  reg        class_slot;
+  reg [3:0]  byte_class;
+
+  reg        bank_valid;
+  reg        bank_slot;
+  reg [1:0]  bank_select;
+  reg [2:0]  entry_select;
+
+  reg        match_valid;
+  reg        match_slot;
+  reg        match_hit;
+  reg [5:0]  match_rule;
+
+  reg        rule_request;
+  reg [5:0]  rule_request_id;
+  reg [31:0] rule_request_seq;
+
+  reg        length_valid;
+  reg        length_slot;
+  reg [5:0]  length_rule;
+  reg [31:0] length_seq;
+  reg [4:0]  length_value;
+
+  // SLOT STORAGE
+  wire [2*BEAT_BITS-1:0]  beat_heads;
+  wire [1:0]              beat_empty;
+  wire [1:0]              beat_pop;
+  wire [2*START_BITS-1:0] start_heads;
+  wire [1:0]              start_empty;
+  wire [1:0]              start_pop;
+  wire [511:0]            head_windows;
+  wire [511:0]            tail_windows;
+
+  wire [BEAT_BITS-1:0] feed_word = {feed_boundary, feed_rescan, feed_seq, feed_ctx, feed_last, feed_first, feed_count, feed_data};
+  wire [START_BITS-1:0] start_word = {start_node, start_tail_write, start_head_write, start_state};
+  wire feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
+  wire start_here = start_valid & (start_slot[3:1] == ENGINE_INDEX);
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 2; slot = slot + 1) begin : slot_storage
+      wire capture = fetch_valid & ~fetch_rule_item & (fetch_slot == slot);
+      wire head_enable = capture & (fetch_first | ~head_count[slot][5]);
+      wire head_clock;
+      wire tail_clock;
+      wire [255:0] head;
+      reg [255:0] tail;
+
+      fifo_sync #(
+        .WIDTH      (BEAT_BITS),
+        .DEPTH      (SLOT_BEATS),
+        .COUNT_BITS (4)
+      ) beat_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (feed_here & (feed_slot[0] == slot)),
+        .push_data (feed_word),
+        .pop       (beat_pop[slot]),
+        .head_data (beat_heads[slot*BEAT_BITS +: BEAT_BITS]),
+        .empty     (beat_empty[slot]),
+        .full      (),
+        .count     ()
+      );
+
+      fifo_sync #(
+        .WIDTH      (START_BITS),
+        .DEPTH      (2),
+        .COUNT_BITS (2)
+      ) start_queue (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (start_here & (start_slot[0] == slot)),
+        .push_data (start_word),
+        .pop       (start_pop[slot]),
+        .head_data (start_heads[slot*START_BITS +: START_BITS]),
+        .empty     (start_empty[slot]),
+        .full      (),
+        .count     ()
+      );
+
+      // HEAD AND TAIL CAPTURE
+      clock_gate head_gate (
+        .clk         (clk),
+        .enable      (head_enable),
+        .test_enable (test_enable),
+        .gated_clk   (head_clock)
+      );
+
+      clock_gate tail_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (test_enable),
+        .gated_clk   (tail_clock)
+      );
+
+      genvar position;
+      for (position = 0; position < 32; position = position + 1) begin : head_byte
+        reg [7:0] stored;
+
+        always @(posedge head_clock) begin
+          if (fetch_first) begin
+            stored <= (position == 0) ? fetch_byte : 8'd0;
+          end else if (head_count[slot] == position) begin
+            stored <= fetch_byte;
+          end
+        end
+
+        assign head[8*position +: 8] = stored;
+      end
+
+      always @(posedge tail_clock) begin
+        if (fetch_first) begin
+          tail <= {fetch_byte, 248'd0};
+        end else begin
+          tail <= {fetch_byte, tail[255:8]};
+        end
+      end
+
+      assign head_windows[256*slot +: 256] = head;
+      assign tail_windows[256*slot +: 256] = tail;
+    end
+  endgenerate
+
+  // FETCH STAGE
+  wire [BEAT_BITS-1:0]  turn_beat = beat_heads[phase*BEAT_BITS +: BEAT_BITS];
+  wire [START_BITS-1:0] turn_start = start_heads[phase*START_BITS +: START_BITS];
+  wire [3:0]            turn_index = beat_index[phase];
+  wire [1:0]            turn_state = slot_state[phase];
+
+  wire [7:0] turn_byte = turn_beat[8*turn_index +: 8];
+  wire       beat_end = ({1'b0, turn_index} == turn_beat[132:128] - 5'd1);
+  wire       job_end = beat_end & turn_beat[134];
+  wire       job_can_start = (turn_state == SLOT_IDLE) & ~start_empty[phase] & turn_beat[133] & (turn_index == 4'd0);
+
+  reg  [3:0] event_reserved;
+  wire       event_room = (event_reserved != EVENT_DEPTH);
+  wire       issue_byte = ~rule_request & ~beat_empty[phase] & event_room & ((turn_state == SLOT_SCAN) | job_can_start);
+  wire       issue_first = issue_byte & (turn_state == SLOT_IDLE);
+  wire       issue_last = issue_byte & job_end;
+
+  assign beat_pop[0] = issue_byte & beat_end & ~phase;
+  assign beat_pop[1] = issue_byte & beat_end & phase;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= issue_byte | rule_request;
+    end
+  end
+
+  always @(posedge clk) begin
+    fetch_slot <= phase;
+    fetch_rule_item <= rule_request;
+    fetch_first <= issue_first;
+    fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
+    fetch_rule_seq <= rule_request_seq;
+  end
+
+  // TABLE WRITE DECODE
+  wire       table_map_write = tbl_valid & (tbl_sel == 3'd0);
+  wire [3:0] table_bank_write;
+
+  assign table_bank_write[0] = tbl_valid & (tbl_sel == 3'd1);
+  assign table_bank_write[1] = tbl_valid & (tbl_sel == 3'd2);
+  assign table_bank_write[2] = tbl_valid & (tbl_sel == 3'd3);
+  assign table_bank_write[3] = tbl_valid & (tbl_sel == 3'd4);
+
+  // CLASS MAP ACCESS
+  wire        map_ce = fetch_valid | table_map_write;
+  wire [5:0]  map_lookup = fetch_rule_item ? fetch_byte[5:0] : fetch_byte[7:2];
+  wire [5:0]  map_addr = table_map_write ? tbl_row[5:0] : map_lookup;
+  wire [20:0] map_rdata;
+
+  sram_64x21 class_map (
+    .clk            (clk),
+    .ce             (map_ce),
+    .we             (table_map_write),
+    .addr           (map_addr),
+    .wdata          (tbl_data[20:0]),
+    .rdata          (map_rdata),
+    .bist_mode      (bist_mode),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_check     (bist_check),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail[4]),
+    .bist_fail_addr (bist_fail_addr[39:32])
+  );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      map_valid <= 1'b0;
+    end else begin
+      map_valid <= fetch_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    map_slot <= fetch_slot;
+    map_rule_item <= fetch_rule_item;
+    map_column <= fetch_byte[1:0];
+    map_rule <= fetch_byte[5:0];
+    map_rule_seq <= fetch_rule_seq;
+  end
+
+  // CLASS SELECT
+  wire [3:0] map_class = map_rdata[4*map_column +: 4];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      class_valid <= 1'b0;
+      length_valid <= 1'b0;
+    end else begin
+      class_valid <= map_valid & ~map_rule_item;
+      length_valid <= map_valid & map_rule_item;
+    end
+  end
+
+  always @(posedge clk) begin
+    class_slot <= map_slot;
+    byte_class <= map_class;
+    length_slot <= map_slot;
+    length_rule <= map_rule;
+    length_seq <= map_rule_seq;
+    length_value <= map_rdata[20:16];
+  end
+
+  // TRANSITION ACCESS
+  wire [8:0]   address_state = dfa_state[class_slot];
+  wire [1:0]   address_bank = {address_state[0], byte_class[3]};
+  wire         table_bank_any = |table_bank_write;
+  wire [7:0]   bank_addr = table_bank_any ? tbl_row : address_state[8:1];
+  wire [511:0] bank_rdata;
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : transition_bank
+      wire bank_ce = (class_valid & (address_bank == bank)) | table_bank_write[bank];
+
+      sram_256x128 memory (
+        .clk            (clk),
+        .ce             (bank_ce),
+        .we             (table_bank_write[bank]),
+        .addr           (bank_addr),
+        .wdata          (tbl_data),
+        .rdata          (bank_rdata[128*bank +: 128]),
+        .bist_mode      (bist_mode),
+        .bist_ce        (bist_ce),
+        .bist_we        (bist_we),
+        .bist_addr      (bist_addr),
+        .bist_data      (bist_data),
+        .bist_check     (bist_check),
+        .bist_expect    (bist_expect),
+        .bist_clear     (bist_clear),
+        .bist_fail      (bist_fail[bank]),
+        .bist_fail_addr (bist_fail_addr[8*bank +: 8])
+      );
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      bank_valid <= 1'b0;
+    end else begin
+      bank_valid <= class_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    bank_slot <= class_slot;
+    bank_select <= address_bank;
+    entry_select <= byte_class[2:0];
+  end
+
+  // ENTRY AND BANK SELECT
+  // Each bank picks its entry first so that the 8:1 select sits next to its macro.
+  wire [63:0] bank_entries;
+
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : entry_mux
+      wire [127:0] word = bank_rdata[128*bank +: 128];
+
+      assign bank_entries[16*bank +: 16] = word[16*entry_select +: 16];
+    end
+  endgenerate
+
+  wire [15:0] entry = bank_entries[16*bank_select +: 16];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      match_valid <= 1'b0;
+    end else begin
+      match_valid <= bank_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    match_slot <= bank_slot;
+    match_hit <= entry[6];
+    match_rule <= entry[5:0];
+  end
+
+  // MATCH STAGE
+  wire [31:0] match_seq = scan_seq[match_slot];
+  wire        match_rescan = job_rescan[match_slot];
+  wire        plain_event = match_valid & match_hit & ~match_rescan;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rule_request <= 1'b0;
+    end else begin
+      rule_request <= match_valid & match_hit & match_rescan;
+    end
+  end
+
+  always @(posedge clk) begin
+    rule_request_id <= match_rule;
+    rule_request_seq <= match_seq;
+  end
+
+  // EVENT QUEUE
+  // A plain match and a rule-length answer never meet in one cycle, because both
+  // come from the same slot and a slot runs one job at a time.
+  wire                  event_push = plain_event | length_valid;
+  wire                  event_slot = length_valid ? length_slot : match_slot;
+  wire [5:0]            event_rule = length_valid ? length_rule : match_rule;
+  wire [31:0]           event_seq = length_valid ? length_seq : match_seq;
+  wire [4:0]            event_length = length_valid ? length_value : 5'd0;
+  wire [EVENT_BITS-1:0] event_word = {event_length, job_boundary[event_slot], length_valid, event_seq, job_ctx[event_slot], event_rule};
+  wire [EVENT_BITS-1:0] event_head;
+  wire                  event_empty;
+  wire                  event_pop = ev_ready & ~event_empty;
+
+  fifo_sync #(
+    .WIDTH      (EVENT_BITS),
+    .DEPTH      (8),
+    .COUNT_BITS (4)
+  ) event_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (event_push),
+    .push_data (event_word),
+    .pop       (event_pop),
+    .head_data (event_head),
+    .empty     (event_empty),
+    .full      (),
+    .count     ()
+  );
+
+  assign ev_valid = ~event_empty;
   assign ev_type = 2'd0;
-  assign ev_rule = 6'd0;
-  assign ev_ctx = 8'd0;
-  assign ev_seq = 32'd0;
-  assign ev_rescan = 1'b0;
-  assign ev_boundary = 32'd0;
-  assign ev_rule_len = 5'd0;
-  assign idle = 1'b1;
-  assign bist_fail = 5'd0;
-  assign bist_fail_addr = 40'd0;
+  assign ev_rule = event_head[5:0];
+  assign ev_ctx = event_head[13:6];
+  assign ev_seq = event_head[45:14];
+  assign ev_rescan = event_head[46];
+  assign ev_boundary = event_head[78:47];
+  assign ev_rule_len = event_head[83:79];
+
+  // EVENT RESERVATION
+  // Every byte reserves an event entry when it is fetched and returns it once it is known
+  // not to match, so the queue cannot overflow with bytes in flight.
+  wire       release_unmatched = match_valid & ~match_hit;
+  wire [3:0] reserved_after_issue = event_reserved + {3'd0, issue_byte};
+  wire [1:0] released = {1'b0, release_unmatched} + {1'b0, event_pop};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      event_reserved <= 4'd0;
+    end else begin
+      event_reserved <= reserved_after_issue - {2'd0, released};
+    end
+  end
+
+  // SLOT SEQUENCING
+  wire [1:0] slot_busy;
+  reg        report_active;
+  reg        report_slot;
+  reg        report_window;
+  reg [1:0]  report_part;
+
+  assign slot_busy[0] = (fetch_valid & ~fetch_slot) | (map_valid & ~map_slot) | (class_valid & ~class_slot) | (bank_valid & ~bank_slot) | (match_valid & ~match_slot) | (rule_request & ~phase) | (length_valid & ~length_slot);
+  assign slot_busy[1] = (fetch_valid & fetch_slot) | (map_valid & map_slot) | (class_valid & class_slot) | (bank_valid & bank_slot) | (match_valid & match_slot) | (rule_request & phase) | (length_valid & length_slot);
+
+  wire end_taken = end_valid & end_ready;
+
+  assign start_pop[0] = end_taken & ~report_slot;
+  assign start_pop[1] = end_taken & report_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slot_state[0] <= SLOT_IDLE;
+      slot_state[1] <= SLOT_IDLE;
+      beat_index[0] <= 4'd0;
+      beat_index[1] <= 4'd0;
+      head_count[0] <= 6'd0;
+      head_count[1] <= 6'd0;
+    end else begin
+      if (issue_byte) begin
+        beat_index[phase] <= beat_end ? 4'd0 : turn_index + 4'd1;
+      end
+
+      if (issue_last) begin
+        slot_state[phase] <= SLOT_DRAIN;
+      end else if (issue_first) begin
+        slot_state[phase] <= SLOT_SCAN;
+      end
+
+      if ((slot_state[0] == SLOT_DRAIN) & ~slot_busy[0]) begin
+        slot_state[0] <= SLOT_DONE;
+      end
+      if ((slot_state[1] == SLOT_DRAIN) & ~slot_busy[1]) begin
+        slot_state[1] <= SLOT_DONE;
+      end
+
+      if (end_taken) begin
+        slot_state[report_slot] <= SLOT_IDLE;
+      end
+
+      if (fetch_valid & ~fetch_rule_item) begin
+        head_count[fetch_slot] <= fetch_first ? 6'd1 : head_count[fetch_slot] + {5'd0, ~head_count[fetch_slot][5]};
+      end
+    end
+  end
+
+  // JOB REGISTERS
+  always @(posedge clk) begin
+    if (rst) begin
+      dfa_state[0] <= 9'd0;
+      dfa_state[1] <= 9'd0;
+    end else begin
+      if (bank_valid) begin
+        dfa_state[bank_slot] <= entry[15:7];
+      end
+      if (issue_first) begin
+        dfa_state[phase] <= turn_start[8:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (match_valid) begin
+      scan_seq[match_slot] <= match_seq + 32'd1;
+    end
+    if (issue_first) begin
+      scan_seq[phase] <= turn_beat[174:143];
+      job_ctx[phase] <= turn_beat[142:135];
+      job_rescan[phase] <= turn_beat[175];
+      job_boundary[phase] <= turn_beat[207:176];
+    end
+  end
+
+  // REPORT PORT
+  // One slot at a time owns the window and end ports, from its first window part to its end report.
+  wire [START_BITS-1:0] report_start = start_heads[report_slot*START_BITS +: START_BITS];
+  wire                  report_tail = report_start[10];
+  wire [1:0]            slot_done = {slot_state[1] == SLOT_DONE, slot_state[0] == SLOT_DONE};
+  wire                  report_choice = slot_done[phase] ? phase : ~phase;
+  wire [START_BITS-1:0] choice_start = start_heads[report_choice*START_BITS +: START_BITS];
+  wire                  window_taken = win_valid & win_ready;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      report_active <= 1'b0;
+      report_window <= 1'b0;
+    end else if (~report_active) begin
+      if (|slot_done) begin
+        report_active <= 1'b1;
+        report_window <= choice_start[9] | choice_start[10];
+      end
+    end else if (window_taken) begin
+      if ((report_part == 2'd1) & ~report_tail) begin
+        report_window <= 1'b0;
+      end
+      if (report_part == 2'd3) begin
+        report_window <= 1'b0;
+      end
+    end else if (end_taken) begin
+      report_active <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~report_active) begin
+      report_slot <= report_choice;
+      report_part <= choice_start[9] ? 2'd0 : 2'd2;
+    end else if (window_taken) begin
+      report_part <= (report_part == 2'd1) ? 2'd2 : report_part + 2'd1;
+    end
+  end
+
+  wire [511:0] report_windows = {tail_windows[256*report_slot +: 256], head_windows[256*report_slot +: 256]};
+
+  assign win_valid = report_active & report_window;
+  assign win_node = report_start[18:11];
+  assign win_part = report_part;
+  assign win_data = report_windows[128*report_part +: 128];
+
+  assign end_valid = report_active & ~report_window;
+  assign end_slot = {ENGINE_INDEX, report_slot};
+  assign end_ctx = job_ctx[report_slot];
+  assign end_state = dfa_state[report_slot];
+  assign end_seq = scan_seq[report_slot];
+  assign end_rescan = job_rescan[report_slot];
+
+  // CREDITS
+  reg [1:0] beat_credit_pulse;
+  reg [1:0] job_credit_pulse;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat_credit_pulse <= 2'b00;
+      job_credit_pulse <= 2'b00;
+    end else begin
+      beat_credit_pulse <= beat_pop;
+      job_credit_pulse <= start_pop;
+    end
+  end
+
+  assign beat_credit = beat_credit_pulse;
+  assign job_credit = job_credit_pulse;
+
+  assign idle = (&beat_empty) & (&start_empty) & event_empty & (slot_state[0] == SLOT_IDLE) & (slot_state[1] == SLOT_IDLE);
 
 endmodule
