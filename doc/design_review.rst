@@ -1,0 +1,146 @@
+Design review
+=============
+
+The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
+
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S10 from writing the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 35 17
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - high
+     - Context 3 is in order up to byte 999 in slot 5. A piece of bytes 1100 to 1227 is sent to slot 5 because of its context and overwrites the live state. The filler then continues from the piece's end state, and a match across 999/1000 is lost or invented.
+     - The list head alone keeps the in-order state between segments, and the tracker sends every job its start by message. A piece always starts from state 0, and every list-head write passes through the tracker pipeline in segment order.
+     - ``ooo_joints``, message model
+   * - D2
+     - high
+     - Fifteen contexts each open a multi-beat segment with beats interleaved. The fifteenth first beat finds no slot, every other beat queues behind it, and ``seg_ready`` never rises again.
+     - At most 14 segments are open. A fifteenth first beat is dropped with the rest of its segment and an error event, and a slot is free once its segment's last beat is in.
+     - ``limits``
+   * - D3
+     - high
+     - With two-beat slot FIFOs, a 128-cycle rescan in a slot whose segment keeps arriving blocks the input within about 32 cycles, and random beat order gives about 3.3 bytes per cycle.
+     - The source order for the rate targets is stated. Slots hold six beats, derived from the rescan pause. Whole segments back to back have a stated lower rate.
+     - ``workload``, ``limits``
+   * - D4
+     - high
+     - A close frees node 40 while a queued boundary job still names it. Another context's piece takes node 40, the job joins two unrelated streams, and it then frees node 40 a second time.
+     - A node is held while a queued or running job names it. A close frees only unheld nodes, and jobs free the rest.
+     - ``ooo_joints``, message model
+   * - D5
+     - high
+     - After a gap closes, the right end of the last contiguous piece is either rescanned twice or never closes. At one boundary per 512 bytes the free nodes run out in about 20,000 cycles, and a close reports the stream's end as not inspected.
+     - Continuation covers that right end, the end of a stream is never a boundary, and a node is freed once no job holds it and none of its boundaries can close.
+     - ``ooo_joints`` (``NODES_USED`` back to 0, no repeated event), ``workload``
+   * - D6
+     - high
+     - After a core reset the list heads still point at nodes that the new free list gives to other contexts. At power-up the first lookup reads unknown data. After a table load, saved states are numbers of the old DFA.
+     - After core reset, BIST and every load complete, the tracker writes all 256 list heads and rebuilds the free list while ``seg_ready`` stays low, and every context is degraded.
+     - ``resets``, ``tables``, four-state simulation after reset
+   * - D7
+     - high
+     - A piece finds no free node and is scanned without one. The filler cannot reach the next stored piece, the in-order state goes wrong, the stored node leaks until close and its boundary is reported twice.
+     - The context enters degraded mode. Its open boundaries are reported once, its nodes are released, and later segments start from state 0 with their left end reported until the next open segment.
+     - ``limits``
+   * - D8
+     - medium
+     - ``core_rst_n`` falls 300 ps before an edge with ``seg_valid`` and ``seg_ready`` high. A synchronously reset ``seg_ready`` is still high at that edge, so the source counts a beat that the slice loses. ``evt_valid`` does the same.
+     - ``seg_ready`` and ``evt_valid`` are gated after their registers by the asynchronously asserted reset, under a written constraint.
+     - ``resets``
+   * - D9
+     - medium
+     - Eight engines need 47 macros and nine pairs a row, 403 um of row against an outline about 390 um wide, while six engines give at most 6 bytes per cycle. Choosing the engine count nearest 85,000 cells would pick eight.
+     - ``ENGINES`` stays 7. If the first synthesis is off 85,000, the planned cell count is corrected instead.
+     - first synthesis record
+   * - R1
+     - high
+     - Thirteen slots hold other contexts' segments. Context 5's in-order segment has just ended in slot A, and its next segment is a piece. Slot A is the only free slot but is barred to pieces of that context, so the input hangs. An in-order segment sent to another slot could also read the list head before its predecessor has written it.
+     - Any segment may take any free slot, and the run slot is only preferred when free. An in-order segment whose predecessor is still scanning waits for that predecessor's end state, in whichever slot it runs.
+     - ``ooo_joints``, ``workload``
+   * - R2
+     - high
+     - A table load or core reset sweeps the list heads while context 5 is half way through a pattern. Its next in-order segment starts from the cleared state and nothing is reported. A segment still open at the load either blocks the load (if quiesced means empty slots) or resumes with an old state number.
+     - Quiesced means no unscanned byte and no queued or running job, so open segments do not block a load. After a sweep, every continuing stream, including the rest of an open segment, starts from state 0 and reports its left end as not inspected.
+     - ``resets`` (stream cut by a core reset), ``tables``
+   * - R3
+     - high
+     - A ring reset in the middle of a table load returns the quiesce bit to its running value, and traffic is scanned with half old and half new tables. At power-up, ``seg_ready`` rises after the sweep with tables that were never written.
+     - ``tables_valid`` on ``core_clk`` gates ``seg_ready``. Core reset, BIST and the first table write clear it, load complete sets it, and a ring reset leaves it alone.
+     - ``resets`` (ring reset during a load)
+   * - R4
+     - medium
+     - In scan capture ``test_mode`` is 1 and ``scan_en`` 0, and both domains run on ``core_clk``. The modes hold ``scan_en`` by case analysis and treat the domains as asynchronous, so no mode checks hold on the paths from ring to core registers.
+     - In ``shift``, ``scan_en`` is not held by case analysis and both domains are timed as one on ``core_clk``, so capture paths get setup and hold checks.
+     - sign-off timing in ``shift``
+   * - R5
+     - medium
+     - A stream opens with bytes 0 to 9, a piece brings 20 to 99 and then bytes 10 to 19 arrive. The run reaches the piece with 20 bytes captured, the full window holds 12 stale bytes, and a 24-byte pattern over them is reported as a boundary match.
+     - The head-only job, from the left side's end state, is used whenever the left job scanned fewer than 31 bytes, however it started.
+     - ``ooo_joints`` (short run at a stream's start)
+   * - M1
+     - high
+     - A stream's close fills its last gap while one of its pieces is still in a slot. The context is released when the close ends, and the piece's end report then reaches a released context, so its joint is lost.
+     - A context is released only when every segment dispatched before the close has reported its end and every job that can still be created is queued.
+     - ``ooo_joints`` (close with a long piece still scanning), message model
+   * - M2
+     - high
+     - Two requests of one context follow each other in the tracker pipeline. The second reads the list head before the first has written it and overwrites the first update.
+     - The word in the write stage is forwarded to the request in the modify stage when the contexts match. A read waits for a cycle without a write, since the macros are single-port.
+     - ``ooo_joints``, ``workload`` (back-to-back segments of one context), pipeline model
+   * - S1
+     - high
+     - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job.
+     - ``workload``
+   * - S2
+     - medium
+     - With all 14 reserved nodes held by queued boundary jobs, an in-order segment that reaches a piece finds no node for its tail and, under a plain node rule, would degrade its context.
+     - The segment waits at the dispatcher until a boundary job frees a reserved node, which happens within about one job's time because boundary jobs take slots first.
+     - ``ooo_joints``
+   * - S3
+     - medium
+     - A table load finds pieces stored. Their end states belong to the old DFA, and an in-order segment that follows a forgotten piece would continue a wrong state without a report.
+     - The load sweep reports every stored piece's open left boundary and degrades every context.
+     - ``tables``
+   * - S4
+     - medium
+     - A core reset or a BIST session loses the stored pieces. Their boundaries cannot be reported because the node RAM is not trusted afterwards.
+     - None in the slice. The limit is stated, and the source is asked to reopen every stream that had out-of-order segments outstanding.
+     - ``resets``
+   * - S5
+     - medium
+     - A ring reset ends a command whose acknowledge is still high in the core. The next request rises at once and is taken for the old one's acknowledge.
+     - The ring raises a request only while the core's acknowledge is low.
+     - ``resets``
+   * - S6
+     - medium
+     - BIST ends while ``mbist_mode`` is still high. A sweep started then writes the list heads through the BIST side of their collar, and they stay unswept.
+     - The sweep after BIST starts once ``mbist_mode`` is low.
+     - ``mbist``
+   * - S7
+     - low
+     - Software sets or clears quiesce with a read-modify-write of ``CONTROL`` while ``tables_valid`` is 1. Each such write would count as load complete, start a sweep and degrade every context.
+     - Load complete is taken only while ``tables_valid`` is 0, and writing 0 to it has no effect.
+     - ``tables``
+   * - S8
+     - low
+     - A first beat arrives for a context whose segment is still open. Beats carry only their context, so the slice cannot tell which later beats belong to which segment.
+     - The new first beat alone is dropped with an error event. Later beats go to the open segment, which ends early with a second error event if their last flag comes first.
+     - ``limits``
+   * - S9
+     - low
+     - At one byte of a boundary's right head, a non-crossing pattern with a lower rule ID ends at the same byte as a crossing one. The DFA entry holds one rule ID, so the boundary job sees the non-crossing pattern and drops it, and the crossing match is not reported.
+     - None. One rule per byte is the table format. A rule set that cannot accept this can number its longer patterns first. The reference model follows the same rule.
+     - ``ooo_joints``
+   * - S10
+     - low
+     - At 7 bytes per cycle, segments averaging under 28 bytes make more than one tracker request every two cycles, and the input slows.
+     - None. The rate targets assume reassembled traffic, whose segments are far longer, and the lower rate is stated.
+     - not covered by a run
