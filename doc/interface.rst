@@ -271,12 +271,12 @@ The rate targets hold for this source order: 14 segments open, one beat of each 
    * - one boundary closing per 512 bytes
      - at least 6.0
 
-Other orders are scanned correctly at a lower rate. For whole segments sent back to back (every beat of one segment before the first beat of the next), each at least 512 bytes long, the slice takes at least 0.45 bytes per cycle, measured the same way over at least 8,000 cycles. That is one slot's rate (16 bytes every 32 cycles) less the turn between jobs.
+Other orders are scanned correctly at a lower rate. For whole segments sent back to back (every beat of one segment before the first beat of the next), each at least 512 bytes long, the slice takes at least 0.45 bytes per cycle, counted at the segment input over at least 8,000 cycles from the first segment's first transfer. That is one slot's rate (16 bytes every 32 cycles) less the turn between jobs.
 
 Rule-breaking input
 ~~~~~~~~~~~~~~~~~~~
 
-A first beat is checked, and the remaining beats of a segment are matched to it by their context alone. When a dropped first beat has its last flag at 0, its context discards. A context that is discarding drops its non-first beats without further events until a beat with the last flag set, which is dropped too. A first beat for a discarding context ends the discarding and is handled as usual. ``seg_ready`` never drops because of a rule-breaking beat.
+Every first beat is checked, and the remaining beats of a segment are matched to it by their context alone. When a dropped first beat has its last flag at 0, its context discards. A context that is discarding drops its non-first beats without further events until a beat with the last flag set, which is dropped too. A first beat for a discarding context ends the discarding and is handled as usual. ``seg_ready`` never drops because of a rule-breaking beat.
 
 .. list-table::
    :header-rows: 1
