@@ -67,19 +67,19 @@ def decode_event(word):
     return Event(type=(word >> 62) & 3, rule=(word >> 56) & 0x3F, ctx=(word >> 48) & 0xFF, seq=word & SEQ_MASK)
 
 
+def beat_count(length):
+    return max(1, -(-length // BEAT_BYTES))
+
+
 def segment_beats(ctx, seq, payload, kind):
     payload = bytes(payload)
-    count = max(1, -(-len(payload) // BEAT_BYTES))
+    count = beat_count(len(payload))
     beats = []
     for index in range(count):
         chunk = payload[index * BEAT_BYTES:(index + 1) * BEAT_BYTES]
         side = make_side(ctx, seq, len(payload), kind, index == 0, index == count - 1)
         beats.append((side, int.from_bytes(chunk, "little")))
     return beats
-
-
-def beat_count(length):
-    return max(1, -(-length // BEAT_BYTES))
 
 
 def ahead(seq, reference):

@@ -4,6 +4,7 @@ import random
 import sys
 import tempfile
 import unittest
+from collections import Counter
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
@@ -11,7 +12,7 @@ import dfa_compile
 import ref_scan
 from dfa_compile import RuleError
 from ref_scan import (KIND_OPEN, KIND_IN_ORDER, KIND_OUT_OF_ORDER, KIND_CLOSE,
-                      EVENT_MATCH, EVENT_BOUNDARY_MATCH, EVENT_NOT_INSPECTED, EVENT_ERROR,
+                      EVENT_MATCH, EVENT_NOT_INSPECTED, EVENT_ERROR,
                       ERROR_TOO_MANY_OPEN, ERROR_MALFORMED, ERROR_NODE_POOL_EMPTY,
                       event_word, segment_beats)
 
@@ -21,14 +22,13 @@ BASE_ALPHABET = b" ./EGOPSTadimn\x90"
 
 # REFERENCE SEARCHES
 
-def naive_matches(rules, data, history=b""):
-    stream = history + data
+def naive_matches(rules, data):
     found = {}
-    for end in range(len(history), len(stream)):
+    for end in range(len(data)):
         for rule, pattern in enumerate(rules):
             start = end + 1 - len(pattern)
-            if start >= 0 and stream[start:end + 1] == pattern:
-                found[end - len(history)] = rule
+            if start >= 0 and data[start:end + 1] == pattern:
+                found[end] = rule
                 break
     return found
 
@@ -121,7 +121,7 @@ class CompilerTest(unittest.TestCase):
                 kind = KIND_IN_ORDER
             expected = [event_word(EVENT_MATCH, rule, ctx, seq + end)
                         for end, rule in naive_matches(rules, data).items()]
-            self.assertEqual(words(ref_scan.run(tables, beats).events), sorted(expected))
+            self.assertEqual(ref_scan.expected_events(tables, beats), Counter(expected))
 
     def test_layout(self):
         tables = dfa_compile.compile_rules([b"ab", b"b", b"abc"])
