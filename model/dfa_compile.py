@@ -57,8 +57,13 @@ def parse_rules(text):
 
 
 def read_rules(path):
-    with open(path, encoding="ascii") as handle:
-        return parse_rules(handle.read())
+    with open(path, "rb") as handle:
+        raw = handle.read()
+    try:
+        text = raw.decode("ascii")
+    except UnicodeDecodeError as error:
+        raise RuleError(f"byte {error.start}: rule files are ASCII, write other bytes as escapes or hex")
+    return parse_rules(text)
 
 
 # COMPILED TABLES
