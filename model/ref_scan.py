@@ -125,6 +125,7 @@ class Scanner:
         self.max_open = max_open
         self.piece_nodes = piece_nodes
         self.events = []
+        self.jobs = []              # (ctx, boundary seq) of every boundary job
         self.counts = Counter()
         self.contexts = {}          # a context without an entry is degraded
         self.open = {}
@@ -149,6 +150,7 @@ class Scanner:
     # start left of the boundary are kept, which is what the joined window gives.
     def _rescan(self, ctx, left_state, piece):
         self.counts["rescans"] += 1
+        self.jobs.append((ctx, piece.start))
         state = left_state
         for offset, value in enumerate(piece.head):
             state, rule = self.tables.step(state, value)

@@ -466,5 +466,50 @@ class CoverageTest(unittest.TestCase):
                          + sum(1 for c in scanner.contexts.values() if c.tail is not None and c.tail.held))
 
 
+    # With a pool of 16 nodes about half of the streams degrade. A match may then be lost
+    # only where it crosses a boundary reported as not inspected, and no
+    # boundary is both rescanned and reported.
+    def test_random_streams_with_small_pool(self):
+        rng = random.Random(9)
+        rules = dfa_compile.read_rules(BASE_RULES)
+        tables = base_tables()
+        streams, truth = [], {}
+        for ctx in range(40):
+            data = planted_stream(rng, rules, BASE_ALPHABET, rng.randint(300, 900))
+            seq = rng.randrange(1 << 32)
+            segments, _ = cut_stream(rng, ctx, data, seq)
+            streams.append(segments)
+            truth[ctx] = {(seq + end) & 0xFFFFFFFF: rule for end, rule in naive_matches(rules, data).items()}
+
+        scanner = ref_scan.Scanner(tables, piece_nodes=16)
+        for beat in interleave(rng, streams):
+            scanner.beat(*beat)
+            held = sum(piece.held for c in scanner.contexts.values() for piece in c.pieces.values())
+            held += sum(1 for c in scanner.contexts.values() if c.tail is not None and c.tail.held)
+            held += sum(segment.node for segment in scanner.open.values())
+            self.assertEqual(scanner.nodes_used, held)
+            self.assertLessEqual(scanner.nodes_used, 16)
+        self.assertGreater(scanner.counts["errors"], 5)
+        self.assertGreater(scanner.counts["not_inspected"], 20)
+        self.assertGreater(scanner.counts["boundary_matches"], 5)
+
+        for ctx, ideal in truth.items():
+            events = [event for event in map(ref_scan.decode_event, scanner.events) if event.ctx == ctx]
+            reported = {(event.seq, event.rule) for event in events if event.type in (0, 1)}
+            boundary = [(event.seq, event.rule) for event in events if event.type == 1]
+            skipped = [event.seq for event in events if event.type == 2]
+            jobs = [seq for job_ctx, seq in scanner.jobs if job_ctx == ctx]
+            self.assertEqual(len(skipped), len(set(skipped)), f"context {ctx}: boundary reported twice")
+            self.assertEqual(len(jobs), len(set(jobs)), f"context {ctx}: boundary rescanned twice")
+            self.assertFalse(set(jobs) & set(skipped), f"context {ctx}: boundary rescanned and reported")
+            self.assertTrue(set(boundary) <= set(ideal.items()), f"context {ctx}: false boundary match")
+            for end, rule in ideal.items():
+                if (end, rule) in reported:
+                    continue
+                start = end + 1 - len(rules[rule])
+                crossed = any(0 < ref_scan.ahead(boundary_seq, start) <= end - start for boundary_seq in skipped)
+                self.assertTrue(crossed, f"context {ctx}: match at {end:#x} lost without a report")
+
+
 if __name__ == "__main__":
     unittest.main()
