@@ -267,8 +267,8 @@ class Scanner:
 
         context = self.contexts.get(ctx)
         if context is None:
-            pass
-        elif fields.kind != KIND_OUT_OF_ORDER:
+            return segment
+        if fields.kind != KIND_OUT_OF_ORDER:
             self._free_tail(context)
         elif self.nodes_used >= self.piece_nodes:
             self._emit(EVENT_ERROR, ERROR_NODE_POOL_EMPTY, ctx, fields.seq)
@@ -300,7 +300,6 @@ class Scanner:
         fields = decode_side(side)
         ctx = fields.ctx
 
-        # Non-first beats follow their context's open segment, whatever their other fields say.
         if fields.first:
             self.discarding.discard(ctx)
             if ctx in self.open:
@@ -318,6 +317,7 @@ class Scanner:
                 return self.events[mark:]
             segment = self._admit(ctx, fields)
 
+        # Non-first beats follow their context's open segment, whatever their other fields say
         elif ctx in self.open:
             segment = self.open[ctx]
 
