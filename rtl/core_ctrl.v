@@ -89,7 +89,7 @@ module core_ctrl #(
   wire bist_all_pass = &mbist_pass;
   wire in_bist = mbist_mode | session_active;
   wire input_closed = control_quiesce | ~tables_valid;
-  wire quiesced = slice_idle & input_closed;
+  wire quiesced = slice_idle & input_closed & ~initializing;
 
   // COMMAND SEQUENCE
   reg        executing;
@@ -202,14 +202,14 @@ module core_ctrl #(
         if (bist_any_busy) begin
           session_started <= 1'b1;
         end
-        if (session_end) begin
+        if (session_end | ~mbist_mode) begin
           session_active <= 1'b0;
         end
       end
 
       // The list heads only take the sweep once they are back on the
       // functional side of their collar, so it waits for mbist_mode low.
-      if (session_end) begin
+      if (session_end | (session_active & ~mbist_mode)) begin
         sweep_pending <= 1'b1;
       end else if (~mbist_mode) begin
         sweep_pending <= 1'b0;

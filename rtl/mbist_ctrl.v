@@ -4,6 +4,7 @@ module mbist_ctrl #(
 ) (
   input                     clk,
   input                     rst,
+  input                     enable,
   input                     start,
 
   // MEMORY COLLARS
@@ -65,6 +66,9 @@ module mbist_ctrl #(
       element <= 3'd0;
       address <= 8'd0;
       second_op <= 1'b0;
+    end else if (~enable) begin
+      busy <= 1'b0;
+      draining <= 1'b0;
     end else if (start_seen & ~busy) begin
       busy <= 1'b1;
       done <= 1'b0;
