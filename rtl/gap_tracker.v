@@ -81,34 +81,1485 @@ module gap_tracker #(
   output     [55:0]            bist_fail_addr
 );
 
-  assign initializing = 0;
-  assign idle = 0;
-  assign rescan_entries = 0;
-  assign nodes_used = 0;
-  assign job_ready = 0;
-  assign release_valid = 0;
-  assign release_count = 0;
-  assign rsc_valid = 0;
-  assign rsc_data = 0;
-  assign rsc_first = 0;
-  assign rsc_last = 0;
-  assign rsc_ctx = 0;
-  assign rsc_seq = 0;
-  assign rsc_boundary = 0;
-  assign start_valid = 0;
-  assign start_slot = 0;
-  assign start_state = 0;
-  assign start_head_write = 0;
-  assign start_tail_write = 0;
-  assign start_node = 0;
-  assign end_ready = 0;
-  assign win_ready = 0;
-  assign ev_valid = 0;
-  assign ev_type = 0;
-  assign ev_rule = 0;
-  assign ev_ctx = 0;
-  assign ev_seq = 0;
-  assign bist_fail = 0;
-  assign bist_fail_addr = 0;
+  localparam SLOTS = 2 * ENGINES;
+  localparam KIND_OPEN = 2'd0;
+  localparam KIND_PIECE = 2'd2;
+  localparam KIND_CLOSE = 2'd3;
+  localparam EVENT_NOT_INSPECTED = 2'd2;
+  localparam EVENT_ERROR = 2'd3;
+  localparam ERROR_NODE_POOL_EMPTY = 6'd3;
+
+  // List-head word fields
+  localparam LH_VALID = 0;
+  localparam LH_PENDING = 1;
+  localparam LH_LAST = 2;
+  localparam LH_STATE = 7;
+  localparam LH_FIRST_VALID = 16;
+  localparam LH_FIRST = 17;
+  localparam LH_CLOSING = 25;
+
+  // Node word fields
+  localparam ND_START = 0;
+  localparam ND_END = 32;
+  localparam ND_NEXT = 64;
+  localparam ND_NEXT_VALID = 72;
+  localparam ND_END_STATE = 73;
+  localparam ND_SCANNED = 82;
+  localparam ND_CTX = 83;
+  localparam ND_LEFT_OPEN = 91;
+  localparam ND_LEFT_READY = 92;
+  localparam ND_LEFT_STATE = 93;
+  localparam ND_JOB = 102;
+  localparam ND_FRONTIER = 107;
+
+  // FSM states
+  localparam S_IDLE = 5'd0;
+  localparam S_ANN_WAIT = 5'd1;
+  localparam S_ANN_DECIDE = 5'd2;
+  localparam S_INSERT_WAIT = 5'd3;
+  localparam S_INSERT_DECIDE = 5'd4;
+  localparam S_INSERT_WRITE = 5'd5;
+  localparam S_INSERT_LINK = 5'd6;
+  localparam S_END_WAIT = 5'd7;
+  localparam S_PIECE_DECIDE = 5'd8;
+  localparam S_RIGHT_WAIT = 5'd9;
+  localparam S_RIGHT_DECIDE = 5'd10;
+  localparam S_PIECE_WRITE = 5'd11;
+  localparam S_ORDER_DECIDE = 5'd12;
+  localparam S_ADVANCE_READ = 5'd13;
+  localparam S_ADVANCE_WAIT = 5'd14;
+  localparam S_ADVANCE_CHECK = 5'd15;
+  localparam S_ADVANCE_DONE = 5'd16;
+  localparam S_FINISH = 5'd17;
+  localparam S_RELEASE_READ = 5'd18;
+  localparam S_RELEASE_WAIT = 5'd19;
+  localparam S_RELEASE_CHECK = 5'd20;
+  localparam S_RELEASE_DONE = 5'd21;
+  localparam S_DEGRADE = 5'd22;
+  localparam S_SWEEP = 5'd23;
+  localparam S_SWEEP_WAIT = 5'd24;
+  localparam S_SWEEP_CHECK = 5'd25;
+  localparam S_SWEEP_DONE = 5'd26;
+  localparam S_RIGHT_WRITE = 5'd27;
+  localparam S_PENDING_WRITE = 5'd28;
+
+  // What follows a release walk
+  localparam AFTER_OPEN = 2'd0;
+  localparam AFTER_CLOSE = 2'd1;
+  localparam AFTER_DEGRADE = 2'd2;
+
+  genvar e;
+  integer i;
+
+  // ANNOUNCEMENT QUEUE
+  wire [63:0] announce_word;
+  wire        announce_empty;
+  wire [2:0]  announce_count;
+  wire        announce_full;
+  wire        announce_pop;
+
+  fifo_sync #(
+    .WIDTH      (64),
+    .DEPTH      (4),
+    .COUNT_BITS (3)
+  ) announce_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (job_valid),
+    .push_data ({1'b0, job_slot, job_entry, job_ctx, job_kind, job_seq, job_len}),
+    .pop       (announce_pop),
+    .head_data (announce_word),
+    .empty     (announce_empty),
+    .full      (announce_full),
+    .count     (announce_count)
+  );
+
+  assign job_ready = (announce_count <= 3'd2);
+
+  wire [15:0] head_len = announce_word[15:0];
+  wire [31:0] head_seq = announce_word[47:16];
+  wire [1:0]  head_kind = announce_word[49:48];
+  wire [7:0]  head_ctx = announce_word[57:50];
+  wire [4:0]  head_job = announce_word[62:58];
+
+  // MEMORIES
+  reg          head_ce;
+  reg          head_we;
+  reg  [7:0]   head_addr;
+  reg  [31:0]  head_wdata;
+  wire [31:0]  head_rdata;
+  reg          node_ce;
+  reg          node_we;
+  reg  [7:0]   node_addr;
+  reg  [127:0] node_wdata;
+  wire [127:0] node_rdata;
+  wire [3:0]   window_ce;
+  wire [3:0]   window_we;
+  wire [7:0]   window_addr [0:3];
+  wire [127:0] window_wdata;
+  wire [127:0] window_rdata [0:3];
+
+  sram_256x32 list_heads (
+    .clk            (clk),
+    .ce             (head_ce),
+    .we             (head_we),
+    .addr           (head_addr),
+    .wdata          (head_wdata),
+    .rdata          (head_rdata),
+    .bist_mode      (bist_mode),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_check     (bist_check),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail[0]),
+    .bist_fail_addr (bist_fail_addr[7:0])
+  );
+
+  sram_256x64 nodes_low (
+    .clk            (clk),
+    .ce             (node_ce),
+    .we             (node_we),
+    .addr           (node_addr),
+    .wdata          (node_wdata[63:0]),
+    .rdata          (node_rdata[63:0]),
+    .bist_mode      (bist_mode),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_check     (bist_check),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail[1]),
+    .bist_fail_addr (bist_fail_addr[15:8])
+  );
+
+  sram_256x64 nodes_high (
+    .clk            (clk),
+    .ce             (node_ce),
+    .we             (node_we),
+    .addr           (node_addr),
+    .wdata          (node_wdata[127:64]),
+    .rdata          (node_rdata[127:64]),
+    .bist_mode      (bist_mode),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_check     (bist_check),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail[2]),
+    .bist_fail_addr (bist_fail_addr[23:16])
+  );
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : window
+      sram_256x128 macro (
+        .clk            (clk),
+        .ce             (window_ce[e]),
+        .we             (window_we[e]),
+        .addr           (window_addr[e]),
+        .wdata          (window_wdata),
+        .rdata          (window_rdata[e]),
+        .bist_mode      (bist_mode),
+        .bist_ce        (bist_ce),
+        .bist_we        (bist_we),
+        .bist_addr      (bist_addr),
+        .bist_data      (bist_data),
+        .bist_check     (bist_check),
+        .bist_expect    (bist_expect),
+        .bist_clear     (bist_clear),
+        .bist_fail      (bist_fail[3 + e]),
+        .bist_fail_addr (bist_fail_addr[8*(3+e) +: 8])
+      );
+    end
+  endgenerate
+
+  // WINDOW WRITES
+  // The chosen write is registered once, which keeps the seven-way select
+  // away from the macro pins. A write goes ahead of a feeder read.
+  wire [ENGINES-1:0] window_grant;
+  reg                write_valid;
+  reg  [1:0]         write_part;
+  reg  [7:0]         write_node;
+  reg  [127:0]       write_data;
+  reg  [1:0]         granted_part;
+  reg  [7:0]         granted_node;
+  reg  [127:0]       granted_data;
+
+  round_robin_arbiter #(
+    .WIDTH (ENGINES)
+  ) window_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (win_valid),
+    .advance (1'b1),
+    .grant   (window_grant)
+  );
+
+  assign win_ready = window_grant;
+
+  always @(*) begin
+    granted_part = 2'd0;
+    granted_node = 8'd0;
+    granted_data = 128'd0;
+    for (i = 0; i < ENGINES; i = i + 1) begin
+      if (window_grant[i]) begin
+        granted_part = granted_part | win_part[2*i +: 2];
+        granted_node = granted_node | win_node[8*i +: 8];
+        granted_data = granted_data | win_data[128*i +: 128];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= |win_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_part <= granted_part;
+    write_node <= granted_node;
+    write_data <= granted_data;
+  end
+
+  // RESCAN QUEUE
+  reg         queue_push;
+  reg  [65:0] queue_word;
+  wire        queue_pop;
+  wire [65:0] queue_head;
+  wire        queue_empty;
+  wire [5:0]  queue_count;
+  wire [7:0]  search_node;
+  wire        search_hit;
+  wire        head_left_other;
+  wire        head_right_other;
+
+  rescan_queue #(
+    .DEPTH      (32),
+    .COUNT_BITS (6)
+  ) queue (
+    .clk              (clk),
+    .rst              (rst),
+    .push             (queue_push),
+    .push_data        (queue_word),
+    .pop              (queue_pop),
+    .head_data        (queue_head),
+    .empty            (queue_empty),
+    .count            (queue_count),
+    .search_node      (search_node),
+    .search_hit       (search_hit),
+    .head_left        (queue_head[15:8]),
+    .head_left_other  (head_left_other),
+    .head_right       (queue_head[7:0]),
+    .head_right_other (head_right_other)
+  );
+
+  wire [7:0]  queue_right = queue_head[7:0];
+  wire [7:0]  queue_left = queue_head[15:8];
+  wire        queue_full_window = queue_head[16];
+  wire [8:0]  queue_state = queue_head[25:17];
+  wire [31:0] queue_boundary = queue_head[57:26];
+  wire [7:0]  queue_ctx = queue_head[65:58];
+
+  // NODE FREE LIST
+  reg          alloc_general;
+  wire [7:0]   general_node;
+  wire         general_ok;
+  wire         alloc_reserved;
+  wire [7:0]   reserved_node;
+  wire         reserved_ok;
+  reg          fsm_free_valid;
+  reg  [7:0]   fsm_free_node;
+  wire         feeder_free_left;
+  wire         feeder_free_right;
+  reg          sweep_clear;
+  reg  [7:0]   probe_node;
+  wire         probe_used;
+
+  node_free_list #(
+    .GENERAL (242)
+  ) free_list (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (sweep_clear),
+    .alloc_general  (alloc_general),
+    .general_node   (general_node),
+    .general_ok     (general_ok),
+    .alloc_reserved (alloc_reserved),
+    .reserved_node  (reserved_node),
+    .reserved_ok    (reserved_ok),
+    .free_a_valid   (fsm_free_valid),
+    .free_a_node    (fsm_free_node),
+    .free_b_valid   (feeder_free_left),
+    .free_b_node    (queue_left),
+    .free_c_valid   (feeder_free_right),
+    .free_c_node    (queue_right),
+    .probe_node     (probe_node),
+    .probe_used     (probe_used),
+    .general_used   (nodes_used)
+  );
+
+  // Nodes taken out of their list while a queued job still reads their window
+  reg [255:0] retired;
+  reg         retire_valid;
+  reg [7:0]   retire_node;
+
+  // TRACKER EVENTS
+  reg         fsm_event;
+  reg [1:0]   fsm_event_type;
+  reg [5:0]   fsm_event_rule;
+  reg [7:0]   fsm_event_ctx;
+  reg [31:0]  fsm_event_seq;
+  wire        start_event;
+  wire [7:0]  start_event_ctx;
+  wire [31:0] start_event_seq;
+  wire        event_full;
+  wire        event_empty;
+  wire [47:0] event_word;
+  wire [2:0]  event_count;
+
+  fifo_sync #(
+    .WIDTH      (48),
+    .DEPTH      (4),
+    .COUNT_BITS (3)
+  ) event_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (fsm_event | start_event),
+    .push_data (fsm_event ? {fsm_event_type, fsm_event_rule, fsm_event_ctx, fsm_event_seq}
+                          : {EVENT_NOT_INSPECTED, 6'd0, start_event_ctx, start_event_seq}),
+    .pop       (ev_ready & ~event_empty),
+    .head_data (event_word),
+    .empty     (event_empty),
+    .full      (event_full),
+    .count     (event_count)
+  );
+
+  assign ev_valid = ~event_empty;
+  assign ev_type = event_word[47:46];
+  assign ev_rule = event_word[45:40];
+  assign ev_ctx = event_word[39:32];
+  assign ev_seq = event_word[31:0];
+
+  // JOB RECORDS
+  // One record per slot and job entry, indexed {slot, entry}.
+  reg [31:0] rec_valid;
+  reg [31:0] rec_ready;
+  reg [31:0] rec_sent;
+  reg [31:0] rec_waiting;
+  reg [31:0] rec_report;
+  reg [31:0] rec_stale;
+  reg [31:0] rec_rescan;
+  reg [31:0] rec_node_valid;
+  reg [31:0] rec_tail_valid;
+  reg [31:0] rec_long;
+  reg [7:0]  rec_ctx [0:31];
+  reg [1:0]  rec_kind [0:31];
+  reg [31:0] rec_seq [0:31];
+  reg [8:0]  rec_state [0:31];
+  reg [4:0]  rec_prev [0:31];
+  reg [7:0]  rec_node [0:31];
+  reg [7:0]  rec_tail [0:31];
+
+  // FSM REGISTERS
+  reg [4:0]   state;
+  reg [1:0]   after_release;
+  reg         sweep_pending;
+  reg         contents_lost;
+  reg [7:0]   sweep_index;
+  reg         prefer_end;
+  reg [7:0]   op_ctx;
+  reg [4:0]   op_job;
+  reg [1:0]   op_kind;
+  reg [31:0]  op_seq;
+  reg [15:0]  op_len;
+  reg [8:0]   op_state;
+  reg [31:0]  op_end;
+  reg         op_tail_valid;
+  reg         op_tail_used;
+  reg [7:0]   op_tail;
+  reg         op_long;
+  reg [7:0]   op_node;
+  reg [1:0]   op_need;
+  reg [1:0]   op_queued;
+  reg [4:0]   producer;
+  reg [31:0]  lh;
+  reg [127:0] cur;
+  reg [7:0]   cur_index;
+  reg         cur_valid;
+  reg [127:0] prev;
+  reg [7:0]   prev_index;
+  reg         prev_valid;
+  reg [7:0]   new_node;
+  reg [31:0]  frontier;
+  reg [8:0]   frontier_state;
+  reg         first_step;
+  reg         frontier_here;
+  reg         right_dirty;
+  reg         release_pulse;
+  reg [1:0]   release_amount;
+
+  // RECORD SEARCHES
+  reg  [7:0]  search_ctx;
+  reg  [31:0] ctx_others;
+  reg  [31:0] waiter_hit;
+  reg  [31:0] holder_hit;
+  reg  [31:0] restart_hit;
+  reg  [4:0]  waiter_job;
+
+  always @(*) begin
+    search_ctx = (state == S_IDLE) ? head_ctx : op_ctx;
+    waiter_job = 5'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      ctx_others[i] = rec_valid[i] & ~rec_rescan[i] & (rec_ctx[i] == search_ctx);
+      waiter_hit[i] = rec_valid[i] & rec_waiting[i] & (rec_prev[i] == producer);
+      holder_hit[i] = rec_valid[i] & rec_node_valid[i] & (rec_node[i] == cur_index);
+      restart_hit[i] = rec_valid[i] & rec_waiting[i] & (rec_ctx[i] == op_ctx);
+      if (waiter_hit[i]) begin
+        waiter_job = waiter_job | i[4:0];
+      end
+    end
+  end
+
+  wire any_others = |ctx_others;
+  wire any_waiter = |waiter_hit;
+
+  // END REPORT SELECTION
+  wire [ENGINES-1:0] end_grant;
+  wire               announce_blocked = (head_kind == KIND_OPEN) & any_others;
+  wire               announce_go = ~announce_empty & ~announce_blocked;
+  wire               end_any = |end_valid;
+  wire               fsm_free = (state == S_IDLE) & ~sweep_pending;
+  wire               take_end = fsm_free & end_any & (prefer_end | ~announce_go);
+  wire               take_announce = fsm_free & announce_go & ~take_end;
+
+  round_robin_arbiter #(
+    .WIDTH (ENGINES)
+  ) end_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (end_valid),
+    .advance (take_end),
+    .grant   (end_grant)
+  );
+
+  assign end_ready = end_grant & {ENGINES{take_end}};
+  assign announce_pop = take_announce;
+
+  reg [3:0]  granted_slot;
+  reg [7:0]  granted_ctx;
+  reg [8:0]  granted_state;
+  reg [31:0] granted_seq;
+  reg        granted_rescan;
+
+  always @(*) begin
+    granted_slot = 4'd0;
+    granted_ctx = 8'd0;
+    granted_state = 9'd0;
+    granted_seq = 32'd0;
+    granted_rescan = 1'b0;
+    for (i = 0; i < ENGINES; i = i + 1) begin
+      if (end_grant[i]) begin
+        granted_slot = granted_slot | end_slot[4*i +: 4];
+        granted_ctx = granted_ctx | end_ctx[8*i +: 8];
+        granted_state = granted_state | end_state[9*i +: 9];
+        granted_seq = granted_seq | end_seq[32*i +: 32];
+        granted_rescan = granted_rescan | end_rescan[i];
+      end
+    end
+  end
+
+  // Jobs of one slot end in the order they were given.
+  reg  [SLOTS-1:0] end_entry;
+  wire [4:0]       end_job = {granted_slot, end_entry[granted_slot]};
+
+  // NODE WORD HELPERS
+  wire [31:0] cur_start = cur[ND_START +: 32];
+  wire [31:0] cur_end = cur[ND_END +: 32];
+  wire [7:0]  cur_next = cur[ND_NEXT +: 8];
+  wire        cur_next_valid = cur[ND_NEXT_VALID];
+  wire [8:0]  cur_end_state = cur[ND_END_STATE +: 9];
+  wire        cur_scanned = cur[ND_SCANNED];
+  wire        cur_left_open = cur[ND_LEFT_OPEN];
+  wire        cur_left_ready = cur[ND_LEFT_READY];
+  wire [8:0]  cur_left_state = cur[ND_LEFT_STATE +: 9];
+  wire [4:0]  cur_job = cur[ND_JOB +: 5];
+  wire [31:0] prev_end = prev[ND_END +: 32];
+  wire [31:0] piece_end = op_seq + {16'd0, op_len};
+  wire [31:0] order_offset = cur_start - op_seq;
+  wire        cur_before = order_offset[31];  // wrapping compare
+
+  wire        event_room = ~event_full;
+
+  // FEEDER STATE
+  reg         feed_loaded;
+  reg         feed_reading;
+  reg [1:0]   feed_index;
+  reg         feed_full_window;
+  reg [7:0]   feed_ctx;
+  reg [31:0]  feed_boundary;
+  reg [8:0]   feed_state;
+  reg [127:0] feed_beat [0:3];
+
+  // The feeder leaves the queue alone while the walk retires a node, so the
+  // search and the release never race on one node.
+  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & ~retire_valid;
+
+  // MAIN SEQUENCER
+  always @(posedge clk) begin
+    if (rst) begin
+      state <= S_SWEEP;
+      sweep_pending <= 1'b1;
+      contents_lost <= 1'b1;
+      sweep_index <= 8'd0;
+      prefer_end <= 1'b0;
+      end_entry <= {SLOTS{1'b0}};
+      release_pulse <= 1'b0;
+      release_amount <= 2'd0;
+    end else begin
+      release_pulse <= 1'b0;
+
+      if (sweep_request) begin
+        sweep_pending <= 1'b1;
+      end
+      if (bist_mode) begin
+        contents_lost <= 1'b1;
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (sweep_pending) begin
+            state <= S_SWEEP;
+            sweep_index <= 8'd0;
+          end else if (take_end) begin
+            prefer_end <= 1'b0;
+            end_entry[granted_slot] <= ~end_entry[granted_slot];
+            op_job <= end_job;
+            op_ctx <= granted_ctx;
+            op_state <= granted_state;
+            op_end <= granted_seq;
+            op_kind <= rec_kind[end_job];
+            op_node <= rec_node[end_job];
+            op_tail <= rec_tail[end_job];
+            op_tail_valid <= rec_tail_valid[end_job];
+            op_tail_used <= 1'b0;
+            op_long <= rec_long[end_job];
+            op_need <= granted_rescan ? 2'd0 : ((rec_kind[end_job] == KIND_PIECE) ? 2'd2 : 2'd1);
+            op_queued <= 2'd0;
+            producer <= end_job;
+            if (granted_rescan) begin
+              state <= S_IDLE;
+            end else if (rec_stale[end_job] | ((rec_kind[end_job] == KIND_PIECE) & ~rec_node_valid[end_job])) begin
+              release_pulse <= 1'b1;
+              release_amount <= (rec_kind[end_job] == KIND_PIECE) ? 2'd2 : 2'd1;
+              state <= S_IDLE;
+            end else begin
+              state <= S_END_WAIT;
+            end
+          end else if (take_announce) begin
+            prefer_end <= 1'b1;
+            op_job <= head_job;
+            op_ctx <= head_ctx;
+            op_kind <= head_kind;
+            op_seq <= head_seq;
+            op_len <= head_len;
+            state <= S_ANN_WAIT;
+          end
+        end
+
+        // ANNOUNCEMENTS
+        S_ANN_WAIT: begin
+          state <= S_ANN_DECIDE;
+        end
+
+        S_ANN_DECIDE: begin
+          if (op_kind == KIND_OPEN) begin
+            if (lh[LH_VALID] & lh[LH_FIRST_VALID]) begin
+              after_release <= AFTER_OPEN;
+              state <= S_RELEASE_READ;
+            end else begin
+              state <= S_RELEASE_DONE;
+              after_release <= AFTER_OPEN;
+            end
+          end else if (~lh[LH_VALID]) begin
+            state <= S_IDLE;
+          end else if (op_kind != KIND_PIECE) begin
+            state <= S_IDLE;
+          end else if (~general_ok) begin
+            state <= S_DEGRADE;
+          end else begin
+            new_node <= general_node;
+            prev_valid <= 1'b0;
+            cur_valid <= 1'b0;
+            if (lh[LH_FIRST_VALID]) begin
+              cur_index <= lh[LH_FIRST +: 8];
+              state <= S_INSERT_WAIT;
+            end else begin
+              state <= S_INSERT_WRITE;
+            end
+          end
+        end
+
+        S_INSERT_WAIT: begin
+          state <= S_INSERT_DECIDE;
+        end
+
+        S_INSERT_DECIDE: begin
+          if (cur_before) begin
+            prev <= cur;
+            prev_index <= cur_index;
+            prev_valid <= 1'b1;
+            if (cur_next_valid) begin
+              cur_index <= cur_next;
+              state <= S_INSERT_WAIT;
+            end else begin
+              cur_valid <= 1'b0;
+              state <= S_INSERT_WRITE;
+            end
+          end else begin
+            cur_valid <= 1'b1;
+            state <= S_INSERT_WRITE;
+          end
+        end
+
+        S_INSERT_WRITE: begin
+          if (prev_valid) begin
+            state <= S_INSERT_LINK;
+          end else begin
+            state <= S_IDLE;
+          end
+        end
+
+        S_INSERT_LINK: begin
+          state <= S_IDLE;
+        end
+
+        S_DEGRADE: begin
+          if (event_room) begin
+            after_release <= AFTER_DEGRADE;
+            state <= S_RELEASE_READ;
+          end
+        end
+
+        // END REPORTS
+        S_END_WAIT: begin
+          if (op_kind == KIND_PIECE) begin
+            state <= S_PIECE_DECIDE;
+          end else begin
+            state <= S_ORDER_DECIDE;
+          end
+        end
+
+        S_PIECE_DECIDE: begin
+          prev_index <= op_node;
+          frontier_here <= lh[LH_VALID] & cur[ND_FRONTIER];
+          right_dirty <= 1'b0;
+          if (cur_left_ready & cur_left_open) begin
+            op_queued <= op_queued + 1'b1;
+          end
+          if (cur_next_valid) begin
+            cur_index <= cur_next;
+            state <= S_RIGHT_WAIT;
+          end else begin
+            cur_valid <= 1'b0;
+            state <= S_PIECE_WRITE;
+          end
+        end
+
+        S_RIGHT_WAIT: begin
+          state <= S_RIGHT_DECIDE;
+        end
+
+        S_RIGHT_DECIDE: begin
+          cur_valid <= 1'b1;
+          if (cur_start == prev_end) begin
+            if (cur_scanned & cur_left_open) begin
+              op_queued <= op_queued + 1'b1;
+              right_dirty <= 1'b1;
+            end else if (~cur_scanned & cur_left_open & ~cur_left_ready) begin
+              right_dirty <= 1'b1;
+            end
+          end
+          state <= S_RIGHT_WRITE;
+        end
+
+        S_RIGHT_WRITE: begin
+          state <= S_PIECE_WRITE;
+        end
+
+        S_PIECE_WRITE: begin
+          if (frontier_here) begin
+            frontier <= prev_end;
+            frontier_state <= op_state;
+            first_step <= 1'b0;
+            if (cur_valid & (cur_start == prev_end)) begin
+              state <= S_ADVANCE_CHECK;
+            end else begin
+              state <= S_ADVANCE_DONE;
+            end
+          end else begin
+            state <= S_FINISH;
+          end
+        end
+
+        S_ORDER_DECIDE: begin
+          if (lh[LH_VALID]) begin
+            frontier <= op_end;
+            frontier_state <= op_state;
+            first_step <= 1'b1;
+            state <= S_ADVANCE_READ;
+          end else begin
+            state <= S_FINISH;
+          end
+        end
+
+        // GAP CLOSING
+        S_ADVANCE_READ: begin
+          if (lh[LH_FIRST_VALID]) begin
+            cur_index <= lh[LH_FIRST +: 8];
+            state <= S_ADVANCE_WAIT;
+          end else begin
+            state <= S_ADVANCE_DONE;
+          end
+        end
+
+        S_ADVANCE_WAIT: begin
+          state <= S_ADVANCE_CHECK;
+        end
+
+        S_ADVANCE_CHECK: begin
+          if (cur_start != frontier) begin
+            state <= S_ADVANCE_DONE;
+          end else if (cur_scanned) begin
+            if (cur_left_open) begin
+              op_queued <= op_queued + 1'b1;
+              if (first_step & op_tail_valid & op_long) begin
+                op_tail_used <= 1'b1;
+              end
+            end
+            frontier <= cur_end;
+            frontier_state <= cur_end_state;
+            first_step <= 1'b0;
+            state <= S_ADVANCE_READ;
+          end else begin
+            state <= S_PENDING_WRITE;
+          end
+        end
+
+        S_PENDING_WRITE: begin
+          state <= S_FINISH;
+        end
+
+        S_ADVANCE_DONE: begin
+          state <= S_FINISH;
+        end
+
+        S_FINISH: begin
+          if (op_kind == KIND_CLOSE & lh[LH_VALID] & ~any_others) begin
+            after_release <= AFTER_CLOSE;
+            state <= S_RELEASE_READ;
+          end else if (lh[LH_CLOSING] & lh[LH_VALID] & ~any_others) begin
+            after_release <= AFTER_CLOSE;
+            state <= S_RELEASE_READ;
+          end else begin
+            release_pulse <= 1'b1;
+            release_amount <= op_need - op_queued;
+            state <= S_IDLE;
+          end
+        end
+
+        // RELEASE WALK
+        S_RELEASE_READ: begin
+          if (lh[LH_FIRST_VALID]) begin
+            cur_index <= lh[LH_FIRST +: 8];
+            state <= S_RELEASE_WAIT;
+          end else begin
+            state <= S_RELEASE_DONE;
+          end
+        end
+
+        S_RELEASE_WAIT: begin
+          state <= S_RELEASE_CHECK;
+        end
+
+        S_RELEASE_CHECK: begin
+          if (~cur_left_open | event_room) begin
+            state <= S_RELEASE_READ;
+          end
+        end
+
+        S_RELEASE_DONE: begin
+          if (after_release == AFTER_CLOSE) begin
+            release_pulse <= 1'b1;
+            release_amount <= op_need - op_queued;
+          end
+          state <= S_IDLE;
+        end
+
+        // LIST-HEAD SWEEP
+        S_SWEEP: begin
+          sweep_pending <= 1'b0;
+          if (~contents_lost & probe_used & (sweep_index < 8'd242)) begin
+            state <= S_SWEEP_WAIT;
+          end else begin
+            sweep_index <= sweep_index + 1'b1;
+            if (sweep_index == 8'd255) begin
+              state <= S_SWEEP_DONE;
+            end
+          end
+        end
+
+        S_SWEEP_WAIT: begin
+          state <= S_SWEEP_CHECK;
+        end
+
+        S_SWEEP_CHECK: begin
+          if (~cur_left_open | event_room) begin
+            sweep_index <= sweep_index + 1'b1;
+            if (sweep_index == 8'd255) begin
+              state <= S_SWEEP_DONE;
+            end else begin
+              state <= S_SWEEP;
+            end
+          end
+        end
+
+        S_SWEEP_DONE: begin
+          contents_lost <= 1'b0;
+          state <= S_IDLE;
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // WORKING REGISTERS FROM THE MEMORIES
+  always @(posedge clk) begin
+    if ((state == S_ANN_WAIT) | (state == S_END_WAIT)) begin
+      lh <= head_rdata;
+    end
+
+    if ((state == S_INSERT_WAIT) | (state == S_END_WAIT) | (state == S_RIGHT_WAIT)
+        | (state == S_ADVANCE_WAIT) | (state == S_RELEASE_WAIT) | (state == S_SWEEP_WAIT)) begin
+      cur <= node_rdata;
+    end
+
+    // list-head updates
+    case (state)
+      S_ANN_DECIDE: begin
+        if ((op_kind != KIND_OPEN) & (op_kind != KIND_PIECE) & lh[LH_VALID]) begin
+          lh[LH_PENDING] <= 1'b1;
+          lh[LH_LAST +: 5] <= op_job;
+        end
+      end
+
+      S_INSERT_WRITE: begin
+        if (~prev_valid) begin
+          lh[LH_FIRST_VALID] <= 1'b1;
+          lh[LH_FIRST +: 8] <= new_node;
+        end
+      end
+
+      S_PIECE_DECIDE: begin
+        cur[ND_SCANNED] <= 1'b1;
+        cur[ND_END_STATE +: 9] <= op_state;
+        if (cur_left_ready & cur_left_open) begin
+          cur[ND_LEFT_OPEN] <= 1'b0;
+        end
+        prev <= cur;
+        prev[ND_SCANNED] <= 1'b1;
+        prev[ND_END_STATE +: 9] <= op_state;
+        if (cur_left_ready & cur_left_open) begin
+          prev[ND_LEFT_OPEN] <= 1'b0;
+        end
+      end
+
+      S_RIGHT_DECIDE: begin
+        if (cur_start == prev_end) begin
+          if (cur_scanned & cur_left_open) begin
+            cur[ND_LEFT_OPEN] <= 1'b0;
+          end else if (~cur_scanned & cur_left_open & ~cur_left_ready) begin
+            cur[ND_LEFT_READY] <= 1'b1;
+            cur[ND_LEFT_STATE +: 9] <= op_state;
+          end
+        end
+      end
+
+      S_PIECE_WRITE: begin
+        if (frontier_here) begin
+          lh[LH_FIRST_VALID] <= prev[ND_NEXT_VALID];
+          lh[LH_FIRST +: 8] <= prev[ND_NEXT +: 8];
+        end
+      end
+
+      S_ADVANCE_CHECK: begin
+        if ((cur_start == frontier) & cur_scanned) begin
+          lh[LH_FIRST_VALID] <= cur_next_valid;
+          lh[LH_FIRST +: 8] <= cur_next;
+        end else if ((cur_start == frontier) & ~cur_scanned) begin
+          if (cur_left_open & ~cur_left_ready) begin
+            cur[ND_LEFT_READY] <= 1'b1;
+            cur[ND_LEFT_STATE +: 9] <= frontier_state;
+          end
+          cur[ND_FRONTIER] <= 1'b1;
+          lh[LH_PENDING] <= 1'b1;
+          if (~any_waiter) begin
+            lh[LH_LAST +: 5] <= cur_job;
+          end
+        end
+      end
+
+      S_ADVANCE_DONE: begin
+        if (~any_waiter) begin
+          lh[LH_PENDING] <= 1'b0;
+          lh[LH_STATE +: 9] <= frontier_state;
+        end
+      end
+
+      S_FINISH: begin
+        if ((op_kind == KIND_CLOSE) & lh[LH_VALID] & any_others) begin
+          lh[LH_CLOSING] <= 1'b1;
+        end
+      end
+
+      S_RELEASE_CHECK: begin
+        if (~cur_left_open | event_room) begin
+          lh[LH_FIRST_VALID] <= cur_next_valid;
+          lh[LH_FIRST +: 8] <= cur_next;
+        end
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  // MEMORY PORTS
+  wire [31:0] open_word = 32'd0 | (32'd1 << LH_VALID) | (32'd1 << LH_PENDING) | ({27'd0, op_job} << LH_LAST);
+
+  always @(*) begin
+    head_ce = 1'b0;
+    head_we = 1'b0;
+    head_addr = op_ctx;
+    head_wdata = lh;
+    node_ce = 1'b0;
+    node_we = 1'b0;
+    node_addr = cur_index;
+    node_wdata = cur;
+
+    case (state)
+      S_IDLE: begin
+        head_addr = take_end ? granted_ctx : head_ctx;
+        head_ce = take_end | take_announce;
+        node_addr = rec_node[end_job];
+        node_ce = take_end & (rec_kind[end_job] == KIND_PIECE);
+      end
+
+      S_ANN_DECIDE: begin
+        if ((op_kind != KIND_OPEN) & (op_kind != KIND_PIECE) & lh[LH_VALID]) begin
+          head_ce = 1'b1;
+          head_we = 1'b1;
+          head_wdata = lh;
+          head_wdata[LH_PENDING] = 1'b1;
+          head_wdata[LH_LAST +: 5] = op_job;
+        end
+        if ((op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok & lh[LH_FIRST_VALID]) begin
+          node_ce = 1'b1;
+          node_addr = lh[LH_FIRST +: 8];
+        end
+      end
+
+      S_INSERT_DECIDE: begin
+        if (cur_before & cur_next_valid) begin
+          node_ce = 1'b1;
+          node_addr = cur_next;
+        end
+      end
+
+      S_INSERT_WRITE: begin
+        node_ce = 1'b1;
+        node_we = 1'b1;
+        node_addr = new_node;
+        node_wdata = 128'd0;
+        node_wdata[ND_START +: 32] = op_seq;
+        node_wdata[ND_END +: 32] = piece_end;
+        node_wdata[ND_NEXT +: 8] = cur_index;
+        node_wdata[ND_NEXT_VALID] = cur_valid;
+        node_wdata[ND_CTX +: 8] = op_ctx;
+        node_wdata[ND_LEFT_OPEN] = 1'b1;
+        node_wdata[ND_LEFT_READY] = prev_valid & prev[ND_SCANNED] & (prev_end == op_seq);
+        node_wdata[ND_LEFT_STATE +: 9] = prev[ND_END_STATE +: 9];
+        node_wdata[ND_JOB +: 5] = op_job;
+        if (~prev_valid) begin
+          head_ce = 1'b1;
+          head_we = 1'b1;
+          head_wdata = lh;
+          head_wdata[LH_FIRST_VALID] = 1'b1;
+          head_wdata[LH_FIRST +: 8] = new_node;
+        end
+      end
+
+      S_INSERT_LINK: begin
+        node_ce = 1'b1;
+        node_we = 1'b1;
+        node_addr = prev_index;
+        node_wdata = prev;
+        node_wdata[ND_NEXT +: 8] = new_node;
+        node_wdata[ND_NEXT_VALID] = 1'b1;
+      end
+
+      S_PIECE_DECIDE: begin
+        if (cur_next_valid) begin
+          node_ce = 1'b1;
+          node_addr = cur_next;
+        end
+      end
+
+      S_RIGHT_WRITE: begin
+        node_ce = right_dirty;
+        node_we = right_dirty;
+      end
+
+      S_PIECE_WRITE: begin
+        node_ce = 1'b1;
+        node_we = 1'b1;
+        node_addr = prev_index;
+        node_wdata = prev;
+      end
+
+      S_ADVANCE_READ: begin
+        node_ce = lh[LH_FIRST_VALID];
+        node_addr = lh[LH_FIRST +: 8];
+      end
+
+      S_PENDING_WRITE: begin
+        node_ce = 1'b1;
+        node_we = 1'b1;
+      end
+
+      S_FINISH: begin
+        if (~((op_kind == KIND_CLOSE) & lh[LH_VALID] & ~any_others) & ~(lh[LH_CLOSING] & lh[LH_VALID] & ~any_others)) begin
+          head_ce = 1'b1;
+          head_we = 1'b1;
+          head_wdata = lh;
+          if ((op_kind == KIND_CLOSE) & lh[LH_VALID] & any_others) begin
+            head_wdata[LH_CLOSING] = 1'b1;
+          end
+        end
+      end
+
+      S_RELEASE_READ: begin
+        node_ce = lh[LH_FIRST_VALID];
+        node_addr = lh[LH_FIRST +: 8];
+      end
+
+      S_RELEASE_DONE: begin
+        head_ce = 1'b1;
+        head_we = 1'b1;
+        head_wdata = (after_release == AFTER_OPEN) ? open_word : 32'd0;
+      end
+
+      S_SWEEP: begin
+        head_ce = 1'b1;
+        head_we = 1'b1;
+        head_addr = sweep_index;
+        head_wdata = 32'd0;
+        node_ce = ~contents_lost & probe_used & (sweep_index < 8'd242);
+        node_addr = sweep_index;
+      end
+
+      default: begin
+      end
+    endcase
+  end
+
+  always @(*) begin
+    probe_node = sweep_index;
+  end
+
+  // ALLOCATION, FREEING AND EVENTS
+  wire release_check_go = (state == S_RELEASE_CHECK) & (~cur_left_open | event_room);
+  wire advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
+
+  assign search_node = retire_node;
+
+  // A job pushed in the same cycle also holds the node it names.
+  wire retire_held = search_hit
+                     | (queue_push & ((queue_word[7:0] == retire_node) | (queue_word[16] & (queue_word[15:8] == retire_node))));
+
+  always @(*) begin
+    alloc_general = (state == S_ANN_DECIDE) & (op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok;
+    sweep_clear = (state == S_SWEEP_DONE);
+
+    // retiring a node out of its list
+    retire_valid = 1'b0;
+    retire_node = cur_index;
+    if (advance_pass) begin
+      retire_valid = 1'b1;
+    end
+    if ((state == S_PIECE_WRITE) & frontier_here) begin
+      retire_valid = 1'b1;
+      retire_node = prev_index;
+    end
+    if (release_check_go & cur_scanned) begin
+      retire_valid = 1'b1;
+    end
+
+    // nodes given back by the sequencer
+    fsm_free_valid = 1'b0;
+    fsm_free_node = retire_node;
+    if (retire_valid & ~retire_held) begin
+      fsm_free_valid = 1'b1;
+    end
+    if ((state == S_IDLE) & take_end & ~granted_rescan & rec_stale[end_job]) begin
+      fsm_free_valid = rec_node_valid[end_job] | rec_tail_valid[end_job];
+      fsm_free_node = rec_node_valid[end_job] ? rec_node[end_job] : rec_tail[end_job];
+    end
+    if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
+      fsm_free_valid = 1'b1;
+      fsm_free_node = op_tail;
+    end
+
+    // events
+    fsm_event = 1'b0;
+    fsm_event_type = EVENT_NOT_INSPECTED;
+    fsm_event_rule = 6'd0;
+    fsm_event_ctx = op_ctx;
+    fsm_event_seq = cur_start;
+    if ((state == S_DEGRADE) & event_room) begin
+      fsm_event = 1'b1;
+      fsm_event_type = EVENT_ERROR;
+      fsm_event_rule = ERROR_NODE_POOL_EMPTY;
+      fsm_event_seq = op_seq;
+    end
+    if (release_check_go & cur_left_open) begin
+      fsm_event = 1'b1;
+    end
+    if ((state == S_SWEEP_CHECK) & cur_left_open & event_room) begin
+      fsm_event = 1'b1;
+      fsm_event_ctx = cur[ND_CTX +: 8];
+    end
+  end
+
+  // A reserved tail taken into a full-window job is retired at once, so the
+  // job's window read frees it.
+  wire tail_into_queue = advance_pass & cur_left_open & first_step & op_tail_valid & op_long;
+
+  // Retired nodes wait for the queue. The last queued job that names one frees it.
+  wire feed_pop = feed_start;
+  assign queue_pop = feed_pop;
+  assign feeder_free_left = feed_pop & queue_full_window & retired[queue_left] & ~head_left_other;
+  assign feeder_free_right = feed_pop & retired[queue_right] & ~head_right_other;
+
+  always @(posedge clk) begin
+    if (rst | sweep_clear) begin
+      retired <= 256'd0;
+    end else begin
+      if (retire_valid & retire_held) begin
+        retired[retire_node] <= 1'b1;
+      end
+      if (tail_into_queue) begin
+        retired[op_tail] <= 1'b1;
+      end
+      if (feeder_free_left) begin
+        retired[queue_left] <= 1'b0;
+      end
+      if (feeder_free_right) begin
+        retired[queue_right] <= 1'b0;
+      end
+    end
+  end
+
+  // QUEUE PUSHES
+  always @(*) begin
+    queue_push = 1'b0;
+    queue_word = {op_ctx, cur_start, cur_left_state, 1'b0, 8'd0, cur_index};
+    if ((state == S_PIECE_DECIDE) & cur_left_ready & cur_left_open) begin
+      queue_push = 1'b1;
+      queue_word = {op_ctx, cur_start, cur_left_state, 1'b0, 8'd0, op_node};
+    end
+    if ((state == S_RIGHT_DECIDE) & (cur_start == prev_end) & cur_scanned & cur_left_open) begin
+      queue_push = 1'b1;
+      queue_word = {op_ctx, cur_start, 9'd0, 1'b1, prev_index, cur_index};
+    end
+    if (advance_pass & cur_left_open) begin
+      queue_push = 1'b1;
+      if (first_step & op_tail_valid & op_long) begin
+        queue_word = {op_ctx, cur_start, 9'd0, 1'b1, op_tail, cur_index};
+      end else begin
+        queue_word = {op_ctx, cur_start, frontier_state, 1'b0, 8'd0, cur_index};
+      end
+    end
+  end
+
+
+  // RECORD UPDATES
+  // Starts are sent one per cycle in each slot's job order.
+  reg  [SLOTS-1:0] start_entry;
+  reg  [SLOTS-1:0] start_candidate;
+  reg  [3:0]       start_pick;
+  reg              start_any;
+  reg  [4:0]       start_job;
+
+  always @(*) begin
+    start_pick = 4'd0;
+    start_any = 1'b0;
+    for (i = SLOTS - 1; i >= 0; i = i - 1) begin
+      start_candidate[i] = rec_valid[{i[3:0], start_entry[i]}] & rec_ready[{i[3:0], start_entry[i]}]
+                           & ~rec_sent[{i[3:0], start_entry[i]}];
+      if (start_candidate[i]) begin
+        start_pick = i[3:0];
+        start_any = 1'b1;
+      end
+    end
+    start_job = {start_pick, start_entry[start_pick]};
+  end
+
+  wire start_reports = rec_report[start_job];
+  wire start_go = start_any & (~start_reports | (event_room & ~fsm_event));
+  wire start_is_piece = rec_node_valid[start_job];
+  wire start_wants_tail = ~rec_rescan[start_job] & ~start_is_piece & rec_long[start_job] & ~start_reports;
+
+  assign start_event = start_go & start_reports;
+  assign start_event_ctx = rec_ctx[start_job];
+  assign start_event_seq = rec_seq[start_job];
+  assign alloc_reserved = start_go & start_wants_tail & reserved_ok;
+
+  reg       out_start_valid;
+  reg [3:0] out_start_slot;
+  reg [8:0] out_start_state;
+  reg       out_start_head;
+  reg       out_start_tail;
+  reg [7:0] out_start_node;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      out_start_valid <= 1'b0;
+    end else begin
+      out_start_valid <= start_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    out_start_slot <= start_pick;
+    out_start_state <= rec_state[start_job];
+    out_start_head <= start_is_piece;
+    out_start_tail <= start_is_piece | alloc_reserved;
+    out_start_node <= start_is_piece ? rec_node[start_job] : reserved_node;
+  end
+
+  assign start_valid = out_start_valid;
+  assign start_slot = out_start_slot;
+  assign start_state = out_start_state;
+  assign start_head_write = out_start_head;
+  assign start_tail_write = out_start_tail;
+  assign start_node = out_start_node;
+
+  wire [4:0] feed_job = {rsc_slot, rsc_entry};
+  wire       feed_taken = rsc_valid & rsc_ready & rsc_first;
+  wire       announce_record = (state == S_ANN_DECIDE);
+  wire       sweep_records = (state == S_SWEEP_DONE);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rec_valid <= 32'd0;
+      rec_sent <= 32'd0;
+      start_entry <= {SLOTS{1'b0}};
+    end else begin
+      // start sent
+      if (start_go) begin
+        rec_sent[start_job] <= 1'b1;
+        start_entry[start_pick] <= ~start_entry[start_pick];
+        if (alloc_reserved) begin
+          rec_tail_valid[start_job] <= 1'b1;
+          rec_tail[start_job] <= reserved_node;
+        end
+      end
+
+      // end report taken
+      if ((state == S_IDLE) & take_end) begin
+        rec_valid[end_job] <= 1'b0;
+      end
+
+      // rescan job given a slot
+      if (feed_taken) begin
+        rec_valid[feed_job] <= 1'b1;
+        rec_ready[feed_job] <= 1'b1;
+        rec_sent[feed_job] <= 1'b0;
+        rec_waiting[feed_job] <= 1'b0;
+        rec_report[feed_job] <= 1'b0;
+        rec_stale[feed_job] <= 1'b0;
+        rec_rescan[feed_job] <= 1'b1;
+        rec_node_valid[feed_job] <= 1'b0;
+        rec_tail_valid[feed_job] <= 1'b0;
+        rec_long[feed_job] <= 1'b0;
+        rec_ctx[feed_job] <= feed_ctx;
+        rec_kind[feed_job] <= 2'd1;
+        rec_state[feed_job] <= feed_full_window ? 9'd0 : feed_state;
+      end
+
+      // announced segment
+      if (announce_record) begin
+        rec_valid[op_job] <= 1'b1;
+        rec_sent[op_job] <= 1'b0;
+        rec_stale[op_job] <= 1'b0;
+        rec_rescan[op_job] <= 1'b0;
+        rec_tail_valid[op_job] <= 1'b0;
+        rec_long[op_job] <= (op_len >= 16'd31);
+        rec_ctx[op_job] <= op_ctx;
+        rec_kind[op_job] <= op_kind;
+        rec_seq[op_job] <= op_seq;
+        rec_node[op_job] <= general_node;
+        rec_prev[op_job] <= lh[LH_LAST +: 5];
+        rec_state[op_job] <= lh[LH_STATE +: 9];
+        rec_node_valid[op_job] <= 1'b0;
+        rec_report[op_job] <= 1'b0;
+        rec_waiting[op_job] <= 1'b0;
+        rec_ready[op_job] <= 1'b1;
+        if (op_kind == KIND_OPEN) begin
+          rec_state[op_job] <= 9'd0;
+        end else if (~lh[LH_VALID] | ((op_kind == KIND_PIECE) & ~general_ok)) begin
+          rec_state[op_job] <= 9'd0;
+          rec_report[op_job] <= 1'b1;
+        end else if (op_kind == KIND_PIECE) begin
+          rec_state[op_job] <= 9'd0;
+          rec_node_valid[op_job] <= 1'b1;
+        end else if (lh[LH_PENDING]) begin
+          rec_waiting[op_job] <= 1'b1;
+          rec_ready[op_job] <= 1'b0;
+        end
+      end
+
+      // a waiter takes the frontier state, or follows the piece it now waits for
+      if ((state == S_ADVANCE_DONE) & any_waiter) begin
+        rec_waiting[waiter_job] <= 1'b0;
+        rec_ready[waiter_job] <= 1'b1;
+        rec_state[waiter_job] <= frontier_state;
+      end
+      if ((state == S_ADVANCE_CHECK) & (cur_start == frontier) & ~cur_scanned & any_waiter) begin
+        rec_prev[waiter_job] <= cur_job;
+      end
+
+      // released pieces still in a slot free their node at their end
+      if (release_check_go & ~cur_scanned) begin
+        for (i = 0; i < 32; i = i + 1) begin
+          if (holder_hit[i]) begin
+            rec_stale[i] <= 1'b1;
+          end
+        end
+      end
+
+      // a degrading context restarts its waiting segments from state 0
+      if ((state == S_DEGRADE) & event_room) begin
+        for (i = 0; i < 32; i = i + 1) begin
+          if (restart_hit[i]) begin
+            rec_waiting[i] <= 1'b0;
+            rec_ready[i] <= 1'b1;
+            rec_report[i] <= 1'b1;
+            rec_state[i] <= 9'd0;
+          end
+        end
+      end
+
+      // a sweep leaves every job in flight without a list
+      if (sweep_records) begin
+        for (i = 0; i < 32; i = i + 1) begin
+          rec_stale[i] <= 1'b1;
+          rec_node_valid[i] <= 1'b0;
+          rec_tail_valid[i] <= 1'b0;
+          if (rec_waiting[i]) begin
+            rec_waiting[i] <= 1'b0;
+            rec_ready[i] <= 1'b1;
+            rec_report[i] <= 1'b1;
+            rec_state[i] <= 9'd0;
+          end
+        end
+      end
+    end
+  end
+
+  // RESCAN FEEDER
+  // A job's windows are read in one cycle from all the macros it needs.
+  assign window_wdata = write_data;
+
+  generate
+    for (e = 0; e < 4; e = e + 1) begin : window_port
+      wire head_part = (e < 2);
+      wire read_here = feed_start & (head_part | queue_full_window);
+      assign window_ce[e] = (write_valid & (write_part == e)) | read_here;
+      assign window_we[e] = write_valid & (write_part == e);
+      assign window_addr[e] = write_valid ? write_node : (head_part ? queue_right : queue_left);
+    end
+  endgenerate
+
+  wire [1:0] feed_last_index = feed_full_window ? 2'd3 : 2'd1;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      feed_loaded <= 1'b0;
+      feed_reading <= 1'b0;
+      feed_index <= 2'd0;
+    end else begin
+      feed_reading <= feed_start;
+      if (feed_reading) begin
+        feed_loaded <= 1'b1;
+        feed_index <= 2'd0;
+      end
+      if (feed_loaded & rsc_ready) begin
+        feed_index <= feed_index + 1'b1;
+        if (feed_index == feed_last_index) begin
+          feed_loaded <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (feed_start) begin
+      feed_full_window <= queue_full_window;
+      feed_ctx <= queue_ctx;
+      feed_boundary <= queue_boundary;
+      feed_state <= queue_state;
+    end
+    if (feed_reading) begin
+      if (feed_full_window) begin
+        feed_beat[0] <= window_rdata[2];
+        feed_beat[1] <= window_rdata[3];
+        feed_beat[2] <= window_rdata[0];
+        feed_beat[3] <= window_rdata[1];
+      end else begin
+        feed_beat[0] <= window_rdata[0];
+        feed_beat[1] <= window_rdata[1];
+      end
+    end
+  end
+
+  assign rsc_valid = feed_loaded;
+  assign rsc_data = feed_beat[feed_index];
+  assign rsc_first = (feed_index == 2'd0);
+  assign rsc_last = (feed_index == feed_last_index);
+  assign rsc_ctx = feed_ctx;
+  assign rsc_seq = feed_full_window ? (feed_boundary - 32'd32) : feed_boundary;
+  assign rsc_boundary = feed_boundary;
+
+  // STATUS
+  assign release_valid = release_pulse;
+  assign release_count = release_amount;
+  assign initializing = sweep_pending | (state == S_SWEEP) | (state == S_SWEEP_WAIT)
+                        | (state == S_SWEEP_CHECK) | (state == S_SWEEP_DONE);
+  assign rescan_entries = {2'd0, queue_count};
+  assign idle = announce_empty & (state == S_IDLE) & queue_empty & ~feed_loaded & ~feed_reading
+                & ~(|(rec_valid & ~rec_sent));
 
 endmodule

@@ -67,33 +67,439 @@ module seg_dispatcher #(
   output     [31:0]          ev_seq
 );
 
-  assign idle = 0;
-  assign open_segments = 0;
-  assign seg_ready = 0;
-  assign feed_valid = 0;
-  assign feed_slot = 0;
-  assign feed_data = 0;
-  assign feed_count = 0;
-  assign feed_first = 0;
-  assign feed_last = 0;
-  assign feed_ctx = 0;
-  assign feed_seq = 0;
-  assign feed_rescan = 0;
-  assign feed_boundary = 0;
-  assign job_valid = 0;
-  assign job_slot = 0;
-  assign job_entry = 0;
-  assign job_ctx = 0;
-  assign job_kind = 0;
-  assign job_seq = 0;
-  assign job_len = 0;
-  assign rsc_ready = 0;
-  assign rsc_slot = 0;
-  assign rsc_entry = 0;
-  assign ev_valid = 0;
-  assign ev_type = 0;
-  assign ev_rule = 0;
-  assign ev_ctx = 0;
-  assign ev_seq = 0;
+  localparam SLOTS = 2 * ENGINES;
+  localparam INPUT_DEPTH = 4;
+  localparam KIND_IN_ORDER = 2'd1;
+  localparam KIND_PIECE = 2'd2;
+  localparam KIND_CLOSE = 2'd3;
+  localparam ERROR_TOO_MANY_OPEN = 6'd1;
+  localparam ERROR_MALFORMED = 6'd2;
+
+  // INPUT REGISTER
+  reg         input_valid;
+  reg [127:0] input_data;
+  reg [63:0]  input_side;
+  reg         ready_q;
+  wire [2:0]  input_count;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= seg_valid & ready_q;
+    end
+  end
+
+  always @(posedge clk) begin
+    input_data <= seg_data;
+    input_side <= seg_side;
+  end
+
+  // The register in front of the queue always pushes, so ready leaves room
+  // for the beat in the register and the one that may arrive now.
+  always @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= accept & ~initializing & ~sweep_request
+                 & ({1'b0, input_count} + {3'd0, input_valid} + {3'd0, ready_q} <= INPUT_DEPTH - 1);
+    end
+  end
+
+  assign seg_ready = ready_q;
+
+  // INPUT QUEUE
+  wire [191:0] head_word;
+  wire         head_empty;
+  wire         head_pop;
+  wire         input_full;
+
+  fifo_sync #(
+    .WIDTH      (192),
+    .DEPTH      (INPUT_DEPTH),
+    .COUNT_BITS (3)
+  ) input_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (input_valid),
+    .push_data ({input_side, input_data}),
+    .pop       (head_pop),
+    .head_data (head_word),
+    .empty     (head_empty),
+    .full      (input_full),
+    .count     (input_count)
+  );
+
+  wire [127:0] head_data = head_word[127:0];
+  wire [7:0]   head_ctx = head_word[135:128];
+  wire [31:0]  head_seq = head_word[167:136];
+  wire [15:0]  head_len = head_word[183:168];
+  wire         head_first = head_word[184];
+  wire         head_last = head_word[185];
+  wire [1:0]   head_kind = head_word[187:186];
+  wire [3:0]   head_reserved = head_word[191:188];
+  wire         head_valid = ~head_empty;
+
+  // SLOT STATE
+  reg [SLOTS-1:0] open;
+  reg [SLOTS-1:0] cut;
+  reg [SLOTS-1:0] rescan_busy;
+  reg [SLOTS-1:0] entry;
+  reg [SLOTS-1:0] run_valid;
+  reg [7:0]       open_ctx [0:SLOTS-1];
+  reg [1:0]       open_kind [0:SLOTS-1];
+  reg [15:0]      remaining [0:SLOTS-1];
+  reg [31:0]      next_seq [0:SLOTS-1];
+  reg [7:0]       run_ctx [0:SLOTS-1];
+  reg [1:0]       jobs [0:SLOTS-1];
+  reg [2:0]       credit [0:SLOTS-1];
+  reg [255:0]     discard;
+  reg [3:0]       open_count;
+  reg [5:0]       reserved;
+  reg             rescan_active;
+  reg [3:0]       rescan_slot;
+  reg [SLOTS-1:0] beat_return;
+  reg [SLOTS-1:0] job_return;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      beat_return <= {SLOTS{1'b0}};
+      job_return <= {SLOTS{1'b0}};
+    end else begin
+      beat_return <= beat_credit;
+      job_return <= job_credit;
+    end
+  end
+
+  // SLOT LOOKUP
+  reg [SLOTS-1:0] match;
+  reg [SLOTS-1:0] free;
+  reg [SLOTS-1:0] run_match;
+  integer s;
+
+  always @(*) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      match[s] = open[s] & (open_ctx[s] == head_ctx);
+      free[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1] & (credit[s] != 3'd0);
+      run_match[s] = free[s] & run_valid[s] & (run_ctx[s] == head_ctx);
+    end
+  end
+
+  wire            any_open = |match;
+  wire [SLOTS-1:0] preferred = (|run_match) ? run_match : free;
+  wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
+  wire [SLOTS-1:0] free_onehot = free & (~free + 1'b1);
+  wire            any_free = |free;
+
+  reg [3:0]  match_slot;
+  reg [3:0]  pick_slot;
+  reg [3:0]  free_slot;
+  reg [15:0] match_remaining;
+  reg [31:0] match_next_seq;
+  reg [1:0]  match_kind;
+  reg        match_cut;
+  reg        match_credit;
+  reg        match_job_room;
+
+  always @(*) begin
+    match_slot = 4'd0;
+    pick_slot = 4'd0;
+    free_slot = 4'd0;
+    match_remaining = 16'd0;
+    match_next_seq = 32'd0;
+    match_kind = 2'd0;
+    match_cut = 1'b0;
+    match_credit = 1'b0;
+    match_job_room = 1'b0;
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      if (match[s]) begin
+        match_slot = match_slot | s[3:0];
+        match_remaining = match_remaining | remaining[s];
+        match_next_seq = match_next_seq | next_seq[s];
+        match_kind = match_kind | open_kind[s];
+        match_cut = match_cut | cut[s];
+        match_credit = match_credit | (credit[s] != 3'd0);
+        match_job_room = match_job_room | ~jobs[s][1];
+      end
+      if (pick_onehot[s]) begin
+        pick_slot = pick_slot | s[3:0];
+      end
+      if (free_onehot[s]) begin
+        free_slot = free_slot | s[3:0];
+      end
+    end
+  end
+
+  // RESCAN BEATS
+  wire rescan_credit = (credit[rescan_slot] != 3'd0);
+  wire rescan_go = rsc_valid & (rsc_first ? (~rescan_active & any_free) : (rescan_active & rescan_credit));
+  wire [3:0] rescan_target = rsc_first ? free_slot : rescan_slot;
+
+  assign rsc_ready = rescan_go;
+  assign rsc_slot = free_slot;
+  assign rsc_entry = entry[free_slot];
+
+  // FIRST-BEAT CHECKS
+  wire        head_short = (head_len <= 16'd16);
+  wire        head_malformed = (head_reserved != 4'd0) | (head_len == 16'd0)
+                               | ((head_kind == KIND_PIECE) & (head_len < 16'd64)) | (head_last != head_short);
+  wire [1:0]  head_need = (head_kind == KIND_PIECE) ? 2'd2 : 2'd1;
+  wire        head_room = ({1'b0, reserved} + {5'd0, head_need} <= QUEUE_DEPTH);
+  wire [4:0]  head_first_count = head_short ? head_len[4:0] : 5'd16;
+
+  // Rescan-queue room for a restarted segment, counted as for its kind.
+  wire [1:0]  restart_kind = (match_kind == KIND_CLOSE) ? KIND_CLOSE : KIND_IN_ORDER;
+  wire        restart_room = ({1'b0, reserved} + 7'd1 <= QUEUE_DEPTH);
+
+  // BEAT DECISION
+  wire error_room;
+  wire head_turn = head_valid & ~rescan_go;
+  wire is_first = head_turn & head_first;
+  wire is_next = head_turn & ~head_first;
+
+  wire first_open_error = is_first & any_open;
+  wire first_malformed = is_first & ~any_open & head_malformed;
+  wire first_limit = is_first & ~any_open & ~head_malformed & (open_count == SLOTS);
+  wire first_ok = is_first & ~any_open & ~head_malformed & (open_count != SLOTS);
+  wire first_go = first_ok & any_free & head_room & job_ready;
+
+  wire next_restart = is_next & any_open & match_cut;
+  wire next_plain = is_next & any_open & ~match_cut;
+  wire next_discard = is_next & ~any_open & discard[head_ctx];
+  wire next_stray = is_next & ~any_open & ~discard[head_ctx];
+  wire next_ends = (match_remaining <= 16'd16);
+  wire [4:0] next_count = next_ends ? match_remaining[4:0] : 5'd16;
+  wire next_last = next_ends | head_last;
+  wire next_flag_error = (head_last != next_ends);
+  wire next_error_ok = ~next_flag_error | error_room;
+
+  wire restart_go = next_restart & match_credit & match_job_room & restart_room & job_ready & next_error_ok;
+  wire plain_go = next_plain & match_credit & next_error_ok;
+
+  wire refuse = first_open_error | first_malformed | first_limit | next_stray;
+  wire error_now = (refuse | (next_flag_error & (restart_go | plain_go))) & error_room;
+  wire [5:0] error_code = first_limit ? ERROR_TOO_MANY_OPEN : ERROR_MALFORMED;
+
+  wire beat_go = first_go | restart_go | plain_go;
+  assign head_pop = beat_go | next_discard | (refuse & error_room);
+
+  // FEED BUS REGISTER
+  reg         out_valid;
+  reg [3:0]   out_slot;
+  reg [127:0] out_data;
+  reg [4:0]   out_count;
+  reg         out_first;
+  reg         out_last;
+  reg [7:0]   out_ctx;
+  reg [31:0]  out_seq;
+  reg         out_rescan;
+  reg [31:0]  out_boundary;
+
+  wire [3:0] beat_slot = first_go ? pick_slot : match_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= rescan_go | beat_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rescan_go) begin
+      out_slot <= rescan_target;
+      out_data <= rsc_data;
+      out_count <= 5'd16;
+      out_first <= rsc_first;
+      out_last <= rsc_last;
+      out_ctx <= rsc_ctx;
+      out_seq <= rsc_seq;
+      out_rescan <= 1'b1;
+      out_boundary <= rsc_boundary;
+    end else begin
+      out_slot <= beat_slot;
+      out_data <= head_data;
+      out_count <= first_go ? head_first_count : next_count;
+      out_first <= first_go | restart_go;
+      out_last <= first_go ? head_last : next_last;
+      out_ctx <= head_ctx;
+      out_seq <= first_go ? head_seq : match_next_seq;
+      out_rescan <= 1'b0;
+      out_boundary <= 32'd0;
+    end
+  end
+
+  assign feed_valid = out_valid;
+  assign feed_slot = out_slot;
+  assign feed_data = out_data;
+  assign feed_count = out_count;
+  assign feed_first = out_first;
+  assign feed_last = out_last;
+  assign feed_ctx = out_ctx;
+  assign feed_seq = out_seq;
+  assign feed_rescan = out_rescan;
+  assign feed_boundary = out_boundary;
+
+  // JOB ANNOUNCEMENT REGISTER
+  reg        announce_valid;
+  reg [3:0]  announce_slot;
+  reg        announce_entry;
+  reg [7:0]  announce_ctx;
+  reg [1:0]  announce_kind;
+  reg [31:0] announce_seq;
+  reg [15:0] announce_len;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      announce_valid <= 1'b0;
+    end else begin
+      announce_valid <= first_go | restart_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    announce_slot <= beat_slot;
+    announce_entry <= entry[beat_slot];
+    announce_ctx <= head_ctx;
+    announce_kind <= first_go ? head_kind : restart_kind;
+    announce_seq <= first_go ? head_seq : match_next_seq;
+    announce_len <= first_go ? head_len : match_remaining;
+  end
+
+  assign job_valid = announce_valid;
+  assign job_slot = announce_slot;
+  assign job_entry = announce_entry;
+  assign job_ctx = announce_ctx;
+  assign job_kind = announce_kind;
+  assign job_seq = announce_seq;
+  assign job_len = announce_len;
+
+  // SLOT UPDATE
+  wire [1:0] restart_need = 2'd1;
+  wire [1:0] dispatch_need = first_go ? head_need : (restart_go ? restart_need : 2'd0);
+  wire [1:0] returned = release_valid ? release_count : 2'd0;
+  wire       rescan_taken = rescan_go & rsc_first;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      open <= {SLOTS{1'b0}};
+      cut <= {SLOTS{1'b0}};
+      rescan_busy <= {SLOTS{1'b0}};
+      entry <= {SLOTS{1'b0}};
+      run_valid <= {SLOTS{1'b0}};
+      open_count <= 4'd0;
+      reserved <= 6'd0;
+      rescan_active <= 1'b0;
+      rescan_slot <= 4'd0;
+      for (s = 0; s < SLOTS; s = s + 1) begin
+        jobs[s] <= 2'd0;
+        credit[s] <= SLOT_BEATS;
+      end
+    end else begin
+      reserved <= reserved + {4'd0, dispatch_need} - {4'd0, returned} - {5'd0, rescan_taken};
+
+      // credits and jobs
+      for (s = 0; s < SLOTS; s = s + 1) begin
+        credit[s] <= credit[s] + {2'd0, beat_return[s]}
+                     - {2'd0, (rescan_go & (rescan_target == s[3:0])) | (beat_go & (beat_slot == s[3:0]))};
+        jobs[s] <= jobs[s] - {1'b0, job_return[s]}
+                   + {1'b0, (rescan_taken & (free_slot == s[3:0])) | ((first_go | restart_go) & (beat_slot == s[3:0]))};
+      end
+
+      // sweep cuts every open segment
+      if (sweep_request) begin
+        cut <= open;
+      end
+
+      // rescan job
+      if (rescan_go) begin
+        if (rsc_first) begin
+          entry[free_slot] <= ~entry[free_slot];
+          rescan_slot <= free_slot;
+        end
+        rescan_active <= ~rsc_last;
+        rescan_busy[rescan_target] <= ~rsc_last;
+      end
+
+      // segment beats
+      if (first_go) begin
+        entry[pick_slot] <= ~entry[pick_slot];
+        open[pick_slot] <= ~head_last;
+        cut[pick_slot] <= 1'b0;
+        open_ctx[pick_slot] <= head_ctx;
+        open_kind[pick_slot] <= head_kind;
+        remaining[pick_slot] <= head_len - {11'd0, head_first_count};
+        next_seq[pick_slot] <= head_seq + {27'd0, head_first_count};
+        if (head_kind != KIND_PIECE) begin
+          run_valid[pick_slot] <= 1'b1;
+          run_ctx[pick_slot] <= head_ctx;
+        end
+        if (~head_last) begin
+          open_count <= open_count + 1'b1;
+        end
+      end
+
+      if (restart_go | plain_go) begin
+        if (restart_go) begin
+          entry[match_slot] <= ~entry[match_slot];
+          cut[match_slot] <= 1'b0;
+          open_kind[match_slot] <= restart_kind;
+        end
+        remaining[match_slot] <= match_remaining - {11'd0, next_count};
+        next_seq[match_slot] <= match_next_seq + {27'd0, next_count};
+        if (next_last) begin
+          open[match_slot] <= 1'b0;
+          open_count <= open_count - 1'b1;
+        end
+      end
+    end
+  end
+
+  // DISCARDING CONTEXTS
+  always @(posedge clk) begin
+    if (rst) begin
+      discard <= 256'd0;
+    end else if (head_pop & head_first) begin
+      discard[head_ctx] <= (first_malformed | first_limit) & ~head_last;
+    end else if (head_pop & next_discard & head_last) begin
+      discard[head_ctx] <= 1'b0;
+    end else if (head_pop & (restart_go | plain_go) & next_ends & ~head_last) begin
+      discard[head_ctx] <= 1'b1;
+    end
+  end
+
+  // ERROR EVENTS
+  wire        error_empty;
+  wire        error_full;
+  wire [45:0] error_word;
+  wire [1:0]  error_count;
+
+  assign error_room = ~error_full;
+
+  fifo_sync #(
+    .WIDTH      (46),
+    .DEPTH      (2),
+    .COUNT_BITS (2)
+  ) error_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (error_now),
+    .push_data ({error_code, head_ctx, head_seq}),
+    .pop       (ev_ready & ~error_empty),
+    .head_data (error_word),
+    .empty     (error_empty),
+    .full      (error_full),
+    .count     (error_count)
+  );
+
+  assign ev_valid = ~error_empty;
+  assign ev_type = 2'd3;
+  assign ev_rule = error_word[45:40];
+  assign ev_ctx = error_word[39:32];
+  assign ev_seq = error_word[31:0];
+
+  // STATUS
+  assign idle = ~input_valid & head_empty & ~rescan_active & ~announce_valid;
+  assign open_segments = {4'd0, open_count};
 
 endmodule

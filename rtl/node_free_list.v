@@ -1,0 +1,130 @@
+// Free list of the tracker's nodes: general piece nodes and reserved tail nodes.
+module node_free_list #(
+  parameter GENERAL = 242
+) (
+  input        clk,
+  input        rst,
+  input        clear,
+
+  // ALLOCATION
+  input        alloc_general,
+  output [7:0] general_node,
+  output       general_ok,
+  input        alloc_reserved,
+  output [7:0] reserved_node,
+  output       reserved_ok,
+
+  // RETURNS
+  input        free_a_valid,
+  input  [7:0] free_a_node,
+  input        free_b_valid,
+  input  [7:0] free_b_node,
+  input        free_c_valid,
+  input  [7:0] free_c_node,
+
+  // STATUS
+  input  [7:0] probe_node,
+  output       probe_used,
+  output [8:0] general_used
+);
+
+  localparam RESERVED = 256 - GENERAL;
+
+  reg [255:0] available;
+  reg [8:0]   used_count;
+  reg [7:0]   next_general;
+  reg         next_general_ok;
+
+  // GENERAL SEARCH
+  // The lowest free general node is found in two levels of sixteen and
+  // registered, so an allocation uses the choice of the cycle before.
+  wire [255:0] general_mask = {{RESERVED{1'b0}}, {GENERAL{1'b1}}};
+  wire [255:0] general_free = available & general_mask;
+  reg  [15:0]  group_any;
+  reg  [3:0]   group_low [0:15];
+  reg  [3:0]   first_group;
+  reg          any_group;
+  integer g;
+  integer b;
+
+  always @(*) begin
+    for (g = 0; g < 16; g = g + 1) begin
+      group_any[g] = |general_free[16*g +: 16];
+      group_low[g] = 4'd0;
+      for (b = 15; b >= 0; b = b - 1) begin
+        if (general_free[16*g + b]) begin
+          group_low[g] = b[3:0];
+        end
+      end
+    end
+    first_group = 4'd0;
+    any_group = |group_any;
+    for (g = 15; g >= 0; g = g - 1) begin
+      if (group_any[g]) begin
+        first_group = g[3:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      next_general <= 8'd0;
+      next_general_ok <= 1'b0;
+    end else begin
+      next_general <= {first_group, group_low[first_group]};
+      next_general_ok <= any_group & ~alloc_general;
+    end
+  end
+
+  assign general_node = next_general;
+  assign general_ok = next_general_ok;
+
+  // RESERVED SEARCH
+  reg [7:0] reserved_pick;
+  integer r;
+
+  always @(*) begin
+    reserved_pick = 8'd0;
+    for (r = RESERVED - 1; r >= 0; r = r - 1) begin
+      if (available[GENERAL + r]) begin
+        reserved_pick = GENERAL[7:0] + r[7:0];
+      end
+    end
+  end
+
+  assign reserved_node = reserved_pick;
+  assign reserved_ok = |available[255:GENERAL];
+
+  // MAP UPDATE
+  wire general_a = free_a_valid & (free_a_node < GENERAL);
+  wire general_b = free_b_valid & (free_b_node < GENERAL);
+  wire general_c = free_c_valid & (free_c_node < GENERAL);
+
+  always @(posedge clk) begin
+    if (rst | clear) begin
+      available <= {256{1'b1}};
+      used_count <= 9'd0;
+    end else begin
+      if (alloc_general) begin
+        available[next_general] <= 1'b0;
+      end
+      if (alloc_reserved) begin
+        available[reserved_pick] <= 1'b0;
+      end
+      if (free_a_valid) begin
+        available[free_a_node] <= 1'b1;
+      end
+      if (free_b_valid) begin
+        available[free_b_node] <= 1'b1;
+      end
+      if (free_c_valid) begin
+        available[free_c_node] <= 1'b1;
+      end
+      used_count <= used_count + {8'd0, alloc_general} - {8'd0, general_a} - {8'd0, general_b} - {8'd0, general_c};
+    end
+  end
+
+  assign probe_used = ~available[probe_node];
+  assign general_used = used_count;
+
+endmodule
