@@ -78,15 +78,11 @@ module scan_engine #(
 );
 
   localparam [2:0] ENGINE_INDEX = ENGINE_ID;
-  localparam       BEAT_BITS = 208;
+  localparam       BEAT_BITS = 136;
+  localparam       JOB_BITS = 73;
   localparam       START_BITS = 19;
   localparam       EVENT_BITS = 84;
   localparam [3:0] EVENT_DEPTH = 4'd8;
-
-  localparam [1:0] SLOT_IDLE = 2'd0;
-  localparam [1:0] SLOT_SCAN = 2'd1;
-  localparam [1:0] SLOT_DRAIN = 2'd2;
-  localparam [1:0] SLOT_DONE = 2'd3;
 
   // TURN
   // The slots alternate on a free-running phase, whether or not a slot has work.
@@ -101,42 +97,64 @@ module scan_engine #(
     end
   end
 
-  // SLOT CONTROL REGISTERS
-  reg [1:0]  slot_state [0:1];
+  // SLOT REGISTERS
+  reg        job_active [0:1];    // between the first and the last byte fetched
   reg [3:0]  beat_index [0:1];
+  reg        fetch_rescan [0:1];  // the job last started is a boundary job
+  reg [7:0]  job_node [0:1];
+  reg        job_head_write [0:1];
+  reg        job_tail_write [0:1];
+  reg        windows_busy [0:1];
+  reg        report_reserved [0:1];
+  reg        report_ready [0:1];
   reg [8:0]  dfa_state [0:1];
   reg [31:0] scan_seq [0:1];
   reg [7:0]  job_ctx [0:1];
   reg        job_rescan [0:1];
   reg [31:0] job_boundary [0:1];
   reg [5:0]  head_count [0:1];
+  reg [7:0]  report_ctx [0:1];
+  reg        report_rescan [0:1];
+  reg [31:0] report_seq [0:1];
+  reg [8:0]  report_state [0:1];
 
   // PIPELINE REGISTERS
   reg        fetch_valid;
   reg        fetch_slot;
   reg        fetch_rule_item;
   reg        fetch_first;
+  reg        fetch_last;
+  reg [8:0]  fetch_start;
   reg [7:0]  fetch_byte;          // byte, or rule ID of a rule item
   reg [31:0] fetch_rule_seq;
 
   reg        map_valid;
   reg        map_slot;
   reg        map_rule_item;
+  reg        map_first;
+  reg        map_last;
+  reg [8:0]  map_start;
   reg [1:0]  map_column;
   reg [5:0]  map_rule;
   reg [31:0] map_rule_seq;
 
   reg        class_valid;
   reg        class_slot;
+  reg        class_first;
+  reg        class_last;
   reg [3:0]  byte_class;
 
   reg        bank_valid;
   reg        bank_slot;
+  reg        bank_first;
+  reg        bank_last;
   reg [1:0]  bank_select;
   reg [2:0]  entry_select;
 
   reg        match_valid;
   reg        match_slot;
+  reg        match_first;
+  reg        match_last;
   reg        match_hit;
   reg [5:0]  match_rule;
 
@@ -154,26 +172,31 @@ module scan_engine #(
   wire [2*BEAT_BITS-1:0]  beat_heads;
   wire [1:0]              beat_empty;
   wire [1:0]              beat_pop;
+  wire [2*JOB_BITS-1:0]   job_heads;
+  wire [1:0]              job_empty;
+  wire [1:0]              job_pop;
   wire [2*START_BITS-1:0] start_heads;
   wire [1:0]              start_empty;
   wire [1:0]              start_pop;
   wire [511:0]            head_windows;
   wire [511:0]            tail_windows;
 
-  wire [BEAT_BITS-1:0] feed_word = {feed_boundary, feed_rescan, feed_seq, feed_ctx, feed_last, feed_first, feed_count, feed_data};
+  wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_count, feed_data};
+  wire [JOB_BITS-1:0]   job_word = {feed_boundary, feed_rescan, feed_seq, feed_ctx};
   wire [START_BITS-1:0] start_word = {start_node, start_tail_write, start_head_write, start_state};
-  wire feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
-  wire start_here = start_valid & (start_slot[3:1] == ENGINE_INDEX);
+  wire                  feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
+  wire                  start_here = start_valid & (start_slot[3:1] == ENGINE_INDEX);
 
   genvar slot;
   generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : slot_storage
-      wire capture = fetch_valid & ~fetch_rule_item & (fetch_slot == slot);
-      wire head_enable = capture & (fetch_first | ~head_count[slot][5]);
-      wire head_clock;
-      wire tail_clock;
+      wire        beat_push = feed_here & (feed_slot[0] == slot);
+      wire        capture = fetch_valid & ~fetch_rule_item & (fetch_slot == slot);
+      wire        head_enable = capture & (fetch_first | ~head_count[slot][5]);
+      wire        head_clock;
+      wire        tail_clock;
       wire [255:0] head;
-      reg [255:0] tail;
+      reg  [255:0] tail;
 
       fifo_sync #(
         .WIDTH      (BEAT_BITS),
@@ -182,11 +205,29 @@ module scan_engine #(
       ) beat_fifo (
         .clk       (clk),
         .rst       (rst),
-        .push      (feed_here & (feed_slot[0] == slot)),
+        .push      (beat_push),
         .push_data (feed_word),
         .pop       (beat_pop[slot]),
         .head_data (beat_heads[slot*BEAT_BITS +: BEAT_BITS]),
         .empty     (beat_empty[slot]),
+        .full      (),
+        .count     ()
+      );
+
+      // Job fields arrive with the first beat and are taken when that byte leaves the pipeline.
+      // Job credits keep at most two jobs a slot between first beat and end report.
+      fifo_sync #(
+        .WIDTH      (JOB_BITS),
+        .DEPTH      (2),
+        .COUNT_BITS (2)
+      ) job_fifo (
+        .clk       (clk),
+        .rst       (rst),
+        .push      (beat_push & feed_first),
+        .push_data (job_word),
+        .pop       (job_pop[slot]),
+        .head_data (job_heads[slot*JOB_BITS +: JOB_BITS]),
+        .empty     (job_empty[slot]),
         .full      (),
         .count     ()
       );
@@ -254,21 +295,31 @@ module scan_engine #(
   wire [BEAT_BITS-1:0]  turn_beat = beat_heads[phase*BEAT_BITS +: BEAT_BITS];
   wire [START_BITS-1:0] turn_start = start_heads[phase*START_BITS +: START_BITS];
   wire [3:0]            turn_index = beat_index[phase];
-  wire [1:0]            turn_state = slot_state[phase];
+  wire                  turn_first = turn_beat[133];
+  wire                  turn_last = turn_beat[134];
+  wire                  turn_rescan = turn_beat[135];
+  wire [7:0]            turn_byte = turn_beat[8*turn_index +: 8];
+  wire [1:0]            slot_busy;
 
-  wire [7:0] turn_byte = turn_beat[8*turn_index +: 8];
+  // A job starts on the turn after the previous one's last byte, except after a job whose
+  // capture registers still wait for their window writes, and after a boundary job, whose
+  // late events still read the slot's job registers.
   wire       beat_end = ({1'b0, turn_index} == turn_beat[132:128] - 5'd1);
-  wire       job_end = beat_end & turn_beat[134];
-  wire       job_can_start = (turn_state == SLOT_IDLE) & ~start_empty[phase] & turn_beat[133] & (turn_index == 4'd0);
+  wire       job_end = beat_end & turn_last;
+  wire       previous_clear = ~windows_busy[phase] & ~(fetch_rescan[phase] & slot_busy[phase]);
+  wire       job_can_start = ~job_active[phase] & turn_first & (turn_index == 4'd0) & ~start_empty[phase] & previous_clear;
+  wire       report_free = ~(job_end & report_reserved[phase]);
 
   reg  [3:0] event_reserved;
   wire       event_room = (event_reserved != EVENT_DEPTH);
-  wire       issue_byte = ~rule_request & ~beat_empty[phase] & event_room & ((turn_state == SLOT_SCAN) | job_can_start);
-  wire       issue_first = issue_byte & (turn_state == SLOT_IDLE);
+  wire       issue_byte = ~rule_request & ~beat_empty[phase] & event_room & report_free & (job_active[phase] | job_can_start);
+  wire       issue_first = issue_byte & ~job_active[phase];
   wire       issue_last = issue_byte & job_end;
 
   assign beat_pop[0] = issue_byte & beat_end & ~phase;
   assign beat_pop[1] = issue_byte & beat_end & phase;
+  assign start_pop[0] = issue_first & ~phase;
+  assign start_pop[1] = issue_first & phase;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -282,6 +333,8 @@ module scan_engine #(
     fetch_slot <= phase;
     fetch_rule_item <= rule_request;
     fetch_first <= issue_first;
+    fetch_last <= issue_last;
+    fetch_start <= turn_start[8:0];
     fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
     fetch_rule_seq <= rule_request_seq;
   end
@@ -331,6 +384,9 @@ module scan_engine #(
   always @(posedge clk) begin
     map_slot <= fetch_slot;
     map_rule_item <= fetch_rule_item;
+    map_first <= fetch_first;
+    map_last <= fetch_last;
+    map_start <= fetch_start;
     map_column <= fetch_byte[1:0];
     map_rule <= fetch_byte[5:0];
     map_rule_seq <= fetch_rule_seq;
@@ -351,6 +407,8 @@ module scan_engine #(
 
   always @(posedge clk) begin
     class_slot <= map_slot;
+    class_first <= map_first;
+    class_last <= map_last;
     byte_class <= map_class;
     length_slot <= map_slot;
     length_rule <= map_rule;
@@ -401,6 +459,8 @@ module scan_engine #(
 
   always @(posedge clk) begin
     bank_slot <= class_slot;
+    bank_first <= class_first;
+    bank_last <= class_last;
     bank_select <= address_bank;
     entry_select <= byte_class[2:0];
   end
@@ -429,14 +489,62 @@ module scan_engine #(
 
   always @(posedge clk) begin
     match_slot <= bank_slot;
+    match_first <= bank_first;
+    match_last <= bank_last;
     match_hit <= entry[6];
     match_rule <= entry[5:0];
   end
 
+  // STATE REGISTERS
+  // A job's start state is loaded as its first byte leaves the class select, two cycles
+  // after the fetch. That edge is the last one at which the previous job can still write
+  // the register, so the load takes priority and that job's end state goes to the report.
+  always @(posedge clk) begin
+    if (rst) begin
+      dfa_state[0] <= 9'd0;
+      dfa_state[1] <= 9'd0;
+    end else begin
+      if (bank_valid) begin
+        dfa_state[bank_slot] <= entry[15:7];
+      end
+      if (map_valid & map_first & ~map_rule_item) begin
+        dfa_state[map_slot] <= map_start;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (bank_valid & bank_last) begin
+      report_state[bank_slot] <= entry[15:7];
+    end
+  end
+
   // MATCH STAGE
-  wire [31:0] match_seq = scan_seq[match_slot];
-  wire        match_rescan = job_rescan[match_slot];
-  wire        plain_event = match_valid & match_hit & ~match_rescan;
+  // The first byte of a job takes its fields from the job queue as it passes.
+  wire [JOB_BITS-1:0] match_job = job_heads[match_slot*JOB_BITS +: JOB_BITS];
+  wire [7:0]          match_ctx = match_first ? match_job[7:0] : job_ctx[match_slot];
+  wire [31:0]         match_seq = match_first ? match_job[39:8] : scan_seq[match_slot];
+  wire                match_rescan = match_first ? match_job[40] : job_rescan[match_slot];
+  wire [31:0]         match_boundary = match_first ? match_job[72:41] : job_boundary[match_slot];
+  wire [31:0]         match_next_seq = match_seq + 32'd1;
+  wire                plain_event = match_valid & match_hit & ~match_rescan;
+
+  assign job_pop[0] = match_valid & match_first & ~match_slot;
+  assign job_pop[1] = match_valid & match_first & match_slot;
+
+  always @(posedge clk) begin
+    if (match_valid) begin
+      scan_seq[match_slot] <= match_next_seq;
+      job_ctx[match_slot] <= match_ctx;
+      job_rescan[match_slot] <= match_rescan;
+      job_boundary[match_slot] <= match_boundary;
+    end
+    if (match_valid & match_last) begin
+      report_ctx[match_slot] <= match_ctx;
+      report_rescan[match_slot] <= match_rescan;
+      report_seq[match_slot] <= match_next_seq;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -453,13 +561,11 @@ module scan_engine #(
 
   // EVENT QUEUE
   // A plain match and a rule-length answer never meet in one cycle, because both
-  // come from the same slot and a slot runs one job at a time.
+  // come from the same slot and a boundary job runs alone in its slot.
+  wire [EVENT_BITS-1:0] plain_word = {5'd0, match_boundary, 1'b0, match_seq, match_ctx, match_rule};
+  wire [EVENT_BITS-1:0] rescan_word = {length_value, job_boundary[length_slot], 1'b1, length_seq, job_ctx[length_slot], length_rule};
   wire                  event_push = plain_event | length_valid;
-  wire                  event_slot = length_valid ? length_slot : match_slot;
-  wire [5:0]            event_rule = length_valid ? length_rule : match_rule;
-  wire [31:0]           event_seq = length_valid ? length_seq : match_seq;
-  wire [4:0]            event_length = length_valid ? length_value : 5'd0;
-  wire [EVENT_BITS-1:0] event_word = {event_length, job_boundary[event_slot], length_valid, event_seq, job_ctx[event_slot], event_rule};
+  wire [EVENT_BITS-1:0] event_word = length_valid ? rescan_word : plain_word;
   wire [EVENT_BITS-1:0] event_head;
   wire                  event_empty;
   wire                  event_pop = ev_ready & ~event_empty;
@@ -504,49 +610,57 @@ module scan_engine #(
     end
   end
 
-  // SLOT SEQUENCING
-  wire [1:0] slot_busy;
-  reg        report_active;
-  reg        report_slot;
-  reg        report_window;
-  reg [1:0]  report_part;
+  // SLOT CONTROL
+  reg       report_active;
+  reg       report_slot;
+  reg       report_window;
+  reg [1:0] report_part;
+  wire      window_taken = win_valid & win_ready;
+  wire      window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~job_tail_write[report_slot]));
+  wire      end_taken = end_valid & end_ready;
 
   assign slot_busy[0] = (fetch_valid & ~fetch_slot) | (map_valid & ~map_slot) | (class_valid & ~class_slot) | (bank_valid & ~bank_slot) | (match_valid & ~match_slot) | (rule_request & ~phase) | (length_valid & ~length_slot);
   assign slot_busy[1] = (fetch_valid & fetch_slot) | (map_valid & map_slot) | (class_valid & class_slot) | (bank_valid & bank_slot) | (match_valid & match_slot) | (rule_request & phase) | (length_valid & length_slot);
 
-  wire end_taken = end_valid & end_ready;
-
-  assign start_pop[0] = end_taken & ~report_slot;
-  assign start_pop[1] = end_taken & report_slot;
-
   always @(posedge clk) begin
     if (rst) begin
-      slot_state[0] <= SLOT_IDLE;
-      slot_state[1] <= SLOT_IDLE;
+      job_active[0] <= 1'b0;
+      job_active[1] <= 1'b0;
       beat_index[0] <= 4'd0;
       beat_index[1] <= 4'd0;
+      fetch_rescan[0] <= 1'b0;
+      fetch_rescan[1] <= 1'b0;
+      windows_busy[0] <= 1'b0;
+      windows_busy[1] <= 1'b0;
+      report_reserved[0] <= 1'b0;
+      report_reserved[1] <= 1'b0;
+      report_ready[0] <= 1'b0;
+      report_ready[1] <= 1'b0;
       head_count[0] <= 6'd0;
       head_count[1] <= 6'd0;
     end else begin
       if (issue_byte) begin
         beat_index[phase] <= beat_end ? 4'd0 : turn_index + 4'd1;
+        job_active[phase] <= ~job_end;
       end
-
+      if (issue_first) begin
+        fetch_rescan[phase] <= turn_rescan;
+      end
       if (issue_last) begin
-        slot_state[phase] <= SLOT_DRAIN;
-      end else if (issue_first) begin
-        slot_state[phase] <= SLOT_SCAN;
+        windows_busy[phase] <= issue_first ? (turn_start[9] | turn_start[10]) : (job_head_write[phase] | job_tail_write[phase]);
+        report_reserved[phase] <= 1'b1;
       end
 
-      if ((slot_state[0] == SLOT_DRAIN) & ~slot_busy[0]) begin
-        slot_state[0] <= SLOT_DONE;
-      end
-      if ((slot_state[1] == SLOT_DRAIN) & ~slot_busy[1]) begin
-        slot_state[1] <= SLOT_DONE;
+      if (match_valid & match_last) begin
+        report_ready[match_slot] <= 1'b1;
       end
 
+      if (window_done) begin
+        windows_busy[report_slot] <= 1'b0;
+      end
       if (end_taken) begin
-        slot_state[report_slot] <= SLOT_IDLE;
+        report_reserved[report_slot] <= 1'b0;
+        report_ready[report_slot] <= 1'b0;
       end
 
       if (fetch_valid & ~fetch_rule_item) begin
@@ -555,58 +669,30 @@ module scan_engine #(
     end
   end
 
-  // JOB REGISTERS
   always @(posedge clk) begin
-    if (rst) begin
-      dfa_state[0] <= 9'd0;
-      dfa_state[1] <= 9'd0;
-    end else begin
-      if (bank_valid) begin
-        dfa_state[bank_slot] <= entry[15:7];
-      end
-      if (issue_first) begin
-        dfa_state[phase] <= turn_start[8:0];
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (match_valid) begin
-      scan_seq[match_slot] <= match_seq + 32'd1;
-    end
     if (issue_first) begin
-      scan_seq[phase] <= turn_beat[174:143];
-      job_ctx[phase] <= turn_beat[142:135];
-      job_rescan[phase] <= turn_beat[175];
-      job_boundary[phase] <= turn_beat[207:176];
+      job_node[phase] <= turn_start[18:11];
+      job_head_write[phase] <= turn_start[9];
+      job_tail_write[phase] <= turn_start[10];
     end
   end
 
   // REPORT PORT
   // One slot at a time owns the window and end ports, from its first window part to its end report.
-  wire [START_BITS-1:0] report_start = start_heads[report_slot*START_BITS +: START_BITS];
-  wire                  report_tail = report_start[10];
-  wire [1:0]            slot_done = {slot_state[1] == SLOT_DONE, slot_state[0] == SLOT_DONE};
-  wire                  report_choice = slot_done[phase] ? phase : ~phase;
-  wire [START_BITS-1:0] choice_start = start_heads[report_choice*START_BITS +: START_BITS];
-  wire                  window_taken = win_valid & win_ready;
+  wire [1:0] slot_reporting = {report_ready[1], report_ready[0]};
+  wire       report_choice = slot_reporting[phase] ? phase : ~phase;
 
   always @(posedge clk) begin
     if (rst) begin
       report_active <= 1'b0;
       report_window <= 1'b0;
     end else if (~report_active) begin
-      if (|slot_done) begin
+      if (|slot_reporting) begin
         report_active <= 1'b1;
-        report_window <= choice_start[9] | choice_start[10];
+        report_window <= windows_busy[report_choice];
       end
-    end else if (window_taken) begin
-      if ((report_part == 2'd1) & ~report_tail) begin
-        report_window <= 1'b0;
-      end
-      if (report_part == 2'd3) begin
-        report_window <= 1'b0;
-      end
+    end else if (window_done) begin
+      report_window <= 1'b0;
     end else if (end_taken) begin
       report_active <= 1'b0;
     end
@@ -615,7 +701,7 @@ module scan_engine #(
   always @(posedge clk) begin
     if (~report_active) begin
       report_slot <= report_choice;
-      report_part <= choice_start[9] ? 2'd0 : 2'd2;
+      report_part <= job_head_write[report_choice] ? 2'd0 : 2'd2;
     end else if (window_taken) begin
       report_part <= (report_part == 2'd1) ? 2'd2 : report_part + 2'd1;
     end
@@ -624,16 +710,16 @@ module scan_engine #(
   wire [511:0] report_windows = {tail_windows[256*report_slot +: 256], head_windows[256*report_slot +: 256]};
 
   assign win_valid = report_active & report_window;
-  assign win_node = report_start[18:11];
+  assign win_node = job_node[report_slot];
   assign win_part = report_part;
   assign win_data = report_windows[128*report_part +: 128];
 
   assign end_valid = report_active & ~report_window;
   assign end_slot = {ENGINE_INDEX, report_slot};
-  assign end_ctx = job_ctx[report_slot];
-  assign end_state = dfa_state[report_slot];
-  assign end_seq = scan_seq[report_slot];
-  assign end_rescan = job_rescan[report_slot];
+  assign end_ctx = report_ctx[report_slot];
+  assign end_state = report_state[report_slot];
+  assign end_seq = report_seq[report_slot];
+  assign end_rescan = report_rescan[report_slot];
 
   // CREDITS
   reg [1:0] beat_credit_pulse;
@@ -645,13 +731,17 @@ module scan_engine #(
       job_credit_pulse <= 2'b00;
     end else begin
       beat_credit_pulse <= beat_pop;
-      job_credit_pulse <= start_pop;
+      job_credit_pulse <= {end_taken & report_slot, end_taken & ~report_slot};
     end
   end
 
   assign beat_credit = beat_credit_pulse;
   assign job_credit = job_credit_pulse;
 
-  assign idle = (&beat_empty) & (&start_empty) & event_empty & (slot_state[0] == SLOT_IDLE) & (slot_state[1] == SLOT_IDLE);
+  // IDLE
+  wire slots_empty = (&beat_empty) & (&start_empty) & (&job_empty) & ~(|slot_busy);
+  wire slots_quiet = ~job_active[0] & ~job_active[1] & ~report_reserved[0] & ~report_reserved[1];
+
+  assign idle = slots_empty & slots_quiet & event_empty;
 
 endmodule

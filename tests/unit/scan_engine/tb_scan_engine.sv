@@ -237,7 +237,8 @@ module tb_scan_engine;
   Job   report_queue [2][$];
   Event event_queue [2][$];
   int   beat_credits [2];
-  int   start_credits [2];
+  int   job_credits [2];
+  int   dispatched [2];
   int   job_number = 0;
   int   pending_windows [$];
   int   report_owner = -1;
@@ -343,7 +344,8 @@ module tb_scan_engine;
       report_queue[s].delete();
       event_queue[s].delete();
       beat_credits[s] = SLOT_BEATS;
-      start_credits[s] = 2;
+      job_credits[s] = 2;
+      dispatched[s] = 0;
     end
     pending_windows.delete();
     report_owner = -1;
@@ -355,7 +357,8 @@ module tb_scan_engine;
     // credits come back one cycle after a pop
     for (int s = 0; s < 2; s++) begin
       if (!rst && beat_credit[s]) beat_credits[s]++;
-      if (!rst && job_credit[s]) start_credits[s]++;
+      if (!rst && job_credit[s]) job_credits[s]++;
+      if (job_credits[s] > 2) fail($sformatf("slot %0d returned more job credits than it holds", s));
       if (beat_credits[s] > SLOT_BEATS) fail($sformatf("slot %0d returned more beat credits than it holds", s));
     end
 
@@ -386,10 +389,21 @@ module tb_scan_engine;
       first_choice = $urandom_range(1);
       for (int k = 0; k < 2; k++) begin
         int s;
+        bit can_send;
         s = first_choice ^ k;
+        can_send = 0;
         if (!rst && !feed_valid && beat_queue[s].size() > 0 && beat_credits[s] > 0) begin
+          Beat waiting;
+          waiting = beat_queue[s][0];
+          can_send = !waiting.first || job_credits[s] > 0;
+        end
+        if (can_send) begin
           Beat beat;
           beat = beat_queue[s].pop_front();
+          if (beat.first) begin
+            job_credits[s]--;
+            dispatched[s]++;
+          end
           feed_valid = 1;
           feed_slot = 4'(ENGINE_ID * 2 + s);
           feed_data = beat.data;
@@ -422,17 +436,17 @@ module tb_scan_engine;
       for (int k = 0; k < 2; k++) begin
         int s;
         s = first_choice ^ k;
-        if (!rst && !start_valid && start_queue[s].size() > 0 && start_credits[s] > 0 &&
+        if (!rst && !start_valid && start_queue[s].size() > 0 && dispatched[s] > 0 &&
             $urandom_range(99) >= start_delay_percent) begin
           Job job;
           job = start_queue[s].pop_front();
+          dispatched[s]--;
           start_valid = 1;
           start_slot = 4'(ENGINE_ID * 2 + s);
           start_state = 9'(job.start);
           start_head_write = job.head_write;
           start_tail_write = job.tail_write;
           start_node = 8'(job.node);
-          start_credits[s]--;
         end
       end
       if (!start_valid && foreign_traffic && $urandom_range(3) == 0) begin
@@ -509,7 +523,9 @@ module tb_scan_engine;
       return;
     end
     job = report_queue[s].pop_front();
-    if (report_owner < 0 && (job.head_write || job.tail_write)) fail("end report without its window writes");
+    if (report_owner < 0 && (job.head_write || job.tail_write))
+      fail($sformatf("end report of slot %0d without its window writes (node %0d, head %0d, tail %0d, %0d bytes)",
+                     s, job.node, job.head_write, job.tail_write, job.bytes.size()));
     if (end_ctx !== 8'(job.ctx) || end_state !== 9'(final_state(job)) || end_seq !== job.seq + job.bytes.size() ||
         end_rescan !== job.rescan)
       fail($sformatf("end slot %0d ctx %0d state %0d seq %0h, expected ctx %0d state %0d seq %0h",
@@ -604,6 +620,22 @@ module tb_scan_engine;
                overlap_last - overlap_first + 1);
     end
 
+    // Jobs without window writes follow each other in one slot without a lost turn.
+    begin
+      clear_probes();
+      for (int n = 0; n < 3; n++) begin
+        Job job;
+        job = make_job(1, 40 + n, 0);
+        job.head_write = 0;
+        job.tail_write = 0;
+        submit(job);
+      end
+      wait_drained(2000);
+      if (issue_count[1] != 123 || last_issue[1] - first_issue[1] != 2 * 122)
+        fail($sformatf("back-to-back jobs issued %0d bytes over %0d cycles", issue_count[1], last_issue[1] - first_issue[1] + 1));
+      $display("RATE back_to_back_bytes_per_cycle %0.3f", real'(issue_count[1]) / real'(last_issue[1] - first_issue[1] + 2));
+    end
+
     // Short jobs, late start messages and every window choice.
     start_delay_percent = 60;
     for (int n = 0; n < 40; n++) submit(make_job(n % 2, 1 + (n * 7) % 45, 0));
@@ -616,9 +648,16 @@ module tb_scan_engine;
 
     // Event queue held full, so the engine must stop fetching bytes.
     event_ready_percent = 0;
-    for (int n = 0; n < 4; n++) submit(make_job(n % 2, 96, n >= 2));
+    for (int n = 0; n < 4; n++) begin
+      Job job;
+      job = make_job(n % 2, 96, n >= 2);
+      foreach (job.bytes[i]) if (i % 5 != 4) job.bytes[i] = "a";
+      submit(job);
+    end
     repeat (600) @(negedge clk);
-    if (dut.event_reserved != 8) fail("event queue did not fill while held");
+    if (dut.event_reserved != 8)
+      fail($sformatf("event queue did not fill while held (%0d reserved, %0d events expected)",
+                     dut.event_reserved, event_queue[0].size() + event_queue[1].size()));
     event_ready_percent = 100;
     wait_drained(20000);
 
