@@ -66,3 +66,20 @@ if {$build eq "units"} {
   report_checks -path_count 50 > $out_dir/paths.rpt
   write_netlist $out_dir/dpi_slice.v
 }
+
+# THRESHOLD MIX
+# SLVT is held to 28% of the cells for the chip's leakage budget.
+set vt_count [dict create LVT 0 RVT 0 SLVT 0]
+foreach cell [get_cells *] {
+  switch -glob [get_property $cell ref_name] {
+    *_ASAP7_75t_SL { dict incr vt_count SLVT }
+    *_ASAP7_75t_L { dict incr vt_count LVT }
+    *_ASAP7_75t_R { dict incr vt_count RVT }
+  }
+}
+set total [expr [join [dict values $vt_count] +]]
+set report [open $out_dir/vt.rpt w]
+dict for {vt count} $vt_count {
+  puts $report [format "%-5s %7d %5.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+}
+close $report

@@ -10,7 +10,8 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl netlist $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/vt.rpt
 
 # Cells by unit, from a second build that keeps the module borders
 .PHONY: synth-units
