@@ -1,0 +1,106 @@
+include = "signoff/dpi_slice.limits.toml"
+design = "design.json"
+
+# CI points def at the placed DEF with -D def=...
+[vars]
+def = "build/layout/final.def"
+
+[files]
+synth = "build/synth/dpi_slice.v"
+def = "$def"
+gds = "build/layout/final.gds"
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into 24 chains after placement, so the RTL leaves scan_in unread and scan_out tied low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_ring.cmd_req"]
+modes = ["func", "bist"]
+reason = "the ring's command request, a level held until acknowledged, enters the core through req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.cmd_ack", "u_core_ctrl.status_*", "u_core_reset.second"]
+modes = ["func", "bist"]
+reason = "the acknowledge, the core status levels and the core reset level enter the ring domain through their own sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_ring.cmd_op", "u_reg_ring.cmd_operand", "u_reg_ring.cmd_data"]
+modes = ["func", "bist"]
+reason = "the command word is held in the ring from request to acknowledge and taken by the core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_ctrl.cmd_read_data"]
+modes = ["func", "bist"]
+reason = "read data is held in the core until the request falls and taken by the ring on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func", "bist"]
+reason = "both resets assert asynchronously and release through their own reset_sync"
+
+# POWER
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Bumps of each rail on a 50 um grid, the two grids offset by 25 um, taken on the M9 straps below them.
+[power.sources]
+VDD = [
+  ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0],
+  ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0],
+  ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0],
+  ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0],
+  ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0],
+  ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0],
+  ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0],
+  ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0],
+  ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0],
+  ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0], ["M9", 375.0, 225.0],
+]
+VSS = [
+  ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0],
+  ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 50.0, 100.0],
+  ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
+  ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0],
+  ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0],
+  ["M9", 350.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0],
+  ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0],
+  ["M9", 50.0, 250.0], ["M9", 100.0, 250.0], ["M9", 150.0, 250.0], ["M9", 200.0, 250.0],
+  ["M9", 250.0, 250.0], ["M9", 300.0, 250.0], ["M9", 350.0, 250.0],
+]
