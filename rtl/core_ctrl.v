@@ -246,23 +246,24 @@ module core_ctrl #(
   end
 
   // Macro m belongs to the controller of engine m / 5, or to the last one.
-  integer m;
-  reg       macro_done;
-  reg       macro_pass;
-  reg [7:0] macro_address;
+  wire [MACROS-1:0] macro_done_all;
 
-  always @(*) begin
-    macro_done = 1'b0;
-    macro_pass = 1'b0;
-    macro_address = 8'd0;
-    for (m = 0; m < MACROS; m = m + 1) begin
-      if ({24'd0, command_operand[7:0]} == m) begin
-        macro_done = (m < 5 * ENGINES) ? mbist_done[m / 5] : mbist_done[ENGINES];
-        macro_pass = mbist_pass[m];
-        macro_address = mbist_fail_addr[8 * m +: 8];
+  genvar m;
+  generate
+    for (m = 0; m < MACROS; m = m + 1) begin : macro
+      if (m < 5 * ENGINES) begin : engine_macro
+        assign macro_done_all[m] = mbist_done[m / 5];
+      end else begin : tracker_macro
+        assign macro_done_all[m] = mbist_done[ENGINES];
       end
     end
-  end
+  endgenerate
+
+  wire [5:0] macro_index = command_operand[5:0];
+  wire       macro_exists = (command_operand[7:0] < MACROS);
+  wire       macro_done = macro_exists & macro_done_all[macro_index];
+  wire       macro_pass = macro_exists & mbist_pass[macro_index];
+  wire [7:0] macro_address = macro_exists ? mbist_fail_addr[8 * macro_index +: 8] : 8'd0;
 
   always @(posedge clk) begin
     if (acting) begin
