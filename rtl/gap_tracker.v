@@ -507,6 +507,13 @@ module gap_tracker #(
   reg         release_pulse;
   reg [1:0]   release_amount;
 
+  // Last piece stored, where a walk for the same context starts
+  reg         cache_valid;
+  reg [7:0]   cache_ctx;
+  reg [7:0]   cache_node;
+  reg         from_cache;
+  wire        cache_hit = cache_valid & (cache_ctx == op_ctx);
+
   // RECORD SEARCHES
   reg  [7:0]  search_ctx;
   reg  [31:0] ctx_others;
@@ -699,8 +706,9 @@ module gap_tracker #(
             new_node <= general_node;
             prev_valid <= 1'b0;
             cur_valid <= 1'b0;
+            from_cache <= cache_hit;
             if (lh[LH_FIRST_VALID]) begin
-              cur_index <= lh[LH_FIRST +: 8];
+              cur_index <= cache_hit ? cache_node : lh[LH_FIRST +: 8];
               state <= S_INSERT_WAIT;
             end else begin
               state <= S_INSERT_WRITE;
@@ -713,7 +721,11 @@ module gap_tracker #(
         end
 
         S_INSERT_DECIDE: begin
-          if (cur_before) begin
+          from_cache <= 1'b0;
+          if (from_cache & ~cur_before) begin
+            cur_index <= lh[LH_FIRST +: 8];
+            state <= S_INSERT_WAIT;
+          end else if (cur_before) begin
             prev <= cur;
             prev_index <= cur_index;
             prev_valid <= 1'b1;
@@ -1076,12 +1088,15 @@ module gap_tracker #(
         end
         if ((op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok & lh[LH_FIRST_VALID]) begin
           node_ce = 1'b1;
-          node_addr = lh[LH_FIRST +: 8];
+          node_addr = cache_hit ? cache_node : lh[LH_FIRST +: 8];
         end
       end
 
       S_INSERT_DECIDE: begin
-        if (cur_before & cur_next_valid) begin
+        if (from_cache & ~cur_before) begin
+          node_ce = 1'b1;
+          node_addr = lh[LH_FIRST +: 8];
+        end else if (cur_before & cur_next_valid) begin
           node_ce = 1'b1;
           node_addr = cur_next;
         end
@@ -1303,6 +1318,21 @@ module gap_tracker #(
     end
   end
 
+
+  // WALK START CACHE
+  // Pieces of one context mostly arrive in stream order, so the walk starts
+  // at the piece stored last. Any removal of that node drops the cache.
+  always @(posedge clk) begin
+    if (rst) begin
+      cache_valid <= 1'b0;
+    end else if ((state == S_SWEEP) | (state == S_RELEASE_CHECK) | (retire_valid & (retire_node == cache_node))) begin
+      cache_valid <= 1'b0;
+    end else if (state == S_INSERT_WRITE) begin
+      cache_valid <= 1'b1;
+      cache_ctx <= op_ctx;
+      cache_node <= new_node;
+    end
+  end
 
   // RECORD UPDATES
   // Starts are sent one per cycle in each slot's job order.
