@@ -27,6 +27,17 @@ verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -I"$h
   exit 1
 }
 
+kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
+verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -I"$here" \
+  --top-module slice_tb -Mdir "$out/slice" \
+  "$here/slice_tb.sv" "$here/clock_gate_model.v" "$here/fault_memory.v" "$here/fakeram_256x128.v" \
+  "$here/fakeram_256x64.v" "$here/fakeram7_256x32.v" "$here/fakeram7_64x21.v" "$rtl"/*.v \
+  -v "$kit/asap7sc7p5t_AO_RVT_TT_201020.v" -v "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v" \
+  > "$out/slice_build.log" 2>&1 || {
+  tail -30 "$out/slice_build.log"
+  exit 1
+}
+
 # RUNS
 status=0
 
@@ -39,7 +50,7 @@ expect() {
   else
     got=fail
   fi
-  grep -E "^(FAIL|MBIST_CYCLES)" "$out/$name.log" | head -8
+  grep -E "^(FAIL|MBIST_CYCLES|SEG_READY)" "$out/$name.log" | head -8
   if [ "$got" = "$want" ]; then
     echo "$name: $got as expected"
   else
@@ -50,9 +61,11 @@ expect() {
 
 expect ring_core pass "$out/ring_core/Vring_core_tb"
 expect mbist pass "$out/mbist/Vmbist_tb"
+expect slice pass "$out/slice/Vslice_tb"
 
 # Bad inputs that the benches must reject.
 expect ring_core_broken_frame fail "$out/ring_core/Vring_core_tb" +drop_data_beat
 expect mbist_misplaced_fault fail "$out/mbist/Vmbist_tb" +misplace_fault
+expect slice_misplaced_fault fail "$out/slice/Vslice_tb" +misplace_fault
 
 exit $status
