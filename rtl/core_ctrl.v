@@ -259,11 +259,15 @@ module core_ctrl #(
     end
   endgenerate
 
-  wire [5:0] macro_index = command_operand[5:0];
-  wire       macro_exists = (command_operand[7:0] < MACROS);
-  wire       macro_done = macro_exists & macro_done_all[macro_index];
-  wire       macro_pass = macro_exists & mbist_pass[macro_index];
-  wire [7:0] macro_address = macro_exists ? mbist_fail_addr[8 * macro_index +: 8] : 8'd0;
+  // Padded to 64 macros, so that numbers past the last read 0.
+  wire [63:0]  done_table = {{(64 - MACROS){1'b0}}, macro_done_all};
+  wire [63:0]  pass_table = {{(64 - MACROS){1'b0}}, mbist_pass};
+  wire [511:0] address_table = {{(512 - 8 * MACROS){1'b0}}, mbist_fail_addr};
+  wire [5:0]   macro_index = command_operand[5:0];
+  wire         macro_exists = (command_operand[7:6] == 2'b00);
+  wire         macro_done = macro_exists & done_table[macro_index];
+  wire         macro_pass = macro_exists & pass_table[macro_index];
+  wire [7:0]   macro_address = macro_exists ? address_table[8 * macro_index +: 8] : 8'd0;
 
   always @(posedge clk) begin
     if (acting) begin
