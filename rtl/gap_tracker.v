@@ -536,7 +536,7 @@ module gap_tracker #(
     end
   end
 
-  wire any_others = |ctx_others;
+  wire any_others = (|ctx_others) | (hold_valid & ~hold_rescan & (hold_ctx == search_ctx));
   wire any_waiter = |waiter_hit;
 
   // END REPORT SELECTION
@@ -545,7 +545,9 @@ module gap_tracker #(
   wire               announce_go = ~announce_empty & ~announce_blocked;
   wire               end_any = |end_valid;
   wire               fsm_free = (state == S_IDLE) & ~sweep_pending;
-  wire               take_end = fsm_free & end_any & (prefer_end | ~announce_go);
+  reg                hold_valid;
+  wire               hold_load = ~hold_valid & end_any;
+  wire               take_end = fsm_free & hold_valid & (prefer_end | ~announce_go);
   wire               take_announce = fsm_free & announce_go & ~take_end;
 
   round_robin_arbiter #(
@@ -554,11 +556,11 @@ module gap_tracker #(
     .clk     (clk),
     .rst     (rst),
     .request (end_valid),
-    .advance (take_end),
+    .advance (hold_load),
     .grant   (end_grant)
   );
 
-  assign end_ready = end_grant & {ENGINES{take_end}};
+  assign end_ready = end_grant & {ENGINES{hold_load}};
   assign announce_pop = take_announce;
 
   reg [3:0]  granted_slot;
@@ -585,8 +587,25 @@ module gap_tracker #(
   end
 
   // Jobs of one slot end in the order they were given.
-  reg  [SLOTS-1:0] end_entry;
+  reg  [15:0]      end_entry;
   wire [4:0]       end_job = {granted_slot, end_entry[granted_slot]};
+
+  // END REPORT HOLD
+  // An end report is taken into a register together with a copy of its job
+  // record, so end_ready never waits on the sequencer.
+  reg [4:0]  hold_job;
+  reg [7:0]  hold_ctx;
+  reg [8:0]  hold_state;
+  reg [31:0] hold_seq;
+  reg        hold_rescan;
+  reg [1:0]  hold_kind;
+  reg [7:0]  hold_node;
+  reg        hold_node_valid;
+  reg [7:0]  hold_tail;
+  reg        hold_tail_valid;
+  reg        hold_long;
+  reg        hold_stale;
+  wire       hold_quick = hold_stale | ((hold_kind == KIND_PIECE) & ~hold_node_valid);
 
   // NODE WORD HELPERS
   wire [31:0] cur_start = cur[ND_START +: 32];
@@ -620,6 +639,48 @@ module gap_tracker #(
   // search and the release never race on one node.
   wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & ~retire_valid;
 
+  wire sweep_records = (state == S_SWEEP_DONE);
+  wire release_marks_hold = (state == S_RELEASE_CHECK) & (~cur[ND_LEFT_OPEN] | ~event_full) & ~cur[ND_SCANNED];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      end_entry <= 16'd0;
+    end else if (hold_load) begin
+      hold_valid <= 1'b1;
+      end_entry[granted_slot] <= ~end_entry[granted_slot];
+    end else if (take_end) begin
+      hold_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (hold_load) begin
+      hold_job <= end_job;
+      hold_ctx <= granted_ctx;
+      hold_state <= granted_state;
+      hold_seq <= granted_seq;
+      hold_rescan <= granted_rescan;
+      hold_kind <= rec_kind[end_job];
+      hold_node <= rec_node[end_job];
+      hold_node_valid <= rec_node_valid[end_job] & ~sweep_records;
+      hold_tail <= rec_tail[end_job];
+      hold_tail_valid <= rec_tail_valid[end_job] & ~sweep_records;
+      hold_long <= rec_long[end_job];
+      hold_stale <= rec_stale[end_job] | sweep_records
+                    | (release_marks_hold & rec_node_valid[end_job] & (rec_node[end_job] == cur_index));
+    end else begin
+      if (sweep_records) begin
+        hold_stale <= 1'b1;
+        hold_node_valid <= 1'b0;
+        hold_tail_valid <= 1'b0;
+      end
+      if (release_marks_hold & hold_valid & hold_node_valid & (hold_node == cur_index)) begin
+        hold_stale <= 1'b1;
+      end
+    end
+  end
+
   // MAIN SEQUENCER
   always @(posedge clk) begin
     if (rst) begin
@@ -628,7 +689,6 @@ module gap_tracker #(
       contents_lost <= 1'b1;
       sweep_index <= 8'd0;
       prefer_end <= 1'b0;
-      end_entry <= {SLOTS{1'b0}};
       release_pulse <= 1'b0;
       release_amount <= 2'd0;
     end else begin
@@ -648,25 +708,24 @@ module gap_tracker #(
             sweep_index <= 8'd0;
           end else if (take_end) begin
             prefer_end <= 1'b0;
-            end_entry[granted_slot] <= ~end_entry[granted_slot];
-            op_job <= end_job;
-            op_ctx <= granted_ctx;
-            op_state <= granted_state;
-            op_end <= granted_seq;
-            op_kind <= rec_kind[end_job];
-            op_node <= rec_node[end_job];
-            op_tail <= rec_tail[end_job];
-            op_tail_valid <= rec_tail_valid[end_job];
+            op_job <= hold_job;
+            op_ctx <= hold_ctx;
+            op_state <= hold_state;
+            op_end <= hold_seq;
+            op_kind <= hold_kind;
+            op_node <= hold_node;
+            op_tail <= hold_tail;
+            op_tail_valid <= hold_tail_valid;
             op_tail_used <= 1'b0;
-            op_long <= rec_long[end_job];
-            op_need <= granted_rescan ? 2'd0 : ((rec_kind[end_job] == KIND_PIECE) ? 2'd2 : 2'd1);
+            op_long <= hold_long;
+            op_need <= hold_rescan ? 2'd0 : ((hold_kind == KIND_PIECE) ? 2'd2 : 2'd1);
             op_queued <= 2'd0;
-            producer <= end_job;
-            if (granted_rescan) begin
+            producer <= hold_job;
+            if (hold_rescan) begin
               state <= S_IDLE;
-            end else if (rec_stale[end_job] | ((rec_kind[end_job] == KIND_PIECE) & ~rec_node_valid[end_job])) begin
+            end else if (hold_quick) begin
               release_pulse <= 1'b1;
-              release_amount <= (rec_kind[end_job] == KIND_PIECE) ? 2'd2 : 2'd1;
+              release_amount <= (hold_kind == KIND_PIECE) ? 2'd2 : 2'd1;
               state <= S_IDLE;
             end else begin
               state <= S_END_WAIT;
@@ -726,7 +785,6 @@ module gap_tracker #(
             cur_index <= lh[LH_FIRST +: 8];
             state <= S_INSERT_WAIT;
           end else if (cur_before) begin
-            prev <= cur;
             prev_index <= cur_index;
             prev_valid <= 1'b1;
             if (cur_next_valid) begin
@@ -967,6 +1025,10 @@ module gap_tracker #(
       cur <= node_rdata;
     end
 
+    if ((state == S_INSERT_DECIDE) & ~(from_cache & ~cur_before) & cur_before) begin
+      prev <= cur;
+    end
+
     // list-head updates
     case (state)
       S_ANN_DECIDE: begin
@@ -1072,10 +1134,10 @@ module gap_tracker #(
 
     case (state)
       S_IDLE: begin
-        head_addr = take_end ? granted_ctx : head_ctx;
+        head_addr = take_end ? hold_ctx : head_ctx;
         head_ce = take_end | take_announce;
-        node_addr = rec_node[end_job];
-        node_ce = take_end & (rec_kind[end_job] == KIND_PIECE);
+        node_addr = hold_node;
+        node_ce = take_end & (hold_kind == KIND_PIECE);
       end
 
       S_ANN_DECIDE: begin
@@ -1237,9 +1299,9 @@ module gap_tracker #(
     if (retire_valid & ~retire_held) begin
       fsm_free_valid = 1'b1;
     end
-    if ((state == S_IDLE) & take_end & ~granted_rescan & rec_stale[end_job]) begin
-      fsm_free_valid = rec_node_valid[end_job] | rec_tail_valid[end_job];
-      fsm_free_node = rec_node_valid[end_job] ? rec_node[end_job] : rec_tail[end_job];
+    if ((state == S_IDLE) & take_end & ~hold_rescan & hold_stale) begin
+      fsm_free_valid = hold_node_valid | hold_tail_valid;
+      fsm_free_node = hold_node_valid ? hold_node : hold_tail;
     end
     if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
       fsm_free_valid = 1'b1;
@@ -1336,7 +1398,7 @@ module gap_tracker #(
 
   // RECORD UPDATES
   // Starts are sent one per cycle in each slot's job order.
-  reg  [SLOTS-1:0] start_entry;
+  reg  [15:0]      start_entry;
   reg  [SLOTS-1:0] start_candidate;
   reg  [3:0]       start_pick;
   reg              start_any;
@@ -1399,13 +1461,12 @@ module gap_tracker #(
   wire [4:0] feed_job = {rsc_slot, rsc_entry};
   wire       feed_taken = rsc_valid & rsc_ready & rsc_first;
   wire       announce_record = (state == S_ANN_DECIDE);
-  wire       sweep_records = (state == S_SWEEP_DONE);
 
   always @(posedge clk) begin
     if (rst) begin
       rec_valid <= 32'd0;
       rec_sent <= 32'd0;
-      start_entry <= {SLOTS{1'b0}};
+      start_entry <= 16'd0;
     end else begin
       // start sent
       if (start_go) begin
@@ -1418,7 +1479,7 @@ module gap_tracker #(
       end
 
       // end report taken
-      if ((state == S_IDLE) & take_end) begin
+      if (hold_load) begin
         rec_valid[end_job] <= 1'b0;
       end
 

@@ -109,8 +109,9 @@ module seg_dispatcher #(
   assign seg_ready = ready_q;
 
   // INPUT QUEUE
-  wire [191:0] head_word;
-  wire         head_empty;
+  wire [191:0] queue_word;
+  wire         queue_empty;
+  wire         queue_pop;
   wire         head_pop;
   wire         input_full;
 
@@ -123,12 +124,34 @@ module seg_dispatcher #(
     .rst       (rst),
     .push      (input_valid),
     .push_data ({input_side, input_data}),
-    .pop       (head_pop),
-    .head_data (head_word),
-    .empty     (head_empty),
+    .pop       (queue_pop),
+    .head_data (queue_word),
+    .empty     (queue_empty),
     .full      (input_full),
     .count     (input_count)
   );
+
+  // HEAD REGISTER
+  // The beat under decision sits in a register of its own, which keeps the
+  // queue's read select out of the slot lookup.
+  reg         head_loaded;
+  reg [191:0] head_word;
+
+  assign queue_pop = ~queue_empty & (~head_loaded | head_pop);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_loaded <= 1'b0;
+    end else if (~head_loaded | head_pop) begin
+      head_loaded <= ~queue_empty;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (queue_pop) begin
+      head_word <= queue_word;
+    end
+  end
 
   wire [127:0] head_data = head_word[127:0];
   wire [7:0]   head_ctx = head_word[135:128];
@@ -138,7 +161,7 @@ module seg_dispatcher #(
   wire         head_last = head_word[185];
   wire [1:0]   head_kind = head_word[187:186];
   wire [3:0]   head_reserved = head_word[191:188];
-  wire         head_valid = ~head_empty;
+  wire         head_valid = head_loaded;
 
   // SLOT STATE
   reg [SLOTS-1:0] open;
@@ -428,8 +451,8 @@ module seg_dispatcher #(
         cut[pick_slot] <= 1'b0;
         open_ctx[pick_slot] <= head_ctx;
         open_kind[pick_slot] <= head_kind;
-        remaining[pick_slot] <= head_len - {11'd0, head_first_count};
-        next_seq[pick_slot] <= head_seq + {27'd0, head_first_count};
+        remaining[pick_slot] <= head_len - 16'd16;
+        next_seq[pick_slot] <= head_seq + 32'd16;
         if (head_kind != KIND_PIECE) begin
           run_valid[pick_slot] <= 1'b1;
           run_ctx[pick_slot] <= head_ctx;
@@ -445,8 +468,8 @@ module seg_dispatcher #(
           cut[match_slot] <= 1'b0;
           open_kind[match_slot] <= restart_kind;
         end
-        remaining[match_slot] <= match_remaining - {11'd0, next_count};
-        next_seq[match_slot] <= match_next_seq + {27'd0, next_count};
+        remaining[match_slot] <= match_remaining - 16'd16;
+        next_seq[match_slot] <= match_next_seq + 32'd16;
         if (next_last) begin
           open[match_slot] <= 1'b0;
           open_count <= open_count - 1'b1;
@@ -499,7 +522,7 @@ module seg_dispatcher #(
   assign ev_seq = error_word[31:0];
 
   // STATUS
-  assign idle = ~input_valid & head_empty & ~rescan_active & ~announce_valid;
+  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
   assign open_segments = {4'd0, open_count};
 
 endmodule
