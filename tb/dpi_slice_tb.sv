@@ -1,0 +1,1367 @@
+`timescale 1ns/1ps
+
+module dpi_slice_tb;
+
+// CONSTANTS
+
+localparam int WATCHDOG_NS = 400_000;
+localparam int WINDOW_CYCLES = 20_000;
+localparam int WINDOW_DELAY = 1_000;       // after the fourteenth first beat
+localparam int BACK_TO_BACK_CYCLES = 8_000;
+localparam int MBIST_LIMIT = 40_000;
+localparam int MACROS = 42;
+localparam int OPEN_LIMIT = 14;
+localparam int ENGINES = 7;
+localparam int RESCAN_QUEUE = 32;
+localparam int RESERVED_NODES = 14;
+localparam real BACK_TO_BACK_RATE = 0.45;
+
+// A frame whose header arrives on this ring_clk edge after ring_rst_n rises, or later, is served.
+localparam int RING_WAKE_EDGES = 3;
+
+localparam logic [15:0] RING_ID        = 16'h0000;
+localparam logic [15:0] RING_STATUS    = 16'h0001;
+localparam logic [15:0] RING_ERR_CLEAR = 16'h0002;
+localparam logic [15:0] RING_WDATA0    = 16'h0004;
+localparam logic [15:0] RING_COMMAND   = 16'h0008;
+localparam logic [15:0] RING_RDATA     = 16'h0009;
+
+localparam int ST_CMD_BUSY       = 0;
+localparam int ST_CORE_IN_RESET  = 1;
+localparam int ST_CORE_INIT      = 2;
+localparam int ST_TABLES_VALID   = 3;
+localparam int ST_QUIESCED       = 4;
+localparam int ST_MBIST_BUSY     = 5;
+localparam int ST_MBIST_DONE     = 6;
+localparam int ST_MBIST_FAIL     = 7;
+localparam int ST_FRAME_ERROR    = 8;
+localparam int ST_OVERRUN        = 9;
+
+localparam logic [3:0] OP_WRITE_TABLE = 4'd1;
+localparam logic [3:0] OP_WRITE_CORE  = 4'd2;
+localparam logic [3:0] OP_READ_CORE   = 4'd3;
+
+localparam logic [15:0] CORE_CONTROL      = 16'h000;
+localparam logic [15:0] CORE_STATUS       = 16'h001;
+localparam logic [15:0] CORE_NODES_USED   = 16'h002;
+localparam logic [15:0] CORE_LIMITS       = 16'h003;
+localparam logic [15:0] CORE_EVENTS_SENT  = 16'h004;
+localparam logic [15:0] CORE_ERRORS_SENT  = 16'h005;
+localparam logic [15:0] CORE_MBIST_CYCLES = 16'h006;
+localparam logic [15:0] CORE_MBIST_RESULT = 16'h100;
+
+localparam logic [31:0] CTRL_QUIESCE      = 32'h1;
+localparam logic [31:0] CTRL_TABLES_VALID = 32'h2;
+localparam logic [31:0] CTRL_MBIST_START  = 32'h4;
+localparam logic [31:0] CTRL_CLEAR        = 32'h8;
+
+localparam int CS_INITIALIZING = 0;
+localparam int CS_QUIESCED     = 1;
+localparam int CS_TABLES_VALID = 2;
+localparam int CS_MBIST_DONE   = 4;
+localparam int CS_MBIST_FAIL   = 5;
+localparam int CS_REFUSED      = 6;
+
+// Vector records
+localparam int BEAT_WORDS  = 32768;
+localparam int EVENT_WORDS = 16384;
+localparam int TABLE_WORDS = 1280;
+
+localparam logic [7:0] REC_BEAT = 8'h01;
+localparam logic [7:0] REC_STOP = 8'h02;
+localparam logic [7:0] REC_MARK = 8'h03;
+localparam logic [7:0] REC_END  = 8'hFF;
+
+// CLOCKS AND RESETS
+
+real  period_ns = 0.709;
+logic core_clk = 1'b0;
+logic ring_clk = 1'b0;
+logic core_rst_n = 1'b0;
+logic ring_rst_n = 1'b0;
+
+initial begin
+  if (!$value$plusargs("period_ns=%f", period_ns))
+    period_ns = 0.709;
+  forever #(period_ns / 2.0) core_clk = ~core_clk;
+end
+
+initial begin
+  #1.3;
+  forever #2.0 ring_clk = ~ring_clk;
+end
+
+// DESIGN
+
+logic         seg_valid = 1'b0;
+wire          seg_ready;
+logic [127:0] seg_data = '0;
+logic [63:0]  seg_side = '0;
+wire          evt_valid;
+logic         evt_ready = 1'b1;
+wire  [63:0]  evt_data;
+logic [511:0] pbuf_in_data = '0;
+logic [31:0]  pbuf_in_side = '0;
+wire  [511:0] pbuf_out_data;
+wire  [31:0]  pbuf_out_side;
+logic         ring_in_valid = 1'b0;
+logic [31:0]  ring_in_data = '0;
+wire          ring_out_valid;
+wire  [31:0]  ring_out_data;
+logic [23:0]  scan_in = '0;
+wire  [23:0]  scan_out;
+logic         scan_en = 1'b0;
+logic         test_mode = 1'b0;
+logic         mbist_mode = 1'b0;
+
+dpi_slice dut (
+  .core_clk       (core_clk),
+  .ring_clk       (ring_clk),
+  .core_rst_n     (core_rst_n),
+  .ring_rst_n     (ring_rst_n),
+  .seg_valid      (seg_valid),
+  .seg_ready      (seg_ready),
+  .seg_data       (seg_data),
+  .seg_side       (seg_side),
+  .evt_valid      (evt_valid),
+  .evt_ready      (evt_ready),
+  .evt_data       (evt_data),
+  .pbuf_in_data   (pbuf_in_data),
+  .pbuf_in_side   (pbuf_in_side),
+  .pbuf_out_data  (pbuf_out_data),
+  .pbuf_out_side  (pbuf_out_side),
+  .ring_in_valid  (ring_in_valid),
+  .ring_in_data   (ring_in_data),
+  .ring_out_valid (ring_out_valid),
+  .ring_out_data  (ring_out_data),
+  .scan_in        (scan_in),
+  .scan_out       (scan_out),
+  .scan_en        (scan_en),
+  .test_mode      (test_mode),
+  .mbist_mode     (mbist_mode)
+);
+
+// VERDICT
+
+string test_name = "";
+bit    failed = 1'b0;
+
+task automatic fail(input string reason);
+  if (!failed) begin
+    failed = 1'b1;
+    $display("[%0t ps] %s", $time, reason);
+    $display("BENCH FAIL: %s", reason);
+  end
+  $finish;
+endtask
+
+task automatic note(input string text);
+  $display("[%0t ps] %s: %s", $time, test_name, text);
+endtask
+
+function automatic string event_text(input logic [63:0] word);
+  string kind;
+  case (word[63:62])
+    2'd0: kind = "match";
+    2'd1: kind = "boundary match";
+    2'd2: kind = "not inspected";
+    default: kind = "error";
+  endcase
+  return $sformatf("%016h (%s, %s %0d, context %0d, seq %0d)", word, kind,
+                   word[63:62] == 2'd3 ? "code" : "rule", word[61:56], word[55:48], word[31:0]);
+endfunction
+
+// CYCLE COUNT AND RESET STATE
+
+longint core_cycle = 0;
+int     core_reset_edges = 0;
+int     ring_reset_edges = 0;
+int     ring_up_edges = 0;
+bit     core_reset_acted = 1'b0;
+bit     ring_reset_acted = 1'b0;
+bit     core_reset_fell = 1'b0;
+
+always @(posedge core_clk) begin
+  core_cycle <= core_cycle + 1;
+  if (!core_rst_n) begin
+    core_reset_edges <= core_reset_edges + 1;
+    if (core_reset_edges >= 1)
+      core_reset_acted <= 1'b1;
+  end else begin
+    core_reset_edges <= 0;
+  end
+end
+
+always @(posedge ring_clk) begin
+  if (!ring_rst_n) begin
+    ring_reset_edges <= ring_reset_edges + 1;
+    ring_up_edges <= 0;
+    if (ring_reset_edges >= 1)
+      ring_reset_acted <= 1'b1;
+  end else begin
+    ring_reset_edges <= 0;
+    ring_up_edges <= ring_up_edges + 1;
+  end
+end
+
+// Flags a core reset that asserts between two edges, for the hold check on evt_*.
+always @(negedge core_rst_n)
+  core_reset_fell = 1'b1;
+
+task automatic core_cycles(input int count);
+  repeat (count) @(posedge core_clk);
+endtask
+
+task automatic ring_cycles(input int count);
+  repeat (count) @(posedge ring_clk);
+endtask
+
+// THROUGH BUS
+
+// Two register stages and no reset, so the output is checked from the third edge on.
+logic [543:0] pbuf_sent_1 = '0;
+logic [543:0] pbuf_sent_2 = '0;
+
+always @(posedge core_clk) begin
+  if (core_cycle >= 3 && {pbuf_out_side, pbuf_out_data} !== pbuf_sent_2)
+    fail($sformatf("through bus: output differs from the input of two edges before (side %h, expected %h)",
+                   pbuf_out_side, pbuf_sent_2[543:512]));
+  pbuf_sent_2 = pbuf_sent_1;
+  pbuf_sent_1 = {pbuf_in_side, pbuf_in_data};
+  for (int word = 0; word < 16; word++)
+    pbuf_in_data[32 * word +: 32] <= $urandom;
+  pbuf_in_side <= $urandom;
+end
+
+// PORT CHECKS
+
+// The bench's own view of when the input must be closed. Each flag is set only once the
+// command behind it has completed, and cleared as soon as the opening command is sent.
+bit quiesce_held = 1'b0;
+bit tables_missing = 1'b1;
+int mbist_pin_edges = 0;
+
+bit     watch_first_open = 1'b0;
+longint first_open_cycle = -1;
+bit     first_open_taken = 1'b0;
+
+logic        evt_waiting = 1'b0;
+logic [63:0] evt_waiting_data = '0;
+
+always @(posedge core_clk) begin
+  mbist_pin_edges <= mbist_mode ? mbist_pin_edges + 1 : 0;
+
+  if (core_reset_acted) begin
+    if ($isunknown({seg_ready, evt_valid}))
+      fail("seg_ready or evt_valid is unknown after reset");
+    if (evt_valid && $isunknown(evt_data))
+      fail("evt_data is unknown while evt_valid is high");
+
+    // No transfer on an edge at which core reset is asserted
+    if (!core_rst_n && seg_ready)
+      fail("seg_ready is high on an edge at which core_rst_n is low");
+    if (!core_rst_n && evt_valid)
+      fail("evt_valid is high on an edge at which core_rst_n is low");
+
+    if (core_rst_n && seg_ready && quiesce_held)
+      fail("seg_ready is high while CONTROL.quiesce is set");
+    if (core_rst_n && seg_ready && tables_missing)
+      fail("seg_ready is high before a table load was completed");
+    if (core_rst_n && seg_ready && mbist_pin_edges > 4)
+      fail("seg_ready is high while mbist_mode is high");
+
+    // evt_data held while waiting
+    if (evt_waiting && !core_reset_fell) begin
+      if (!evt_valid)
+        fail("evt_valid fell before evt_ready was high");
+      else if (evt_data !== evt_waiting_data)
+        fail($sformatf("evt_data changed from %h to %h before evt_ready was high", evt_waiting_data, evt_data));
+    end
+  end
+  if (watch_first_open && core_rst_n && seg_ready) begin
+    watch_first_open = 1'b0;
+    first_open_cycle = core_cycle;
+    first_open_taken = seg_valid;
+  end
+  evt_waiting <= core_rst_n && evt_valid && !evt_ready;
+  evt_waiting_data <= evt_data;
+  core_reset_fell = 1'b0;
+end
+
+always @(posedge ring_clk) begin
+  if (ring_reset_acted) begin
+    if ($isunknown(ring_out_valid))
+      fail("ring_out_valid is unknown after reset");
+    if (ring_out_valid && $isunknown(ring_out_data))
+      fail("ring_out_data is unknown while ring_out_valid is high");
+  end
+end
+
+// EVENT SCOREBOARD
+
+// Expected events are held as a multiset, since the order between slots is free.
+int     expected_count [logic [63:0]];
+int     expected_outstanding = 0;
+longint events_seen = 0;
+longint errors_seen = 0;
+
+logic [71:0] event_mem [0:EVENT_WORDS-1];
+
+always @(posedge core_clk) begin
+  if (core_reset_acted && core_rst_n && evt_valid && evt_ready) begin
+    events_seen++;
+    if (evt_data[63:62] == 2'd3)
+      errors_seen++;
+    if (evt_data[63:62] == 2'd0)
+      check_match_order(evt_data);
+    if (expected_count.exists(evt_data) && expected_count[evt_data] > 0) begin
+      expected_count[evt_data]--;
+      expected_outstanding--;
+    end else begin
+      fail($sformatf("unexpected or repeated event %s", event_text(evt_data)));
+    end
+  end
+end
+
+task automatic read_event_file();
+  string path = $sformatf("tests/cases/bench_%s_events.hex", test_name);
+  bit    ended = 1'b0;
+  for (int i = 0; i < EVENT_WORDS; i++)
+    event_mem[i] = '1;
+  $readmemh(path, event_mem);
+  for (int i = 0; i < EVENT_WORDS && !ended; i++)
+    if (event_mem[i][71:64] == REC_END && event_mem[i][63:0] == 64'h454e44)
+      ended = 1'b1;
+  if (!ended)
+    fail($sformatf("%s is missing or has no end record", path));
+endtask
+
+// Adds the events of one group of the vector file to the expectation.
+task automatic expect_group(input int group);
+  int added = 0;
+  for (int i = 0; i < EVENT_WORDS; i++) begin
+    if (event_mem[i][71:64] == REC_END)
+      break;
+    if (event_mem[i][71:64] == group[7:0]) begin
+      expect_word(event_mem[i][63:0]);
+      added++;
+    end
+  end
+  note($sformatf("expecting %0d events of group %0d", added, group));
+endtask
+
+task automatic expect_word(input logic [63:0] word);
+  if (expected_count.exists(word))
+    expected_count[word]++;
+  else
+    expected_count[word] = 1;
+  expected_outstanding++;
+endtask
+
+// Drops what is still expected, for traffic cut by a core reset.
+task automatic forget_expected();
+  note($sformatf("core reset: %0d expected events no longer due", expected_outstanding));
+  expected_count.delete();
+  expected_outstanding = 0;
+endtask
+
+task automatic wait_events(input int limit_cycles, input string where);
+  int waited = 0;
+  while (expected_outstanding > 0 && waited < limit_cycles) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (expected_outstanding > 0) begin
+    int listed = 0;
+    foreach (expected_count[word]) begin
+      if (expected_count[word] > 0 && listed < 12) begin
+        $display("  missing %s", event_text(word));
+        listed++;
+      end
+    end
+    fail($sformatf("%s: %0d expected events not seen within %0d cycles", where, expected_outstanding, limit_cycles));
+  end
+endtask
+
+// Checks that nothing more arrives once the expectation is met.
+task automatic settle_events(input int quiet_cycles, input string where);
+  longint earlier = events_seen;
+  core_cycles(quiet_cycles);
+  if (events_seen != earlier)
+    fail($sformatf("%s: %0d events after the expected set was complete", where, events_seen - earlier));
+endtask
+
+// Matches of one segment come from one slot, which reports them in scan order.
+int     segment_total = 0;
+int     segment_ctx   [$];
+logic [31:0] segment_seq [$];
+int     segment_len   [$];
+logic [31:0] segment_last [$];
+bit     segment_any   [$];
+int     context_segments [256][$];
+
+task automatic note_segment(input logic [63:0] side);
+  segment_ctx.push_back(int'(side[7:0]));
+  segment_seq.push_back(side[39:8]);
+  segment_len.push_back(int'(side[55:40]));
+  segment_last.push_back('0);
+  segment_any.push_back(1'b0);
+  context_segments[side[7:0]].push_back(segment_total);
+  if (context_segments[side[7:0]].size() > 32)
+    void'(context_segments[side[7:0]].pop_front());
+  segment_total++;
+endtask
+
+task automatic check_match_order(input logic [63:0] word);
+  int ctx = int'(word[55:48]);
+  for (int k = context_segments[ctx].size() - 1; k >= 0; k--) begin
+    int index = context_segments[ctx][k];
+    logic [31:0] offset = word[31:0] - segment_seq[index];
+    if (offset < 32'(segment_len[index])) begin
+      if (segment_any[index] && offset <= segment_last[index] - segment_seq[index])
+        fail($sformatf("match %s is out of scan order within its segment (previous at seq %0d)",
+                       event_text(word), segment_last[index]));
+      segment_any[index] = 1'b1;
+      segment_last[index] = word[31:0];
+      return;
+    end
+  end
+endtask
+
+// EVENT BACKPRESSURE
+
+int evt_ready_percent = 100;
+
+always @(posedge core_clk)
+  evt_ready <= ($urandom % 100) < evt_ready_percent;
+
+// SEGMENT SOURCE
+
+logic [207:0] beat_mem [0:BEAT_WORDS-1];
+int     beat_index = 0;
+logic [191:0] stray_queue [$];             // {side, data}, sent ahead of the file
+int     open_left [256] = '{default: 0};    // beats still due of each context's open segment
+bit     source_running = 1'b0;
+bit     source_withdraw = 1'b0;
+int     source_gap = 0;
+longint bytes_accepted = 0;
+longint beats_accepted = 0;
+int     stop_reached = -1;
+int     mark_index [256];
+longint mark_cycle [256];
+longint mark_bytes [256];
+
+function automatic int beat_bytes(input logic [63:0] side);
+  int length = int'(side[55:40]);
+  if (length == 0)
+    return 0;
+  if (side[57])
+    return ((length - 1) % 16) + 1;
+  return 16;
+endfunction
+
+task automatic read_beat_file();
+  string path = $sformatf("tests/cases/bench_%s_beats.hex", test_name);
+  bit    ended = 1'b0;
+  for (int i = 0; i < BEAT_WORDS; i++)
+    beat_mem[i] = '1;
+  $readmemh(path, beat_mem);
+  for (int i = 0; i < 256; i++)
+    mark_index[i] = -1;
+  for (int i = 0; i < BEAT_WORDS && !ended; i++) begin
+    case (beat_mem[i][207:200])
+      REC_BEAT, REC_STOP: ;
+      REC_MARK: mark_index[beat_mem[i][7:0]] = i;
+      REC_END:  ended = 1'b1;
+      default:  fail($sformatf("%s: record %0d has no known type", path, i));
+    endcase
+  end
+  if (!ended)
+    fail($sformatf("%s is missing or has no end record", path));
+endtask
+
+always @(posedge core_clk) begin
+  if (seg_valid && seg_ready && core_reset_acted) begin
+    bytes_accepted += beat_bytes(seg_side);
+    beats_accepted++;
+    if (seg_side[56]) begin
+      note_segment(seg_side);
+      open_left[seg_side[7:0]] = seg_side[57] ? 0 : (int'(seg_side[55:40]) + 15) / 16 - 1;
+    end else if (open_left[seg_side[7:0]] > 0) begin
+      open_left[seg_side[7:0]]--;
+    end
+    if (stray_queue.size() != 0) begin
+      void'(stray_queue.pop_front());
+    end else begin
+      beat_index++;
+      while (beat_mem[beat_index][207:200] == REC_MARK) begin
+        mark_cycle[beat_mem[beat_index][7:0]] = core_cycle;
+        mark_bytes[beat_mem[beat_index][7:0]] = bytes_accepted;
+        beat_index++;
+      end
+      source_gap = int'(beat_mem[beat_index][199:192]);
+    end
+  end
+
+  if (source_withdraw) begin
+    seg_valid <= 1'b0;
+  end else if (!seg_valid || seg_ready) begin
+    if (stray_queue.size() != 0) begin
+      seg_valid <= 1'b1;
+      seg_side  <= stray_queue[0][191:128];
+      seg_data  <= stray_queue[0][127:0];
+    end else if (source_running && beat_mem[beat_index][207:200] == REC_BEAT && source_gap == 0) begin
+      seg_valid <= 1'b1;
+      seg_side  <= beat_mem[beat_index][191:128];
+      seg_data  <= beat_mem[beat_index][127:0];
+    end else begin
+      seg_valid <= 1'b0;
+      seg_data  <= {4{$urandom}};
+      if (source_running && source_gap > 0)
+        source_gap--;
+      if (source_running && beat_mem[beat_index][207:200] == REC_STOP)
+        stop_reached = int'(beat_mem[beat_index][31:0]);
+    end
+  end
+end
+
+// Sends beats up to the next stop record and waits for it.
+task automatic send_to_stop(input int stop_id, input int limit_cycles);
+  int waited = 0;
+  stop_reached = -1;
+  source_running = 1'b1;
+  while (stop_reached != stop_id && waited < limit_cycles) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (stop_reached != stop_id)
+    fail($sformatf("segment source: stop %0d not reached within %0d cycles (beat %0d, seg_ready %b)",
+                   stop_id, limit_cycles, beat_index, seg_ready));
+  source_running = 1'b0;
+endtask
+
+// Steps past a stop record so that the next send goes on after it.
+task automatic pass_stop();
+  @(posedge core_clk);
+  if (beat_mem[beat_index][207:200] != REC_STOP)
+    fail($sformatf("segment source: record %0d is not a stop record", beat_index));
+  beat_index++;
+  while (beat_mem[beat_index][207:200] == REC_MARK) begin
+    mark_cycle[beat_mem[beat_index][7:0]] = core_cycle;
+    mark_bytes[beat_mem[beat_index][7:0]] = bytes_accepted;
+    beat_index++;
+  end
+  source_gap = int'(beat_mem[beat_index][199:192]);
+endtask
+
+// Skips the source forward to the record after a stop, dropping what was still unsent.
+task automatic skip_to_stop(input int stop_id);
+  @(posedge core_clk);
+  while (!(beat_mem[beat_index][207:200] == REC_STOP && beat_mem[beat_index][31:0] == stop_id)) begin
+    if (beat_mem[beat_index][207:200] == REC_END)
+      fail($sformatf("segment source: stop %0d not found", stop_id));
+    beat_index++;
+  end
+  pass_stop();
+endtask
+
+task automatic wait_mark(input int mark, input int limit_cycles);
+  int waited = 0;
+  if (mark_index[mark] < 0)
+    fail($sformatf("beat file has no mark %0d", mark));
+  while (beat_index <= mark_index[mark] && waited < limit_cycles) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (beat_index <= mark_index[mark])
+    fail($sformatf("segment source: mark %0d not reached within %0d cycles", mark, limit_cycles));
+endtask
+
+// RING DRIVER AND MONITOR
+
+typedef struct packed {
+  logic        valid;
+  logic        header;
+  logic        read;
+  logic        served;   // hop 0 and not done, so the node answers it
+  logic        check;
+  logic [31:0] frame;
+  logic [31:0] data;
+} ring_beat_t;
+
+ring_beat_t  ring_queue [$];
+ring_beat_t  ring_on_wire = '0;
+ring_beat_t  ring_sent_1 = '0;
+ring_beat_t  ring_sent_2 = '0;
+bit          ring_ok_1 = 1'b0;
+bit          ring_ok_2 = 1'b0;
+int          ring_frames_posted = 0;
+int          ring_frames_back = -1;
+logic [31:0] ring_result [int];
+
+always @(posedge ring_clk) begin
+  ring_beat_t  sent;
+  bit          ok_now;
+  logic [31:0] expected_header;
+
+  // Returned beat against the one sent two edges before
+  ok_now = ring_rst_n && ring_up_edges >= RING_WAKE_EDGES - 1;
+  if (ring_reset_edges >= 2 && ring_out_valid)
+    fail("ring_out_valid is high while ring_rst_n is low");
+  sent = ring_sent_2;
+  if (ring_ok_2 && ok_now && ring_reset_acted && sent.check) begin
+    if (ring_out_valid !== sent.valid)
+      fail($sformatf("ring: ring_out_valid is %b two edges after ring_in_valid %b", ring_out_valid, sent.valid));
+    else if (sent.valid && sent.header) begin
+      expected_header = sent.data;
+      if (sent.served)
+        expected_header[30] = 1'b1;
+      else if (!sent.data[30] && sent.data[29:24] != 0)
+        expected_header[29:24] = sent.data[29:24] - 1;
+      if (ring_out_data !== expected_header)
+        fail($sformatf("ring: header %h returned as %h, expected %h", sent.data, ring_out_data, expected_header));
+    end else if (sent.valid && !(sent.served && sent.read)) begin
+      if (ring_out_data !== sent.data)
+        fail($sformatf("ring: data beat %h of frame %0d returned as %h", sent.data, sent.frame, ring_out_data));
+    end
+  end
+  if (sent.valid && !sent.header) begin
+    if (sent.served && sent.read)
+      ring_result[sent.frame] = ring_out_data;
+    ring_frames_back = sent.frame;
+  end
+
+  ring_sent_2 = ring_sent_1;
+  ring_ok_2 = ring_ok_1;
+  ring_sent_1 = ring_on_wire;
+  ring_ok_1 = ok_now;
+
+  // Next beat
+  if (ring_queue.size() != 0) begin
+    ring_on_wire = ring_queue.pop_front();
+    ring_in_valid <= ring_on_wire.valid;
+    ring_in_data <= ring_on_wire.valid ? ring_on_wire.data : $urandom;
+  end else begin
+    ring_on_wire = '0;
+    ring_in_valid <= 1'b0;
+    ring_in_data <= $urandom;
+  end
+end
+
+task automatic ring_post(input bit read, input logic [15:0] address, input logic [31:0] data,
+                         input logic [5:0] hop, input bit done, output int frame);
+  ring_beat_t header;
+  ring_beat_t payload;
+  frame = ring_frames_posted;
+  ring_frames_posted++;
+  header = '{valid: 1'b1, header: 1'b1, read: read, served: (hop == 0 && !done), check: 1'b1,
+             frame: frame, data: {read, done, hop, 8'h00, address}};
+  payload = header;
+  payload.header = 1'b0;
+  payload.data = data;
+  ring_queue.push_back(header);
+  ring_queue.push_back(payload);
+endtask
+
+task automatic ring_wait(input int frame);
+  int waited = 0;
+  while (ring_frames_back < frame && waited < 4000) begin
+    @(posedge ring_clk);
+    waited++;
+  end
+  if (ring_frames_back < frame)
+    fail($sformatf("ring: frame %0d did not return", frame));
+endtask
+
+task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
+  int frame;
+  ring_post(1'b0, address, data, 6'd0, 1'b0, frame);
+  ring_wait(frame);
+endtask
+
+// Queues a write without waiting for it, for table loads.
+task automatic ring_write_posted(input logic [15:0] address, input logic [31:0] data);
+  int frame;
+  ring_post(1'b0, address, data, 6'd0, 1'b0, frame);
+endtask
+
+task automatic ring_read(input logic [15:0] address, output logic [31:0] data);
+  int frame;
+  ring_post(1'b1, address, $urandom, 6'd0, 1'b0, frame);
+  ring_wait(frame);
+  data = ring_result[frame];
+  ring_result.delete(frame);
+endtask
+
+task automatic ring_status(output logic [31:0] status);
+  ring_read(RING_STATUS, status);
+endtask
+
+logic [31:0] status_seen = '0;
+
+task automatic wait_command(input string what);
+  logic [31:0] status;
+  int polls = 0;
+  do begin
+    ring_status(status);
+    status_seen |= status;
+    polls++;
+  end while (status[ST_CMD_BUSY] && polls < 2000);
+  if (status[ST_CMD_BUSY])
+    fail($sformatf("ring: command %s still busy after %0d polls", what, polls));
+endtask
+
+task automatic core_write(input logic [15:0] address, input logic [31:0] data);
+  ring_write_posted(RING_WDATA0, data);
+  ring_write(RING_COMMAND, {OP_WRITE_CORE, 12'h000, address});
+  wait_command($sformatf("WRITE_CORE %h", address));
+endtask
+
+task automatic core_read(input logic [15:0] address, output logic [31:0] data);
+  ring_write(RING_COMMAND, {OP_READ_CORE, 12'h000, address});
+  wait_command($sformatf("READ_CORE %h", address));
+  ring_read(RING_RDATA, data);
+endtask
+
+task automatic expect_core(input logic [15:0] address, input logic [31:0] value, input string what);
+  logic [31:0] data;
+  core_read(address, data);
+  if (data !== value)
+    fail($sformatf("%s: core register %h reads %h, expected %h", what, address, data, value));
+endtask
+
+// TABLE LOADS
+
+logic [143:0] table_mem [0:TABLE_WORDS-1];
+int           table_rows = 0;
+
+task automatic read_table_file(input string name);
+  string path = $sformatf("tests/cases/bench_tables_%s.hex", name);
+  for (int i = 0; i < TABLE_WORDS; i++)
+    table_mem[i] = '1;
+  $readmemh(path, table_mem);
+  table_rows = -1;
+  for (int i = 0; i < TABLE_WORDS && table_rows < 0; i++)
+    if (table_mem[i][143:136] == REC_END)
+      table_rows = i;
+  if (table_rows <= 0)
+    fail($sformatf("%s is missing or has no end record", path));
+endtask
+
+// WDATA is held with each command, so the next row's words go out while the last command
+// is still busy. Words equal to what WDATA already holds are not sent again.
+logic [31:0] wdata_held [4] = '{default: '0};
+
+task automatic write_table_row(input int index);
+  logic [7:0]   select = table_mem[index][143:136];
+  logic [7:0]   row = table_mem[index][135:128];
+  logic [127:0] word = table_mem[index][127:0];
+  int           words = (select == 0) ? 1 : 4;
+  for (int k = 0; k < words; k++) begin
+    if (word[32 * k +: 32] !== wdata_held[k]) begin
+      ring_write_posted(RING_WDATA0 + 16'(k), word[32 * k +: 32]);
+      wdata_held[k] = word[32 * k +: 32];
+    end
+  end
+  wait_command("WRITE_TABLE");
+  ring_write_posted(RING_COMMAND, {OP_WRITE_TABLE, 12'h000, 5'd0, select[2:0], row});
+endtask
+
+task automatic quiesce();
+  logic [31:0] status;
+  int polls = 0;
+  core_write(CORE_CONTROL, CTRL_QUIESCE);
+  quiesce_held = 1'b1;
+  do begin
+    ring_status(status);
+    polls++;
+  end while (!status[ST_QUIESCED] && polls < 1000);
+  if (!status[ST_QUIESCED]) begin
+    core_read(CORE_STATUS, status);
+    fail($sformatf("STATUS.quiesced not set after CONTROL.quiesce (core STATUS %h)", status));
+  end
+endtask
+
+// Load complete and quiesce released in one write, which starts the list-head sweep.
+task automatic load_complete();
+  tables_missing = 1'b0;
+  quiesce_held = 1'b0;
+  core_write(CORE_CONTROL, CTRL_TABLES_VALID);
+endtask
+
+task automatic load_tables(input string name, input int first_row, input int last_row);
+  for (int index = first_row; index <= last_row && index < table_rows; index++) begin
+    write_table_row(index);
+    if (index == first_row)
+      tables_missing = 1'b1;
+  end
+  wait_command("WRITE_TABLE");
+endtask
+
+task automatic check_not_refused(input string where);
+  logic [31:0] data;
+  core_read(CORE_STATUS, data);
+  if (data[CS_REFUSED])
+    fail($sformatf("%s: STATUS.table_write_refused set after a table load", where));
+  if (data[CS_TABLES_VALID])
+    fail($sformatf("%s: STATUS.tables_valid still set after a table load", where));
+endtask
+
+task automatic full_table_load(input string name);
+  longint start = core_cycle;
+  read_table_file(name);
+  quiesce();
+  load_tables(name, 0, table_rows - 1);
+  check_not_refused(name);
+  load_complete();
+  note($sformatf("table set %s loaded, %0d rows in %0d core cycles", name, table_rows, core_cycle - start));
+endtask
+
+// RESETS
+
+// Releases ring_rst_n and returns so that the next frame posted is sampled on the first edge
+// at which the node must serve it.
+task automatic ring_release();
+  @(negedge ring_clk);
+  ring_rst_n = 1'b1;
+  repeat (RING_WAKE_EDGES - 2)
+    @(posedge ring_clk);
+  @(negedge ring_clk);
+endtask
+
+task automatic power_up();
+  core_rst_n = 1'b0;
+  ring_rst_n = 1'b0;
+  core_cycles(8);
+  ring_cycles(4);
+  @(negedge core_clk);
+  core_rst_n = 1'b1;
+  ring_release();
+endtask
+
+task automatic read_identity();
+  logic [31:0] data;
+  ring_read(RING_ID, data);
+  if (data !== 32'hB0D7_0000 + ENGINES)
+    fail($sformatf("ID reads %h, expected %h", data, 32'hB0D7_0000 + ENGINES));
+endtask
+
+task automatic check_idle_counters(input string where);
+  logic [31:0] data;
+  core_read(CORE_NODES_USED, data);
+  if (data !== 0)
+    fail($sformatf("%s: NODES_USED is %0d after every stream closed", where, data));
+  core_read(CORE_EVENTS_SENT, data);
+  if (data !== 32'(events_seen))
+    fail($sformatf("%s: EVENTS_SENT is %0d, the bench took %0d events", where, data, events_seen));
+  core_read(CORE_ERRORS_SENT, data);
+  if (data !== 32'(errors_seen))
+    fail($sformatf("%s: ERRORS_SENT is %0d, the bench took %0d error events", where, data, errors_seen));
+endtask
+
+// Compares NODES_USED at a stop with the count that the stop record carries, after the
+// slice has had time to finish every job.
+task automatic check_nodes_at_stop(input string where);
+  logic [31:0] expected = beat_mem[beat_index][63:32];
+  logic [31:0] data;
+  core_cycles(2_000);
+  core_read(CORE_NODES_USED, data);
+  note($sformatf("%s: NODES_USED %0d, the model holds %0d", where, data, expected[15:0]));
+  if (expected[16] && data !== 32'(expected[15:0]))
+    fail($sformatf("%s: NODES_USED is %0d, expected %0d", where, data, expected[15:0]));
+endtask
+
+// Clears the event counters on both sides.
+task automatic clear_counters();
+  core_write(CORE_CONTROL, CTRL_CLEAR | (quiesce_held ? CTRL_QUIESCE : 32'h0));
+  events_seen = 0;
+  errors_seen = 0;
+endtask
+
+// RUNS
+
+// Dense stream of the limits run, for the backpressure check.
+task automatic wait_input_backpressure(input int limit_cycles, input int held_cycles);
+  int waited = 0;
+  int low = 0;
+  while (low < held_cycles && waited < limit_cycles) begin
+    @(posedge core_clk);
+    waited++;
+    low = (seg_valid && !seg_ready) ? low + 1 : 0;
+  end
+  if (low < held_cycles)
+    fail($sformatf("evt_ready held low for %0d cycles and seg_ready never stayed low for %0d cycles",
+                   limit_cycles, held_cycles));
+  note($sformatf("seg_ready held low after %0d cycles without evt_ready", waited));
+endtask
+
+task automatic measure_window(input int mark, input int cycles, input int next_mark, input string figure);
+  longint start_cycle;
+  longint start_bytes;
+  real    rate;
+  wait_mark(mark, 400_000);
+  while (core_cycle < mark_cycle[mark] + WINDOW_DELAY)
+    @(posedge core_clk);
+  start_cycle = core_cycle;
+  start_bytes = bytes_accepted;
+  while (core_cycle < start_cycle + cycles)
+    @(posedge core_clk);
+  rate = real'(bytes_accepted - start_bytes) / real'(core_cycle - start_cycle);
+  if (next_mark >= 0 && beat_index > mark_index[next_mark])
+    fail($sformatf("%s: the window ran past the end of its phase", figure));
+  if (beat_mem[beat_index][207:200] != REC_BEAT)
+    fail($sformatf("%s: the source ran dry inside the window", figure));
+  note($sformatf("%s: %0d bytes in %0d cycles", figure, bytes_accepted - start_bytes, core_cycle - start_cycle));
+  $display("FIGURE %s %0.3f", figure, rate);
+endtask
+
+// WORKLOAD
+
+task automatic run_workload();
+  read_beat_file();
+  read_event_file();
+  power_up();
+  read_identity();
+  full_table_load("base");
+  expect_group(0);
+  source_running = 1'b1;
+
+  measure_window(1, WINDOW_CYCLES, 2, "inorder_bytes_per_cycle");
+  measure_window(2, WINDOW_CYCLES, -1, "rescan_bytes_per_cycle");
+
+  send_to_stop(0, 200_000);
+  wait_events(20_000, "workload");
+  settle_events(2_000, "workload");
+  check_idle_counters("workload");
+endtask
+
+// OUT-OF-ORDER JOINTS
+
+task automatic run_ooo_joints();
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+  evt_ready_percent = 70;
+
+  // Pieces still waiting for their fillers
+  expect_group(1);
+  send_to_stop(1, 100_000);
+  check_nodes_at_stop("pieces waiting for fillers");
+
+  // Fillers, closes and the joint cases
+  pass_stop();
+  expect_group(2);
+  send_to_stop(0, 200_000);
+  wait_events(20_000, "ooo_joints");
+  settle_events(2_000, "ooo_joints");
+  check_idle_counters("ooo_joints");
+endtask
+
+// LIMITS
+
+task automatic run_limits();
+  logic [31:0] data;
+  real         rate;
+  longint      start_cycle;
+  longint      start_bytes;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+
+  core_read(CORE_LIMITS, data);
+  if (data !== {8'(RESERVED_NODES), 8'(RESCAN_QUEUE), 8'(ENGINES), 8'(OPEN_LIMIT)})
+    fail($sformatf("LIMITS reads %h", data));
+
+  // Fifteenth open segment
+  expect_group(1);
+  send_to_stop(1, 50_000);
+  wait_events(10_000, "fifteenth open segment");
+
+  // Segments that break the stream rules
+  pass_stop();
+  expect_group(2);
+  send_to_stop(2, 50_000);
+  wait_events(10_000, "rule-breaking segments");
+
+  // Node pool exhausted
+  pass_stop();
+  expect_group(3);
+  send_to_stop(3, 100_000);
+  wait_events(20_000, "node pool exhausted");
+  check_nodes_at_stop("node pool exhausted");
+
+  // Whole segments back to back
+  pass_stop();
+  expect_group(4);
+  source_running = 1'b1;
+  wait_mark(4, 50_000);
+  start_cycle = mark_cycle[4];
+  start_bytes = mark_bytes[4];
+  while (core_cycle < start_cycle + BACK_TO_BACK_CYCLES && beat_index <= mark_index[5])
+    @(posedge core_clk);
+  if (beat_index > mark_index[5])
+    rate = real'(mark_bytes[5] - start_bytes) / real'(mark_cycle[5] - start_cycle);
+  else
+    rate = real'(bytes_accepted - start_bytes) / real'(core_cycle - start_cycle);
+  note($sformatf("whole segments back to back: %0.3f bytes per cycle", rate));
+  if (rate < BACK_TO_BACK_RATE)
+    fail($sformatf("whole segments back to back give %0.3f bytes per cycle, below the stated %0.3f",
+                   rate, BACK_TO_BACK_RATE));
+  send_to_stop(4, 50_000);
+  wait_events(20_000, "whole segments");
+
+  // evt_ready held low
+  pass_stop();
+  expect_group(5);
+  evt_ready_percent = 0;
+  source_running = 1'b1;
+  wait_input_backpressure(20_000, 64);
+  evt_ready_percent = 100;
+  send_to_stop(0, 100_000);
+  wait_events(20_000, "evt_ready held low");
+  settle_events(2_000, "limits");
+  check_idle_counters("limits");
+endtask
+
+// RESETS
+
+task automatic ring_reset_pulse(input int edges, input bit send_during);
+  int frame;
+  @(negedge ring_clk);
+  ring_rst_n = 1'b0;
+  if (send_during) begin
+    // Frames sent into a ring node held in reset must be lost without effect.
+    ring_post(1'b0, RING_WDATA0, CTRL_QUIESCE, 6'd0, 1'b0, frame);
+    ring_post(1'b0, RING_COMMAND, {OP_WRITE_CORE, 12'h000, CORE_CONTROL}, 6'd0, 1'b0, frame);
+  end
+  ring_cycles(edges);
+  while (ring_queue.size() != 0)
+    @(posedge ring_clk);
+  ring_frames_back = ring_frames_posted - 1;
+  wdata_held = '{default: '0};
+  ring_release();
+endtask
+
+// Queues the rest of every segment cut by a core reset, starting with the beat held on the
+// input, so that it arrives as stray beats with one error event each.
+task automatic queue_stray_beats();
+  int left [256];
+  int due = 0;
+  for (int ctx = 0; ctx < 256; ctx++) begin
+    left[ctx] = open_left[ctx];
+    due += left[ctx];
+  end
+  for (int i = beat_index; i < BEAT_WORDS && due > 0; i++) begin
+    logic [63:0] side = beat_mem[i][191:128];
+    if (beat_mem[i][207:200] == REC_END)
+      break;
+    if (beat_mem[i][207:200] == REC_BEAT && !side[56] && left[side[7:0]] > 0) begin
+      stray_queue.push_back(beat_mem[i][191:0]);
+      expect_word({2'd3, 6'd2, side[7:0], 16'h0000, side[39:8]});
+      left[side[7:0]]--;
+      due--;
+    end
+  end
+  for (int ctx = 0; ctx < 256; ctx++)
+    open_left[ctx] = 0;
+  note($sformatf("%0d beats of cut segments follow as stray beats", stray_queue.size()));
+endtask
+
+// Drops core_rst_n 300 ps before an edge at which a non-first beat would be taken, and if
+// possible an event as well.
+task automatic core_reset_at_transfer(output bit seg_pending, output bit evt_pending);
+  seg_pending = 1'b0;
+  evt_pending = 1'b0;
+  for (int tries = 0; tries < 4000; tries++) begin
+    @(posedge core_clk);
+    #(period_ns - 0.3);
+    if (seg_valid && seg_ready && !seg_side[56] && (tries > 2000 || (evt_valid && evt_ready))) begin
+      seg_pending = 1'b1;
+      evt_pending = evt_valid && evt_ready;
+      break;
+    end
+  end
+  core_rst_n = 1'b0;
+  tables_missing = 1'b1;
+  quiesce_held = 1'b0;
+endtask
+
+task automatic run_resets();
+  logic [31:0] data;
+  logic [31:0] status;
+  bit          seg_pending;
+  bit          evt_pending;
+  int          half;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+
+  // Ring reset with a table write in flight
+  read_table_file("base");
+  quiesce();
+  half = table_rows / 2;
+  for (int index = 0; index < half; index++)
+    write_table_row(index);
+  while (ring_queue.size() != 0)
+    @(posedge ring_clk);
+  ring_cycles(3);
+  ring_reset_pulse(4, 1'b0);
+  read_identity();
+  wait_command("WRITE_TABLE across a ring reset");
+  ring_status(status);
+  if (status[ST_TABLES_VALID])
+    fail("STATUS.tables_valid set after a ring reset in the middle of a table load");
+  core_cycles(500);
+  load_tables("base", half - 1, table_rows - 1);
+  check_not_refused("base");
+  load_complete();
+
+  // Ring reset alone in mid-traffic
+  expect_group(1);
+  source_running = 1'b1;
+  wait_mark(1, 50_000);
+  ring_reset_pulse(3, 1'b1);
+  read_identity();
+  send_to_stop(1, 100_000);
+  wait_events(20_000, "ring reset in mid-traffic");
+  settle_events(500, "ring reset in mid-traffic");
+
+  // Core reset alone in mid-traffic
+  pass_stop();
+  expect_group(2);
+  source_running = 1'b1;
+  wait_mark(2, 50_000);
+  core_reset_at_transfer(seg_pending, evt_pending);
+  source_running = 1'b0;
+  if (!seg_pending)
+    fail("core reset: no beat was offered and ready when the reset fell");
+  note($sformatf("core reset fell 300 ps before an edge with a beat%s pending",
+                 evt_pending ? " and an event" : ""));
+  forget_expected();
+  queue_stray_beats();
+  ring_cycles(4);
+  ring_status(status);
+  if (!status[ST_CORE_IN_RESET])
+    fail("STATUS.core_in_reset not set while core_rst_n is low");
+
+  // Command written during the reset
+  ring_write_posted(RING_COMMAND, {OP_READ_CORE, 12'h000, CORE_LIMITS});
+  ring_cycles(8);
+  @(negedge core_clk);
+  core_rst_n = 1'b1;
+  status_seen = '0;
+  wait_command("READ_CORE LIMITS across a core reset");
+  ring_read(RING_RDATA, data);
+  if (data !== {8'(RESERVED_NODES), 8'(RESCAN_QUEUE), 8'(ENGINES), 8'(OPEN_LIMIT)})
+    fail($sformatf("LIMITS read across a core reset gives %h", data));
+  events_seen = 0;
+  errors_seen = 0;
+  ring_status(status);
+  if (status[ST_TABLES_VALID])
+    fail("STATUS.tables_valid still set after a core reset");
+
+  // Held beat taken on the first edge the input opens
+  skip_to_stop(2);
+  expect_group(3);
+  source_running = 1'b1;
+  first_open_cycle = -1;
+  watch_first_open = 1'b1;
+  load_complete();
+  for (int waited = 0; first_open_cycle < 0 && waited < 5_000; waited++)
+    @(posedge core_clk);
+  if (first_open_cycle < 0)
+    fail("seg_ready still low 5000 cycles after load complete");
+  if (!first_open_taken)
+    fail("no beat was taken on the first edge at which seg_ready was high after the reset");
+  if (!status_seen[ST_CORE_INIT])
+    note("STATUS.core_initializing was not seen by the polls after the release");
+  send_to_stop(0, 100_000);
+  wait_events(20_000, "after the core reset");
+  settle_events(2_000, "resets");
+  check_idle_counters("resets");
+endtask
+
+// TABLES
+
+task automatic ring_frame_checks();
+  logic [31:0] status;
+  int frame;
+
+  // Frames for another node and frames already served pass unchanged
+  ring_post(1'b0, RING_COMMAND, {OP_WRITE_CORE, 12'h000, CORE_CONTROL}, 6'd1, 1'b0, frame);
+  ring_post(1'b1, RING_ID, 32'h1234_5678, 6'd0, 1'b1, frame);
+  ring_wait(frame);
+  ring_status(status);
+  if (status[ST_CMD_BUSY])
+    fail("a COMMAND frame addressed to the next node started a command");
+
+  // Header without its data beat
+  ring_queue.push_back('{valid: 1'b1, header: 1'b1, read: 1'b0, served: 1'b0, check: 1'b1, frame: 0,
+                         data: {1'b0, 1'b0, 6'd0, 8'h00, RING_WDATA0}});
+  ring_queue.push_back('0);
+  ring_queue.push_back('0);
+  ring_cycles(6);
+  ring_status(status);
+  if (!status[ST_FRAME_ERROR])
+    fail("STATUS.frame_error not set by a header without its data beat");
+
+  // Command written while busy
+  ring_write_posted(RING_COMMAND, {OP_READ_CORE, 12'h000, CORE_LIMITS});
+  ring_write(RING_COMMAND, {OP_READ_CORE, 12'h000, CORE_NODES_USED});
+  wait_command("READ_CORE LIMITS");
+  ring_status(status);
+  if (!status[ST_OVERRUN])
+    fail("STATUS.overrun not set by a COMMAND write while busy");
+  ring_read(RING_RDATA, status);
+  if (status !== {8'(RESERVED_NODES), 8'(RESCAN_QUEUE), 8'(ENGINES), 8'(OPEN_LIMIT)})
+    fail($sformatf("RDATA %h after an overrun, the first command's LIMITS expected", status));
+
+  ring_write(RING_ERR_CLEAR, 32'h300);
+  ring_status(status);
+  if (status[ST_FRAME_ERROR] || status[ST_OVERRUN])
+    fail("ERR_CLEAR did not clear frame_error and overrun");
+endtask
+
+task automatic run_tables();
+  logic [31:0] data;
+  int          refused_row;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+  ring_frame_checks();
+
+  // Table write while traffic runs
+  expect_group(1);
+  source_running = 1'b1;
+  wait_mark(1, 50_000);
+  refused_row = int'(beat_mem[mark_index[1]][15:8]);
+  ring_write_posted(RING_WDATA0, 32'h0);
+  ring_write(RING_COMMAND, {OP_WRITE_TABLE, 12'h000, 5'd0, 3'd0, 8'(refused_row)});
+  wait_command("refused WRITE_TABLE");
+  core_read(CORE_STATUS, data);
+  if (!data[CS_REFUSED])
+    fail("STATUS.table_write_refused not set by a table write during traffic");
+  if (!data[CS_TABLES_VALID])
+    fail("a refused table write cleared tables_valid");
+
+  // Second load with a segment still open
+  send_to_stop(1, 100_000);
+  quiesce();
+  read_table_file("alt");
+  load_tables("alt", 0, table_rows - 1);
+  core_read(CORE_STATUS, data);
+  if (data[CS_TABLES_VALID])
+    fail("tables_valid still set after the first write of a new table load");
+  load_complete();
+  wait_events(20_000, "second table load");
+
+  pass_stop();
+  expect_group(2);
+  send_to_stop(0, 100_000);
+  wait_events(20_000, "traffic after the second load");
+  settle_events(2_000, "tables");
+  check_idle_counters("tables");
+endtask
+
+// MEMORY BIST
+
+task automatic run_mbist();
+  logic [31:0] data;
+  logic [31:0] status;
+  longint      start_cycle;
+  longint      seen_cycles;
+  bit          busy_seen = 1'b0;
+  int          polls = 0;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  quiesce();
+
+  @(negedge core_clk);
+  mbist_mode = 1'b1;
+  source_running = 1'b1;
+  core_cycles(8);
+
+  start_cycle = core_cycle;
+  core_write(CORE_CONTROL, CTRL_QUIESCE | CTRL_MBIST_START);
+  do begin
+    ring_status(status);
+    busy_seen |= status[ST_MBIST_BUSY];
+    polls++;
+  end while (!status[ST_MBIST_DONE] && core_cycle - start_cycle < 2 * MBIST_LIMIT);
+  seen_cycles = core_cycle - start_cycle;
+  if (!status[ST_MBIST_DONE])
+    fail($sformatf("BIST not done after %0d core cycles", seen_cycles));
+  if (!busy_seen)
+    fail("STATUS.mbist_busy never seen during the session");
+  if (status[ST_MBIST_FAIL])
+    fail("STATUS.mbist_fail set on fault-free memories");
+
+  core_read(CORE_MBIST_CYCLES, data);
+  $display("FIGURE mbist_cycles %0d", data);
+  note($sformatf("BIST done after %0d cycles by MBIST_CYCLES, %0d seen by the bench", data, seen_cycles));
+  if (data == 0 || data >= MBIST_LIMIT)
+    fail($sformatf("MBIST_CYCLES is %0d, the session must end within %0d cycles", data, MBIST_LIMIT));
+  if (data > seen_cycles)
+    fail($sformatf("MBIST_CYCLES %0d exceeds the %0d cycles the bench waited", data, seen_cycles));
+
+  for (int macro = 0; macro <= MACROS; macro++) begin
+    core_read(CORE_MBIST_RESULT + 16'(macro), data);
+    if (macro < MACROS && (!data[31] || !data[30] || data[7:0] != 0))
+      fail($sformatf("MBIST_RESULT[%0d] is %h, expected done and pass", macro, data));
+    if (macro == MACROS && data != 0)
+      fail($sformatf("MBIST_RESULT[%0d] is %h, beyond the last macro it reads 0", macro, data));
+  end
+  core_read(CORE_STATUS, data);
+  if (!data[CS_MBIST_DONE] || data[CS_MBIST_FAIL] || data[CS_TABLES_VALID])
+    fail($sformatf("core STATUS %h after BIST, expected done, no fail and no valid tables", data));
+
+  // Leaving BIST takes a table load
+  @(negedge core_clk);
+  mbist_mode = 1'b0;
+  full_table_load("small");
+  expect_group(1);
+  send_to_stop(0, 50_000);
+  wait_events(10_000, "traffic after BIST");
+  settle_events(1_000, "mbist");
+  check_idle_counters("mbist");
+endtask
+
+// RUN SELECTION
+
+initial begin
+  if (!$value$plusargs("test=%s", test_name))
+    test_name = "";
+
+  fork
+    begin
+      #(WATCHDOG_NS * 1.0);
+      fail($sformatf("watchdog: run %s still going after %0d ns", test_name, WATCHDOG_NS));
+    end
+  join_none
+
+  case (test_name)
+    "workload":   run_workload();
+    "ooo_joints": run_ooo_joints();
+    "limits":     run_limits();
+    "resets":     run_resets();
+    "tables":     run_tables();
+    "mbist":      run_mbist();
+    default:      fail($sformatf("unknown run '%s', give +test=NAME", test_name));
+  endcase
+
+  if (!failed) begin
+    $display("BENCH PASS");
+    $finish;
+  end
+end
+
+endmodule
