@@ -78,7 +78,7 @@ module scan_engine #(
 );
 
   localparam [2:0] ENGINE_INDEX = ENGINE_ID;
-  localparam       BEAT_BITS = 136;
+  localparam       BEAT_BITS = 135;
   localparam       JOB_BITS = 73;
   localparam       START_BITS = 19;
   localparam       EVENT_BITS = 84;
@@ -126,6 +126,7 @@ module scan_engine #(
   reg        fetch_last;
   reg [8:0]  fetch_start;
   reg [7:0]  fetch_byte;          // byte, or rule ID of a rule item
+  reg [7:0]  capture_byte;        // copy of the byte for the head and tail registers
   reg [31:0] fetch_rule_seq;
 
   reg        map_valid;
@@ -157,6 +158,7 @@ module scan_engine #(
   reg        match_last;
   reg        match_hit;
   reg [5:0]  match_rule;
+  reg [31:0] match_seq;
 
   reg        rule_request;
   reg [5:0]  rule_request_id;
@@ -180,8 +182,16 @@ module scan_engine #(
   wire [1:0]              start_pop;
   wire [511:0]            head_windows;
   wire [511:0]            tail_windows;
+  wire [1:0]              slot_ready;
+  wire [1:0]              slot_beat_end;
+  wire [1:0]              slot_job_end;
+  wire [1:0]              slot_busy;
+  wire [1:0]              slot_rescan;
+  wire [15:0]             slot_bytes;
+  wire [7:0]              slot_next_index;
 
-  wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_count, feed_data};
+  wire [3:0]            feed_last_index = feed_count[3:0] - 4'd1;
+  wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_last_index, feed_data};
   wire [JOB_BITS-1:0]   job_word = {feed_boundary, feed_rescan, feed_seq, feed_ctx};
   wire [START_BITS-1:0] start_word = {start_node, start_tail_write, start_head_write, start_state};
   wire                  feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
@@ -192,11 +202,11 @@ module scan_engine #(
     for (slot = 0; slot < 2; slot = slot + 1) begin : slot_storage
       wire        beat_push = feed_here & (feed_slot[0] == slot);
       wire        capture = fetch_valid & ~fetch_rule_item & (fetch_slot == slot);
-      wire        head_enable = capture & (fetch_first | ~head_count[slot][5]);
-      wire        head_clock;
+      wire [5:0]  head_target = fetch_first ? 6'd0 : head_count[slot];
       wire        tail_clock;
       wire [255:0] head;
       reg  [255:0] tail;
+      wire [BEAT_BITS-1:0] beat_head = beat_heads[slot*BEAT_BITS +: BEAT_BITS];
 
       fifo_sync #(
         .WIDTH      (BEAT_BITS),
@@ -249,13 +259,9 @@ module scan_engine #(
       );
 
       // HEAD AND TAIL CAPTURE
-      clock_gate head_gate (
-        .clk         (clk),
-        .enable      (head_enable),
-        .test_enable (test_enable),
-        .gated_clk   (head_clock)
-      );
-
+      // Bytes outside a short job keep what the previous job left there. Nothing reads them,
+      // because a boundary job uses a tail only after at least 31 bytes and a piece is never
+      // shorter than 64.
       clock_gate tail_gate (
         .clk         (clk),
         .enable      (capture),
@@ -263,56 +269,87 @@ module scan_engine #(
         .gated_clk   (tail_clock)
       );
 
+      always @(posedge tail_clock) begin
+        tail <= {capture_byte, tail[255:8]};
+      end
+
       genvar position;
       for (position = 0; position < 32; position = position + 1) begin : head_byte
+        wire      byte_clock;
         reg [7:0] stored;
 
-        always @(posedge head_clock) begin
-          if (fetch_first) begin
-            stored <= (position == 0) ? fetch_byte : 8'd0;
-          end else if (head_count[slot] == position) begin
-            stored <= fetch_byte;
-          end
+        clock_gate byte_gate (
+          .clk         (clk),
+          .enable      (capture & (head_target == position)),
+          .test_enable (test_enable),
+          .gated_clk   (byte_clock)
+        );
+
+        always @(posedge byte_clock) begin
+          stored <= capture_byte;
         end
 
         assign head[8*position +: 8] = stored;
       end
 
-      always @(posedge tail_clock) begin
-        if (fetch_first) begin
-          tail <= {fetch_byte, 248'd0};
+      assign head_windows[256*slot +: 256] = head;
+      assign tail_windows[256*slot +: 256] = tail;
+
+      // FETCH READINESS
+      // Each slot works out its next fetch during the other slot's turn, when its own beat
+      // queue head, byte index and job flags can no longer change. A beat or start message that
+      // arrives at that edge waits one turn.
+      //
+      // A job starts on the turn after the previous one's last byte, except after a job whose
+      // capture registers still wait for their window writes, and after a boundary job, whose
+      // late events still read the slot's job registers.
+      wire at_beat_end = (beat_index[slot] == beat_head[131:128]);
+      wire at_job_end = at_beat_end & beat_head[133];
+      wire behind_clear = ~windows_busy[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
+      wire can_start = ~job_active[slot] & beat_head[132] & (beat_index[slot] == 4'd0) & ~start_empty[slot] & behind_clear;
+      wire can_fetch = ~beat_empty[slot] & (job_active[slot] | can_start) & ~(at_job_end & report_reserved[slot]);
+      reg  ready;
+      reg  beat_end;
+      reg  job_end;
+      reg  rescan;
+      reg  [7:0] next_byte;
+      reg  [3:0] next_index;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          ready <= 1'b0;
         end else begin
-          tail <= {fetch_byte, tail[255:8]};
+          ready <= can_fetch;
         end
       end
 
-      assign head_windows[256*slot +: 256] = head;
-      assign tail_windows[256*slot +: 256] = tail;
+      always @(posedge clk) begin
+        beat_end <= at_beat_end;
+        job_end <= at_job_end;
+        rescan <= beat_head[134];
+        next_byte <= beat_head[8*beat_index[slot] +: 8];
+        next_index <= at_beat_end ? 4'd0 : beat_index[slot] + 4'd1;
+      end
+
+      assign slot_ready[slot] = ready;
+      assign slot_beat_end[slot] = beat_end;
+      assign slot_job_end[slot] = job_end;
+      assign slot_rescan[slot] = rescan;
+      assign slot_bytes[8*slot +: 8] = next_byte;
+      assign slot_next_index[4*slot +: 4] = next_index;
     end
   endgenerate
 
   // FETCH STAGE
-  wire [BEAT_BITS-1:0]  turn_beat = beat_heads[phase*BEAT_BITS +: BEAT_BITS];
   wire [START_BITS-1:0] turn_start = start_heads[phase*START_BITS +: START_BITS];
-  wire [3:0]            turn_index = beat_index[phase];
-  wire                  turn_first = turn_beat[133];
-  wire                  turn_last = turn_beat[134];
-  wire                  turn_rescan = turn_beat[135];
-  wire [7:0]            turn_byte = turn_beat[8*turn_index +: 8];
-  wire [1:0]            slot_busy;
-
-  // A job starts on the turn after the previous one's last byte, except after a job whose
-  // capture registers still wait for their window writes, and after a boundary job, whose
-  // late events still read the slot's job registers.
-  wire       beat_end = ({1'b0, turn_index} == turn_beat[132:128] - 5'd1);
-  wire       job_end = beat_end & turn_last;
-  wire       previous_clear = ~windows_busy[phase] & ~(fetch_rescan[phase] & slot_busy[phase]);
-  wire       job_can_start = ~job_active[phase] & turn_first & (turn_index == 4'd0) & ~start_empty[phase] & previous_clear;
-  wire       report_free = ~(job_end & report_reserved[phase]);
+  wire [7:0]            turn_byte = slot_bytes[8*phase +: 8];
+  wire                  turn_rescan = slot_rescan[phase];
+  wire                  beat_end = slot_beat_end[phase];
+  wire                  job_end = slot_job_end[phase];
 
   reg  [3:0] event_reserved;
   wire       event_room = (event_reserved != EVENT_DEPTH);
-  wire       issue_byte = ~rule_request & ~beat_empty[phase] & event_room & report_free & (job_active[phase] | job_can_start);
+  wire       issue_byte = slot_ready[phase] & ~rule_request & event_room;
   wire       issue_first = issue_byte & ~job_active[phase];
   wire       issue_last = issue_byte & job_end;
 
@@ -336,6 +373,7 @@ module scan_engine #(
     fetch_last <= issue_last;
     fetch_start <= turn_start[8:0];
     fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
+    capture_byte <= turn_byte;
     fetch_rule_seq <= rule_request_seq;
   end
 
@@ -487,12 +525,18 @@ module scan_engine #(
     end
   end
 
+  // The byte's sequence number is picked a stage early to keep the increment off the mux.
+  // The previous byte of the slot has updated its count by then, and the previous job has
+  // left the job queue.
+  wire [JOB_BITS-1:0] bank_job = job_heads[bank_slot*JOB_BITS +: JOB_BITS];
+
   always @(posedge clk) begin
     match_slot <= bank_slot;
     match_first <= bank_first;
     match_last <= bank_last;
     match_hit <= entry[6];
     match_rule <= entry[5:0];
+    match_seq <= bank_first ? bank_job[39:8] : scan_seq[bank_slot];
   end
 
   // STATE REGISTERS
@@ -523,7 +567,6 @@ module scan_engine #(
   // The first byte of a job takes its fields from the job queue as it passes.
   wire [JOB_BITS-1:0] match_job = job_heads[match_slot*JOB_BITS +: JOB_BITS];
   wire [7:0]          match_ctx = match_first ? match_job[7:0] : job_ctx[match_slot];
-  wire [31:0]         match_seq = match_first ? match_job[39:8] : scan_seq[match_slot];
   wire                match_rescan = match_first ? match_job[40] : job_rescan[match_slot];
   wire [31:0]         match_boundary = match_first ? match_job[72:41] : job_boundary[match_slot];
   wire [31:0]         match_next_seq = match_seq + 32'd1;
@@ -598,15 +641,17 @@ module scan_engine #(
   // EVENT RESERVATION
   // Every byte reserves an event entry when it is fetched and returns it once it is known
   // not to match, so the queue cannot overflow with bytes in flight.
+  // The fetch decision arrives late, so it only picks between two precomputed counts.
   wire       release_unmatched = match_valid & ~match_hit;
-  wire [3:0] reserved_after_issue = event_reserved + {3'd0, issue_byte};
   wire [1:0] released = {1'b0, release_unmatched} + {1'b0, event_pop};
+  wire [3:0] reserved_kept = event_reserved - {2'd0, released};
+  wire [3:0] reserved_issued = reserved_kept + 4'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       event_reserved <= 4'd0;
     end else begin
-      event_reserved <= reserved_after_issue - {2'd0, released};
+      event_reserved <= issue_byte ? reserved_issued : reserved_kept;
     end
   end
 
@@ -640,7 +685,7 @@ module scan_engine #(
       head_count[1] <= 6'd0;
     end else begin
       if (issue_byte) begin
-        beat_index[phase] <= beat_end ? 4'd0 : turn_index + 4'd1;
+        beat_index[phase] <= slot_next_index[4*phase +: 4];
         job_active[phase] <= ~job_end;
       end
       if (issue_first) begin

@@ -305,6 +305,19 @@ module tb_scan_engine;
     return window;
   endfunction
 
+  // Bytes outside a job shorter than 32 are not checked.
+  function automatic logic [255:0] head_mask(Job job);
+    logic [255:0] mask = 0;
+    for (int i = 0; i < 32 && i < job.bytes.size(); i++) mask[8*i +: 8] = 8'hff;
+    return mask;
+  endfunction
+
+  function automatic logic [255:0] tail_mask(Job job);
+    logic [255:0] mask = 0;
+    for (int i = 0; i < 32 && i < job.bytes.size(); i++) mask[8*(31 - i) +: 8] = 8'hff;
+    return mask;
+  endfunction
+
   // Beats of a job after the first carry unrelated job fields, which the engine must ignore.
   function automatic void submit(Job job);
     int length = job.bytes.size();
@@ -488,6 +501,7 @@ module tb_scan_engine;
 
   function automatic void check_window();
     logic [511:0] expected;
+    logic [511:0] mask;
     int part;
     if (report_owner < 0) begin
       for (int s = 0; s < 2; s++) begin
@@ -506,9 +520,11 @@ module tb_scan_engine;
     end
     part = pending_windows.pop_front();
     expected = {tail_window(report_job), head_window(report_job)};
-    if (win_part !== 2'(part) || win_node !== 8'(report_job.node) || win_data !== expected[128*part +: 128])
+    mask = {tail_mask(report_job), head_mask(report_job)};
+    if (win_part !== 2'(part) || win_node !== 8'(report_job.node) ||
+        (win_data & mask[128*part +: 128]) !== expected[128*part +: 128])
       fail($sformatf("window node %0d part %0d, expected node %0d part %0d (data %s)",
-                     win_node, win_part, report_job.node, part, (win_data === expected[128*part +: 128]) ? "same" : "differs"));
+                     win_node, win_part, report_job.node, part, ((win_data & mask[128*part +: 128]) === expected[128*part +: 128]) ? "same" : "differs"));
     checked_windows++;
   endfunction
 
