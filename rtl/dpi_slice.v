@@ -90,6 +90,20 @@ module dpi_slice #(
     .rst_n_out(core_rst_n_sync)
   );
 
+  // A second synchronizer on the core reset gates only seg_ready and
+  // evt_valid, so that their output paths do not carry the load of the
+  // reset tree. A metastable release can skew the two by one cycle, which
+  // is harmless because both outputs leave reset low and stay low for the
+  // list-head sweep.
+  wire handshake_enable;
+
+  reset_sync handshake_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(handshake_enable)
+  );
+
   reset_sync ring_reset (
     .clk(ring_domain_clk),
     .rst_n_in(ring_rst_n),
@@ -303,7 +317,7 @@ module dpi_slice #(
 
   // The reset gates the handshake outputs after their registers, so that
   // no transfer completes on the edge at which a core reset is asserted.
-  assign seg_ready = dispatcher_seg_ready & core_rst_n_sync;
+  assign seg_ready = dispatcher_seg_ready & handshake_enable;
 
   // GAP TRACKER
   wire                   tracker_idle;
@@ -475,7 +489,7 @@ module dpi_slice #(
     .errors_sent(errors_sent)
   );
 
-  assign evt_valid = merge_evt_valid & core_rst_n_sync;
+  assign evt_valid = merge_evt_valid & handshake_enable;
 
   // FEED AND TABLE BUSES
   // Stage k of each chain serves the engines of column k - 1.
