@@ -339,8 +339,12 @@ module gap_tracker #(
   wire [5:0]  queue_count;
   wire [7:0]  search_node;
   wire        search_hit;
-  wire        head_left_other;
-  wire        head_right_other;
+  wire        popped_left_held;
+  wire        popped_right_held;
+  reg         popped_valid;
+  reg         popped_full_window;
+  reg  [7:0]  popped_left;
+  reg  [7:0]  popped_right;
 
   rescan_queue #(
     .DEPTH      (32),
@@ -356,10 +360,10 @@ module gap_tracker #(
     .count            (queue_count),
     .search_node      (search_node),
     .search_hit       (search_hit),
-    .head_left        (queue_head[15:8]),
-    .head_left_other  (head_left_other),
-    .head_right       (queue_head[7:0]),
-    .head_right_other (head_right_other)
+    .left_node        (popped_left),
+    .left_hit         (popped_left_held),
+    .right_node       (popped_right),
+    .right_hit        (popped_right_held)
   );
 
   wire [7:0]  queue_right = queue_head[7:0];
@@ -399,9 +403,9 @@ module gap_tracker #(
     .free_a_valid   (fsm_free_valid),
     .free_a_node    (fsm_free_node),
     .free_b_valid   (feeder_free_left),
-    .free_b_node    (queue_left),
+    .free_b_node    (popped_left),
     .free_c_valid   (feeder_free_right),
-    .free_c_node    (queue_right),
+    .free_c_node    (popped_right),
     .probe_node     (probe_node),
     .probe_used     (probe_used),
     .general_used   (nodes_used)
@@ -1333,11 +1337,28 @@ module gap_tracker #(
   // job's window read frees it.
   wire tail_into_queue = advance_pass & cur_left_open & first_step & op_tail_valid & op_long;
 
-  // Retired nodes wait for the queue. The last queued job that names one frees it.
-  wire feed_pop = feed_start;
-  assign queue_pop = feed_pop;
-  assign feeder_free_left = feed_pop & queue_full_window & retired[queue_left] & ~head_left_other;
-  assign feeder_free_right = feed_pop & retired[queue_right] & ~head_right_other;
+  // Retired nodes wait for the queue. In the cycle after a job leaves the
+  // queue, each node it named is freed if it is retired and no other queued
+  // job names it.
+  assign queue_pop = feed_start;
+  assign feeder_free_left = popped_valid & popped_full_window & retired[popped_left] & ~popped_left_held;
+  assign feeder_free_right = popped_valid & retired[popped_right] & ~popped_right_held;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      popped_valid <= 1'b0;
+    end else begin
+      popped_valid <= feed_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (feed_start) begin
+      popped_full_window <= queue_full_window;
+      popped_left <= queue_left;
+      popped_right <= queue_right;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst | sweep_clear) begin
@@ -1350,10 +1371,10 @@ module gap_tracker #(
         retired[op_tail] <= 1'b1;
       end
       if (feeder_free_left) begin
-        retired[queue_left] <= 1'b0;
+        retired[popped_left] <= 1'b0;
       end
       if (feeder_free_right) begin
-        retired[queue_right] <= 1'b0;
+        retired[popped_right] <= 1'b0;
       end
     end
   end

@@ -17,10 +17,10 @@ module rescan_queue #(
   // NODE SEARCH
   input  [7:0]            search_node,
   output                  search_hit,
-  input  [7:0]            head_left,
-  output                  head_left_other,
-  input  [7:0]            head_right,
-  output                  head_right_other
+  input  [7:0]            left_node,
+  output                  left_hit,
+  input  [7:0]            right_node,
+  output                  right_hit
 );
 
   reg [65:0]           store [0:DEPTH-1];
@@ -77,15 +77,13 @@ module rescan_queue #(
   always @(*) begin
     for (i = 0; i < DEPTH; i = i + 1) begin
       names_search[i] = held[i] & ((store[i][7:0] == search_node) | (store[i][16] & (store[i][15:8] == search_node)));
-      names_left[i] = held[i] & (i[COUNT_BITS-2:0] != read_index)
-                      & ((store[i][7:0] == head_left) | (store[i][16] & (store[i][15:8] == head_left)));
-      names_right[i] = held[i] & (i[COUNT_BITS-2:0] != read_index)
-                       & ((store[i][7:0] == head_right) | (store[i][16] & (store[i][15:8] == head_right)));
+      names_left[i] = held[i] & ((store[i][7:0] == left_node) | (store[i][16] & (store[i][15:8] == left_node)));
+      names_right[i] = held[i] & ((store[i][7:0] == right_node) | (store[i][16] & (store[i][15:8] == right_node)));
     end
   end
 
   assign search_hit = |names_search;
-  assign head_left_other = |names_left;
-  assign head_right_other = |names_right;
+  assign left_hit = |names_left;
+  assign right_hit = |names_right;
 
 endmodule
