@@ -386,6 +386,16 @@ module tb_scan_engine;
     end
     if (!rst && dut.event_push && dut.event_fifo.full) fail("event pushed into a full queue");
 
+    // four-state runs only: no control output is unknown once reset has been applied
+    if (!rst && $isunknown({ev_valid, win_valid, end_valid, idle, beat_credit, job_credit}))
+      fail("unknown control output");
+    if (!rst && ev_valid && $isunknown({ev_type, ev_rule, ev_ctx, ev_seq, ev_rescan}))
+      fail("unknown event field");
+    if (!rst && end_valid && $isunknown({end_slot, end_ctx, end_state, end_seq, end_rescan}))
+      fail("unknown end report field");
+    if (!rst && win_valid && $isunknown({win_node, win_part}))
+      fail("unknown window write field");
+
     // output readies
     win_ready = ($urandom_range(99) < ready_percent);
     end_ready = ($urandom_range(99) < ready_percent);
