@@ -683,6 +683,20 @@ module dpi_slice #(
     end
   endgenerate
 
-  assign slice_idle = dispatcher_idle & tracker_idle & (&engine_idle);
+  // Beats and start messages still in the bus slices keep the slice busy.
+  reg bus_busy;
+  integer stage;
+
+  always @(*) begin
+    bus_busy = 1'b0;
+    for (stage = 0; stage <= FEED_DEPTH; stage = stage + 1) begin
+      bus_busy = bus_busy | feed_chain_valid[stage];
+    end
+    for (stage = 0; stage <= START_DEPTH; stage = stage + 1) begin
+      bus_busy = bus_busy | west_chain_valid[stage] | east_chain_valid[stage];
+    end
+  end
+
+  assign slice_idle = dispatcher_idle & tracker_idle & (&engine_idle) & ~bus_busy;
 
 endmodule

@@ -157,6 +157,7 @@ module slice_tb;
     wait (dut.ring_rst_n_sync == 1'b1);
 
     // RING AND CORE AFTER RESET
+    check(!$isunknown({seg_ready, evt_valid, ring_out_valid, scan_out}), "control outputs known after reset");
     ring_read(16'h0000, value);
     check(value == 32'hB0D7_0007, $sformatf("ID reads %h", value));
     wait_status(2, 1'b0, 200, "list-head sweep ends after core reset");
