@@ -59,6 +59,14 @@ module tb_scan_engine;
   logic         idle;
   logic [4:0]   bist_fail;
   logic [39:0]  bist_fail_addr;
+  logic         bist_mode = 0;
+  logic         bist_ce = 0;
+  logic         bist_we = 0;
+  logic [7:0]   bist_addr = 0;
+  logic         bist_data = 0;
+  logic         bist_check = 0;
+  logic         bist_expect = 0;
+  logic         bist_clear = 1;
 
   scan_engine #(
     .ENGINE_ID  (ENGINE_ID),
@@ -78,8 +86,8 @@ module tb_scan_engine;
     .ev_seq (ev_seq), .ev_rescan (ev_rescan), .ev_boundary (ev_boundary), .ev_rule_len (ev_rule_len),
     .tbl_valid (tbl_valid), .tbl_sel (tbl_sel), .tbl_row (tbl_row), .tbl_data (tbl_data),
     .idle (idle),
-    .bist_mode (1'b0), .bist_ce (1'b0), .bist_we (1'b0), .bist_addr (8'd0), .bist_data (1'b0),
-    .bist_check (1'b0), .bist_expect (1'b0), .bist_clear (1'b1),
+    .bist_mode (bist_mode), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr), .bist_data (bist_data),
+    .bist_check (bist_check), .bist_expect (bist_expect), .bist_clear (bist_clear),
     .bist_fail (bist_fail), .bist_fail_addr (bist_fail_addr)
   );
 
@@ -560,6 +568,57 @@ module tb_scan_engine;
     checked_ends++;
   endfunction
 
+  // BIST COLLARS
+  // Solid zeros and ones through the BIST side of every mux, with two stuck bits put into the
+  // models between the write and the read of ones.
+  task automatic bist_pass(bit value, bit inject);
+    @(negedge clk);
+    bist_clear = 0;
+    for (int a = 0; a < 256; a++) begin
+      bist_ce = 1;
+      bist_we = 1;
+      bist_addr = 8'(a);
+      bist_data = value;
+      bist_check = 0;
+      @(negedge clk);
+    end
+    if (inject) begin
+      dut.transition_bank[2].memory.memory.words[77][93] = 1'b0;
+      dut.transition_bank[2].memory.memory.words[200][5] = 1'b0;
+      dut.class_map.memory.words[63][20] = 1'b0;
+    end
+    for (int a = 0; a <= 256; a++) begin
+      bist_ce = (a < 256);
+      bist_we = 0;
+      bist_addr = 8'(a);
+      bist_check = (a > 0);
+      bist_expect = value;
+      @(negedge clk);
+    end
+    bist_ce = 0;
+    bist_check = 0;
+  endtask
+
+  task automatic run_bist();
+    bist_mode = 1;
+    @(negedge clk);
+    bist_clear = 1;
+    @(negedge clk);
+    bist_pass(0, 0);
+    bist_pass(1, 0);
+    if (bist_fail !== 5'b00000) fail($sformatf("BIST failed on good memories: %b", bist_fail));
+    bist_pass(1, 1);
+    if (bist_fail !== 5'b10100 || bist_fail_addr[23:16] !== 8'd77 || bist_fail_addr[39:32] !== 8'd63)
+      fail($sformatf("BIST flags %b, addresses %h, expected 10100 with bank 2 at 77 and the class map at 63",
+                     bist_fail, bist_fail_addr));
+    @(negedge clk);
+    bist_clear = 1;
+    @(negedge clk);
+    if (bist_fail !== 5'b00000) fail("BIST clear left a flag set");
+    bist_mode = 0;
+    $display("CHECKED BIST collars of five macros");
+  endtask
+
   // TEST SEQUENCES
   function automatic bit bench_empty();
     for (int s = 0; s < 2; s++) begin
@@ -701,6 +760,8 @@ module tb_scan_engine;
     submit(make_job(1, 50, 0));
     submit(make_job(0, 20, 1));
     wait_drained(20000);
+
+    run_bist();
 
     $display("CHECKED events %0d, end reports %0d, window parts %0d", checked_events, checked_ends, checked_windows);
     if (errors == 0 && checked_events > 0 && checked_ends > 0) $display("UNIT PASS");
