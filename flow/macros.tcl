@@ -1,0 +1,200 @@
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 1_floorplan
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_bottom [microns [$core yMin]]
+set core_top [microns [$core yMax]]
+
+# MACROS BY MASTER AND NAME
+set transition_banks [dict create]
+set windows {}
+set class_maps [dict create]
+set list_heads {}
+set nodes {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [$inst getName]
+  set engine ""
+  if {[regexp $engine_pattern $name -> index]} {
+    set engine $index
+  }
+  if {$master == $transition_master && $engine != ""} {
+    dict lappend transition_banks $engine $inst
+  } elseif {$master == $transition_master} {
+    lappend windows $inst
+  } elseif {$master == $class_map_master} {
+    dict set class_maps $engine $inst
+  } elseif {$master == $list_head_master} {
+    lappend list_heads $inst
+  } elseif {$master == $node_master} {
+    lappend nodes $inst
+  }
+}
+
+proc by_name {insts} {
+  return [lsort -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $insts]
+}
+
+foreach engine [dict keys $transition_banks] {
+  dict set transition_banks $engine [by_name [dict get $transition_banks $engine]]
+}
+set windows [by_name $windows]
+set nodes [by_name $nodes]
+if {[dict size $transition_banks] != $engine_count || [llength $windows] != 4 || [dict size $class_maps] != $engine_count
+    || [llength $list_heads] != 1 || [llength $nodes] != 2} {
+  error "macros: found [dict size $transition_banks] engines of banks, [llength $windows] windows, [dict size $class_maps] class maps, [llength $list_heads] list heads, [llength $nodes] nodes"
+}
+dict for {engine banks} $transition_banks {
+  if {[llength $banks] != 4} {
+    error "macros: engine $engine has [llength $banks] transition banks"
+  }
+}
+
+# GRID SNAPPING
+# Macro pins sit on M4 at a multiple of its pitch from the macro edge, so a macro
+# is placed where its pins fall on the M4 tracks and the router reaches them
+# without jogs.
+set m4_grid [$block findTrackGrid [[$block getTech] findLayer M4]]
+set m4_origin [microns [lindex [$m4_grid getGridPatternY 0] 0]]
+set m4_step [microns [lindex [$m4_grid getGridPatternY 0] 2]]
+set first_pin [[lindex [dict get $transition_banks 0] 0] getMaster]
+set pin_offset 0.0
+foreach mterm [$first_pin getMTerms] {
+  if {[$mterm getSigType] == "SIGNAL"} {
+    set pin_offset [microns [[[lindex [$mterm getMPins] 0] getBBox] yCenter]]
+    break
+  }
+}
+
+proc track_y {y height orient direction} {
+  global m4_origin m4_step pin_offset
+  set offset [expr {$orient in {MX R180} ? $height - $pin_offset : $pin_offset}]
+  set steps [expr {($y + $offset - $m4_origin) / $m4_step}]
+  set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [expr {round(($m4_origin + $steps * $m4_step - $offset) * 1000.0) / 1000.0}]
+}
+
+proc site_x {x direction} {
+  global core_left
+  set step 0.054
+  set steps [expr {($x - $core_left) / $step}]
+  set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
+  return [expr {round(($core_left + $steps * $step) * 1000.0) / 1000.0}]
+}
+
+proc place_at {inst x y orient} {
+  global macro_halo
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set halo [dbu $macro_halo]
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# ROWS AND CORRIDOR
+set bank_width [microns [[[lindex [dict get $transition_banks 0] 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex [dict get $transition_banks 0] 0] getMaster] getHeight]]
+set pair_width [expr {2.0 * $bank_width + $pin_channel}]
+set spare [expr {$core_right - $core_left - 8.0 * $pair_width - $corridor_width}]
+# Spare width goes to the outer ends only when each end gets rows wide enough for
+# taps; narrower leftovers widen the corridor instead.
+set end_margin [expr {$spare >= 2.0 * 14.0 ? $spare / 2.0 : 0.0}]
+set west_start [expr {$core_left + $end_margin}]
+set east_end [expr {$core_right - $end_margin}]
+set corridor_left [expr {$west_start + 4.0 * $pair_width}]
+set corridor_right [expr {$east_end - 4.0 * $pair_width}]
+if {$corridor_right - $corridor_left < $corridor_width - 1.0} {
+  error "macros: the core is too narrow for two rows of eight pairs and the corridor"
+}
+
+proc row_y {bottom orient} {
+  global bank_height
+  return [track_y $bottom $bank_height $orient [expr {$orient in {MX R180} ? "up" : "down"}]]
+}
+
+# The west half is laid from the west end and the east half from the east end, so
+# snapping to the site grid never closes a gap between two macros.
+proc place_row {groups bottom orients} {
+  global west_start east_end bank_width pin_channel
+  set pairs {}
+  foreach banks $groups {
+    lappend pairs [lrange $banks 0 1] [lrange $banks 2 3]
+  }
+  lassign $orients west_orient east_orient
+  set cursor $west_start
+  foreach pair [lrange $pairs 0 3] {
+    lassign $pair first second
+    set x [site_x $cursor up]
+    place_at $first $x [row_y $bottom $west_orient] $west_orient
+    set x [site_x [expr {$x + $bank_width + $pin_channel}] up]
+    place_at $second $x [row_y $bottom $east_orient] $east_orient
+    set cursor [expr {$x + $bank_width}]
+  }
+  set cursor $east_end
+  foreach pair [lreverse [lrange $pairs 4 7]] {
+    lassign $pair first second
+    set x [site_x [expr {$cursor - $bank_width}] down]
+    place_at $second $x [row_y $bottom $east_orient] $east_orient
+    set x [site_x [expr {$x - $pin_channel - $bank_width}] down]
+    place_at $first $x [row_y $bottom $west_orient] $west_orient
+    set cursor $x
+  }
+}
+
+set north_groups [lmap engine $north_engines { dict get $transition_banks $engine }]
+set south_groups [concat [lmap engine $south_engines { dict get $transition_banks $engine }] \
+  [list $windows] [lmap engine $south_engines_east { dict get $transition_banks $engine }]]
+place_row $north_groups [expr {$core_top - $bank_height}] $north_orients
+place_row $south_groups $core_bottom $south_orients
+
+set band_bottom [expr {$core_bottom + $bank_height + 2.0 * $macro_halo}]
+set band_top [expr {$core_top - $bank_height - 2.0 * $macro_halo}]
+
+# CLASS MAPS
+# Each sits in the band at the middle of its engine's two pairs, next to the
+# bank select and state registers.
+set engine_column [dict create]
+foreach engine $north_engines index {0 1 2 3} {
+  set left [expr {$index < 2 ? $west_start + 2 * $index * $pair_width : $corridor_right + 2 * ($index - 2) * $pair_width}]
+  dict set engine_column $engine [list [expr {$left + $pair_width}] north]
+}
+foreach engine [concat $south_engines $south_engines_east] index {0 1 3} {
+  set left [expr {$index < 2 ? $west_start + 2 * $index * $pair_width : $corridor_right + 2 * ($index - 2) * $pair_width}]
+  dict set engine_column $engine [list [expr {$left + $pair_width}] south]
+}
+dict for {engine inst} $class_maps {
+  lassign [dict get $engine_column $engine] middle side
+  set master [$inst getMaster]
+  set width [microns [$master getWidth]]
+  set height [microns [$master getHeight]]
+  set x [site_x [expr {$middle - $width / 2.0}] down]
+  if {$side eq "north"} {
+    set y [track_y [expr {$band_top - $height}] $height R0 down]
+  } else {
+    set y [track_y $band_bottom $height R0 up]
+  }
+  place_at $inst $x $y R0
+}
+
+# GAP TRACKER MEMORIES
+# Nodes and list heads stand on the south side of the band east of the corridor,
+# above the edge windows, each with a pin channel on its west side.
+set x [expr {$corridor_right + $pin_channel}]
+foreach inst [concat $nodes $list_heads] {
+  set master [$inst getMaster]
+  set height [microns [$master getHeight]]
+  set x [site_x $x up]
+  place_at $inst $x [track_y $band_bottom $height R0 up] R0
+  set x [expr {$x + [microns [$master getWidth]] + $pin_channel}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+puts [format "corridor %.3f to %.3f um (%.3f um), band %.3f to %.3f um, end margin %.3f um" \
+  $corridor_left $corridor_right [expr {$corridor_right - $corridor_left}] $band_bottom $band_top $end_margin]
+save_stage 2_macros

@@ -1,0 +1,129 @@
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 2_macros
+set block [ord::get_db_block]
+set tech [$block getTech]
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# CORRIDOR AND BAND FROM THE MACROS
+set west_macro_edge 0.0
+set east_macro_edge $die_width
+set middle [expr {$die_width / 2.0}]
+set band_bottom 0.0
+set band_top $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] != $transition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set left [microns [$box xMin]]
+  set right [microns [$box xMax]]
+  if {$right <= $middle && $right > $west_macro_edge} {
+    set west_macro_edge $right
+  }
+  if {$left >= $middle && $left < $east_macro_edge} {
+    set east_macro_edge $left
+  }
+  if {[microns [$box yMax]] < $die_height / 2.0 && [microns [$box yMax]] > $band_bottom} {
+    set band_bottom [microns [$box yMax]]
+  }
+  if {[microns [$box yMin]] > $die_height / 2.0 && [microns [$box yMin]] < $band_top} {
+    set band_top [microns [$box yMin]]
+  }
+}
+set corridor_left [expr {$west_macro_edge + $macro_halo}]
+set corridor_right [expr {$east_macro_edge - $macro_halo}]
+
+# THROUGH BUS
+# Bit i of pbuf_in and pbuf_out share one x and one layer, in ascending order from
+# west to east. Slots are taken on M5 and M7 tracks, every second track first and
+# every track on M7 if the corridor is too narrow, and the middle slots are used.
+set bus_ports {}
+foreach bus $south_bus {
+  set width [llength [get_ports "$bus\[*\]"]]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bus_ports "$bus\[$bit\]"
+  }
+}
+set bus_count [llength $bus_ports]
+
+proc track_slots {layer_name every left right} {
+  global block tech
+  set grid [$block findTrackGrid [$tech findLayer $layer_name]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set slots {}
+  for {set index 0} {$index < $count} {incr index $every} {
+    set x [microns [expr {$origin + $index * $step}]]
+    if {$x >= $left && $x <= $right} {
+      lappend slots [list $x $layer_name]
+    }
+  }
+  return $slots
+}
+
+# Slots under the M7 supply straps are left out.
+proc clear_of_straps {slots} {
+  global mesh_phase mesh_pitch stack_layer stack_width
+  set clear {}
+  foreach slot $slots {
+    lassign $slot x layer
+    set phase [expr {fmod($x - $mesh_phase + $mesh_pitch, $mesh_pitch / 2.0)}]
+    set distance [expr {min($phase, $mesh_pitch / 2.0 - $phase)}]
+    if {$layer ne $stack_layer || $distance > $stack_width / 2.0 + 0.1} {
+      lappend clear $slot
+    }
+  }
+  return $clear
+}
+
+set slots {}
+foreach spacing [list [list $bus_tracks_apart $bus_tracks_apart] [list $bus_tracks_apart 1] {1 1}] {
+  lassign $spacing m5_every m7_every
+  set slots [lsort -real -index 0 [concat \
+    [track_slots [lindex $pin_layers_vertical 0] $m5_every $corridor_left $corridor_right] \
+    [track_slots [lindex $pin_layers_vertical 1] $m7_every $corridor_left $corridor_right]]]
+  set slots [clear_of_straps $slots]
+  if {[llength $slots] >= $bus_count} {
+    break
+  }
+}
+if {[llength $slots] < $bus_count} {
+  error "pins: [llength $slots] track slots in the corridor for $bus_count through-bus bits"
+}
+set first [expr {([llength $slots] - $bus_count) / 2}]
+set slots [lrange $slots $first [expr {$first + $bus_count - 1}]]
+puts [format "through bus: %d bits from x %.3f to %.3f um, M5 every %d tracks, M7 every %d" \
+  $bus_count [lindex $slots 0 0] [lindex $slots end 0] $m5_every $m7_every]
+
+foreach in_port $bus_ports slot $slots {
+  lassign $slot x layer
+  set out_port [string map [list [lindex $south_bus 0] [lindex $north_bus 0] [lindex $south_bus 1] [lindex $north_bus 1]] $in_port]
+  place_pin -pin_name $in_port -layer $layer -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name $out_port -layer $layer -location [list $x $die_height] -force_to_die_boundary
+}
+
+# CORE CLOCK
+# The clock enters at the middle of the west edge, where its trunk starts east
+# along the band.
+place_pin -pin_name core_clk -layer [lindex $pin_layers_horizontal 1] -location [list 0 [expr {$die_height / 2.0}]] -force_to_die_boundary
+
+# WEST AND EAST EDGES
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    set name [get_full_name $port]
+    if {$name != "core_clk"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+set band [format "%.3f-%.3f" [expr {$band_bottom + $macro_halo}] [expr {$band_top - $macro_halo}]]
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+
+save_stage 3_pins

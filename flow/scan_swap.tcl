@@ -1,0 +1,67 @@
+source [file join [file dirname [info script]] open.tcl]
+
+open_stage 5_pdn
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCAN ENABLE NET
+set enable_port [$block findBTerm $scan_enable_port]
+set enable_net [$enable_port getNet]
+if {$enable_net == "NULL"} {
+  set enable_net [odb::dbNet_create $block $scan_enable_port]
+  $enable_port connect $enable_net
+}
+
+# FLOP SWAP
+# The mux-D twin has the same D, CLK and QN, plus SE and SI. The old cell is
+# renamed, the twin takes its name and nets, and the old cell goes, so names
+# stay those of synthesis. First stages of the synchronizers keep their plain
+# flop, which keeps them out of every chain.
+set swapped 0
+set kept 0
+set pairs [dict create {*}$scan_flop_pairs]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $pairs $master_name]} {
+    continue
+  }
+  set name [$inst getName]
+  if {[regexp $sync_first_stage $name]} {
+    incr kept
+    continue
+  }
+  set twin [$db findMaster [dict get $pairs $master_name]]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  $inst rename "${name}_plain"
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  dict for {pin net} $nets {
+    if {$net != "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $enable_net
+  odb::dbInst_destroy $inst
+  incr swapped
+}
+
+global_connect
+
+set plain_flops {}
+set reset_flops 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFFASR|^ASYNC} $master_name]} {
+    incr reset_flops
+  } elseif {[regexp {^DFF} $master_name] && ![regexp $sync_first_stage [$inst getName]]} {
+    lappend plain_flops "[$inst getName] ($master_name)"
+  }
+}
+puts "scan swap: $swapped flops swapped, $kept synchronizer first stages and $reset_flops reset synchronizer flops kept, [llength $plain_flops] other flops without a twin"
+foreach flop [lrange $plain_flops 0 19] {
+  puts "  no scan twin: $flop"
+}
+
+save_stage 6_scan_swap
