@@ -218,6 +218,7 @@ module tb_scan_engine;
     bit            head_write;
     bit            tail_write;
     int            node;
+    int            index;
   endclass
 
   class Event;
@@ -238,6 +239,7 @@ module tb_scan_engine;
     int unsigned  seq;
     bit           rescan;
     int unsigned  boundary;
+    int           job_index;
   endclass
 
   Beat  beat_queue [2][$];
@@ -247,6 +249,7 @@ module tb_scan_engine;
   int   beat_credits [2];
   int   job_credits [2];
   int   dispatched [2];
+  int   submitted [2];
   int   job_number = 0;
   int   pending_windows [$];
   int   report_owner = -1;
@@ -329,6 +332,7 @@ module tb_scan_engine;
   // Beats of a job after the first carry unrelated job fields, which the engine must ignore.
   function automatic void submit(Job job);
     int length = job.bytes.size();
+    job.index = submitted[job.slot]++;
     for (int offset = 0; offset < length; offset += 16) begin
       Beat beat = new();
       beat.data = 0;
@@ -340,6 +344,7 @@ module tb_scan_engine;
       beat.seq = beat.first ? job.seq : $urandom();
       beat.rescan = beat.first ? job.rescan : $urandom_range(1);
       beat.boundary = beat.first ? job.boundary : $urandom();
+      beat.job_index = job.index;
       beat_queue[job.slot].push_back(beat);
     end
     start_queue[job.slot].push_back(job);
@@ -367,6 +372,7 @@ module tb_scan_engine;
       beat_credits[s] = SLOT_BEATS;
       job_credits[s] = 2;
       dispatched[s] = 0;
+      submitted[s] = 0;
     end
     pending_windows.delete();
     report_owner = -1;
@@ -380,6 +386,12 @@ module tb_scan_engine;
       if (!rst && beat_credit[s]) beat_credits[s]++;
       if (!rst && job_credit[s]) job_credits[s]++;
       if (job_credits[s] > 2) fail($sformatf("slot %0d returned more job credits than it holds", s));
+      // A job is dispatched when it takes a job credit; its beats and its start message then
+      // go out in either order.
+      if (!rst && job_credits[s] > 0 && dispatched[s] < submitted[s]) begin
+        job_credits[s]--;
+        dispatched[s]++;
+      end
       if (beat_credits[s] > SLOT_BEATS) fail($sformatf("slot %0d returned more beat credits than it holds", s));
     end
 
@@ -426,15 +438,11 @@ module tb_scan_engine;
         if (!rst && !feed_valid && beat_queue[s].size() > 0 && beat_credits[s] > 0) begin
           Beat waiting;
           waiting = beat_queue[s][0];
-          can_send = !waiting.first || job_credits[s] > 0;
+          can_send = waiting.job_index < dispatched[s];
         end
         if (can_send) begin
           Beat beat;
           beat = beat_queue[s].pop_front();
-          if (beat.first) begin
-            job_credits[s]--;
-            dispatched[s]++;
-          end
           feed_valid = 1;
           feed_slot = 4'(ENGINE_ID * 2 + s);
           feed_data = beat.data;
@@ -466,12 +474,17 @@ module tb_scan_engine;
       first_choice = $urandom_range(1);
       for (int k = 0; k < 2; k++) begin
         int s;
+        bit can_send;
         s = first_choice ^ k;
-        if (!rst && !start_valid && start_queue[s].size() > 0 && dispatched[s] > 0 &&
-            $urandom_range(99) >= start_delay_percent) begin
+        can_send = 0;
+        if (!rst && !start_valid && start_queue[s].size() > 0 && $urandom_range(99) >= start_delay_percent) begin
+          Job waiting;
+          waiting = start_queue[s][0];
+          can_send = waiting.index < dispatched[s];
+        end
+        if (can_send) begin
           Job job;
           job = start_queue[s].pop_front();
-          dispatched[s]--;
           start_valid = 1;
           start_slot = 4'(ENGINE_ID * 2 + s);
           start_state = 9'(job.start);
