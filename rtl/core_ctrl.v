@@ -289,9 +289,11 @@ module core_ctrl #(
   end
 
   // STATUS LEVELS
+  // Initializing reads 1 through the reset itself, so that the ring never
+  // sees the core out of reset and not yet initializing.
   always @(posedge clk) begin
     if (rst) begin
-      status_initializing <= 1'b0;
+      status_initializing <= 1'b1;
       status_tables_valid <= 1'b0;
       status_quiesced <= 1'b0;
       status_mbist_busy <= 1'b0;

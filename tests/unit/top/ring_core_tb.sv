@@ -294,6 +294,7 @@ module ring_core_tb;
     quiet_ring(3);
     ring_read(16'h0001, value);
     check(value[1] == 1'b1, "ring reports the core in reset");
+    check(value[2] == 1'b1, "initializing is shown through the reset");
     ring_write(16'h0008, {4'd3, 12'h000, 16'h003});
     quiet_ring(10);
     ring_read(16'h0001, value);
