@@ -26,7 +26,10 @@ PIECE = ref_scan.KIND_OUT_OF_ORDER
 CLOSE = ref_scan.KIND_CLOSE
 
 LANES = 14
-WINDOW_BYTES = 7.5 * 22_000     # what an in-order window can take, with margin
+
+# Traffic for the 1,000-cycle delay and the 20,000-cycle window, at a little above each target
+IN_ORDER_BYTES = 7.5 * 22_000
+RESCAN_BYTES = 7.0 * 22_000
 
 
 # TABLE SETS
@@ -86,24 +89,19 @@ class Payloads:
                 buffer[position:position + len(rule)] = rule
             position += len(rule) + self.rng.randrange(spacing)
 
-    # Puts one pattern across each joint, kept clear of the neighbouring joints.
-    def across(self, buffer, joints, longest=32):
-        points = sorted(set(joints))
-        for index, joint in enumerate(points):
-            if joint <= 0 or joint >= len(buffer):
-                continue
-            left_room = joint - (points[index - 1] if index > 0 else 0)
-            right_room = (points[index + 1] if index + 1 < len(points) else len(buffer)) - joint
-            fitting = [rule for rule in self.rules
-                       if 2 <= len(rule) <= longest and len(rule) - 1 <= left_room - 1 + right_room]
+    # Puts one pattern across each joint, within half the distance to the neighbouring joints.
+    def across(self, buffer, joints):
+        points = [0] + sorted(joint for joint in set(joints) if 0 < joint < len(buffer)) + [len(buffer)]
+        for index in range(1, len(points) - 1):
+            joint = points[index]
+            left_room = (joint - points[index - 1]) // 2
+            right_room = (points[index + 1] - joint) // 2
+            fitting = sorted((rule for rule in self.rules if 2 <= len(rule) <= left_room + right_room), key=len)
             if not fitting:
                 continue
-            fitting.sort(key=len)
             rule = self.rng.choice(fitting[len(fitting) // 2:])
             low = max(1, len(rule) - right_room)
-            high = min(len(rule) - 1, left_room - 1)
-            if low > high:
-                continue
+            high = min(len(rule) - 1, left_room)
             left = self.rng.randint(low, high)
             buffer[joint - left:joint - left + len(rule)] = rule
 
@@ -126,11 +124,13 @@ class Run:
         for word in self.scanner.beat(side, data):
             self.events.append((self.group, word))
 
-    # Beats with marks placed after the beats whose index the dictionary gives.
-    def send(self, beats, marks=None):
+    # Beats with marks placed after the beats whose index the dictionary gives, and with
+    # idle cycles before a share of the beats.
+    def send(self, beats, marks=None, idle=None):
         marks = marks or {}
         for index, (side, data) in enumerate(beats):
-            self.beat(side, data)
+            gap = idle.randint(1, 3) if idle and idle.random() < 0.2 else 0
+            self.beat(side, data, gap)
             if index in marks:
                 self.mark(*marks[index])
 
@@ -188,8 +188,8 @@ def first_beat_index(beats, count):
 
 
 # Segments given as (start, end, kind) over one stream, with a pattern across every joint.
-def directed(payloads, ctx, cuts, extra=(), spacing=None):
-    base = payloads.rng.randrange(1 << 32)
+def directed(payloads, ctx, cuts, extra=(), spacing=None, base=None):
+    base = payloads.rng.randrange(1 << 32) if base is None else base
     total = max(end for _, end, _ in cuts)
     content = payloads.background(total)
     if spacing:
@@ -246,13 +246,13 @@ def build_workload(tables, payloads):
     rng = payloads.rng
 
     # In order, 14 streams
-    budget = int(7.5 * 22_000 / LANES) + 1_500
+    budget = int(IN_ORDER_BYTES / LANES) + 1_500
     lanes = [directed(payloads, ctx, in_order_cuts(rng, budget, (600, 1460)), spacing=320) for ctx in range(LANES)]
     beats = round_robin(lanes)
     run.send(beats, {first_beat_index(beats, LANES): (1,)})
 
     # One boundary closing per 512 bytes
-    pairs = int(7.0 * 22_000 / LANES / 512) + 1
+    pairs = int(RESCAN_BYTES / LANES / 512) + 1
     lanes = [directed(payloads, 16 + lane, rescan_cuts(pairs), spacing=320) for lane in range(LANES)]
     beats = round_robin(lanes)
     run.send(beats, {first_beat_index(beats, LANES): (2,)})
@@ -289,7 +289,7 @@ def build_ooo_joints(tables, payloads):
     run.stop(1, 1 << 16 | run.scanner.nodes_used)
 
     run.group = 2
-    run.send(round_robin(second_lanes))
+    run.send(round_robin(second_lanes), idle=payloads.rng)
 
     # Close that fills the last gap while a long piece is still scanned
     run.send(beats_of(directed(payloads, 46, [(0, 100, OPEN), (200, 1400, PIECE), (100, 200, CLOSE)])))
@@ -389,10 +389,10 @@ def build_resets(tables, payloads):
     run.group = 1
     lanes = [directed(payloads, lane, mixed_cuts(rng, 1_400, 200), spacing=160) for lane in range(LANES)]
     beats = round_robin(lanes)
-    run.send(beats, {len(beats) // 3: (1,)})
+    run.send(beats, {len(beats) // 3: (1,)}, idle=rng)
     run.stop(1)
 
-    # Core reset in mid-traffic. The bench drops what is left of this part.
+    # Core reset in mid-traffic. Afterwards the bench sends only the rest of the cut segments.
     run.group = 2
     lanes = [directed(payloads, 150 + lane, mixed_cuts(rng, 3_000, 200, close=False), spacing=160)
              for lane in range(LANES)]
@@ -400,19 +400,13 @@ def build_resets(tables, payloads):
     run.send(beats, {len(beats) // 3: (2,)})
     run.stop(2)
     run.scanner.core_reset()
-    ends = {lane[0].ctx: lane[-1].seq + 400 for lane in lanes}
+    beyond = {lane[0].ctx: lane[0].seq + 100_000 for lane in lanes}
 
     # Streams that go on after the reset report their left edge until they are opened again
     run.group = 3
-    lanes = []
-    for lane in range(7):
-        ctx = 150 + lane
-        segments = directed(payloads, ctx, [(0, 200, IN_ORDER), (200, 400, IN_ORDER), (400, 700, OPEN), (700, 900, CLOSE)])
-        for segment in segments:
-            segment.beats = ref_scan.segment_beats(ctx, ends[ctx] + segment.seq - segments[0].seq,
-                                                   b"".join(data.to_bytes(16, "little") for _, data in segment.beats)
-                                                   [:ref_scan.decode_side(segment.beats[0][0]).length], segment.kind)
-        lanes.append(segments)
+    lanes = [directed(payloads, 150 + lane, [(0, 200, IN_ORDER), (200, 400, IN_ORDER), (400, 700, OPEN), (700, 900, CLOSE)],
+                      base=beyond[150 + lane])
+             for lane in range(7)]
     lanes += [directed(payloads, 200 + lane, mixed_cuts(rng, 800, 150), spacing=160) for lane in range(4)]
     run.send(round_robin(lanes))
     return run
