@@ -603,8 +603,9 @@ module scan_engine #(
   end
 
   // EVENT QUEUE
-  // A plain match and a rule-length answer never meet in one cycle, because both
-  // come from the same slot and a boundary job runs alone in its slot.
+  // A plain match and a rule-length answer never meet in one cycle. Both come from the slot
+  // off its turn, and no other job of that slot is in the pipeline while a boundary job
+  // still has rule-length reads to make.
   wire [EVENT_BITS-1:0] plain_word = {5'd0, match_boundary, 1'b0, match_seq, match_ctx, match_rule};
   wire [EVENT_BITS-1:0] rescan_word = {length_value, job_boundary[length_slot], 1'b1, length_seq, job_ctx[length_slot], length_rule};
   wire                  event_push = plain_event | length_valid;
