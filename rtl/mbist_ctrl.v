@@ -109,7 +109,7 @@ module mbist_ctrl #(
       bist_we <= 1'b0;
       bist_addr <= 8'd0;
       bist_data <= 1'b0;
-      bist_clear <= 1'b0;
+      bist_clear <= 1'b1;               // collars have no reset of their own
       bist_check <= 1'b0;
       bist_expect <= 1'b0;
     end else begin
