@@ -142,6 +142,7 @@ module gap_tracker #(
   localparam S_SWEEP_DONE = 5'd26;
   localparam S_RIGHT_WRITE = 5'd27;
   localparam S_PENDING_WRITE = 5'd28;
+  localparam S_INSERT_RESTART = 5'd29;
 
   // What follows a release walk
   localparam AFTER_OPEN = 2'd0;
@@ -415,6 +416,12 @@ module gap_tracker #(
   reg [255:0] retired;
   reg         retire_valid;
   reg [7:0]   retire_node;
+  reg         retire_late;
+  reg [7:0]   retire_late_node;
+  reg         other_free;
+  reg [7:0]   other_free_node;
+  reg         other_late;
+  reg [7:0]   other_late_node;
 
   // TRACKER EVENTS
   reg         fsm_event;
@@ -423,6 +430,7 @@ module gap_tracker #(
   reg [7:0]   fsm_event_ctx;
   reg [31:0]  fsm_event_seq;
   wire        start_event;
+  wire        start_queue_full;
   wire [7:0]  start_event_ctx;
   wire [31:0] start_event_seq;
   wire        event_full;
@@ -437,9 +445,8 @@ module gap_tracker #(
   ) event_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (fsm_event | start_event),
-    .push_data (fsm_event ? {fsm_event_type, fsm_event_rule, fsm_event_ctx, fsm_event_seq}
-                          : {EVENT_NOT_INSPECTED, 6'd0, start_event_ctx, start_event_seq}),
+    .push      (fsm_event),
+    .push_data ({fsm_event_type, fsm_event_rule, fsm_event_ctx, fsm_event_seq}),
     .pop       (ev_ready & ~event_empty),
     .head_data (event_word),
     .empty     (event_empty),
@@ -447,11 +454,33 @@ module gap_tracker #(
     .count     (event_count)
   );
 
-  assign ev_valid = ~event_empty;
-  assign ev_type = event_word[47:46];
-  assign ev_rule = event_word[45:40];
-  assign ev_ctx = event_word[39:32];
-  assign ev_seq = event_word[31:0];
+  // Left ends reported by starts have a queue of their own, so the start
+  // path never waits on the sequencer's events.
+  wire        start_queue_empty;
+  wire [39:0] start_queue_word;
+  wire [1:0]  start_queue_count;
+
+  fifo_sync #(
+    .WIDTH      (40),
+    .DEPTH      (2),
+    .COUNT_BITS (2)
+  ) start_event_queue (
+    .clk       (clk),
+    .rst       (rst),
+    .push      (start_event),
+    .push_data ({start_event_ctx, start_event_seq}),
+    .pop       (ev_ready & event_empty & ~start_queue_empty),
+    .head_data (start_queue_word),
+    .empty     (start_queue_empty),
+    .full      (start_queue_full),
+    .count     (start_queue_count)
+  );
+
+  assign ev_valid = ~event_empty | ~start_queue_empty;
+  assign ev_type = event_empty ? EVENT_NOT_INSPECTED : event_word[47:46];
+  assign ev_rule = event_empty ? 6'd0 : event_word[45:40];
+  assign ev_ctx = event_empty ? start_queue_word[39:32] : event_word[39:32];
+  assign ev_seq = event_empty ? start_queue_word[31:0] : event_word[31:0];
 
   // JOB RECORDS
   // One record per slot and job entry, indexed {slot, entry}.
@@ -541,30 +570,47 @@ module gap_tracker #(
   end
 
   wire any_others = (|ctx_others) | (hold_valid & ~hold_rescan & (hold_ctx == search_ctx));
-  wire any_waiter = |waiter_hit;
+
+  // The waiter, holder and restart searches are registered. Their keys
+  // (producer, cur_index, op_ctx) settle at least a cycle before the states
+  // that use them, and only the sequencer changes the fields they look at.
+  reg        any_waiter;
+  reg [4:0]  waiter_job_q;
+  reg [31:0] holder_q;
+  reg [31:0] restart_q;
+
+  always @(posedge clk) begin
+    any_waiter <= |waiter_hit;
+    waiter_job_q <= waiter_job;
+    holder_q <= holder_hit;
+    restart_q <= restart_hit;
+  end
 
   // END REPORT SELECTION
   wire [ENGINES-1:0] end_grant;
   wire               announce_blocked = (head_kind == KIND_OPEN) & any_others;
   wire               announce_go = ~announce_empty & ~announce_blocked;
-  wire               end_any = |end_valid;
   wire               fsm_free = (state == S_IDLE) & ~sweep_pending;
   reg                hold_valid;
-  wire               hold_load = ~hold_valid & end_any;
-  wire               take_end = fsm_free & hold_valid & (prefer_end | ~announce_go);
+  reg                hold_fresh;
+
+  // A turn passes round the engines every cycle, so end_ready comes from
+  // registers only and an engine far away sees it early.
+  reg  [ENGINES-1:0] end_turn;
+  wire               hold_load = ~hold_valid & (|(end_valid & end_turn));
+  wire               take_end = fsm_free & hold_valid & ~hold_fresh & (prefer_end | ~announce_go);
   wire               take_announce = fsm_free & announce_go & ~take_end;
 
-  round_robin_arbiter #(
-    .WIDTH (ENGINES)
-  ) end_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (end_valid),
-    .advance (hold_load),
-    .grant   (end_grant)
-  );
+  always @(posedge clk) begin
+    if (rst) begin
+      end_turn <= {{(ENGINES-1){1'b0}}, 1'b1};
+    end else begin
+      end_turn <= {end_turn[ENGINES-2:0], end_turn[ENGINES-1]};
+    end
+  end
 
-  assign end_ready = end_grant & {ENGINES{hold_load}};
+  assign end_grant = end_turn;
+  assign end_ready = end_turn & {ENGINES{~hold_valid}};
   assign announce_pop = take_announce;
 
   reg [3:0]  granted_slot;
@@ -595,8 +641,9 @@ module gap_tracker #(
   wire [4:0]       end_job = {granted_slot, end_entry[granted_slot]};
 
   // END REPORT HOLD
-  // An end report is taken into a register together with a copy of its job
-  // record, so end_ready never waits on the sequencer.
+  // An end report is taken into a register at once, so end_ready never waits
+  // on the sequencer. Its job record is copied and cleared in the next cycle,
+  // well before the dispatcher can give the same job name again.
   reg [4:0]  hold_job;
   reg [7:0]  hold_ctx;
   reg [8:0]  hold_state;
@@ -641,7 +688,7 @@ module gap_tracker #(
 
   // The feeder leaves the queue alone while the walk retires a node, so the
   // search and the release never race on one node.
-  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & ~retire_valid;
+  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & ~retire_valid & ~retire_late;
 
   wire sweep_records = (state == S_SWEEP_DONE);
   wire release_marks_hold = (state == S_RELEASE_CHECK) & (~cur[ND_LEFT_OPEN] | ~event_full) & ~cur[ND_SCANNED];
@@ -649,12 +696,16 @@ module gap_tracker #(
   always @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
+      hold_fresh <= 1'b0;
       end_entry <= 16'd0;
-    end else if (hold_load) begin
-      hold_valid <= 1'b1;
-      end_entry[granted_slot] <= ~end_entry[granted_slot];
-    end else if (take_end) begin
-      hold_valid <= 1'b0;
+    end else begin
+      hold_fresh <= hold_load;
+      if (hold_load) begin
+        hold_valid <= 1'b1;
+        end_entry[granted_slot] <= ~end_entry[granted_slot];
+      end else if (take_end) begin
+        hold_valid <= 1'b0;
+      end
     end
   end
 
@@ -665,14 +716,16 @@ module gap_tracker #(
       hold_state <= granted_state;
       hold_seq <= granted_seq;
       hold_rescan <= granted_rescan;
-      hold_kind <= rec_kind[end_job];
-      hold_node <= rec_node[end_job];
-      hold_node_valid <= rec_node_valid[end_job] & ~sweep_records;
-      hold_tail <= rec_tail[end_job];
-      hold_tail_valid <= rec_tail_valid[end_job] & ~sweep_records;
-      hold_long <= rec_long[end_job];
-      hold_stale <= rec_stale[end_job] | sweep_records
-                    | (release_marks_hold & rec_node_valid[end_job] & (rec_node[end_job] == cur_index));
+    end
+    if (hold_fresh) begin
+      hold_kind <= rec_kind[hold_job];
+      hold_node <= rec_node[hold_job];
+      hold_node_valid <= rec_node_valid[hold_job] & ~sweep_records;
+      hold_tail <= rec_tail[hold_job];
+      hold_tail_valid <= rec_tail_valid[hold_job] & ~sweep_records;
+      hold_long <= rec_long[hold_job];
+      hold_stale <= rec_stale[hold_job] | sweep_records
+                    | (release_marks_hold & rec_node_valid[hold_job] & (rec_node[hold_job] == cur_index));
     end else begin
       if (sweep_records) begin
         hold_stale <= 1'b1;
@@ -787,7 +840,7 @@ module gap_tracker #(
           from_cache <= 1'b0;
           if (from_cache & ~cur_before) begin
             cur_index <= lh[LH_FIRST +: 8];
-            state <= S_INSERT_WAIT;
+            state <= S_INSERT_RESTART;
           end else if (cur_before) begin
             prev_index <= cur_index;
             prev_valid <= 1'b1;
@@ -802,6 +855,10 @@ module gap_tracker #(
             cur_valid <= 1'b1;
             state <= S_INSERT_WRITE;
           end
+        end
+
+        S_INSERT_RESTART: begin
+          state <= S_INSERT_WAIT;
         end
 
         S_INSERT_WRITE: begin
@@ -1158,14 +1215,16 @@ module gap_tracker #(
         end
       end
 
+      // The next node is read whether or not the walk goes on, which keeps
+      // the sequence compare off the address pins.
       S_INSERT_DECIDE: begin
-        if (from_cache & ~cur_before) begin
-          node_ce = 1'b1;
-          node_addr = lh[LH_FIRST +: 8];
-        end else if (cur_before & cur_next_valid) begin
-          node_ce = 1'b1;
-          node_addr = cur_next;
-        end
+        node_ce = cur_next_valid;
+        node_addr = cur_next;
+      end
+
+      S_INSERT_RESTART: begin
+        node_ce = 1'b1;
+        node_addr = cur_index;
       end
 
       S_INSERT_WRITE: begin
@@ -1273,11 +1332,25 @@ module gap_tracker #(
   wire release_check_go = (state == S_RELEASE_CHECK) & (~cur_left_open | event_room);
   wire advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
 
-  assign search_node = retire_node;
+  // A retired node is looked up in the rescan queue one cycle later, when
+  // any job pushed with it is in the queue too.
+  assign search_node = retire_late_node;
+  wire retire_held = search_hit;
 
-  // A job pushed in the same cycle also holds the node it names.
-  wire retire_held = search_hit
-                     | (queue_push & ((queue_word[7:0] == retire_node) | (queue_word[16] & (queue_word[15:8] == retire_node))));
+  always @(posedge clk) begin
+    if (rst) begin
+      retire_late <= 1'b0;
+      other_late <= 1'b0;
+    end else begin
+      retire_late <= retire_valid;
+      other_late <= other_free;
+    end
+  end
+
+  always @(posedge clk) begin
+    retire_late_node <= retire_node;
+    other_late_node <= other_free_node;
+  end
 
   always @(*) begin
     alloc_general = (state == S_ANN_DECIDE) & (op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok;
@@ -1297,20 +1370,19 @@ module gap_tracker #(
       retire_valid = 1'b1;
     end
 
-    // nodes given back by the sequencer
-    fsm_free_valid = 1'b0;
-    fsm_free_node = retire_node;
-    if (retire_valid & ~retire_held) begin
-      fsm_free_valid = 1'b1;
-    end
+    // nodes given back by the sequencer, a cycle later
+    other_free = 1'b0;
+    other_free_node = op_tail;
     if ((state == S_IDLE) & take_end & ~hold_rescan & hold_stale) begin
-      fsm_free_valid = hold_node_valid | hold_tail_valid;
-      fsm_free_node = hold_node_valid ? hold_node : hold_tail;
+      other_free = hold_node_valid | hold_tail_valid;
+      other_free_node = hold_node_valid ? hold_node : hold_tail;
     end
     if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
-      fsm_free_valid = 1'b1;
-      fsm_free_node = op_tail;
+      other_free = 1'b1;
+      other_free_node = op_tail;
     end
+    fsm_free_valid = (retire_late & ~retire_held) | other_late;
+    fsm_free_node = retire_late ? retire_late_node : other_late_node;
 
     // events
     fsm_event = 1'b0;
@@ -1364,8 +1436,8 @@ module gap_tracker #(
     if (rst | sweep_clear) begin
       retired <= 256'd0;
     end else begin
-      if (retire_valid & retire_held) begin
-        retired[retire_node] <= 1'b1;
+      if (retire_late & retire_held) begin
+        retired[retire_late_node] <= 1'b1;
       end
       if (tail_into_queue) begin
         retired[op_tail] <= 1'b1;
@@ -1417,36 +1489,69 @@ module gap_tracker #(
     end
   end
 
-  // RECORD UPDATES
-  // Starts are sent one per cycle in each slot's job order.
+  // START MESSAGES
+  // Each slot's starts go out in its job order. A slot is picked in one
+  // cycle and its start sent in the next, so one start leaves every second
+  // cycle at most.
   reg  [15:0]      start_entry;
   reg  [SLOTS-1:0] start_candidate;
-  reg  [3:0]       start_pick;
+  reg  [3:0]       start_choice;
   reg              start_any;
-  reg  [4:0]       start_job;
+  reg              pick_valid;
+  reg  [3:0]       start_pick;
 
   always @(*) begin
-    start_pick = 4'd0;
+    start_choice = 4'd0;
     start_any = 1'b0;
     for (i = SLOTS - 1; i >= 0; i = i - 1) begin
       start_candidate[i] = rec_valid[{i[3:0], start_entry[i]}] & rec_ready[{i[3:0], start_entry[i]}]
                            & ~rec_sent[{i[3:0], start_entry[i]}];
       if (start_candidate[i]) begin
-        start_pick = i[3:0];
+        start_choice = i[3:0];
         start_any = 1'b1;
       end
     end
-    start_job = {start_pick, start_entry[start_pick]};
   end
 
-  wire start_reports = rec_report[start_job];
-  wire start_go = start_any & (~start_reports | (event_room & ~fsm_event));
-  wire start_is_piece = rec_node_valid[start_job];
-  wire start_wants_tail = ~rec_rescan[start_job] & ~start_is_piece & rec_long[start_job] & ~start_reports;
+  // The picked job's fields are taken at the pick, since a ready record
+  // does not change before its start is sent.
+  wire [4:0] choice_job = {start_choice, start_entry[start_choice]};
+  reg        start_reports;
+  reg        start_is_piece;
+  reg        start_wants_tail;
+  reg [8:0]  start_pick_state;
+  reg [7:0]  start_pick_node;
+  reg [7:0]  start_pick_ctx;
+  reg [31:0] start_pick_seq;
+  wire       start_go = pick_valid & (~start_reports | ~start_queue_full);
+  wire [4:0] start_job = {start_pick, start_entry[start_pick]};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+    end else if (~pick_valid) begin
+      pick_valid <= start_any;
+    end else if (start_go) begin
+      pick_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~pick_valid) begin
+      start_pick <= start_choice;
+      start_reports <= rec_report[choice_job];
+      start_is_piece <= rec_node_valid[choice_job];
+      start_wants_tail <= ~rec_rescan[choice_job] & ~rec_node_valid[choice_job] & rec_long[choice_job] & ~rec_report[choice_job];
+      start_pick_state <= rec_state[choice_job];
+      start_pick_node <= rec_node[choice_job];
+      start_pick_ctx <= rec_ctx[choice_job];
+      start_pick_seq <= rec_seq[choice_job];
+    end
+  end
 
   assign start_event = start_go & start_reports;
-  assign start_event_ctx = rec_ctx[start_job];
-  assign start_event_seq = rec_seq[start_job];
+  assign start_event_ctx = start_pick_ctx;
+  assign start_event_seq = start_pick_seq;
   assign alloc_reserved = start_go & start_wants_tail & reserved_ok;
 
   reg       out_start_valid;
@@ -1466,10 +1571,10 @@ module gap_tracker #(
 
   always @(posedge clk) begin
     out_start_slot <= start_pick;
-    out_start_state <= rec_state[start_job];
+    out_start_state <= start_pick_state;
     out_start_head <= start_is_piece;
     out_start_tail <= start_is_piece | alloc_reserved;
-    out_start_node <= start_is_piece ? rec_node[start_job] : reserved_node;
+    out_start_node <= start_is_piece ? start_pick_node : reserved_node;
   end
 
   assign start_valid = out_start_valid;
@@ -1500,8 +1605,8 @@ module gap_tracker #(
       end
 
       // end report taken
-      if (hold_load) begin
-        rec_valid[end_job] <= 1'b0;
+      if (hold_fresh) begin
+        rec_valid[hold_job] <= 1'b0;
       end
 
       // rescan job given a slot
@@ -1555,18 +1660,18 @@ module gap_tracker #(
 
       // a waiter takes the frontier state, or follows the piece it now waits for
       if ((state == S_ADVANCE_DONE) & any_waiter) begin
-        rec_waiting[waiter_job] <= 1'b0;
-        rec_ready[waiter_job] <= 1'b1;
-        rec_state[waiter_job] <= frontier_state;
+        rec_waiting[waiter_job_q] <= 1'b0;
+        rec_ready[waiter_job_q] <= 1'b1;
+        rec_state[waiter_job_q] <= frontier_state;
       end
       if ((state == S_ADVANCE_CHECK) & (cur_start == frontier) & ~cur_scanned & any_waiter) begin
-        rec_prev[waiter_job] <= cur_job;
+        rec_prev[waiter_job_q] <= cur_job;
       end
 
       // released pieces still in a slot free their node at their end
       if (release_check_go & ~cur_scanned) begin
         for (i = 0; i < 32; i = i + 1) begin
-          if (holder_hit[i]) begin
+          if (holder_q[i]) begin
             rec_stale[i] <= 1'b1;
           end
         end
@@ -1575,7 +1680,7 @@ module gap_tracker #(
       // a degrading context restarts its waiting segments from state 0
       if ((state == S_DEGRADE) & event_room) begin
         for (i = 0; i < 32; i = i + 1) begin
-          if (restart_hit[i]) begin
+          if (restart_q[i]) begin
             rec_waiting[i] <= 1'b0;
             rec_ready[i] <= 1'b1;
             rec_report[i] <= 1'b1;
