@@ -7,11 +7,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $layout_dir/9_detail_place.def
 
 # VIEW
-# Supply straps and tracks would hide the cells, so only instances, pins and the
-# die outline are drawn.
+# Supply straps, tracks and instance names would hide the cells. Cells are drawn
+# only above about four pixels per micron, so the picture is rendered large and
+# scaled down for the documents.
 set hidden {}
-foreach option {Nets/Power Nets/Ground Tracks/Pref {Tracks/Non Pref}} {
+foreach option {Nets/Power Nets/Ground Tracks/Pref {Tracks/Non Pref} Misc/Instances/Names} {
   lappend hidden -display_option [list $option false]
 }
 save_image {*}$hidden -width 1600 $layout_dir/layout.png
-save_image {*}$hidden -width 720 doc/layout.png
