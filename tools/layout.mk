@@ -54,6 +54,7 @@ $(LAYOUT_DIR)/9_detail_place.odb: $(LAYOUT_DIR)/8_scan_stitch.odb flow/detail_pl
 # The place-and-route tool draws no picture, so OpenROAD renders the placed DEF.
 layout-picture: $(LAYOUT_DIR)/9_detail_place.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/layout.png -resize 900x doc/layout.png
 
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(LAYOUT_DIR)/9_detail_place.odb
