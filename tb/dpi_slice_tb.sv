@@ -71,6 +71,7 @@ localparam logic [7:0] REC_BEAT = 8'h01;
 localparam logic [7:0] REC_STOP = 8'h02;
 localparam logic [7:0] REC_MARK = 8'h03;
 localparam logic [7:0] REC_END  = 8'hFF;
+localparam logic [31:0] END_MAGIC = 32'h0045_4E44;  // "END", so that an unread file never looks complete
 
 // CLOCKS AND RESETS
 
@@ -330,7 +331,7 @@ task automatic read_event_file();
     event_mem[i] = '1;
   $readmemh(path, event_mem);
   for (int i = 0; i < EVENT_WORDS && !ended; i++)
-    if (event_mem[i][71:64] == REC_END && event_mem[i][63:0] == 64'h454e44)
+    if (event_mem[i][71:64] == REC_END && event_mem[i][63:0] == 64'(END_MAGIC))
       ended = 1'b1;
   if (!ended)
     fail($sformatf("%s is missing or has no end record", path));
@@ -442,7 +443,6 @@ int     beat_index = 0;
 logic [191:0] stray_queue [$];             // {side, data}, sent ahead of the file
 int     open_left [256] = '{default: 0};    // beats still due of each context's open segment
 bit     source_running = 1'b0;
-bit     source_withdraw = 1'b0;
 int     source_gap = 0;
 longint bytes_accepted = 0;
 longint beats_accepted = 0;
@@ -472,7 +472,7 @@ task automatic read_beat_file();
     case (beat_mem[i][207:200])
       REC_BEAT, REC_STOP: ;
       REC_MARK: mark_index[beat_mem[i][7:0]] = i;
-      REC_END:  ended = 1'b1;
+      REC_END:  ended = beat_mem[i][31:0] == END_MAGIC;
       default:  fail($sformatf("%s: record %0d has no known type", path, i));
     endcase
   end
@@ -503,9 +503,7 @@ always @(posedge core_clk) begin
     end
   end
 
-  if (source_withdraw) begin
-    seg_valid <= 1'b0;
-  end else if (!seg_valid || seg_ready) begin
+  if (!seg_valid || seg_ready) begin
     if (stray_queue.size() != 0) begin
       seg_valid <= 1'b1;
       seg_side  <= stray_queue[0][191:128];
@@ -742,7 +740,7 @@ task automatic read_table_file(input string name);
   $readmemh(path, table_mem);
   table_rows = -1;
   for (int i = 0; i < TABLE_WORDS && table_rows < 0; i++)
-    if (table_mem[i][143:136] == REC_END)
+    if (table_mem[i][143:136] == REC_END && table_mem[i][31:0] == END_MAGIC)
       table_rows = i;
   if (table_rows <= 0)
     fail($sformatf("%s is missing or has no end record", path));
@@ -871,6 +869,17 @@ task automatic check_nodes_at_stop(input string where);
     fail($sformatf("%s: NODES_USED is %0d, expected %0d", where, data, expected[15:0]));
 endtask
 
+// A counter read in mid-traffic lies between the bench's counts before and after the command.
+task automatic read_counter_in_traffic();
+  longint counted;
+  logic [31:0] data;
+  core_cycles(400);
+  counted = events_seen;
+  core_read(CORE_EVENTS_SENT, data);
+  if (data < counted || data > events_seen)
+    fail($sformatf("EVENTS_SENT read in traffic gives %0d, the bench counted %0d to %0d", data, counted, events_seen));
+endtask
+
 // Clears the event counters on both sides.
 task automatic clear_counters();
   core_write(CORE_CONTROL, CTRL_CLEAR | (quiesce_held ? CTRL_QUIESCE : 32'h0));
@@ -953,7 +962,10 @@ task automatic run_ooo_joints();
   // Fillers, closes and the joint cases
   pass_stop();
   expect_group(2);
-  send_to_stop(0, 200_000);
+  fork
+    send_to_stop(0, 200_000);
+    read_counter_in_traffic();
+  join
   wait_events(20_000, "ooo_joints");
   settle_events(2_000, "ooo_joints");
   check_idle_counters("ooo_joints");
@@ -1188,9 +1200,36 @@ endtask
 
 // TABLES
 
+task automatic refuse_write(input logic [2:0] table_select, input logic [7:0] row, input string what);
+  logic [31:0] data;
+  ring_write(RING_COMMAND, {OP_WRITE_TABLE, 12'h000, 5'd0, table_select, row});
+  wait_command("WRITE_TABLE out of range");
+  core_read(CORE_STATUS, data);
+  if (!data[CS_REFUSED])
+    fail($sformatf("STATUS.table_write_refused not set by a write to %s", what));
+  clear_counters();
+  core_read(CORE_STATUS, data);
+  if (data[CS_REFUSED])
+    fail("clear_counters left STATUS.table_write_refused set");
+endtask
+
 task automatic ring_frame_checks();
   logic [31:0] status;
   int frame;
+
+  // Unassigned and write-only addresses read 0, read-only registers ignore writes
+  ring_read(16'h0003, status);
+  if (status !== 0)
+    fail($sformatf("unassigned ring address 0x0003 reads %h", status));
+  ring_read(RING_COMMAND, status);
+  if (status !== 0)
+    fail($sformatf("write-only COMMAND reads %h", status));
+  ring_write(RING_ID, 32'h0);
+  read_identity();
+
+  // Unknown op
+  ring_write(RING_COMMAND, 32'hF000_0000);
+  wait_command("op 15");
 
   // Frames for another node and frames already served pass unchanged
   ring_post(1'b0, RING_COMMAND, {OP_WRITE_CORE, 12'h000, CORE_CONTROL}, 6'd1, 1'b0, frame);
@@ -1234,8 +1273,16 @@ task automatic run_tables();
   read_beat_file();
   read_event_file();
   power_up();
-  full_table_load("base");
   ring_frame_checks();
+
+  // Writes out of range are refused even while quiesced
+  read_table_file("base");
+  quiesce();
+  refuse_write(3'd5, 8'd0, "table 5");
+  refuse_write(3'd0, 8'd64, "class map row 64");
+  load_tables("base", 0, table_rows - 1);
+  check_not_refused("base");
+  load_complete();
 
   // Table write while traffic runs
   expect_group(1);
@@ -1251,14 +1298,14 @@ task automatic run_tables();
   if (!data[CS_TABLES_VALID])
     fail("a refused table write cleared tables_valid");
 
-  // Second load with a segment still open
+  // Second load with segments still open
   send_to_stop(1, 100_000);
   quiesce();
+  wait_events(20_000, "traffic before the second load");
+  clear_counters();
   read_table_file("alt");
   load_tables("alt", 0, table_rows - 1);
-  core_read(CORE_STATUS, data);
-  if (data[CS_TABLES_VALID])
-    fail("tables_valid still set after the first write of a new table load");
+  check_not_refused("alt");
   load_complete();
   wait_events(20_000, "second table load");
 
@@ -1284,6 +1331,13 @@ task automatic run_mbist();
   read_event_file();
   power_up();
   quiesce();
+
+  // mbist_start is ignored while the pin is low
+  core_write(CORE_CONTROL, CTRL_QUIESCE | CTRL_MBIST_START);
+  ring_cycles(8);
+  ring_status(status);
+  if (status[ST_MBIST_BUSY] || status[ST_MBIST_DONE])
+    fail("mbist_start started a session with mbist_mode low");
 
   @(negedge core_clk);
   mbist_mode = 1'b1;
