@@ -82,6 +82,7 @@ module gap_tracker #(
 );
 
   localparam SLOTS = 2 * ENGINES;
+  localparam JOBS = 2 * SLOTS;
   localparam KIND_OPEN = 2'd0;
   localparam KIND_PIECE = 2'd2;
   localparam KIND_CLOSE = 2'd3;
@@ -337,34 +338,23 @@ module gap_tracker #(
   wire        queue_pop;
   wire [65:0] queue_head;
   wire        queue_empty;
+  wire        queue_full;
   wire [5:0]  queue_count;
-  wire [7:0]  search_node;
-  wire        search_hit;
-  wire        popped_left_held;
-  wire        popped_right_held;
-  reg         popped_valid;
-  reg         popped_full_window;
-  reg  [7:0]  popped_left;
-  reg  [7:0]  popped_right;
 
-  rescan_queue #(
+  fifo_sync #(
+    .WIDTH      (66),
     .DEPTH      (32),
     .COUNT_BITS (6)
   ) queue (
-    .clk              (clk),
-    .rst              (rst),
-    .push             (queue_push),
-    .push_data        (queue_word),
-    .pop              (queue_pop),
-    .head_data        (queue_head),
-    .empty            (queue_empty),
-    .count            (queue_count),
-    .search_node      (search_node),
-    .search_hit       (search_hit),
-    .left_node        (popped_left),
-    .left_hit         (popped_left_held),
-    .right_node       (popped_right),
-    .right_hit        (popped_right_held)
+    .clk       (clk),
+    .rst       (rst),
+    .push      (queue_push),
+    .push_data (queue_word),
+    .pop       (queue_pop),
+    .head_data (queue_head),
+    .empty     (queue_empty),
+    .full      (queue_full),
+    .count     (queue_count)
   );
 
   wire [7:0]  queue_right = queue_head[7:0];
@@ -383,8 +373,7 @@ module gap_tracker #(
   wire         reserved_ok;
   reg          fsm_free_valid;
   reg  [7:0]   fsm_free_node;
-  wire         feeder_free_left;
-  wire         feeder_free_right;
+  wire         drain;
   reg          sweep_clear;
   reg  [7:0]   probe_node;
   wire         probe_used;
@@ -401,27 +390,22 @@ module gap_tracker #(
     .alloc_reserved (alloc_reserved),
     .reserved_node  (reserved_node),
     .reserved_ok    (reserved_ok),
-    .free_a_valid   (fsm_free_valid),
-    .free_a_node    (fsm_free_node),
-    .free_b_valid   (feeder_free_left),
-    .free_b_node    (popped_left),
-    .free_c_valid   (feeder_free_right),
-    .free_c_node    (popped_right),
+    .free_valid     (fsm_free_valid),
+    .free_node      (fsm_free_node),
+    .drain          (drain),
+    .drain_map      (retired),
+    .drain_count    (retired_count),
     .probe_node     (probe_node),
     .probe_used     (probe_used),
     .general_used   (nodes_used)
   );
 
-  // Nodes taken out of their list while a queued job still reads their window
+  // Nodes taken out of their lists wait here until the rescan queue is
+  // empty, since a queued job may still read their windows.
   reg [255:0] retired;
+  reg [8:0]   retired_count;
   reg         retire_valid;
   reg [7:0]   retire_node;
-  reg         retire_late;
-  reg [7:0]   retire_late_node;
-  reg         other_free;
-  reg [7:0]   other_free_node;
-  reg         other_late;
-  reg [7:0]   other_late_node;
 
   // TRACKER EVENTS
   reg         fsm_event;
@@ -484,23 +468,23 @@ module gap_tracker #(
 
   // JOB RECORDS
   // One record per slot and job entry, indexed {slot, entry}.
-  reg [31:0] rec_valid;
-  reg [31:0] rec_ready;
-  reg [31:0] rec_sent;
-  reg [31:0] rec_waiting;
-  reg [31:0] rec_report;
-  reg [31:0] rec_stale;
-  reg [31:0] rec_rescan;
-  reg [31:0] rec_node_valid;
-  reg [31:0] rec_tail_valid;
-  reg [31:0] rec_long;
-  reg [7:0]  rec_ctx [0:31];
-  reg [1:0]  rec_kind [0:31];
-  reg [31:0] rec_seq [0:31];
-  reg [8:0]  rec_state [0:31];
-  reg [4:0]  rec_prev [0:31];
-  reg [7:0]  rec_node [0:31];
-  reg [7:0]  rec_tail [0:31];
+  reg [JOBS-1:0] rec_valid;
+  reg [JOBS-1:0] rec_ready;
+  reg [JOBS-1:0] rec_sent;
+  reg [JOBS-1:0] rec_waiting;
+  reg [JOBS-1:0] rec_report;
+  reg [JOBS-1:0] rec_stale;
+  reg [JOBS-1:0] rec_rescan;
+  reg [JOBS-1:0] rec_node_valid;
+  reg [JOBS-1:0] rec_tail_valid;
+  reg [JOBS-1:0] rec_long;
+  reg [7:0]  rec_ctx [0:JOBS-1];
+  reg [1:0]  rec_kind [0:JOBS-1];
+  reg [31:0] rec_seq [0:JOBS-1];
+  reg [8:0]  rec_state [0:JOBS-1];
+  reg [4:0]  rec_prev [0:JOBS-1];
+  reg [7:0]  rec_node [0:JOBS-1];
+  reg [7:0]  rec_tail [0:JOBS-1];
 
   // FSM REGISTERS
   reg [4:0]   state;
@@ -549,16 +533,16 @@ module gap_tracker #(
 
   // RECORD SEARCHES
   reg  [7:0]  search_ctx;
-  reg  [31:0] ctx_others;
-  reg  [31:0] waiter_hit;
-  reg  [31:0] holder_hit;
-  reg  [31:0] restart_hit;
+  reg  [JOBS-1:0] ctx_others;
+  reg  [JOBS-1:0] waiter_hit;
+  reg  [JOBS-1:0] holder_hit;
+  reg  [JOBS-1:0] restart_hit;
   reg  [4:0]  waiter_job;
 
   always @(*) begin
     search_ctx = (state == S_IDLE) ? head_ctx : op_ctx;
     waiter_job = 5'd0;
-    for (i = 0; i < 32; i = i + 1) begin
+    for (i = 0; i < JOBS; i = i + 1) begin
       ctx_others[i] = rec_valid[i] & ~rec_rescan[i] & (rec_ctx[i] == search_ctx);
       waiter_hit[i] = rec_valid[i] & rec_waiting[i] & (rec_prev[i] == producer);
       holder_hit[i] = rec_valid[i] & rec_node_valid[i] & (rec_node[i] == cur_index);
@@ -576,8 +560,8 @@ module gap_tracker #(
   // that use them, and only the sequencer changes the fields they look at.
   reg        any_waiter;
   reg [4:0]  waiter_job_q;
-  reg [31:0] holder_q;
-  reg [31:0] restart_q;
+  reg [JOBS-1:0] holder_q;
+  reg [JOBS-1:0] restart_q;
 
   always @(posedge clk) begin
     any_waiter <= |waiter_hit;
@@ -688,7 +672,7 @@ module gap_tracker #(
 
   // The feeder leaves the queue alone while the walk retires a node, so the
   // search and the release never race on one node.
-  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & ~retire_valid & ~retire_late;
+  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid;
 
   wire sweep_records = (state == S_SWEEP_DONE);
   wire release_marks_hold = (state == S_RELEASE_CHECK) & (~cur[ND_LEFT_OPEN] | ~event_full) & ~cur[ND_SCANNED];
@@ -1332,25 +1316,6 @@ module gap_tracker #(
   wire release_check_go = (state == S_RELEASE_CHECK) & (~cur_left_open | event_room);
   wire advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
 
-  // A retired node is looked up in the rescan queue one cycle later, when
-  // any job pushed with it is in the queue too.
-  assign search_node = retire_late_node;
-  wire retire_held = search_hit;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      retire_late <= 1'b0;
-      other_late <= 1'b0;
-    end else begin
-      retire_late <= retire_valid;
-      other_late <= other_free;
-    end
-  end
-
-  always @(posedge clk) begin
-    retire_late_node <= retire_node;
-    other_late_node <= other_free_node;
-  end
 
   always @(*) begin
     alloc_general = (state == S_ANN_DECIDE) & (op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok;
@@ -1370,19 +1335,17 @@ module gap_tracker #(
       retire_valid = 1'b1;
     end
 
-    // nodes given back by the sequencer, a cycle later
-    other_free = 1'b0;
-    other_free_node = op_tail;
+    // nodes given back at once
+    fsm_free_valid = 1'b0;
+    fsm_free_node = op_tail;
     if ((state == S_IDLE) & take_end & ~hold_rescan & hold_stale) begin
-      other_free = hold_node_valid | hold_tail_valid;
-      other_free_node = hold_node_valid ? hold_node : hold_tail;
+      fsm_free_valid = hold_node_valid | hold_tail_valid;
+      fsm_free_node = hold_node_valid ? hold_node : hold_tail;
     end
     if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
-      other_free = 1'b1;
-      other_free_node = op_tail;
+      fsm_free_valid = 1'b1;
+      fsm_free_node = op_tail;
     end
-    fsm_free_valid = (retire_late & ~retire_held) | other_late;
-    fsm_free_node = retire_late ? retire_late_node : other_late_node;
 
     // events
     fsm_event = 1'b0;
@@ -1409,44 +1372,24 @@ module gap_tracker #(
   // job's window read frees it.
   wire tail_into_queue = advance_pass & cur_left_open & first_step & op_tail_valid & op_long;
 
-  // Retired nodes wait for the queue. In the cycle after a job leaves the
-  // queue, each node it named is freed if it is retired and no other queued
-  // job names it.
+  // The retired nodes go back together once no job is queued or being read,
+  // and no node is retired or queued in that cycle.
+  assign drain = queue_empty & ~feed_reading & ~queue_push & ~retire_valid & ~tail_into_queue & (retired_count != 9'd0 | (|retired[255:242]));
   assign queue_pop = feed_start;
-  assign feeder_free_left = popped_valid & popped_full_window & retired[popped_left] & ~popped_left_held;
-  assign feeder_free_right = popped_valid & retired[popped_right] & ~popped_right_held;
 
   always @(posedge clk) begin
-    if (rst) begin
-      popped_valid <= 1'b0;
-    end else begin
-      popped_valid <= feed_start;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (feed_start) begin
-      popped_full_window <= queue_full_window;
-      popped_left <= queue_left;
-      popped_right <= queue_right;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (rst | sweep_clear) begin
+    if (rst | sweep_clear | drain) begin
       retired <= 256'd0;
+      retired_count <= 9'd0;
     end else begin
-      if (retire_late & retire_held) begin
-        retired[retire_late_node] <= 1'b1;
+      if (retire_valid) begin
+        retired[retire_node] <= 1'b1;
+        if (retire_node < 8'd242) begin
+          retired_count <= retired_count + 1'b1;
+        end
       end
       if (tail_into_queue) begin
         retired[op_tail] <= 1'b1;
-      end
-      if (feeder_free_left) begin
-        retired[popped_left] <= 1'b0;
-      end
-      if (feeder_free_right) begin
-        retired[popped_right] <= 1'b0;
       end
     end
   end
@@ -1590,8 +1533,8 @@ module gap_tracker #(
 
   always @(posedge clk) begin
     if (rst) begin
-      rec_valid <= 32'd0;
-      rec_sent <= 32'd0;
+      rec_valid <= {JOBS{1'b0}};
+      rec_sent <= {JOBS{1'b0}};
       start_entry <= 16'd0;
     end else begin
       // start sent
@@ -1670,7 +1613,7 @@ module gap_tracker #(
 
       // released pieces still in a slot free their node at their end
       if (release_check_go & ~cur_scanned) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < JOBS; i = i + 1) begin
           if (holder_q[i]) begin
             rec_stale[i] <= 1'b1;
           end
@@ -1679,7 +1622,7 @@ module gap_tracker #(
 
       // a degrading context restarts its waiting segments from state 0
       if ((state == S_DEGRADE) & event_room) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < JOBS; i = i + 1) begin
           if (restart_q[i]) begin
             rec_waiting[i] <= 1'b0;
             rec_ready[i] <= 1'b1;
@@ -1691,7 +1634,7 @@ module gap_tracker #(
 
       // a sweep leaves every job in flight without a list
       if (sweep_records) begin
-        for (i = 0; i < 32; i = i + 1) begin
+        for (i = 0; i < JOBS; i = i + 1) begin
           rec_stale[i] <= 1'b1;
           rec_node_valid[i] <= 1'b0;
           rec_tail_valid[i] <= 1'b0;

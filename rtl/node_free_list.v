@@ -15,12 +15,11 @@ module node_free_list #(
   output       reserved_ok,
 
   // RETURNS
-  input        free_a_valid,
-  input  [7:0] free_a_node,
-  input        free_b_valid,
-  input  [7:0] free_b_node,
-  input        free_c_valid,
-  input  [7:0] free_c_node,
+  input          free_valid,
+  input  [7:0]   free_node,
+  input          drain,
+  input  [255:0] drain_map,
+  input  [8:0]   drain_count,
 
   // STATUS
   input  [7:0] probe_node,
@@ -96,31 +95,28 @@ module node_free_list #(
   assign reserved_ok = |available[255:GENERAL];
 
   // MAP UPDATE
-  wire general_a = free_a_valid & (free_a_node < GENERAL);
-  wire general_b = free_b_valid & (free_b_node < GENERAL);
-  wire general_c = free_c_valid & (free_c_node < GENERAL);
+  // A drain returns a whole map of nodes together with its count of general nodes.
+  wire       general_return = free_valid & (free_node < GENERAL);
+  wire [8:0] drained = drain ? drain_count : 9'd0;
 
   always @(posedge clk) begin
     if (rst | clear) begin
       available <= {256{1'b1}};
       used_count <= 9'd0;
     end else begin
+      if (drain) begin
+        available <= available | drain_map;
+      end
       if (alloc_general) begin
         available[next_general] <= 1'b0;
       end
       if (alloc_reserved) begin
         available[reserved_pick] <= 1'b0;
       end
-      if (free_a_valid) begin
-        available[free_a_node] <= 1'b1;
+      if (free_valid) begin
+        available[free_node] <= 1'b1;
       end
-      if (free_b_valid) begin
-        available[free_b_node] <= 1'b1;
-      end
-      if (free_c_valid) begin
-        available[free_c_node] <= 1'b1;
-      end
-      used_count <= used_count + {8'd0, alloc_general} - {8'd0, general_a} - {8'd0, general_b} - {8'd0, general_c};
+      used_count <= used_count + {8'd0, alloc_general} - {8'd0, general_return} - drained;
     end
   end
 

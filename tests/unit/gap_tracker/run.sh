@@ -10,7 +10,7 @@ verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --top-module tb_gap_tracker -Mdir "$out/obj" \
   "$here/tb_gap_tracker.sv" "$here/engine_model.sv" "$here/memory_models.v" \
   "$root/rtl/seg_dispatcher.v" "$root/rtl/gap_tracker.v" "$root/rtl/event_merge.v" \
-  "$root/rtl/round_robin_arbiter.v" "$root/rtl/node_free_list.v" "$root/rtl/rescan_queue.v" \
+  "$root/rtl/round_robin_arbiter.v" "$root/rtl/node_free_list.v" \
   "$root/rtl/fifo_sync.v" "$root/rtl/sram_256x32.v" "$root/rtl/sram_256x64.v" \
   "$root/rtl/sram_256x128.v" > "$out/build.log" 2>&1 || {
   tail -30 "$out/build.log"
