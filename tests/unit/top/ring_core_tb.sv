@@ -190,6 +190,70 @@ module ring_core_tb;
     ring_read(16'h0001, value);
     check(value[1] == 1'b0 && value[3] == 1'b0, "core out of reset, tables not valid");
 
+    // BACK-TO-BACK FRAMES
+    // Random frames with no gap between them, checked against a model of
+    // the ring registers.
+    begin
+      bit [31:0] beats [$];
+      bit [31:0] expected [$];
+      bit [31:0] model [4];
+      bit [31:0] header_word;
+      bit [31:0] data_word;
+      bit [15:0] address;
+      for (int r = 0; r < 4; r++) begin
+        ring_read(16'h0004 + r, model[r]);
+      end
+      for (int f = 0; f < 200; f++) begin
+        address = ($urandom_range(0, 4) == 4) ? 16'h0000 : 16'h0004 + $urandom_range(0, 3);
+        header_word = {$urandom_range(0, 1) == 1, $urandom_range(0, 3) == 0, 6'($urandom_range(0, 2)), 8'h00, address};
+        data_word = $urandom;
+        beats.push_back(header_word);
+        beats.push_back(data_word);
+        if (header_word[30]) begin
+          expected.push_back(header_word);
+          expected.push_back(data_word);
+        end else if (header_word[29:24] != 6'd0) begin
+          expected.push_back({header_word[31:30], header_word[29:24] - 6'd1, header_word[23:0]});
+          expected.push_back(data_word);
+        end else begin
+          expected.push_back(header_word | 32'h4000_0000);
+          if (!header_word[31]) begin
+            expected.push_back(data_word);
+            if (address != 16'h0000) model[address - 16'h0004] = data_word;
+          end else if (address == 16'h0000) begin
+            expected.push_back(32'hB0D7_0007);
+          end else begin
+            expected.push_back(model[address - 16'h0004]);
+          end
+        end
+      end
+      fork
+        begin
+          foreach (beats[i]) begin
+            @(negedge ring_clk);
+            ring_in_valid = 1'b1;
+            ring_in_data = beats[i];
+          end
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+        end
+        begin
+          @(negedge ring_clk);
+          @(negedge ring_clk);
+          foreach (expected[i]) begin
+            @(negedge ring_clk);
+            check(ring_out_valid && ring_out_data == expected[i],
+                  $sformatf("back-to-back beat %0d reads %h, expected %h", i, ring_out_data, expected[i]));
+          end
+        end
+      join
+      @(negedge ring_clk);
+      check(!ring_out_valid, "no beat after the last frame");
+      for (int r = 0; r < 4; r++) begin
+        ring_write(16'h0004 + r, {4{8'(r + 1)}});
+      end
+    end
+
     // COMMAND ROUND TRIP
     core_read(16'h003, value);
     check(value == 32'h0E20_070E, $sformatf("LIMITS reads %h", value));
