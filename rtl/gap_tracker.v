@@ -333,16 +333,18 @@ module gap_tracker #(
   end
 
   // RESCAN QUEUE
+  // An entry names the right node, whose word gives the boundary and the
+  // context when the feeder takes the job.
   reg         queue_push;
-  reg  [65:0] queue_word;
+  reg  [25:0] queue_word;
   wire        queue_pop;
-  wire [65:0] queue_head;
+  wire [25:0] queue_head;
   wire        queue_empty;
   wire        queue_full;
   wire [5:0]  queue_count;
 
   fifo_sync #(
-    .WIDTH      (66),
+    .WIDTH      (26),
     .DEPTH      (32),
     .COUNT_BITS (6)
   ) queue (
@@ -361,8 +363,6 @@ module gap_tracker #(
   wire [7:0]  queue_left = queue_head[15:8];
   wire        queue_full_window = queue_head[16];
   wire [8:0]  queue_state = queue_head[25:17];
-  wire [31:0] queue_boundary = queue_head[57:26];
-  wire [7:0]  queue_ctx = queue_head[65:58];
 
   // NODE FREE LIST
   reg          alloc_general;
@@ -672,7 +672,9 @@ module gap_tracker #(
 
   // The feeder leaves the queue alone while the walk retires a node, so the
   // search and the release never race on one node.
-  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid;
+  // The feeder reads the right node's word on the node port, so it starts in
+  // a cycle in which the sequencer leaves that port alone.
+  wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & (state == S_IDLE) & ~take_end;
 
   wire sweep_records = (state == S_SWEEP_DONE);
   wire release_marks_hold = (state == S_RELEASE_CHECK) & (~cur[ND_LEFT_OPEN] | ~event_full) & ~cur[ND_SCANNED];
@@ -1181,8 +1183,8 @@ module gap_tracker #(
       S_IDLE: begin
         head_addr = take_end ? hold_ctx : head_ctx;
         head_ce = take_end | take_announce;
-        node_addr = hold_node;
-        node_ce = take_end & (hold_kind == KIND_PIECE);
+        node_addr = take_end ? hold_node : queue_right;
+        node_ce = (take_end & (hold_kind == KIND_PIECE)) | feed_start;
       end
 
       S_ANN_DECIDE: begin
@@ -1397,21 +1399,21 @@ module gap_tracker #(
   // QUEUE PUSHES
   always @(*) begin
     queue_push = 1'b0;
-    queue_word = {op_ctx, cur_start, cur_left_state, 1'b0, 8'd0, cur_index};
+    queue_word = {cur_left_state, 1'b0, 8'd0, cur_index};
     if ((state == S_PIECE_DECIDE) & cur_left_ready & cur_left_open) begin
       queue_push = 1'b1;
-      queue_word = {op_ctx, cur_start, cur_left_state, 1'b0, 8'd0, op_node};
+      queue_word = {cur_left_state, 1'b0, 8'd0, op_node};
     end
     if ((state == S_RIGHT_DECIDE) & (cur_start == prev_end) & cur_scanned & cur_left_open) begin
       queue_push = 1'b1;
-      queue_word = {op_ctx, cur_start, 9'd0, 1'b1, prev_index, cur_index};
+      queue_word = {9'd0, 1'b1, prev_index, cur_index};
     end
     if (advance_pass & cur_left_open) begin
       queue_push = 1'b1;
       if (first_step & op_tail_valid & op_long) begin
-        queue_word = {op_ctx, cur_start, 9'd0, 1'b1, op_tail, cur_index};
+        queue_word = {9'd0, 1'b1, op_tail, cur_index};
       end else begin
-        queue_word = {op_ctx, cur_start, frontier_state, 1'b0, 8'd0, cur_index};
+        queue_word = {frontier_state, 1'b0, 8'd0, cur_index};
       end
     end
   end
@@ -1688,11 +1690,11 @@ module gap_tracker #(
   always @(posedge clk) begin
     if (feed_start) begin
       feed_full_window <= queue_full_window;
-      feed_ctx <= queue_ctx;
-      feed_boundary <= queue_boundary;
       feed_state <= queue_state;
     end
     if (feed_reading) begin
+      feed_ctx <= node_rdata[ND_CTX +: 8];
+      feed_boundary <= node_rdata[ND_START +: 32];
       if (feed_full_window) begin
         feed_beat[0] <= window_rdata[2];
         feed_beat[1] <= window_rdata[3];
