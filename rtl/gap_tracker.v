@@ -1529,8 +1529,22 @@ module gap_tracker #(
   assign start_tail_write = out_start_tail;
   assign start_node = out_start_node;
 
-  wire [4:0] feed_job = {rsc_slot, rsc_entry};
-  wire       feed_taken = rsc_valid & rsc_ready & rsc_first;
+  // A rescan job's record is written in the cycle after the dispatcher names
+  // its slot, which keeps the dispatcher's slot choice off the record inputs.
+  reg        feed_taken;
+  reg  [4:0] feed_job;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      feed_taken <= 1'b0;
+    end else begin
+      feed_taken <= rsc_valid & rsc_ready & rsc_first;
+    end
+  end
+
+  always @(posedge clk) begin
+    feed_job <= {rsc_slot, rsc_entry};
+  end
   wire       announce_record = (state == S_ANN_DECIDE);
 
   always @(posedge clk) begin
