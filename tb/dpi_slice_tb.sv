@@ -765,10 +765,10 @@ task automatic write_table_row(input int index);
   ring_write_posted(RING_COMMAND, {OP_WRITE_TABLE, 12'h000, 5'd0, select[2:0], row});
 endtask
 
-task automatic quiesce();
+task automatic quiesce(input logic [31:0] control = CTRL_QUIESCE);
   logic [31:0] status;
   int polls = 0;
-  core_write(CORE_CONTROL, CTRL_QUIESCE);
+  core_write(CORE_CONTROL, control);
   quiesce_held = 1'b1;
   do begin
     ring_status(status);
@@ -1298,9 +1298,13 @@ task automatic run_tables();
   if (!data[CS_TABLES_VALID])
     fail("a refused table write cleared tables_valid");
 
-  // Second load with segments still open
+  // Load complete written again while tables_valid is set must not sweep, which the
+  // events would show as not-inspected reports.
+  core_write(CORE_CONTROL, CTRL_TABLES_VALID);
+
+  // Second load with segments still open, quiesce set as a read-modify-write would
   send_to_stop(1, 100_000);
-  quiesce();
+  quiesce(CTRL_QUIESCE | CTRL_TABLES_VALID);
   wait_events(20_000, "traffic before the second load");
   clear_counters();
   read_table_file("alt");
