@@ -22,7 +22,7 @@ for seed in 1 2 3; do
   gaps=""
   if [ $seed -ne 1 ]; then gaps="+gaps"; fi
   "$out/obj/Vtb_gap_tracker" +verilator+seed+$seed +verilator+rand+reset+2 $gaps > "$out/seed$seed.log" 2>&1 || true
-  grep -E "^(CHECKED|ERROR)" "$out/seed$seed.log" | head -20
+  grep -E "^(CHECKED|ERROR|RANDOM)" "$out/seed$seed.log" | head -20
   if grep -q "^UNIT PASS" "$out/seed$seed.log"; then
     echo "seed $seed: pass"
   else

@@ -658,6 +658,156 @@ module tb_gap_tracker;
     expected.push_back(event_word(2, 0, 80, 8064));
   endtask
 
+  // RANDOM STREAMS
+  // Several contexts, each a stream of pieces and fillers cut at random, with
+  // beats of up to 14 segments sent in turn. A match is expected as a boundary
+  // match when it ends in a piece and starts left of it, else as a plain match.
+  typedef struct {
+    int       ctx;
+    int       start;
+    int       length;
+    int       kind;
+  } plan_t;
+
+  task automatic random_streams(int contexts, int stream_bytes);
+    plan_t  order [$];
+    plan_t  cuts [$];
+    plan_t  queues [int][$];
+    bytes_t data;
+    int     piece_of [int];
+    int     sent [$];
+    int     base;
+    int     position;
+    int     length;
+    int     k;
+    int     frontier;
+
+    for (int c = 0; c < contexts; c++) begin
+      base = 100000 * (c + 1);
+      data = dots(stream_bytes);
+      for (int p = 8 + $urandom % 20; p + 4 < stream_bytes; p += 20 + $urandom % 90) begin
+        data = place(data, p, "ABCD");
+      end
+
+      // cut the stream into segments
+      cuts.delete();
+      position = 0;
+      while (position < stream_bytes) begin
+        length = ($urandom % 3 == 0) ? 1 + $urandom % 40 : 64 + $urandom % 200;
+        if (position + length > stream_bytes) length = stream_bytes - position;
+        cuts.push_back('{ctx: 200 + c, start: position, length: length, kind: IN_ORDER});
+        position += length;
+      end
+
+      // matches across most joints
+      foreach (cuts[n]) begin
+        if (n != 0 && $urandom % 4 != 0 && cuts[n].start >= 3) begin
+          data = place(data, cuts[n].start - 1 - $urandom % 3, "ABCD");
+        end
+      end
+
+      // choose pieces: segments of 64 bytes or more, not the first, sent early
+      sent.delete();
+      foreach (cuts[n]) sent.push_back(0);
+      order.delete();
+      cuts[0].kind = OPEN;
+      order.push_back(cuts[0]);
+      sent[0] = 1;
+      frontier = 1;
+      while (frontier < cuts.size()) begin
+        // maybe send a piece ahead of a gap
+        k = frontier + 1 + $urandom % 4;
+        if ($urandom % 2 == 0 && k < cuts.size() && !sent[k] && cuts[k].length >= 64) begin
+          plan_t piece = cuts[k];
+          piece.kind = PIECE;
+          order.push_back(piece);
+          sent[k] = 1;
+        end else begin
+          plan_t filler = cuts[frontier];
+          filler.kind = IN_ORDER;
+          order.push_back(filler);
+          sent[frontier] = 1;
+          frontier++;
+          while (frontier < cuts.size() && sent[frontier]) frontier++;
+        end
+      end
+
+      // the last in-order segment sent closes the stream
+      for (int n = order.size() - 1; n >= 0; n--) begin
+        if (order[n].kind == IN_ORDER) begin
+          order[n].kind = CLOSE;
+          break;
+        end
+      end
+
+      // expected events
+      for (int p = 0; p + 3 < stream_bytes; p++) begin
+        if (data[p] == "A" && data[p+1] == "B" && data[p+2] == "C" && data[p+3] == "D") begin
+          int kind = 0;
+          foreach (order[n]) begin
+            if (order[n].kind == PIECE && p + 3 >= order[n].start && p + 3 < order[n].start + order[n].length
+                && p < order[n].start) kind = 1;
+          end
+          expected.push_back(event_word(kind, 5, 200 + c, base + p + 3));
+        end
+      end
+      foreach (order[n]) begin
+        if (order[n].kind == PIECE) expected_boundaries.push_back(base + order[n].start);
+      end
+
+      // segments with their payloads, kept per context
+      foreach (order[n]) begin
+        plan_t segment_plan = order[n];
+        segment_plan.start = base + order[n].start;
+        queues[c].push_back(segment_plan);
+        for (int b = 0; b < order[n].length; b++) begin
+          random_bytes[200 + c][base + order[n].start + b] = data[order[n].start + b];
+        end
+      end
+    end
+
+    begin
+      int boundary_matches = 0;
+      foreach (expected[n]) if (expected[n][63:62] == 2'd1) boundary_matches++;
+      $display("RANDOM %0d contexts, %0d pieces, %0d matches of which %0d cross a piece's left end",
+               contexts, expected_boundaries.size(), expected.size(), boundary_matches);
+    end
+
+    // beats of up to 14 segments in turn, one segment per context open at a time
+    begin
+      int active [$];
+      int beat_index [int];
+      int live;
+      live = 0;
+      foreach (queues[c]) if (queues[c].size() != 0) live++;
+      while (live != 0) begin
+        for (int c = 0; c < contexts; c++) begin
+          if (queues[c].size() != 0) begin
+            plan_t head = queues[c][0];
+            int count = (head.length + 15) / 16;
+            int n = beat_index.exists(c) ? beat_index[c] : 0;
+            beat_t b;
+            b.data = '0;
+            for (int x = 0; x < 16 && 16 * n + x < head.length; x++) begin
+              b.data[8*x +: 8] = random_bytes[head.ctx][head.start + 16 * n + x];
+            end
+            b.side = side_word(head.ctx, head.start, head.length, head.kind, n == 0, n == count - 1);
+            source.push_back(b);
+            if (n == count - 1) begin
+              queues[c].pop_front();
+              beat_index[c] = 0;
+              if (queues[c].size() == 0) live--;
+            end else begin
+              beat_index[c] = n + 1;
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  logic [7:0] random_bytes [int][int];
+
   // MAIN
   initial begin
     if ($test$plusargs("gaps")) begin
@@ -719,6 +869,10 @@ module tb_gap_tracker;
     wait_quiet(20000);
     check_events("sweep with a stored piece");
 
+    random_streams(12, 3000);
+    wait_quiet(200000);
+    check_events("random streams");
+
     if (nodes_used != 0) begin
       $display("ERROR %0d nodes still held after every stream closed", nodes_used);
       errors++;
@@ -734,7 +888,7 @@ module tb_gap_tracker;
   end
 
   initial begin
-    #400000;
+    #2000000;
     $display("ERROR watchdog");
     $display("UNIT FAIL (watchdog)");
     $finish;
