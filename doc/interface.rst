@@ -252,7 +252,7 @@ The source keeps these rules:
 * A segment is open from the transfer of its first beat to the transfer of its last.
 * At most 14 segments (2 x ``ENGINES``) are open at once.
 * A stream starts with an open segment. In-order segments follow each other without gaps or overlaps, and a close segment is the last in-order segment of the stream.
-* An out-of-order segment (a piece) holds bytes right of the in-order data that are not yet covered by another segment of the stream. It is at least 64 bytes long.
+* An out-of-order segment (a piece) holds bytes right of the in-order data that are not yet covered by another segment of the stream. It is at least 64 bytes long, and it never starts at the end of the in-order data sent so far, since such a segment is in order.
 
 The slice scans every segment in order of its bytes. Its own view of the stream depends only on the kinds, sequence numbers and lengths, and on what it has stored.
 
@@ -304,7 +304,9 @@ Every first beat is checked, and the remaining beats of a segment are matched to
      - its bytes up to the length are scanned, the segment ends, and the context discards until a last flag
      - 2
 
-The open-segment count of case 1 includes the effect of every earlier transfer, so a last beat taken on the cycle before frees its slot in time. Each row sends exactly one error event, except the stray-beat row, which sends one per beat. Error events carry the context and sequence number of the beat's own ``seg_side``. Fields of non-first beats other than the flags are not checked. An in-order segment whose sequence number does not follow the stream, or a piece that overlaps stored data, is not detected. Its events are then undefined, but the slice does not hang and no other context is affected.
+The open-segment count of case 1 includes the effect of every earlier transfer, so a last beat taken on the cycle before frees its slot in time. Each row sends exactly one error event, except the stray-beat row, which sends one per beat. Error events carry the context and sequence number of the beat's own ``seg_side``. Fields of non-first beats other than the flags are not checked. When a first beat breaks several rules, the checks are made in this order and only the first that applies counts: a segment already open, then the other malformed cases, then the open-segment limit.
+
+Some violations are not detected: an in-order segment whose sequence number does not follow the stream, a piece that overlaps stored data, and a piece that starts at the end of the in-order data. Their events are undefined, but the slice does not hang and no other context is affected. In the last case the piece's left boundary stays open until the stream is released, and the next in-order segment continues from the state before the piece.
 
 Match events
 ------------
@@ -372,13 +374,13 @@ A context without an open stream is in degraded mode. Every segment of such a co
 
 * at power-up and after every list-head sweep (core reset, end of BIST, table load)
 * after a close, once the close segment and every earlier segment of the context have been scanned. Each boundary of the context that is still open is then reported as type 2, and its pieces are released.
-* when a piece finds none of the 242 general nodes free. The piece is scanned from state 0 and stored nowhere. One error event (code 3) is sent with its context and sequence number, every open boundary of the context whose right side has already arrived is reported as type 2 (the piece's own left end included), and the context's pieces are released.
+* when a piece finds none of the 242 general nodes free. The piece is scanned from state 0 and stored nowhere. One error event (code 3) is sent with its context and sequence number, every open boundary of the context whose right side has already arrived is reported as type 2 (the piece's own left end included), and the context's pieces are released. In-order segments of the context that still wait for their start state then start from state 0 and report their left end.
 
 Each boundary is reported at most once, so a boundary reported at entry is not reported again by the segment that later arrives on its left.
 
 The sweep that follows a table load reports the open left boundary of every stored piece as type 2 and then frees every node. A segment that is open across the load continues afterwards as a segment of a degraded context, so its first byte after the load is reported as type 2. A core reset and a BIST session drop the stored pieces without a report, because the node RAM is not trusted after either. After one of them, the source should send an open segment for each stream that had out-of-order segments outstanding, since the joints at those pieces are otherwise lost.
 
-A piece's node is held until its left boundary has been scanned or reported and the segment on its right has arrived. ``NODES_USED`` therefore reads 0 once every stream that had pieces has been closed and every job has ended.
+A piece's node is held until the in-order data has passed the piece and no queued job names it, or until its context is released or swept. Once every job has ended, ``NODES_USED`` therefore equals the number of stored pieces that the in-order data has not yet reached, and it reads 0 when every gap has closed or its stream has been released.
 
 Through bus
 -----------
@@ -448,7 +450,7 @@ These live on ``ring_clk`` and are answered in place. Reset values are those aft
      - ``STATUS``
      - RO
      - see bits
-     - [0] cmd_busy (reset 0), [1] core_in_reset, [2] core_initializing, [3] tables_valid, [4] quiesced, [5] mbist_busy, [6] mbist_done, [7] mbist_fail, [8] frame_error (sticky, reset 0), [9] overrun (sticky, reset 0)
+     - [0] cmd_busy (reset 0), [1] core_in_reset, [2] core_initializing (also 1 during core reset), [3] tables_valid, [4] quiesced, [5] mbist_busy, [6] mbist_done, [7] mbist_fail, [8] frame_error (sticky, reset 0), [9] overrun (sticky, reset 0)
    * - 0x0002
      - ``ERR_CLEAR``
      - WO
@@ -528,7 +530,7 @@ These live on ``core_clk``. Reset values are those after ``core_rst_n``.
      - ``NODES_USED``
      - RO
      - 0
-     - nodes held by pieces and jobs, reserved nodes included, 0 to 256
+     - general nodes held by pieces and jobs, 0 to 242
    * - 0x003
      - ``LIMITS``
      - RO
@@ -598,7 +600,7 @@ All engines hold the same tables. The transition index is {state[8:0], class[3:0
      - 256
      - row state[8:1] of bank {state[0], class[3]}. Entry class[2:0] = k sits in bits [16k+15:16k] and holds next state [15:7], match [6], rule ID [5:0]
 
-State 0 is the start state. Rule IDs run from 0 to 63. Entries that the DFA does not use must be written (zero is fine), because BIST and power-up leave the macros with other contents.
+State 0 is the start state. Rule IDs run from 0 to 63. Every class-map row must be written, because every byte value is looked up. A transition row whose two states the DFA never reaches is never read, so a load may skip it.
 
 Table-load procedure
 ~~~~~~~~~~~~~~~~~~~~
@@ -637,7 +639,7 @@ Core reset alone (``core_rst_n`` low):
 * Every context is in degraded mode afterwards, until its next open segment.
 * A BIST session in progress stops, and the ``MBIST_RESULT`` registers read 0.
 
-The sweep takes about 300 ``core_clk`` cycles, and at most 1,024 after a table load that finds stored pieces. The first segment beat can be taken on the first edge at which ``seg_ready`` is 1.
+The sweep takes 256 ``core_clk`` cycles and a few more. After a table load it takes about 3 more cycles for every stored piece, at most 1,024 in all while ``evt_ready`` is 1. The first segment beat can be taken on the first edge at which ``seg_ready`` is 1.
 
 Ring reset alone (``ring_rst_n`` low):
 
@@ -660,7 +662,7 @@ Where two requests can meet, the outcome is as follows. "Free" means that either
      - outcome
    * - list-head RAM
      - segment starts, end reports, pieces, closes, the sweep
-     - one access per cycle through the tracker pipeline. For one context the accesses are in segment order, and a read right after a write of the same context sees that write. Order between contexts is free. The sweep runs only while ``seg_ready`` is 0
+     - the tracker serves one request at a time, and the writes of a request are made before the next request reads, so every request sees the writes of the one before. For one context the requests are in segment order. Start requests and end reports alternate when both wait. The sweep runs only while ``seg_ready`` is 0
    * - node RAM and free list
      - piece stored, gap closed, job ended, close, degraded entry
      - through the same pipeline. A node is never held by two owners. A node freed by a job is not given out before the job's last window read. Which free node a piece gets is free
@@ -678,7 +680,7 @@ Where two requests can meet, the outcome is as follows. "Free" means that either
      - a push and a pop in one cycle both take place. A new piece is given a slot only while the queue can still take two jobs for every loaded piece, so the queue never overflows and a closing boundary never waits
    * - slots
      - new segments, rescan jobs
-     - rescan jobs take a free slot ahead of new segments. A segment prefers its context's run slot when that slot is free, and otherwise takes any free slot
+     - rescan jobs take the lowest-numbered free slot ahead of new segments. A segment takes its context's run slot when that slot is free, and otherwise the lowest-numbered free slot
    * - ring read against traffic
      - ``READ_CORE`` of a status or counter register
      - the value is taken in one core cycle during the command, with no effect on traffic
