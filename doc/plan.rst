@@ -10,9 +10,9 @@ Data flow
 
 Data flows west to east through the middle band of the floorplan.
 
-* ``seg_dispatcher`` registers the segment input, checks the stream rules, gives each segment a slot and asks the gap tracker for its start while the beats already move. It drives a pipelined feed bus (128 data bits, slot, byte count, flags and, on a job's first beat, its context, sequence number and rescan fields) to every engine, with a register stage about every 90 um. Each engine keeps the beats of its own two slots.
+* ``seg_dispatcher`` registers the segment input, checks the stream rules, gives each segment a slot and asks the gap tracker for its start while the beats already move. It drives a pipelined feed bus (128 data bits, slot, byte count, flags and, on a job's first beat, its context, sequence number and rescan fields) to every engine. The engines stand in four columns (E0 and E4, E1 and E5, E2, E3 and E6, west to east), and the feed and table buses get one register slice per column. Each engine keeps the beats of its own two slots.
 * ``scan_engine`` has two slots, A and B, each with a beat FIFO of ``SLOT_BEATS`` = 6 beats and a queue of two start messages. It alternates the slots every cycle, so each slot scans one byte every two cycles. It captures each job's first and last 32 bytes and writes them to the edge windows when the job ends, then reports the job's end state.
-* ``gap_tracker`` holds the list heads (one 256x32 macro), the nodes (two 256x64 macros read as one 128-bit word), the edge windows (four 256x128 macros), the node free list, the 32-entry rescan queue and the rescan feeder. All list-head and node accesses go through one read-modify-write pipeline.
+* ``gap_tracker`` holds the list heads (one 256x32 macro), the nodes (two 256x64 macros read as one 128-bit word), the edge windows (four 256x128 macros), the node free list, the 32-entry rescan queue and the rescan feeder. It serves one request at a time (a segment's start, an end report or the sweep), and the start bus leaves it in a west and an east chain of register slices.
 * ``event_merge`` takes the engines' event FIFOs round robin, drops boundary-job matches that do not cross their boundary, adds the tracker's and dispatcher's own events, and drives ``evt_*`` from a register slice.
 * ``reg_ring`` is the ring node on ``ring_clk``. ``core_ctrl`` executes its commands on ``core_clk``, holds the core registers, broadcasts table writes to every engine and starts BIST and the list-head sweep.
 * ``mbist_ctrl`` runs one March C- controller for each engine and one for the gap tracker. The collar in each SRAM wrapper holds the BIST mux on address, data, write enable and chip enable, and the read comparator.
@@ -22,11 +22,13 @@ Data flows west to east through the middle band of the floorplan.
 Slots
 -----
 
-Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free once the last beat of its current segment has been accepted and its start queue has room, so its FIFO can hold the end of one segment and the start of the next.
+Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free when no segment is open in it, fewer than two of its jobs have not yet reported their end, and it has a beat credit. Its FIFO can therefore hold the end of one segment and the start of the next.
 
-* A rescan job takes a free slot ahead of any new segment.
-* A segment prefers the slot that holds its context's in-order run, when that slot is free. Otherwise it takes any free slot. A piece is never refused a slot because of its context.
-* A segment waits at the dispatcher only when no slot is free, when rescan queue admission fails (see Sizes and margins), or when an in-order segment needs a reserved node and none is free.
+* A rescan job takes the lowest-numbered free slot ahead of any new segment.
+* A new segment takes its context's run slot (the slot of the context's last open, in-order or close segment) when that slot is free, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
+* A segment waits at the dispatcher only when no slot is free or when rescan queue admission fails (see Sizes and margins).
+
+Jobs are named by slot and a bit that alternates per slot. The jobs of one slot end in the order they were given, so an end report names its job by its slot alone.
 
 The dispatcher counts credits per slot and sends a beat only into a FIFO with room. The engine returns a credit when a beat leaves the FIFO and a job credit when a start-queue entry is freed.
 
@@ -49,32 +51,40 @@ The gap tracker sends every job its start state by message on the start bus, in 
 
 * state 0, for an open segment, a piece, a boundary job with a full window, and every segment of a degraded context
 * the context's in-order state read from its list head, for an in-order or close segment whose predecessor has ended
-* the end state of the predecessor, for an in-order or close segment that is sent while the previous in-order segment of its context is still being scanned. The tracker holds the start message until that end report arrives, in whichever slot the predecessor runs.
+* the end state of the predecessor, for an in-order or close segment that is sent while the previous in-order segment of its context is still being scanned. The tracker holds the start message until that end report arrives, in whichever slot the predecessor runs. When the predecessor's end reaches a stored piece that is itself still being scanned, the wait passes on to that piece's end, and so on along adjacent pieces.
 * continue, for an in-order segment placed in its context's run slot right behind that context's previous in-order segment, when no gap closes at the joint. The slot keeps its live state and starts the job on the turn after the previous job's last byte.
 * the left side's end state, for a head-only boundary job
 
+An open segment is announced only once every earlier job of its context has ended, and later announcements wait behind it. The old stream is then released as at a close.
+
 The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason the window writes and the end report of a job are made from the capture registers after the slot has moved on to its next job.
 
-Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write goes through the tracker pipeline, in segment order for each context.
+Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write is made by the tracker, in segment order for each context.
 
 Boundaries and rescans
 ----------------------
 
 A boundary is the left end of a piece, or the joint between two adjacent pieces. The end of a stream is never a boundary. A boundary closes when the bytes on both of its sides have been scanned, and the rescan queue then takes a job that names the boundary's sequence number and the window rows that hold its left tail and right head.
 
-* A full job scans the 64-byte joined window from state 0 with the boundary at byte 32.
-* A head-only job scans the right head alone from the left side's end state, with the boundary at byte 0. It is used whenever the left side's job scanned fewer than 31 bytes, however that job started. A shorter left job leaves bytes of an older stream or of nothing in the window's tail, and a 24-byte pattern over 2 such bytes, 20 real ones and 2 bytes of the piece would otherwise be reported.
+* A full job scans the 64-byte joined window (four beats) from state 0 with the boundary at byte 32. It is used when the boundary closes at the end report of its left side and that side's last 32 bytes are in a window: a piece's own tail, or the tail of an in-order job of at least 31 bytes that was given a reserved node.
+* A head-only job scans the right head alone (two beats) from the left side's end state, with the boundary at byte 0. It is used in every other case: the left side ended before the piece arrived (its end state is then kept in the piece's node), or the left side is an in-order job under 31 bytes or without a reserved node. A left job under 31 bytes must never use the full window, however it started, because the window's tail then holds bytes of an older stream or of nothing, and a 24-byte pattern over 2 such bytes, 20 real ones and 2 bytes of the piece would be reported.
+* Both jobs give the same events, since patterns are at most 32 bytes long.
 * ``event_merge`` keeps a boundary-job match only when it ends at or right of the boundary and its start (the last byte's sequence number less the rule length minus one, from class-map bits 20:16) lies left of it, with wrapping compares.
 
-When an in-order run reaches a pending piece, the gap closes. The in-order state becomes the end state of the last piece that is now contiguous with the in-order data, and that piece's right end is covered by continuation. An in-order job that will reach a piece (known at its first beat from its sequence number and length) writes its tail to a reserved node, so the left side of the boundary is in the windows when the job is queued.
+When an in-order run reaches a pending piece, the gap closes. The in-order state becomes the end state of the last piece that is now contiguous with the in-order data, and that piece's right end is covered by continuation.
+
+An open, in-order or close job of at least 31 bytes in a context with a stream takes one of the 14 reserved nodes with its start message, when one is free, and writes its tail there. A piece may arrive on its right while it scans. The node is given back at the job's end unless a full job uses it, and then when the feeder has read that job's windows. A job that finds no reserved node free is not delayed, and its boundary, if one closes, is scanned head-only.
+
+A piece that starts exactly at the end of in-order data that has already been scanned is not joined, because the list head has no room for the in-order end's sequence number. The source never sends one, since such a segment is in order (see the interface specification, section Stream rules).
 
 Nodes are held and freed as follows:
 
-* A piece's node carries two flags. The left flag stays set while a job for its left boundary can still be created, and the right flag while its tail may still be needed by the segment on its right. The right flag clears when that segment arrives in order, since continuation then covers the joint. A flag also clears when its job is queued, and the job then holds the node.
-* A node is free once both flags are clear and no queued or running job names it.
+* A piece's node is given back once the in-order data has passed the piece (the gap has closed through it) and no queued job names it, or when its context is released (close, open of a new stream, degraded entry) or swept.
+* A node named by a queued job is freed when the feeder reads that job's windows.
+* The middle piece of a run of adjacent stored pieces stays held until the in-order data passes it, so long runs of adjacent pieces can exhaust the pool earlier than the number of open boundaries suggests.
 * A close releases its context once the close segment and every earlier segment of the context that was dispatched have reported their end, and every boundary job that can still be created has been queued. Open boundaries are then reported as not inspected, unheld nodes are freed and held ones are freed by their jobs. Releasing on the close segment's own end loses the end report of a piece still in a slot.
 
-The tracker pipeline has read, modify and write stages over single-port macros. A read waits for a cycle in which no write is due, so back-to-back requests take two cycles each. When two requests of one context follow each other, the word in the write stage is forwarded to the request in the modify stage, since the second request would otherwise read the old list head and lose the first update.
+The tracker serves one request at a time over its single-port macros. Every list-head and node read of a request is followed by its writes before the next request reads, so a request always sees the writes of the one before. The pipeline model shows that overlapping two requests of one context without a forward from the write stage loses an update. We chose the stall over the forward. An end report is taken into a holding register at once, with a copy of its job record, so ``end_ready`` depends only on the arbiter. Start requests and end reports alternate when both wait. A start request takes about 5 cycles, an end report 8 to 10, and each stored piece walked to find a piece's place about 2 more.
 
 Every pair of adjacent bytes of a stream is scanned in one run, covered by exactly one boundary job, or reported once as not inspected. The message model (``make model``) checks this rule with ownership of nodes and slots, order and freedom from deadlock, and the pipeline model checks that every list-head read sees the latest update. Their sizes and what they leave out are in the notes of the protocol models.
 
@@ -87,7 +97,7 @@ Limits
 ------
 
 * At most 14 segments are open. A first beat beyond that is dropped with the rest of its segment and an error event, so a faulty source cannot hang the input by holding every slot.
-* 242 general nodes take pieces and 14 reserved nodes take the tails of in-order jobs that reach a piece. A piece that finds no general node puts its context in degraded mode.
+* 242 general nodes take pieces and 14 reserved nodes take the tails of in-order jobs. A piece that finds no general node puts its context in degraded mode. ``NODES_USED`` counts the general nodes only.
 * The rescan queue holds 32 jobs and admits new segments so that it never overflows.
 * Event backpressure stops the engines and then the input. No event is dropped.
 
@@ -96,16 +106,16 @@ Rule-breaking input and the outcome of each case are given in the interface spec
 Degraded mode
 -------------
 
-A context without an open stream is degraded. This covers power-up, the time after a close or a list-head sweep, and a piece that found no free node. Every segment of a degraded context, except an open segment, starts from state 0 in a free slot, takes no node and reports its left end as not inspected. Each joint is reported once. At entry the tracker reports every joint whose right side has already arrived and which is neither covered nor queued, and each later segment reports its own left joint as it is dispatched. The context leaves degraded mode with its next open segment.
+A context without an open stream is degraded. This covers power-up, the time after a close or a list-head sweep, and a piece that found no free node. Every segment of a degraded context, except an open segment, starts from state 0 in a free slot, takes no node and reports its left end as not inspected. Each joint is reported once. At entry the tracker reports every joint whose right side has already arrived and which is neither covered nor queued, and each later segment reports its own left joint as it is dispatched. In-order jobs of the context that still wait for their start state start from state 0 and report their own left end. The context leaves degraded mode with its next open segment.
 
 Resets of each domain alone
 ---------------------------
 
-Each domain has a ``reset_sync`` that asserts asynchronously and releases on its own clock. ``test_mode`` bypasses it. Every other register has a synchronous reset or none, because the ASAP7 scan flop has no reset pin.
+Each domain has a ``reset_sync`` that asserts asynchronously and releases on its own clock, and ``test_mode`` bypasses it. A third one on ``core_rst_n`` drives only the gates on ``seg_ready`` and ``evt_valid``, because the core reset tree's own synchronizer arrived about 70 ps late at ``evt_valid`` in trial synthesis. The three synchronizers stay out of the scan chains. Every other register has a synchronous reset or none, because the ASAP7 scan flop has no reset pin.
 
 Core reset alone:
 
-* ``seg_ready`` and ``evt_valid`` are gated after their registers by the synchronizer's output, so they fall on the reset itself and no transfer completes on the edge at which it is asserted.
+* ``seg_ready`` and ``evt_valid`` are gated after their registers by that third synchronizer, so they fall on the reset itself and no transfer completes on the edge at which it is asserted.
 * Every core register, FIFO and job is reset. The macros are not, so the tables survive, but the list heads and nodes are not trusted.
 * After the release, the tracker writes all 256 list heads and rebuilds the free list (the sweep) while ``seg_ready`` stays low, and every context is degraded. Boundaries pending at the reset are lost without a report, like the bytes and events in flight.
 * ``tables_valid`` is 0, so the input stays closed until load complete is written.
@@ -151,16 +161,14 @@ We considered two beats a slot with a shared overflow of about 16 beats. That sa
 Rescan queue admission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A segment in a slot can close at most two boundaries when it ends: a piece closes its left end and the joint to a stored piece on its right, and an in-order job closes the left end of the piece it reaches. With k segments in slots, up to 2k jobs can still be created. The dispatcher gives a slot to a new segment only while
+A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. The dispatcher keeps a reservation count of the queue entries, the job held by the feeder, 2 for every dispatched piece and 1 for every other dispatched segment that has not yet reported its end. A first beat is dispatched only while the count plus its own need stays within 32.
 
-  queue entries + 2 x (segments in slots + 1) <= 32
-
-so every job that can be created has a place, and an ending job never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. With all 14 slots loaded, 28 of the 32 entries are reserved and new segments are admitted while at most 4 jobs wait. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
+Every job that can be created therefore has a place, and an ending job never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. In the worst case 14 pieces are loaded and 28 of the 32 entries are reserved, so new segments are admitted while at most 4 jobs wait. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
 
 Node reserve
 ~~~~~~~~~~~~
 
-An in-order job that reaches a piece needs a node for its tail. General nodes can all be held by pieces, and the context would then be degraded for lack of a node that only its filler needs. We set aside one node per slot, 14, for these tails, which leaves 242 general nodes for pieces. A reserved node is taken at the job's start message and freed when its boundary job has read the window. If all 14 are held by queued boundary jobs, the next in-order segment that needs one waits at the dispatcher. Boundary jobs take slots ahead of new segments and need no reserved node, so one is freed within about one job's time (128 cycles). The wait never degrades a context.
+A full job on the boundary that an in-order job reaches needs that job's tail in a window, so the tail needs a node. General nodes can all be held by pieces, and taking one for a tail could then degrade a context for lack of a node that only its filler needs. We set aside one node per slot, 14, for tails, which covers the job scanning in every slot and leaves 242 general nodes for pieces. A job that finds all 14 held is not delayed. Its boundary is scanned head-only, which gives the same events, so the reserve affects only which job is used and never degrades a context.
 
 Throughput
 ~~~~~~~~~~
@@ -168,14 +176,14 @@ Throughput
 * In order: 7 engines x 1 byte per cycle = 7 bytes per cycle. This is the peak, with no margin against the 7.0 target, so the continue start and background end reports are required (see Start states).
 * With one boundary closing per 512 bytes, every 512 new bytes cost 576 bytes of scanning, giving 7 x 512 / 576 = 6.22 bytes per cycle. The margin against 6.0 is 3.7%. A head-only job costs 32 bytes instead of 64.
 * Whole segments back to back load one slot at a time. A long segment holds the input at its slot's rate of 0.5 bytes per cycle once its FIFO is full, less the turn between jobs.
-* Each segment makes two tracker requests, its start and its end report, and the pipeline takes one request every two cycles. At 7 bytes per cycle it keeps up while segments average at least 28 bytes (2 x 7 / L <= 0.5). Streams of shorter segments are scanned correctly at a lower rate. Pieces are at least 64 bytes long.
+* Each segment costs the tracker a start request (about 5 cycles) and an end report (8 to 10), about 15 cycles in all. At 7 bytes per cycle the tracker keeps up while segments average at least 7 x 15 = 105 bytes. Streams of shorter segments are scanned correctly at a lower rate.
 
 Sweep and BIST
 ~~~~~~~~~~~~~~
 
-The sweep writes one list head per cycle, 256 cycles plus the pipeline, about 300 cycles. After a table load it walks the 256 nodes alongside and queues their not-inspected events, which can take up to 1,024 cycles when the event path is backed up.
+The sweep writes one list head per cycle, 256 cycles and a few more. After a table load the node RAM is trusted, so the tracker also walks the held nodes at about 3 cycles each and reports their open left boundaries. With all 242 general nodes held that is about 256 + 3 x 242 = 982 cycles, within the 1,024 that the interface allows. After a core reset or BIST the nodes are freed without a walk.
 
-March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes about 2,560 cycles plus a few cycles to start and finish, against the 40,000-cycle limit.
+March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes 2,560 cycles plus 6 to start and finish, 2,566 in simulation, against the 40,000-cycle limit.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -263,7 +271,7 @@ Floorplan
 * Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 254.4 - 2 x 84 = 86.4 um high.
 * Macros stand in face-to-face pairs with a pin channel of about 8 um. Across a row: 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 368.9 um, leaving 7.4 um.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
-* An engine owns two adjacent pairs. Its 8-entry select sits in the two pin channels, and its bank select, state registers and class map in the band beside them. The edge-window pairs (W) sit next to the corridor in the south row.
+* An engine owns two adjacent pairs. The pin channels hold no rows, because they are too narrow for a strap of each net and full of macro pin wires. The engine's 8-entry select therefore sits in the band at the mouths of its two channels, with its bank select, state registers and class map beside it. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
 * The list-head, node and class-map macros sit in the band near the units that use them.
 * Pins: segment input, ring, scan, clocks and resets on the west edge, events on the east edge, the through bus on the south and north edges in the same bit order and at the same x.
@@ -275,14 +283,14 @@ Clocks and test
 * ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths.
 * ``ring_clk`` clocks only ``reg_ring``, near the west edge. Ring and core are asynchronous. Single bits cross through ``sync_2ff``, and the command, its 128-bit data and the read data are held and qualified by a four-phase request and acknowledge. The crossings are bounded by a maximum delay of one core period.
 * The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
-* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
+* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the three ``reset_sync`` is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
 * In ``shift`` the constraints do not hold ``scan_en`` by case analysis, and they time the ring and core registers as one domain on ``core_clk``. Scan capture then gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
 * Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers. Their test enable is ``test_mode`` or ``scan_en``.
 
 Power
 -----
 
-The mesh is on M8 and M9. Below it, supply metal is only the M1 and M2 followpin rails, the via stacks that join them to the mesh, and the connections to the macros' M4 supply pins. The chip feeds the slice from its bump array, with VDD and VSS bumps each on a 50 um grid and the two grids offset by 25 um. Static drop must stay within 2.5% on each rail, with these estimates added to the simulated workload's power:
+The mesh is on M8 and M9, with 2.0 um straps in pairs every 10 um (VSS at multiples of 10 um and VDD 5 um further on). The plan had no supply metal below M8 except the M1 and M2 followpin rails, their via stacks and the macros' M4 supply pins. As built, the rail stacks stop on vertical M7 straps (0.544 um, one pair every 10 um) that join M8 and M9, and the macros' M4 supply bars join the M7 straps. The grid builder cannot join the M2 rails to the M8 straps, which run parallel to them. The requirements put power on M8 and M9, so these M7 straps are an open item of the design review. The chip feeds the slice from its bump array, with VDD and VSS bumps each on a 50 um grid and the two grids offset by 25 um. Static drop must stay within 2.5% on each rail, with these estimates added to the simulated workload's power:
 
 .. list-table::
    :header-rows: 1
