@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S10 from writing the specification.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S13 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,17 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - M2
      - high
      - Two requests of one context follow each other in the tracker pipeline. The second reads the list head before the first has written it and overwrites the first update.
-     - The word in the write stage is forwarded to the request in the modify stage when the contexts match. A read waits for a cycle without a write, since the macros are single-port.
+     - The tracker serves one request at a time, and a request's writes are made before the next request reads. We chose this stall over a forward from the write stage.
      - ``ooo_joints``, ``workload`` (back-to-back segments of one context), pipeline model
    * - S1
      - high
      - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
-     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job.
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job. The engine still waits after a job with window writes, so in-order jobs that write a tail lose turns (see S11).
      - ``workload``
    * - S2
      - medium
      - With all 14 reserved nodes held by queued boundary jobs, an in-order segment that reaches a piece finds no node for its tail and, under a plain node rule, would degrade its context.
-     - The segment waits at the dispatcher until a boundary job frees a reserved node, which happens within about one job's time because boundary jobs take slots first.
+     - The job is not delayed and takes no node. Its boundary, if one closes, is scanned head-only, which gives the same events.
      - ``ooo_joints``
    * - S3
      - medium
@@ -141,6 +141,21 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - ``ooo_joints``
    * - S10
      - low
-     - At 7 bytes per cycle, segments averaging under 28 bytes make more than one tracker request every two cycles, and the input slows.
+     - A segment costs the tracker about 15 cycles (start and end report). At 7 bytes per cycle, segments averaging under about 105 bytes outrun it, and the input slows.
      - None. The rate targets assume reassembled traffic, whose segments are far longer, and the lower rate is stated.
+     - not covered by a run
+   * - S11
+     - medium
+     - A full 64-byte job from state 0 and a head-only job from the left side's exact end state give the same events, because patterns are at most 32 bytes. The left end state is always at hand when a boundary closes (in the end report, or kept in the piece's node), so full jobs are never needed. They cost twice the scan time (6.22 instead of 6.59 bytes per cycle at one boundary per 512 bytes), and the tail writes behind them make the engine skip turns after in-order jobs.
+     - Proposed: scan every boundary head-only and give in-order jobs no tail node. Open, because it leaves the tail windows and reserved nodes without a function and so changes the architecture, which needs its own review.
+     - ``workload``
+   * - S12
+     - medium
+     - The grid builder cannot join the M2 rails to the M8 straps, which run parallel to them, so the rail stacks stop on vertical M7 straps. The requirements put power on M8 and M9, and the M7 straps take signal tracks.
+     - Open. Joining the rails to the vertical M9 straps by via stacks, with M8 joined to M9, would keep supply metal off M7.
+     - floorplan check (routing layers), sign-off power grid
+   * - S13
+     - low
+     - A piece starts exactly at the end of in-order data that has already been scanned. The list head has no room for the in-order end's sequence number, so the piece is not joined, its left boundary stays open and the next in-order segment continues from the state before it.
+     - None in the slice. Such a segment is in order by definition, and the interface requires the source to send it as one.
      - not covered by a run
