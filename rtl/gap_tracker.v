@@ -578,18 +578,37 @@ module gap_tracker #(
   reg                hold_valid;
   reg                hold_fresh;
 
-  // A turn passes round the engines every cycle, so end_ready comes from
-  // registers only and an engine far away sees it early.
+  // The turn to report moves round the engines by the requests of the cycle
+  // before, so end_ready comes from registers only and an engine far away
+  // sees it early.
   reg  [ENGINES-1:0] end_turn;
+  reg  [ENGINES-1:0] end_seen;
+  wire [ENGINES-1:0] turn_next;
   wire               hold_load = ~hold_valid & (|(end_valid & end_turn));
   wire               take_end = fsm_free & hold_valid & ~hold_fresh & (prefer_end | ~announce_go);
   wire               take_announce = fsm_free & announce_go & ~take_end;
 
+  round_robin_arbiter #(
+    .WIDTH (ENGINES)
+  ) end_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (end_seen & ~end_turn),
+    .advance (hold_load),
+    .grant   (turn_next)
+  );
+
   always @(posedge clk) begin
     if (rst) begin
+      end_seen <= {ENGINES{1'b0}};
       end_turn <= {{(ENGINES-1){1'b0}}, 1'b1};
     end else begin
-      end_turn <= {end_turn[ENGINES-2:0], end_turn[ENGINES-1]};
+      end_seen <= end_valid & ~end_ready;
+      if (hold_load | ~(|(end_seen & end_turn))) begin
+        if (|turn_next) begin
+          end_turn <= turn_next;
+        end
+      end
     end
   end
 
@@ -932,7 +951,7 @@ module gap_tracker #(
             frontier <= op_end;
             frontier_state <= op_state;
             first_step <= 1'b1;
-            state <= S_ADVANCE_READ;
+            state <= lh[LH_FIRST_VALID] ? S_ADVANCE_READ : S_ADVANCE_DONE;
           end else begin
             state <= S_FINISH;
           end

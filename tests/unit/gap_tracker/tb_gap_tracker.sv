@@ -808,6 +808,49 @@ module tb_gap_tracker;
 
   logic [7:0] random_bytes [int][int];
 
+  // IN-ORDER RATE
+  // Fourteen streams of in-order segments, one beat of each open segment in
+  // turn, the next segment of a stream in the turn after the last beat of the
+  // one before. Bytes are counted at the input.
+  task automatic in_order_rate(int segments, int segment_bytes, int window);
+    int   beat_of [int];
+    int   segment_of [int];
+    longint bytes = 0;
+    int   cycles = 0;
+    int   sent_bytes;
+    fork
+      begin
+        for (int turn = 0; turn < segments * ((segment_bytes + 15) / 16); turn++) begin
+          for (int c = 0; c < 14; c++) begin
+            int n = beat_of.exists(c) ? beat_of[c] : 0;
+            int k = segment_of.exists(c) ? segment_of[c] : 0;
+            int count = (segment_bytes + 15) / 16;
+            beat_t b;
+            b.data = {16{8'h2e}};
+            b.side = side_word(100 + c, 50000 + k * segment_bytes, segment_bytes,
+                               k == 0 ? OPEN : (k == segments - 1 ? CLOSE : IN_ORDER), n == 0, n == count - 1);
+            source.push_back(b);
+            if (n == count - 1) begin
+              beat_of[c] = 0;
+              segment_of[c] = k + 1;
+            end else begin
+              beat_of[c] = n + 1;
+            end
+          end
+        end
+      end
+      begin
+        repeat (3000) @(posedge clk);
+        while (cycles < window) begin
+          @(posedge clk);
+          cycles++;
+          if (seg_valid && seg_ready) bytes += 16;
+        end
+        $display("RATE in order %0.3f bytes per cycle over %0d cycles", real'(bytes) / cycles, cycles);
+      end
+    join
+  endtask
+
   // MAIN
   initial begin
     if ($test$plusargs("gaps")) begin
@@ -820,6 +863,11 @@ module tb_gap_tracker;
     rst <= 1'b0;
     @(posedge clk);
     while (initializing) @(posedge clk);
+
+    if ($test$plusargs("rate")) begin
+      in_order_rate(12, 1024, 20000);
+      $finish;
+    end
 
     in_order_stream();
     wait_quiet(20000);
