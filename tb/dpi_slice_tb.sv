@@ -303,14 +303,16 @@ end
 // Expected events are held as a multiset, since the order between slots is free.
 int     expected_count [logic [63:0]];
 int     expected_outstanding = 0;
-longint events_seen = 0;
+longint events_seen = 0;                   // since the last clear of the design's counters
 longint errors_seen = 0;
+longint events_checked = 0;
 
 logic [71:0] event_mem [0:EVENT_WORDS-1];
 
 always @(posedge core_clk) begin
   if (core_reset_acted && core_rst_n && evt_valid && evt_ready) begin
     events_seen++;
+    events_checked++;
     if (evt_data[63:62] == 2'd3)
       errors_seen++;
     if (evt_data[63:62] == 2'd0)
@@ -382,6 +384,19 @@ task automatic wait_events(input int limit_cycles, input string where);
     end
     fail($sformatf("%s: %0d expected events not seen within %0d cycles", where, expected_outstanding, limit_cycles));
   end
+endtask
+
+// Waits for a stretch without events. The load sweep's reports are still due after it.
+task automatic wait_quiet(input int quiet_cycles, input int limit_cycles);
+  longint last = events_seen;
+  int     quiet = 0;
+  for (int waited = 0; quiet < quiet_cycles && waited < limit_cycles; waited++) begin
+    @(posedge core_clk);
+    quiet = (events_seen == last) ? quiet + 1 : 0;
+    last = events_seen;
+  end
+  if (quiet < quiet_cycles)
+    fail($sformatf("events still flowing %0d cycles after the input was closed", limit_cycles));
 endtask
 
 // Checks that nothing more arrives once the expectation is met.
@@ -1274,6 +1289,7 @@ task automatic run_tables();
   read_event_file();
   power_up();
   ring_frame_checks();
+  evt_ready_percent = 85;
 
   // Writes out of range are refused even while quiesced
   read_table_file("base");
@@ -1305,7 +1321,7 @@ task automatic run_tables();
   // Second load with segments still open, quiesce set as a read-modify-write would
   send_to_stop(1, 100_000);
   quiesce(CTRL_QUIESCE | CTRL_TABLES_VALID);
-  wait_events(20_000, "traffic before the second load");
+  wait_quiet(500, 20_000);
   clear_counters();
   read_table_file("alt");
   load_tables("alt", 0, table_rows - 1);
@@ -1417,6 +1433,7 @@ initial begin
   endcase
 
   if (!failed) begin
+    note($sformatf("%0d beats (%0d bytes) taken, %0d events checked", beats_accepted, bytes_accepted, events_checked));
     $display("BENCH PASS");
     $finish;
   end
