@@ -154,21 +154,21 @@ module gap_tracker #(
   integer i;
 
   // ANNOUNCEMENT QUEUE
-  wire [63:0] announce_word;
+  wire [62:0] announce_word;
   wire        announce_empty;
   wire [2:0]  announce_count;
   wire        announce_full;
   wire        announce_pop;
 
   fifo_sync #(
-    .WIDTH      (64),
+    .WIDTH      (63),
     .DEPTH      (4),
     .COUNT_BITS (3)
   ) announce_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (job_valid),
-    .push_data ({1'b0, job_slot, job_entry, job_ctx, job_kind, job_seq, job_len}),
+    .push_data ({job_slot, job_entry, job_ctx, job_kind, job_seq, job_len}),
     .pop       (announce_pop),
     .head_data (announce_word),
     .empty     (announce_empty),
