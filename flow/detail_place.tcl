@@ -6,9 +6,12 @@ set_dont_use $repair_dont_use
 # REPAIR AND LEGALIZATION
 # The scan enable and the stitched chains arrive as unbuffered nets, so the
 # design is repaired for slew, capacitance and fanout before the cells are
-# legalized.
+# legalized, and then for setup with ideal clocks.
 estimate_parasitics -placement
 repair_design
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
 detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
 check_placement -verbose

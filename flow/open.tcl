@@ -19,14 +19,18 @@ proc read_parasitics_model {} {
   }
 }
 
-proc open_stage {stage} {
+# A stage that renames or replaces cells opens without constraints, since
+# exceptions that name a replaced cell would be dropped in that session.
+proc open_stage {stage {constraints with_sdc}} {
   global layout_dir slow_libs thread_count
   set_thread_count $thread_count
   read_db $layout_dir/$stage.odb
   foreach lib $slow_libs {
     read_liberty $lib
   }
-  read_sdc $::env(SDC)
+  if {$constraints eq "with_sdc"} {
+    read_sdc $::env(SDC)
+  }
   read_parasitics_model
 }
 

@@ -4,22 +4,43 @@ open_stage 7_global_place
 set block [ord::get_db_block]
 
 # SCAN FLOPS
+# Ring-domain flops are given the centre of their group as their place, so that
+# they stay together at the start of one chain and the chains cross between the
+# two clocks as seldom as possible.
+set ring_flops [dict create]
+foreach register [all_registers -clock ring_clk] {
+  dict set ring_flops [[sta::sta_to_db_inst $register] getName] 1
+}
 set flops {}
+set ring_sum_y 0.0
+set ring_count 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend flops [list $inst [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  set box [$inst getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set ring [dict exists $ring_flops [$inst getName]]
+  if {$ring} {
+    set ring_sum_y [expr {$ring_sum_y + $y}]
+    incr ring_count
+  }
+  lappend flops [list $inst $x $y $ring]
 }
 set flop_count [llength $flops]
 if {$flop_count < $scan_chain_count} {
   error "scan stitch: $flop_count scan flops for $scan_chain_count chains"
 }
+if {$ring_count > 0} {
+  set ring_y [expr {$ring_sum_y / $ring_count}]
+  set flops [lmap flop $flops { if {[lindex $flop 3]} { lset flop 2 $ring_y }; set flop }]
+}
 
 # CHAINS BY LOCATION
-# The die is cut into six columns of equal flop count and each column into four
-# tiles, so every chain holds its share of flops to within one. Inside a tile
-# the chain runs in a serpentine over bands of ten rows.
+# The flops are cut into one horizontal strip a chain, of equal flop count. A
+# chain runs east through the lower half of its strip and back west through the
+# upper half, so both of its ends lie near the scan ports on the west edge.
 proc split_even {items parts} {
   set groups {}
   set count [llength $items]
@@ -31,23 +52,20 @@ proc split_even {items parts} {
   return $groups
 }
 
-set columns 6
-set tiles_per_column [expr {$scan_chain_count / $columns}]
-set ::band_height 2.7
 set chains {}
-foreach column [split_even [lsort -real -index 1 $flops] $columns] {
-  foreach tile [split_even [lsort -real -index 2 $column] $tiles_per_column] {
-    set ordered [lsort -command {apply {{a b} {
-      set band_a [expr {int([lindex $a 2] / $::band_height)}]
-      set band_b [expr {int([lindex $b 2] / $::band_height)}]
-      if {$band_a != $band_b} {
-        return [expr {$band_a - $band_b}]
-      }
-      set sign [expr {$band_a % 2 ? -1 : 1}]
-      return [expr {$sign * ([lindex $a 1] < [lindex $b 1] ? -1 : ([lindex $a 1] > [lindex $b 1] ? 1 : 0))}]
-    }}} $tile]
-    lappend chains [lmap entry $ordered { lindex $entry 0 }]
+foreach strip [split_even [lsort -real -index 2 $flops] $scan_chain_count] {
+  set ring {}
+  set core {}
+  foreach flop $strip {
+    if {[lindex $flop 3]} {
+      lappend ring $flop
+    } else {
+      lappend core $flop
+    }
   }
+  lassign [split_even [lsort -real -index 2 $core] 2] lower upper
+  set ordered [concat [lsort -real -index 1 $ring] [lsort -real -index 1 $lower] [lsort -real -decreasing -index 1 $upper]]
+  lappend chains [lmap flop $ordered { lindex $flop 0 }]
 }
 
 # STITCHING
@@ -118,7 +136,7 @@ foreach chain $chains {
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan stitch: $flop_count flops in [llength $chains] chains of $shortest to $longest"
+puts "scan stitch: $flop_count flops ($ring_count on ring_clk) in [llength $chains] chains of $shortest to $longest"
 if {$longest > $shortest * (1.0 + $scan_balance)} {
   error "scan stitch: chains differ by more than [expr {100 * $scan_balance}]%"
 }

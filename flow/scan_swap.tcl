@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-open_stage 5_pdn
+open_stage 5_pdn without_sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
