@@ -140,6 +140,11 @@ class Run:
     def mark(self, number, aux=0):
         self.records.append((REC_MARK, 0, 0, aux << 8 | number))
 
+    # Stored pieces that the in-order data has not reached, which is what NODES_USED reads
+    # once every job has ended.
+    def pending_pieces(self):
+        return sum(len(context.pieces) for context in self.scanner.contexts.values())
+
     def table_load(self, tables):
         for word in self.scanner.table_load(tables):
             self.events.append((self.group, word))
@@ -286,7 +291,7 @@ def build_ooo_joints(tables, payloads):
 
     run.group = 1
     run.send(round_robin(first_lanes))
-    run.stop(1, 1 << 16 | run.scanner.nodes_used)
+    run.stop(1, 1 << 16 | run.pending_pieces())
 
     run.group = 2
     run.send(round_robin(second_lanes), idle=payloads.rng)
@@ -358,7 +363,7 @@ def build_limits(tables, payloads):
     run.send(round_robin([stream[:1] for stream in streams]))
     for stream in streams:
         run.send(beats_of(stream[1:]))
-    run.stop(3, 1 << 16 | run.scanner.nodes_used)
+    run.stop(3, 1 << 16 | run.pending_pieces())
 
     # Whole segments back to back, after the pool's streams are closed
     run.group = 4
