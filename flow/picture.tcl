@@ -14,4 +14,4 @@ set hidden {}
 foreach option {Nets/Power Nets/Ground Tracks/Pref {Tracks/Non Pref} Misc/Instances/Names} {
   lappend hidden -display_option [list $option false]
 }
-save_image {*}$hidden -width 1600 $layout_dir/layout.png
+save_image {*}$hidden -width 2400 $layout_dir/layout.png
