@@ -441,9 +441,11 @@ def check_layers(checker, settings, lists, layout):
 def main():
     parser = argparse.ArgumentParser(
         description="Holds the placed layout and the flow settings to the floorplan and scan targets.")
-    parser.add_argument("--def", dest="placed", required=True, help="DEF after detailed placement")
-    parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage, for the starting utilization")
-    parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--def", dest="placed", default="build/layout/9_detail_place.def",
+                        help="DEF after detailed placement")
+    parser.add_argument("--floorplan-def", default="build/layout/1_floorplan.def",
+                        help="DEF of the floorplan stage, for the starting utilization")
+    parser.add_argument("--settings", default="flow/settings.tcl", help="flow settings (Tcl)")
     args = parser.parse_args()
 
     try:
