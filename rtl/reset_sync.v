@@ -21,7 +21,9 @@ module reset_sync (
     end
   end
 
-  // Scan capture drives the reset straight from its pin.
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // Scan capture drives the reset straight from its pin. An OR instead of a
+  // mux leaves one gate after the flop, because a low pin has already
+  // cleared it.
+  assign rst_n_out = second | (test_mode & rst_n_in);
 
 endmodule

@@ -237,6 +237,25 @@ module slice_tb;
     core_read(16'h000, value);
     check(value == 32'h1, "BIST leaves tables_valid clear");
 
+    // TEST MODE BYPASS
+    // The reset synchronizers follow their pins at once and the ring
+    // domain takes the core clock.
+    test_mode = 1'b1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #1;
+    check(dut.core_rst_n_sync == 1'b0 && dut.ring_rst_n_sync == 1'b0, "test mode resets follow the pins low");
+    repeat (3) @(posedge core_clk);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #1;
+    check(dut.core_rst_n_sync == 1'b1 && dut.ring_rst_n_sync == 1'b1, "test mode resets follow the pins high");
+    check(dut.ring_domain_clk == core_clk, "ring domain on the core clock");
+    @(negedge core_clk);
+    #1;
+    check(dut.ring_domain_clk == core_clk, "ring domain on the core clock");
+    test_mode = 1'b0;
+
     if (failures == 0) begin
       $display("PASS slice_tb");
     end else begin
