@@ -16,6 +16,7 @@ module core_ctrl #(
   output reg [31:0]         cmd_read_data,
 
   // STATUS LEVELS TO THE RING
+  output reg                status_in_reset,
   output reg                status_initializing,
   output reg                status_tables_valid,
   output reg                status_quiesced,
@@ -289,6 +290,12 @@ module core_ctrl #(
   end
 
   // STATUS LEVELS
+  // The reset level is copied into a flop, so that the ring synchronizes a
+  // register and not the reset tree.
+  always @(posedge clk) begin
+    status_in_reset <= rst;
+  end
+
   // Initializing reads 1 through the reset itself, so that the ring never
   // sees the core out of reset and not yet initializing.
   always @(posedge clk) begin

@@ -127,6 +127,7 @@ module dpi_slice #(
   wire [127:0] cmd_data;
   wire         cmd_ack;
   wire [31:0]  cmd_read_data;
+  wire         status_in_reset;
   wire         status_initializing;
   wire         status_tables_valid;
   wire         status_quiesced;
@@ -149,7 +150,7 @@ module dpi_slice #(
     .cmd_data(cmd_data),
     .cmd_ack(cmd_ack),
     .cmd_read_data(cmd_read_data),
-    .core_in_reset(core_rst),
+    .core_in_reset(status_in_reset),
     .core_initializing(status_initializing),
     .core_tables_valid(status_tables_valid),
     .core_quiesced(status_quiesced),
@@ -192,6 +193,7 @@ module dpi_slice #(
     .cmd_data(cmd_data),
     .cmd_ack(cmd_ack),
     .cmd_read_data(cmd_read_data),
+    .status_in_reset(status_in_reset),
     .status_initializing(status_initializing),
     .status_tables_valid(status_tables_valid),
     .status_quiesced(status_quiesced),

@@ -37,7 +37,7 @@ module mbist_tb;
   wire [127:0] cmd_data;
   wire         cmd_ack;
   wire [31:0]  cmd_read_data;
-  wire [5:0]   status_level;
+  wire [6:0]   status_level;
   wire         sweep_request;
   wire         mbist_start;
   wire [1:0]   mbist_busy;
@@ -58,7 +58,7 @@ module mbist_tb;
     .cmd_data(cmd_data),
     .cmd_ack(cmd_ack),
     .cmd_read_data(cmd_read_data),
-    .core_in_reset(core_rst),
+    .core_in_reset(status_level[6]),
     .core_initializing(status_level[0]),
     .core_tables_valid(status_level[1]),
     .core_quiesced(status_level[2]),
@@ -77,6 +77,7 @@ module mbist_tb;
     .cmd_data(cmd_data),
     .cmd_ack(cmd_ack),
     .cmd_read_data(cmd_read_data),
+    .status_in_reset(status_level[6]),
     .status_initializing(status_level[0]),
     .status_tables_valid(status_level[1]),
     .status_quiesced(status_level[2]),
