@@ -736,13 +736,6 @@ task automatic core_read(input logic [15:0] address, output logic [31:0] data);
   ring_read(RING_RDATA, data);
 endtask
 
-task automatic expect_core(input logic [15:0] address, input logic [31:0] value, input string what);
-  logic [31:0] data;
-  core_read(address, data);
-  if (data !== value)
-    fail($sformatf("%s: core register %h reads %h, expected %h", what, address, data, value));
-endtask
-
 // TABLE LOADS
 
 logic [143:0] table_mem [0:TABLE_WORDS-1];
@@ -802,7 +795,7 @@ task automatic load_complete();
   core_write(CORE_CONTROL, CTRL_TABLES_VALID);
 endtask
 
-task automatic load_tables(input string name, input int first_row, input int last_row);
+task automatic load_tables(input int first_row, input int last_row);
   for (int index = first_row; index <= last_row && index < table_rows; index++) begin
     write_table_row(index);
     if (index == first_row)
@@ -824,7 +817,7 @@ task automatic full_table_load(input string name);
   longint start = core_cycle;
   read_table_file(name);
   quiesce();
-  load_tables(name, 0, table_rows - 1);
+  load_tables(0, table_rows - 1);
   check_not_refused(name);
   load_complete();
   note($sformatf("table set %s loaded, %0d rows in %0d core cycles", name, table_rows, core_cycle - start));
@@ -904,7 +897,7 @@ endtask
 
 // RUNS
 
-// Dense stream of the limits run, for the backpressure check.
+// Waits until seg_ready has stayed low for a stretch while a beat is offered.
 task automatic wait_input_backpressure(input int limit_cycles, input int held_cycles);
   int waited = 0;
   int low = 0;
@@ -962,7 +955,6 @@ endtask
 // OUT-OF-ORDER JOINTS
 
 task automatic run_ooo_joints();
-
   read_beat_file();
   read_event_file();
   power_up();
@@ -1144,7 +1136,7 @@ task automatic run_resets();
   if (status[ST_TABLES_VALID])
     fail("STATUS.tables_valid set after a ring reset in the middle of a table load");
   core_cycles(500);
-  load_tables("base", half - 1, table_rows - 1);
+  load_tables(half - 1, table_rows - 1);
   check_not_refused("base");
   load_complete();
 
@@ -1296,7 +1288,7 @@ task automatic run_tables();
   quiesce();
   refuse_write(3'd5, 8'd0, "table 5");
   refuse_write(3'd0, 8'd64, "class map row 64");
-  load_tables("base", 0, table_rows - 1);
+  load_tables(0, table_rows - 1);
   check_not_refused("base");
   load_complete();
 
@@ -1324,7 +1316,7 @@ task automatic run_tables();
   wait_quiet(500, 20_000);
   clear_counters();
   read_table_file("alt");
-  load_tables("alt", 0, table_rows - 1);
+  load_tables(0, table_rows - 1);
   check_not_refused("alt");
   load_complete();
   wait_events(20_000, "second table load");
