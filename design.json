@@ -6,12 +6,14 @@
     "rtl/reset_sync.v",
     "rtl/clock_mux.v",
     "rtl/clock_gate.v",
+    "rtl/round_robin_arbiter.v",
     "rtl/sram_256x128.v",
     "rtl/sram_256x64.v",
     "rtl/sram_256x32.v",
     "rtl/sram_64x21.v",
     "rtl/feed_stage.v",
     "rtl/pbuf_pipe.v",
+    "rtl/node_free_list.v",
     "rtl/mbist_ctrl.v",
     "rtl/scan_engine.v",
     "rtl/seg_dispatcher.v",
