@@ -1,36 +1,42 @@
 # RING TO CORE
 # The command request enters the core through req_sync. Only the wire to its first stage needs a bound,
 # and hold across two unrelated clocks means nothing.
-set ring_to_core_sync [get_pins {u_core_ctrl.req_sync.capture*/D}]
+set ring_to_core_sync [get_pins {control.req_sync.capture*/D}]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_to_core_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_sync
 
 # The ring holds the command word from request to acknowledge, and the core samples it only once the
 # synchronized request is seen, so these paths have a full handshake to settle.
-set ring_held_command [get_cells {u_reg_ring.cmd_op* u_reg_ring.cmd_data*}]
+set ring_held_command [get_cells {ring.cmd_op* ring.cmd_data*}]
 set_max_delay 709 -ignore_clock_latency -from $ring_held_command -to [get_clocks core_clk]
 set_false_path -hold -from $ring_held_command -to [get_clocks core_clk]
 
 # CORE TO RING
 # The acknowledge and the status levels enter the ring domain through their own synchronizers.
-set core_to_ring_sync [get_pins {u_reg_ring.ack_sync.capture*/D u_reg_ring.status_sync_*.capture*/D}]
+set core_to_ring_sync [get_pins {ring.ack_sync.capture*/D ring.status_sync_*.capture*/D}]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $core_to_ring_sync
 set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_sync
 
 # Read data is held in the core until the request falls, and the ring takes it on the synchronized
 # acknowledge.
-set core_held_read [get_cells {u_core_ctrl.cmd_read_data*}]
+set core_held_read [get_cells {control.cmd_read_data*}]
 set_max_delay 709 -ignore_clock_latency -from $core_held_read -to [get_clocks ring_clk]
 set_false_path -hold -from $core_held_read -to [get_clocks ring_clk]
 
 # RESETS
-# Both resets assert asynchronously and release through their synchronizers. Clear arcs are timed so
-# that the assertion is bounded through the synchronizer outputs too, and hold is not checked.
-set sta_preset_clear_arcs_enabled 1
+# Both resets assert asynchronously and release through their synchronizers, so every path from the
+# pins gets one core period and no hold check.
 set reset_inputs [get_ports {core_rst_n ring_rst_n}]
 set_max_delay 709 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# seg_ready and evt_valid are masked by the core reset synchronizer's asynchronously cleared output, so
-# no transfer completes once core_rst_n is low. Each port must fall within one core period of the pin.
+# Clear arcs are timed so that the reset masking of seg_ready and evt_valid below is a real path.
+set sta_preset_clear_arcs_enabled 1
+
+# The domain resets are synchronous at every register, so their assertion is taken on a clock edge
+# and needs no bound through the synchronizers' clear pins. Their release is timed from the clock.
+set_disable_timing -from RESETN -to QN [get_cells {core_reset.second* ring_reset.second*}]
+
+# seg_ready and evt_valid are masked by handshake_reset, whose output clears as soon as core_rst_n
+# falls, so no transfer completes once the pin is low. Each port must fall within one core period.
 set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {seg_ready evt_valid}]

@@ -46,25 +46,25 @@ reason = "the flops are swapped for scan flops and stitched into 24 chains after
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_ring.cmd_req"]
+from = ["ring.cmd_req"]
 modes = ["func", "bist"]
 reason = "the ring's command request, a level held until acknowledged, enters the core through req_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.cmd_ack", "u_core_ctrl.status_*", "u_core_reset.second"]
+from = ["control.cmd_ack", "control.status_*", "core_reset.second"]
 modes = ["func", "bist"]
 reason = "the acknowledge, the core status levels and the core reset level enter the ring domain through their own sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_ring.cmd_op", "u_reg_ring.cmd_operand", "u_reg_ring.cmd_data"]
+from = ["ring.cmd_op", "ring.cmd_operand", "ring.cmd_data"]
 modes = ["func", "bist"]
 reason = "the command word is held in the ring from request to acknowledge and taken by the core on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core_ctrl.cmd_read_data"]
+from = ["control.cmd_read_data"]
 modes = ["func", "bist"]
 reason = "read data is held in the core until the request falls and taken by the ring on the synchronized acknowledge"
 
