@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S13 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S16 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -159,3 +159,18 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - A piece starts exactly at the end of in-order data that has already been scanned. The list head has no room for the in-order end's sequence number, so the piece is not joined, its left boundary stays open and the next in-order segment continues from the state before it.
      - None in the slice. Such a segment is in order by definition, and the interface requires the source to send it as one.
      - not covered by a run
+   * - S14
+     - medium
+     - One synchronizer gates both ``seg_ready`` (west edge) and ``evt_valid`` (east edge), about 400 um apart, and ``core_rst_n`` enters on the west edge. After placement the assertion path to ``evt_valid`` misses its bound by 130 to 230 ps and the one to ``seg_ready`` by 70 ps.
+     - Open. One synchronizer per edge, each placed at its port, shortens both paths, but the reset must still cross the die to the east one within the bound.
+     - sign-off timing in ``func``, ``resets``
+   * - S15
+     - medium
+     - The SRAM clock pins sit at the far end of each 84 um macro, and the pin channels hold no rows. The last 80 um to every SRAM clock pin is then bare wire, with 160 to 270 ps of slew against 60 ps allowed on clock pins.
+     - Open. Either rows in the channels (about 5.8 um inside the halos) for a clock buffer next to each clock pin, or the last stretch routed wide on M7.
+     - sign-off slew and clock checks
+   * - S16
+     - low
+     - Neighbouring macro pairs placed at a rounded site stand 0.02 um apart, and their M4 obstructions form slivers that the router's checker marks as spacing errors (10 markers on M4).
+     - Pairs stand at least one halo (1.08 um) apart.
+     - floorplan check, sign-off routing check

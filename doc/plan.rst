@@ -269,7 +269,7 @@ Floorplan
    west: seg, ring, scan, clocks      south: pbuf_in      east: evt
 
 * Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 254.4 - 2 x 84 = 86.4 um high.
-* Macros stand in face-to-face pairs with a pin channel of about 8 um. Across a row: 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 368.9 um, leaving 7.4 um.
+* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs stand at least one halo (1.08 um) apart, because pairs that nearly abut leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row: 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 368.9 um, leaving 7.4 um.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
 * An engine owns two adjacent pairs. The pin channels hold no rows, because they are too narrow for a strap of each net and full of macro pin wires. The engine's 8-entry select therefore sits in the band at the mouths of its two channels, with its bank select, state registers and class map beside it. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
@@ -283,7 +283,7 @@ Clocks and test
 * ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths.
 * ``ring_clk`` clocks only ``reg_ring``, near the west edge. Ring and core are asynchronous. Single bits cross through ``sync_2ff``, and the command, its 128-bit data and the read data are held and qualified by a four-phase request and acknowledge. The crossings are bounded by a maximum delay of one core period.
 * The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
-* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the three ``reset_sync`` is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
+* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the three ``reset_sync`` is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
 * In ``shift`` the constraints do not hold ``scan_en`` by case analysis, and they time the ring and core registers as one domain on ``core_clk``. Scan capture then gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
 * Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers. Their test enable is ``test_mode`` or ``scan_en``.
 
