@@ -124,6 +124,7 @@ module scan_engine #(
   reg        fetch_rule_item;
   reg        fetch_first;
   reg        fetch_last;
+  reg        fetch_close;         // ends an open job without a byte
   reg [8:0]  fetch_start;
   reg [7:0]  fetch_byte;          // byte, or rule ID of a rule item
   reg [7:0]  capture_byte;        // copy of the byte for the head and tail registers
@@ -134,6 +135,7 @@ module scan_engine #(
   reg        map_rule_item;
   reg        map_first;
   reg        map_last;
+  reg        map_close;
   reg [8:0]  map_start;
   reg [1:0]  map_column;
   reg [5:0]  map_rule;
@@ -143,12 +145,14 @@ module scan_engine #(
   reg        class_slot;
   reg        class_first;
   reg        class_last;
+  reg        class_close;
   reg [3:0]  byte_class;
 
   reg        bank_valid;
   reg        bank_slot;
   reg        bank_first;
   reg        bank_last;
+  reg        bank_close;
   reg [1:0]  bank_select;
   reg [2:0]  entry_select;
 
@@ -156,6 +160,7 @@ module scan_engine #(
   reg        match_slot;
   reg        match_first;
   reg        match_last;
+  reg        match_close;
   reg        match_hit;
   reg [5:0]  match_rule;
   reg [31:0] match_seq;
@@ -183,6 +188,7 @@ module scan_engine #(
   wire [511:0]            head_windows;
   wire [511:0]            tail_windows;
   wire [1:0]              slot_ready;
+  wire [1:0]              slot_close;
   wire [1:0]              slot_beat_end;
   wire [1:0]              slot_job_end;
   wire [1:0]              slot_busy;
@@ -201,7 +207,7 @@ module scan_engine #(
   generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : slot_storage
       wire        beat_push = feed_here & (feed_slot[0] == slot);
-      wire        capture = fetch_valid & ~fetch_rule_item & (fetch_slot == slot);
+      wire        capture = fetch_valid & ~fetch_rule_item & ~fetch_close & (fetch_slot == slot);
       wire [5:0]  head_target = fetch_first ? 6'd0 : head_count[slot];
       wire        tail_clock;
       wire [255:0] head;
@@ -303,12 +309,18 @@ module scan_engine #(
       // A job starts on the turn after the previous one's last byte, except after a job whose
       // capture registers still wait for their window writes, and after a boundary job, whose
       // late events still read the slot's job registers.
+      //
+      // A first beat that finds a job still open ends that job with a close item in place of
+      // a byte. The dispatcher does this to a segment that was open across a list-head sweep.
       wire at_beat_end = (beat_index[slot] == beat_head[131:128]);
       wire at_job_end = at_beat_end & beat_head[133];
+      wire new_job_waits = beat_head[132] & (beat_index[slot] == 4'd0);
       wire behind_clear = ~windows_busy[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
-      wire can_start = ~job_active[slot] & beat_head[132] & (beat_index[slot] == 4'd0) & ~start_empty[slot] & behind_clear;
-      wire can_fetch = ~beat_empty[slot] & (job_active[slot] | can_start) & ~(at_job_end & report_reserved[slot]);
+      wire can_start = ~job_active[slot] & new_job_waits & ~start_empty[slot] & behind_clear;
+      wire can_fetch = ~beat_empty[slot] & ((job_active[slot] & ~new_job_waits) | can_start) & ~(at_job_end & report_reserved[slot]);
+      wire can_close = ~beat_empty[slot] & job_active[slot] & new_job_waits & ~report_reserved[slot];
       reg  ready;
+      reg  close;
       reg  beat_end;
       reg  job_end;
       reg  rescan;
@@ -318,8 +330,10 @@ module scan_engine #(
       always @(posedge clk) begin
         if (rst) begin
           ready <= 1'b0;
+          close <= 1'b0;
         end else begin
           ready <= can_fetch;
+          close <= can_close;
         end
       end
 
@@ -332,6 +346,7 @@ module scan_engine #(
       end
 
       assign slot_ready[slot] = ready;
+      assign slot_close[slot] = close;
       assign slot_beat_end[slot] = beat_end;
       assign slot_job_end[slot] = job_end;
       assign slot_rescan[slot] = rescan;
@@ -352,6 +367,8 @@ module scan_engine #(
   wire       issue_byte = slot_ready[phase] & ~rule_request & event_room;
   wire       issue_first = issue_byte & ~job_active[phase];
   wire       issue_last = issue_byte & job_end;
+  wire       issue_close = slot_close[phase] & ~rule_request;
+  wire       job_finish = issue_last | issue_close;
 
   assign beat_pop[0] = issue_byte & beat_end & ~phase;
   assign beat_pop[1] = issue_byte & beat_end & phase;
@@ -362,7 +379,7 @@ module scan_engine #(
     if (rst) begin
       fetch_valid <= 1'b0;
     end else begin
-      fetch_valid <= issue_byte | rule_request;
+      fetch_valid <= issue_byte | rule_request | issue_close;
     end
   end
 
@@ -370,7 +387,8 @@ module scan_engine #(
     fetch_slot <= phase;
     fetch_rule_item <= rule_request;
     fetch_first <= issue_first;
-    fetch_last <= issue_last;
+    fetch_last <= job_finish;
+    fetch_close <= issue_close;
     fetch_start <= turn_start[8:0];
     fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
     capture_byte <= turn_byte;
@@ -387,7 +405,7 @@ module scan_engine #(
   assign table_bank_write[3] = tbl_valid & (tbl_sel == 3'd4);
 
   // CLASS MAP ACCESS
-  wire        map_ce = fetch_valid | table_map_write;
+  wire        map_ce = (fetch_valid & ~fetch_close) | table_map_write;
   wire [5:0]  map_lookup = fetch_rule_item ? fetch_byte[5:0] : fetch_byte[7:2];
   wire [5:0]  map_addr = table_map_write ? tbl_row[5:0] : map_lookup;
   wire [20:0] map_rdata;
@@ -424,6 +442,7 @@ module scan_engine #(
     map_rule_item <= fetch_rule_item;
     map_first <= fetch_first;
     map_last <= fetch_last;
+    map_close <= fetch_close;
     map_start <= fetch_start;
     map_column <= fetch_byte[1:0];
     map_rule <= fetch_byte[5:0];
@@ -447,6 +466,7 @@ module scan_engine #(
     class_slot <= map_slot;
     class_first <= map_first;
     class_last <= map_last;
+    class_close <= map_close;
     byte_class <= map_class;
     length_slot <= map_slot;
     length_rule <= map_rule;
@@ -464,7 +484,7 @@ module scan_engine #(
   genvar bank;
   generate
     for (bank = 0; bank < 4; bank = bank + 1) begin : transition_bank
-      wire bank_ce = (class_valid & (address_bank == bank)) | table_bank_write[bank];
+      wire bank_ce = (class_valid & ~class_close & (address_bank == bank)) | table_bank_write[bank];
 
       sram_256x128 memory (
         .clk            (clk),
@@ -499,6 +519,7 @@ module scan_engine #(
     bank_slot <= class_slot;
     bank_first <= class_first;
     bank_last <= class_last;
+    bank_close <= class_close;
     bank_select <= address_bank;
     entry_select <= byte_class[2:0];
   end
@@ -534,6 +555,7 @@ module scan_engine #(
     match_slot <= bank_slot;
     match_first <= bank_first;
     match_last <= bank_last;
+    match_close <= bank_close;
     match_hit <= entry[6];
     match_rule <= entry[5:0];
     match_seq <= bank_first ? bank_job[39:8] : scan_seq[bank_slot];
@@ -548,7 +570,7 @@ module scan_engine #(
       dfa_state[0] <= 9'd0;
       dfa_state[1] <= 9'd0;
     end else begin
-      if (bank_valid) begin
+      if (bank_valid & ~bank_close) begin
         dfa_state[bank_slot] <= entry[15:7];
       end
       if (map_valid & map_first & ~map_rule_item) begin
@@ -559,7 +581,7 @@ module scan_engine #(
 
   always @(posedge clk) begin
     if (bank_valid & bank_last) begin
-      report_state[bank_slot] <= entry[15:7];
+      report_state[bank_slot] <= bank_close ? dfa_state[bank_slot] : entry[15:7];
     end
   end
 
@@ -570,13 +592,14 @@ module scan_engine #(
   wire                match_rescan = match_first ? match_job[40] : job_rescan[match_slot];
   wire [31:0]         match_boundary = match_first ? match_job[72:41] : job_boundary[match_slot];
   wire [31:0]         match_next_seq = match_seq + 32'd1;
-  wire                plain_event = match_valid & match_hit & ~match_rescan;
+  wire                match_byte = match_valid & ~match_close;
+  wire                plain_event = match_byte & match_hit & ~match_rescan;
 
   assign job_pop[0] = match_valid & match_first & ~match_slot;
   assign job_pop[1] = match_valid & match_first & match_slot;
 
   always @(posedge clk) begin
-    if (match_valid) begin
+    if (match_byte) begin
       scan_seq[match_slot] <= match_next_seq;
       job_ctx[match_slot] <= match_ctx;
       job_rescan[match_slot] <= match_rescan;
@@ -585,7 +608,7 @@ module scan_engine #(
     if (match_valid & match_last) begin
       report_ctx[match_slot] <= match_ctx;
       report_rescan[match_slot] <= match_rescan;
-      report_seq[match_slot] <= match_next_seq;
+      report_seq[match_slot] <= match_close ? match_seq : match_next_seq;
     end
   end
 
@@ -593,7 +616,7 @@ module scan_engine #(
     if (rst) begin
       rule_request <= 1'b0;
     end else begin
-      rule_request <= match_valid & match_hit & match_rescan;
+      rule_request <= match_byte & match_hit & match_rescan;
     end
   end
 
@@ -643,7 +666,7 @@ module scan_engine #(
   // Every byte reserves an event entry when it is fetched and returns it once it is known
   // not to match, so the queue cannot overflow with bytes in flight.
   // The fetch decision arrives late, so it only picks between two precomputed counts.
-  wire       release_unmatched = match_valid & ~match_hit;
+  wire       release_unmatched = match_byte & ~match_hit;
   wire [1:0] released = {1'b0, release_unmatched} + {1'b0, event_pop};
   wire [3:0] reserved_kept = event_reserved - {2'd0, released};
   wire [3:0] reserved_issued = reserved_kept + 4'd1;
@@ -689,10 +712,13 @@ module scan_engine #(
         beat_index[phase] <= slot_next_index[4*phase +: 4];
         job_active[phase] <= ~job_end;
       end
+      if (issue_close) begin
+        job_active[phase] <= 1'b0;
+      end
       if (issue_first) begin
         fetch_rescan[phase] <= turn_rescan;
       end
-      if (issue_last) begin
+      if (job_finish) begin
         windows_busy[phase] <= issue_first ? (turn_start[9] | turn_start[10]) : (job_head_write[phase] | job_tail_write[phase]);
         report_reserved[phase] <= 1'b1;
       end
@@ -709,7 +735,7 @@ module scan_engine #(
         report_ready[report_slot] <= 1'b0;
       end
 
-      if (fetch_valid & ~fetch_rule_item) begin
+      if (fetch_valid & ~fetch_rule_item & ~fetch_close) begin
         head_count[fetch_slot] <= fetch_first ? 6'd1 : head_count[fetch_slot] + {5'd0, ~head_count[fetch_slot][5]};
       end
     end
@@ -786,7 +812,10 @@ module scan_engine #(
 
   // IDLE
   wire slots_empty = (&beat_empty) & (&start_empty) & (&job_empty) & ~(|slot_busy);
-  wire slots_quiet = ~job_active[0] & ~job_active[1] & ~report_reserved[0] & ~report_reserved[1];
+
+  // A job still open with all its bytes scanned counts as idle, so that the slice can
+  // quiesce with a segment open.
+  wire slots_quiet = ~report_reserved[0] & ~report_reserved[1];
 
   assign idle = slots_empty & slots_quiet & event_empty;
 

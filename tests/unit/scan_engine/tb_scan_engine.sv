@@ -219,6 +219,7 @@ module tb_scan_engine;
     bit            tail_write;
     int            node;
     int            index;
+    bit            open_ended;  // last beat sent without its last flag
   endclass
 
   class Event;
@@ -339,7 +340,7 @@ module tb_scan_engine;
       beat.count = (length - offset > 16) ? 16 : length - offset;
       for (int i = 0; i < beat.count; i++) beat.data[8*i +: 8] = job.bytes[offset + i];
       beat.first = (offset == 0);
-      beat.last = (offset + 16 >= length);
+      beat.last = (offset + 16 >= length) && !job.open_ended;
       beat.ctx = beat.first ? job.ctx : $urandom_range(255);
       beat.seq = beat.first ? job.seq : $urandom();
       beat.rescan = beat.first ? job.rescan : $urandom_range(1);
@@ -734,6 +735,25 @@ module tb_scan_engine;
       $display("RATE back_to_back_bytes_per_cycle %0.3f", real'(issue_count[1]) / real'(last_issue[1] - first_issue[1] + 2));
     end
 
+    // A job whose last beat never comes is ended by the next first beat of its slot, and
+    // counts as idle until then.
+    begin
+      Job open_job;
+      int waited;
+      open_job = make_job(0, 40, 0);
+      open_job.open_ended = 1;
+      submit(open_job);
+      waited = 0;
+      while (!(idle && beat_queue[0].size() == 0) && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      repeat (20) @(negedge clk);
+      if (!idle || report_queue[0].size() != 1) fail("open job not idle, or reported before its slot's next job");
+      submit(make_job(0, 20, 0));
+      wait_drained(2000);
+    end
+
     // Short jobs, late start messages and every window choice.
     start_delay_percent = 60;
     for (int n = 0; n < 40; n++) submit(make_job(n % 2, 1 + (n * 7) % 45, 0));
@@ -763,7 +783,17 @@ module tb_scan_engine;
     ready_percent = 60;
     event_ready_percent = 50;
     start_delay_percent = 30;
-    for (int n = 0; n < 120; n++) submit(make_job($urandom_range(1), $urandom_range(1, 150), $urandom_range(3) == 0));
+    begin
+      Job mix [120];
+      bit later [2];
+      later = '{0, 0};
+      for (int n = 0; n < 120; n++) mix[n] = make_job($urandom_range(1), $urandom_range(1, 150), $urandom_range(3) == 0);
+      for (int n = 119; n >= 0; n--) begin
+        if (later[mix[n].slot] && $urandom_range(4) == 0) mix[n].open_ended = 1;
+        later[mix[n].slot] = 1;
+      end
+      for (int n = 0; n < 120; n++) submit(mix[n]);
+    end
     wait_drained(200000);
 
     // Reset in mid-traffic, then a job whose beat and start message arrive in the first cycle after it.
