@@ -77,9 +77,11 @@ proc track_y {y height orient direction} {
   return [expr {round(($m4_origin + $steps * $m4_step - $offset) * 1000.0) / 1000.0}]
 }
 
+set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
+
 proc site_x {x direction} {
-  global core_left
-  set step 0.054
+  global core_left site_width
+  set step $site_width
   set steps [expr {($x - $core_left) / $step}]
   set steps [expr {$direction eq "down" ? floor($steps + 1e-6) : ceil($steps - 1e-6)}]
   return [expr {round(($core_left + $steps * $step) * 1000.0) / 1000.0}]
@@ -97,8 +99,8 @@ set bank_width [microns [[[lindex [dict get $transition_banks 0] 0] getMaster] g
 set bank_height [microns [[[lindex [dict get $transition_banks 0] 0] getMaster] getHeight]]
 set pair_width [expr {2.0 * $bank_width + $pin_channel}]
 set spare [expr {$core_right - $core_left - 8.0 * $pair_width - $corridor_width}]
-# Spare width goes to the outer ends only when each end gets rows wide enough for
-# taps; narrower leftovers widen the corridor instead.
+# Spare width goes to the outer ends of the rows when each end gets at least
+# 14 um, where cells can stand; a narrower leftover widens the corridor instead.
 set end_margin [expr {$spare >= 2.0 * 14.0 ? $spare / 2.0 : 0.0}]
 set west_start [expr {$core_left + $end_margin}]
 set east_end [expr {$core_right - $end_margin}]
@@ -191,7 +193,7 @@ foreach inst [concat $nodes $list_heads] {
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus FIRM
+    $inst setPlacementStatus LOCKED
   }
 }
 

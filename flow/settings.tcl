@@ -64,7 +64,7 @@ set stack_width 0.544
 set stack_cut_pitch 0.078              ;# V6 spacing
 set mesh_width 2.0
 set mesh_pitch 10.0                    ;# one VSS and one VDD strap per pitch on M7, M8 and M9
-set mesh_phase 0.0                     ;# VSS straps on die x (and y) = 10k um, VDD halfway, so bumps at 25 + 50i (VDD) and 50i (VSS) land on straps
+set mesh_phase 0.0                     ;# VSS straps at die x and y = 10k um, VDD 5 um on, under the bump grid
 set mesh_cut_pitch 0.114               ;# V8 spacing
 set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
@@ -100,5 +100,4 @@ set corridor_stage_depth 16.0          ;# height of each through-bus stage area 
 set detail_max_displacement 40
 
 # ROUTING LAYERS
-set signal_layers {M2 M7}
-set supply_layers {M8 M9}
+set signal_layers {M2 M7}              ;# supply alone above, on the mesh layers

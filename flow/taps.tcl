@@ -81,7 +81,7 @@ foreach row [$block getRows] {
     incr bare_rows
   }
 }
-puts "taps: $rows rows, $bare_rows with a stretch beyond [expr {$tap_reach}] um of a tap"
+puts "taps: $rows rows, $bare_rows with a stretch beyond $tap_reach um of a tap"
 if {$bare_rows > 0} {
   error "taps: $bare_rows rows have cells beyond tap reach"
 }
