@@ -77,8 +77,10 @@ module mbist_ctrl #(
       address <= 8'd0;
       second_op <= 1'b0;
     end else if (busy & draining) begin
+      // The last compare lands two edges after the last read, or three
+      // when a collar registers its mismatch before the fail flag.
       drain_count <= drain_count + 2'd1;
-      if (drain_count == 2'd2) begin
+      if (drain_count == 2'd3) begin
         busy <= 1'b0;
         done <= 1'b1;
         draining <= 1'b0;
