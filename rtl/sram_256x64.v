@@ -34,11 +34,16 @@ module sram_256x64 (
   );
 
   // READ COMPARATOR
-  reg  [7:0] check_address;
-  wire         mismatch = bist_mode & bist_check & (rdata != {64{bist_expect}});
+  // The compare result is registered before it sets the flags, so that the access time and
+  // the 64-bit compare have a cycle to themselves.
+  reg  [7:0] read_address;
+  reg  [7:0] mismatch_address;
+  reg        mismatch;
 
   always @(posedge clk) begin
-    check_address <= bist_addr;
+    read_address <= bist_addr;
+    mismatch_address <= read_address;
+    mismatch <= bist_mode & bist_check & (rdata != {64{bist_expect}});
   end
 
   always @(posedge clk) begin
@@ -47,7 +52,7 @@ module sram_256x64 (
       bist_fail_addr <= 8'd0;
     end else if (mismatch & ~bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_addr <= check_address;
+      bist_fail_addr <= mismatch_address;
     end
   end
 

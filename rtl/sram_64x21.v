@@ -37,13 +37,18 @@ module sram_64x21 (
   );
 
   // READ COMPARATOR
-  reg  [7:0] check_address;
-  reg        check_in_range;
-  wire       mismatch = bist_mode & bist_check & check_in_range & (rdata != {21{bist_expect}});
+  // The compare result is registered before it sets the flags, so that the access time and
+  // the compare have a cycle to themselves.
+  reg  [7:0] read_address;
+  reg        read_in_range;
+  reg  [7:0] mismatch_address;
+  reg        mismatch;
 
   always @(posedge clk) begin
-    check_address <= bist_addr;
-    check_in_range <= bist_in_range;
+    read_address <= bist_addr;
+    read_in_range <= bist_in_range;
+    mismatch_address <= read_address;
+    mismatch <= bist_mode & bist_check & read_in_range & (rdata != {21{bist_expect}});
   end
 
   always @(posedge clk) begin
@@ -52,7 +57,7 @@ module sram_64x21 (
       bist_fail_addr <= 8'd0;
     end else if (mismatch & ~bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_addr <= check_address;
+      bist_fail_addr <= mismatch_address;
     end
   end
 

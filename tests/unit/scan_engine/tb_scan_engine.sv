@@ -611,6 +611,7 @@ module tb_scan_engine;
     end
     bist_ce = 0;
     bist_check = 0;
+    repeat (2) @(negedge clk);
   endtask
 
   task automatic run_bist();
