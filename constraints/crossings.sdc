@@ -7,7 +7,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_sync
 
 # The ring holds the command word from request to acknowledge, and the core samples it only once the
 # synchronized request is seen, so these paths have a full handshake to settle.
-set ring_held_command [get_cells {ring.cmd_op* ring.cmd_data*}]
+set ring_held_command [get_pins {ring.cmd_op*/CLK ring.cmd_data*/CLK}]
 set_max_delay 709 -ignore_clock_latency -from $ring_held_command -to [get_clocks core_clk]
 set_false_path -hold -from $ring_held_command -to [get_clocks core_clk]
 
@@ -19,7 +19,7 @@ set_false_path -hold -from [get_clocks core_clk] -to $core_to_ring_sync
 
 # Read data is held in the core until the request falls, and the ring takes it on the synchronized
 # acknowledge.
-set core_held_read [get_cells {control.cmd_read_data*}]
+set core_held_read [get_pins {control.cmd_read_data*/CLK}]
 set_max_delay 709 -ignore_clock_latency -from $core_held_read -to [get_clocks ring_clk]
 set_false_path -hold -from $core_held_read -to [get_clocks ring_clk]
 
@@ -35,7 +35,8 @@ set sta_preset_clear_arcs_enabled 1
 
 # The domain resets are synchronous at every register, so their assertion is taken on a clock edge
 # and needs no bound through the synchronizers' clear pins. Their release is timed from the clock.
-set_disable_timing -from RESETN -to QN [get_cells {core_reset.second* ring_reset.second*}]
+set domain_reset_flops [get_cells -of_objects [get_pins {core_reset.second*/RESETN ring_reset.second*/RESETN}]]
+set_disable_timing -from RESETN -to QN $domain_reset_flops
 
 # seg_ready and evt_valid are masked by handshake_reset, whose output clears as soon as core_rst_n
 # falls, so no transfer completes once the pin is low. Each port must fall within one core period.

@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is setup at the slow corner with the func
+constraints. Before layout, WNS is the synthesis tool's estimate of the layout and TNS is summed
+over endpoints with ideal clocks and no repair. Area counts standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first compile, reset assertion timed into every register
+     - 7976c4f
+     - synthesis
+     - -258
+     - not kept
+     - not timed
+     - not routed
+     - not routed
+     - 70,790
+     - synth-first.rst
+   * - first synthesis
+     - 7e43e59
+     - synthesis
+     - -106
+     - -931
+     - not timed
+     - not routed
+     - not routed
+     - 69,446
+     - synth-first.rst
