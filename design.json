@@ -35,8 +35,8 @@
   "bench": {
     "top": "dpi_slice_tb",
     "files": ["tb/dpi_slice_tb.sv"],
-    "inc": ["tb"],
-    "data": [],
+    "inc": [],
+    "data": ["tests/cases/bench_*.hex"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
