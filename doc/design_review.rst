@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S16 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S17 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -174,3 +174,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - Neighbouring macro pairs placed at a rounded site stand 0.02 um apart, and their M4 obstructions form slivers that the router's checker marks as spacing errors (10 markers on M4).
      - Pairs stand at least one halo (1.08 um) apart.
      - floorplan check, sign-off routing check
+   * - S17
+     - high
+     - The first synthesis gives 152,654 cells against 85,000 planned. Scan, the clock tree and repair will bring the netlist near the 170,000-cell ceiling, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells.
+     - The planned size is corrected to the count, and ``ENGINES`` stays 7. Open: inferred clock gates, head-only jobs (S11) and the boundary filter in the engine are expected to save about 40,000 cells together.
+     - first synthesis record, ``make signoff``

@@ -188,43 +188,57 @@ March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,5
 Cells and area
 ~~~~~~~~~~~~~~
 
-The planned cell count is 85,000. It will be corrected from the first synthesis, and ``ENGINES`` stays 7 either way.
+The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,654 cells, 1.8 times that (see the run record of the first synthesis), so the planned size is now 152,654 cells. ``ENGINES`` stays 7.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
+     - planned
+     - first synthesis
      - main contents
-   * - scan engines, 7 x 7,600
-     - 53,200
-     - slot FIFOs (2 x 6 x 140 bits), head and tail capture (2 x 64 bytes), event FIFO, start queues, state path
-   * - BIST controllers and collars
-     - 11,500
-     - 8 controllers, 42 collars with their muxes and comparators (about 330 cells on a 128-bit macro)
-   * - gap tracker
-     - 8,000
-     - pipeline, free list, 32-entry rescan queue, rescan feeder
+   * - scan engines with their collars, 7 copies
+     - 62,800
+     - 98,968
+     - slot FIFOs (2 x 6 x 140 bits), head and tail capture (2 x 64 bytes), event FIFO, start queues, state path, five collars
+   * - gap tracker with its collars and BIST controller
+     - 9,900
+     - 29,473
+     - request sequencer, free list, 32-entry rescan queue, rescan feeder, seven collars
    * - dispatcher and bus stages
      - 6,500
+     - 12,468
      - input registers, open-segment table, credits, feed, start and table bus stages
    * - event merge
      - 1,500
+     - 4,092
      - round robin, boundary filter, output slice, counters
    * - ring node and core control
      - 2,500
+     - 2,418
      - staging word, held command, registers
    * - through bus
      - 1,100
-     - 2 x 544 flops
-   * - clocks, resets, others
+     - 1,632
+     - 2 x 544 flops and their output inverters
+   * - top level, resets and clock mux
      - 700
+     - 3,387
      -
    * - total
      - 85,000
-     -
+     - 152,654
+     - the unit build, which keeps module borders, gives 152,438
 
-At an average of 0.141 um2 per cell, the cells take about 12,000 um2. The macros take 47,131 um2:
+The engines come out 1.5 times and the tracker 2.6 times their estimates. Most of the engines' excess is in the hold multiplexers of the flop FIFOs and capture registers. Every kit flop has an inverted output only, which adds an inverter behind many flops (1,088 in the through bus alone).
+
+The count matters beyond area. Scan insertion, the clock tree and repair will take the netlist near the locked ceiling of 170,000 cells, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells. These reductions are in hand:
+
+* clock gates inferred on the FIFO and capture registers instead of hold multiplexers, about 15,300 to 10,400 cells per engine in the engine's own synthesis
+* head-only boundary jobs (design review, row S11), which drop the tail capture, about 800 cells per engine
+* the boundary filter moved into the engine, which shortens every event FIFO entry from 84 to 47 bits, about 500 cells per engine
+
+The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. The macros take 47,131 um2 by their outlines (the Liberty files give 46,145 um2):
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +264,7 @@ At an average of 0.141 um2 per cell, the cells take about 12,000 um2. The macros
      - 5.51 x 11.2
      - 432
 
-At 63% utilization the core needs (12,000 + 47,131) / 0.63 = 93,860 um2. At 1.45:1 that is 368.9 um wide and 254.4 um high. The outline is fixed at RTL freeze from the synthesized netlist.
+At 63% utilization the core needs (23,301 + 47,131) / 0.63 = 111,800 um2. At 1.45:1 that is 402.6 um wide and 277.7 um high, against 368.9 by 254.4 um for the planned 85,000 cells. The layout derives the outline from the netlist it places, and the outline is fixed at RTL freeze.
 
 Floorplan
 ---------
@@ -262,14 +276,14 @@ Floorplan
    | E0 E0 | E0 E0 | E1 E1 | E1 E1 |C| E2 E2 | E2 E2 | E3 E3 | E3 E3 |   north row, 16 x 256x128
    |---------------------------------|C|-----------------------------|
    | ring  dispatch  E0 E1 datapaths  |C| gap tracker  E2 E3 datapaths |   middle band
-   | scan  E4 E5 datapaths            |C| E6 datapath  event_merge     |   about 86 um high
+   | scan  E4 E5 datapaths            |C| E6 datapath  event_merge     |   about 110 um high
    |---------------------------------|C|-----------------------------|
    | E4 E4 | E4 E4 | E5 E5 | E5 E5 |C| W  W  | W  W  | E6 E6 | E6 E6 |   south row, 16 x 256x128
    +--------------------------------------------------------------+
    west: seg, ring, scan, clocks      south: pbuf_in      east: evt
 
-* Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 254.4 - 2 x 84 = 86.4 um high.
-* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs stand at least one halo (1.08 um) apart, because pairs that nearly abut leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row: 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 368.9 um, leaving 7.4 um.
+* Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 277.7 - 2 x 84 = 109.7 um high.
+* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs stand at least one halo (1.08 um) apart, because pairs that nearly abut leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um, 6 gaps of 1.08 um between pairs and the 30 um corridor take 368.0 um of the 402.6 um, leaving 34.6 um at the outer ends.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
 * An engine owns two adjacent pairs. The pin channels hold no rows, because they are too narrow for a strap of each net and full of macro pin wires. The engine's 8-entry select therefore sits in the band at the mouths of its two channels, with its bank select, state registers and class map beside it. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
