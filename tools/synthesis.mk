@@ -23,7 +23,9 @@ synth-units:
 
 # EQUIVALENCE
 # eqcheck refuses inputs in its working folder and paths through links, so the job runs in the real
-# folder with its inputs one level below.
+# folder with its inputs one level below. The reference keeps the RTL's unknowns (out-of-range reads,
+# FIFO heads while empty, see findings.txt), so they count as don't-care, and both resets are named:
+# without them the first job on the full netlist found no relation between the registers in 20 minutes.
 EQUIV_DIR := $(SYNTH_DIR)/equiv
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -36,7 +38,7 @@ space := $(empty) $(empty)
 equiv: $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo reference model of the RTL
-	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
@@ -47,11 +49,13 @@ equiv: $(SYNTH_NETLIST)
 	  "verilog_design2_top: 'dpi_slice'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
 	  "mode: replace" \
-	  "golden_x: free" \
+	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: [core_clk, ring_clk]" \
 	  "control_rule: off" \
+	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
+	  "reset_cycles: 4" \
 	  "hints: [in/stages]" \
 	  "threads: 4" \
-	  "budget_wall_s: 1200" > $(EQUIV_DIR)/job.yaml
+	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status; }
