@@ -183,7 +183,7 @@ Sweep and BIST
 
 The sweep writes one list head per cycle, 256 cycles and a few more. After a table load the node RAM is trusted, so the tracker also walks the held nodes at about 3 cycles each and reports their open left boundaries. With all 242 general nodes held that is about 256 + 3 x 242 = 982 cycles, within the 1,024 that the interface allows. After a core reset or BIST the nodes are freed without a walk.
 
-March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes 2,560 cycles plus 6 to start and finish, 2,566 in simulation, against the 40,000-cycle limit.
+March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes 2,560 cycles plus 7 to start and finish, 2,567 in simulation, against the 40,000-cycle limit. The last three of these let a collar register its compare before the fail flag is read.
 
 Cells and area
 ~~~~~~~~~~~~~~
