@@ -79,7 +79,7 @@ module scan_engine #(
 
   localparam [2:0] ENGINE_INDEX = ENGINE_ID;
   localparam       BEAT_BITS = 135;
-  localparam       JOB_BITS = 73;
+  localparam       JOB_BITS = 49;
   localparam       START_BITS = 19;
   localparam       EVENT_BITS = 84;
   localparam [3:0] EVENT_DEPTH = 4'd8;
@@ -111,7 +111,7 @@ module scan_engine #(
   reg [31:0] scan_seq [0:1];
   reg [7:0]  job_ctx [0:1];
   reg        job_rescan [0:1];
-  reg [31:0] job_boundary [0:1];
+  reg [7:0]  job_boundary [0:1];  // low byte of the boundary sequence number
   reg [5:0]  head_count [0:1];
   reg [7:0]  report_ctx [0:1];
   reg        report_rescan [0:1];
@@ -198,7 +198,7 @@ module scan_engine #(
 
   wire [3:0]            feed_last_index = feed_count[3:0] - 4'd1;
   wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_last_index, feed_data};
-  wire [JOB_BITS-1:0]   job_word = {feed_boundary, feed_rescan, feed_seq, feed_ctx};
+  wire [JOB_BITS-1:0]   job_word = {feed_boundary[7:0], feed_rescan, feed_seq, feed_ctx};
   wire [START_BITS-1:0] start_word = {start_node, start_tail_write, start_head_write, start_state};
   wire                  feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
   wire                  start_here = start_valid & (start_slot[3:1] == ENGINE_INDEX);
@@ -590,7 +590,7 @@ module scan_engine #(
   wire [JOB_BITS-1:0] match_job = job_heads[match_slot*JOB_BITS +: JOB_BITS];
   wire [7:0]          match_ctx = match_first ? match_job[7:0] : job_ctx[match_slot];
   wire                match_rescan = match_first ? match_job[40] : job_rescan[match_slot];
-  wire [31:0]         match_boundary = match_first ? match_job[72:41] : job_boundary[match_slot];
+  wire [7:0]          match_boundary = match_first ? match_job[48:41] : job_boundary[match_slot];
   wire [31:0]         match_next_seq = match_seq + 32'd1;
   wire                match_byte = match_valid & ~match_close;
   wire                plain_event = match_byte & match_hit & ~match_rescan;
@@ -629,10 +629,22 @@ module scan_engine #(
   // A plain match and a rule-length answer never meet in one cycle. Both come from the slot
   // off its turn, and no other job of that slot is in the pipeline while a boundary job
   // still has rule-length reads to make.
-  wire [EVENT_BITS-1:0] plain_word = {5'd0, match_boundary, 1'b0, match_seq, match_ctx, match_rule};
-  wire [EVENT_BITS-1:0] rescan_word = {length_value, job_boundary[length_slot], 1'b1, length_seq, job_ctx[length_slot], length_rule};
+  //
+  // Only the low byte of a boundary is kept with the job. The full number is rebuilt from
+  // the matching byte's own sequence number, which is exact while the two lie less than
+  // 128 apart, as they do in a boundary job of at most 64 bytes.
   wire                  event_push = plain_event | length_valid;
-  wire [EVENT_BITS-1:0] event_word = length_valid ? rescan_word : plain_word;
+  wire [31:0]           event_seq = length_valid ? length_seq : match_seq;
+  wire [7:0]            event_boundary_low = length_valid ? job_boundary[length_slot] : match_boundary;
+  wire [7:0]            boundary_offset = event_boundary_low - event_seq[7:0];
+  wire                  boundary_above = ~boundary_offset[7] & (event_boundary_low < event_seq[7:0]);
+  wire                  boundary_below = boundary_offset[7] & (event_boundary_low > event_seq[7:0]);
+  wire [23:0]           boundary_high = event_seq[31:8] + {{23{boundary_below}}, boundary_above | boundary_below};
+  wire [31:0]           event_boundary = {boundary_high, event_boundary_low};
+  wire [7:0]            event_ctx = length_valid ? job_ctx[length_slot] : match_ctx;
+  wire [5:0]            event_rule = length_valid ? length_rule : match_rule;
+  wire [4:0]            event_length = length_valid ? length_value : 5'd0;
+  wire [EVENT_BITS-1:0] event_word = {event_length, event_boundary, length_valid, event_seq, event_ctx, event_rule};
   wire [EVENT_BITS-1:0] event_head;
   wire                  event_empty;
   wire                  event_pop = ev_ready & ~event_empty;

@@ -268,10 +268,11 @@ module tb_scan_engine;
       if ($urandom_range(9) == 0) job.bytes.push_back(byte'($urandom_range(255)));
       else job.bytes.push_back(alphabet[$urandom_range(alphabet.len() - 1)]);
     end
-    job.seq = $urandom();
+    // Some jobs wrap the sequence number; boundaries sit at byte 32 or byte 0 of a job.
+    job.seq = ($urandom_range(7) == 0) ? 32'hffff_ffe0 + $urandom_range(63) : $urandom();
     job.ctx = ($urandom_range(127) << 1) | slot;
     job.rescan = rescan;
-    job.boundary = job.seq + 32;
+    job.boundary = job.seq + ($urandom_range(1) ? 32 : 0);
     job.start = rescan ? 0 : random_state();
     job.head_write = $urandom_range(1);
     job.tail_write = $urandom_range(1);
@@ -512,8 +513,9 @@ module tb_scan_engine;
     e = event_queue[s].pop_front();
     if (ev_type !== 2'd0 || ev_rule !== 6'(e.rule) || ev_ctx !== 8'(e.ctx) || ev_seq !== e.seq ||
         ev_rescan !== e.rescan || (e.rescan && (ev_boundary !== e.boundary || ev_rule_len !== 5'(e.length))))
-      fail($sformatf("event rule %0d ctx %0d seq %0h rescan %0d len %0d, expected rule %0d ctx %0d seq %0h rescan %0d len %0d",
-                     ev_rule, ev_ctx, ev_seq, ev_rescan, ev_rule_len, e.rule, e.ctx, e.seq, e.rescan, e.length));
+      fail($sformatf("event rule %0d ctx %0d seq %0h rescan %0d boundary %0h len %0d, expected %0d %0d %0h %0d %0h %0d",
+                     ev_rule, ev_ctx, ev_seq, ev_rescan, ev_boundary, ev_rule_len,
+                     e.rule, e.ctx, e.seq, e.rescan, e.boundary, e.length));
     checked_events++;
   endfunction
 
@@ -769,7 +771,7 @@ module tb_scan_engine;
     event_ready_percent = 0;
     for (int n = 0; n < 4; n++) begin
       Job job;
-      job = make_job(n % 2, 96, n >= 2);
+      job = make_job(n % 2, (n >= 2) ? 64 : 96, n >= 2);
       foreach (job.bytes[i]) if (i % 5 != 4) job.bytes[i] = "a";
       submit(job);
     end
@@ -788,7 +790,12 @@ module tb_scan_engine;
       Job mix [120];
       bit later [2];
       later = '{0, 0};
-      for (int n = 0; n < 120; n++) mix[n] = make_job($urandom_range(1), $urandom_range(1, 150), $urandom_range(3) == 0);
+      // Boundary jobs are at most 64 bytes, as the rescan feeder sends them.
+      for (int n = 0; n < 120; n++) begin
+        bit rescan;
+        rescan = ($urandom_range(3) == 0);
+        mix[n] = make_job($urandom_range(1), rescan ? $urandom_range(1, 64) : $urandom_range(1, 150), rescan);
+      end
       for (int n = 119; n >= 0; n--) begin
         if (later[mix[n].slot] && $urandom_range(4) == 0) mix[n].open_ended = 1;
         later[mix[n].slot] = 1;
@@ -798,7 +805,7 @@ module tb_scan_engine;
     wait_drained(200000);
 
     // Reset in mid-traffic, then a job whose beat and start message arrive in the first cycle after it.
-    for (int n = 0; n < 6; n++) submit(make_job(n % 2, 80, n % 3 == 0));
+    for (int n = 0; n < 6; n++) submit(make_job(n % 2, (n % 3 == 0) ? 64 : 80, n % 3 == 0));
     repeat (150) @(negedge clk);
     apply_reset(3);
     submit(make_job(1, 50, 0));
