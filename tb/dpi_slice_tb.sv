@@ -9,6 +9,7 @@ localparam int WINDOW_CYCLES = 20_000;
 localparam int WINDOW_DELAY = 1_000;       // after the fourteenth first beat
 localparam int BACK_TO_BACK_CYCLES = 8_000;
 localparam int MBIST_LIMIT = 40_000;
+localparam int MARCH_CYCLES = 10 * 256;
 localparam int MACROS = 42;
 localparam int OPEN_LIMIT = 14;
 localparam int ENGINES = 7;
@@ -91,6 +92,9 @@ initial begin
   #1.3;
   forever #2.0 ring_clk = ~ring_clk;
 end
+
+// In test mode the ring domain runs on core_clk, and so do the bench's ring driver and monitor.
+wire ring_side_clk = test_mode ? core_clk : ring_clk;
 
 // DESIGN
 
@@ -193,7 +197,7 @@ always @(posedge core_clk) begin
   end
 end
 
-always @(posedge ring_clk) begin
+always @(posedge ring_side_clk) begin
   if (!ring_rst_n) begin
     ring_reset_edges <= ring_reset_edges + 1;
     ring_up_edges <= 0;
@@ -214,7 +218,7 @@ task automatic core_cycles(input int count);
 endtask
 
 task automatic ring_cycles(input int count);
-  repeat (count) @(posedge ring_clk);
+  repeat (count) @(posedge ring_side_clk);
 endtask
 
 // THROUGH BUS
@@ -289,7 +293,7 @@ always @(posedge core_clk) begin
   core_reset_fell = 1'b0;
 end
 
-always @(posedge ring_clk) begin
+always @(posedge ring_side_clk) begin
   if (ring_reset_acted) begin
     if ($isunknown(ring_out_valid))
       fail("ring_out_valid is unknown after reset");
@@ -612,7 +616,7 @@ int          ring_frames_posted = 0;
 int          ring_frames_back = -1;
 logic [31:0] ring_result [int];
 
-always @(posedge ring_clk) begin
+always @(posedge ring_side_clk) begin
   ring_beat_t  sent;
   bit          ok_now;
   logic [31:0] expected_header;
@@ -679,7 +683,7 @@ endtask
 task automatic ring_wait(input int frame);
   int waited = 0;
   while (ring_frames_back < frame && waited < 4000) begin
-    @(posedge ring_clk);
+    @(posedge ring_side_clk);
     waited++;
   end
   if (ring_frames_back < frame)
@@ -828,11 +832,11 @@ endtask
 // Releases ring_rst_n and returns so that the next frame posted is sampled on the first edge
 // at which the node must serve it.
 task automatic ring_release();
-  @(negedge ring_clk);
+  @(negedge ring_side_clk);
   ring_rst_n = 1'b1;
   repeat (RING_WAKE_EDGES - 2)
-    @(posedge ring_clk);
-  @(negedge ring_clk);
+    @(posedge ring_side_clk);
+  @(negedge ring_side_clk);
 endtask
 
 task automatic power_up();
@@ -1050,7 +1054,7 @@ endtask
 
 task automatic ring_reset_pulse(input int edges, input bit send_during);
   int frame;
-  @(negedge ring_clk);
+  @(negedge ring_side_clk);
   ring_rst_n = 1'b0;
   if (send_during) begin
     // Frames sent into a ring node held in reset must be lost without effect.
@@ -1059,7 +1063,7 @@ task automatic ring_reset_pulse(input int edges, input bit send_during);
   end
   ring_cycles(edges);
   while (ring_queue.size() != 0)
-    @(posedge ring_clk);
+    @(posedge ring_side_clk);
   ring_frames_back = ring_frames_posted - 1;
   wdata_held = '{default: '0};
   ring_release();
@@ -1127,7 +1131,7 @@ task automatic run_resets();
   for (int index = 0; index < half; index++)
     write_table_row(index);
   while (ring_queue.size() != 0)
-    @(posedge ring_clk);
+    @(posedge ring_side_clk);
   ring_cycles(3);
   ring_reset_pulse(4, 1'b0);
   read_identity();
@@ -1374,8 +1378,10 @@ task automatic run_mbist();
   core_read(CORE_MBIST_CYCLES, data);
   $display("FIGURE mbist_cycles %0d", data);
   note($sformatf("BIST done after %0d cycles by MBIST_CYCLES, %0d seen by the bench", data, seen_cycles));
-  if (data == 0 || data >= MBIST_LIMIT)
+  if (data >= MBIST_LIMIT)
     fail($sformatf("MBIST_CYCLES is %0d, the session must end within %0d cycles", data, MBIST_LIMIT));
+  if (data < MARCH_CYCLES)
+    fail($sformatf("MBIST_CYCLES is %0d, below the %0d accesses of March C- over 256 words", data, MARCH_CYCLES));
   if (data > seen_cycles)
     fail($sformatf("MBIST_CYCLES %0d exceeds the %0d cycles the bench waited", data, seen_cycles));
 
@@ -1399,6 +1405,20 @@ task automatic run_mbist();
   wait_events(10_000, "traffic after BIST");
   settle_events(1_000, "mbist");
   check_idle_counters("mbist");
+
+  // Test mode clocks the ring from core_clk
+  @(negedge core_clk);
+  test_mode = 1'b1;
+  ring_cycles(8);
+  read_identity();
+  core_read(CORE_LIMITS, data);
+  if (data !== {8'(RESERVED_NODES), 8'(RESCAN_QUEUE), 8'(ENGINES), 8'(OPEN_LIMIT)})
+    fail($sformatf("LIMITS read in test mode gives %h", data));
+  ring_cycles(8);
+  @(negedge core_clk);
+  test_mode = 1'b0;
+  ring_cycles(8);
+  read_identity();
 endtask
 
 // RUN SELECTION
