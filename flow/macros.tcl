@@ -89,6 +89,7 @@ proc site_x {x direction} {
 
 proc place_at {inst x y orient} {
   global macro_halo
+  set x [expr {round($x * 1000.0) / 1000.0}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   set halo [dbu $macro_halo]
   odb::dbBox_create $inst $halo $halo $halo $halo
@@ -115,8 +116,9 @@ proc row_y {bottom orient} {
   return [track_y $bottom $bank_height $orient [expr {$orient in {MX R180} ? "up" : "down"}]]
 }
 
-# The west half is laid from the west end and the east half from the east end, so
-# snapping to the site grid never closes a gap between two macros.
+# The west half is laid from the west end and the east half from the east end.
+# Pairs abut back to back, since a sliver between two macros' obstructions
+# would break the M4 spacing rule.
 proc place_row {groups bottom orients} {
   global west_start east_end bank_width pin_channel
   set pairs {}
@@ -124,23 +126,21 @@ proc place_row {groups bottom orients} {
     lappend pairs [lrange $banks 0 1] [lrange $banks 2 3]
   }
   lassign $orients west_orient east_orient
-  set cursor $west_start
+  set x [site_x $west_start up]
   foreach pair [lrange $pairs 0 3] {
     lassign $pair first second
-    set x [site_x $cursor up]
     place_at $first $x [row_y $bottom $west_orient] $west_orient
-    set x [site_x [expr {$x + $bank_width + $pin_channel}] up]
+    set x [expr {$x + $bank_width + $pin_channel}]
     place_at $second $x [row_y $bottom $east_orient] $east_orient
-    set cursor [expr {$x + $bank_width}]
+    set x [expr {$x + $bank_width}]
   }
-  set cursor $east_end
+  set x [site_x $east_end down]
   foreach pair [lreverse [lrange $pairs 4 7]] {
     lassign $pair first second
-    set x [site_x [expr {$cursor - $bank_width}] down]
+    set x [expr {$x - $bank_width}]
     place_at $second $x [row_y $bottom $east_orient] $east_orient
-    set x [site_x [expr {$x - $pin_channel - $bank_width}] down]
+    set x [expr {$x - $pin_channel - $bank_width}]
     place_at $first $x [row_y $bottom $west_orient] $west_orient
-    set cursor $x
   }
 }
 

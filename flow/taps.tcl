@@ -3,57 +3,11 @@ source [file join [file dirname [info script]] open.tcl]
 open_stage 3_pins
 set block [ord::get_db_block]
 
-# PIN CHANNELS
-# The channel between the pin edges of a pair is left to the macro pins' wires
-# and gets no rows. Rows there would be too short for a strap of each supply net
-# to cross them, so their rails could not reach the mesh.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $transition_master} {
-    lappend macros [$inst getBBox]
-  }
-}
-set channels {}
-foreach left $macros {
-  foreach right $macros {
-    set gap [expr {[microns [$right xMin]] - [microns [$left xMax]]}]
-    if {[$left yMin] == [$right yMin] && $gap > 0.5 && $gap < 2.0 * $pin_channel} {
-      set halo [dbu $macro_halo]
-      lappend channels [list [$left xMax] [expr {[$left yMin] - $halo}] [$right xMin] [expr {[$left yMax] + $halo}]]
-      create_blockage -region [list [microns [$left xMax]] [microns [$left yMin]] [microns [$right xMin]] [microns [$left yMax]]]
-    }
-  }
-}
-
 # ROWS AND TAPS
 # The tap master also serves as end cap, so every row piece beside a macro starts
-# and ends on a tap however short it is.
+# and ends on a tap however short it is, the pin channels' rows included.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-proc in_channel {box} {
-  foreach channel $::channels {
-    lassign $channel x1 y1 x2 y2
-    if {[$box xMin] >= $x1 && [$box xMax] <= $x2 && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set dropped_rows 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $tap_master && [in_channel [$inst getBBox]]} {
-    odb::dbInst_destroy $inst
-  }
-}
-foreach row [$block getRows] {
-  if {[in_channel [$row getBBox]]} {
-    odb::dbRow_destroy $row
-    incr dropped_rows
-  }
-}
-puts "taps: [llength $channels] pin channels closed to cells, $dropped_rows row pieces removed"
 
 # TAP REACH
 set taps_by_row [dict create]
