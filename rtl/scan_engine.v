@@ -83,6 +83,7 @@ module scan_engine #(
   localparam       START_BITS = 19;
   localparam       EVENT_BITS = 84;
   localparam [3:0] EVENT_DEPTH = 4'd8;
+  localparam [255:0] ODD_BYTES = {16{16'hff00}};
 
   // TURN
   // The slots alternate on a free-running phase, whether or not a slot has work.
@@ -211,7 +212,7 @@ module scan_engine #(
       wire [5:0]  head_target = fetch_first ? 6'd0 : head_count[slot];
       wire        tail_clock;
       wire [255:0] head;
-      reg  [255:0] tail;
+      reg  [255:0] tail;              // odd bytes inverted
       wire [BEAT_BITS-1:0] beat_head = beat_heads[slot*BEAT_BITS +: BEAT_BITS];
 
       fifo_sync #(
@@ -268,6 +269,9 @@ module scan_engine #(
       // Bytes outside a short job keep what the previous job left there. Nothing reads them,
       // because a boundary job uses a tail only after at least 31 bytes and a piece is never
       // shorter than 64.
+      //
+      // Odd bytes are held inverted. The kit's flops have only an inverted output, so each
+      // stage of the tail shift then takes its neighbour's output with no inverter between.
       clock_gate tail_gate (
         .clk         (clk),
         .enable      (capture),
@@ -276,7 +280,7 @@ module scan_engine #(
       );
 
       always @(posedge tail_clock) begin
-        tail <= {capture_byte, tail[255:8]};
+        tail <= {capture_byte, tail[255:8] ^ ODD_BYTES[255:8]} ^ ODD_BYTES;
       end
 
       genvar position;
@@ -292,14 +296,14 @@ module scan_engine #(
         );
 
         always @(posedge byte_clock) begin
-          stored <= capture_byte;
+          stored <= capture_byte ^ ODD_BYTES[8*position +: 8];
         end
 
         assign head[8*position +: 8] = stored;
       end
 
-      assign head_windows[256*slot +: 256] = head;
-      assign tail_windows[256*slot +: 256] = tail;
+      assign head_windows[256*slot +: 256] = head ^ ODD_BYTES;
+      assign tail_windows[256*slot +: 256] = tail ^ ODD_BYTES;
 
       // FETCH READINESS
       // Each slot works out its next fetch during the other slot's turn, when its own beat

@@ -34,6 +34,7 @@ module sram_256x32 (
   );
 
   // READ COMPARATOR
+  // The word is compared against a replicated bit, so one AND and one OR reduction do it.
   // The compare result is registered before it sets the flags, so that the access time and
   // the 32-bit compare have a cycle to themselves.
   reg  [7:0] read_address;
@@ -43,7 +44,7 @@ module sram_256x32 (
   always @(posedge clk) begin
     read_address <= bist_addr;
     mismatch_address <= read_address;
-    mismatch <= bist_mode & bist_check & (rdata != {32{bist_expect}});
+    mismatch <= bist_mode & bist_check & (bist_expect ? ~(&rdata) : (|rdata));
   end
 
   always @(posedge clk) begin

@@ -37,6 +37,7 @@ module sram_64x21 (
   );
 
   // READ COMPARATOR
+  // The word is compared against a replicated bit, so one AND and one OR reduction do it.
   // The compare result is registered before it sets the flags, so that the access time and
   // the compare have a cycle to themselves.
   reg  [7:0] read_address;
@@ -48,7 +49,7 @@ module sram_64x21 (
     read_address <= bist_addr;
     read_in_range <= bist_in_range;
     mismatch_address <= read_address;
-    mismatch <= bist_mode & bist_check & read_in_range & (rdata != {21{bist_expect}});
+    mismatch <= bist_mode & bist_check & read_in_range & (bist_expect ? ~(&rdata) : (|rdata));
   end
 
   always @(posedge clk) begin

@@ -585,8 +585,8 @@ module tb_scan_engine;
   endfunction
 
   // BIST COLLARS
-  // Solid zeros and ones through the BIST side of every mux, with two stuck bits put into the
-  // models between the write and the read of ones.
+  // Solid zeros and ones through the BIST side of every mux, with stuck bits put into the
+  // models between the writes and the reads.
   task automatic bist_pass(bit value, bit inject);
     @(negedge clk);
     bist_clear = 0;
@@ -598,10 +598,14 @@ module tb_scan_engine;
       bist_check = 0;
       @(negedge clk);
     end
-    if (inject) begin
+    if (inject && value) begin
       dut.transition_bank[2].memory.memory.words[77][93] = 1'b0;
       dut.transition_bank[2].memory.memory.words[200][5] = 1'b0;
       dut.class_map.memory.words[63][20] = 1'b0;
+    end
+    if (inject && !value) begin
+      dut.transition_bank[0].memory.memory.words[5][17] = 1'b1;
+      dut.class_map.memory.words[10][3] = 1'b1;
     end
     for (int a = 0; a <= 256; a++) begin
       bist_ce = (a < 256);
@@ -632,6 +636,13 @@ module tb_scan_engine;
     bist_clear = 1;
     @(negedge clk);
     if (bist_fail !== 5'b00000) fail("BIST clear left a flag set");
+    bist_pass(0, 1);
+    if (bist_fail !== 5'b10001 || bist_fail_addr[7:0] !== 8'd5 || bist_fail_addr[39:32] !== 8'd10)
+      fail($sformatf("BIST flags %b, addresses %h, expected 10001 with bank 0 at 5 and the class map at 10",
+                     bist_fail, bist_fail_addr));
+    @(negedge clk);
+    bist_clear = 1;
+    @(negedge clk);
     bist_mode = 0;
     $display("CHECKED BIST collars of five macros");
   endtask
