@@ -94,10 +94,10 @@ module gap_tracker #(
   localparam LH_VALID = 0;
   localparam LH_PENDING = 1;
   localparam LH_LAST = 2;
-  localparam LH_STATE = 7;
-  localparam LH_FIRST_VALID = 16;
-  localparam LH_FIRST = 17;
-  localparam LH_CLOSING = 25;
+  localparam LH_STATE = 8;
+  localparam LH_FIRST_VALID = 17;
+  localparam LH_FIRST = 18;
+  localparam LH_CLOSING = 26;
 
   // Node word fields
   localparam ND_START = 0;
@@ -111,7 +111,7 @@ module gap_tracker #(
   localparam ND_LEFT_READY = 92;
   localparam ND_LEFT_STATE = 93;
   localparam ND_JOB = 102;
-  localparam ND_FRONTIER = 107;
+  localparam ND_FRONTIER = 108;
 
   // FSM states
   localparam S_IDLE = 5'd0;
@@ -153,22 +153,27 @@ module gap_tracker #(
   genvar e;
   integer i;
 
+  // Jobs are numbered two to a slot, in the order the slot is given them.
+  function [5:0] job_number(input [3:0] slot, input entry);
+    job_number = {1'b0, slot, entry};
+  endfunction
+
   // ANNOUNCEMENT QUEUE
-  wire [62:0] announce_word;
+  wire [63:0] announce_word;
   wire        announce_empty;
   wire [2:0]  announce_count;
   wire        announce_full;
   wire        announce_pop;
 
   fifo_sync #(
-    .WIDTH      (63),
+    .WIDTH      (64),
     .DEPTH      (4),
     .COUNT_BITS (3)
   ) announce_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (job_valid),
-    .push_data ({job_slot, job_entry, job_ctx, job_kind, job_seq, job_len}),
+    .push_data ({job_number(job_slot, job_entry), job_ctx, job_kind, job_seq, job_len}),
     .pop       (announce_pop),
     .head_data (announce_word),
     .empty     (announce_empty),
@@ -182,7 +187,7 @@ module gap_tracker #(
   wire [31:0] head_seq = announce_word[47:16];
   wire [1:0]  head_kind = announce_word[49:48];
   wire [7:0]  head_ctx = announce_word[57:50];
-  wire [4:0]  head_job = announce_word[62:58];
+  wire [5:0]  head_job = announce_word[63:58];
 
   // MEMORIES
   reg          head_ce;
@@ -368,9 +373,6 @@ module gap_tracker #(
   reg          alloc_general;
   wire [7:0]   general_node;
   wire         general_ok;
-  wire         alloc_reserved;
-  wire [7:0]   reserved_node;
-  wire         reserved_ok;
   reg          fsm_free_valid;
   reg  [7:0]   fsm_free_node;
   wire         drain;
@@ -387,23 +389,25 @@ module gap_tracker #(
     .alloc_general  (alloc_general),
     .general_node   (general_node),
     .general_ok     (general_ok),
-    .alloc_reserved (alloc_reserved),
-    .reserved_node  (reserved_node),
-    .reserved_ok    (reserved_ok),
     .free_valid     (fsm_free_valid),
     .free_node      (fsm_free_node),
     .drain          (drain),
-    .drain_map      (retired),
-    .drain_count    (retired_count),
+    .drain_map      (batch),
+    .drain_count    (batch_count),
     .probe_node     (probe_node),
     .probe_used     (probe_used),
     .general_used   (nodes_used)
   );
 
-  // Nodes taken out of their lists wait here until the rescan queue is
-  // empty, since a queued job may still read their windows.
-  reg [255:0] retired;
+  // Nodes taken out of their lists wait, since a queued job may still read
+  // their windows. They are moved over in batches: a batch goes back once
+  // every job that was queued when it was closed has read its windows.
+  reg [241:0] retired;
   reg [8:0]   retired_count;
+  reg [241:0] batch;
+  reg [8:0]   batch_count;
+  reg         batch_waiting;
+  reg [5:0]   batch_ahead;  // jobs queued before the batch closed, still to be read
   reg         retire_valid;
   reg [7:0]   retire_node;
 
@@ -476,15 +480,12 @@ module gap_tracker #(
   reg [JOBS-1:0] rec_stale;
   reg [JOBS-1:0] rec_rescan;
   reg [JOBS-1:0] rec_node_valid;
-  reg [JOBS-1:0] rec_tail_valid;
-  reg [JOBS-1:0] rec_long;
   reg [7:0]  rec_ctx [0:JOBS-1];
   reg [1:0]  rec_kind [0:JOBS-1];
   reg [31:0] rec_seq [0:JOBS-1];
   reg [8:0]  rec_state [0:JOBS-1];
-  reg [4:0]  rec_prev [0:JOBS-1];
+  reg [5:0]  rec_prev [0:JOBS-1];
   reg [7:0]  rec_node [0:JOBS-1];
-  reg [7:0]  rec_tail [0:JOBS-1];
 
   // FSM REGISTERS
   reg [4:0]   state;
@@ -494,20 +495,16 @@ module gap_tracker #(
   reg [7:0]   sweep_index;
   reg         prefer_end;
   reg [7:0]   op_ctx;
-  reg [4:0]   op_job;
+  reg [5:0]   op_job;
   reg [1:0]   op_kind;
   reg [31:0]  op_seq;
   reg [15:0]  op_len;
   reg [8:0]   op_state;
   reg [31:0]  op_end;
-  reg         op_tail_valid;
-  reg         op_tail_used;
-  reg [7:0]   op_tail;
-  reg         op_long;
   reg [7:0]   op_node;
   reg [1:0]   op_need;
   reg [1:0]   op_queued;
-  reg [4:0]   producer;
+  reg [5:0]   producer;
   reg [31:0]  lh;
   reg [127:0] cur;
   reg [7:0]   cur_index;
@@ -537,18 +534,18 @@ module gap_tracker #(
   reg  [JOBS-1:0] waiter_hit;
   reg  [JOBS-1:0] holder_hit;
   reg  [JOBS-1:0] restart_hit;
-  reg  [4:0]  waiter_job;
+  reg  [5:0]  waiter_job;
 
   always @(*) begin
     search_ctx = (state == S_IDLE) ? head_ctx : op_ctx;
-    waiter_job = 5'd0;
+    waiter_job = 6'd0;
     for (i = 0; i < JOBS; i = i + 1) begin
       ctx_others[i] = rec_valid[i] & ~rec_rescan[i] & (rec_ctx[i] == search_ctx);
       waiter_hit[i] = rec_valid[i] & rec_waiting[i] & (rec_prev[i] == producer);
       holder_hit[i] = rec_valid[i] & rec_node_valid[i] & (rec_node[i] == cur_index);
       restart_hit[i] = rec_valid[i] & rec_waiting[i] & (rec_ctx[i] == op_ctx);
       if (waiter_hit[i]) begin
-        waiter_job = waiter_job | i[4:0];
+        waiter_job = waiter_job | i[5:0];
       end
     end
   end
@@ -559,7 +556,7 @@ module gap_tracker #(
   // (producer, cur_index, op_ctx) settle at least a cycle before the states
   // that use them, and only the sequencer changes the fields they look at.
   reg        any_waiter;
-  reg [4:0]  waiter_job_q;
+  reg [5:0]  waiter_job_q;
   reg [JOBS-1:0] holder_q;
   reg [JOBS-1:0] restart_q;
 
@@ -641,13 +638,13 @@ module gap_tracker #(
 
   // Jobs of one slot end in the order they were given.
   reg  [15:0]      end_entry;
-  wire [4:0]       end_job = {granted_slot, end_entry[granted_slot]};
+  wire [5:0]       end_job = job_number(granted_slot, end_entry[granted_slot]);
 
   // END REPORT HOLD
   // An end report is taken into a register at once, so end_ready never waits
   // on the sequencer. Its job record is copied and cleared in the next cycle,
   // well before the dispatcher can give the same job name again.
-  reg [4:0]  hold_job;
+  reg [5:0]  hold_job;
   reg [7:0]  hold_ctx;
   reg [8:0]  hold_state;
   reg [31:0] hold_seq;
@@ -655,9 +652,6 @@ module gap_tracker #(
   reg [1:0]  hold_kind;
   reg [7:0]  hold_node;
   reg        hold_node_valid;
-  reg [7:0]  hold_tail;
-  reg        hold_tail_valid;
-  reg        hold_long;
   reg        hold_stale;
   wire       hold_quick = hold_stale | ((hold_kind == KIND_PIECE) & ~hold_node_valid);
 
@@ -671,13 +665,22 @@ module gap_tracker #(
   wire        cur_left_open = cur[ND_LEFT_OPEN];
   wire        cur_left_ready = cur[ND_LEFT_READY];
   wire [8:0]  cur_left_state = cur[ND_LEFT_STATE +: 9];
-  wire [4:0]  cur_job = cur[ND_JOB +: 5];
+  wire [5:0]  cur_job = cur[ND_JOB +: 6];
   wire [31:0] prev_end = prev[ND_END +: 32];
   wire [31:0] piece_end = op_seq + {16'd0, op_len};
   wire [31:0] order_offset = cur_start - op_seq;
   wire        cur_before = order_offset[31];  // wrapping compare
 
   wire        event_room = ~event_full;
+
+  // Every segment job holds one rescan-queue place from its dispatch to its
+  // end report. A second job pushed at one end report takes a spare place if
+  // the queue has one. Otherwise a right neighbour's boundary waits for the
+  // in-order data, and a boundary that the in-order data passes is reported.
+  wire        push_room = (op_queued == 2'd0) | ~queue_full;
+  wire        advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
+  wire        advance_block = advance_pass & cur_left_open & ~push_room & ~event_room;
+  wire        advance_step = advance_pass & ~advance_block;
 
   // FEEDER STATE
   reg         feed_loaded;
@@ -726,16 +729,12 @@ module gap_tracker #(
       hold_kind <= rec_kind[hold_job];
       hold_node <= rec_node[hold_job];
       hold_node_valid <= rec_node_valid[hold_job] & ~sweep_records;
-      hold_tail <= rec_tail[hold_job];
-      hold_tail_valid <= rec_tail_valid[hold_job] & ~sweep_records;
-      hold_long <= rec_long[hold_job];
       hold_stale <= rec_stale[hold_job] | sweep_records
                     | (release_marks_hold & rec_node_valid[hold_job] & (rec_node[hold_job] == cur_index));
     end else begin
       if (sweep_records) begin
         hold_stale <= 1'b1;
         hold_node_valid <= 1'b0;
-        hold_tail_valid <= 1'b0;
       end
       if (release_marks_hold & hold_valid & hold_node_valid & (hold_node == cur_index)) begin
         hold_stale <= 1'b1;
@@ -776,18 +775,14 @@ module gap_tracker #(
             op_end <= hold_seq;
             op_kind <= hold_kind;
             op_node <= hold_node;
-            op_tail <= hold_tail;
-            op_tail_valid <= hold_tail_valid;
-            op_tail_used <= 1'b0;
-            op_long <= hold_long;
-            op_need <= hold_rescan ? 2'd0 : ((hold_kind == KIND_PIECE) ? 2'd2 : 2'd1);
+            op_need <= hold_rescan ? 2'd0 : 2'd1;
             op_queued <= 2'd0;
             producer <= hold_job;
             if (hold_rescan) begin
               state <= S_IDLE;
             end else if (hold_quick) begin
               release_pulse <= 1'b1;
-              release_amount <= (hold_kind == KIND_PIECE) ? 2'd2 : 2'd1;
+              release_amount <= 2'd1;
               state <= S_IDLE;
             end else begin
               state <= S_END_WAIT;
@@ -918,7 +913,9 @@ module gap_tracker #(
           cur_valid <= 1'b1;
           if (cur_start == prev_end) begin
             if (cur_scanned & cur_left_open) begin
-              op_queued <= op_queued + 1'b1;
+              if (push_room) begin
+                op_queued <= op_queued + 1'b1;
+              end
               right_dirty <= 1'b1;
             end else if (~cur_scanned & cur_left_open & ~cur_left_ready) begin
               right_dirty <= 1'b1;
@@ -974,12 +971,11 @@ module gap_tracker #(
         S_ADVANCE_CHECK: begin
           if (cur_start != frontier) begin
             state <= S_ADVANCE_DONE;
+          end else if (advance_block) begin
+            state <= S_ADVANCE_CHECK;
           end else if (cur_scanned) begin
-            if (cur_left_open) begin
+            if (cur_left_open & push_room) begin
               op_queued <= op_queued + 1'b1;
-              if (first_step & op_tail_valid & op_long) begin
-                op_tail_used <= 1'b1;
-              end
             end
             frontier <= cur_end;
             frontier_state <= cur_end_state;
@@ -1100,7 +1096,7 @@ module gap_tracker #(
       S_ANN_DECIDE: begin
         if ((op_kind != KIND_OPEN) & (op_kind != KIND_PIECE) & lh[LH_VALID]) begin
           lh[LH_PENDING] <= 1'b1;
-          lh[LH_LAST +: 5] <= op_job;
+          lh[LH_LAST +: 6] <= op_job;
         end
       end
 
@@ -1127,8 +1123,11 @@ module gap_tracker #(
 
       S_RIGHT_DECIDE: begin
         if (cur_start == prev_end) begin
-          if (cur_scanned & cur_left_open) begin
+          if (cur_scanned & cur_left_open & push_room) begin
             cur[ND_LEFT_OPEN] <= 1'b0;
+          end else if (cur_scanned & cur_left_open) begin
+            cur[ND_LEFT_READY] <= 1'b1;
+            cur[ND_LEFT_STATE +: 9] <= op_state;
           end else if (~cur_scanned & cur_left_open & ~cur_left_ready) begin
             cur[ND_LEFT_READY] <= 1'b1;
             cur[ND_LEFT_STATE +: 9] <= op_state;
@@ -1144,7 +1143,7 @@ module gap_tracker #(
       end
 
       S_ADVANCE_CHECK: begin
-        if ((cur_start == frontier) & cur_scanned) begin
+        if (advance_step) begin
           lh[LH_FIRST_VALID] <= cur_next_valid;
           lh[LH_FIRST +: 8] <= cur_next;
         end else if ((cur_start == frontier) & ~cur_scanned) begin
@@ -1155,7 +1154,7 @@ module gap_tracker #(
           cur[ND_FRONTIER] <= 1'b1;
           lh[LH_PENDING] <= 1'b1;
           if (~any_waiter) begin
-            lh[LH_LAST +: 5] <= cur_job;
+            lh[LH_LAST +: 6] <= cur_job;
           end
         end
       end
@@ -1186,7 +1185,7 @@ module gap_tracker #(
   end
 
   // MEMORY PORTS
-  wire [31:0] open_word = 32'd0 | (32'd1 << LH_VALID) | (32'd1 << LH_PENDING) | ({27'd0, op_job} << LH_LAST);
+  wire [31:0] open_word = 32'd0 | (32'd1 << LH_VALID) | (32'd1 << LH_PENDING) | ({26'd0, op_job} << LH_LAST);
 
   always @(*) begin
     head_ce = 1'b0;
@@ -1212,7 +1211,7 @@ module gap_tracker #(
           head_we = 1'b1;
           head_wdata = lh;
           head_wdata[LH_PENDING] = 1'b1;
-          head_wdata[LH_LAST +: 5] = op_job;
+          head_wdata[LH_LAST +: 6] = op_job;
         end
         if ((op_kind == KIND_PIECE) & lh[LH_VALID] & general_ok & lh[LH_FIRST_VALID]) begin
           node_ce = 1'b1;
@@ -1245,7 +1244,7 @@ module gap_tracker #(
         node_wdata[ND_LEFT_OPEN] = 1'b1;
         node_wdata[ND_LEFT_READY] = prev_valid & prev[ND_SCANNED] & (prev_end == op_seq);
         node_wdata[ND_LEFT_STATE +: 9] = prev[ND_END_STATE +: 9];
-        node_wdata[ND_JOB +: 5] = op_job;
+        node_wdata[ND_JOB +: 6] = op_job;
         if (~prev_valid) begin
           head_ce = 1'b1;
           head_we = 1'b1;
@@ -1335,7 +1334,6 @@ module gap_tracker #(
 
   // ALLOCATION, FREEING AND EVENTS
   wire release_check_go = (state == S_RELEASE_CHECK) & (~cur_left_open | event_room);
-  wire advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
 
 
   always @(*) begin
@@ -1345,7 +1343,7 @@ module gap_tracker #(
     // retiring a node out of its list
     retire_valid = 1'b0;
     retire_node = cur_index;
-    if (advance_pass) begin
+    if (advance_step) begin
       retire_valid = 1'b1;
     end
     if ((state == S_PIECE_WRITE) & frontier_here) begin
@@ -1356,17 +1354,9 @@ module gap_tracker #(
       retire_valid = 1'b1;
     end
 
-    // nodes given back at once
-    fsm_free_valid = 1'b0;
-    fsm_free_node = op_tail;
-    if ((state == S_IDLE) & take_end & ~hold_rescan & hold_stale) begin
-      fsm_free_valid = hold_node_valid | hold_tail_valid;
-      fsm_free_node = hold_node_valid ? hold_node : hold_tail;
-    end
-    if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
-      fsm_free_valid = 1'b1;
-      fsm_free_node = op_tail;
-    end
+    // a released piece's node comes back at its end report
+    fsm_free_valid = (state == S_IDLE) & take_end & ~hold_rescan & hold_stale & hold_node_valid;
+    fsm_free_node = hold_node;
 
     // events
     fsm_event = 1'b0;
@@ -1383,35 +1373,51 @@ module gap_tracker #(
     if (release_check_go & cur_left_open) begin
       fsm_event = 1'b1;
     end
+    if (advance_step & cur_left_open & ~push_room) begin
+      fsm_event = 1'b1;
+    end
     if ((state == S_SWEEP_CHECK) & cur_left_open & event_room) begin
       fsm_event = 1'b1;
       fsm_event_ctx = cur[ND_CTX +: 8];
     end
   end
 
-  // A reserved tail taken into a full-window job is retired at once, so the
-  // job's window read frees it.
-  wire tail_into_queue = advance_pass & cur_left_open & first_step & op_tail_valid & op_long;
 
-  // The retired nodes go back together once no job is queued or being read,
-  // and no node is retired or queued in that cycle.
-  assign drain = queue_empty & ~feed_reading & ~queue_push & ~retire_valid & ~tail_into_queue & (retired_count != 9'd0 | (|retired[255:242]));
+  // A job names only nodes that are still in a list when it is pushed, so
+  // the jobs queued when a batch closes are the only ones that can name it.
   assign queue_pop = feed_start;
+  assign drain = batch_waiting & (batch_ahead == 6'd0) & ~feed_reading;
+  wire   batch_close = ~batch_waiting & (retired_count != 9'd0) & ~retire_valid;
 
   always @(posedge clk) begin
-    if (rst | sweep_clear | drain) begin
-      retired <= 256'd0;
+    if (rst | sweep_clear) begin
+      retired <= 242'd0;
       retired_count <= 9'd0;
+      batch_waiting <= 1'b0;
+      batch_ahead <= 6'd0;
     end else begin
-      if (retire_valid) begin
+      if (batch_close) begin
+        retired <= 242'd0;
+        retired_count <= 9'd0;
+        batch_waiting <= 1'b1;
+        batch_ahead <= queue_count - {5'd0, queue_pop};
+      end else if (retire_valid) begin
         retired[retire_node] <= 1'b1;
-        if (retire_node < 8'd242) begin
-          retired_count <= retired_count + 1'b1;
-        end
+        retired_count <= retired_count + 1'b1;
       end
-      if (tail_into_queue) begin
-        retired[op_tail] <= 1'b1;
+      if (drain) begin
+        batch_waiting <= 1'b0;
       end
+      if (batch_waiting & queue_pop & (batch_ahead != 6'd0)) begin
+        batch_ahead <= batch_ahead - 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (batch_close) begin
+      batch <= retired;
+      batch_count <= retired_count;
     end
   end
 
@@ -1423,17 +1429,13 @@ module gap_tracker #(
       queue_push = 1'b1;
       queue_word = {cur_left_state, 1'b0, 8'd0, op_node};
     end
-    if ((state == S_RIGHT_DECIDE) & (cur_start == prev_end) & cur_scanned & cur_left_open) begin
+    if ((state == S_RIGHT_DECIDE) & (cur_start == prev_end) & cur_scanned & cur_left_open & push_room) begin
       queue_push = 1'b1;
       queue_word = {9'd0, 1'b1, prev_index, cur_index};
     end
-    if (advance_pass & cur_left_open) begin
+    if (advance_step & cur_left_open & push_room) begin
       queue_push = 1'b1;
-      if (first_step & op_tail_valid & op_long) begin
-        queue_word = {9'd0, 1'b1, op_tail, cur_index};
-      end else begin
-        queue_word = {frontier_state, 1'b0, 8'd0, cur_index};
-      end
+      queue_word = {frontier_state, 1'b0, 8'd0, cur_index};
     end
   end
 
@@ -1468,8 +1470,8 @@ module gap_tracker #(
     start_choice = 4'd0;
     start_any = 1'b0;
     for (i = SLOTS - 1; i >= 0; i = i - 1) begin
-      start_candidate[i] = rec_valid[{i[3:0], start_entry[i]}] & rec_ready[{i[3:0], start_entry[i]}]
-                           & ~rec_sent[{i[3:0], start_entry[i]}];
+      start_candidate[i] = rec_valid[job_number(i[3:0], start_entry[i])] & rec_ready[job_number(i[3:0], start_entry[i])]
+                           & ~rec_sent[job_number(i[3:0], start_entry[i])];
       if (start_candidate[i]) begin
         start_choice = i[3:0];
         start_any = 1'b1;
@@ -1479,16 +1481,15 @@ module gap_tracker #(
 
   // The picked job's fields are taken at the pick, since a ready record
   // does not change before its start is sent.
-  wire [4:0] choice_job = {start_choice, start_entry[start_choice]};
+  wire [5:0] choice_job = job_number(start_choice, start_entry[start_choice]);
   reg        start_reports;
   reg        start_is_piece;
-  reg        start_wants_tail;
   reg [8:0]  start_pick_state;
   reg [7:0]  start_pick_node;
   reg [7:0]  start_pick_ctx;
   reg [31:0] start_pick_seq;
   wire       start_go = pick_valid & (~start_reports | ~start_queue_full);
-  wire [4:0] start_job = {start_pick, start_entry[start_pick]};
+  wire [5:0] start_job = job_number(start_pick, start_entry[start_pick]);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1505,7 +1506,6 @@ module gap_tracker #(
       start_pick <= start_choice;
       start_reports <= rec_report[choice_job];
       start_is_piece <= rec_node_valid[choice_job];
-      start_wants_tail <= ~rec_rescan[choice_job] & ~rec_node_valid[choice_job] & rec_long[choice_job] & ~rec_report[choice_job];
       start_pick_state <= rec_state[choice_job];
       start_pick_node <= rec_node[choice_job];
       start_pick_ctx <= rec_ctx[choice_job];
@@ -1516,7 +1516,6 @@ module gap_tracker #(
   assign start_event = start_go & start_reports;
   assign start_event_ctx = start_pick_ctx;
   assign start_event_seq = start_pick_seq;
-  assign alloc_reserved = start_go & start_wants_tail & reserved_ok;
 
   reg       out_start_valid;
   reg [3:0] out_start_slot;
@@ -1537,8 +1536,8 @@ module gap_tracker #(
     out_start_slot <= start_pick;
     out_start_state <= start_pick_state;
     out_start_head <= start_is_piece;
-    out_start_tail <= start_is_piece | alloc_reserved;
-    out_start_node <= start_is_piece ? start_pick_node : reserved_node;
+    out_start_tail <= start_is_piece;
+    out_start_node <= start_pick_node;
   end
 
   assign start_valid = out_start_valid;
@@ -1551,7 +1550,7 @@ module gap_tracker #(
   // A rescan job's record is written in the cycle after the dispatcher names
   // its slot, which keeps the dispatcher's slot choice off the record inputs.
   reg        feed_taken;
-  reg  [4:0] feed_job;
+  reg  [5:0] feed_job;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1562,7 +1561,7 @@ module gap_tracker #(
   end
 
   always @(posedge clk) begin
-    feed_job <= {rsc_slot, rsc_entry};
+    feed_job <= job_number(rsc_slot, rsc_entry);
   end
   wire       announce_record = (state == S_ANN_DECIDE);
 
@@ -1576,10 +1575,6 @@ module gap_tracker #(
       if (start_go) begin
         rec_sent[start_job] <= 1'b1;
         start_entry[start_pick] <= ~start_entry[start_pick];
-        if (alloc_reserved) begin
-          rec_tail_valid[start_job] <= 1'b1;
-          rec_tail[start_job] <= reserved_node;
-        end
       end
 
       // end report taken
@@ -1597,8 +1592,6 @@ module gap_tracker #(
         rec_stale[feed_job] <= 1'b0;
         rec_rescan[feed_job] <= 1'b1;
         rec_node_valid[feed_job] <= 1'b0;
-        rec_tail_valid[feed_job] <= 1'b0;
-        rec_long[feed_job] <= 1'b0;
         rec_ctx[feed_job] <= feed_ctx;
         rec_kind[feed_job] <= 2'd1;
         rec_state[feed_job] <= feed_full_window ? 9'd0 : feed_state;
@@ -1610,13 +1603,11 @@ module gap_tracker #(
         rec_sent[op_job] <= 1'b0;
         rec_stale[op_job] <= 1'b0;
         rec_rescan[op_job] <= 1'b0;
-        rec_tail_valid[op_job] <= 1'b0;
-        rec_long[op_job] <= (op_len >= 16'd31);
         rec_ctx[op_job] <= op_ctx;
         rec_kind[op_job] <= op_kind;
         rec_seq[op_job] <= op_seq;
         rec_node[op_job] <= general_node;
-        rec_prev[op_job] <= lh[LH_LAST +: 5];
+        rec_prev[op_job] <= lh[LH_LAST +: 6];
         rec_state[op_job] <= lh[LH_STATE +: 9];
         rec_node_valid[op_job] <= 1'b0;
         rec_report[op_job] <= 1'b0;
@@ -1672,7 +1663,6 @@ module gap_tracker #(
         for (i = 0; i < JOBS; i = i + 1) begin
           rec_stale[i] <= 1'b1;
           rec_node_valid[i] <= 1'b0;
-          rec_tail_valid[i] <= 1'b0;
           if (rec_waiting[i]) begin
             rec_waiting[i] <= 1'b0;
             rec_ready[i] <= 1'b1;

@@ -2,7 +2,8 @@
 module seg_dispatcher #(
   parameter ENGINES = 7,
   parameter SLOT_BEATS = 6,
-  parameter QUEUE_DEPTH = 32
+  parameter QUEUE_DEPTH = 32,
+  parameter QUEUE_SPARE = 4
 ) (
   input                      clk,
   input                      rst,
@@ -69,6 +70,7 @@ module seg_dispatcher #(
 
   localparam SLOTS = 2 * ENGINES;
   localparam INPUT_DEPTH = 4;
+  localparam OVERFLOW = 16;
   localparam KIND_IN_ORDER = 2'd1;
   localparam KIND_PIECE = 2'd2;
   localparam KIND_CLOSE = 2'd3;
@@ -178,11 +180,26 @@ module seg_dispatcher #(
   reg [2:0]       credit [0:SLOTS-1];
   reg [255:0]     discard;
   reg [3:0]       open_count;
-  reg [5:0]       reserved;
+  reg [6:0]       reserved;
   reg             rescan_active;
   reg [3:0]       rescan_slot;
   reg [SLOTS-1:0] beat_return;
   reg [SLOTS-1:0] job_return;
+
+  // OVERFLOW
+  // A beat whose slot has no credit is parked here so that the beats of the
+  // other slots keep moving. Each slot's beats leave in their own order.
+  reg [OVERFLOW-1:0] spill_valid;
+  reg [3:0]          spill_slot [0:OVERFLOW-1];
+  reg [4:0]          spill_order [0:OVERFLOW-1];  // place among its slot's parked beats
+  reg [127:0]        spill_data [0:OVERFLOW-1];
+  reg [4:0]          spill_count [0:OVERFLOW-1];
+  reg                spill_last [0:OVERFLOW-1];
+  reg [4:0]          spill_in [0:SLOTS-1];
+  reg [4:0]          spill_out [0:SLOTS-1];
+  reg [SLOTS-1:0]    spill_held;
+  reg [OVERFLOW-1:0] spill_ready;
+  integer p;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -197,22 +214,42 @@ module seg_dispatcher #(
   // SLOT LOOKUP
   reg [SLOTS-1:0] match;
   reg [SLOTS-1:0] free;
-  reg [SLOTS-1:0] run_match;
+  reg [SLOTS-1:0] empty;
+  reg [SLOTS-1:0] run_hit;
   integer s;
 
   always @(*) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
       match[s] = open[s] & (open_ctx[s] == head_ctx);
-      free[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1] & (credit[s] != 3'd0);
-      run_match[s] = free[s] & run_valid[s] & (run_ctx[s] == head_ctx);
+      spill_held[s] = (spill_in[s] != spill_out[s]);
+      free[s] = ~open[s] & ~rescan_busy[s] & ~spill_held[s] & ~jobs[s][1] & (credit[s] != 3'd0);
+      empty[s] = free[s] & (jobs[s] == 2'd0);
+      run_hit[s] = run_valid[s] & (run_ctx[s] == head_ctx);
     end
   end
 
-  wire            any_open = |match;
-  wire [SLOTS-1:0] preferred = (|run_match) ? run_match : free;
+  // A segment takes the slot of its context's previous segment when that
+  // slot is free, so that a stream keeps to one slot and an in-order segment
+  // finds its predecessor ahead of it. Otherwise an empty slot comes first,
+  // where the beats do not queue behind another job.
+  wire [SLOTS-1:0] run_free = run_hit & free;
+  wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : free);
   wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
-  wire [SLOTS-1:0] free_onehot = free & (~free + 1'b1);
-  wire            any_free = |free;
+  // A rescan job takes a slot only where all four of its beats fit at once,
+  // so that it never leaves a slot short of credit for its next segment.
+  reg [SLOTS-1:0] roomy;
+
+  always @(*) begin
+    for (s = 0; s < SLOTS; s = s + 1) begin
+      roomy[s] = free[s] & (credit[s] >= 3'd4);
+    end
+  end
+
+  wire [SLOTS-1:0] rescan_choice = (|(empty & roomy)) ? (empty & roomy) : roomy;
+  wire [SLOTS-1:0] free_onehot = rescan_choice & (~rescan_choice + 1'b1);
+  wire            any_open = |match;
+  wire            any_free = |roomy;
+  wire            pick_free = |preferred;
 
   reg [3:0]  match_slot;
   reg [3:0]  pick_slot;
@@ -223,6 +260,7 @@ module seg_dispatcher #(
   reg        match_cut;
   reg        match_credit;
   reg        match_job_room;
+  reg        match_held;
 
   always @(*) begin
     match_slot = 4'd0;
@@ -234,6 +272,7 @@ module seg_dispatcher #(
     match_cut = 1'b0;
     match_credit = 1'b0;
     match_job_room = 1'b0;
+    match_held = 1'b0;
     for (s = 0; s < SLOTS; s = s + 1) begin
       if (match[s]) begin
         match_slot = match_slot | s[3:0];
@@ -243,6 +282,7 @@ module seg_dispatcher #(
         match_cut = match_cut | cut[s];
         match_credit = match_credit | (credit[s] != 3'd0);
         match_job_room = match_job_room | ~jobs[s][1];
+        match_held = match_held | spill_held[s];
       end
       if (pick_onehot[s]) begin
         pick_slot = pick_slot | s[3:0];
@@ -262,21 +302,55 @@ module seg_dispatcher #(
   assign rsc_slot = free_slot;
   assign rsc_entry = entry[free_slot];
 
+  // OVERFLOW DRAIN
+  reg [OVERFLOW-1:0] drain_onehot;
+  reg [3:0]          drain_slot;
+  reg [127:0]        drain_data;
+  reg [4:0]          drain_count;
+  reg                drain_last;
+  reg [OVERFLOW-1:0] spill_free_onehot;
+
+  always @(*) begin
+    for (p = 0; p < OVERFLOW; p = p + 1) begin
+      spill_ready[p] = spill_valid[p] & (spill_order[p] == spill_out[spill_slot[p]]) & (credit[spill_slot[p]] != 3'd0);
+    end
+  end
+
+  always @(*) begin
+    drain_onehot = spill_ready & (~spill_ready + 1'b1);
+    spill_free_onehot = ~spill_valid & (spill_valid + 1'b1);
+    drain_slot = 4'd0;
+    drain_data = 128'd0;
+    drain_count = 5'd0;
+    drain_last = 1'b0;
+    for (p = 0; p < OVERFLOW; p = p + 1) begin
+      if (drain_onehot[p]) begin
+        drain_slot = drain_slot | spill_slot[p];
+        drain_data = drain_data | spill_data[p];
+        drain_count = drain_count | spill_count[p];
+        drain_last = drain_last | spill_last[p];
+      end
+    end
+  end
+
+  wire drain_go = (|spill_ready) & ~rescan_go;
+  wire spill_room = ~(&spill_valid);
+  wire feed_busy = rescan_go | drain_go;
+
   // FIRST-BEAT CHECKS
   wire        head_short = (head_len <= 16'd16);
   wire        head_malformed = (head_reserved != 4'd0) | (head_len == 16'd0)
                                | ((head_kind == KIND_PIECE) & (head_len < 16'd64)) | (head_last != head_short);
-  wire [1:0]  head_need = (head_kind == KIND_PIECE) ? 2'd2 : 2'd1;
-  wire        head_room = ({1'b0, reserved} + {5'd0, head_need} <= QUEUE_DEPTH);
+  // Every segment job holds one place in the tracker's rescan queue until its
+  // end report. A few places stay spare for a second job pushed at one end.
+  wire        head_room = (reserved < QUEUE_DEPTH - QUEUE_SPARE);
   wire [4:0]  head_first_count = head_short ? head_len[4:0] : 5'd16;
 
-  // Rescan-queue room for a restarted segment, counted as for its kind.
   wire [1:0]  restart_kind = (match_kind == KIND_CLOSE) ? KIND_CLOSE : KIND_IN_ORDER;
-  wire        restart_room = ({1'b0, reserved} + 7'd1 <= QUEUE_DEPTH);
 
   // BEAT DECISION
   wire error_room;
-  wire head_turn = head_valid & ~rescan_go;
+  wire head_turn = head_valid;
   wire is_first = head_turn & head_first;
   wire is_next = head_turn & ~head_first;
 
@@ -284,7 +358,7 @@ module seg_dispatcher #(
   wire first_malformed = is_first & ~any_open & head_malformed;
   wire first_limit = is_first & ~any_open & ~head_malformed & (open_count == SLOTS);
   wire first_ok = is_first & ~any_open & ~head_malformed & (open_count != SLOTS);
-  wire first_go = first_ok & any_free & head_room & job_ready;
+  wire first_go = first_ok & pick_free & head_room & job_ready & ~feed_busy;
 
   wire next_restart = is_next & any_open & match_cut;
   wire next_plain = is_next & any_open & ~match_cut;
@@ -296,14 +370,18 @@ module seg_dispatcher #(
   wire next_flag_error = (head_last != next_ends);
   wire next_error_ok = ~next_flag_error | error_room;
 
-  wire restart_go = next_restart & match_credit & match_job_room & restart_room & job_ready & next_error_ok;
-  wire plain_go = next_plain & match_credit & next_error_ok;
+  wire restart_go = next_restart & match_credit & ~match_held & match_job_room & head_room & job_ready
+                    & next_error_ok & ~feed_busy;
+  wire plain_direct = match_credit & ~match_held & ~feed_busy;
+  wire plain_go = next_plain & (plain_direct | spill_room) & next_error_ok;
+  wire plain_park = plain_go & ~plain_direct;
 
   wire refuse = first_open_error | first_malformed | first_limit | next_stray;
   wire error_now = (refuse | (next_flag_error & (restart_go | plain_go))) & error_room;
   wire [5:0] error_code = first_limit ? ERROR_TOO_MANY_OPEN : ERROR_MALFORMED;
 
   wire beat_go = first_go | restart_go | plain_go;
+  wire beat_feed = first_go | restart_go | (plain_go & plain_direct);
   assign head_pop = beat_go | next_discard | (refuse & error_room);
 
   // FEED BUS REGISTER
@@ -324,7 +402,7 @@ module seg_dispatcher #(
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= rescan_go | beat_go;
+      out_valid <= rescan_go | drain_go | beat_feed;
     end
   end
 
@@ -339,6 +417,13 @@ module seg_dispatcher #(
       out_seq <= rsc_seq;
       out_rescan <= 1'b1;
       out_boundary <= rsc_boundary;
+    end else if (drain_go) begin
+      out_slot <= drain_slot;
+      out_data <= drain_data;
+      out_count <= drain_count;
+      out_first <= 1'b0;
+      out_last <= drain_last;
+      out_rescan <= 1'b0;
     end else begin
       out_slot <= beat_slot;
       out_data <= head_data;
@@ -398,9 +483,10 @@ module seg_dispatcher #(
   assign job_len = announce_len;
 
   // SLOT UPDATE
-  wire [1:0] restart_need = 2'd1;
-  wire [1:0] dispatch_need = first_go ? head_need : (restart_go ? restart_need : 2'd0);
-  wire [1:0] returned = release_valid ? release_count : 2'd0;
+  // The tracker gives back one place at an end report, none when it pushed
+  // one job, and takes a spare place (release_count of -1) when it pushed two.
+  wire       dispatched = first_go | restart_go;
+  wire [6:0] returned = release_valid ? {{5{release_count[1]}}, release_count} : 7'd0;
   wire       rescan_taken = rescan_go & rsc_first;
 
   always @(posedge clk) begin
@@ -408,25 +494,43 @@ module seg_dispatcher #(
       open <= {SLOTS{1'b0}};
       cut <= {SLOTS{1'b0}};
       rescan_busy <= {SLOTS{1'b0}};
-      entry <= {SLOTS{1'b0}};
       run_valid <= {SLOTS{1'b0}};
       open_count <= 4'd0;
-      reserved <= 6'd0;
+      reserved <= 7'd0;
       rescan_active <= 1'b0;
       rescan_slot <= 4'd0;
       for (s = 0; s < SLOTS; s = s + 1) begin
         jobs[s] <= 2'd0;
         credit[s] <= SLOT_BEATS;
+        spill_in[s] <= 5'd0;
+        spill_out[s] <= 5'd0;
       end
+      spill_valid <= {OVERFLOW{1'b0}};
+      entry <= {SLOTS{1'b0}};
     end else begin
-      reserved <= reserved + {4'd0, dispatch_need} - {4'd0, returned} - {5'd0, rescan_taken};
+      reserved <= reserved + {6'd0, dispatched} - returned - {6'd0, rescan_taken};
 
       // credits and jobs
       for (s = 0; s < SLOTS; s = s + 1) begin
         credit[s] <= credit[s] + {2'd0, beat_return[s]}
-                     - {2'd0, (rescan_go & (rescan_target == s[3:0])) | (beat_go & (beat_slot == s[3:0]))};
+                     - {2'd0, (rescan_go & (rescan_target == s[3:0])) | (drain_go & (drain_slot == s[3:0]))
+                              | (beat_feed & (beat_slot == s[3:0]))};
         jobs[s] <= jobs[s] - {1'b0, job_return[s]}
                    + {1'b0, (rescan_taken & (free_slot == s[3:0])) | ((first_go | restart_go) & (beat_slot == s[3:0]))};
+      end
+
+      // overflow
+      if (drain_go) begin
+        spill_valid <= spill_valid & ~drain_onehot;
+        spill_out[drain_slot] <= spill_out[drain_slot] + 1'b1;
+      end
+      if (plain_park) begin
+        spill_in[match_slot] <= spill_in[match_slot] + 1'b1;
+        for (p = 0; p < OVERFLOW; p = p + 1) begin
+          if (spill_free_onehot[p]) begin
+            spill_valid[p] <= 1'b1;
+          end
+        end
       end
 
       // sweep cuts every open segment
@@ -453,10 +557,9 @@ module seg_dispatcher #(
         open_kind[pick_slot] <= head_kind;
         remaining[pick_slot] <= head_len - 16'd16;
         next_seq[pick_slot] <= head_seq + 32'd16;
-        if (head_kind != KIND_PIECE) begin
-          run_valid[pick_slot] <= 1'b1;
-          run_ctx[pick_slot] <= head_ctx;
-        end
+        run_valid <= run_valid & ~run_hit;
+        run_valid[pick_slot] <= 1'b1;
+        run_ctx[pick_slot] <= head_ctx;
         if (~head_last) begin
           open_count <= open_count + 1'b1;
         end
@@ -474,6 +577,18 @@ module seg_dispatcher #(
           open[match_slot] <= 1'b0;
           open_count <= open_count - 1'b1;
         end
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (p = 0; p < OVERFLOW; p = p + 1) begin
+      if (plain_park & spill_free_onehot[p]) begin
+        spill_slot[p] <= match_slot;
+        spill_order[p] <= spill_in[match_slot];
+        spill_data[p] <= head_data;
+        spill_count[p] <= next_count;
+        spill_last[p] <= next_last;
       end
     end
   end
@@ -522,7 +637,7 @@ module seg_dispatcher #(
   assign ev_seq = error_word[31:0];
 
   // STATUS
-  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
+  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid & ~(|spill_valid);
   assign open_segments = {4'd0, open_count};
 
 endmodule

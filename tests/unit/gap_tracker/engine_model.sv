@@ -116,6 +116,7 @@ module engine_model #(
   logic [7:0]  head_bytes [2][32];
   logic [7:0]  tail_bytes [2][32];
   int          phase;
+  int          jobs_held [2];
 
   function automatic logic [9:0] step(input logic [8:0] current, input logic [7:0] value);
     logic [8:0] next;
@@ -177,12 +178,15 @@ module engine_model #(
       reports.delete();
       events.delete();
       phase = 0;
+      jobs_held[0] = 0;
+      jobs_held[1] = 0;
     end else begin
       // outputs taken
       if (end_valid && end_ready) begin
         slot = reports[0].slot[0];
         reports.pop_front();
         waiting_end[slot] = 0;
+        jobs_held[slot] = jobs_held[slot] - 1;
         void'(starts[slot].pop_front());
         job_credit[slot] <= 1'b1;
       end
@@ -204,6 +208,12 @@ module engine_model #(
         b.rescan = feed_rescan;
         b.boundary = feed_boundary;
         beats[feed_slot[0]].push_back(b);
+        if (feed_first) begin
+          jobs_held[feed_slot[0]] = jobs_held[feed_slot[0]] + 1;
+          if (jobs_held[feed_slot[0]] > 2) begin
+            $display("ERROR engine %0d slot %0d holds more than two jobs", ENGINE_ID, feed_slot[0]);
+          end
+        end
         if (beats[feed_slot[0]].size() > SLOT_BEATS) begin
           $display("ERROR engine %0d slot %0d beat queue overflow", ENGINE_ID, feed_slot[0]);
         end

@@ -808,6 +808,57 @@ module tb_gap_tracker;
 
   logic [7:0] random_bytes [int][int];
 
+  // RESCAN RATE
+  // Fourteen streams of an open segment and then pairs of a piece and the
+  // filler on its left, one boundary closing per 512 bytes, beats in turn.
+  task automatic rescan_rate(int pairs, int window);
+    plan_t  lanes [int][$];
+    int     beat_of [int];
+    longint bytes = 0;
+    int     cycles = 0;
+    for (int c = 0; c < 14; c++) begin
+      lanes[c].push_back('{ctx: 120 + c, start: 0, length: 256, kind: OPEN});
+      for (int p = 0; p < pairs; p++) begin
+        lanes[c].push_back('{ctx: 120 + c, start: 256 + 512 * p + 256, length: 256, kind: PIECE});
+        lanes[c].push_back('{ctx: 120 + c, start: 256 + 512 * p, length: 256, kind: IN_ORDER});
+      end
+      lanes[c].push_back('{ctx: 120 + c, start: 256 + 512 * pairs, length: 256, kind: CLOSE});
+    end
+    fork
+      begin
+        int live = 14;
+        while (live != 0) begin
+          for (int c = 0; c < 14; c++) begin
+            if (lanes[c].size() != 0) begin
+              plan_t head = lanes[c][0];
+              int n = beat_of.exists(c) ? beat_of[c] : 0;
+              beat_t b;
+              b.data = {16{8'h2e}};
+              b.side = side_word(head.ctx, 70000 + head.start, head.length, head.kind, n == 0, n == 15);
+              source.push_back(b);
+              if (n == 15) begin
+                lanes[c].pop_front();
+                beat_of[c] = 0;
+                if (lanes[c].size() == 0) live--;
+              end else begin
+                beat_of[c] = n + 1;
+              end
+            end
+          end
+        end
+      end
+      begin
+        repeat (3000) @(posedge clk);
+        while (cycles < window) begin
+          @(posedge clk);
+          cycles++;
+          if (seg_valid && seg_ready) bytes += 16;
+        end
+        $display("RATE one boundary per 512 bytes %0.3f bytes per cycle over %0d cycles", real'(bytes) / cycles, cycles);
+      end
+    join
+  endtask
+
   // IN-ORDER RATE
   // Fourteen streams of in-order segments, one beat of each open segment in
   // turn, the next segment of a stream in the turn after the last beat of the
@@ -866,6 +917,10 @@ module tb_gap_tracker;
 
     if ($test$plusargs("rate")) begin
       in_order_rate(12, 1024, 20000);
+      $finish;
+    end
+    if ($test$plusargs("rescan_rate")) begin
+      rescan_rate(40, 20000);
       $finish;
     end
 
