@@ -120,6 +120,8 @@ module scan_engine #(
   reg [8:0]  report_state [0:1];
 
   // PIPELINE REGISTERS
+  // The sequence number of a rule-length request is held inverted in every other stage.
+  // The kit's flops have only an inverted output, so a plain copy costs an inverter a bit.
   reg        fetch_valid;
   reg        fetch_slot;
   reg        fetch_rule_item;
@@ -140,7 +142,7 @@ module scan_engine #(
   reg [8:0]  map_start;
   reg [1:0]  map_column;
   reg [5:0]  map_rule;
-  reg [31:0] map_rule_seq;
+  reg [31:0] map_rule_seq_n;      // inverted
 
   reg        class_valid;
   reg        class_slot;
@@ -168,7 +170,7 @@ module scan_engine #(
 
   reg        rule_request;
   reg [5:0]  rule_request_id;
-  reg [31:0] rule_request_seq;
+  reg [31:0] rule_request_seq_n;  // inverted
 
   reg        length_valid;
   reg        length_slot;
@@ -396,7 +398,7 @@ module scan_engine #(
     fetch_start <= turn_start[8:0];
     fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
     capture_byte <= turn_byte;
-    fetch_rule_seq <= rule_request_seq;
+    fetch_rule_seq <= ~rule_request_seq_n;
   end
 
   // TABLE WRITE DECODE
@@ -450,7 +452,7 @@ module scan_engine #(
     map_start <= fetch_start;
     map_column <= fetch_byte[1:0];
     map_rule <= fetch_byte[5:0];
-    map_rule_seq <= fetch_rule_seq;
+    map_rule_seq_n <= ~fetch_rule_seq;
   end
 
   // CLASS SELECT
@@ -474,7 +476,7 @@ module scan_engine #(
     byte_class <= map_class;
     length_slot <= map_slot;
     length_rule <= map_rule;
-    length_seq <= map_rule_seq;
+    length_seq <= ~map_rule_seq_n;
     length_value <= map_rdata[20:16];
   end
 
@@ -626,7 +628,7 @@ module scan_engine #(
 
   always @(posedge clk) begin
     rule_request_id <= match_rule;
-    rule_request_seq <= match_seq;
+    rule_request_seq_n <= ~match_seq;
   end
 
   // EVENT QUEUE

@@ -38,12 +38,12 @@ module sram_256x64 (
   // The compare result is registered before it sets the flags, so that the access time and
   // the 64-bit compare have a cycle to themselves.
   reg  [7:0] read_address;
-  reg  [7:0] mismatch_address;
+  reg  [7:0] mismatch_address_n;  // inverted, as the flops' only output is
   reg        mismatch;
 
   always @(posedge clk) begin
     read_address <= bist_addr;
-    mismatch_address <= read_address;
+    mismatch_address_n <= ~read_address;
     mismatch <= bist_mode & bist_check & (bist_expect ? ~(&rdata) : (|rdata));
   end
 
@@ -53,7 +53,7 @@ module sram_256x64 (
       bist_fail_addr <= 8'd0;
     end else if (mismatch & ~bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_addr <= mismatch_address;
+      bist_fail_addr <= ~mismatch_address_n;
     end
   end
 

@@ -42,13 +42,13 @@ module sram_64x21 (
   // the compare have a cycle to themselves.
   reg  [7:0] read_address;
   reg        read_in_range;
-  reg  [7:0] mismatch_address;
+  reg  [7:0] mismatch_address_n;  // inverted, as the flops' only output is
   reg        mismatch;
 
   always @(posedge clk) begin
     read_address <= bist_addr;
     read_in_range <= bist_in_range;
-    mismatch_address <= read_address;
+    mismatch_address_n <= ~read_address;
     mismatch <= bist_mode & bist_check & read_in_range & (bist_expect ? ~(&rdata) : (|rdata));
   end
 
@@ -58,7 +58,7 @@ module sram_64x21 (
       bist_fail_addr <= 8'd0;
     end else if (mismatch & ~bist_fail) begin
       bist_fail <= 1'b1;
-      bist_fail_addr <= mismatch_address;
+      bist_fail_addr <= ~mismatch_address_n;
     end
   end
 
