@@ -343,7 +343,6 @@ task automatic read_event_file();
     fail($sformatf("%s is missing or has no end record", path));
 endtask
 
-// Adds the events of one group of the vector file to the expectation.
 task automatic expect_group(input int group);
   int added = 0;
   for (int i = 0; i < EVENT_WORDS; i++) begin
@@ -365,7 +364,6 @@ task automatic expect_word(input logic [63:0] word);
   expected_outstanding++;
 endtask
 
-// Drops what is still expected, for traffic cut by a core reset.
 task automatic forget_expected();
   note($sformatf("core reset: %0d expected events no longer due", expected_outstanding));
   expected_count.delete();
@@ -403,7 +401,6 @@ task automatic wait_quiet(input int quiet_cycles, input int limit_cycles);
     fail($sformatf("events still flowing %0d cycles after the input was closed", limit_cycles));
 endtask
 
-// Checks that nothing more arrives once the expectation is met.
 task automatic settle_events(input int quiet_cycles, input string where);
   longint earlier = events_seen;
   core_cycles(quiet_cycles);
@@ -542,7 +539,6 @@ always @(posedge core_clk) begin
   end
 end
 
-// Sends beats up to the next stop record and waits for it.
 task automatic send_to_stop(input int stop_id, input int limit_cycles);
   int waited = 0;
   stop_reached = -1;
@@ -557,7 +553,6 @@ task automatic send_to_stop(input int stop_id, input int limit_cycles);
   source_running = 1'b0;
 endtask
 
-// Steps past a stop record so that the next send goes on after it.
 task automatic pass_stop();
   @(posedge core_clk);
   if (beat_mem[beat_index][207:200] != REC_STOP)
@@ -571,7 +566,6 @@ task automatic pass_stop();
   source_gap = int'(beat_mem[beat_index][199:192]);
 endtask
 
-// Skips the source forward to the record after a stop, dropping what was still unsent.
 task automatic skip_to_stop(input int stop_id);
   @(posedge core_clk);
   while (!(beat_mem[beat_index][207:200] == REC_STOP && beat_mem[beat_index][31:0] == stop_id)) begin
@@ -621,7 +615,7 @@ always @(posedge ring_side_clk) begin
   bit          ok_now;
   logic [31:0] expected_header;
 
-  // Returned beat against the one sent two edges before
+  // Beat sent two edges before
   ok_now = ring_rst_n && ring_up_edges >= RING_WAKE_EDGES - 1;
   if (ring_reset_edges >= 2 && ring_out_valid)
     fail("ring_out_valid is high while ring_rst_n is low");
@@ -696,7 +690,6 @@ task automatic ring_write(input logic [15:0] address, input logic [31:0] data);
   ring_wait(frame);
 endtask
 
-// Queues a write without waiting for it, for table loads.
 task automatic ring_write_posted(input logic [15:0] address, input logic [31:0] data);
   int frame;
   ring_post(1'b0, address, data, 6'd0, 1'b0, frame);
@@ -869,8 +862,7 @@ task automatic check_idle_counters(input string where);
     fail($sformatf("%s: ERRORS_SENT is %0d, the bench took %0d error events", where, data, errors_seen));
 endtask
 
-// Compares NODES_USED at a stop with the count that the stop record carries, after the
-// slice has had time to finish every job.
+// The stop record carries the count, and every job has ended after 2,000 cycles.
 task automatic check_nodes_at_stop(input string where);
   logic [31:0] expected = beat_mem[beat_index][63:32];
   logic [31:0] data;
@@ -892,7 +884,6 @@ task automatic read_counter_in_traffic();
     fail($sformatf("EVENTS_SENT read in traffic gives %0d, the bench counted %0d to %0d", data, counted, events_seen));
 endtask
 
-// Clears the event counters on both sides.
 task automatic clear_counters();
   core_write(CORE_CONTROL, CTRL_CLEAR | (quiesce_held ? CTRL_QUIESCE : 32'h0));
   events_seen = 0;
@@ -901,7 +892,6 @@ endtask
 
 // RUNS
 
-// Waits until seg_ready has stayed low for a stretch while a beat is offered.
 task automatic wait_input_backpressure(input int limit_cycles, input int held_cycles);
   int waited = 0;
   int low = 0;
