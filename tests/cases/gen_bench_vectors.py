@@ -119,8 +119,12 @@ class Run:
         self.events = []
         self.group = 0
 
-    def beat(self, side, data, gap=0):
+    def beat(self, side, data, gap=0, model=True):
         self.records.append((REC_BEAT, gap, side, data))
+        if model:
+            self.model(side, data)
+
+    def model(self, side, data):
         for word in self.scanner.beat(side, data):
             self.events.append((self.group, word))
 
@@ -354,21 +358,33 @@ def build_limits(tables, payloads):
                        for segment in directed(payloads, ctx, [(0, 150, OPEN), (150, 300, CLOSE)])]))
     run.stop(2)
 
-    # Node pool exhausted by pieces that wait for their fillers
+    # Node pool exhausted by pieces that wait for their fillers. The last context sends a long
+    # in-order segment and a short one before its piece finds the pool empty, so that the short
+    # one still waits for its start state when the context degrades. It then starts from state
+    # 0 and reports its left end, which the model gives when the piece comes first.
     run.group = 3
     streams = []
-    for index, count in enumerate([61, 61, 61, 60]):
-        cuts = [(0, 64, OPEN)] + [(128 * (k + 1), 128 * (k + 1) + 64, PIECE) for k in range(count)]
+    for index, count in enumerate([61, 61, 61, 59]):
+        cuts = [(0, 64, OPEN)] + [(4096 + 128 * k, 4096 + 128 * k + 64, PIECE) for k in range(count)]
+        if index == 3:
+            cuts += [(64, 1088, IN_ORDER), (1088, 1104, IN_ORDER), (4096 + 128 * count, 4096 + 128 * count + 64, PIECE)]
         streams.append(directed(payloads, 110 + index, cuts))
     run.send(round_robin([stream[:1] for stream in streams]))
-    for stream in streams:
+    for stream in streams[:3]:
         run.send(beats_of(stream[1:]))
+    late = streams[3]
+    run.send(beats_of(late[1:-3] + late[-3:-2]))
+    for side, data in late[-2].beats + late[-1].beats:
+        run.beat(side, data, model=False)
+    for side, data in late[-1].beats + late[-2].beats:
+        run.model(side, data)
     run.stop(3, 1 << 16 | run.pending_pieces())
 
     # Whole segments back to back, after the pool's streams are closed
     run.group = 4
     for index, stream in enumerate(streams):
-        run.send(Segment(110 + index, stream[0].seq + 64, CLOSE, payloads.background(64)).beats)
+        in_order_end = 1104 if index == 3 else 64
+        run.send(Segment(110 + index, stream[0].seq + in_order_end, CLOSE, payloads.background(64)).beats)
     lanes = [directed(payloads, 120 + lane, in_order_cuts(rng, 1_600, (512, 640)), spacing=160) for lane in range(4)]
     segments = [lane[turn] for turn in range(max(map(len, lanes))) for lane in lanes if turn < len(lane)]
     beats = beats_of(segments)
