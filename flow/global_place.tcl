@@ -45,22 +45,7 @@ proc flops_beside {port_pattern direction} {
   return [lsort -unique $flops]
 }
 
-set middle [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
-set corridor_left [microns [$core xMin]]
-set corridor_right [microns [$core xMax]]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != $transition_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[microns [$box xMax]] <= $middle} {
-    set corridor_left [expr {max($corridor_left, [microns [$box xMax]])}]
-  } else {
-    set corridor_right [expr {min($corridor_right, [microns [$box xMin]])}]
-  }
-}
-set corridor_left [expr {$corridor_left + $macro_halo}]
-set corridor_right [expr {$corridor_right - $macro_halo}]
+lassign [macro_row_edges] corridor_left corridor_right
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 

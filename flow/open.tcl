@@ -47,3 +47,35 @@ proc microns {dbu} {
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Inner edges of the two macro rows: the corridor between the halves and the
+# band between the rows, each inside the macros' keep-outs.
+proc macro_row_edges {} {
+  global transition_master macro_halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set middle_x [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2.0}]
+  set middle_y [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2.0}]
+  set left [microns [$core xMin]]
+  set right [microns [$core xMax]]
+  set bottom [microns [$core yMin]]
+  set top [microns [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] != $transition_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[microns [$box xMax]] <= $middle_x} {
+      set left [expr {max($left, [microns [$box xMax]])}]
+    } else {
+      set right [expr {min($right, [microns [$box xMin]])}]
+    }
+    if {[microns [$box yMax]] <= $middle_y} {
+      set bottom [expr {max($bottom, [microns [$box yMax]])}]
+    } else {
+      set top [expr {min($top, [microns [$box yMin]])}]
+    }
+  }
+  return [list [expr {$left + $macro_halo}] [expr {$right - $macro_halo}] \
+    [expr {$bottom + $macro_halo}] [expr {$top - $macro_halo}]]
+}

@@ -7,34 +7,7 @@ set die [$block getDieArea]
 set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 
-# CORRIDOR AND BAND FROM THE MACROS
-set west_macro_edge 0.0
-set east_macro_edge $die_width
-set middle [expr {$die_width / 2.0}]
-set band_bottom 0.0
-set band_top $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] != $transition_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  set left [microns [$box xMin]]
-  set right [microns [$box xMax]]
-  if {$right <= $middle && $right > $west_macro_edge} {
-    set west_macro_edge $right
-  }
-  if {$left >= $middle && $left < $east_macro_edge} {
-    set east_macro_edge $left
-  }
-  if {[microns [$box yMax]] < $die_height / 2.0 && [microns [$box yMax]] > $band_bottom} {
-    set band_bottom [microns [$box yMax]]
-  }
-  if {[microns [$box yMin]] > $die_height / 2.0 && [microns [$box yMin]] < $band_top} {
-    set band_top [microns [$box yMin]]
-  }
-}
-set corridor_left [expr {$west_macro_edge + $macro_halo}]
-set corridor_right [expr {$east_macro_edge - $macro_halo}]
+lassign [macro_row_edges] corridor_left corridor_right band_bottom band_top
 
 # THROUGH BUS
 # Bit i of pbuf_in and pbuf_out share one x and one layer, in ascending order from
@@ -121,7 +94,7 @@ proc port_names {patterns} {
   return $names
 }
 
-set band [format "%.3f-%.3f" [expr {$band_bottom + $macro_halo}] [expr {$band_top - $macro_halo}]]
+set band [format "%.3f-%.3f" $band_bottom $band_top]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
