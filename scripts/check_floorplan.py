@@ -12,6 +12,7 @@ SETTINGS = [
     "south_orients", "west_pins", "east_pins", "south_bus", "north_bus", "scan_chain_count",
     "scan_balance", "sync_first_stage", "scan_in_port", "scan_out_port", "signal_layers",
     "mesh_layers", "cell_lefs", "macro_lefs", "macro_masters", "tap_master", "site_name",
+    "corridor_stage_depth",
 ]
 
 # DEF names of the orientations that the settings give in OpenDB terms
@@ -244,6 +245,7 @@ def check_rows(checker, settings, lists, layout, boxes, core):
                       + [int(e) for e in lists["south_engines_east"]], [2]))
     misses = []
     corridors = []
+    engine_spans = {}
     for label, row, owners, _ in expected_rows:
         if len(row) != 16:
             continue
@@ -254,6 +256,12 @@ def check_rows(checker, settings, lists, layout, boxes, core):
                 want = f"engine {owners[index // 4]}" if owners[index // 4] is not None else "an edge window"
                 misses.append(f"{label} row position {index}: {name} belongs to {want}")
         corridors.append((banks[row[7][1]][2], banks[row[8][1]][0]))
+        for index, (_, name) in enumerate(row):
+            owner = owners[index // 4]
+            if owner is not None:
+                span = engine_spans.setdefault(owner, [banks[name][0], banks[name][2]])
+                span[0] = min(span[0], banks[name][0])
+                span[1] = max(span[1], banks[name][2])
     width = min(right - left for left, right in corridors) if corridors else 0.0
     middle = (layout.die[0] + layout.die[2]) / 2
     for left, right in corridors:
@@ -262,7 +270,85 @@ def check_rows(checker, settings, lists, layout, boxes, core):
     if width < float(settings["corridor_width"]) - 1.0:
         misses.append(f"corridor {width:.2f} um wide, {settings['corridor_width']} planned")
     checker.check("engine pairs and corridor", misses, f"corridor {width:.2f} um wide at the die centre")
-    return corridors
+    return corridors, engine_spans
+
+
+def check_band(checker, settings, layout, boxes, corridors, banks_by_engine):
+    master = settings["transition_master"]
+    rows = [b for name, b in boxes.items() if layout.components[name]["master"] == master]
+    middle = (layout.die[1] + layout.die[3]) / 2
+    band_bottom = max((b[3] for b in rows if b[3] <= middle), default=layout.die[1])
+    band_top = min((b[1] for b in rows if b[1] > middle), default=layout.die[3])
+    left = max((pair[0] for pair in corridors), default=layout.die[0])
+    right = min((pair[1] for pair in corridors), default=layout.die[2])
+    pattern = re.compile(settings["engine_pattern"])
+    misses = []
+    count = 0
+    for name, b in boxes.items():
+        if layout.components[name]["master"] == master:
+            continue
+        count += 1
+        if b[1] < band_bottom - 1e-6 or b[3] > band_top + 1e-6:
+            misses.append(f"{name} lies outside the band {band_bottom:.2f} to {band_top:.2f} um")
+        if b[0] < right and left < b[2]:
+            misses.append(f"{name} stands in the corridor")
+        match = pattern.search(name)
+        if match and int(match.group(1)) in banks_by_engine:
+            span = banks_by_engine[int(match.group(1))]
+            centre = (b[0] + b[2]) / 2
+            if not span[0] <= centre <= span[1]:
+                misses.append(f"{name} lies outside its engine's columns {span[0]:.2f} to {span[1]:.2f} um")
+    checker.check("band macros", misses, f"{count} macros between the rows, none in the corridor, class maps under their engines")
+
+
+def check_stages(checker, settings, layout, sizes, corridors, core):
+    depth = float(settings["corridor_stage_depth"])
+    left = max((pair[0] for pair in corridors), default=layout.die[0])
+    right = min((pair[1] for pair in corridors), default=layout.die[2])
+    masters = {name: component["master"] for name, component in layout.components.items()}
+    follower = re.compile(r"^(BUF|INV|HB)")
+    by_net = {}
+    for net, connections in layout.nets.items():
+        by_net[net] = connections
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for connection in connections:
+            net_of.setdefault(connection, []).append(net)
+
+    def flops_near(port, want_pin):
+        found = set()
+        nets = net_of.get(("PIN", port), [])
+        for _ in range(2):
+            following = []
+            for net in nets:
+                for inst, pin in by_net[net]:
+                    if inst == "PIN":
+                        continue
+                    if masters.get(inst, "").startswith(("SDFH", "DFF")) and pin in want_pin:
+                        found.add(inst)
+                    elif follower.match(masters.get(inst, "")):
+                        for other in ("A", "Y"):
+                            following.extend(net_of.get((inst, other), []))
+            nets = [net for net in following if net not in nets]
+        return found
+
+    misses = []
+    counts = []
+    for side, prefix, pins, low, high in (
+            ("south", "pbuf_in_", ("D",), core[1], core[1] + depth),
+            ("north", "pbuf_out_", ("QN", "Q"), core[3] - depth, core[3])):
+        flops = set()
+        for port in layout.pins:
+            if port.startswith(prefix):
+                flops |= flops_near(port, pins)
+        counts.append(len(flops))
+        if len(flops) != 544:
+            misses.append(f"{len(flops)} {side} stage flops found next to the {prefix}* pins, 544 expected")
+        for flop in sorted(flops):
+            b = box(layout, sizes, flop)
+            if b[1] < low - 1e-6 or b[3] > high + 1e-6 or b[0] < left - 1e-6 or b[2] > right + 1e-6:
+                misses.append(f"{flop} of the {side} stage lies outside the corridor end")
+    checker.check("through-bus stages", misses, f"{counts[0]} flops at the south end and {counts[-1]} at the north end of the corridor")
 
 
 def bus_bits(layout, buses):
@@ -462,8 +548,10 @@ def main():
     checker = Checker()
     check_outline(checker, settings, floorplan, sizes, core)
     boxes = check_macros(checker, settings, lists, layout, sizes)
-    corridors = check_rows(checker, settings, lists, layout, boxes, core)
+    corridors, engine_spans = check_rows(checker, settings, lists, layout, boxes, core)
+    check_band(checker, settings, layout, boxes, corridors, engine_spans)
     check_pins(checker, settings, lists, layout, corridors)
+    check_stages(checker, settings, layout, sizes, corridors, core)
     check_chains(checker, settings, layout)
     check_layers(checker, settings, lists, layout)
     print(f"{checker.passed} passed, {checker.failed} failed")
