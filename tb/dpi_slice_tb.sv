@@ -1140,6 +1140,9 @@ task automatic run_resets();
   wait_mark(1, 50_000);
   ring_reset_pulse(3, 1'b1);
   read_identity();
+  core_read(CORE_CONTROL, data);
+  if (data[0])
+    fail("a CONTROL write sent while ring_rst_n was low took effect");
   send_to_stop(1, 100_000);
   wait_events(20_000, "ring reset in mid-traffic");
   settle_events(500, "ring reset in mid-traffic");
