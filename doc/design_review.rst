@@ -147,7 +147,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S11
      - medium
      - A full 64-byte job from state 0 and a head-only job from the left side's exact end state give the same events, because patterns are at most 32 bytes. The left end state is always at hand when a boundary closes (in the end report, or kept in the piece's node), so full jobs are never needed. They cost twice the scan time (6.22 instead of 6.59 bytes per cycle at one boundary per 512 bytes), and the tail writes behind them make the engine skip turns after in-order jobs.
-     - Proposed: scan every boundary head-only and give in-order jobs no tail node. Open, because it leaves the tail windows and reserved nodes without a function and so changes the architecture, which needs its own review.
+     - None. The requirements state that each engine captures every segment's first and last 32 bytes and that joined windows are scanned again, so the tail windows stay. The head-only job remains the one for short left sides.
      - ``workload``
    * - S12
      - medium
@@ -162,20 +162,20 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S14
      - medium
      - One synchronizer gates both ``seg_ready`` (west edge) and ``evt_valid`` (east edge), about 400 um apart, and ``core_rst_n`` enters on the west edge. After placement the assertion path to ``evt_valid`` misses its bound by 130 to 230 ps and the one to ``seg_ready`` by 70 ps.
-     - Open. One synchronizer per edge, each placed at its port, shortens both paths, but the reset must still cross the die to the east one within the bound.
+     - Open. A second masking synchronizer placed at the east edge for ``evt_valid``, and the test-mode bypass built as a single OR, are expected to bring the east path within 354 ps (709 ps less the 355 ps budget).
      - sign-off timing in ``func``, ``resets``
    * - S15
      - medium
      - The SRAM clock pins sit at the far end of each 84 um macro, and the pin channels hold no rows. The last 80 um to every SRAM clock pin is then bare wire, with 160 to 270 ps of slew against 60 ps allowed on clock pins.
-     - Open. Either rows in the channels (about 5.8 um inside the halos) for a clock buffer next to each clock pin, or the last stretch routed wide on M7.
+     - The pin channels hold rows (5.84 um inside the halos), so a clock buffer stands next to each SRAM clock pin.
      - sign-off slew and clock checks
    * - S16
      - low
      - Neighbouring macro pairs placed at a rounded site stand 0.02 um apart, and their M4 obstructions form slivers that the router's checker marks as spacing errors (10 markers on M4).
-     - Pairs stand at least one halo (1.08 um) apart.
+     - Neighbouring pairs abut exactly.
      - floorplan check, sign-off routing check
    * - S17
      - high
      - The first synthesis gives 152,654 cells against 85,000 planned. Scan, the clock tree and repair will bring the netlist near the 170,000-cell ceiling, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells.
-     - The planned size is corrected to the count, and ``ENGINES`` stays 7. Open: inferred clock gates, head-only jobs (S11) and the boundary filter in the engine are expected to save about 40,000 cells together.
+     - The planned size is corrected to the count, and ``ENGINES`` stays 7. Synthesis infers clock gates (114,689 cells with the same RTL), the engine filters boundary matches itself, and each unit has a budget that brings the slice to about 95,700 cells. Open until a synthesis meets the budgets.
      - first synthesis record, ``make signoff``

@@ -13,7 +13,7 @@ Data flows west to east through the middle band of the floorplan.
 * ``seg_dispatcher`` registers the segment input, checks the stream rules, gives each segment a slot and asks the gap tracker for its start while the beats already move. It drives a pipelined feed bus (128 data bits, slot, byte count, flags and, on a job's first beat, its context, sequence number and rescan fields) to every engine. The engines stand in four columns (E0 and E4, E1 and E5, E2, E3 and E6, west to east), and the feed and table buses get one register slice per column. Each engine keeps the beats of its own two slots.
 * ``scan_engine`` has two slots, A and B, each with a beat FIFO of ``SLOT_BEATS`` = 6 beats and a queue of two start messages. It alternates the slots every cycle, so each slot scans one byte every two cycles. It captures each job's first and last 32 bytes and writes them to the edge windows when the job ends, then reports the job's end state.
 * ``gap_tracker`` holds the list heads (one 256x32 macro), the nodes (two 256x64 macros read as one 128-bit word), the edge windows (four 256x128 macros), the node free list, the 32-entry rescan queue and the rescan feeder. It serves one request at a time (a segment's start, an end report or the sweep), and the start bus leaves it in a west and an east chain of register slices.
-* ``event_merge`` takes the engines' event FIFOs round robin, drops boundary-job matches that do not cross their boundary, adds the tracker's and dispatcher's own events, and drives ``evt_*`` from a register slice.
+* ``event_merge`` takes the engines' event FIFOs round robin, adds the tracker's and dispatcher's own events, and drives ``evt_*`` from a register slice.
 * ``reg_ring`` is the ring node on ``ring_clk``. ``core_ctrl`` executes its commands on ``core_clk``, holds the core registers, broadcasts table writes to every engine and starts BIST and the list-head sweep.
 * ``mbist_ctrl`` runs one March C- controller for each engine and one for the gap tracker. The collar in each SRAM wrapper holds the BIST mux on address, data, write enable and chip enable, and the read comparator.
 * ``pbuf_pipe`` is the through bus, two register stages on ``core_clk`` with no reset and no enable.
@@ -69,7 +69,7 @@ A boundary is the left end of a piece, or the joint between two adjacent pieces.
 * A full job scans the 64-byte joined window (four beats) from state 0 with the boundary at byte 32. It is used when the boundary closes at the end report of its left side and that side's last 32 bytes are in a window: a piece's own tail, or the tail of an in-order job of at least 31 bytes that was given a reserved node.
 * A head-only job scans the right head alone (two beats) from the left side's end state, with the boundary at byte 0. It is used in every other case: the left side ended before the piece arrived (its end state is then kept in the piece's node), or the left side is an in-order job under 31 bytes or without a reserved node. A left job under 31 bytes must never use the full window, however it started, because the window's tail then holds bytes of an older stream or of nothing, and a 24-byte pattern over 2 such bytes, 20 real ones and 2 bytes of the piece would be reported.
 * Both jobs give the same events, since patterns are at most 32 bytes long.
-* ``event_merge`` keeps a boundary-job match only when it ends at or right of the boundary and its start (the last byte's sequence number less the rule length minus one, from class-map bits 20:16) lies left of it, with wrapping compares.
+* The engine keeps a boundary-job match only when it ends at or right of the boundary and its start (the last byte's sequence number less the rule length minus one, from class-map bits 20:16) lies left of it. A job covers at most 64 bytes, so the engine keeps only the low 8 bits of the boundary and compares them with wrapping arithmetic.
 
 When an in-order run reaches a pending piece, the gap closes. The in-order state becomes the end state of the last piece that is now contiguous with the in-order data, and that piece's right end is covered by continuation.
 
@@ -91,7 +91,7 @@ Every pair of adjacent bytes of a stream is scanned in one run, covered by exact
 Events
 ------
 
-Each engine has an event FIFO of about 8 entries. A match in an ordinary job becomes a match event (type 0), and a match in a boundary job goes to ``event_merge`` with its boundary and rule length. The tracker sends not-inspected events (type 2), and the dispatcher and tracker send error events (type 3). When an engine's FIFO is nearly full, the engine skips turns, its slots fill, and ``seg_ready`` falls. ``event_merge`` counts events and error events for ``EVENTS_SENT`` and ``ERRORS_SENT``.
+Each engine has an event FIFO of about 8 entries. A match in an ordinary job becomes a match event (type 0). A match in a boundary job that crosses the boundary becomes a boundary match (type 1), and the others are dropped in the engine, so boundary and rule length never enter the event FIFO. The tracker sends not-inspected events (type 2), and the dispatcher and tracker send error events (type 3). When an engine's FIFO is nearly full, the engine skips turns, its slots fill, and ``seg_ready`` falls. ``event_merge`` counts events and error events for ``EVENTS_SENT`` and ``ERRORS_SENT``.
 
 Limits
 ------
@@ -212,7 +212,7 @@ The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,65
    * - event merge
      - 1,500
      - 4,092
-     - round robin, boundary filter, output slice, counters
+     - round robin, output slice, counters
    * - ring node and core control
      - 2,500
      - 2,418
@@ -232,11 +232,31 @@ The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,65
 
 The engines come out 1.5 times and the tracker 2.6 times their estimates. Most of the engines' excess is in the hold multiplexers of the flop FIFOs and capture registers. Every kit flop has an inverted output only, which adds an inverter behind many flops (1,088 in the through bus alone).
 
-The count matters beyond area. Scan insertion, the clock tree and repair will take the netlist near the locked ceiling of 170,000 cells, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells. These reductions are in hand:
+The count matters beyond area. Scan insertion, the clock tree and repair would take the netlist near the locked ceiling of 170,000 cells, and a whole sign-off run on ASAP7 fits this machine only up to about 110,000 cells. We therefore made these changes:
 
-* clock gates inferred on the FIFO and capture registers instead of hold multiplexers, about 15,300 to 10,400 cells per engine in the engine's own synthesis
-* head-only boundary jobs (design review, row S11), which drop the tail capture, about 800 cells per engine
-* the boundary filter moved into the engine, which shortens every event FIFO entry from 84 to 47 bits, about 500 cells per engine
+* Synthesis infers clock gates (at least 4 bits a gate) on registers that hold with an enable, instead of hold multiplexers. The same RTL then gives 114,689 cells. The scan stage ties the test enable of every inferred gate to ``test_mode`` or ``scan_en``, as for the ``clock_gate`` wrappers.
+* The engine filters boundary-job matches itself, which shortens every event FIFO entry from 84 to 47 bits.
+* The engine keeps only the low 8 bits of a job's boundary.
+
+Each unit has a budget after clock gating, which brings the slice to about 95,700 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - budget
+   * - scan engine with its collars
+     - 9,000 each, 63,000 for seven
+   * - gap tracker
+     - 16,000
+   * - dispatcher
+     - 5,000
+   * - event merge
+     - 2,500
+   * - other units, at their first synthesis
+     - 9,219
+
+The engine alone came to 9,185 cells at the last count. The tail capture stays, because the requirements call for it (design review, row S11).
 
 The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. The macros take 47,131 um2 by their outlines (the Liberty files give 46,145 um2):
 
@@ -264,7 +284,7 @@ The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. Th
      - 5.51 x 11.2
      - 432
 
-At 63% utilization the core needs (23,301 + 47,131) / 0.63 = 111,800 um2. At 1.45:1 that is 402.6 um wide and 277.7 um high, against 368.9 by 254.4 um for the planned 85,000 cells. The layout derives the outline from the netlist it places, and the outline is fixed at RTL freeze.
+At 63% utilization the core needs (23,301 + 47,131) / 0.63 = 111,800 um2. At 1.45:1 that is 402.6 um wide and 277.7 um high, against 368.9 by 254.4 um for the planned 85,000 cells. At the unit budgets, with the first synthesis's average of 0.153 um2 a cell, the cells would take about 14,600 um2 and the core (14,600 + 47,131) / 0.63 = 98,000 um2, 376.9 by 260.0 um. The layout derives the outline from the netlist it places, and the outline is fixed at RTL freeze. The floorplan below uses the outline of the first synthesis.
 
 Floorplan
 ---------
@@ -283,9 +303,9 @@ Floorplan
    west: seg, ring, scan, clocks      south: pbuf_in      east: evt
 
 * Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 277.7 - 2 x 84 = 109.7 um high.
-* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs stand at least one halo (1.08 um) apart, because pairs that nearly abut leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um, 6 gaps of 1.08 um between pairs and the 30 um corridor take 368.0 um of the 402.6 um, leaving 34.6 um at the outer ends.
+* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs abut exactly, because pairs that nearly abut at a rounded site leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 402.6 um, leaving 41.1 um at the outer ends.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
-* An engine owns two adjacent pairs. The pin channels hold no rows, because they are too narrow for a strap of each net and full of macro pin wires. The engine's 8-entry select therefore sits in the band at the mouths of its two channels, with its bank select, state registers and class map beside it. The edge-window pairs (W) sit next to the corridor in the south row.
+* An engine owns two adjacent pairs. The pin channels hold rows (5.84 um inside the 1.08 um halos, with a tap at each end), joined to the grid through the M7 straps. The engine's 8-entry select and the buffers next to the SRAM clock and address pins stand there, with its bank select, state registers and class map in the band beside them. The SRAM clock pins sit at the far end of each macro, 80 um from the band, so without these rows their last stretch would be bare wire. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
 * The list-head, node and class-map macros sit in the band near the units that use them.
 * Pins: segment input, ring, scan, clocks and resets on the west edge, events on the east edge, the through bus on the south and north edges in the same bit order and at the same x.
@@ -299,7 +319,8 @@ Clocks and test
 * The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
 * Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the three ``reset_sync`` is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
 * In ``shift`` the constraints do not hold ``scan_en`` by case analysis, and they time the ring and core registers as one domain on ``core_clk``. Scan capture then gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
-* Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers. Their test enable is ``test_mode`` or ``scan_en``.
+* Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers, and synthesis infers more. Their test enable is ``test_mode`` or ``scan_en``.
+* Scan flops check setup at their scan input whatever ``scan_en`` is, so in ``func`` and ``bist`` the two chain links that cross between the domains are timed as crossings. These are ``scan_in`` into the first ring-domain flop and the last ring-domain flop into the next core flop. They are bounded by one core period with no hold check, because ``scan_en`` is 0 in those modes and the scan input carries no data.
 
 Power
 -----
