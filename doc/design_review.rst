@@ -97,7 +97,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S1
      - high
      - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
-     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job. The engine still waits after a job with window writes, so in-order jobs that write a tail lose turns (see S11).
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job. Open while the engine still waits after a job with window writes, which costs every in-order job that writes a tail a few turns.
      - ``workload``
    * - S2
      - medium
