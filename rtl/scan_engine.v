@@ -81,7 +81,7 @@ module scan_engine #(
   localparam       BEAT_BITS = 135;
   localparam       JOB_BITS = 49;
   localparam       START_BITS = 19;
-  localparam       EVENT_BITS = 84;
+  localparam       EVENT_BITS = 47;
   localparam [3:0] EVENT_DEPTH = 4'd8;
   localparam [255:0] ODD_BYTES = {16{16'hff00}};
 
@@ -631,26 +631,25 @@ module scan_engine #(
     rule_request_seq_n <= ~match_seq;
   end
 
+  // BOUNDARY FILTER
+  // A boundary job reports a match only if it ends at or right of the boundary and starts
+  // left of it, that is if 0 <= seq - boundary < length - 1 (class-map bits 20:16). Only
+  // the low byte of the boundary is kept with the job, which is exact while the two lie
+  // less than 128 apart, as they do in a boundary job of at most 64 bytes.
+  wire [7:0] boundary_distance = length_seq[7:0] - job_boundary[length_slot];
+  wire       crosses = ~boundary_distance[7] & (boundary_distance[6:0] < {2'b00, length_value});
+  wire       boundary_event = length_valid & crosses;
+  wire       boundary_dropped = length_valid & ~crosses;
+
   // EVENT QUEUE
   // A plain match and a rule-length answer never meet in one cycle. Both come from the slot
   // off its turn, and no other job of that slot is in the pipeline while a boundary job
   // still has rule-length reads to make.
-  //
-  // Only the low byte of a boundary is kept with the job. The full number is rebuilt from
-  // the matching byte's own sequence number, which is exact while the two lie less than
-  // 128 apart, as they do in a boundary job of at most 64 bytes.
-  wire                  event_push = plain_event | length_valid;
+  wire                  event_push = plain_event | boundary_event;
   wire [31:0]           event_seq = length_valid ? length_seq : match_seq;
-  wire [7:0]            event_boundary_low = length_valid ? job_boundary[length_slot] : match_boundary;
-  wire [7:0]            boundary_offset = event_boundary_low - event_seq[7:0];
-  wire                  boundary_above = ~boundary_offset[7] & (event_boundary_low < event_seq[7:0]);
-  wire                  boundary_below = boundary_offset[7] & (event_boundary_low > event_seq[7:0]);
-  wire [23:0]           boundary_high = event_seq[31:8] + {{23{boundary_below}}, boundary_above | boundary_below};
-  wire [31:0]           event_boundary = {boundary_high, event_boundary_low};
   wire [7:0]            event_ctx = length_valid ? job_ctx[length_slot] : match_ctx;
   wire [5:0]            event_rule = length_valid ? length_rule : match_rule;
-  wire [4:0]            event_length = length_valid ? length_value : 5'd0;
-  wire [EVENT_BITS-1:0] event_word = {event_length, event_boundary, length_valid, event_seq, event_ctx, event_rule};
+  wire [EVENT_BITS-1:0] event_word = {length_valid, event_seq, event_ctx, event_rule};
   wire [EVENT_BITS-1:0] event_head;
   wire                  event_empty;
   wire                  event_pop = ev_ready & ~event_empty;
@@ -677,23 +676,30 @@ module scan_engine #(
   assign ev_ctx = event_head[13:6];
   assign ev_seq = event_head[45:14];
   assign ev_rescan = event_head[46];
-  assign ev_boundary = event_head[78:47];
-  assign ev_rule_len = event_head[83:79];
+
+  // The engine has already filtered boundary matches. These two values let a filter
+  // downstream keep every event it gets from the engine.
+  assign ev_boundary = ev_seq;
+  assign ev_rule_len = {4'd0, ev_rescan};
 
   // EVENT RESERVATION
   // Every byte reserves an event entry when it is fetched and returns it once it is known
-  // not to match, so the queue cannot overflow with bytes in flight.
-  // The fetch decision arrives late, so it only picks between two precomputed counts.
+  // not to need one, so the queue cannot overflow with bytes in flight.
+  // The fetch decision arrives late, so it only picks between two precomputed counts, and
+  // a dropped boundary match returns its entry a cycle late to keep the filter off this path.
+  reg        release_dropped;
   wire       release_unmatched = match_byte & ~match_hit;
-  wire [1:0] released = {1'b0, release_unmatched} + {1'b0, event_pop};
+  wire [1:0] released = {1'b0, release_unmatched} + {1'b0, release_dropped} + {1'b0, event_pop};
   wire [3:0] reserved_kept = event_reserved - {2'd0, released};
   wire [3:0] reserved_issued = reserved_kept + 4'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       event_reserved <= 4'd0;
+      release_dropped <= 1'b0;
     end else begin
       event_reserved <= issue_byte ? reserved_issued : reserved_kept;
+      release_dropped <= boundary_dropped;
     end
   end
 

@@ -94,6 +94,7 @@ module tb_scan_engine;
   // CHECK COUNTS
   int errors = 0;
   int checked_events = 0;
+  int checked_boundary_events = 0;
   int checked_ends = 0;
   int checked_windows = 0;
 
@@ -273,7 +274,7 @@ module tb_scan_engine;
     job.ctx = ($urandom_range(127) << 1) | slot;
     job.rescan = rescan;
     job.boundary = job.seq + ($urandom_range(1) ? 32 : 0);
-    job.start = rescan ? 0 : random_state();
+    job.start = random_state();
     job.head_write = $urandom_range(1);
     job.tail_write = $urandom_range(1);
     job.node = job_number % 256;
@@ -285,7 +286,11 @@ module tb_scan_engine;
     int state = job.start;
     foreach (job.bytes[i]) begin
       int c = byte_class(job.bytes[i]);
-      if (entry_match[state][c]) begin
+      // A boundary job keeps a match only if it ends at or right of the boundary and starts
+      // left of it.
+      int distance = int'(job.seq + i - job.boundary);
+      bit crosses = (distance >= 0) && (distance < rule_length_minus_one[entry_rule[state][c]]);
+      if (entry_match[state][c] && (!job.rescan || crosses)) begin
         Event e = new();
         e.rule = entry_rule[state][c];
         e.ctx = job.ctx;
@@ -511,12 +516,14 @@ module tb_scan_engine;
       return;
     end
     e = event_queue[s].pop_front();
+    // The engine filters boundary matches itself and passes values that keep them downstream.
     if (ev_type !== 2'd0 || ev_rule !== 6'(e.rule) || ev_ctx !== 8'(e.ctx) || ev_seq !== e.seq ||
-        ev_rescan !== e.rescan || (e.rescan && (ev_boundary !== e.boundary || ev_rule_len !== 5'(e.length))))
+        ev_rescan !== e.rescan || ev_boundary !== ev_seq || ev_rule_len !== 5'(e.rescan))
       fail($sformatf("event rule %0d ctx %0d seq %0h rescan %0d boundary %0h len %0d, expected %0d %0d %0h %0d %0h %0d",
                      ev_rule, ev_ctx, ev_seq, ev_rescan, ev_boundary, ev_rule_len,
                      e.rule, e.ctx, e.seq, e.rescan, e.boundary, e.length));
     checked_events++;
+    if (e.rescan) checked_boundary_events++;
   endfunction
 
   function automatic void open_report(int s);
@@ -774,6 +781,23 @@ module tb_scan_engine;
     wait_drained(20000);
     start_delay_percent = 0;
 
+    // Boundary jobs with matches that end just left of, at and right of the boundary, and
+    // that start left of it or at it.
+    for (int n = 0; n < 8; n++) begin
+      Job job;
+      string text;
+      job = make_job(n % 2, 64, 1);
+      text = (n % 4 == 0) ? "zzzzzzzzzzzzzzzzzzzzzzzzzzhijklmnoabczzzzzzzzzzzzzzzzzzzzzzzzzzz" :
+             (n % 4 == 1) ? "zzzzzzzzzzzzzzzzzzzzzzzzzzzzzzaabcdzzzzzzzzzzzzzzzzzzzzzzzzzzzzz" :
+             (n % 4 == 2) ? "zzzzzzzzzzzzzzzzzzzzzzzzzzzzzabcbcdaazzzzzzzzzzzzzzzzzzzzzzzzzzz" :
+                            "nozzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzzz";
+      foreach (job.bytes[i]) job.bytes[i] = text[i];
+      job.boundary = job.seq + ((n % 4 == 3) ? 0 : 32);
+      job.start = (n % 4 == 3) ? prefix_id[find_prefix("hijklm")] : 0;
+      submit(job);
+    end
+    wait_drained(20000);
+
     // Rescan jobs, one skipped turn per match for the rule-length read.
     for (int n = 0; n < 12; n++) submit(make_job(n % 2, (n % 3 == 0) ? 32 : 64, 1));
     wait_drained(20000);
@@ -825,8 +849,9 @@ module tb_scan_engine;
 
     run_bist();
 
-    $display("CHECKED events %0d, end reports %0d, window parts %0d", checked_events, checked_ends, checked_windows);
-    if (errors == 0 && checked_events > 0 && checked_ends > 0) $display("UNIT PASS");
+    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d",
+             checked_events, checked_boundary_events, checked_ends, checked_windows);
+    if (errors == 0 && checked_boundary_events > 0 && checked_ends > 0) $display("UNIT PASS");
     else $display("UNIT FAIL (%0d errors)", errors);
     $finish;
   end
