@@ -195,6 +195,9 @@ module seg_dispatcher #(
   reg [127:0]        spill_data [0:OVERFLOW-1];
   reg [4:0]          spill_count [0:OVERFLOW-1];
   reg                spill_last [0:OVERFLOW-1];
+  reg                spill_first [0:OVERFLOW-1];
+  reg [7:0]          spill_ctx [0:OVERFLOW-1];
+  reg [31:0]         spill_seq [0:OVERFLOW-1];
   reg [4:0]          spill_in [0:SLOTS-1];
   reg [4:0]          spill_out [0:SLOTS-1];
   reg [SLOTS-1:0]    spill_held;
@@ -214,6 +217,7 @@ module seg_dispatcher #(
   // SLOT LOOKUP
   reg [SLOTS-1:0] match;
   reg [SLOTS-1:0] free;
+  reg [SLOTS-1:0] assignable;
   reg [SLOTS-1:0] empty;
   reg [SLOTS-1:0] run_hit;
   integer s;
@@ -222,7 +226,8 @@ module seg_dispatcher #(
     for (s = 0; s < SLOTS; s = s + 1) begin
       match[s] = open[s] & (open_ctx[s] == head_ctx);
       spill_held[s] = (spill_in[s] != spill_out[s]);
-      free[s] = ~open[s] & ~rescan_busy[s] & ~spill_held[s] & ~jobs[s][1] & (credit[s] != 3'd0);
+      assignable[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1];
+      free[s] = assignable[s] & ~spill_held[s] & (credit[s] != 3'd0);
       empty[s] = free[s] & (jobs[s] == 2'd0);
       run_hit[s] = run_valid[s] & (run_ctx[s] == head_ctx);
     end
@@ -232,11 +237,13 @@ module seg_dispatcher #(
   // slot is free, so that a stream keeps to one slot and an in-order segment
   // finds its predecessor ahead of it. Otherwise an empty slot comes first,
   // where the beats do not queue behind another job.
-  wire [SLOTS-1:0] run_free = run_hit & free;
-  wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : free);
+  // A segment may also take a slot whose beats wait in the overflow, and then
+  // waits there too.
+  wire [SLOTS-1:0] run_free = run_hit & assignable;
+  wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : ((|free) ? free : assignable));
   wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
-  // A rescan job takes a slot only where all four of its beats fit at once,
-  // so that it never leaves a slot short of credit for its next segment.
+  // A rescan job takes only an empty slot with room for all four of its
+  // beats, so that it never holds up the next segment of a busy slot.
   reg [SLOTS-1:0] roomy;
 
   always @(*) begin
@@ -245,11 +252,12 @@ module seg_dispatcher #(
     end
   end
 
-  wire [SLOTS-1:0] rescan_choice = (|(empty & roomy)) ? (empty & roomy) : roomy;
+  wire [SLOTS-1:0] rescan_choice = empty & roomy;
   wire [SLOTS-1:0] free_onehot = rescan_choice & (~rescan_choice + 1'b1);
   wire            any_open = |match;
-  wire            any_free = |roomy;
+  wire            any_free = |(empty & roomy);
   wire            pick_free = |preferred;
+  wire            pick_direct = |(pick_onehot & free);
 
   reg [3:0]  match_slot;
   reg [3:0]  pick_slot;
@@ -308,6 +316,9 @@ module seg_dispatcher #(
   reg [127:0]        drain_data;
   reg [4:0]          drain_count;
   reg                drain_last;
+  reg                drain_first;
+  reg [7:0]          drain_ctx;
+  reg [31:0]         drain_seq;
   reg [OVERFLOW-1:0] spill_free_onehot;
 
   always @(*) begin
@@ -323,12 +334,18 @@ module seg_dispatcher #(
     drain_data = 128'd0;
     drain_count = 5'd0;
     drain_last = 1'b0;
+    drain_first = 1'b0;
+    drain_ctx = 8'd0;
+    drain_seq = 32'd0;
     for (p = 0; p < OVERFLOW; p = p + 1) begin
       if (drain_onehot[p]) begin
         drain_slot = drain_slot | spill_slot[p];
         drain_data = drain_data | spill_data[p];
         drain_count = drain_count | spill_count[p];
         drain_last = drain_last | spill_last[p];
+        drain_first = drain_first | spill_first[p];
+        drain_ctx = drain_ctx | spill_ctx[p];
+        drain_seq = drain_seq | spill_seq[p];
       end
     end
   end
@@ -358,7 +375,11 @@ module seg_dispatcher #(
   wire first_malformed = is_first & ~any_open & head_malformed;
   wire first_limit = is_first & ~any_open & ~head_malformed & (open_count == SLOTS);
   wire first_ok = is_first & ~any_open & ~head_malformed & (open_count != SLOTS);
-  wire first_go = first_ok & pick_free & head_room & job_ready & ~feed_busy;
+  wire first_direct = pick_direct & ~feed_busy;
+  // A rescan job taking a slot in this cycle keeps new segments out of the
+  // slot lookup, since both read the same job counts.
+  wire first_go = first_ok & pick_free & head_room & job_ready & (first_direct | spill_room) & ~(rescan_go & rsc_first);
+  wire first_park = first_go & ~first_direct;
 
   wire next_restart = is_next & any_open & match_cut;
   wire next_plain = is_next & any_open & ~match_cut;
@@ -381,7 +402,7 @@ module seg_dispatcher #(
   wire [5:0] error_code = first_limit ? ERROR_TOO_MANY_OPEN : ERROR_MALFORMED;
 
   wire beat_go = first_go | restart_go | plain_go;
-  wire beat_feed = first_go | restart_go | (plain_go & plain_direct);
+  wire beat_feed = (first_go & first_direct) | restart_go | (plain_go & plain_direct);
   assign head_pop = beat_go | next_discard | (refuse & error_room);
 
   // FEED BUS REGISTER
@@ -421,8 +442,10 @@ module seg_dispatcher #(
       out_slot <= drain_slot;
       out_data <= drain_data;
       out_count <= drain_count;
-      out_first <= 1'b0;
+      out_first <= drain_first;
       out_last <= drain_last;
+      out_ctx <= drain_ctx;
+      out_seq <= drain_seq;
       out_rescan <= 1'b0;
     end else begin
       out_slot <= beat_slot;
@@ -524,8 +547,8 @@ module seg_dispatcher #(
         spill_valid <= spill_valid & ~drain_onehot;
         spill_out[drain_slot] <= spill_out[drain_slot] + 1'b1;
       end
-      if (plain_park) begin
-        spill_in[match_slot] <= spill_in[match_slot] + 1'b1;
+      if (plain_park | first_park) begin
+        spill_in[beat_slot] <= spill_in[beat_slot] + 1'b1;
         for (p = 0; p < OVERFLOW; p = p + 1) begin
           if (spill_free_onehot[p]) begin
             spill_valid[p] <= 1'b1;
@@ -583,12 +606,15 @@ module seg_dispatcher #(
 
   always @(posedge clk) begin
     for (p = 0; p < OVERFLOW; p = p + 1) begin
-      if (plain_park & spill_free_onehot[p]) begin
-        spill_slot[p] <= match_slot;
-        spill_order[p] <= spill_in[match_slot];
+      if ((plain_park | first_park) & spill_free_onehot[p]) begin
+        spill_slot[p] <= beat_slot;
+        spill_order[p] <= spill_in[beat_slot];
         spill_data[p] <= head_data;
-        spill_count[p] <= next_count;
-        spill_last[p] <= next_last;
+        spill_count[p] <= first_park ? head_first_count : next_count;
+        spill_last[p] <= first_park ? head_last : next_last;
+        spill_first[p] <= first_park;
+        spill_ctx[p] <= head_ctx;
+        spill_seq[p] <= head_seq;
       end
     end
   end
