@@ -98,6 +98,13 @@ module scan_engine #(
     end
   end
 
+  wire fetch_slot = ~phase;
+  wire map_slot = phase;
+  wire class_slot = ~phase;
+  wire bank_slot = phase;
+  wire match_slot = ~phase;
+  wire length_slot = ~phase;
+
   // SLOT REGISTERS
   reg        job_active [0:1];    // between the first and the last byte fetched
   reg [3:0]  beat_index [0:1];
@@ -105,7 +112,13 @@ module scan_engine #(
   reg [7:0]  job_node [0:1];
   reg        job_head_write [0:1];
   reg        job_tail_write [0:1];
-  reg        windows_busy [0:1];
+  reg        head_held [0:1];     // head register still waits for its window write
+  reg        tail_waiting [0:1];  // tail register still waits for the shared copy
+  reg        windows_due [0:1];   // window parts of the finished job not yet written
+  reg        tail_in_copy [0:1];  // the finished job's tail is in the shared copy
+  reg [7:0]  report_node [0:1];
+  reg        report_head_write [0:1];
+  reg        report_tail_write [0:1];
   reg        report_reserved [0:1];
   reg        report_ready [0:1];
   reg [8:0]  dfa_state [0:1];
@@ -120,10 +133,11 @@ module scan_engine #(
   reg [8:0]  report_state [0:1];
 
   // PIPELINE REGISTERS
+  // Each stage runs a fixed number of cycles behind the fetch, which alternates the slots on
+  // the phase, so a stage's slot is the phase or its inverse and is not carried.
   // The sequence number of a rule-length request is held inverted in every other stage.
   // The kit's flops have only an inverted output, so a plain copy costs an inverter a bit.
   reg        fetch_valid;
-  reg        fetch_slot;
   reg        fetch_rule_item;
   reg        fetch_first;
   reg        fetch_last;
@@ -134,7 +148,6 @@ module scan_engine #(
   reg [31:0] fetch_rule_seq;
 
   reg        map_valid;
-  reg        map_slot;
   reg        map_rule_item;
   reg        map_first;
   reg        map_last;
@@ -145,14 +158,12 @@ module scan_engine #(
   reg [31:0] map_rule_seq_n;      // inverted
 
   reg        class_valid;
-  reg        class_slot;
   reg        class_first;
   reg        class_last;
   reg        class_close;
   reg [3:0]  byte_class;
 
   reg        bank_valid;
-  reg        bank_slot;
   reg        bank_first;
   reg        bank_last;
   reg        bank_close;
@@ -160,7 +171,6 @@ module scan_engine #(
   reg [2:0]  entry_select;
 
   reg        match_valid;
-  reg        match_slot;
   reg        match_first;
   reg        match_last;
   reg        match_close;
@@ -173,7 +183,6 @@ module scan_engine #(
   reg [31:0] rule_request_seq_n;  // inverted
 
   reg        length_valid;
-  reg        length_slot;
   reg [5:0]  length_rule;
   reg [31:0] length_seq;
   reg [4:0]  length_value;
@@ -305,7 +314,7 @@ module scan_engine #(
       end
 
       assign head_windows[256*slot +: 256] = head ^ ODD_BYTES;
-      assign tail_windows[256*slot +: 256] = tail ^ ODD_BYTES;
+      assign tail_windows[256*slot +: 256] = tail;
 
       // FETCH READINESS
       // Each slot works out its next fetch during the other slot's turn, when its own beat
@@ -313,15 +322,15 @@ module scan_engine #(
       // arrives at that edge waits one turn.
       //
       // A job starts on the turn after the previous one's last byte, except after a job whose
-      // capture registers still wait for their window writes, and after a boundary job, whose
-      // late events still read the slot's job registers.
+      // head, or tail when the shared copy was taken, still waits for its window write, and
+      // after a boundary job, whose late events still read the slot's job registers.
       //
       // A first beat that finds a job still open ends that job with a close item in place of
       // a byte. The dispatcher does this to a segment that was open across a list-head sweep.
       wire at_beat_end = (beat_index[slot] == beat_head[131:128]);
       wire at_job_end = at_beat_end & beat_head[133];
       wire new_job_waits = beat_head[132] & (beat_index[slot] == 4'd0);
-      wire behind_clear = ~windows_busy[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
+      wire behind_clear = ~head_held[slot] & ~tail_waiting[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
       wire can_start = ~job_active[slot] & new_job_waits & ~start_empty[slot] & behind_clear;
       wire can_fetch = ~beat_empty[slot] & ((job_active[slot] & ~new_job_waits) | can_start) & ~(at_job_end & report_reserved[slot]);
       wire can_close = ~beat_empty[slot] & job_active[slot] & new_job_waits & ~report_reserved[slot];
@@ -390,7 +399,6 @@ module scan_engine #(
   end
 
   always @(posedge clk) begin
-    fetch_slot <= phase;
     fetch_rule_item <= rule_request;
     fetch_first <= issue_first;
     fetch_last <= job_finish;
@@ -444,7 +452,6 @@ module scan_engine #(
   end
 
   always @(posedge clk) begin
-    map_slot <= fetch_slot;
     map_rule_item <= fetch_rule_item;
     map_first <= fetch_first;
     map_last <= fetch_last;
@@ -469,12 +476,10 @@ module scan_engine #(
   end
 
   always @(posedge clk) begin
-    class_slot <= map_slot;
     class_first <= map_first;
     class_last <= map_last;
     class_close <= map_close;
     byte_class <= map_class;
-    length_slot <= map_slot;
     length_rule <= map_rule;
     length_seq <= ~map_rule_seq_n;
     length_value <= map_rdata[20:16];
@@ -522,7 +527,6 @@ module scan_engine #(
   end
 
   always @(posedge clk) begin
-    bank_slot <= class_slot;
     bank_first <= class_first;
     bank_last <= class_last;
     bank_close <= class_close;
@@ -558,7 +562,6 @@ module scan_engine #(
   wire [JOB_BITS-1:0] bank_job = job_heads[bank_slot*JOB_BITS +: JOB_BITS];
 
   always @(posedge clk) begin
-    match_slot <= bank_slot;
     match_first <= bank_first;
     match_last <= bank_last;
     match_close <= bank_close;
@@ -709,8 +712,62 @@ module scan_engine #(
   reg       report_window;
   reg [1:0] report_part;
   wire      window_taken = win_valid & win_ready;
-  wire      window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~job_tail_write[report_slot]));
+  wire      window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~report_tail_write[report_slot]));
+  wire      head_done = window_taken & (report_part == 2'd1);
   wire      end_taken = end_valid & end_ready;
+  wire      finish_head_write = issue_first ? turn_start[9] : job_head_write[phase];
+  wire      finish_tail_write = issue_first ? turn_start[10] : job_tail_write[phase];
+
+  // TAIL COPY
+  // A finished job's tail goes to a copy shared by the slots, and the window writes take it
+  // from there. When the copy is free at the job's last fetch it is taken at once and filled
+  // two cycles later, after the last byte's capture and before the next job's first, so an
+  // in-order job, which writes only its tail, is followed without a lost turn. Otherwise the
+  // slot holds its tail and waits until the copy is released.
+  reg         copy_busy;
+  reg         copy_slot;
+  reg [1:0]   copy_fill;
+  reg [255:0] tail_copy;              // odd bytes inverted, as in the slots
+  wire        copy_clock;
+  wire [1:0]  tail_settled;
+  wire        waiting_slot = tail_waiting[1];
+  wire        copy_late = ~copy_busy & tail_settled[waiting_slot];
+  wire        copy_take = job_finish & finish_tail_write & ~copy_busy & ~tail_waiting[0] & ~tail_waiting[1];
+  wire        copy_source = copy_late ? waiting_slot : copy_slot;
+
+  assign tail_settled[0] = tail_waiting[0] & ~(fetch_valid & ~fetch_slot);
+  assign tail_settled[1] = tail_waiting[1] & ~(fetch_valid & fetch_slot);
+
+  clock_gate copy_gate (
+    .clk         (clk),
+    .enable      (copy_fill[1] | copy_late),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clock)
+  );
+
+  always @(posedge copy_clock) begin
+    tail_copy <= tail_windows[256*copy_source +: 256];
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      copy_busy <= 1'b0;
+      copy_fill <= 2'b00;
+    end else begin
+      copy_fill <= {copy_fill[0], copy_take};
+      if (copy_take | copy_late) begin
+        copy_busy <= 1'b1;
+      end else if (window_done & tail_in_copy[report_slot]) begin
+        copy_busy <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (copy_take) begin
+      copy_slot <= phase;
+    end
+  end
 
   assign slot_busy[0] = (fetch_valid & ~fetch_slot) | (map_valid & ~map_slot) | (class_valid & ~class_slot) | (bank_valid & ~bank_slot) | (match_valid & ~match_slot) | (rule_request & ~phase) | (length_valid & ~length_slot);
   assign slot_busy[1] = (fetch_valid & fetch_slot) | (map_valid & map_slot) | (class_valid & class_slot) | (bank_valid & bank_slot) | (match_valid & match_slot) | (rule_request & phase) | (length_valid & length_slot);
@@ -723,8 +780,14 @@ module scan_engine #(
       beat_index[1] <= 4'd0;
       fetch_rescan[0] <= 1'b0;
       fetch_rescan[1] <= 1'b0;
-      windows_busy[0] <= 1'b0;
-      windows_busy[1] <= 1'b0;
+      head_held[0] <= 1'b0;
+      head_held[1] <= 1'b0;
+      tail_waiting[0] <= 1'b0;
+      tail_waiting[1] <= 1'b0;
+      windows_due[0] <= 1'b0;
+      windows_due[1] <= 1'b0;
+      tail_in_copy[0] <= 1'b0;
+      tail_in_copy[1] <= 1'b0;
       report_reserved[0] <= 1'b0;
       report_reserved[1] <= 1'b0;
       report_ready[0] <= 1'b0;
@@ -743,7 +806,10 @@ module scan_engine #(
         fetch_rescan[phase] <= turn_rescan;
       end
       if (job_finish) begin
-        windows_busy[phase] <= issue_first ? (turn_start[9] | turn_start[10]) : (job_head_write[phase] | job_tail_write[phase]);
+        head_held[phase] <= finish_head_write;
+        tail_waiting[phase] <= finish_tail_write & ~copy_take;
+        windows_due[phase] <= finish_head_write | finish_tail_write;
+        tail_in_copy[phase] <= copy_take;
         report_reserved[phase] <= 1'b1;
       end
 
@@ -751,8 +817,16 @@ module scan_engine #(
         report_ready[match_slot] <= 1'b1;
       end
 
+      if (copy_late) begin
+        tail_waiting[waiting_slot] <= 1'b0;
+        tail_in_copy[waiting_slot] <= 1'b1;
+      end
+      if (head_done) begin
+        head_held[report_slot] <= 1'b0;
+      end
       if (window_done) begin
-        windows_busy[report_slot] <= 1'b0;
+        windows_due[report_slot] <= 1'b0;
+        tail_in_copy[report_slot] <= 1'b0;
       end
       if (end_taken) begin
         report_reserved[report_slot] <= 1'b0;
@@ -771,11 +845,22 @@ module scan_engine #(
       job_head_write[phase] <= turn_start[9];
       job_tail_write[phase] <= turn_start[10];
     end
+    if (job_finish) begin
+      report_node[phase] <= issue_first ? turn_start[18:11] : job_node[phase];
+      report_head_write[phase] <= finish_head_write;
+      report_tail_write[phase] <= finish_tail_write;
+    end
   end
 
   // REPORT PORT
   // One slot at a time owns the window and end ports, from its first window part to its end report.
-  wire [1:0] slot_reporting = {report_ready[1], report_ready[0]};
+  // A job whose tail is still waiting for the shared copy is not reported yet. The copy's
+  // own job can always go first, so this cannot lock.
+  wire [1:0] slot_reporting;
+
+  assign slot_reporting[0] = report_ready[0] & (~report_tail_write[0] | tail_in_copy[0]);
+  assign slot_reporting[1] = report_ready[1] & (~report_tail_write[1] | tail_in_copy[1]);
+
   wire       report_choice = slot_reporting[phase] ? phase : ~phase;
 
   always @(posedge clk) begin
@@ -785,7 +870,7 @@ module scan_engine #(
     end else if (~report_active) begin
       if (|slot_reporting) begin
         report_active <= 1'b1;
-        report_window <= windows_busy[report_choice];
+        report_window <= windows_due[report_choice];
       end
     end else if (window_done) begin
       report_window <= 1'b0;
@@ -797,16 +882,16 @@ module scan_engine #(
   always @(posedge clk) begin
     if (~report_active) begin
       report_slot <= report_choice;
-      report_part <= job_head_write[report_choice] ? 2'd0 : 2'd2;
+      report_part <= report_head_write[report_choice] ? 2'd0 : 2'd2;
     end else if (window_taken) begin
       report_part <= (report_part == 2'd1) ? 2'd2 : report_part + 2'd1;
     end
   end
 
-  wire [511:0] report_windows = {tail_windows[256*report_slot +: 256], head_windows[256*report_slot +: 256]};
+  wire [511:0] report_windows = {tail_copy ^ ODD_BYTES, head_windows[256*report_slot +: 256]};
 
   assign win_valid = report_active & report_window;
-  assign win_node = job_node[report_slot];
+  assign win_node = report_node[report_slot];
   assign win_part = report_part;
   assign win_data = report_windows[128*report_part +: 128];
 

@@ -95,6 +95,7 @@ module tb_scan_engine;
   int errors = 0;
   int checked_events = 0;
   int checked_boundary_events = 0;
+  int late_copies = 0;
   int checked_ends = 0;
   int checked_windows = 0;
 
@@ -412,6 +413,7 @@ module tb_scan_engine;
       issue_cycles.push_back(cycle);
     end
     if (!rst && dut.event_push && dut.event_fifo.full) fail("event pushed into a full queue");
+    if (!rst && dut.copy_late) late_copies++;
 
     // four-state runs only: no control output is unknown once reset has been applied
     if (!rst && $isunknown({ev_valid, win_valid, end_valid, idle, beat_credit, job_credit}))
@@ -775,6 +777,23 @@ module tb_scan_engine;
       wait_drained(2000);
     end
 
+    // Jobs that write only their tail, as in-order segments do, also follow without a lost
+    // turn, because the tail waits in the shared copy.
+    begin
+      clear_probes();
+      for (int n = 0; n < 3; n++) begin
+        Job job;
+        job = make_job(0, 50 + n, 0);
+        job.head_write = 0;
+        job.tail_write = 1;
+        submit(job);
+      end
+      wait_drained(2000);
+      if (issue_count[0] != 153 || last_issue[0] - first_issue[0] != 2 * 152)
+        fail($sformatf("tail-writing jobs issued %0d bytes over %0d cycles", issue_count[0], last_issue[0] - first_issue[0] + 1));
+      $display("RATE tail_jobs_bytes_per_cycle %0.3f", real'(issue_count[0]) / real'(last_issue[0] - first_issue[0] + 2));
+    end
+
     // Short jobs, late start messages and every window choice.
     start_delay_percent = 60;
     for (int n = 0; n < 40; n++) submit(make_job(n % 2, 1 + (n * 7) % 45, 0));
@@ -849,9 +868,9 @@ module tb_scan_engine;
 
     run_bist();
 
-    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d",
-             checked_events, checked_boundary_events, checked_ends, checked_windows);
-    if (errors == 0 && checked_boundary_events > 0 && checked_ends > 0) $display("UNIT PASS");
+    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d, late tail copies %0d",
+             checked_events, checked_boundary_events, checked_ends, checked_windows, late_copies);
+    if (errors == 0 && checked_boundary_events > 0 && late_copies > 0) $display("UNIT PASS");
     else $display("UNIT FAIL (%0d errors)", errors);
     $finish;
   end
