@@ -10,6 +10,10 @@ localparam int WINDOW_DELAY = 1_000;       // after the fourteenth first beat
 localparam int BACK_TO_BACK_CYCLES = 8_000;
 localparam int MBIST_LIMIT = 40_000;
 localparam int MARCH_CYCLES = 10 * 256;
+
+// The sweep writes the 256 list heads at one a cycle. The bench sees load complete up to about
+// 70 cycles after the core took it, so seg_ready must stay low for at least this long after that.
+localparam int SWEEP_FLOOR = 150;
 localparam int MACROS = 42;
 localparam int OPEN_LIMIT = 14;
 localparam int ENGINES = 7;
@@ -246,6 +250,8 @@ bit quiesce_held = 1'b0;
 bit tables_missing = 1'b1;
 int mbist_pin_edges = 0;
 
+longint sweep_seen = -1_000_000;
+
 bit     watch_first_open = 1'b0;
 longint first_open_cycle = -1;
 bit     first_open_taken = 1'b0;
@@ -274,6 +280,9 @@ always @(posedge core_clk) begin
       fail("seg_ready is high before a table load was completed");
     if (core_rst_n && seg_ready && mbist_pin_edges > 4)
       fail("seg_ready is high while mbist_mode is high");
+    if (core_rst_n && seg_ready && core_cycle < sweep_seen + SWEEP_FLOOR)
+      fail($sformatf("seg_ready rose %0d cycles after load complete, before a sweep of 256 list heads could end",
+                     core_cycle - sweep_seen));
 
     // evt_data held while waiting
     if (evt_waiting && !core_reset_fell) begin
@@ -786,10 +795,14 @@ task automatic quiesce(input logic [31:0] control = CTRL_QUIESCE);
 endtask
 
 // Load complete and quiesce released in one write, which starts the list-head sweep.
-task automatic load_complete();
+// After a core reset its own sweep has already cleared the list heads, so the floor on the
+// next sweep is only checked after a table load.
+task automatic load_complete(input bit after_load = 1'b1);
   tables_missing = 1'b0;
   quiesce_held = 1'b0;
   core_write(CORE_CONTROL, CTRL_TABLES_VALID);
+  if (after_load)
+    sweep_seen = core_cycle;
 endtask
 
 task automatic load_tables(input int first_row, input int last_row);
@@ -1187,7 +1200,7 @@ task automatic run_resets();
   source_running = 1'b1;
   first_open_cycle = -1;
   watch_first_open = 1'b1;
-  load_complete();
+  load_complete(1'b0);
   for (int waited = 0; first_open_cycle < 0 && waited < 5_000; waited++)
     @(posedge core_clk);
   if (first_open_cycle < 0)
