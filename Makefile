@@ -32,41 +32,59 @@ bench:
 	signoff run $(SIGNOFF) --only design,bench --out $(SIGNOFF_OUT)/bench
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after one fails, so a landing shows all that is broken at once.
-CI_STEPS := ci-bench synth equiv place ci-early ci-floorplan ci-layout ci-slack
+# Steps in one group run side by side, and every group runs even after a step fails, so a landing
+# shows all that is broken at once. Only the synth step may build the netlist, so that a failed
+# synthesis is not started again by two later steps at once. Each step's log stays in build/ci.
+CI_LOGS := $(BUILD)/ci
+CI_GROUPS := ci-bench,synth equiv,place ci-early,ci-mutants,ci-layout,ci-floorplan,ci-slack
+SIGNOFF_CORES ?= 4
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
+	for group in $(CI_GROUPS); do \
+	  steps=$$(echo $$group | tr , ' '); \
+	  for step in $$steps; do \
+	    keep="-o $(SYNTH_NETLIST)"; [ $$step = synth ] && keep=""; \
+	    ( $(MAKE) --no-print-directory $$keep $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
+	  done; \
+	  wait; \
+	  for step in $$steps; do \
+	    echo "== $$step ($(CI_LOGS)/$$step.log)"; tail -n 12 $(CI_LOGS)/$$step.log; \
+	    if [ "$$(cat $(CI_LOGS)/$$step.status)" = 0 ]; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
 
-# Unconstrained endpoints, constraints that match nothing and exceptions without a reason, on the placed design
+# Mutants take about half an hour on four cores, so they run beside the checks of the placed design.
+ci-mutants:
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/ci-mutants
+
+# Unconstrained endpoints, constraints that match nothing and exceptions without a reason, on the
+# placed design, or on the synthesized netlist while placement does not run
 ci-early:
-	signoff run $(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-early
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --early $(or $(wildcard $(PLACED_DEF)),$(SYNTH_NETLIST)) --out $(SIGNOFF_OUT)/ci-early
 
 ci-floorplan:
 	python3 scripts/check_floorplan.py
 
 # Illegal macros and unconnected supplies
 ci-layout:
-	signoff run $(SIGNOFF) --only macros,grid -D def=$(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-layout
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only macros,grid -D def=$(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-layout
 
 # Negative slack after placement fails unless signoff/pending lists it under placed_slack.
 ci-slack:
-	@test -f $(PLACE_TIMING) || { echo "$(PLACE_TIMING) is missing"; exit 1; }
+	@test -n "$(PLACE_TIMING)" -a -f "$(PLACE_TIMING)" || { echo "no placement timing file ($(PLACE_TIMING))"; exit 1; }
 	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(PLACE_TIMING)); \
 	echo "placed setup WNS $$wns ps"; \
 	if awk -v wns="$$wns" 'BEGIN { exit !(wns == "" || wns < 0) }'; then \
 	  grep -q '^placed_slack ' signoff/pending || { echo "negative or missing WNS, and no placed_slack row in signoff/pending"; exit 1; }; \
 	fi
 
-.PHONY: ci-bench ci-early ci-floorplan ci-layout ci-slack
+.PHONY: ci-bench ci-mutants ci-early ci-floorplan ci-layout ci-slack
 
 # SIGN-OFF
 signoff: synth route
