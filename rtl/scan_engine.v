@@ -1,7 +1,8 @@
 // Two-slot DFA scan engine with its transition and byte-class memories.
 module scan_engine #(
   parameter ENGINE_ID = 0,
-  parameter SLOT_BEATS = 6
+  parameter SLOT_BEATS = 6,
+  parameter SLOT_JOBS = 3               // jobs a slot holds from first beat to end report
 ) (
   input          clk,
   input          rst,
@@ -243,11 +244,10 @@ module scan_engine #(
       );
 
       // Job fields arrive with the first beat and are taken when that byte leaves the pipeline.
-      // Job credits keep at most two jobs a slot between first beat and end report.
       fifo_sync #(
         .WIDTH      (JOB_BITS),
-        .DEPTH      (2),
-        .COUNT_BITS (2)
+        .DEPTH      (SLOT_JOBS),
+        .COUNT_BITS (3)
       ) job_fifo (
         .clk       (clk),
         .rst       (rst),

@@ -15,9 +15,12 @@ verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   exit 1
 }
 
+# Seed 4 runs with two job credits a slot instead of three.
 status=0
-for seed in 1 2 3; do
-  "$out/obj/Vtb_scan_engine" +seed=$seed > "$out/seed$seed.log" 2>&1 || true
+for seed in 1 2 3 4; do
+  credits=3
+  [ $seed = 4 ] && credits=2
+  "$out/obj/Vtb_scan_engine" +seed=$seed +job_credits=$credits > "$out/seed$seed.log" 2>&1 || true
   grep -E "^(RATE|CHECKED|ERROR)" "$out/seed$seed.log" | head -12
   if grep -q "^UNIT PASS" "$out/seed$seed.log"; then
     echo "seed $seed: pass"

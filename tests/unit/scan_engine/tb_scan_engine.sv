@@ -96,6 +96,7 @@ module tb_scan_engine;
   int checked_events = 0;
   int checked_boundary_events = 0;
   int late_copies = 0;
+  int most_jobs_queued = 0;
   int checked_ends = 0;
   int checked_windows = 0;
 
@@ -251,6 +252,8 @@ module tb_scan_engine;
   Event event_queue [2][$];
   int   beat_credits [2];
   int   job_credits [2];
+  int   job_credit_limit = 3;
+  int   starts_open [2];     // start messages sent whose job has not reported its end
   int   dispatched [2];
   int   submitted [2];
   int   job_number = 0;
@@ -378,7 +381,8 @@ module tb_scan_engine;
       report_queue[s].delete();
       event_queue[s].delete();
       beat_credits[s] = SLOT_BEATS;
-      job_credits[s] = 2;
+      job_credits[s] = job_credit_limit;
+      starts_open[s] = 0;
       dispatched[s] = 0;
       submitted[s] = 0;
     end
@@ -393,7 +397,7 @@ module tb_scan_engine;
     for (int s = 0; s < 2; s++) begin
       if (!rst && beat_credit[s]) beat_credits[s]++;
       if (!rst && job_credit[s]) job_credits[s]++;
-      if (job_credits[s] > 2) fail($sformatf("slot %0d returned more job credits than it holds", s));
+      if (job_credits[s] > job_credit_limit) fail($sformatf("slot %0d returned more job credits than it holds", s));
       // A job is dispatched when it takes a job credit; its beats and its start message then
       // go out in either order.
       if (!rst && job_credits[s] > 0 && dispatched[s] < submitted[s]) begin
@@ -414,6 +418,8 @@ module tb_scan_engine;
     end
     if (!rst && dut.event_push && dut.event_fifo.full) fail("event pushed into a full queue");
     if (!rst && dut.copy_late) late_copies++;
+    if (dut.slot_storage[0].job_fifo.fill > most_jobs_queued) most_jobs_queued = dut.slot_storage[0].job_fifo.fill;
+    if (dut.slot_storage[1].job_fifo.fill > most_jobs_queued) most_jobs_queued = dut.slot_storage[1].job_fifo.fill;
 
     // four-state runs only: no control output is unknown once reset has been applied
     if (!rst && $isunknown({ev_valid, win_valid, end_valid, idle, beat_credit, job_credit}))
@@ -486,7 +492,10 @@ module tb_scan_engine;
         bit can_send;
         s = first_choice ^ k;
         can_send = 0;
-        if (!rst && !start_valid && start_queue[s].size() > 0 && $urandom_range(99) >= start_delay_percent) begin
+        // As the gap tracker does, a slot gets a start message only while at most one of its
+        // earlier ones has no end report.
+        if (!rst && !start_valid && start_queue[s].size() > 0 && starts_open[s] < 2 &&
+            $urandom_range(99) >= start_delay_percent) begin
           Job waiting;
           waiting = start_queue[s][0];
           can_send = waiting.index < dispatched[s];
@@ -494,6 +503,7 @@ module tb_scan_engine;
         if (can_send) begin
           Job job;
           job = start_queue[s].pop_front();
+          starts_open[s]++;
           start_valid = 1;
           start_slot = 4'(ENGINE_ID * 2 + s);
           start_state = 9'(job.start);
@@ -582,6 +592,7 @@ module tb_scan_engine;
       return;
     end
     job = report_queue[s].pop_front();
+    starts_open[s]--;
     if (report_owner < 0 && (job.head_write || job.tail_write))
       fail($sformatf("end report of slot %0d without its window writes (node %0d, head %0d, tail %0d, %0d bytes)",
                      s, job.node, job.head_write, job.tail_write, job.bytes.size()));
@@ -698,6 +709,7 @@ module tb_scan_engine;
     corrupt = $test$plusargs("corrupt_table");
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("job_credits=%d", job_credit_limit));
     void'($urandom(seed));
 
     build_dfa();
@@ -868,8 +880,8 @@ module tb_scan_engine;
 
     run_bist();
 
-    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d, late tail copies %0d",
-             checked_events, checked_boundary_events, checked_ends, checked_windows, late_copies);
+    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d, late tail copies %0d, jobs queued in a slot up to %0d",
+             checked_events, checked_boundary_events, checked_ends, checked_windows, late_copies, most_jobs_queued);
     if (errors == 0 && checked_boundary_events > 0 && late_copies > 0) $display("UNIT PASS");
     else $display("UNIT FAIL (%0d errors)", errors);
     $finish;
