@@ -746,7 +746,7 @@ module gap_tracker #(
   always @(posedge clk) begin
     if (rst) begin
       state <= S_SWEEP;
-      sweep_pending <= 1'b1;
+      sweep_pending <= 1'b0;
       contents_lost <= 1'b1;
       sweep_index <= 8'd0;
       prefer_end <= 1'b0;
@@ -755,9 +755,6 @@ module gap_tracker #(
     end else begin
       release_pulse <= 1'b0;
 
-      if (sweep_request) begin
-        sweep_pending <= 1'b1;
-      end
       if (bist_mode) begin
         contents_lost <= 1'b1;
       end
@@ -767,6 +764,7 @@ module gap_tracker #(
           if (sweep_pending) begin
             state <= S_SWEEP;
             sweep_index <= 8'd0;
+            sweep_pending <= 1'b0;
           end else if (take_end) begin
             prefer_end <= 1'b0;
             op_job <= hold_job;
@@ -1038,7 +1036,6 @@ module gap_tracker #(
 
         // LIST-HEAD SWEEP
         S_SWEEP: begin
-          sweep_pending <= 1'b0;
           if (~contents_lost & probe_used & (sweep_index < 8'd242)) begin
             state <= S_SWEEP_WAIT;
           end else begin
@@ -1064,15 +1061,26 @@ module gap_tracker #(
           end
         end
 
+        // A sweep asked for while one runs follows it at once.
         S_SWEEP_DONE: begin
           contents_lost <= 1'b0;
-          state <= S_IDLE;
+          if (sweep_pending) begin
+            state <= S_SWEEP;
+            sweep_index <= 8'd0;
+            sweep_pending <= 1'b0;
+          end else begin
+            state <= S_IDLE;
+          end
         end
 
         default: begin
           state <= S_IDLE;
         end
       endcase
+
+      if (sweep_request) begin
+        sweep_pending <= 1'b1;
+      end
     end
   end
 

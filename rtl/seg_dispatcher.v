@@ -70,7 +70,6 @@ module seg_dispatcher #(
 
   localparam SLOTS = 2 * ENGINES;
   localparam INPUT_DEPTH = 4;
-  localparam OVERFLOW = 16;
   localparam KIND_IN_ORDER = 2'd1;
   localparam KIND_PIECE = 2'd2;
   localparam KIND_CLOSE = 2'd3;
@@ -185,25 +184,6 @@ module seg_dispatcher #(
   reg [3:0]       rescan_slot;
   reg [SLOTS-1:0] beat_return;
   reg [SLOTS-1:0] job_return;
-
-  // OVERFLOW
-  // A beat whose slot has no credit is parked here so that the beats of the
-  // other slots keep moving. Each slot's beats leave in their own order.
-  reg [OVERFLOW-1:0] spill_valid;
-  reg [3:0]          spill_slot [0:OVERFLOW-1];
-  reg [4:0]          spill_order [0:OVERFLOW-1];  // place among its slot's parked beats
-  reg [127:0]        spill_data [0:OVERFLOW-1];
-  reg [4:0]          spill_count [0:OVERFLOW-1];
-  reg                spill_last [0:OVERFLOW-1];
-  reg                spill_first [0:OVERFLOW-1];
-  reg [7:0]          spill_ctx [0:OVERFLOW-1];
-  reg [31:0]         spill_seq [0:OVERFLOW-1];
-  reg [4:0]          spill_in [0:SLOTS-1];
-  reg [4:0]          spill_out [0:SLOTS-1];
-  reg [SLOTS-1:0]    spill_held;
-  reg [OVERFLOW-1:0] spill_ready;
-  integer p;
-
   always @(posedge clk) begin
     if (rst) begin
       beat_return <= {SLOTS{1'b0}};
@@ -217,7 +197,6 @@ module seg_dispatcher #(
   // SLOT LOOKUP
   reg [SLOTS-1:0] match;
   reg [SLOTS-1:0] free;
-  reg [SLOTS-1:0] assignable;
   reg [SLOTS-1:0] empty;
   reg [SLOTS-1:0] run_hit;
   integer s;
@@ -225,9 +204,7 @@ module seg_dispatcher #(
   always @(*) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
       match[s] = open[s] & (open_ctx[s] == head_ctx);
-      spill_held[s] = (spill_in[s] != spill_out[s]);
-      assignable[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1];
-      free[s] = assignable[s] & ~spill_held[s] & (credit[s] != 3'd0);
+      free[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1] & (credit[s] != 3'd0);
       empty[s] = free[s] & (jobs[s] == 2'd0);
       run_hit[s] = run_valid[s] & (run_ctx[s] == head_ctx);
     end
@@ -237,10 +214,8 @@ module seg_dispatcher #(
   // slot is free, so that a stream keeps to one slot and an in-order segment
   // finds its predecessor ahead of it. Otherwise an empty slot comes first,
   // where the beats do not queue behind another job.
-  // A segment may also take a slot whose beats wait in the overflow, and then
-  // waits there too.
-  wire [SLOTS-1:0] run_free = run_hit & assignable;
-  wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : ((|free) ? free : assignable));
+  wire [SLOTS-1:0] run_free = run_hit & free;
+  wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : free);
   wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
   // A rescan job takes only an empty slot with room for all four of its
   // beats, so that it never holds up the next segment of a busy slot.
@@ -257,7 +232,6 @@ module seg_dispatcher #(
   wire            any_open = |match;
   wire            any_free = |(empty & roomy);
   wire            pick_free = |preferred;
-  wire            pick_direct = |(pick_onehot & free);
 
   reg [3:0]  match_slot;
   reg [3:0]  pick_slot;
@@ -268,7 +242,6 @@ module seg_dispatcher #(
   reg        match_cut;
   reg        match_credit;
   reg        match_job_room;
-  reg        match_held;
 
   always @(*) begin
     match_slot = 4'd0;
@@ -280,7 +253,6 @@ module seg_dispatcher #(
     match_cut = 1'b0;
     match_credit = 1'b0;
     match_job_room = 1'b0;
-    match_held = 1'b0;
     for (s = 0; s < SLOTS; s = s + 1) begin
       if (match[s]) begin
         match_slot = match_slot | s[3:0];
@@ -290,7 +262,6 @@ module seg_dispatcher #(
         match_cut = match_cut | cut[s];
         match_credit = match_credit | (credit[s] != 3'd0);
         match_job_room = match_job_room | ~jobs[s][1];
-        match_held = match_held | spill_held[s];
       end
       if (pick_onehot[s]) begin
         pick_slot = pick_slot | s[3:0];
@@ -310,50 +281,6 @@ module seg_dispatcher #(
   assign rsc_slot = free_slot;
   assign rsc_entry = entry[free_slot];
 
-  // OVERFLOW DRAIN
-  reg [OVERFLOW-1:0] drain_onehot;
-  reg [3:0]          drain_slot;
-  reg [127:0]        drain_data;
-  reg [4:0]          drain_count;
-  reg                drain_last;
-  reg                drain_first;
-  reg [7:0]          drain_ctx;
-  reg [31:0]         drain_seq;
-  reg [OVERFLOW-1:0] spill_free_onehot;
-
-  always @(*) begin
-    for (p = 0; p < OVERFLOW; p = p + 1) begin
-      spill_ready[p] = spill_valid[p] & (spill_order[p] == spill_out[spill_slot[p]]) & (credit[spill_slot[p]] != 3'd0);
-    end
-  end
-
-  always @(*) begin
-    drain_onehot = spill_ready & (~spill_ready + 1'b1);
-    spill_free_onehot = ~spill_valid & (spill_valid + 1'b1);
-    drain_slot = 4'd0;
-    drain_data = 128'd0;
-    drain_count = 5'd0;
-    drain_last = 1'b0;
-    drain_first = 1'b0;
-    drain_ctx = 8'd0;
-    drain_seq = 32'd0;
-    for (p = 0; p < OVERFLOW; p = p + 1) begin
-      if (drain_onehot[p]) begin
-        drain_slot = drain_slot | spill_slot[p];
-        drain_data = drain_data | spill_data[p];
-        drain_count = drain_count | spill_count[p];
-        drain_last = drain_last | spill_last[p];
-        drain_first = drain_first | spill_first[p];
-        drain_ctx = drain_ctx | spill_ctx[p];
-        drain_seq = drain_seq | spill_seq[p];
-      end
-    end
-  end
-
-  wire drain_go = (|spill_ready) & ~rescan_go;
-  wire spill_room = ~(&spill_valid);
-  wire feed_busy = rescan_go | drain_go;
-
   // FIRST-BEAT CHECKS
   wire        head_short = (head_len <= 16'd16);
   wire        head_malformed = (head_reserved != 4'd0) | (head_len == 16'd0)
@@ -367,19 +294,14 @@ module seg_dispatcher #(
 
   // BEAT DECISION
   wire error_room;
-  wire head_turn = head_valid;
-  wire is_first = head_turn & head_first;
-  wire is_next = head_turn & ~head_first;
+  wire is_first = head_valid & head_first;
+  wire is_next = head_valid & ~head_first;
 
   wire first_open_error = is_first & any_open;
   wire first_malformed = is_first & ~any_open & head_malformed;
   wire first_limit = is_first & ~any_open & ~head_malformed & (open_count == SLOTS);
   wire first_ok = is_first & ~any_open & ~head_malformed & (open_count != SLOTS);
-  wire first_direct = pick_direct & ~feed_busy;
-  // A rescan job taking a slot in this cycle keeps new segments out of the
-  // slot lookup, since both read the same job counts.
-  wire first_go = first_ok & pick_free & head_room & job_ready & (first_direct | spill_room) & ~(rescan_go & rsc_first);
-  wire first_park = first_go & ~first_direct;
+  wire first_go = first_ok & pick_free & head_room & job_ready & ~rescan_go;
 
   wire next_restart = is_next & any_open & match_cut;
   wire next_plain = is_next & any_open & ~match_cut;
@@ -391,18 +313,14 @@ module seg_dispatcher #(
   wire next_flag_error = (head_last != next_ends);
   wire next_error_ok = ~next_flag_error | error_room;
 
-  wire restart_go = next_restart & match_credit & ~match_held & match_job_room & head_room & job_ready
-                    & next_error_ok & ~feed_busy;
-  wire plain_direct = match_credit & ~match_held & ~feed_busy;
-  wire plain_go = next_plain & (plain_direct | spill_room) & next_error_ok;
-  wire plain_park = plain_go & ~plain_direct;
+  wire restart_go = next_restart & match_credit & match_job_room & head_room & job_ready & next_error_ok & ~rescan_go;
+  wire plain_go = next_plain & match_credit & next_error_ok & ~rescan_go;
 
   wire refuse = first_open_error | first_malformed | first_limit | next_stray;
   wire error_now = (refuse | (next_flag_error & (restart_go | plain_go))) & error_room;
   wire [5:0] error_code = first_limit ? ERROR_TOO_MANY_OPEN : ERROR_MALFORMED;
 
   wire beat_go = first_go | restart_go | plain_go;
-  wire beat_feed = (first_go & first_direct) | restart_go | (plain_go & plain_direct);
   assign head_pop = beat_go | next_discard | (refuse & error_room);
 
   // FEED BUS REGISTER
@@ -423,7 +341,7 @@ module seg_dispatcher #(
     if (rst) begin
       out_valid <= 1'b0;
     end else begin
-      out_valid <= rescan_go | drain_go | beat_feed;
+      out_valid <= rescan_go | beat_go;
     end
   end
 
@@ -438,15 +356,6 @@ module seg_dispatcher #(
       out_seq <= rsc_seq;
       out_rescan <= 1'b1;
       out_boundary <= rsc_boundary;
-    end else if (drain_go) begin
-      out_slot <= drain_slot;
-      out_data <= drain_data;
-      out_count <= drain_count;
-      out_first <= drain_first;
-      out_last <= drain_last;
-      out_ctx <= drain_ctx;
-      out_seq <= drain_seq;
-      out_rescan <= 1'b0;
     end else begin
       out_slot <= beat_slot;
       out_data <= head_data;
@@ -525,10 +434,7 @@ module seg_dispatcher #(
       for (s = 0; s < SLOTS; s = s + 1) begin
         jobs[s] <= 2'd0;
         credit[s] <= SLOT_BEATS;
-        spill_in[s] <= 5'd0;
-        spill_out[s] <= 5'd0;
       end
-      spill_valid <= {OVERFLOW{1'b0}};
       entry <= {SLOTS{1'b0}};
     end else begin
       reserved <= reserved + {6'd0, dispatched} - returned - {6'd0, rescan_taken};
@@ -536,24 +442,9 @@ module seg_dispatcher #(
       // credits and jobs
       for (s = 0; s < SLOTS; s = s + 1) begin
         credit[s] <= credit[s] + {2'd0, beat_return[s]}
-                     - {2'd0, (rescan_go & (rescan_target == s[3:0])) | (drain_go & (drain_slot == s[3:0]))
-                              | (beat_feed & (beat_slot == s[3:0]))};
+                     - {2'd0, (rescan_go & (rescan_target == s[3:0])) | (beat_go & (beat_slot == s[3:0]))};
         jobs[s] <= jobs[s] - {1'b0, job_return[s]}
                    + {1'b0, (rescan_taken & (free_slot == s[3:0])) | ((first_go | restart_go) & (beat_slot == s[3:0]))};
-      end
-
-      // overflow
-      if (drain_go) begin
-        spill_valid <= spill_valid & ~drain_onehot;
-        spill_out[drain_slot] <= spill_out[drain_slot] + 1'b1;
-      end
-      if (plain_park | first_park) begin
-        spill_in[beat_slot] <= spill_in[beat_slot] + 1'b1;
-        for (p = 0; p < OVERFLOW; p = p + 1) begin
-          if (spill_free_onehot[p]) begin
-            spill_valid[p] <= 1'b1;
-          end
-        end
       end
 
       // sweep cuts every open segment
@@ -604,21 +495,6 @@ module seg_dispatcher #(
     end
   end
 
-  always @(posedge clk) begin
-    for (p = 0; p < OVERFLOW; p = p + 1) begin
-      if ((plain_park | first_park) & spill_free_onehot[p]) begin
-        spill_slot[p] <= beat_slot;
-        spill_order[p] <= spill_in[beat_slot];
-        spill_data[p] <= head_data;
-        spill_count[p] <= first_park ? head_first_count : next_count;
-        spill_last[p] <= first_park ? head_last : next_last;
-        spill_first[p] <= first_park;
-        spill_ctx[p] <= head_ctx;
-        spill_seq[p] <= head_seq;
-      end
-    end
-  end
-
   // DISCARDING CONTEXTS
   always @(posedge clk) begin
     if (rst) begin
@@ -663,7 +539,7 @@ module seg_dispatcher #(
   assign ev_seq = error_word[31:0];
 
   // STATUS
-  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid & ~(|spill_valid);
+  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
   assign open_segments = {4'd0, open_count};
 
 endmodule
