@@ -114,24 +114,26 @@ module scan_engine #(
   reg        job_head_write [0:1];
   reg        job_tail_write [0:1];
   reg        head_held [0:1];     // head register still waits for its window write
-  reg        tail_waiting [0:1];  // tail register still waits for the shared copy
-  reg        windows_due [0:1];   // window parts of the finished job not yet written
-  reg        tail_in_copy [0:1];  // the finished job's tail is in the shared copy
-  reg [7:0]  report_node [0:1];
-  reg        report_head_write [0:1];
-  reg        report_tail_write [0:1];
-  reg        report_reserved [0:1];
-  reg        report_ready [0:1];
   reg [8:0]  dfa_state [0:1];
   reg [31:0] scan_seq [0:1];
   reg [7:0]  job_ctx [0:1];
   reg        job_rescan [0:1];
   reg [7:0]  job_boundary [0:1];  // low byte of the boundary sequence number
   reg [5:0]  head_count [0:1];
-  reg [7:0]  report_ctx [0:1];
-  reg        report_rescan [0:1];
-  reg [31:0] report_seq [0:1];
-  reg [8:0]  report_state [0:1];
+
+  // REPORT REGISTERS
+  // One finished job at a time per engine waits for its window writes and end report.
+  reg        report_reserved;     // from the job's last fetch to its end report
+  reg        report_ready;        // from the job's last byte leaving the pipeline
+  reg        report_slot;
+  reg        report_window;       // window parts still to write
+  reg [1:0]  report_part;
+  reg [7:0]  report_node;
+  reg        report_tail_write;
+  reg [7:0]  report_ctx;
+  reg        report_rescan;
+  reg [31:0] report_seq;
+  reg [8:0]  report_state;
 
   // PIPELINE REGISTERS
   // Each stage runs a fixed number of cycles behind the fetch, which alternates the slots on
@@ -322,18 +324,20 @@ module scan_engine #(
       // arrives at that edge waits one turn.
       //
       // A job starts on the turn after the previous one's last byte, except after a job whose
-      // head, or tail when the shared copy was taken, still waits for its window write, and
-      // after a boundary job, whose late events still read the slot's job registers.
+      // head still waits for its window write, and after a boundary job, whose late events
+      // still read the slot's job registers. A job's last byte waits until the engine's
+      // report registers are free, also when the other slot takes them on this very turn.
       //
       // A first beat that finds a job still open ends that job with a close item in place of
       // a byte. The dispatcher does this to a segment that was open across a list-head sweep.
       wire at_beat_end = (beat_index[slot] == beat_head[131:128]);
       wire at_job_end = at_beat_end & beat_head[133];
       wire new_job_waits = beat_head[132] & (beat_index[slot] == 4'd0);
-      wire behind_clear = ~head_held[slot] & ~tail_waiting[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
+      wire behind_clear = ~head_held[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
+      wire report_taken = report_reserved | job_finish;
       wire can_start = ~job_active[slot] & new_job_waits & ~start_empty[slot] & behind_clear;
-      wire can_fetch = ~beat_empty[slot] & ((job_active[slot] & ~new_job_waits) | can_start) & ~(at_job_end & report_reserved[slot]);
-      wire can_close = ~beat_empty[slot] & job_active[slot] & new_job_waits & ~report_reserved[slot];
+      wire can_fetch = ~beat_empty[slot] & ((job_active[slot] & ~new_job_waits) | can_start) & ~(at_job_end & report_taken);
+      wire can_close = ~beat_empty[slot] & job_active[slot] & new_job_waits & ~report_taken;
       reg  ready;
       reg  close;
       reg  beat_end;
@@ -590,7 +594,7 @@ module scan_engine #(
 
   always @(posedge clk) begin
     if (bank_valid & bank_last) begin
-      report_state[bank_slot] <= bank_close ? dfa_state[bank_slot] : entry[15:7];
+      report_state <= bank_close ? dfa_state[bank_slot] : entry[15:7];
     end
   end
 
@@ -615,9 +619,9 @@ module scan_engine #(
       job_boundary[match_slot] <= match_boundary;
     end
     if (match_valid & match_last) begin
-      report_ctx[match_slot] <= match_ctx;
-      report_rescan[match_slot] <= match_rescan;
-      report_seq[match_slot] <= match_close ? match_seq : match_next_seq;
+      report_ctx <= match_ctx;
+      report_rescan <= match_rescan;
+      report_seq <= match_close ? match_seq : match_next_seq;
     end
   end
 
@@ -707,67 +711,11 @@ module scan_engine #(
   end
 
   // SLOT CONTROL
-  reg       report_active;
-  reg       report_slot;
-  reg       report_window;
-  reg [1:0] report_part;
-  wire      window_taken = win_valid & win_ready;
-  wire      window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~report_tail_write[report_slot]));
-  wire      head_done = window_taken & (report_part == 2'd1);
-  wire      end_taken = end_valid & end_ready;
-  wire      finish_head_write = issue_first ? turn_start[9] : job_head_write[phase];
-  wire      finish_tail_write = issue_first ? turn_start[10] : job_tail_write[phase];
-
-  // TAIL COPY
-  // A finished job's tail goes to a copy shared by the slots, and the window writes take it
-  // from there. When the copy is free at the job's last fetch it is taken at once and filled
-  // two cycles later, after the last byte's capture and before the next job's first, so an
-  // in-order job, which writes only its tail, is followed without a lost turn. Otherwise the
-  // slot holds its tail and waits until the copy is released.
-  reg         copy_busy;
-  reg         copy_slot;
-  reg [1:0]   copy_fill;
-  reg [255:0] tail_copy;              // odd bytes inverted, as in the slots
-  wire        copy_clock;
-  wire [1:0]  tail_settled;
-  wire        waiting_slot = tail_waiting[1];
-  wire        copy_late = ~copy_busy & tail_settled[waiting_slot];
-  wire        copy_take = job_finish & finish_tail_write & ~copy_busy & ~tail_waiting[0] & ~tail_waiting[1];
-  wire        copy_source = copy_late ? waiting_slot : copy_slot;
-
-  assign tail_settled[0] = tail_waiting[0] & ~(fetch_valid & ~fetch_slot);
-  assign tail_settled[1] = tail_waiting[1] & ~(fetch_valid & fetch_slot);
-
-  clock_gate copy_gate (
-    .clk         (clk),
-    .enable      (copy_fill[1] | copy_late),
-    .test_enable (test_enable),
-    .gated_clk   (copy_clock)
-  );
-
-  always @(posedge copy_clock) begin
-    tail_copy <= tail_windows[256*copy_source +: 256];
-  end
-
-  always @(posedge clk) begin
-    if (rst) begin
-      copy_busy <= 1'b0;
-      copy_fill <= 2'b00;
-    end else begin
-      copy_fill <= {copy_fill[0], copy_take};
-      if (copy_take | copy_late) begin
-        copy_busy <= 1'b1;
-      end else if (window_done & tail_in_copy[report_slot]) begin
-        copy_busy <= 1'b0;
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    if (copy_take) begin
-      copy_slot <= phase;
-    end
-  end
+  wire window_taken = win_valid & win_ready;
+  wire window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~report_tail_write));
+  wire end_taken = end_valid & end_ready;
+  wire finish_head_write = issue_first ? turn_start[9] : job_head_write[phase];
+  wire finish_tail_write = issue_first ? turn_start[10] : job_tail_write[phase];
 
   assign slot_busy[0] = (fetch_valid & ~fetch_slot) | (map_valid & ~map_slot) | (class_valid & ~class_slot) | (bank_valid & ~bank_slot) | (match_valid & ~match_slot) | (rule_request & ~phase) | (length_valid & ~length_slot);
   assign slot_busy[1] = (fetch_valid & fetch_slot) | (map_valid & map_slot) | (class_valid & class_slot) | (bank_valid & bank_slot) | (match_valid & match_slot) | (rule_request & phase) | (length_valid & length_slot);
@@ -782,16 +730,6 @@ module scan_engine #(
       fetch_rescan[1] <= 1'b0;
       head_held[0] <= 1'b0;
       head_held[1] <= 1'b0;
-      tail_waiting[0] <= 1'b0;
-      tail_waiting[1] <= 1'b0;
-      windows_due[0] <= 1'b0;
-      windows_due[1] <= 1'b0;
-      tail_in_copy[0] <= 1'b0;
-      tail_in_copy[1] <= 1'b0;
-      report_reserved[0] <= 1'b0;
-      report_reserved[1] <= 1'b0;
-      report_ready[0] <= 1'b0;
-      report_ready[1] <= 1'b0;
       head_count[0] <= 6'd0;
       head_count[1] <= 6'd0;
     end else begin
@@ -807,30 +745,9 @@ module scan_engine #(
       end
       if (job_finish) begin
         head_held[phase] <= finish_head_write;
-        tail_waiting[phase] <= finish_tail_write & ~copy_take;
-        windows_due[phase] <= finish_head_write | finish_tail_write;
-        tail_in_copy[phase] <= copy_take;
-        report_reserved[phase] <= 1'b1;
       end
-
-      if (match_valid & match_last) begin
-        report_ready[match_slot] <= 1'b1;
-      end
-
-      if (copy_late) begin
-        tail_waiting[waiting_slot] <= 1'b0;
-        tail_in_copy[waiting_slot] <= 1'b1;
-      end
-      if (head_done) begin
+      if (window_taken & (report_part == 2'd1)) begin
         head_held[report_slot] <= 1'b0;
-      end
-      if (window_done) begin
-        windows_due[report_slot] <= 1'b0;
-        tail_in_copy[report_slot] <= 1'b0;
-      end
-      if (end_taken) begin
-        report_reserved[report_slot] <= 1'b0;
-        report_ready[report_slot] <= 1'b0;
       end
 
       if (fetch_valid & ~fetch_rule_item & ~fetch_close) begin
@@ -845,62 +762,80 @@ module scan_engine #(
       job_head_write[phase] <= turn_start[9];
       job_tail_write[phase] <= turn_start[10];
     end
-    if (job_finish) begin
-      report_node[phase] <= issue_first ? turn_start[18:11] : job_node[phase];
-      report_head_write[phase] <= finish_head_write;
-      report_tail_write[phase] <= finish_tail_write;
+  end
+
+  // TAIL COPY
+  // The tail of the reported job is copied two cycles after its last fetch, once its last
+  // byte has been captured and before the slot's next job can capture its first. The slot
+  // then goes on at once, so an in-order job, which writes only its tail, costs no turn.
+  reg [1:0]   copy_fill;
+  reg [255:0] tail_copy;              // odd bytes inverted, as in the slots
+  wire        copy_clock;
+
+  clock_gate copy_gate (
+    .clk         (clk),
+    .enable      (copy_fill[1]),
+    .test_enable (test_enable),
+    .gated_clk   (copy_clock)
+  );
+
+  always @(posedge copy_clock) begin
+    tail_copy <= tail_windows[256*report_slot +: 256];
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      copy_fill <= 2'b00;
+    end else begin
+      copy_fill <= {copy_fill[0], job_finish & finish_tail_write};
     end
   end
 
   // REPORT PORT
-  // One slot at a time owns the window and end ports, from its first window part to its end report.
-  // A job whose tail is still waiting for the shared copy is not reported yet. The copy's
-  // own job can always go first, so this cannot lock.
-  wire [1:0] slot_reporting;
-
-  assign slot_reporting[0] = report_ready[0] & (~report_tail_write[0] | tail_in_copy[0]);
-  assign slot_reporting[1] = report_ready[1] & (~report_tail_write[1] | tail_in_copy[1]);
-
-  wire       report_choice = slot_reporting[phase] ? phase : ~phase;
-
   always @(posedge clk) begin
     if (rst) begin
-      report_active <= 1'b0;
-      report_window <= 1'b0;
-    end else if (~report_active) begin
-      if (|slot_reporting) begin
-        report_active <= 1'b1;
-        report_window <= windows_due[report_choice];
+      report_reserved <= 1'b0;
+      report_ready <= 1'b0;
+    end else begin
+      if (job_finish) begin
+        report_reserved <= 1'b1;
       end
-    end else if (window_done) begin
-      report_window <= 1'b0;
-    end else if (end_taken) begin
-      report_active <= 1'b0;
+      if (match_valid & match_last) begin
+        report_ready <= 1'b1;
+      end
+      if (end_taken) begin
+        report_reserved <= 1'b0;
+        report_ready <= 1'b0;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (~report_active) begin
-      report_slot <= report_choice;
-      report_part <= report_head_write[report_choice] ? 2'd0 : 2'd2;
+    if (job_finish) begin
+      report_slot <= phase;
+      report_window <= finish_head_write | finish_tail_write;
+      report_part <= finish_head_write ? 2'd0 : 2'd2;
+      report_node <= issue_first ? turn_start[18:11] : job_node[phase];
+      report_tail_write <= finish_tail_write;
     end else if (window_taken) begin
+      report_window <= ~window_done;
       report_part <= (report_part == 2'd1) ? 2'd2 : report_part + 2'd1;
     end
   end
 
   wire [511:0] report_windows = {tail_copy ^ ODD_BYTES, head_windows[256*report_slot +: 256]};
 
-  assign win_valid = report_active & report_window;
-  assign win_node = report_node[report_slot];
+  assign win_valid = report_ready & report_window;
+  assign win_node = report_node;
   assign win_part = report_part;
   assign win_data = report_windows[128*report_part +: 128];
 
-  assign end_valid = report_active & ~report_window;
+  assign end_valid = report_ready & ~report_window;
   assign end_slot = {ENGINE_INDEX, report_slot};
-  assign end_ctx = report_ctx[report_slot];
-  assign end_state = report_state[report_slot];
-  assign end_seq = report_seq[report_slot];
-  assign end_rescan = report_rescan[report_slot];
+  assign end_ctx = report_ctx;
+  assign end_state = report_state;
+  assign end_seq = report_seq;
+  assign end_rescan = report_rescan;
 
   // CREDITS
   reg [1:0] beat_credit_pulse;
@@ -924,7 +859,7 @@ module scan_engine #(
 
   // A job still open with all its bytes scanned counts as idle, so that the slice can
   // quiesce with a segment open.
-  wire slots_quiet = ~report_reserved[0] & ~report_reserved[1];
+  wire slots_quiet = ~report_reserved;
 
   assign idle = slots_empty & slots_quiet & event_empty;
 
