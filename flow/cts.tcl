@@ -18,9 +18,9 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS OFF THE TREE
-# The tree builder would put the 42 macros on a tree of their own, far ahead of
-# the registers. Their clock pins are taken off before the tree is built and hung
-# on their own branch afterwards.
+# Left on the clock net, the 42 macros would get a tree of the builder's own
+# choosing, far ahead of the registers. Their clock pins are taken off before the
+# register tree is built and get a tree of their own afterwards.
 set macro_pins [dict create]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -54,6 +54,7 @@ set macro_skew 10
 set macro_lead 50.0
 set lead_tolerance 6.0
 set delay_buffer BUFx4_ASAP7_75t_L
+set clock_pin_driver BUFx16f_ASAP7_75t_L
 set ::clock_tree_built 1
 
 set root_iterm ""
@@ -64,14 +65,37 @@ foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
 }
 set root_net [$root_iterm getNet]
 lassign [$root_iterm getAvgXY] found root_x root_y
-set sram_pins {}
+
+# The clock pin of a row macro sits at its far end, at the core edge, and the
+# pin channel has no rows, so its driver stands at the channel mouth on the band
+# side. The 85 um from there to the pin gets wide wires.
+create_ndr -name sram_clock -width *2 -spacing *2
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set driver_inputs {}
 dict for {name net} $macro_pins {
-  [[$block findInst $name] findITerm clk] connect $root_net
-  lappend sram_pins [get_pins $name/clk]
+  set inst [$block findInst $name]
+  set pin [$inst findITerm clk]
+  $pin connect $root_net
+  lassign [$pin getAvgXY] found x y
+  if {[[$inst getMaster] getName] == $transition_master} {
+    set box [$inst getBBox]
+    set y [expr {[$box yMin] > $die_middle ? [$box yMin] - [dbu [expr {$macro_halo + 0.3}]] : [$box yMax] + [dbu [expr {$macro_halo + 0.3}]]}]
+  }
+  insert_buffer -buffer_cell $clock_pin_driver -load_pins [get_pins $name/clk] -location [list [microns $x] [microns $y]] \
+    -buffer_name sram_clk_driver -net_name sram_clk_pin
+  set pin_net [$pin getNet]
+  assign_ndr -ndr sram_clock -net [$pin_net getName]
+  foreach iterm [$pin_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend driver_inputs [get_pins [[$iterm getInst] getName]/A]
+    }
+  }
 }
-insert_buffer -buffer_cell $delay_buffer -load_pins $sram_pins -location [list [microns $root_x] [microns $root_y]] \
+insert_buffer -buffer_cell $delay_buffer -load_pins $driver_inputs -location [list [microns $root_x] [microns $root_y]] \
   -buffer_name sram_clk_root -net_name sram_clk
-set sram_net [get_full_name [get_nets -of_objects [lindex $sram_pins 0]]]
+detailed_placement -max_displacement $detail_max_displacement
+set sram_pins [lmap name [dict keys $macro_pins] { get_pins $name/clk }]
+set sram_net [get_full_name [get_nets -of_objects [lindex $driver_inputs 0]]]
 clock_tree_synthesis -clk_nets $sram_net -buf_list $clock_buffers -max_skew $macro_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -83,6 +107,63 @@ proc clock_arrival {pin corner} {
   }
   return [expr {($early + $late) / 2.0}]
 }
+
+proc pin_driver {name} {
+  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# The tree builder balances the pin drivers, not the pins, so the macros with a
+# long wire to their pin arrive early. Each early pin gets one delay cell in
+# front of its driver, which shows the delay that a cell adds, and then as many
+# more as its gap still holds, until the pins lie within the SRAM skew.
+set balance_cell HB1xp67_ASAP7_75t_L
+set balance_step ""
+set balance_count 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set arrivals [dict create]
+  foreach name [dict keys $macro_pins] {
+    dict set arrivals $name [clock_arrival [get_pins $name/clk] slow]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added [dict create]
+  dict for {name arrival} $arrivals {
+    set gap [expr {$latest - $arrival}]
+    if {$gap <= $macro_skew} {
+      continue
+    }
+    set count [expr {$balance_step eq "" ? 1 : int(floor($gap / $balance_step + 0.25))}]
+    if {$count == 0} {
+      continue
+    }
+    set driver [pin_driver $name]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$driver getName]/A] \
+        -location [list [microns $x] [microns $y]] -buffer_name sram_clk_balance -net_name sram_clk_balance
+    }
+    dict set added $name $count
+    incr balance_count $count
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  if {$balance_step eq ""} {
+    set gained 0.0
+    dict for {name count} $added {
+      set gained [expr {$gained + [clock_arrival [get_pins $name/clk] slow] - [dict get $arrivals $name]}]
+    }
+    set balance_step [expr {max(2.0, $gained / [dict size $added])}]
+  }
+}
+set arrivals [lmap pin $sram_pins { clock_arrival $pin slow }]
+puts [format "cts: SRAM clock pins within %.1f ps after %d balance buffers" \
+  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $balance_count]
 
 proc sram_lead {} {
   global sram_pins
@@ -133,8 +214,11 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 # Hold is repaired with a margin at the fast corner, where the macro lead shrinks
-# to about 15 ps against the macros' 50 ps hold.
+# to about 25 ps against the macros' 50 ps hold.
 set hold_margin 10
+# SLVT stays allowed in repair after placement, because synthesis leaves 8% of
+# the cells SLVT, far under the 28% limit, and the missed paths need them.
+set_dont_use [lsearch -all -inline -not $repair_dont_use *_ASAP7_75t_SL]
 repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -61,16 +61,14 @@ proc summary {values} {
 
 # SINKS
 # Registers are the tree's sinks. Clock gates and the SRAMs are counted apart.
-set block [ord::get_db_block]
 set register_pins [dict create]
 set macro_pins {}
 foreach clock [dict keys $port_groups] {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set inst [$block findInst [get_full_name [$pin instance]]]
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
+    set inst [$pin instance]
+    if {[get_property $inst ref_name] in $macro_masters} {
       lappend macro_pins $pin
-    } elseif {![string match ICG* [$master getName]]} {
+    } elseif {![string match ICG* [get_property $inst ref_name]]} {
       dict lappend register_pins $clock $pin
     }
   }

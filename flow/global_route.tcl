@@ -1,0 +1,77 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# SLOW AND FAST CORNERS
+define_corners slow fast
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set_thread_count $thread_count
+read_db $layout_dir/10_cts.odb
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics_model
+set_wire_rc -clock -layer M5
+
+# LAYERS
+# M1 holds only pins and rails. The mesh owns M8 and M9, so every signal and
+# clock wire stays on M2 to M7.
+# The capacity cuts are light, because the detailed router clears the pin
+# access left in the gcells. The platform's 0.25 left 1,205 gcell edges over
+# capacity in the band and corridor.
+set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment M2 0.2
+set_global_routing_layer_adjustment M3-M7 0.1
+
+# GLOBAL ROUTE
+set congestion_report $layout_dir/11_congestion.rpt
+global_route -congestion_report_file $congestion_report -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR ON GLOBAL ROUTES
+set hold_margin 10
+# SLVT stays allowed in repair after placement, because synthesis leaves 8% of
+# the cells SLVT, far under the 28% limit, and the missed paths need them.
+set_dont_use [lsearch -all -inline -not $repair_dont_use *_ASAP7_75t_SL]
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $detail_max_displacement
+global_route -end_incremental -congestion_report_file $congestion_report
+write_guides $layout_dir/11_global_route.guide
+check_placement
+estimate_parasitics -global_routing
+
+# REPORTS
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wire_length -summary -global_route
+set antenna_count [check_antennas -report_file $layout_dir/11_antennas.rpt]
+
+# OVERFLOW
+# Detailed routing starts only from a global route without overflow. A route
+# with overflow is kept under another name for the congestion map.
+set report [open $congestion_report]
+set overflow [regexp -all -line {^violation type:} [read $report]]
+close $report
+set summary [open $layout_dir/11_route.txt w]
+puts $summary "overflow_edges $overflow"
+puts $summary "antenna_violations $antenna_count"
+close $summary
+puts "global route: $overflow gcell edges over capacity, $antenna_count antenna violations"
+if {$overflow > 0} {
+  save_stage 11_global_route_overflow
+  error "global route: $overflow gcell edges over capacity, see $congestion_report"
+}
+
+save_stage 11_global_route
