@@ -1,0 +1,71 @@
+# LAYOUT FROM CLOCK TREE TO GDS
+# The place-and-route tool runs the plain OpenROAD scripts in flow/, each stage
+# reading the previous stage's database in LAYOUT_DIR and writing its own.
+LAYOUT_DIR ?= $(BUILD)/layout
+ROUTE_TOOL := laypnr
+ROUTE_SDC ?= constraints/func.sdc
+PLACED_STAGE := 9_detail_place
+ROUTE_COMMON := flow/settings.tcl flow/open.tcl
+FINAL_DEF := $(LAYOUT_DIR)/final.def
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+
+define route_stage
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(ROUTE_SDC) PLACED_STAGE=$(PLACED_STAGE) \
+	  $(ROUTE_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
+endef
+
+.PHONY: cts global-route detail-route route gds congestion-picture ci-route
+
+cts: $(LAYOUT_DIR)/10_cts.odb
+global-route: $(LAYOUT_DIR)/11_global_route.odb
+detail-route: $(LAYOUT_DIR)/12_detail_route.odb
+route: $(FINAL_GDS)
+gds: $(FINAL_GDS)
+
+$(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON)
+	$(call route_stage,cts,10_cts)
+
+$(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_cts.odb flow/global_route.tcl
+	$(call route_stage,global_route,11_global_route)
+
+$(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail_route.tcl
+	$(call route_stage,detail_route,12_detail_route)
+
+$(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
+	$(call route_stage,finish,final)
+
+# GDS
+# KLayout streams the routed DEF with the platform's layer map and fills each
+# cell from the kit's GDS. The SRAMs have no layout and stay black boxes.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,$(KIT_DIR)/lef/$(macro).lef)
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(MACRO_LEFS)
+KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' --out $@ \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
+	@tail -1 $(LAYOUT_DIR)/gds.log
+
+# CONGESTION PICTURE
+# Drawn from the guides and the overflow report of the global route stage.
+congestion-picture: $(LAYOUT_DIR)/11_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(LAYOUT_DIR)/11_global_route.def --guide $(LAYOUT_DIR)/11_global_route.guide \
+	  --report $(LAYOUT_DIR)/11_congestion.rpt $(addprefix --lef ,$(MACRO_LEFS)) --out $(LAYOUT_DIR)/congestion.png
+	cp $(LAYOUT_DIR)/congestion.png doc/congestion.png
+
+# ROUTING CHECK FOR CI
+# Router violations and wiring faults fail unless signoff/pending lists them
+# under router_violations or wiring_faults.
+ci-route: $(LAYOUT_DIR)/12_detail_route.odb
+	@status=0; \
+	for item in router_violations wiring_faults; do \
+	  count=$$(awk -v key=$$item '$$1 == key { print $$2 }' $(LAYOUT_DIR)/12_route.txt); \
+	  echo "$$item $${count:-missing}"; \
+	  if [ -z "$$count" ] || [ "$$count" != 0 ]; then \
+	    grep -q "^$$item " signoff/pending 2>/dev/null || { echo "ci-route: $$item is $${count:-missing} and signoff/pending has no $$item row"; status=1; }; \
+	  fi; \
+	done; \
+	exit $$status
