@@ -216,9 +216,7 @@ estimate_parasitics -placement
 # Hold is repaired with a margin at the fast corner, where the macro lead shrinks
 # to about 25 ps against the macros' 50 ps hold.
 set hold_margin 10
-# SLVT stays allowed in repair after placement, because synthesis leaves 8% of
-# the cells SLVT, far under the 28% limit, and the missed paths need them.
-set_dont_use [lsearch -all -inline -not $repair_dont_use *_ASAP7_75t_SL]
+set_dont_use $repair_dont_use
 repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

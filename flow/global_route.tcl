@@ -37,9 +37,7 @@ report_tns
 
 # REPAIR ON GLOBAL ROUTES
 set hold_margin 10
-# SLVT stays allowed in repair after placement, because synthesis leaves 8% of
-# the cells SLVT, far under the 28% limit, and the missed paths need them.
-set_dont_use [lsearch -all -inline -not $repair_dont_use *_ASAP7_75t_SL]
+set_dont_use $repair_dont_use
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup
