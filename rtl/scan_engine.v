@@ -29,6 +29,7 @@ module scan_engine #(
   input          start_head_write,
   input          start_tail_write,
   input  [7:0]   start_node,
+  input          start_continue,
 
   // END BUS
   output         end_valid,
@@ -81,7 +82,7 @@ module scan_engine #(
   localparam [2:0] ENGINE_INDEX = ENGINE_ID;
   localparam       BEAT_BITS = 135;
   localparam       JOB_BITS = 49;
-  localparam       START_BITS = 19;
+  localparam       START_BITS = 20;
   localparam       EVENT_BITS = 47;
   localparam [3:0] EVENT_DEPTH = 4'd8;
   localparam [255:0] ODD_BYTES = {16{16'hff00}};
@@ -146,6 +147,7 @@ module scan_engine #(
   reg        fetch_last;
   reg        fetch_close;         // ends an open job without a byte
   reg [8:0]  fetch_start;
+  reg        fetch_continue;      // keep the state the slot's previous job left
   reg [7:0]  fetch_byte;          // byte, or rule ID of a rule item
   reg [7:0]  capture_byte;        // copy of the byte for the head and tail registers
   reg [31:0] fetch_rule_seq;
@@ -156,6 +158,7 @@ module scan_engine #(
   reg        map_last;
   reg        map_close;
   reg [8:0]  map_start;
+  reg        map_continue;
   reg [1:0]  map_column;
   reg [5:0]  map_rule;
   reg [31:0] map_rule_seq_n;      // inverted
@@ -214,7 +217,7 @@ module scan_engine #(
   wire [3:0]            feed_last_index = feed_count[3:0] - 4'd1;
   wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_last_index, feed_data};
   wire [JOB_BITS-1:0]   job_word = {feed_boundary[7:0], feed_rescan, feed_seq, feed_ctx};
-  wire [START_BITS-1:0] start_word = {start_node, start_tail_write, start_head_write, start_state};
+  wire [START_BITS-1:0] start_word = {start_continue, start_node, start_tail_write, start_head_write, start_state};
   wire                  feed_here = feed_valid & (feed_slot[3:1] == ENGINE_INDEX);
   wire                  start_here = start_valid & (start_slot[3:1] == ENGINE_INDEX);
 
@@ -408,6 +411,7 @@ module scan_engine #(
     fetch_last <= job_finish;
     fetch_close <= issue_close;
     fetch_start <= turn_start[8:0];
+    fetch_continue <= turn_start[19];
     fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
     capture_byte <= turn_byte;
     fetch_rule_seq <= ~rule_request_seq_n;
@@ -461,6 +465,7 @@ module scan_engine #(
     map_last <= fetch_last;
     map_close <= fetch_close;
     map_start <= fetch_start;
+    map_continue <= fetch_continue;
     map_column <= fetch_byte[1:0];
     map_rule <= fetch_byte[5:0];
     map_rule_seq_n <= ~fetch_rule_seq;
@@ -578,6 +583,8 @@ module scan_engine #(
   // A job's start state is loaded as its first byte leaves the class select, two cycles
   // after the fetch. That edge is the last one at which the previous job can still write
   // the register, so the load takes priority and that job's end state goes to the report.
+  // A job with a continue start skips the load and goes on from the state the slot's
+  // previous job left.
   always @(posedge clk) begin
     if (rst) begin
       dfa_state[0] <= 9'd0;
@@ -586,7 +593,7 @@ module scan_engine #(
       if (bank_valid & ~bank_close) begin
         dfa_state[bank_slot] <= entry[15:7];
       end
-      if (map_valid & map_first & ~map_rule_item) begin
+      if (map_valid & map_first & ~map_rule_item & ~map_continue) begin
         dfa_state[map_slot] <= map_start;
       end
     end

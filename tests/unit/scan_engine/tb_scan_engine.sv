@@ -31,6 +31,7 @@ module tb_scan_engine;
   logic         start_head_write = 0;
   logic         start_tail_write = 0;
   logic [7:0]   start_node = 0;
+  logic         start_continue = 0;
   logic         end_valid;
   logic         end_ready = 0;
   logic [3:0]   end_slot;
@@ -79,6 +80,7 @@ module tb_scan_engine;
     .beat_credit (beat_credit), .job_credit (job_credit),
     .start_valid (start_valid), .start_slot (start_slot), .start_state (start_state),
     .start_head_write (start_head_write), .start_tail_write (start_tail_write), .start_node (start_node),
+    .start_continue (start_continue),
     .end_valid (end_valid), .end_ready (end_ready), .end_slot (end_slot), .end_ctx (end_ctx),
     .end_state (end_state), .end_seq (end_seq), .end_rescan (end_rescan),
     .win_valid (win_valid), .win_ready (win_ready), .win_node (win_node), .win_part (win_part), .win_data (win_data),
@@ -223,6 +225,7 @@ module tb_scan_engine;
     int            node;
     int            index;
     bit            open_ended;  // last beat sent without its last flag
+    bit            resume;      // continue start: go on from the slot's previous job
   endclass
 
   class Event;
@@ -256,6 +259,7 @@ module tb_scan_engine;
   int   starts_open [2];     // start messages sent whose job has not reported its end
   int   dispatched [2];
   int   submitted [2];
+  int   slot_state_after [2];  // state the slot's last submitted job ends in
   int   job_number = 0;
   int   pending_windows [$];
   int   report_owner = -1;
@@ -344,6 +348,8 @@ module tb_scan_engine;
   function automatic void submit(Job job);
     int length = job.bytes.size();
     job.index = submitted[job.slot]++;
+    if (job.resume) job.start = slot_state_after[job.slot];
+    slot_state_after[job.slot] = final_state(job);
     for (int offset = 0; offset < length; offset += 16) begin
       Beat beat = new();
       beat.data = 0;
@@ -385,6 +391,7 @@ module tb_scan_engine;
       starts_open[s] = 0;
       dispatched[s] = 0;
       submitted[s] = 0;
+      slot_state_after[s] = 0;
     end
     pending_windows.delete();
     report_owner = -1;
@@ -508,7 +515,8 @@ module tb_scan_engine;
           starts_open[s]++;
           start_valid = 1;
           start_slot = 4'(ENGINE_ID * 2 + s);
-          start_state = 9'(job.start);
+          start_state = job.resume ? 9'($urandom_range(511)) : 9'(job.start);
+          start_continue = job.resume;
           start_head_write = job.head_write;
           start_tail_write = job.tail_write;
           start_node = 8'(job.node);
@@ -518,6 +526,7 @@ module tb_scan_engine;
         start_valid = 1;
         start_slot = 4'((ENGINE_ID ^ 1) * 2 + $urandom_range(1));
         start_state = 9'($urandom_range(511));
+        start_continue = $urandom_range(1);
       end
     end
   end
@@ -808,6 +817,31 @@ module tb_scan_engine;
       $display("RATE tail_jobs_bytes_per_cycle %0.3f", real'(issue_count[0]) / real'(last_issue[0] - first_issue[0] + 2));
     end
 
+    // In-order jobs that continue their predecessor's state, back to back in one slot, and
+    // a continue right after an open job was closed.
+    begin
+      clear_probes();
+      for (int n = 0; n < 4; n++) begin
+        Job job;
+        string joint;
+        job = make_job(1, 30 + n, 0);
+        job.head_write = 0;
+        job.tail_write = 1;
+        job.resume = (n > 0);
+        // A pattern runs across every joint, so only a kept state finds it.
+        job.bytes[0] = "n";
+        job.bytes[1] = "o";
+        joint = "hijklm";
+        for (int i = 0; i < 6; i++) job.bytes[job.bytes.size() - 6 + i] = joint[i];
+        job.open_ended = (n == 1);
+        submit(job);
+      end
+      wait_drained(2000);
+      // The close of the open job takes one turn of its own.
+      if (issue_count[1] != 126 || last_issue[1] - first_issue[1] != 2 * 126)
+        fail($sformatf("continuing jobs issued %0d bytes over %0d cycles", issue_count[1], last_issue[1] - first_issue[1] + 1));
+    end
+
     // Short jobs, late start messages and every window choice.
     start_delay_percent = 60;
     for (int n = 0; n < 40; n++) submit(make_job(n % 2, 1 + (n * 7) % 45, 0));
@@ -863,6 +897,7 @@ module tb_scan_engine;
         bit rescan;
         rescan = ($urandom_range(3) == 0);
         mix[n] = make_job($urandom_range(1), rescan ? $urandom_range(1, 64) : $urandom_range(1, 150), rescan);
+        mix[n].resume = !rescan && ($urandom_range(3) == 0);
       end
       for (int n = 119; n >= 0; n--) begin
         if (later[mix[n].slot] && $urandom_range(4) == 0) mix[n].open_ended = 1;
