@@ -173,8 +173,8 @@ module scan_engine #(
   reg        bank_first;
   reg        bank_last;
   reg        bank_close;
-  reg [1:0]  bank_select;
-  reg [2:0]  entry_select;
+  reg [3:0]  bank_select;         // one-hot
+  reg [7:0]  entry_select;        // one-hot
 
   reg        match_valid;
   reg        match_first;
@@ -539,23 +539,28 @@ module scan_engine #(
     bank_first <= class_first;
     bank_last <= class_last;
     bank_close <= class_close;
-    bank_select <= address_bank;
-    entry_select <= byte_class[2:0];
+    bank_select <= 4'd1 << address_bank;
+    entry_select <= 8'd1 << byte_class[2:0];
   end
 
   // ENTRY AND BANK SELECT
-  // Each bank picks its entry first so that the 8:1 select sits next to its macro.
-  wire [63:0] bank_entries;
+  // Each bank picks its entry first so that the 8:1 select sits next to its macro. The
+  // selects arrive decoded, so the read data meets no decoder on its way to the state.
+  reg [63:0] bank_entries;
+  reg [15:0] entry;
+  integer    bank_index;
+  integer    entry_index;
 
-  generate
-    for (bank = 0; bank < 4; bank = bank + 1) begin : entry_mux
-      wire [127:0] word = bank_rdata[128*bank +: 128];
-
-      assign bank_entries[16*bank +: 16] = word[16*entry_select +: 16];
+  always @(*) begin
+    bank_entries = 64'd0;
+    entry = 16'd0;
+    for (bank_index = 0; bank_index < 4; bank_index = bank_index + 1) begin
+      for (entry_index = 0; entry_index < 8; entry_index = entry_index + 1) begin
+        bank_entries[16*bank_index +: 16] = bank_entries[16*bank_index +: 16] | (bank_rdata[128*bank_index + 16*entry_index +: 16] & {16{entry_select[entry_index]}});
+      end
+      entry = entry | (bank_entries[16*bank_index +: 16] & {16{bank_select[bank_index]}});
     end
-  endgenerate
-
-  wire [15:0] entry = bank_entries[16*bank_select +: 16];
+  end
 
   always @(posedge clk) begin
     if (rst) begin
