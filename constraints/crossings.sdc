@@ -23,6 +23,20 @@ set core_held_read [get_pins {control.cmd_read_data*/CLK}]
 set_max_delay 709 -ignore_clock_latency -from $core_held_read -to [get_clocks ring_clk]
 set_false_path -hold -from $core_held_read -to [get_clocks ring_clk]
 
+# SCAN LINKS BETWEEN THE DOMAINS
+# The scan flops' SI checks hold whatever scan_en is, so every chain link is timed here although no
+# SI pin captures in this mode. Where a chain passes from core flops into the ring flops and back,
+# the link crosses between the clocks and gets the same bound as a synchronizer input.
+set ring_scan_inputs [get_pins {ring.*/SI}]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
+set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
+
+# A ring flop's scan output reaches only the SI pin of the next flop in its chain, so naming every
+# SI pin here bounds just the link back into the core flops and the links among the ring flops.
+set scan_inputs [get_pins {*/SI}]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_inputs
+set_false_path -hold -from [get_clocks ring_clk] -to $scan_inputs
+
 # RESETS
 # Both resets assert asynchronously and release through their synchronizers, so every path from the
 # pins gets one core period and no hold check.

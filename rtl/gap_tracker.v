@@ -82,7 +82,7 @@ module gap_tracker #(
 );
 
   localparam SLOTS = 2 * ENGINES;
-  localparam JOBS = 2 * SLOTS;
+  localparam JOBS = 3 * SLOTS;
   localparam KIND_OPEN = 2'd0;
   localparam KIND_PIECE = 2'd2;
   localparam KIND_CLOSE = 2'd3;
@@ -153,10 +153,37 @@ module gap_tracker #(
   genvar e;
   integer i;
 
-  // Jobs are numbered two to a slot, in the order the slot is given them.
-  function [5:0] job_number(input [3:0] slot, input entry);
-    job_number = {1'b0, slot, entry};
+  // Jobs are numbered three to a slot, in the order the slot is given them.
+  function [5:0] job_number(input [3:0] slot, input [1:0] entry);
+    job_number = {1'b0, slot, 1'b0} + {2'b00, slot} + {4'b0000, entry};
   endfunction
+
+  function [1:0] next_entry(input [1:0] entry);
+    next_entry = (entry == 2'd2) ? 2'd0 : entry + 2'd1;
+  endfunction
+
+  // The tracker numbers each slot's jobs itself: announcements and rescan
+  // grants both reach it one cycle after their dispatch, in dispatch order.
+  reg  [1:0]  given_entry [0:15];
+  reg         feed_taken;
+  reg  [3:0]  feed_slot;
+  wire [1:0]  announce_entry = given_entry[job_slot];
+  wire [1:0]  feed_entry = given_entry[feed_slot];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      for (i = 0; i < 16; i = i + 1) begin
+        given_entry[i] <= 2'd0;
+      end
+    end else begin
+      if (job_valid) begin
+        given_entry[job_slot] <= next_entry(announce_entry);
+      end
+      if (feed_taken) begin
+        given_entry[feed_slot] <= next_entry(feed_entry);
+      end
+    end
+  end
 
   // ANNOUNCEMENT QUEUE
   wire [63:0] announce_word;
@@ -173,7 +200,7 @@ module gap_tracker #(
     .clk       (clk),
     .rst       (rst),
     .push      (job_valid),
-    .push_data ({job_number(job_slot, job_entry), job_ctx, job_kind, job_seq, job_len}),
+    .push_data ({job_number(job_slot, announce_entry), job_ctx, job_kind, job_seq, job_len}),
     .pop       (announce_pop),
     .head_data (announce_word),
     .empty     (announce_empty),
@@ -373,6 +400,9 @@ module gap_tracker #(
   reg          alloc_general;
   wire [7:0]   general_node;
   wire         general_ok;
+  wire         alloc_reserved;
+  wire [7:0]   reserved_node;
+  wire         reserved_ok;
   reg          fsm_free_valid;
   reg  [7:0]   fsm_free_node;
   wire         drain;
@@ -389,6 +419,9 @@ module gap_tracker #(
     .alloc_general  (alloc_general),
     .general_node   (general_node),
     .general_ok     (general_ok),
+    .alloc_reserved (alloc_reserved),
+    .reserved_node  (reserved_node),
+    .reserved_ok    (reserved_ok),
     .free_valid     (fsm_free_valid),
     .free_node      (fsm_free_node),
     .drain          (drain),
@@ -402,9 +435,9 @@ module gap_tracker #(
   // Nodes taken out of their lists wait, since a queued job may still read
   // their windows. They are moved over in batches: a batch goes back once
   // every job that was queued when it was closed has read its windows.
-  reg [241:0] retired;
-  reg [8:0]   retired_count;
-  reg [241:0] batch;
+  reg [255:0] retired;
+  reg [8:0]   retired_count;  // general nodes among them
+  reg [255:0] batch;
   reg [8:0]   batch_count;
   reg         batch_waiting;
   reg [5:0]   batch_ahead;  // jobs queued before the batch closed, still to be read
@@ -480,12 +513,15 @@ module gap_tracker #(
   reg [JOBS-1:0] rec_stale;
   reg [JOBS-1:0] rec_rescan;
   reg [JOBS-1:0] rec_node_valid;
+  reg [JOBS-1:0] rec_tail_valid;
+  reg [JOBS-1:0] rec_long;
   reg [7:0]  rec_ctx [0:JOBS-1];
   reg [1:0]  rec_kind [0:JOBS-1];
   reg [31:0] rec_seq [0:JOBS-1];
   reg [8:0]  rec_state [0:JOBS-1];
   reg [5:0]  rec_prev [0:JOBS-1];
   reg [7:0]  rec_node [0:JOBS-1];
+  reg [7:0]  rec_tail [0:JOBS-1];
 
   // FSM REGISTERS
   reg [4:0]   state;
@@ -503,6 +539,10 @@ module gap_tracker #(
   reg [31:0]  op_end;
   reg [7:0]   op_node;
   reg [1:0]   op_need;
+  reg         op_tail_valid;
+  reg         op_tail_used;
+  reg [7:0]   op_tail;
+  reg         op_long;
   reg [1:0]   op_queued;
   reg [5:0]   producer;
   reg [31:0]  lh;
@@ -637,7 +677,7 @@ module gap_tracker #(
   end
 
   // Jobs of one slot end in the order they were given.
-  reg  [15:0]      end_entry;
+  reg  [1:0]       end_entry [0:15];
   wire [5:0]       end_job = job_number(granted_slot, end_entry[granted_slot]);
 
   // END REPORT HOLD
@@ -653,6 +693,9 @@ module gap_tracker #(
   reg [7:0]  hold_node;
   reg        hold_node_valid;
   reg        hold_stale;
+  reg [7:0]  hold_tail;
+  reg        hold_tail_valid;
+  reg        hold_long;
   wire       hold_quick = hold_stale | ((hold_kind == KIND_PIECE) & ~hold_node_valid);
 
   // NODE WORD HELPERS
@@ -705,12 +748,14 @@ module gap_tracker #(
     if (rst) begin
       hold_valid <= 1'b0;
       hold_fresh <= 1'b0;
-      end_entry <= 16'd0;
+      for (i = 0; i < 16; i = i + 1) begin
+        end_entry[i] <= 2'd0;
+      end
     end else begin
       hold_fresh <= hold_load;
       if (hold_load) begin
         hold_valid <= 1'b1;
-        end_entry[granted_slot] <= ~end_entry[granted_slot];
+        end_entry[granted_slot] <= next_entry(end_entry[granted_slot]);
       end else if (take_end) begin
         hold_valid <= 1'b0;
       end
@@ -729,12 +774,16 @@ module gap_tracker #(
       hold_kind <= rec_kind[hold_job];
       hold_node <= rec_node[hold_job];
       hold_node_valid <= rec_node_valid[hold_job] & ~sweep_records;
+      hold_tail <= rec_tail[hold_job];
+      hold_tail_valid <= rec_tail_valid[hold_job] & ~sweep_records;
+      hold_long <= rec_long[hold_job];
       hold_stale <= rec_stale[hold_job] | sweep_records
                     | (release_marks_hold & rec_node_valid[hold_job] & (rec_node[hold_job] == cur_index));
     end else begin
       if (sweep_records) begin
         hold_stale <= 1'b1;
         hold_node_valid <= 1'b0;
+        hold_tail_valid <= 1'b0;
       end
       if (release_marks_hold & hold_valid & hold_node_valid & (hold_node == cur_index)) begin
         hold_stale <= 1'b1;
@@ -774,6 +823,10 @@ module gap_tracker #(
             op_kind <= hold_kind;
             op_node <= hold_node;
             op_need <= hold_rescan ? 2'd0 : 2'd1;
+            op_tail <= hold_tail;
+            op_tail_valid <= hold_tail_valid;
+            op_tail_used <= 1'b0;
+            op_long <= hold_long;
             op_queued <= 2'd0;
             producer <= hold_job;
             if (hold_rescan) begin
@@ -974,6 +1027,9 @@ module gap_tracker #(
           end else if (cur_scanned) begin
             if (cur_left_open & push_room) begin
               op_queued <= op_queued + 1'b1;
+              if (first_step & op_tail_valid & op_long) begin
+                op_tail_used <= 1'b1;
+              end
             end
             frontier <= cur_end;
             frontier_state <= cur_end_state;
@@ -1362,9 +1418,18 @@ module gap_tracker #(
       retire_valid = 1'b1;
     end
 
-    // a released piece's node comes back at its end report
-    fsm_free_valid = (state == S_IDLE) & take_end & ~hold_rescan & hold_stale & hold_node_valid;
-    fsm_free_node = hold_node;
+    // nodes given back at once: a released piece's node at its end report,
+    // and a tail node that no boundary job took
+    fsm_free_valid = 1'b0;
+    fsm_free_node = op_tail;
+    if ((state == S_IDLE) & take_end & ~hold_rescan & hold_stale) begin
+      fsm_free_valid = hold_node_valid | hold_tail_valid;
+      fsm_free_node = hold_node_valid ? hold_node : hold_tail;
+    end
+    if ((state == S_FINISH) & op_tail_valid & ~op_tail_used) begin
+      fsm_free_valid = 1'b1;
+      fsm_free_node = op_tail;
+    end
 
     // events
     fsm_event = 1'b0;
@@ -1395,23 +1460,33 @@ module gap_tracker #(
   // the jobs queued when a batch closes are the only ones that can name it.
   assign queue_pop = feed_start;
   assign drain = batch_waiting & (batch_ahead == 6'd0) & ~feed_reading;
-  wire   batch_close = ~batch_waiting & (retired_count != 9'd0) & ~retire_valid;
+  wire   tail_into_queue = advance_step & cur_left_open & push_room & first_step & op_tail_valid & op_long;
+  reg    tails_retired;
+  wire   batch_close = ~batch_waiting & ((retired_count != 9'd0) | tails_retired) & ~retire_valid & ~tail_into_queue;
 
   always @(posedge clk) begin
     if (rst | sweep_clear) begin
-      retired <= 242'd0;
+      retired <= 256'd0;
       retired_count <= 9'd0;
+      tails_retired <= 1'b0;
       batch_waiting <= 1'b0;
       batch_ahead <= 6'd0;
     end else begin
       if (batch_close) begin
-        retired <= 242'd0;
+        retired <= 256'd0;
         retired_count <= 9'd0;
+        tails_retired <= 1'b0;
         batch_waiting <= 1'b1;
         batch_ahead <= queue_count - {5'd0, queue_pop};
-      end else if (retire_valid) begin
-        retired[retire_node] <= 1'b1;
-        retired_count <= retired_count + 1'b1;
+      end else begin
+        if (retire_valid) begin
+          retired[retire_node] <= 1'b1;
+          retired_count <= retired_count + 1'b1;
+        end
+        if (tail_into_queue) begin
+          retired[op_tail] <= 1'b1;
+          tails_retired <= 1'b1;
+        end
       end
       if (drain) begin
         batch_waiting <= 1'b0;
@@ -1443,7 +1518,11 @@ module gap_tracker #(
     end
     if (advance_step & cur_left_open & push_room) begin
       queue_push = 1'b1;
-      queue_word = {frontier_state, 1'b0, 8'd0, cur_index};
+      if (first_step & op_tail_valid & op_long) begin
+        queue_word = {9'd0, 1'b1, op_tail, cur_index};
+      end else begin
+        queue_word = {frontier_state, 1'b0, 8'd0, cur_index};
+      end
     end
   end
 
@@ -1467,7 +1546,8 @@ module gap_tracker #(
   // Each slot's starts go out in its job order. A slot is picked in one
   // cycle and its start sent in the next, so one start leaves every second
   // cycle at most.
-  reg  [15:0]      start_entry;
+  reg  [1:0]       start_entry [0:15];
+  reg  [1:0]       sent_open [0:15];  // starts sent for jobs without an end report
   reg  [SLOTS-1:0] start_candidate;
   reg  [3:0]       start_choice;
   reg              start_any;
@@ -1479,7 +1559,7 @@ module gap_tracker #(
     start_any = 1'b0;
     for (i = SLOTS - 1; i >= 0; i = i - 1) begin
       start_candidate[i] = rec_valid[job_number(i[3:0], start_entry[i])] & rec_ready[job_number(i[3:0], start_entry[i])]
-                           & ~rec_sent[job_number(i[3:0], start_entry[i])];
+                           & ~rec_sent[job_number(i[3:0], start_entry[i])] & ~sent_open[i][1];
       if (start_candidate[i]) begin
         start_choice = i[3:0];
         start_any = 1'b1;
@@ -1492,6 +1572,7 @@ module gap_tracker #(
   wire [5:0] choice_job = job_number(start_choice, start_entry[start_choice]);
   reg        start_reports;
   reg        start_is_piece;
+  reg        start_wants_tail;
   reg [8:0]  start_pick_state;
   reg [7:0]  start_pick_node;
   reg [7:0]  start_pick_ctx;
@@ -1514,6 +1595,7 @@ module gap_tracker #(
       start_pick <= start_choice;
       start_reports <= rec_report[choice_job];
       start_is_piece <= rec_node_valid[choice_job];
+      start_wants_tail <= ~rec_rescan[choice_job] & ~rec_node_valid[choice_job] & rec_long[choice_job] & ~rec_report[choice_job];
       start_pick_state <= rec_state[choice_job];
       start_pick_node <= rec_node[choice_job];
       start_pick_ctx <= rec_ctx[choice_job];
@@ -1521,7 +1603,25 @@ module gap_tracker #(
     end
   end
 
+  // A slot's engine holds two start messages of jobs not begun, and a slot
+  // has up to three jobs. A start is sent only while at most one earlier
+  // start of the slot has no end report, since the slot may not have begun
+  // that job yet.
+  always @(posedge clk) begin
+    if (rst) begin
+      for (i = 0; i < 16; i = i + 1) begin
+        sent_open[i] <= 2'd0;
+      end
+    end else begin
+      for (i = 0; i < 16; i = i + 1) begin
+        sent_open[i] <= sent_open[i] + {1'b0, start_go & (start_pick == i[3:0])}
+                        - {1'b0, hold_load & (granted_slot == i[3:0])};
+      end
+    end
+  end
+
   assign start_event = start_go & start_reports;
+  assign alloc_reserved = start_go & start_wants_tail & reserved_ok;
   assign start_event_ctx = start_pick_ctx;
   assign start_event_seq = start_pick_seq;
 
@@ -1544,8 +1644,8 @@ module gap_tracker #(
     out_start_slot <= start_pick;
     out_start_state <= start_pick_state;
     out_start_head <= start_is_piece;
-    out_start_tail <= start_is_piece;
-    out_start_node <= start_pick_node;
+    out_start_tail <= start_is_piece | alloc_reserved;
+    out_start_node <= start_is_piece ? start_pick_node : reserved_node;
   end
 
   assign start_valid = out_start_valid;
@@ -1557,8 +1657,7 @@ module gap_tracker #(
 
   // A rescan job's record is written in the cycle after the dispatcher names
   // its slot, which keeps the dispatcher's slot choice off the record inputs.
-  reg        feed_taken;
-  reg  [5:0] feed_job;
+  wire [5:0] feed_job = job_number(feed_slot, feed_entry);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1569,7 +1668,7 @@ module gap_tracker #(
   end
 
   always @(posedge clk) begin
-    feed_job <= job_number(rsc_slot, rsc_entry);
+    feed_slot <= rsc_slot;
   end
   wire       announce_record = (state == S_ANN_DECIDE);
 
@@ -1577,12 +1676,18 @@ module gap_tracker #(
     if (rst) begin
       rec_valid <= {JOBS{1'b0}};
       rec_sent <= {JOBS{1'b0}};
-      start_entry <= 16'd0;
+      for (i = 0; i < 16; i = i + 1) begin
+        start_entry[i] <= 2'd0;
+      end
     end else begin
       // start sent
       if (start_go) begin
         rec_sent[start_job] <= 1'b1;
-        start_entry[start_pick] <= ~start_entry[start_pick];
+        if (alloc_reserved) begin
+          rec_tail_valid[start_job] <= 1'b1;
+          rec_tail[start_job] <= reserved_node;
+        end
+        start_entry[start_pick] <= next_entry(start_entry[start_pick]);
       end
 
       // end report taken
@@ -1600,6 +1705,8 @@ module gap_tracker #(
         rec_stale[feed_job] <= 1'b0;
         rec_rescan[feed_job] <= 1'b1;
         rec_node_valid[feed_job] <= 1'b0;
+        rec_tail_valid[feed_job] <= 1'b0;
+        rec_long[feed_job] <= 1'b0;
         rec_ctx[feed_job] <= feed_ctx;
         rec_kind[feed_job] <= 2'd1;
         rec_state[feed_job] <= feed_full_window ? 9'd0 : feed_state;
@@ -1611,6 +1718,8 @@ module gap_tracker #(
         rec_sent[op_job] <= 1'b0;
         rec_stale[op_job] <= 1'b0;
         rec_rescan[op_job] <= 1'b0;
+        rec_tail_valid[op_job] <= 1'b0;
+        rec_long[op_job] <= (op_len >= 16'd31);
         rec_ctx[op_job] <= op_ctx;
         rec_kind[op_job] <= op_kind;
         rec_seq[op_job] <= op_seq;
@@ -1671,6 +1780,7 @@ module gap_tracker #(
         for (i = 0; i < JOBS; i = i + 1) begin
           rec_stale[i] <= 1'b1;
           rec_node_valid[i] <= 1'b0;
+          rec_tail_valid[i] <= 1'b0;
           if (rec_waiting[i]) begin
             rec_waiting[i] <= 1'b0;
             rec_ready[i] <= 1'b1;

@@ -1,38 +1,43 @@
-// Free list of the tracker's piece nodes.
+// Free list of the tracker's nodes: general piece nodes and reserved tail nodes.
 module node_free_list #(
   parameter GENERAL = 242
 ) (
-  input                clk,
-  input                rst,
-  input                clear,
+  input          clk,
+  input          rst,
+  input          clear,
 
   // ALLOCATION
-  input                alloc_general,
-  output [7:0]         general_node,
-  output               general_ok,
+  input          alloc_general,
+  output [7:0]   general_node,
+  output         general_ok,
+  input          alloc_reserved,
+  output [7:0]   reserved_node,
+  output         reserved_ok,
 
   // RETURNS
-  input                free_valid,
-  input  [7:0]         free_node,
-  input                drain,
-  input  [GENERAL-1:0] drain_map,
-  input  [8:0]         drain_count,
+  input          free_valid,
+  input  [7:0]   free_node,
+  input          drain,
+  input  [255:0] drain_map,
+  input  [8:0]   drain_count,
 
   // STATUS
-  input  [7:0]         probe_node,
-  output               probe_used,
-  output [8:0]         general_used
+  input  [7:0]   probe_node,
+  output         probe_used,
+  output [8:0]   general_used
 );
+
+  localparam RESERVED = 256 - GENERAL;
 
   reg [255:0] available;
   reg [8:0]   used_count;
   reg [7:0]   next_general;
   reg         next_general_ok;
 
-  // SEARCH
-  // The lowest free node is found in two levels of sixteen and registered,
-  // so an allocation uses the choice of the cycle before.
-  wire [255:0] general_free = available & {{(256-GENERAL){1'b0}}, {GENERAL{1'b1}}};
+  // GENERAL SEARCH
+  // The lowest free general node is found in two levels of sixteen and
+  // registered, so an allocation uses the choice of the cycle before.
+  wire [255:0] general_free = available & {{RESERVED{1'b0}}, {GENERAL{1'b1}}};
   reg  [15:0]  group_any;
   reg  [3:0]   group_low [0:15];
   reg  [3:0]   first_group;
@@ -72,8 +77,25 @@ module node_free_list #(
   assign general_node = next_general;
   assign general_ok = next_general_ok;
 
+  // RESERVED SEARCH
+  reg [7:0] reserved_pick;
+  integer r;
+
+  always @(*) begin
+    reserved_pick = 8'd0;
+    for (r = RESERVED - 1; r >= 0; r = r - 1) begin
+      if (available[GENERAL + r]) begin
+        reserved_pick = GENERAL[7:0] + r[7:0];
+      end
+    end
+  end
+
+  assign reserved_node = reserved_pick;
+  assign reserved_ok = |available[255:GENERAL];
+
   // MAP UPDATE
-  // A drain returns a whole map of nodes together with its count.
+  // A drain returns a whole map of nodes together with its count of general nodes.
+  wire       general_return = free_valid & (free_node < GENERAL);
   wire [8:0] drained = drain ? drain_count : 9'd0;
 
   always @(posedge clk) begin
@@ -82,15 +104,18 @@ module node_free_list #(
       used_count <= 9'd0;
     end else begin
       if (drain) begin
-        available <= available | {{(256-GENERAL){1'b0}}, drain_map};
+        available <= available | drain_map;
       end
       if (alloc_general) begin
         available[next_general] <= 1'b0;
       end
+      if (alloc_reserved) begin
+        available[reserved_pick] <= 1'b0;
+      end
       if (free_valid) begin
         available[free_node] <= 1'b1;
       end
-      used_count <= used_count + {8'd0, alloc_general} - {8'd0, free_valid} - drained;
+      used_count <= used_count + {8'd0, alloc_general} - {8'd0, general_return} - drained;
     end
   end
 

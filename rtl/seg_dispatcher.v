@@ -204,7 +204,7 @@ module seg_dispatcher #(
   always @(*) begin
     for (s = 0; s < SLOTS; s = s + 1) begin
       match[s] = open[s] & (open_ctx[s] == head_ctx);
-      free[s] = ~open[s] & ~rescan_busy[s] & ~jobs[s][1] & (credit[s] != 3'd0);
+      free[s] = ~open[s] & ~rescan_busy[s] & (jobs[s] != 2'd3) & (credit[s] != 3'd0);
       empty[s] = free[s] & (jobs[s] == 2'd0);
       run_hit[s] = run_valid[s] & (run_ctx[s] == head_ctx);
     end
@@ -217,8 +217,9 @@ module seg_dispatcher #(
   wire [SLOTS-1:0] run_free = run_hit & free;
   wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : free);
   wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
-  // A rescan job takes only an empty slot with room for all four of its
-  // beats, so that it never holds up the next segment of a busy slot.
+  // A rescan job takes a slot with room for all four of its beats, an empty
+  // one first. In a busy slot it then sits between two segments of the slot's
+  // stream, which the slot's third job place allows.
   reg [SLOTS-1:0] roomy;
 
   always @(*) begin
@@ -227,10 +228,10 @@ module seg_dispatcher #(
     end
   end
 
-  wire [SLOTS-1:0] rescan_choice = empty & roomy;
+  wire [SLOTS-1:0] rescan_choice = (|(empty & roomy)) ? (empty & roomy) : roomy;
   wire [SLOTS-1:0] free_onehot = rescan_choice & (~rescan_choice + 1'b1);
   wire            any_open = |match;
-  wire            any_free = |(empty & roomy);
+  wire            any_free = |roomy;
   wire            pick_free = |preferred;
 
   reg [3:0]  match_slot;
@@ -261,7 +262,7 @@ module seg_dispatcher #(
         match_kind = match_kind | open_kind[s];
         match_cut = match_cut | cut[s];
         match_credit = match_credit | (credit[s] != 3'd0);
-        match_job_room = match_job_room | ~jobs[s][1];
+        match_job_room = match_job_room | (jobs[s] != 2'd3);
       end
       if (pick_onehot[s]) begin
         pick_slot = pick_slot | s[3:0];

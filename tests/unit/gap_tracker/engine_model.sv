@@ -117,6 +117,7 @@ module engine_model #(
   logic [7:0]  tail_bytes [2][32];
   int          phase;
   int          jobs_held [2];
+  start_t      job_start [2];
 
   function automatic logic [9:0] step(input logic [8:0] current, input logic [7:0] value);
     logic [8:0] next;
@@ -187,7 +188,6 @@ module engine_model #(
         reports.pop_front();
         waiting_end[slot] = 0;
         jobs_held[slot] = jobs_held[slot] - 1;
-        void'(starts[slot].pop_front());
         job_credit[slot] <= 1'b1;
       end
       if (win_valid && win_ready) begin
@@ -210,8 +210,8 @@ module engine_model #(
         beats[feed_slot[0]].push_back(b);
         if (feed_first) begin
           jobs_held[feed_slot[0]] = jobs_held[feed_slot[0]] + 1;
-          if (jobs_held[feed_slot[0]] > 2) begin
-            $display("ERROR engine %0d slot %0d holds more than two jobs", ENGINE_ID, feed_slot[0]);
+          if (jobs_held[feed_slot[0]] > 3) begin
+            $display("ERROR engine %0d slot %0d holds more than three jobs", ENGINE_ID, feed_slot[0]);
           end
         end
         if (beats[feed_slot[0]].size() > SLOT_BEATS) begin
@@ -236,7 +236,8 @@ module engine_model #(
         b = beats[slot][0];
         if (!running[slot] && b.first && starts[slot].size() != 0) begin
           running[slot] = 1;
-          state[slot] = starts[slot][0].state;
+          job_start[slot] = starts[slot].pop_front();
+          state[slot] = job_start[slot].state;
           job_ctx[slot] = b.ctx;
           job_seq[slot] = b.seq;
           job_rescan[slot] = b.rescan;
@@ -273,7 +274,7 @@ module engine_model #(
             beat_offset[slot] = 0;
             beat_credit[slot] <= 1'b1;
             if (b.last) begin
-              m = starts[slot][0];
+              m = job_start[slot];
               for (int part = 0; part < 4; part++) begin
                 if ((part < 2 && m.head) || (part >= 2 && m.tail)) begin
                   w.node = m.node;
