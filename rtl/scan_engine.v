@@ -140,7 +140,7 @@ module scan_engine #(
   // Each stage runs a fixed number of cycles behind the fetch, which alternates the slots on
   // the phase, so a stage's slot is the phase or its inverse and is not carried.
   // The sequence number of a rule-length request is held inverted in every other stage.
-  // The kit's flops have only an inverted output, so a plain copy costs an inverter a bit.
+  // The kit's flops have only an inverted output, so a plain copy costs one inverter per bit.
   reg        fetch_valid;
   reg        fetch_rule_item;
   reg        fetch_first;
@@ -213,6 +213,7 @@ module scan_engine #(
   wire [1:0]              slot_rescan;
   wire [15:0]             slot_bytes;
   wire [7:0]              slot_next_index;
+  wire                    job_finish;
 
   wire [3:0]            feed_last_index = feed_count[3:0] - 4'd1;
   wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_last_index, feed_data};
@@ -390,8 +391,8 @@ module scan_engine #(
   wire       issue_first = issue_byte & ~job_active[phase];
   wire       issue_last = issue_byte & job_end;
   wire       issue_close = slot_close[phase] & ~rule_request;
-  wire       job_finish = issue_last | issue_close;
 
+  assign job_finish = issue_last | issue_close;
   assign beat_pop[0] = issue_byte & beat_end & ~phase;
   assign beat_pop[1] = issue_byte & beat_end & phase;
   assign start_pop[0] = issue_first & ~phase;
