@@ -6,6 +6,11 @@ out=${1:-$root/build/engine/unit}
 here=$root/tests/unit/scan_engine
 mkdir -p "$out"
 
+# Icarus in Verilog-2005 mode refuses what the RTL rules forbid, such as a use before a declaration.
+iverilog -g2005 -o "$out/strict.vvp" -s scan_engine \
+  "$root/rtl/scan_engine.v" "$root/rtl/fifo_sync.v" "$root/rtl/clock_gate.v" \
+  "$root/rtl/sram_256x128.v" "$root/rtl/sram_64x21.v" "$here/macro_models.v"
+
 verilator --binary --timing --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_scan_engine -Mdir "$out/obj" \
   "$here/tb_scan_engine.sv" "$here/macro_models.v" \
