@@ -17,15 +17,16 @@ model:
 endif
 
 # RTL LINT
-KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-KIT_MACROS := $(FLOW_HOME)/platforms/asap7/verilog
+# The kit's cell and SRAM models only resolve instances, so their own warnings are switched off.
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+KIT_MODELS := $(addprefix $(KIT_VERILOG)/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
+	asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,$(KIT_VERILOG)/$(macro).v)
 rtl-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY \
-	  --top-module dpi_slice $(RTL_FILES) \
-	  -v $(KIT_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -v $(KIT_CELLS)/asap7sc7p5t_AO_RVT_TT_201020.v \
-	  -v $(KIT_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(KIT_CELLS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
-	  -v $(KIT_MACROS)/fakeram_256x128.v -v $(KIT_MACROS)/fakeram_256x64.v \
-	  -v $(KIT_MACROS)/fakeram7_256x32.v -v $(KIT_MACROS)/fakeram7_64x21.v
+	@mkdir -p $(BUILD)/lint
+	@printf '`verilator_config\nlint_off -file "$(KIT_VERILOG)/*"\n' > $(BUILD)/lint/kit.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+	  --top-module dpi_slice $(BUILD)/lint/kit.vlt $(RTL_FILES) $(addprefix -v ,$(KIT_MODELS))
 
 # TESTBENCH
 bench:
