@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S17 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S18 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S1
      - high
      - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
-     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state, and window writes and the end report go on after the slot has started its next job. Open while the engine still waits after a job with window writes, which costs every in-order job that writes a tail a few turns.
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state (``start_continue`` on the start bus), and an in-order job's tail is written from a copy shared by the engine's slots after the slot has moved on.
      - ``workload``
    * - S2
      - medium
@@ -179,3 +179,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - The first synthesis gives 152,654 cells against 85,000 planned. Scan, the clock tree and repair will bring the netlist near the 170,000-cell ceiling, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells.
      - The planned size is corrected to the count, and ``ENGINES`` stays 7. Synthesis infers clock gates (114,689 cells with the same RTL), the engine filters boundary matches itself, and each unit has a budget that brings the slice to about 95,700 cells. Open until a synthesis meets the budgets.
      - first synthesis record, ``make signoff``
+   * - S18
+     - high
+     - In the rescan phase of the workload, every dispatched segment held a rescan-queue place until its end report, so 14 lanes of two jobs took all 28 places. A rescan job could also only enter a slot between two segments of its lane, and with two jobs a slot the lane's next segment then found the slot full and stopped the input. The phase ran at about 5.2 bytes per cycle.
+     - Places are reserved only for jobs that can create a boundary job (a piece, or an in-order segment whose end meets a stored piece), and a slot takes three jobs. The queue stays at 32 entries, as the requirements fix it.
+     - ``workload``

@@ -611,7 +611,7 @@ Table-load procedure
 #. Read ``STATUS`` and check that ``table_write_refused`` is 0.
 #. Write ``CONTROL`` with tables_valid at 1 and quiesce at 0. The sweep runs (``initializing`` at 1), and ``seg_ready`` can rise once it ends.
 
-A load with stored pieces reports their open boundaries during the sweep (see Scanning rules). The tables survive a core reset, so after one, load complete alone (step 5) reopens the input.
+A load with stored pieces reports their open boundaries during the sweep (see Scanning rules). The tables survive a core reset, so after one, load complete alone (step 5) reopens the input. The list heads have already been swept then, and ``seg_ready`` may rise without a second sweep.
 
 BIST procedure
 ~~~~~~~~~~~~~~

@@ -22,13 +22,15 @@ Data flows west to east through the middle band of the floorplan.
 Slots
 -----
 
-Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free when no segment is open in it, fewer than two of its jobs have not yet reported their end, and it has a beat credit. Its FIFO can therefore hold the end of one segment and the start of the next.
+Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free when no segment is open in it, fewer than three of its jobs have not yet reported their end, and it has a beat credit. Its FIFO can therefore hold the end of one segment and the start of the next.
 
 * A rescan job takes the lowest-numbered free slot ahead of any new segment.
 * A new segment takes its context's run slot (the slot of the context's last open, in-order or close segment) when that slot is free, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
 * A segment waits at the dispatcher only when no slot is free or when rescan queue admission fails (see Sizes and margins).
 
-Jobs are named by slot and a bit that alternates per slot. The jobs of one slot end in the order they were given, so an end report names its job by its slot alone.
+Three jobs a slot (``SLOT_JOBS`` = 3) let a rescan job sit between two segments of the same lane, so the lane's next segment does not find its slot full and hold up the input. The start queue stays at two, because the tracker sends a slot's start message only while at most one earlier start of that slot has no end report.
+
+Jobs are named by slot and a number that counts per slot. The jobs of one slot end in the order they were given, so an end report names its job by its slot alone.
 
 The dispatcher counts credits per slot and sends a beat only into a FIFO with room. The engine returns a credit when a beat leaves the FIFO and a job credit when a start-queue entry is freed.
 
@@ -52,12 +54,12 @@ The gap tracker sends every job its start state by message on the start bus, in 
 * state 0, for an open segment, a piece, a boundary job with a full window, and every segment of a degraded context
 * the context's in-order state read from its list head, for an in-order or close segment whose predecessor has ended
 * the end state of the predecessor, for an in-order or close segment that is sent while the previous in-order segment of its context is still being scanned. The tracker holds the start message until that end report arrives, in whichever slot the predecessor runs. When the predecessor's end reaches a stored piece that is itself still being scanned, the wait passes on to that piece's end, and so on along adjacent pieces.
-* continue, for an in-order segment placed in its context's run slot right behind that context's previous in-order segment, when no gap closes at the joint. The slot keeps its live state and starts the job on the turn after the previous job's last byte.
+* continue (``start_continue`` set, ``start_state`` ignored), for an in-order segment placed in its context's run slot right behind that context's previous in-order segment, when no stored piece starts at the segment's first byte. The slot keeps the state its previous job left and starts the job on the turn after that job's last byte.
 * the left side's end state, for a head-only boundary job
 
 An open segment is announced only once every earlier job of its context has ended, and later announcements wait behind it. The old stream is then released as at a close.
 
-The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason the window writes and the end report of a job are made from the capture registers after the slot has moved on to its next job.
+The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason an in-order job's tail is written to the windows from a copy that the engine's two slots share, after the slot has moved on to its next job. A piece's head writes still hold its slot until they are accepted, which costs each piece a few turns. The engine has one set of report registers, so its end reports leave in the order of the jobs' last bytes, and a job's last byte waits while another job of the engine still waits for its window writes or end report.
 
 Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write is made by the tracker, in segment order for each context.
 
@@ -161,7 +163,7 @@ We considered two beats a slot with a shared overflow of about 16 beats. That sa
 Rescan queue admission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. The dispatcher keeps a reservation count of the queue entries, the job held by the feeder, 2 for every dispatched piece and 1 for every other dispatched segment that has not yet reported its end. A first beat is dispatched only while the count plus its own need stays within 32.
+A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. The dispatcher keeps a reservation count of the queue entries, the job held by the feeder, 2 for every dispatched piece and 1 for every in-order or close segment whose end meets a stored piece (known at its first beat), until each has reported its end. Other segments reserve nothing, because they cannot create a job. A first beat is dispatched only while the count plus its own need stays within 32.
 
 Every job that can be created therefore has a place, and an ending job never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. In the worst case 14 pieces are loaded and 28 of the 32 entries are reserved, so new segments are admitted while at most 4 jobs wait. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
 
