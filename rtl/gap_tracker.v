@@ -43,6 +43,7 @@ module gap_tracker #(
   output                       start_head_write,
   output                       start_tail_write,
   output     [7:0]             start_node,
+  output                       start_continue,
 
   // END BUS
   input      [ENGINES-1:0]     end_valid,
@@ -186,21 +187,21 @@ module gap_tracker #(
   end
 
   // ANNOUNCEMENT QUEUE
-  wire [63:0] announce_word;
+  wire [65:0] announce_word;
   wire        announce_empty;
   wire [2:0]  announce_count;
   wire        announce_full;
   wire        announce_pop;
 
   fifo_sync #(
-    .WIDTH      (64),
+    .WIDTH      (66),
     .DEPTH      (4),
     .COUNT_BITS (3)
   ) announce_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (job_valid),
-    .push_data ({job_number(job_slot, announce_entry), job_ctx, job_kind, job_seq, job_len}),
+    .push_data ({announce_entry, job_number(job_slot, announce_entry), job_ctx, job_kind, job_seq, job_len}),
     .pop       (announce_pop),
     .head_data (announce_word),
     .empty     (announce_empty),
@@ -215,6 +216,7 @@ module gap_tracker #(
   wire [1:0]  head_kind = announce_word[49:48];
   wire [7:0]  head_ctx = announce_word[57:50];
   wire [5:0]  head_job = announce_word[63:58];
+  wire [1:0]  head_entry = announce_word[65:64];
 
   // MEMORIES
   reg          head_ce;
@@ -515,6 +517,7 @@ module gap_tracker #(
   reg [JOBS-1:0] rec_node_valid;
   reg [JOBS-1:0] rec_tail_valid;
   reg [JOBS-1:0] rec_long;
+  reg [JOBS-1:0] rec_continue;
   reg [7:0]  rec_ctx [0:JOBS-1];
   reg [1:0]  rec_kind [0:JOBS-1];
   reg [31:0] rec_seq [0:JOBS-1];
@@ -532,6 +535,7 @@ module gap_tracker #(
   reg         prefer_end;
   reg [7:0]   op_ctx;
   reg [5:0]   op_job;
+  reg [5:0]   op_slot_previous;  // the job given to the same slot just before
   reg [1:0]   op_kind;
   reg [31:0]  op_seq;
   reg [15:0]  op_len;
@@ -716,6 +720,12 @@ module gap_tracker #(
 
   wire        event_room = ~event_full;
 
+  // An in-order segment continues the slot's own state when the job given to
+  // its slot just before is the context's in-order predecessor and the
+  // context stores no piece, so no gap can close at the joint.
+  wire        continues = (op_kind != KIND_OPEN) & (op_kind != KIND_PIECE) & lh[LH_VALID] & lh[LH_PENDING]
+                          & ~lh[LH_FIRST_VALID] & (lh[LH_LAST +: 6] == op_slot_previous);
+
   // Every segment job holds one rescan-queue place from its dispatch to its
   // end report. A second job pushed at one end report takes a spare place if
   // the queue has one. Otherwise a right neighbour's boundary waits for the
@@ -841,6 +851,7 @@ module gap_tracker #(
           end else if (take_announce) begin
             prefer_end <= 1'b1;
             op_job <= head_job;
+            op_slot_previous <= (head_entry == 2'd0) ? head_job + 6'd2 : head_job - 6'd1;
             op_ctx <= head_ctx;
             op_kind <= head_kind;
             op_seq <= head_seq;
@@ -1223,8 +1234,10 @@ module gap_tracker #(
         end
       end
 
+      // A later segment that continued in the producer's slot is now the
+      // producer, and keeps the state pending.
       S_ADVANCE_DONE: begin
-        if (~any_waiter) begin
+        if (~any_waiter & (lh[LH_LAST +: 6] == producer)) begin
           lh[LH_PENDING] <= 1'b0;
           lh[LH_STATE +: 9] <= frontier_state;
         end
@@ -1573,6 +1586,7 @@ module gap_tracker #(
   reg        start_reports;
   reg        start_is_piece;
   reg        start_wants_tail;
+  reg        start_keeps_state;
   reg [8:0]  start_pick_state;
   reg [7:0]  start_pick_node;
   reg [7:0]  start_pick_ctx;
@@ -1595,6 +1609,7 @@ module gap_tracker #(
       start_pick <= start_choice;
       start_reports <= rec_report[choice_job];
       start_is_piece <= rec_node_valid[choice_job];
+      start_keeps_state <= rec_continue[choice_job];
       start_wants_tail <= ~rec_rescan[choice_job] & ~rec_node_valid[choice_job] & rec_long[choice_job] & ~rec_report[choice_job];
       start_pick_state <= rec_state[choice_job];
       start_pick_node <= rec_node[choice_job];
@@ -1631,6 +1646,7 @@ module gap_tracker #(
   reg       out_start_head;
   reg       out_start_tail;
   reg [7:0] out_start_node;
+  reg       out_start_continue;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -1646,6 +1662,7 @@ module gap_tracker #(
     out_start_head <= start_is_piece;
     out_start_tail <= start_is_piece | alloc_reserved;
     out_start_node <= start_is_piece ? start_pick_node : reserved_node;
+    out_start_continue <= start_keeps_state;
   end
 
   assign start_valid = out_start_valid;
@@ -1654,6 +1671,7 @@ module gap_tracker #(
   assign start_head_write = out_start_head;
   assign start_tail_write = out_start_tail;
   assign start_node = out_start_node;
+  assign start_continue = out_start_continue;
 
   // A rescan job's record is written in the cycle after the dispatcher names
   // its slot, which keeps the dispatcher's slot choice off the record inputs.
@@ -1707,6 +1725,7 @@ module gap_tracker #(
         rec_node_valid[feed_job] <= 1'b0;
         rec_tail_valid[feed_job] <= 1'b0;
         rec_long[feed_job] <= 1'b0;
+        rec_continue[feed_job] <= 1'b0;
         rec_ctx[feed_job] <= feed_ctx;
         rec_kind[feed_job] <= 2'd1;
         rec_state[feed_job] <= feed_full_window ? 9'd0 : feed_state;
@@ -1720,6 +1739,7 @@ module gap_tracker #(
         rec_rescan[op_job] <= 1'b0;
         rec_tail_valid[op_job] <= 1'b0;
         rec_long[op_job] <= (op_len >= 16'd31);
+        rec_continue[op_job] <= 1'b0;
         rec_ctx[op_job] <= op_ctx;
         rec_kind[op_job] <= op_kind;
         rec_seq[op_job] <= op_seq;
@@ -1738,6 +1758,8 @@ module gap_tracker #(
         end else if (op_kind == KIND_PIECE) begin
           rec_state[op_job] <= 9'd0;
           rec_node_valid[op_job] <= 1'b1;
+        end else if (lh[LH_PENDING] & continues) begin
+          rec_continue[op_job] <= 1'b1;
         end else if (lh[LH_PENDING]) begin
           rec_waiting[op_job] <= 1'b1;
           rec_ready[op_job] <= 1'b0;

@@ -28,6 +28,7 @@ module engine_model #(
   input  logic         start_head_write,
   input  logic         start_tail_write,
   input  logic [7:0]   start_node,
+  input  logic         start_continue,
 
   // END BUS
   output logic         end_valid,
@@ -73,6 +74,7 @@ module engine_model #(
     bit         head;
     bit         tail;
     logic [7:0] node;
+    bit         keep;
   } start_t;
 
   // The end report leaves only after every queued window write.
@@ -223,6 +225,7 @@ module engine_model #(
         m.head = start_head_write;
         m.tail = start_tail_write;
         m.node = start_node;
+        m.keep = break_starts ? 1'b0 : start_continue;
         starts[start_slot[0]].push_back(m);
         if (starts[start_slot[0]].size() > 2) begin
           $display("ERROR engine %0d slot %0d start queue overflow", ENGINE_ID, start_slot[0]);
@@ -237,7 +240,7 @@ module engine_model #(
         if (!running[slot] && b.first && starts[slot].size() != 0) begin
           running[slot] = 1;
           job_start[slot] = starts[slot].pop_front();
-          state[slot] = job_start[slot].state;
+          if (!job_start[slot].keep) state[slot] = job_start[slot].state;
           job_ctx[slot] = b.ctx;
           job_seq[slot] = b.seq;
           job_rescan[slot] = b.rescan;

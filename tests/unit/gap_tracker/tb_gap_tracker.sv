@@ -68,6 +68,7 @@ module tb_gap_tracker;
   logic                     start_head_write;
   logic                     start_tail_write;
   logic [7:0]               start_node;
+  logic                     start_continue;
 
   logic [ENGINES-1:0]       end_valid;
   logic [ENGINES-1:0]       end_ready;
@@ -207,6 +208,7 @@ module tb_gap_tracker;
     .start_head_write (start_head_write),
     .start_tail_write (start_tail_write),
     .start_node       (start_node),
+    .start_continue   (start_continue),
     .end_valid        (end_valid),
     .end_ready        (end_ready),
     .end_slot         (end_slot),
@@ -298,6 +300,7 @@ module tb_gap_tracker;
         .start_head_write (start_head_write),
         .start_tail_write (start_tail_write),
         .start_node       (start_node),
+        .start_continue   (start_continue),
         .end_valid        (end_valid[g]),
         .end_ready        (end_ready[g]),
         .end_slot         (end_slot[4*g +: 4]),
