@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] open.tcl]
+
+# SLOW AND FAST CORNERS
+define_corners slow fast
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+set_thread_count $thread_count
+read_db $layout_dir/final.odb
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+}
+foreach lib $fast_libs {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_parasitics_model
+set_dont_use $repair_dont_use
+
+# PARASITICS
+# Sign-off's own extraction is used when its folder is given, so that the
+# repair sees the slack that sign-off reported.
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+  read_spef -corner slow $::env(SIGNOFF_PARASITICS)/slow.spef
+  read_spef -corner fast $::env(SIGNOFF_PARASITICS)/fast.spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $layout_dir/eco_before.spef
+  read_spef -corner slow $layout_dir/eco_before.spef
+  read_spef -corner fast $layout_dir/eco_before.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# REPAIR
+# The fillers go first to give the new and resized cells room. The legalizer
+# moves only cells that are not legal, so the routed neighbours stay.
+set hold_margin 10
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement -max_displacement $detail_max_displacement
+global_route -end_incremental
+
+# ROUTE AND FILL
+detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex $signal_layers 1] -verbose 1
+set fillers {}
+foreach flavour {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+save_stage final_eco
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/final_eco.spef
+read_spef -corner slow $layout_dir/final_eco.spef
+read_spef -corner fast $layout_dir/final_eco.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
