@@ -21,8 +21,8 @@ set_dont_use $repair_dont_use
 # Sign-off's own extraction is used when its folder is given, so that the
 # repair sees the slack that sign-off reported.
 if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-  read_spef -corner slow $::env(SIGNOFF_PARASITICS)/slow.spef
-  read_spef -corner fast $::env(SIGNOFF_PARASITICS)/fast.spef
+  read_spef -corner slow $::env(SIGNOFF_PARASITICS)/SS.spef
+  read_spef -corner fast $::env(SIGNOFF_PARASITICS)/FF.spef
 } else {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $layout_dir/eco_before.spef
