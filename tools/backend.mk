@@ -14,7 +14,7 @@ define route_stage
 	  $(ROUTE_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
-.PHONY: cts global-route detail-route route gds congestion-picture ci-route
+.PHONY: cts global-route detail-route route gds eco congestion-picture ci-route
 
 cts: $(LAYOUT_DIR)/10_cts.odb
 global-route: $(LAYOUT_DIR)/11_global_route.odb
@@ -33,6 +33,15 @@ $(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail
 
 $(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
 	$(call route_stage,finish,final)
+
+# ECO
+# A repair round on the routed database for the last violations. Give
+# SIGNOFF_PARASITICS the parasitics folder of a sign-off run to repair on its
+# extraction.
+eco: $(LAYOUT_DIR)/final_eco.odb
+
+$(LAYOUT_DIR)/final_eco.odb: $(FINAL_DEF) flow/eco.tcl
+	$(call route_stage,eco,final_eco)
 
 # GDS
 # KLayout streams the routed DEF with the platform's layer map and fills each
