@@ -40,7 +40,7 @@ module dpi_slice #(
 
   localparam MACROS = 5 * ENGINES + 7;
   localparam FEED_BITS = 212;
-  localparam START_BITS = 23;
+  localparam START_BITS = 24;
   localparam TABLE_BITS = 139;
   localparam FEED_DEPTH = 4;
   localparam START_DEPTH = 2;
@@ -324,6 +324,7 @@ module dpi_slice #(
   // GAP TRACKER
   wire                   tracker_idle;
   wire                   start_valid;
+  wire                   start_continue;
   wire [3:0]             start_slot;
   wire [8:0]             start_state;
   wire                   start_head_write;
@@ -393,6 +394,7 @@ module dpi_slice #(
     .start_head_write(start_head_write),
     .start_tail_write(start_tail_write),
     .start_node(start_node),
+    .start_continue(start_continue),
     .end_valid(end_valid),
     .end_ready(end_ready),
     .end_slot(end_slot),
@@ -542,7 +544,7 @@ module dpi_slice #(
   wire [START_BITS-1:0] east_chain_data [0:START_DEPTH];
 
   assign west_chain_valid[0] = start_valid;
-  assign west_chain_data[0] = {start_slot, start_state, start_head_write, start_tail_write, start_node};
+  assign west_chain_data[0] = {start_continue, start_slot, start_state, start_head_write, start_tail_write, start_node};
   assign east_chain_valid[0] = start_valid;
   assign east_chain_data[0] = west_chain_data[0];
 
@@ -623,6 +625,7 @@ module dpi_slice #(
         .start_head_write(start_tap[9]),
         .start_tail_write(start_tap[8]),
         .start_node(start_tap[7:0]),
+        .start_continue(start_tap[23]),
         .end_valid(end_valid[e]),
         .end_ready(end_ready[e]),
         .end_slot(end_slot[4*e+3:4*e]),
