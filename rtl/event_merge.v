@@ -44,7 +44,7 @@ module event_merge #(
 );
 
   localparam SOURCES = ENGINES + 2;
-  localparam FIELDS = 2 + 6 + 8 + 32 + 1 + 32 + 5;
+  localparam FIELDS = 2 + 6 + 8 + 32 + 1;
 
   // SOURCE PACKING
   wire [SOURCES-1:0]        source_valid = {dsp_ev_valid, trk_ev_valid, ev_valid};
@@ -54,32 +54,49 @@ module event_merge #(
   generate
     for (e = 0; e < ENGINES; e = e + 1) begin : engine_fields
       assign source_fields[FIELDS*e +: FIELDS] = {ev_type[2*e +: 2], ev_rule[6*e +: 6], ev_ctx[8*e +: 8],
-                                                  ev_seq[32*e +: 32], ev_rescan[e], ev_boundary[32*e +: 32],
-                                                  ev_rule_len[5*e +: 5]};
+                                                  ev_seq[32*e +: 32], ev_rescan[e]};
     end
   endgenerate
 
-  assign source_fields[FIELDS*ENGINES +: FIELDS] = {trk_ev_type, trk_ev_rule, trk_ev_ctx, trk_ev_seq, 1'b0, 32'd0, 5'd0};
-  assign source_fields[FIELDS*(ENGINES+1) +: FIELDS] = {dsp_ev_type, dsp_ev_rule, dsp_ev_ctx, dsp_ev_seq, 1'b0, 32'd0, 5'd0};
+  assign source_fields[FIELDS*ENGINES +: FIELDS] = {trk_ev_type, trk_ev_rule, trk_ev_ctx, trk_ev_seq, 1'b0};
+  assign source_fields[FIELDS*(ENGINES+1) +: FIELDS] = {dsp_ev_type, dsp_ev_rule, dsp_ev_ctx, dsp_ev_seq, 1'b0};
 
   // ARBITRATION
-  wire [SOURCES-1:0] grant;
+  // The sources' ready comes from registers, since the engines' events come
+  // from across the die. The turn moves after a transfer, or when its holder
+  // did not ask in the cycle before, to the next source that asked then.
+  reg  [SOURCES-1:0] grant;
   reg                pick_valid;
   reg  [FIELDS-1:0]  pick_fields;
   wire               queue_full;
   wire               pick_take = ~pick_valid | ~queue_full;
+  wire [SOURCES-1:0] source_ready = grant & {SOURCES{pick_take}};
+
+  reg  [SOURCES-1:0] source_arbiter_seen;
+  wire [SOURCES-1:0] source_arbiter_next;
+  wire source_arbiter_move = (|(source_valid & source_ready)) | ~(|(source_arbiter_seen & grant));
 
   round_robin_arbiter #(
     .WIDTH (SOURCES)
   ) source_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (source_valid),
-    .advance (pick_take),
-    .grant   (grant)
+    .request (source_arbiter_seen & ~grant),
+    .advance (source_arbiter_move),
+    .grant   (source_arbiter_next)
   );
 
-  wire [SOURCES-1:0] source_ready = grant & {SOURCES{pick_take}};
+  always @(posedge clk) begin
+    if (rst) begin
+      source_arbiter_seen <= {SOURCES{1'b0}};
+      grant <= {{(SOURCES-1){1'b0}}, 1'b1};
+    end else begin
+      source_arbiter_seen <= source_valid & ~(source_valid & source_ready);
+      if (source_arbiter_move & (|source_arbiter_next)) begin
+        grant <= source_arbiter_next;
+      end
+    end
+  end
 
   assign ev_ready = source_ready[ENGINES-1:0];
   assign trk_ev_ready = source_ready[ENGINES];
@@ -99,7 +116,7 @@ module event_merge #(
     if (rst) begin
       pick_valid <= 1'b0;
     end else if (pick_take) begin
-      pick_valid <= |source_valid;
+      pick_valid <= |(source_valid & grant);
     end
   end
 
@@ -109,20 +126,14 @@ module event_merge #(
     end
   end
 
-  // BOUNDARY FILTER
+  // EVENT TYPE
+  // The engines send only the boundary-job matches that cross their
+  // boundary, and they leave as boundary matches.
   wire [1:0]  pick_type = pick_fields[FIELDS-1 -: 2];
   wire [5:0]  pick_rule = pick_fields[FIELDS-3 -: 6];
   wire [7:0]  pick_ctx = pick_fields[FIELDS-9 -: 8];
-  wire [31:0] pick_seq = pick_fields[38 +: 32];
-  wire        pick_rescan = pick_fields[37];
-  wire [31:0] pick_boundary = pick_fields[5 +: 32];
-  wire [4:0]  pick_rule_len = pick_fields[4:0];
-
-  // Both compares wrap, so they are taken on the sign of the difference.
-  wire [31:0] end_offset = pick_seq - pick_boundary;
-  wire [31:0] start_offset = pick_seq - {27'd0, pick_rule_len} - pick_boundary;
-  wire        crosses = ~end_offset[31] & start_offset[31];
-  wire        keep = ~pick_rescan | (pick_type != 2'd0) | crosses;
+  wire [31:0] pick_seq = pick_fields[1 +: 32];
+  wire        pick_rescan = pick_fields[0];
   wire [1:0]  out_type = (pick_rescan & (pick_type == 2'd0)) ? 2'd1 : pick_type;
 
   // OUTPUT QUEUE
@@ -140,7 +151,7 @@ module event_merge #(
   ) output_queue (
     .clk       (clk),
     .rst       (rst),
-    .push      (pick_valid & keep & ~queue_full),
+    .push      (pick_valid & ~queue_full),
     .push_data ({out_type, pick_rule, pick_ctx, 16'd0, pick_seq}),
     .pop       (out_load),
     .head_data (queue_head),

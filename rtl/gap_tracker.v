@@ -316,9 +316,10 @@ module gap_tracker #(
   endgenerate
 
   // WINDOW WRITES
-  // The chosen write is registered once, which keeps the seven-way select
-  // away from the macro pins. A write goes ahead of a feeder read.
-  wire [ENGINES-1:0] window_grant;
+  // The engine whose turn it is may write. The write is registered once,
+  // which keeps the seven-way select away from the macro pins. A write goes
+  // ahead of a feeder read.
+  reg  [ENGINES-1:0] window_grant;
   reg                write_valid;
   reg  [1:0]         write_part;
   reg  [7:0]         write_node;
@@ -327,15 +328,31 @@ module gap_tracker #(
   reg  [7:0]         granted_node;
   reg  [127:0]       granted_data;
 
+  reg  [ENGINES-1:0] window_arbiter_seen;
+  wire [ENGINES-1:0] window_arbiter_next;
+  wire window_arbiter_move = (|(win_valid & window_grant)) | ~(|(window_arbiter_seen & window_grant));
+
   round_robin_arbiter #(
     .WIDTH (ENGINES)
   ) window_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (win_valid),
-    .advance (1'b1),
-    .grant   (window_grant)
+    .request (window_arbiter_seen & ~window_grant),
+    .advance (window_arbiter_move),
+    .grant   (window_arbiter_next)
   );
+
+  always @(posedge clk) begin
+    if (rst) begin
+      window_arbiter_seen <= {ENGINES{1'b0}};
+      window_grant <= {{(ENGINES-1){1'b0}}, 1'b1};
+    end else begin
+      window_arbiter_seen <= win_valid & ~(win_valid & window_grant);
+      if (window_arbiter_move & (|window_arbiter_next)) begin
+        window_grant <= window_arbiter_next;
+      end
+    end
+  end
 
   assign win_ready = window_grant;
 
@@ -356,7 +373,7 @@ module gap_tracker #(
     if (rst) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= |win_valid;
+      write_valid <= |(win_valid & window_grant);
     end
   end
 
@@ -619,36 +636,36 @@ module gap_tracker #(
   reg                hold_valid;
   reg                hold_fresh;
 
-  // The turn to report moves round the engines by the requests of the cycle
-  // before, so end_ready comes from registers only and an engine far away
-  // sees it early.
+  // end_ready comes from registers only, so an engine far away sees it early.
+  // The turn moves after a transfer, or when its holder did not ask in the
+  // cycle before, to the next engine that asked then.
   reg  [ENGINES-1:0] end_turn;
-  reg  [ENGINES-1:0] end_seen;
-  wire [ENGINES-1:0] turn_next;
   wire               hold_load = ~hold_valid & (|(end_valid & end_turn));
   wire               take_end = fsm_free & hold_valid & ~hold_fresh & (prefer_end | ~announce_go);
   wire               take_announce = fsm_free & announce_go & ~take_end;
+
+  reg  [ENGINES-1:0] end_arbiter_seen;
+  wire [ENGINES-1:0] end_arbiter_next;
+  wire end_arbiter_move = (|(end_valid & end_ready)) | ~(|(end_arbiter_seen & end_turn));
 
   round_robin_arbiter #(
     .WIDTH (ENGINES)
   ) end_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (end_seen & ~end_turn),
-    .advance (hold_load),
-    .grant   (turn_next)
+    .request (end_arbiter_seen & ~end_turn),
+    .advance (end_arbiter_move),
+    .grant   (end_arbiter_next)
   );
 
   always @(posedge clk) begin
     if (rst) begin
-      end_seen <= {ENGINES{1'b0}};
+      end_arbiter_seen <= {ENGINES{1'b0}};
       end_turn <= {{(ENGINES-1){1'b0}}, 1'b1};
     end else begin
-      end_seen <= end_valid & ~end_ready;
-      if (hold_load | ~(|(end_seen & end_turn))) begin
-        if (|turn_next) begin
-          end_turn <= turn_next;
-        end
+      end_arbiter_seen <= end_valid & ~(end_valid & end_ready);
+      if (end_arbiter_move & (|end_arbiter_next)) begin
+        end_turn <= end_arbiter_next;
       end
     end
   end

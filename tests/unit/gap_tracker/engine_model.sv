@@ -256,12 +256,16 @@ module engine_model #(
           value = b.data[8*beat_offset[slot] +: 8];
           result = step(state[slot], value);
           state[slot] = result[8:0];
+          // A boundary job keeps only the matches that start left of its
+          // boundary and end on or right of it (ABCD is 4 bytes long).
           if (result[9]) begin
             v.ctx = job_ctx[slot];
             v.seq = job_seq[slot] + job_bytes[slot];
             v.rescan = job_rescan[slot];
             v.boundary = job_boundary[slot];
-            events.push_back(v);
+            if (!v.rescan || (v.seq - v.boundary < 32'd3)) begin
+              events.push_back(v);
+            end
           end
           if (job_bytes[slot] < 32) begin
             head_bytes[slot][job_bytes[slot]] = value;
