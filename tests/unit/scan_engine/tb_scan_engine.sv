@@ -842,6 +842,31 @@ module tb_scan_engine;
         fail($sformatf("continuing jobs issued %0d bytes over %0d cycles", issue_count[1], last_issue[1] - first_issue[1] + 1));
     end
 
+    // Two slots of in-order jobs that continue and write their tails keep one byte a cycle.
+    begin
+      int overlap_first;
+      int overlap_last;
+      int overlap_issues;
+      clear_probes();
+      for (int n = 0; n < 12; n++) begin
+        Job job;
+        job = make_job(n % 2, 150 + 7 * n, 0);
+        job.head_write = 0;
+        job.tail_write = 1;
+        job.resume = (n >= 2);
+        submit(job);
+      end
+      wait_drained(5000);
+      overlap_first = (first_issue[0] > first_issue[1]) ? first_issue[0] : first_issue[1];
+      overlap_last = (last_issue[0] < last_issue[1]) ? last_issue[0] : last_issue[1];
+      overlap_issues = 0;
+      foreach (issue_cycles[i]) if (issue_cycles[i] >= overlap_first && issue_cycles[i] <= overlap_last) overlap_issues++;
+      $display("RATE in_order_two_slot_bytes_per_cycle %0.4f over %0d cycles", real'(overlap_issues) / real'(overlap_last - overlap_first + 1),
+               overlap_last - overlap_first + 1);
+      if (overlap_issues < overlap_last - overlap_first + 1 - 8)
+        fail($sformatf("in-order jobs in two slots issued %0d bytes over %0d cycles", overlap_issues, overlap_last - overlap_first + 1));
+    end
+
     // Short jobs, late start messages and every window choice.
     start_delay_percent = 60;
     for (int n = 0; n < 40; n++) submit(make_job(n % 2, 1 + (n * 7) % 45, 0));
