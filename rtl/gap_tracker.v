@@ -187,21 +187,21 @@ module gap_tracker #(
   end
 
   // ANNOUNCEMENT QUEUE
-  wire [65:0] announce_word;
+  wire [63:0] announce_word;
   wire        announce_empty;
   wire [2:0]  announce_count;
   wire        announce_full;
   wire        announce_pop;
 
   fifo_sync #(
-    .WIDTH      (66),
+    .WIDTH      (64),
     .DEPTH      (4),
     .COUNT_BITS (3)
   ) announce_queue (
     .clk       (clk),
     .rst       (rst),
     .push      (job_valid),
-    .push_data ({announce_entry, job_number(job_slot, announce_entry), job_ctx, job_kind, job_seq, job_len}),
+    .push_data ({announce_entry, job_slot, job_ctx, job_kind, job_seq, job_len}),
     .pop       (announce_pop),
     .head_data (announce_word),
     .empty     (announce_empty),
@@ -215,8 +215,9 @@ module gap_tracker #(
   wire [31:0] head_seq = announce_word[47:16];
   wire [1:0]  head_kind = announce_word[49:48];
   wire [7:0]  head_ctx = announce_word[57:50];
-  wire [5:0]  head_job = announce_word[63:58];
-  wire [1:0]  head_entry = announce_word[65:64];
+  wire [3:0]  head_slot = announce_word[61:58];
+  wire [1:0]  head_entry = announce_word[63:62];
+  wire [5:0]  head_job = job_number(head_slot, head_entry);
 
   // MEMORIES
   reg          head_ce;
