@@ -541,8 +541,7 @@ module gap_tracker #(
   reg [31:0] rec_seq [0:JOBS-1];
   reg [8:0]  rec_state [0:JOBS-1];
   reg [5:0]  rec_prev [0:JOBS-1];
-  reg [7:0]  rec_node [0:JOBS-1];
-  reg [7:0]  rec_tail [0:JOBS-1];
+  reg [7:0]  rec_node [0:JOBS-1];  // a piece's node, or an in-order job's tail node
 
   // FSM REGISTERS
   reg [4:0]   state;
@@ -802,7 +801,7 @@ module gap_tracker #(
       hold_kind <= rec_kind[hold_job];
       hold_node <= rec_node[hold_job];
       hold_node_valid <= rec_node_valid[hold_job] & ~sweep_records;
-      hold_tail <= rec_tail[hold_job];
+      hold_tail <= rec_node[hold_job];
       hold_tail_valid <= rec_tail_valid[hold_job] & ~sweep_records;
       hold_long <= rec_long[hold_job];
       hold_stale <= rec_stale[hold_job] | sweep_records
@@ -1721,7 +1720,7 @@ module gap_tracker #(
         rec_sent[start_job] <= 1'b1;
         if (alloc_reserved) begin
           rec_tail_valid[start_job] <= 1'b1;
-          rec_tail[start_job] <= reserved_node;
+          rec_node[start_job] <= reserved_node;
         end
         start_entry[start_pick] <= next_entry(start_entry[start_pick]);
       end

@@ -173,7 +173,6 @@ module seg_dispatcher #(
   reg [7:0]       open_ctx [0:SLOTS-1];
   reg [1:0]       open_kind [0:SLOTS-1];
   reg [15:0]      remaining [0:SLOTS-1];
-  reg [31:0]      next_seq [0:SLOTS-1];
   reg [7:0]       run_ctx [0:SLOTS-1];
   reg [1:0]       jobs [0:SLOTS-1];
   reg [2:0]       credit [0:SLOTS-1];
@@ -238,7 +237,6 @@ module seg_dispatcher #(
   reg [3:0]  pick_slot;
   reg [3:0]  free_slot;
   reg [15:0] match_remaining;
-  reg [31:0] match_next_seq;
   reg [1:0]  match_kind;
   reg        match_cut;
   reg        match_credit;
@@ -249,7 +247,6 @@ module seg_dispatcher #(
     pick_slot = 4'd0;
     free_slot = 4'd0;
     match_remaining = 16'd0;
-    match_next_seq = 32'd0;
     match_kind = 2'd0;
     match_cut = 1'b0;
     match_credit = 1'b0;
@@ -258,7 +255,6 @@ module seg_dispatcher #(
       if (match[s]) begin
         match_slot = match_slot | s[3:0];
         match_remaining = match_remaining | remaining[s];
-        match_next_seq = match_next_seq | next_seq[s];
         match_kind = match_kind | open_kind[s];
         match_cut = match_cut | cut[s];
         match_credit = match_credit | (credit[s] != 3'd0);
@@ -291,7 +287,10 @@ module seg_dispatcher #(
   wire        head_room = (reserved < QUEUE_DEPTH - QUEUE_SPARE);
   wire [4:0]  head_first_count = head_short ? head_len[4:0] : 5'd16;
 
+  // Every beat carries its segment's sideband, so the first byte of a beat
+  // lies at the segment's seq plus the bytes already taken.
   wire [1:0]  restart_kind = (match_kind == KIND_CLOSE) ? KIND_CLOSE : KIND_IN_ORDER;
+  wire [31:0] match_next_seq = head_seq + {16'd0, head_len} - {16'd0, match_remaining};
 
   // BEAT DECISION
   wire error_room;
@@ -471,7 +470,6 @@ module seg_dispatcher #(
         open_ctx[pick_slot] <= head_ctx;
         open_kind[pick_slot] <= head_kind;
         remaining[pick_slot] <= head_len - 16'd16;
-        next_seq[pick_slot] <= head_seq + 32'd16;
         run_valid <= run_valid & ~run_hit;
         run_valid[pick_slot] <= 1'b1;
         run_ctx[pick_slot] <= head_ctx;
@@ -487,7 +485,6 @@ module seg_dispatcher #(
           open_kind[match_slot] <= restart_kind;
         end
         remaining[match_slot] <= match_remaining - 16'd16;
-        next_seq[match_slot] <= match_next_seq + 32'd16;
         if (next_last) begin
           open[match_slot] <= 1'b0;
           open_count <= open_count - 1'b1;
