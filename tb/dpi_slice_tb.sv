@@ -795,11 +795,14 @@ task automatic quiesce(input logic [31:0] control = CTRL_QUIESCE);
 endtask
 
 // Load complete and quiesce released in one write, which starts the list-head sweep.
-task automatic load_complete();
+// After a core reset its own sweep has cleared the list heads, and load complete may open the
+// input without a second one, so the floor is checked only after a table load.
+task automatic load_complete(input bit after_load = 1'b1);
   tables_missing = 1'b0;
   quiesce_held = 1'b0;
   core_write(CORE_CONTROL, CTRL_TABLES_VALID);
-  sweep_seen = core_cycle;
+  if (after_load)
+    sweep_seen = core_cycle;
 endtask
 
 task automatic load_tables(input int first_row, input int last_row);
@@ -1197,7 +1200,7 @@ task automatic run_resets();
   source_running = 1'b1;
   first_open_cycle = -1;
   watch_first_open = 1'b1;
-  load_complete();
+  load_complete(1'b0);
   for (int waited = 0; first_open_cycle < 0 && waited < 5_000; waited++)
     @(posedge core_clk);
   if (first_open_cycle < 0)
