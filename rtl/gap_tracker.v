@@ -155,11 +155,11 @@ module gap_tracker #(
   integer i;
 
   // Jobs are numbered three to a slot, in the order the slot is given them.
-  function [5:0] job_number(input [3:0] slot, input [1:0] entry);
+  function automatic [5:0] job_number(input [3:0] slot, input [1:0] entry);
     job_number = {1'b0, slot, 1'b0} + {2'b00, slot} + {4'b0000, entry};
   endfunction
 
-  function [1:0] next_entry(input [1:0] entry);
+  function automatic [1:0] next_entry(input [1:0] entry);
     next_entry = (entry == 2'd2) ? 2'd0 : entry + 2'd1;
   endfunction
 
