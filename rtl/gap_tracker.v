@@ -524,7 +524,7 @@ module gap_tracker #(
   assign ev_seq = event_empty ? start_queue_word[31:0] : event_word[31:0];
 
   // JOB RECORDS
-  // One record per slot and job entry, indexed {slot, entry}.
+  // One record per job, indexed by its number.
   reg [JOBS-1:0] rec_valid;
   reg [JOBS-1:0] rec_ready;
   reg [JOBS-1:0] rec_sent;
@@ -762,8 +762,6 @@ module gap_tracker #(
   reg [8:0]   feed_state;
   reg [127:0] feed_beat [0:3];
 
-  // The feeder leaves the queue alone while the walk retires a node, so the
-  // search and the release never race on one node.
   // The feeder reads the right node's word on the node port, so it starts in
   // a cycle in which the sequencer leaves that port alone.
   wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & (state == S_IDLE) & ~take_end;
