@@ -34,12 +34,31 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-.PHONY: equiv
+# The synthesized netlist is compared as it is. The placed one carries the scan chains, so scan_en
+# is held at 0 and scan_out, which the RTL ties low, is taken off both sides.
+.PHONY: equiv equiv-placed
 equiv: $(SYNTH_NETLIST)
+	$(call equivalence,$(SYNTH_NETLIST),)
+
+PLACED_NETLIST := $(SYNTH_DIR)/placed.v
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,$(KIT_LEF_DIR)/$(macro).lef)
+
+equiv-placed:
+	@test -f "$(PLACED_DEF)" || { echo "no placed DEF ($(PLACED_DEF))"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	{ printf 'read_lef %s\n' $(KIT_LEFS); printf 'read_def %s\nwrite_verilog %s\n' $(PLACED_DEF) $(PLACED_NETLIST); } \
+	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/placed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/placed_netlist.log; exit 1; }
+	$(call equivalence,$(PLACED_NETLIST),scan)
+
+# $(1) netlist, $(2) "scan" for a netlist with stitched chains
+define equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo reference model of the RTL
-	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) --findings $(EQUIV_DIR)/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/netlist.v
+	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(2),--remove-port scan_out) --findings $(EQUIV_DIR)/findings.txt \
+	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	sed $(if $(2),-e '/^ *scan_out$(comma)$$/d' -e '/^ *output \[23:0\] scan_out;/d' -e '/^ *assign scan_out\[/d') $(1) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
@@ -55,7 +74,9 @@ equiv: $(SYNTH_NETLIST)
 	  "control_rule: off" \
 	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
 	  "reset_cycles: 4" \
+	  $(if $(2),"constants: {scan_en: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]") \
 	  "hints: [in/stages]" \
 	  "threads: 4" \
 	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status; }
+endef
