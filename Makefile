@@ -37,7 +37,7 @@ bench:
 # shows all that is broken at once. Only the synth step may build the netlist, so that a failed
 # synthesis is not started again by two later steps at once. Each step's log stays in build/ci.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := ci-bench,synth equiv,place ci-early,ci-mutants,ci-layout,ci-floorplan,ci-slack
+CI_GROUPS := ci-bench,synth equiv,place,ci-mutants ci-early,equiv-placed,ci-layout,ci-floorplan,ci-slack
 SIGNOFF_CORES ?= 4
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -60,7 +60,7 @@ ci:
 ci-bench:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
 
-# Mutants take about half an hour on four cores, so they run beside the checks of the placed design.
+# Mutants take about half an hour on four cores, so they run beside placement.
 ci-mutants:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/ci-mutants
 
