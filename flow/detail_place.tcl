@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_stage 8_scan_stitch
 set_dont_use $repair_dont_use
+stage_hook detail_place
 
 # REPAIR AND LEGALIZATION
 # The scan enable and the stitched chains arrive as unbuffered nets, so the

@@ -181,13 +181,14 @@ dict for {engine inst} $class_maps {
 
 # GAP TRACKER MEMORIES
 # Nodes and list heads stand on the south side of the band east of the corridor,
-# above the edge windows, each with a pin channel on its west side.
+# above the edge windows, each with a pin channel on its west side. A gap above
+# the windows leaves room for the wires from the corridor to their pins.
 set x [expr {$corridor_right + $pin_channel}]
 foreach inst [concat $nodes $list_heads] {
   set master [$inst getMaster]
   set height [microns [$master getHeight]]
   set x [site_x $x up]
-  place_at $inst $x [track_y $band_bottom $height R0 up] R0
+  place_at $inst $x [track_y [expr {$band_bottom + $band_macro_gap}] $height R0 up] R0
   set x [expr {$x + [microns [$master getWidth]] + $pin_channel}]
 }
 

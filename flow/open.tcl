@@ -34,6 +34,18 @@ proc open_stage {stage {constraints with_sdc}} {
   read_parasitics_model
 }
 
+# A tool's own settings for a stage, when LAYOUT_HOOKS names a file that
+# defines hook_<stage>; the stages run without it on any OpenROAD-based tool.
+proc stage_hook {stage} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || $::env(LAYOUT_HOOKS) eq ""} {
+    return
+  }
+  source $::env(LAYOUT_HOOKS)
+  if {[info procs hook_$stage] ne ""} {
+    hook_$stage
+  }
+}
+
 proc save_stage {stage} {
   global layout_dir
   write_db $layout_dir/$stage.odb
@@ -78,4 +90,31 @@ proc macro_row_edges {} {
   }
   return [list [expr {$left + $macro_halo}] [expr {$right - $macro_halo}] \
     [expr {$bottom + $macro_halo}] [expr {$top - $macro_halo}]]
+}
+
+# Removes the driver of a net that lost its last load, and so on back along
+# single-output cells, so no tie cell or buffer is left driving nothing.
+proc drop_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] != "NULL"} {
+        lappend inputs [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    drop_unloaded $input
+  }
 }

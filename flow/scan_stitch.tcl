@@ -84,33 +84,6 @@ proc port_net {name} {
   return $net
 }
 
-# Removes the driver of a net that lost its last load, and so on back along
-# single-output cells, so no tie cell or buffer is left driving nothing.
-proc drop_unloaded {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      return
-    }
-  }
-  if {[llength [$net getBTerms]] > 0} {
-    return
-  }
-  set inputs {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    foreach pin [$inst getITerms] {
-      if {[$pin isInputSignal] && [$pin getNet] != "NULL"} {
-        lappend inputs [$pin getNet]
-      }
-    }
-    odb::dbInst_destroy $inst
-  }
-  odb::dbNet_destroy $net
-  foreach input [lsort -unique $inputs] {
-    drop_unloaded $input
-  }
-}
-
 set lengths {}
 set chain_index 0
 foreach chain $chains {

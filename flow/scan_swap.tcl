@@ -47,6 +47,64 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLE
+# Clock gates that synthesis inferred have their test enable tied low, so in
+# shift their registers would get no clock. Each is joined to the net that
+# drives the test enable of the RTL's own gates (test_mode or scan_en).
+proc source_net {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return [list $net $driver]
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+}
+
+set tied_gates {}
+set enable_sources [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm SE]
+  set net [$pin getNet]
+  if {$net == "NULL"} {
+    lappend tied_gates $pin
+    continue
+  }
+  lassign [source_net $net] root driver
+  if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+    lappend tied_gates $pin
+  } else {
+    dict incr enable_sources $root
+  }
+}
+if {[llength $tied_gates] > 0} {
+  if {[dict size $enable_sources] == 0} {
+    error "scan swap: [llength $tied_gates] clock gates with a tied test enable and no gate that shows the test-enable net"
+  }
+  set test_enable [lindex [lsort -stride 2 -index 1 -integer -decreasing $enable_sources] 0]
+  foreach pin $tied_gates {
+    set old [$pin getNet]
+    $pin disconnect
+    $pin connect $test_enable
+    if {$old != "NULL"} {
+      drop_unloaded $old
+    }
+  }
+}
+puts "scan swap: [llength $tied_gates] inferred clock gates joined to [expr {[llength $tied_gates] ? [$test_enable getName] : {no net}}]"
+
 global_connect
 
 set plain_flops {}

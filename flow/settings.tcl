@@ -33,6 +33,7 @@ set core_inset 1.08                    ;# four rows, room for the rail ends
 set macro_halo 1.08                    ;# keep-out on every side of every macro
 set pin_channel 8.0                    ;# between the pin edges of a face-to-face pair
 set corridor_width 30.0
+set band_macro_gap 8.0                 ;# routing room between the south row and the tracker memories above it
 set transition_master fakeram_256x128
 set class_map_master fakeram7_64x21
 set list_head_master fakeram7_256x32
@@ -93,10 +94,9 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 
 # PLACEMENT
-# Repair keeps to LVT and RVT, so that the SLVT share stays as synthesis left it.
-set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* *_ASAP7_75t_SL}
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set place_density 0.70
-set corridor_stage_depth 16.0          ;# height of each through-bus stage area at the corridor ends
+set corridor_stage_depth 24.0          ;# height of each through-bus stage area at the corridor ends
 set detail_max_displacement 40
 
 # ROUTING LAYERS
