@@ -7,12 +7,13 @@ LAYOUT_TOOL := laypnr
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(SYNTH_SDC)
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
 PLACED_DEF := $(LAYOUT_DIR)/9_detail_place.def
 PLACE_TIMING := $(LAYOUT_DIR)/9_timing.txt
 
 define layout_stage
 	@mkdir -p $(LAYOUT_DIR)
-	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) \
+	LAYOUT_DIR=$(LAYOUT_DIR) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAYOUT_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(LAYOUT_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
@@ -47,7 +48,7 @@ $(LAYOUT_DIR)/7_global_place.odb: $(LAYOUT_DIR)/6_scan_swap.odb flow/global_plac
 $(LAYOUT_DIR)/8_scan_stitch.odb: $(LAYOUT_DIR)/7_global_place.odb flow/scan_stitch.tcl
 	$(call layout_stage,scan_stitch,8_scan_stitch)
 
-$(LAYOUT_DIR)/9_detail_place.odb: $(LAYOUT_DIR)/8_scan_stitch.odb flow/detail_place.tcl
+$(LAYOUT_DIR)/9_detail_place.odb: $(LAYOUT_DIR)/8_scan_stitch.odb flow/detail_place.tcl $(LAYOUT_HOOKS)
 	$(call layout_stage,detail_place,9_detail_place)
 
 # PICTURE
