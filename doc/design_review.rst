@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S18 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S19 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -182,5 +182,10 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S18
      - high
      - In the rescan phase of the workload, every dispatched segment held a rescan-queue place until its end report, so 14 lanes of two jobs took all 28 places. A rescan job could also only enter a slot between two segments of its lane, and with two jobs a slot the lane's next segment then found the slot full and stopped the input. The phase ran at about 5.2 bytes per cycle.
-     - Places are reserved only for jobs that can create a boundary job (a piece, or an in-order segment whose end meets a stored piece), and a slot takes three jobs. The queue stays at 32 entries, as the requirements fix it.
+     - A slot takes three jobs, so a rescan job sits between two segments of its lane. Each segment job holds one queue place until its end report, with 4 places spare, because the dispatcher cannot tell at a first beat whether an in-order segment will meet a stored piece. The queue stays at 32 entries, as the requirements fix it.
      - ``workload``
+   * - S19
+     - low
+     - With one place per job, a piece that ends between a ready left side and a scanned right neighbour creates two boundary jobs at one end report, and the second finds no spare place when the queue is full.
+     - The second boundary keeps its left end state in the right neighbour's node and is scanned head-only when the in-order data passes it, or reported as not inspected if the queue is still full then or the stream is released first. Each joint is still covered or reported once.
+     - ``ooo_joints``, ``workload``

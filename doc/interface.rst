@@ -365,6 +365,8 @@ By kind, a segment starts as follows:
 
 A boundary is the left end of a piece, or the joint between two adjacent pieces. The end of a stream is never a boundary. A boundary closes when the bytes on both of its sides have been scanned. Its job then looks at the first 32 bytes right of the boundary. At each, it takes the match that a scan from the start of the left side's run would give there, and reports it as type 1 if that pattern starts left of the boundary. A crossing pattern is therefore not reported when a non-crossing pattern with a lower rule ID ends at the same byte. When the in-order data reaches a piece, the gap closes, and the in-order state becomes the end state of the last piece that is now contiguous with the in-order data.
 
+One case can leave a closed boundary without a job for a while. When a piece ends between a left side that is ready and a right neighbour that has already been scanned, it closes two boundaries at once, and the second one needs a spare place in the rescan queue. Without one, that boundary is scanned when the in-order data passes it, or reported as type 2 if the queue is still full then or the stream is released first. Its crossing matches are then either reported late or not at all.
+
 Matches inside a segment are reported once, as type 0, by the segment's own scan. Together with type 1 and type 2 this gives the coverage rule that the testbench checks: every pair of adjacent bytes of a stream is scanned in one run, covered by exactly one boundary job, or reported once as not inspected.
 
 Close and degraded mode
@@ -677,10 +679,10 @@ Where two requests can meet, the outcome is as follows. "Free" means that either
      - as for the class map
    * - rescan queue
      - jobs from closing boundaries, the feeder taking jobs
-     - a push and a pop in one cycle both take place. A new piece is given a slot only while the queue can still take two jobs for every loaded piece, so the queue never overflows and a closing boundary never waits
+     - a push and a pop in one cycle both take place. Every segment job holds a place until its end report and 4 places stay spare, so the queue never overflows and an end report never waits. A second boundary job at one end report that finds no spare place is scanned later or reported (see Scanning rules)
    * - slots
      - new segments, rescan jobs
-     - rescan jobs take the lowest-numbered free slot ahead of new segments. A segment takes its context's run slot when that slot is free, and otherwise the lowest-numbered free slot
+     - rescan jobs go ahead of new segments, into a slot with no segment open, an empty one first. A segment takes its context's previous slot when that slot is free, otherwise an empty slot, and otherwise the lowest-numbered free slot
    * - ring read against traffic
      - ``READ_CORE`` of a status or counter register
      - the value is taken in one core cycle during the command, with no effect on traffic

@@ -24,8 +24,8 @@ Slots
 
 Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free when no segment is open in it, fewer than three of its jobs have not yet reported their end, and it has a beat credit. Its FIFO can therefore hold the end of one segment and the start of the next.
 
-* A rescan job takes the lowest-numbered free slot ahead of any new segment.
-* A new segment takes its context's run slot (the slot of the context's last open, in-order or close segment) when that slot is free, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
+* A rescan job goes ahead of any new segment. It takes a slot with no segment open and credit for its four beats, an empty slot (one with no job) first, and so sits between two segments of that slot's stream.
+* A new segment takes its context's previous slot when that slot is free, otherwise an empty slot, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
 * A segment waits at the dispatcher only when no slot is free or when rescan queue admission fails (see Sizes and margins).
 
 Three jobs a slot (``SLOT_JOBS`` = 3) let a rescan job sit between two segments of the same lane, so the lane's next segment does not find its slot full and hold up the input. The start queue stays at two, because the tracker sends a slot's start message only while at most one earlier start of that slot has no end report.
@@ -49,12 +49,12 @@ The class map's single port is read for every byte. A boundary-job match also ne
 Start states
 ------------
 
-The gap tracker sends every job its start state by message on the start bus, in the slot's job order. A slot does not scan a job's first byte before its start message has arrived. The start is one of these:
+The gap tracker sends every job its start state by message on the start bus, in the slot's job order and at most one message every second cycle. A slot does not scan a job's first byte before its start message has arrived. The start is one of these:
 
 * state 0, for an open segment, a piece, a boundary job with a full window, and every segment of a degraded context
 * the context's in-order state read from its list head, for an in-order or close segment whose predecessor has ended
 * the end state of the predecessor, for an in-order or close segment that is sent while the previous in-order segment of its context is still being scanned. The tracker holds the start message until that end report arrives, in whichever slot the predecessor runs. When the predecessor's end reaches a stored piece that is itself still being scanned, the wait passes on to that piece's end, and so on along adjacent pieces.
-* continue (``start_continue`` set, ``start_state`` ignored), for an in-order segment placed in its context's run slot right behind that context's previous in-order segment, when no stored piece starts at the segment's first byte. The slot keeps the state its previous job left and starts the job on the turn after that job's last byte.
+* continue (``start_continue`` set, ``start_state`` ignored), for an in-order or close segment whose slot's previous job is the context's in-order predecessor, when that predecessor has not yet ended and the context stores no piece, so no gap can close at the joint. The slot keeps the state its previous job left and starts the job on the turn after that job's last byte.
 * the left side's end state, for a head-only boundary job
 
 An open segment is announced only once every earlier job of its context has ended, and later announcements wait behind it. The old stream is then released as at a close.
@@ -81,8 +81,8 @@ A piece that starts exactly at the end of in-order data that has already been sc
 
 Nodes are held and freed as follows:
 
-* A piece's node is given back once the in-order data has passed the piece (the gap has closed through it) and no queued job names it, or when its context is released (close, open of a new stream, degraded entry) or swept.
-* A node named by a queued job is freed when the feeder reads that job's windows.
+* A piece's node leaves its context's list when the in-order data passes the piece (the gap has closed through it), or when its context is released (close, open of a new stream, degraded entry) or swept.
+* Nodes that have left their lists, and reserved nodes used by a full job, are given back in batches. A batch closes when the one before it is back, and it goes back once every job that was queued when it closed has read its windows. No job can therefore read a window row that another piece has taken.
 * The middle piece of a run of adjacent stored pieces stays held until the in-order data passes it, so long runs of adjacent pieces can exhaust the pool earlier than the number of open boundaries suggests.
 * A close releases its context once the close segment and every earlier segment of the context that was dispatched have reported their end, and every boundary job that can still be created has been queued. Open boundaries are then reported as not inspected, unheld nodes are freed and held ones are freed by their jobs. Releasing on the close segment's own end loses the end report of a piece still in a slot.
 
@@ -163,9 +163,11 @@ We considered two beats a slot with a shared overflow of about 16 beats. That sa
 Rescan queue admission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. The dispatcher keeps a reservation count of the queue entries, the job held by the feeder, 2 for every dispatched piece and 1 for every in-order or close segment whose end meets a stored piece (known at its first beat), until each has reported its end. Other segments reserve nothing, because they cannot create a job. A first beat is dispatched only while the count plus its own need stays within 32.
+A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. Every dispatched segment job holds one queue place from its dispatch to its end report. The dispatcher admits a first beat only while the places held, the queued jobs and the job in the feeder together stay below 28, which keeps 4 places spare. A job's first boundary job uses its own place. A second one at the same end report (a piece that ends between a ready left side and an already scanned right neighbour) takes a spare place when there is one.
 
-Every job that can be created therefore has a place, and an ending job never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. In the worst case 14 pieces are loaded and 28 of the 32 entries are reserved, so new segments are admitted while at most 4 jobs wait. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
+An ending job therefore never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. When no spare place is left for a second boundary job, the right neighbour keeps its left side's end state in its node, and its boundary is scanned head-only when the in-order data passes it. If the queue is still full then, or the stream is released first, the boundary is reported as not inspected. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
+
+We first reserved places only for jobs that can create a boundary job (2 for a piece, 1 for an in-order segment that meets a stored piece), which is the rule that gives 28 of 32 for 14 loaded pieces. The dispatcher cannot know at a first beat whether an in-order segment meets a stored piece, because the lists are in the tracker's RAM, so we reserve one place per job instead. The workload reaches its rescan target with it.
 
 Node reserve
 ~~~~~~~~~~~~
@@ -309,7 +311,7 @@ Floorplan
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
 * An engine owns two adjacent pairs. The pin channels hold rows (5.84 um inside the 1.08 um halos, with a tap at each end), joined to the grid through the M7 straps. The engine's 8-entry select and the buffers next to the SRAM clock and address pins stand there, with its bank select, state registers and class map in the band beside them. The SRAM clock pins sit at the far end of each macro, 80 um from the band, so without these rows their last stretch would be bare wire. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
-* The list-head, node and class-map macros sit in the band near the units that use them.
+* The list-head, node and class-map macros sit in the band near the units that use them. The node and list-head macros stand 8 um above the south row, and the through-bus stage areas at the corridor ends are 24 um deep, to clear two global-route hot spots (the wires over a window macro and the bus entering stage 2).
 * Pins: segment input, ring, scan, clocks and resets on the west edge, events on the east edge, the through bus on the south and north edges in the same bit order and at the same x.
 * The scripts find macros by master and instance name, and derive the rows, channels and corridor from the outline.
 
