@@ -534,7 +534,7 @@ module gap_tracker #(
   reg [JOBS-1:0] rec_rescan;
   reg [JOBS-1:0] rec_node_valid;
   reg [JOBS-1:0] rec_tail_valid;
-  reg [JOBS-1:0] rec_long;
+  reg [JOBS-1:0] rec_long;  // in-order job of 31 bytes or more in a context that stores pieces
   reg [JOBS-1:0] rec_continue;
   reg [7:0]  rec_ctx [0:JOBS-1];
   reg [1:0]  rec_kind [0:JOBS-1];
@@ -1753,7 +1753,7 @@ module gap_tracker #(
         rec_stale[op_job] <= 1'b0;
         rec_rescan[op_job] <= 1'b0;
         rec_tail_valid[op_job] <= 1'b0;
-        rec_long[op_job] <= (op_len >= 16'd31);
+        rec_long[op_job] <= (op_len >= 16'd31) & lh[LH_FIRST_VALID];
         rec_continue[op_job] <= 1'b0;
         rec_ctx[op_job] <= op_ctx;
         rec_kind[op_job] <= op_kind;
