@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # they stay together at the start of one chain and the chains cross between the
 # two clocks as seldom as possible.
 set ring_flops [dict create]
-foreach register [all_registers -clock ring_clk] {
+foreach register [all_registers -clock $ring_clock] {
   dict set ring_flops [[sta::sta_to_db_inst $register] getName] 1
 }
 set flops {}
@@ -109,7 +109,7 @@ foreach chain $chains {
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
-puts "scan stitch: $flop_count flops ($ring_count on ring_clk) in [llength $chains] chains of $shortest to $longest"
+puts "scan stitch: $flop_count flops ($ring_count on $ring_clock) in [llength $chains] chains of $shortest to $longest"
 if {$longest > $shortest * (1.0 + $scan_balance)} {
   error "scan stitch: chains differ by more than [expr {100 * $scan_balance}]%"
 }

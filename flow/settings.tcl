@@ -92,6 +92,7 @@ set sync_first_stage {[./]capture(\$|$)}   ;# first flop of sync_2ff, kept out o
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set ring_clock ring_clk                ;# flops on this clock lead one chain together
 
 # PLACEMENT
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
