@@ -634,6 +634,7 @@ module gap_tracker #(
   wire               announce_go = ~announce_empty & ~announce_blocked;
   wire               fsm_free = (state == S_IDLE) & ~sweep_pending;
   reg                hold_valid;
+  reg                hold_naming;
   reg                hold_fresh;
 
   // end_ready comes from registers only, so an engine far away sees it early.
@@ -641,7 +642,7 @@ module gap_tracker #(
   // cycle before, to the next engine that asked then.
   reg  [ENGINES-1:0] end_turn;
   wire               hold_load = ~hold_valid & (|(end_valid & end_turn));
-  wire               take_end = fsm_free & hold_valid & ~hold_fresh & (prefer_end | ~announce_go);
+  wire               take_end = fsm_free & hold_valid & ~hold_naming & ~hold_fresh & (prefer_end | ~announce_go);
   wire               take_announce = fsm_free & announce_go & ~take_end;
 
   reg  [ENGINES-1:0] end_arbiter_seen;
@@ -699,12 +700,13 @@ module gap_tracker #(
 
   // Jobs of one slot end in the order they were given.
   reg  [1:0]       end_entry [0:15];
-  wire [5:0]       end_job = job_number(granted_slot, end_entry[granted_slot]);
 
   // END REPORT HOLD
   // An end report is taken into a register at once, so end_ready never waits
-  // on the sequencer. Its job record is copied and cleared in the next cycle,
-  // well before the dispatcher can give the same job name again.
+  // on the sequencer. The job is named in the next cycle and its record copied
+  // and cleared in the one after, well before the dispatcher can give the
+  // same job name again.
+  reg [3:0]  hold_slot;
   reg [5:0]  hold_job;
   reg [7:0]  hold_ctx;
   reg [8:0]  hold_state;
@@ -772,15 +774,19 @@ module gap_tracker #(
   always @(posedge clk) begin
     if (rst) begin
       hold_valid <= 1'b0;
+      hold_naming <= 1'b0;
       hold_fresh <= 1'b0;
       for (i = 0; i < 16; i = i + 1) begin
         end_entry[i] <= 2'd0;
       end
     end else begin
-      hold_fresh <= hold_load;
+      hold_naming <= hold_load;
+      hold_fresh <= hold_naming;
+      if (hold_naming) begin
+        end_entry[hold_slot] <= next_entry(end_entry[hold_slot]);
+      end
       if (hold_load) begin
         hold_valid <= 1'b1;
-        end_entry[granted_slot] <= next_entry(end_entry[granted_slot]);
       end else if (take_end) begin
         hold_valid <= 1'b0;
       end
@@ -789,11 +795,14 @@ module gap_tracker #(
 
   always @(posedge clk) begin
     if (hold_load) begin
-      hold_job <= end_job;
+      hold_slot <= granted_slot;
       hold_ctx <= granted_ctx;
       hold_state <= granted_state;
       hold_seq <= granted_seq;
       hold_rescan <= granted_rescan;
+    end
+    if (hold_naming) begin
+      hold_job <= job_number(hold_slot, end_entry[hold_slot]);
     end
     if (hold_fresh) begin
       hold_kind <= rec_kind[hold_job];
@@ -1645,7 +1654,7 @@ module gap_tracker #(
     end else begin
       for (i = 0; i < 16; i = i + 1) begin
         sent_open[i] <= sent_open[i] + {1'b0, start_go & (start_pick == i[3:0])}
-                        - {1'b0, hold_load & (granted_slot == i[3:0])};
+                        - {1'b0, hold_naming & (hold_slot == i[3:0])};
       end
     end
   end
