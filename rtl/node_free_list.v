@@ -94,15 +94,24 @@ module node_free_list #(
   assign reserved_ok = |available[255:GENERAL];
 
   // MAP UPDATE
-  // A drain returns a whole map of nodes together with its count of general nodes.
-  wire       general_return = free_valid & (free_node < GENERAL);
-  wire [8:0] drained = drain ? drain_count : 9'd0;
+  // A drain returns a whole map of nodes together with its count of general
+  // nodes. The count of used nodes follows a cycle later, off the
+  // sequencer's paths.
+  reg        counted_alloc;
+  reg        counted_return;
+  reg [8:0]  counted_drain;
 
   always @(posedge clk) begin
     if (rst | clear) begin
       available <= {256{1'b1}};
       used_count <= 9'd0;
+      counted_alloc <= 1'b0;
+      counted_return <= 1'b0;
+      counted_drain <= 9'd0;
     end else begin
+      counted_alloc <= alloc_general;
+      counted_return <= free_valid & (free_node < GENERAL);
+      counted_drain <= drain ? drain_count : 9'd0;
       if (drain) begin
         available <= available | drain_map;
       end
@@ -115,7 +124,7 @@ module node_free_list #(
       if (free_valid) begin
         available[free_node] <= 1'b1;
       end
-      used_count <= used_count + {8'd0, alloc_general} - {8'd0, general_return} - drained;
+      used_count <= used_count + {8'd0, counted_alloc} - {8'd0, counted_return} - counted_drain;
     end
   end
 
