@@ -1,4 +1,3 @@
-// Behavioural two-slot engine for the tracker bench: one pattern, ABCD, as rule 5.
 module engine_model #(
   parameter ENGINE_ID = 0,
   parameter SLOT_BEATS = 6

@@ -1,4 +1,3 @@
-// Behavioural stand-ins for the tracker's three macro types.
 module fakeram7_256x32 (
   output reg [31:0] rd_out,
   input      [7:0]  addr_in,

@@ -1,4 +1,3 @@
-// Unit bench of the dispatcher, gap tracker and event merge with behavioural engines.
 `timescale 1ns/1ps
 
 module tb_gap_tracker;
