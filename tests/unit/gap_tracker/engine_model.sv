@@ -76,7 +76,6 @@ module engine_model #(
     bit         keep;
   } start_t;
 
-  // The end report leaves only after every queued window write.
   typedef struct {
     logic [7:0]   node;
     logic [1:0]   part;
@@ -120,6 +119,7 @@ module engine_model #(
   int          jobs_held [2];
   start_t      job_start [2];
 
+  // One pattern, ABCD, reported as rule 5
   function automatic logic [9:0] step(input logic [8:0] current, input logic [7:0] value);
     logic [8:0] next;
     logic       hit;
@@ -135,6 +135,7 @@ module engine_model #(
     return {hit, next};
   endfunction
 
+  // The end report leaves only after every queued window write.
   assign end_valid = (reports.size() != 0) && (windows.size() == 0);
   assign end_slot = reports.size() != 0 ? reports[0].slot : 4'd0;
   assign end_ctx = reports.size() != 0 ? reports[0].ctx : 8'd0;
