@@ -123,24 +123,25 @@ module scan_engine #(
   reg [5:0]  head_count [0:1];
 
   // REPORT REGISTERS
-  // One finished job at a time per engine waits for its window writes and end report.
-  reg        report_reserved;     // from the job's last fetch to its end report
-  reg        report_ready;        // from the job's last byte leaving the pipeline
-  reg        report_slot;
-  reg        report_window;       // window parts still to write
-  reg [1:0]  report_part;
-  reg [7:0]  report_node;
-  reg        report_tail_write;
-  reg [7:0]  report_ctx;
-  reg        report_rescan;
-  reg [31:0] report_seq;
-  reg [8:0]  report_state;
+  // Each slot keeps the end report of its finished job. The window writes of one job at a
+  // time per engine are made from a shared set, which also holds the tail.
+  reg        report_reserved [0:1];  // from the job's last fetch to its end report
+  reg        report_ready [0:1];     // from the job's last byte leaving the pipeline
+  reg [7:0]  report_ctx [0:1];
+  reg        report_rescan [0:1];
+  reg [31:0] report_seq [0:1];
+  reg [8:0]  report_state [0:1];
+  reg        window_reserved;        // from the job's last fetch to its last window part
+  reg        window_slot;
+  reg [1:0]  window_part;
+  reg [7:0]  window_node;
+  reg        window_tail_write;
 
   // PIPELINE REGISTERS
   // Each stage runs a fixed number of cycles behind the fetch, which alternates the slots on
   // the phase, so a stage's slot is the phase or its inverse and is not carried.
-  // The sequence number of a rule-length request is held inverted in every other stage.
-  // The kit's flops have only an inverted output, so a plain copy costs one inverter per bit.
+  // Fields that only pass from stage to stage are held inverted in every other stage. The
+  // kit's flops have only an inverted output, so a plain copy costs one inverter per bit.
   reg        fetch_valid;
   reg        fetch_rule_item;
   reg        fetch_first;
@@ -157,10 +158,10 @@ module scan_engine #(
   reg        map_first;
   reg        map_last;
   reg        map_close;
-  reg [8:0]  map_start;
+  reg [8:0]  map_start_n;         // inverted
   reg        map_continue;
   reg [1:0]  map_column;
-  reg [5:0]  map_rule;
+  reg [5:0]  map_rule_n;          // inverted
   reg [31:0] map_rule_seq_n;      // inverted
 
   reg        class_valid;
@@ -185,7 +186,7 @@ module scan_engine #(
   reg [31:0] match_seq;
 
   reg        rule_request;
-  reg [5:0]  rule_request_id;
+  reg [5:0]  rule_request_id_n;   // inverted
   reg [31:0] rule_request_seq_n;  // inverted
 
   reg        length_valid;
@@ -214,6 +215,8 @@ module scan_engine #(
   wire [15:0]             slot_bytes;
   wire [7:0]              slot_next_index;
   wire                    job_finish;
+  wire                    finish_head_write;
+  wire                    finish_tail_write;
 
   wire [3:0]            feed_last_index = feed_count[3:0] - 4'd1;
   wire [BEAT_BITS-1:0]  feed_word = {feed_rescan, feed_last, feed_first, feed_last_index, feed_data};
@@ -329,8 +332,9 @@ module scan_engine #(
       //
       // A job starts on the turn after the previous one's last byte, except after a job whose
       // head still waits for its window write, and after a boundary job, whose late events
-      // still read the slot's job registers. A job's last byte waits until the engine's
-      // report registers are free, also when the other slot takes them on this very turn.
+      // still read the slot's job registers. A job's last byte waits until the slot's own
+      // previous end report has gone and, if the job writes windows, until the engine's window
+      // registers are free, also when the other slot takes them on this very turn.
       //
       // A first beat that finds a job still open ends that job with a close item in place of
       // a byte. The dispatcher does this to a segment that was open across a list-head sweep.
@@ -338,7 +342,9 @@ module scan_engine #(
       wire at_job_end = at_beat_end & beat_head[133];
       wire new_job_waits = beat_head[132] & (beat_index[slot] == 4'd0);
       wire behind_clear = ~head_held[slot] & ~(fetch_rescan[slot] & slot_busy[slot]);
-      wire report_taken = report_reserved | job_finish;
+      wire job_windows = job_active[slot] ? (job_head_write[slot] | job_tail_write[slot]) : (start_heads[slot*START_BITS + 9] | start_heads[slot*START_BITS + 10]);
+      wire windows_taken = window_reserved | (job_finish & (finish_head_write | finish_tail_write));
+      wire report_taken = report_reserved[slot] | (job_windows & windows_taken);
       wire can_start = ~job_active[slot] & new_job_waits & ~start_empty[slot] & behind_clear;
       wire can_fetch = ~beat_empty[slot] & ((job_active[slot] & ~new_job_waits) | can_start) & ~(at_job_end & report_taken);
       wire can_close = ~beat_empty[slot] & job_active[slot] & new_job_waits & ~report_taken;
@@ -413,7 +419,7 @@ module scan_engine #(
     fetch_close <= issue_close;
     fetch_start <= turn_start[8:0];
     fetch_continue <= turn_start[19];
-    fetch_byte <= rule_request ? {2'b00, rule_request_id} : turn_byte;
+    fetch_byte <= rule_request ? {2'b00, ~rule_request_id_n} : turn_byte;
     capture_byte <= turn_byte;
     fetch_rule_seq <= ~rule_request_seq_n;
   end
@@ -465,10 +471,10 @@ module scan_engine #(
     map_first <= fetch_first;
     map_last <= fetch_last;
     map_close <= fetch_close;
-    map_start <= fetch_start;
+    map_start_n <= ~fetch_start;
     map_continue <= fetch_continue;
     map_column <= fetch_byte[1:0];
-    map_rule <= fetch_byte[5:0];
+    map_rule_n <= ~fetch_byte[5:0];
     map_rule_seq_n <= ~fetch_rule_seq;
   end
 
@@ -490,7 +496,7 @@ module scan_engine #(
     class_last <= map_last;
     class_close <= map_close;
     byte_class <= map_class;
-    length_rule <= map_rule;
+    length_rule <= ~map_rule_n;
     length_seq <= ~map_rule_seq_n;
     length_value <= map_rdata[20:16];
   end
@@ -600,14 +606,14 @@ module scan_engine #(
         dfa_state[bank_slot] <= entry[15:7];
       end
       if (map_valid & map_first & ~map_rule_item & ~map_continue) begin
-        dfa_state[map_slot] <= map_start;
+        dfa_state[map_slot] <= ~map_start_n;
       end
     end
   end
 
   always @(posedge clk) begin
     if (bank_valid & bank_last) begin
-      report_state <= bank_close ? dfa_state[bank_slot] : entry[15:7];
+      report_state[bank_slot] <= bank_close ? dfa_state[bank_slot] : entry[15:7];
     end
   end
 
@@ -632,9 +638,9 @@ module scan_engine #(
       job_boundary[match_slot] <= match_boundary;
     end
     if (match_valid & match_last) begin
-      report_ctx <= match_ctx;
-      report_rescan <= match_rescan;
-      report_seq <= match_close ? match_seq : match_next_seq;
+      report_ctx[match_slot] <= match_ctx;
+      report_rescan[match_slot] <= match_rescan;
+      report_seq[match_slot] <= match_close ? match_seq : match_next_seq;
     end
   end
 
@@ -647,7 +653,7 @@ module scan_engine #(
   end
 
   always @(posedge clk) begin
-    rule_request_id <= match_rule;
+    rule_request_id_n <= ~match_rule;
     rule_request_seq_n <= ~match_seq;
   end
 
@@ -725,10 +731,11 @@ module scan_engine #(
 
   // SLOT CONTROL
   wire window_taken = win_valid & win_ready;
-  wire window_done = window_taken & ((report_part == 2'd3) | ((report_part == 2'd1) & ~report_tail_write));
+  wire window_done = window_taken & ((window_part == 2'd3) | ((window_part == 2'd1) & ~window_tail_write));
   wire end_taken = end_valid & end_ready;
-  wire finish_head_write = issue_first ? turn_start[9] : job_head_write[phase];
-  wire finish_tail_write = issue_first ? turn_start[10] : job_tail_write[phase];
+
+  assign finish_head_write = issue_first ? turn_start[9] : job_head_write[phase];
+  assign finish_tail_write = issue_first ? turn_start[10] : job_tail_write[phase];
 
   assign slot_busy[0] = (fetch_valid & ~fetch_slot) | (map_valid & ~map_slot) | (class_valid & ~class_slot) | (bank_valid & ~bank_slot) | (match_valid & ~match_slot) | (rule_request & ~phase) | (length_valid & ~length_slot);
   assign slot_busy[1] = (fetch_valid & fetch_slot) | (map_valid & map_slot) | (class_valid & class_slot) | (bank_valid & bank_slot) | (match_valid & match_slot) | (rule_request & phase) | (length_valid & length_slot);
@@ -759,8 +766,8 @@ module scan_engine #(
       if (job_finish) begin
         head_held[phase] <= finish_head_write;
       end
-      if (window_taken & (report_part == 2'd1)) begin
-        head_held[report_slot] <= 1'b0;
+      if (window_taken & (window_part == 2'd1)) begin
+        head_held[window_slot] <= 1'b0;
       end
 
       if (fetch_valid & ~fetch_rule_item & ~fetch_close) begin
@@ -778,9 +785,9 @@ module scan_engine #(
   end
 
   // TAIL COPY
-  // The tail of the reported job is copied two cycles after its last fetch, once its last
-  // byte has been captured and before the slot's next job can capture its first. The slot
-  // then goes on at once, so an in-order job, which writes only its tail, costs no turn.
+  // The tail of a job with window writes is copied two cycles after its last fetch, once its
+  // last byte has been captured and before the slot's next job can capture its first. The
+  // slot then goes on at once, so an in-order job, which writes only its tail, costs no turn.
   reg [1:0]   copy_fill;
   reg [255:0] tail_copy;              // odd bytes inverted, as in the slots
   wire        copy_clock;
@@ -793,7 +800,7 @@ module scan_engine #(
   );
 
   always @(posedge copy_clock) begin
-    tail_copy <= tail_windows[256*report_slot +: 256];
+    tail_copy <= tail_windows[256*window_slot +: 256];
   end
 
   always @(posedge clk) begin
@@ -804,51 +811,87 @@ module scan_engine #(
     end
   end
 
-  // REPORT PORT
+  // WINDOW REGISTERS
   always @(posedge clk) begin
     if (rst) begin
-      report_reserved <= 1'b0;
-      report_ready <= 1'b0;
+      window_reserved <= 1'b0;
+    end else if (job_finish & (finish_head_write | finish_tail_write)) begin
+      window_reserved <= 1'b1;
+    end else if (window_done) begin
+      window_reserved <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (job_finish & (finish_head_write | finish_tail_write)) begin
+      window_slot <= phase;
+      window_part <= finish_head_write ? 2'd0 : 2'd2;
+      window_node <= issue_first ? turn_start[18:11] : job_node[phase];
+      window_tail_write <= finish_tail_write;
+    end else if (window_taken) begin
+      window_part <= (window_part == 2'd1) ? 2'd2 : window_part + 2'd1;
+    end
+  end
+
+  // REPORT PORT
+  // One slot at a time owns the window and end ports, from its first window part to its end
+  // report. A slot whose job holds the window registers writes its parts first.
+  reg        report_active;
+  reg        report_slot;
+  reg        report_window;
+  wire [1:0] slot_reporting = {report_ready[1], report_ready[0]};
+  wire       report_choice = slot_reporting[phase] ? phase : ~phase;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      report_reserved[0] <= 1'b0;
+      report_reserved[1] <= 1'b0;
+      report_ready[0] <= 1'b0;
+      report_ready[1] <= 1'b0;
+      report_active <= 1'b0;
+      report_window <= 1'b0;
     end else begin
       if (job_finish) begin
-        report_reserved <= 1'b1;
+        report_reserved[phase] <= 1'b1;
       end
       if (match_valid & match_last) begin
-        report_ready <= 1'b1;
+        report_ready[match_slot] <= 1'b1;
       end
-      if (end_taken) begin
-        report_reserved <= 1'b0;
-        report_ready <= 1'b0;
+
+      if (~report_active) begin
+        if (|slot_reporting) begin
+          report_active <= 1'b1;
+          report_window <= window_reserved & (window_slot == report_choice);
+        end
+      end else if (window_done) begin
+        report_window <= 1'b0;
+      end else if (end_taken) begin
+        report_active <= 1'b0;
+        report_reserved[report_slot] <= 1'b0;
+        report_ready[report_slot] <= 1'b0;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (job_finish) begin
-      report_slot <= phase;
-      report_window <= finish_head_write | finish_tail_write;
-      report_part <= finish_head_write ? 2'd0 : 2'd2;
-      report_node <= issue_first ? turn_start[18:11] : job_node[phase];
-      report_tail_write <= finish_tail_write;
-    end else if (window_taken) begin
-      report_window <= ~window_done;
-      report_part <= (report_part == 2'd1) ? 2'd2 : report_part + 2'd1;
+    if (~report_active) begin
+      report_slot <= report_choice;
     end
   end
 
-  wire [511:0] report_windows = {tail_copy ^ ODD_BYTES, head_windows[256*report_slot +: 256]};
+  wire [511:0] report_windows = {tail_copy ^ ODD_BYTES, head_windows[256*window_slot +: 256]};
 
-  assign win_valid = report_ready & report_window;
-  assign win_node = report_node;
-  assign win_part = report_part;
-  assign win_data = report_windows[128*report_part +: 128];
+  assign win_valid = report_active & report_window;
+  assign win_node = window_node;
+  assign win_part = window_part;
+  assign win_data = report_windows[128*window_part +: 128];
 
-  assign end_valid = report_ready & ~report_window;
+  assign end_valid = report_active & ~report_window;
   assign end_slot = {ENGINE_INDEX, report_slot};
-  assign end_ctx = report_ctx;
-  assign end_state = report_state;
-  assign end_seq = report_seq;
-  assign end_rescan = report_rescan;
+  assign end_ctx = report_ctx[report_slot];
+  assign end_state = report_state[report_slot];
+  assign end_seq = report_seq[report_slot];
+  assign end_rescan = report_rescan[report_slot];
 
   // CREDITS
   reg [1:0] beat_credit_pulse;
@@ -872,7 +915,7 @@ module scan_engine #(
 
   // A job still open with all its bytes scanned counts as idle, so that the slice can
   // quiesce with a segment open.
-  wire slots_quiet = ~report_reserved;
+  wire slots_quiet = ~report_reserved[0] & ~report_reserved[1];
 
   assign idle = slots_empty & slots_quiet & event_empty;
 

@@ -424,9 +424,9 @@ module tb_scan_engine;
       issue_cycles.push_back(cycle);
     end
     if (!rst && dut.event_push && dut.event_fifo.full) fail("event pushed into a full queue");
-    // a slot holds its last byte because the engine's report registers are taken
-    if (!rst && dut.report_reserved && dut.report_slot == 0 && dut.slot_storage[1].at_job_end && !dut.beat_empty[1]) report_waits++;
-    if (!rst && dut.report_reserved && dut.report_slot == 1 && dut.slot_storage[0].at_job_end && !dut.beat_empty[0]) report_waits++;
+    // a slot holds its last byte because the other slot's job holds the window registers
+    if (!rst && dut.window_reserved && dut.window_slot == 0 && dut.slot_storage[1].at_job_end && dut.slot_storage[1].job_windows && !dut.beat_empty[1]) report_waits++;
+    if (!rst && dut.window_reserved && dut.window_slot == 1 && dut.slot_storage[0].at_job_end && dut.slot_storage[0].job_windows && !dut.beat_empty[0]) report_waits++;
     if (dut.slot_storage[0].job_fifo.fill > most_jobs_queued) most_jobs_queued = dut.slot_storage[0].job_fifo.fill;
     if (dut.slot_storage[1].job_fifo.fill > most_jobs_queued) most_jobs_queued = dut.slot_storage[1].job_fifo.fill;
 
@@ -942,7 +942,7 @@ module tb_scan_engine;
 
     run_bist();
 
-    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d, cycles a slot waited for the other's report %0d, jobs queued in a slot up to %0d",
+    $display("CHECKED events %0d (%0d of boundary jobs), end reports %0d, window parts %0d, cycles a slot waited for the other's window writes %0d, jobs queued in a slot up to %0d",
              checked_events, checked_boundary_events, checked_ends, checked_windows, report_waits, most_jobs_queued);
     if (errors == 0 && checked_boundary_events > 0 && report_waits > 0) $display("UNIT PASS");
     else $display("UNIT FAIL (%0d errors)", errors);
