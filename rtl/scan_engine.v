@@ -659,9 +659,10 @@ module scan_engine #(
 
   // BOUNDARY FILTER
   // A boundary job reports a match only if it ends at or right of the boundary and starts
-  // left of it, that is if 0 <= seq - boundary < length - 1 (class-map bits 20:16). Only
-  // the low byte of the boundary is kept with the job, which is exact while the two lie
-  // less than 128 apart, as they do in a boundary job of at most 64 bytes.
+  // left of it, that is if 0 <= seq - boundary < L, where L is the rule's length minus one
+  // from class-map bits 20:16. Only the low byte of the boundary is kept with the job,
+  // which is exact while the two lie less than 128 apart, as they do in a boundary job of
+  // at most 64 bytes.
   wire [7:0] boundary_distance = length_seq[7:0] - job_boundary[length_slot];
   wire       crosses = ~boundary_distance[7] & (boundary_distance[6:0] < {2'b00, length_value});
   wire       boundary_event = length_valid & crosses;
