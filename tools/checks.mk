@@ -1,0 +1,157 @@
+# PROJECT CHECKS
+# Checks that the sign-off command does not make. Each reads the placed DEF by
+# default; give CHECK_DEF and CHECK_NETLIST the routed ones once they exist.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_NETLIST ?= $(SYNTH_NETLIST)
+CHECK_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
+BIST_RECORD := runs/bist_record.rst
+OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-bist-netlist own-bist-mux
+
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
+
+# Every check runs even after one has failed, one after the other so that no
+# more than four threads are busy.
+own-checks:
+	@mkdir -p $(CHECKS_DIR); failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then echo "$$check: pass"; \
+	  else echo "$$check: FAIL ($(CHECKS_DIR)/$$check.log)"; tail -n 8 $(CHECKS_DIR)/$$check.log; failed="$$failed $$check"; fi; \
+	done; \
+	test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+# Each check must fail on its bad input, with the fault it was given named in its output.
+own-checks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad; failed=""; \
+	for check in $(addsuffix -bad,$(OWN_CHECKS)); do \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS_DIR)/$$check.log 2>&1; then echo "$$check: failed as it should"; \
+	  else echo "$$check: NOT SEEN TO FAIL ($(CHECKS_DIR)/$$check.log)"; tail -n 8 $(CHECKS_DIR)/$$check.log; failed="$$failed $$check"; fi; \
+	done; \
+	test -z "$$failed" || { echo "checks not seen to fail:$$failed"; exit 1; }
+
+# $(1) command that must fail, $(2) text its output must hold
+define expect_failure
+	@( $(1) ) > $(CHECKS_DIR)/bad/$@.out 2>&1; status=$$?; tail -n 12 $(CHECKS_DIR)/bad/$@.out; \
+	if [ $$status -eq 0 ]; then echo "$@: the check passed on a bad input"; exit 1; fi; \
+	grep -q -- '$(2)' $(CHECKS_DIR)/bad/$@.out || { echo "$@: failed, but without naming '$(2)'"; exit 1; }
+endef
+
+# SIMULATION SET-UP
+# The kit ships its cell models for RVT only. Copies renamed for LVT and SLVT are
+# made in the build folder, without the UDPs, which the RVT files already declare.
+SIM := poppy sim --timescale 1ns/1ps -nospecify --threads 4
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
+CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
+SRAM_MODELS := $(abspath tb/models/memory_model.v $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,tb/models/$(macro).v))
+RTL_CELL_MODELS := $(addprefix -v $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+$(CHECK_MODELS): $(CELL_MODELS)
+	@mkdir -p $(dir $@)
+	for vt in L SL; do \
+	  for model in $(CELL_MODELS); do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(dir $@)$${vt}_$$(basename $$model); \
+	  done; \
+	done
+	ls $(CELL_MODELS) $(abspath $(dir $@))/*.v | sed 's/^/-v /' > $@
+
+# SCAN SHIFT
+# The netlist is written from the DEF, since the chains exist only in the layout.
+SCAN_DIR := $(CHECKS_DIR)/scan
+CHECK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef \
+	fakeram7_256x32.lef fakeram7_64x21.lef)
+
+$(SCAN_DIR)/netlist.v: $(CHECK_DEF)
+	@mkdir -p $(SCAN_DIR)
+	{ printf 'read_lef %s\n' $(CHECK_LEFS); printf 'read_def %s\nwrite_verilog %s\n' $(CHECK_DEF) $@; } \
+	  | openroad -no_init -exit /dev/stdin > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
+
+$(SCAN_DIR)/chains.hex: $(CHECK_DEF) scripts/check_scan_shift.py
+	@mkdir -p $(SCAN_DIR)
+	python3 scripts/check_scan_shift.py chains --def $(CHECK_DEF) --out $@
+
+# $(1) netlist, $(2) log
+define scan_shift
+	cd $(SCAN_DIR) && $(SIM) --top scan_shift_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) $(abspath $(1)) \
+	  $(abspath tb/scan_shift_tb.sv) +chains=$(abspath $(SCAN_DIR)/chains.hex) > $(abspath $(2)) 2>&1; status=$$?; \
+	grep 'scan_shift_tb: ' $(abspath $(2)) | tail -n 40; \
+	test $$status -eq 0 && grep -q '^scan_shift_tb: PASS' $(abspath $(2))
+endef
+
+own-scan-shift: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
+	$(call scan_shift,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/shift.log)
+
+own-scan-shift-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 scripts/check_scan_shift.py break --netlist $(SCAN_DIR)/netlist.v --out $(CHECKS_DIR)/bad/broken_chain.v
+	$(call expect_failure,$(call scan_shift,$(CHECKS_DIR)/bad/broken_chain.v,$(CHECKS_DIR)/bad/shift.log),chains do not shift)
+
+# UNKNOWNS AFTER RESET
+X_DIR := $(CHECKS_DIR)/x_reset
+
+# $(1) Verilog files, $(2) log, $(3) cell models
+define x_reset
+	mkdir -p $(X_DIR) && cd $(X_DIR) && $(SIM) --top x_reset_tb $(3) $(SRAM_MODELS) $(abspath $(1)) \
+	  $(abspath tb/x_reset_tb.sv) > $(abspath $(2)) 2>&1 || true
+endef
+
+own-x-reset: $(CHECK_MODELS)
+	$(call x_reset,$(RTL_FILES),$(X_DIR)/rtl.log,$(RTL_CELL_MODELS))
+	$(call x_reset,$(CHECK_NETLIST),$(X_DIR)/netlist.log,-f $(abspath $(CHECK_MODELS)))
+	python3 scripts/check_x_after_reset.py judge --log $(X_DIR)/rtl.log --log $(X_DIR)/netlist.log
+
+own-x-reset-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	python3 scripts/check_x_after_reset.py break --rtl rtl --out $(CHECKS_DIR)/bad/rtl
+	$(call x_reset,$(patsubst rtl/%,$(CHECKS_DIR)/bad/rtl/%,$(RTL_FILES)),$(CHECKS_DIR)/bad/x_reset.log,$(RTL_CELL_MODELS))
+	$(call expect_failure,python3 scripts/check_x_after_reset.py judge --log $(CHECKS_DIR)/bad/x_reset.log,seg_ready is x)
+
+# THROUGH BUS
+own-through-bus:
+	python3 scripts/check_through_bus.py --def $(CHECK_DEF)
+
+own-through-bus-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	sed -e '/^PINS/,/^END PINS/{s/- pbuf_out_data\[3\] + NET pbuf_out_data\[3\]/- SWAP + NET SWAP/;s/- pbuf_out_data\[4\] + NET pbuf_out_data\[4\]/- pbuf_out_data[3] + NET pbuf_out_data[3]/;s/- SWAP + NET SWAP/- pbuf_out_data[4] + NET pbuf_out_data[4]/}' \
+	  $(CHECK_DEF) > $(CHECKS_DIR)/bad/swapped_pins.def
+	$(call expect_failure,python3 scripts/check_through_bus.py --def $(CHECKS_DIR)/bad/swapped_pins.def,pbuf_out_data\[3\] at x)
+
+# SLVT SHARE
+own-vt-share:
+	python3 scripts/check_vt_share.py --def $(CHECK_DEF)
+
+own-vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call expect_failure,python3 scripts/check_vt_share.py --def $(CHECK_DEF) --limit 1,above the limit of 1%)
+
+# BIST SESSION ON THE NETLIST
+BIST_DIR := $(CHECKS_DIR)/bist
+
+# $(1) log, $(2) plusargs
+define bist_session
+	mkdir -p $(BIST_DIR) && cd $(BIST_DIR) && $(SIM) --top bist_netlist_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) \
+	  $(abspath $(CHECK_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
+endef
+
+own-bist-netlist: $(CHECK_MODELS)
+	$(call bist_session,$(BIST_DIR)/session.log,)
+	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(CHECK_NETLIST) --record $(BIST_RECORD)
+
+# A stuck-at-1 bit at word 77 of engine 3's bank 2 (macro 17) must fail with that address.
+own-bist-netlist-bad: $(CHECK_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call bist_session,$(CHECKS_DIR)/bad/bist_session.log,+stuck_macro=engine[3].scanner.transition_bank[2] +stuck_address=77 +stuck_bit=5 +stuck_value=1)
+	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log --netlist $(CHECK_NETLIST) \
+	  --record $(CHECKS_DIR)/bad/bist_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*first failing address 77)
+
+# BIST MUX IN EVERY MACRO PATH
+own-bist-mux:
+	python3 scripts/check_bist_mux.py --def $(CHECK_DEF) $(addprefix --sdc ,$(CHECK_SDC))
+
+own-bist-mux-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	rm -rf $(CHECKS_DIR)/bad/constraints && cp -r constraints $(CHECKS_DIR)/bad/constraints
+	echo 'set_false_path -to [get_pins {engine[2].scanner.transition_bank[1].memory.memory/addr_in[3]}]' >> $(CHECKS_DIR)/bad/constraints/func.sdc
+	$(call expect_failure,python3 scripts/check_bist_mux.py --def $(CHECK_DEF) --sdc $(CHECKS_DIR)/bad/constraints/func.sdc \
+	  --sdc constraints/bist.sdc --sdc constraints/shift.sdc,func: set_false_path names memory objects)
