@@ -77,7 +77,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - R4
      - medium
      - In scan capture ``test_mode`` is 1 and ``scan_en`` 0, and both domains run on ``core_clk``. The modes hold ``scan_en`` by case analysis and treat the domains as asynchronous, so no mode checks hold on the paths from ring to core registers.
-     - In ``shift``, ``scan_en`` is not held by case analysis and both domains are timed as one on ``core_clk``, so capture paths get setup and hold checks.
+     - In ``shift`` both domains are timed as one on ``core_clk``. The kit's scan flop checks setup and hold at its data input whatever ``scan_en`` is, so capture paths between the domains are checked although ``shift`` holds ``scan_en`` at 1.
      - sign-off timing in ``shift``
    * - R5
      - medium
@@ -162,7 +162,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S14
      - medium
      - One synchronizer gates both ``seg_ready`` (west edge) and ``evt_valid`` (east edge), about 400 um apart, and ``core_rst_n`` enters on the west edge. After placement the assertion path to ``evt_valid`` misses its bound by 130 to 230 ps and the one to ``seg_ready`` by 70 ps.
-     - Open. A second masking synchronizer placed at the east edge for ``evt_valid``, and the test-mode bypass built as a single OR, are expected to bring the east path within 354 ps (709 ps less the 355 ps budget).
+     - Each edge gets its own masking synchronizer, placed at its port, and the test-mode bypass is a single OR. Open until placed timing shows the east path within 354 ps (709 ps less the 355 ps budget).
      - sign-off timing in ``func``, ``resets``
    * - S15
      - medium

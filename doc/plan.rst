@@ -59,7 +59,7 @@ The gap tracker sends every job its start state by message on the start bus, in 
 
 An open segment is announced only once every earlier job of its context has ended, and later announcements wait behind it. The old stream is then released as at a close.
 
-The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason an in-order job's tail is written to the windows from a copy that the engine's two slots share, after the slot has moved on to its next job. A piece's head writes still hold its slot until they are accepted, which costs each piece a few turns. The engine has one set of report registers, so its end reports leave in the order of the jobs' last bytes, and a job's last byte waits while another job of the engine still waits for its window writes or end report.
+The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason an in-order job's tail is written to the windows from a copy that the engine's two slots share, after the slot has moved on to its next job. A piece's head writes still hold its slot until they are accepted, which costs each piece a few turns. Each slot keeps its own end-report fields, and the window registers and tail copy are shared by the engine's two slots. A job's last byte therefore waits only for its own slot's previous end report and, if the job writes windows, for the shared window registers.
 
 Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write is made by the tracker, in segment order for each context.
 
@@ -75,7 +75,7 @@ A boundary is the left end of a piece, or the joint between two adjacent pieces.
 
 When an in-order run reaches a pending piece, the gap closes. The in-order state becomes the end state of the last piece that is now contiguous with the in-order data, and that piece's right end is covered by continuation.
 
-An open, in-order or close job of at least 31 bytes in a context with a stream takes one of the 14 reserved nodes with its start message, when one is free, and writes its tail there. A piece may arrive on its right while it scans. The node is given back at the job's end unless a full job uses it, and then when the feeder has read that job's windows. A job that finds no reserved node free is not delayed, and its boundary, if one closes, is scanned head-only.
+An in-order or close job of at least 31 bytes in a context that stores pieces when the job is announced takes one of the 14 reserved nodes with its start message, when one is free, and writes its tail there. No other in-order job can end at a boundary, because a piece never starts at the end of the in-order data sent so far. The node is given back at the job's end unless a full job uses it, and then when the feeder has read that job's windows. A job that finds no reserved node free is not delayed, and its boundary, if one closes, is scanned head-only.
 
 A piece that starts exactly at the end of in-order data that has already been scanned is not joined, because the list head has no room for the in-order end's sequence number. The source never sends one, since such a segment is in order (see the interface specification, section Stream rules).
 
@@ -113,11 +113,11 @@ A context without an open stream is degraded. This covers power-up, the time aft
 Resets of each domain alone
 ---------------------------
 
-Each domain has a ``reset_sync`` that asserts asynchronously and releases on its own clock, and ``test_mode`` bypasses it. A third one on ``core_rst_n`` drives only the gates on ``seg_ready`` and ``evt_valid``, because the core reset tree's own synchronizer arrived about 70 ps late at ``evt_valid`` in trial synthesis. The three synchronizers stay out of the scan chains. Every other register has a synchronous reset or none, because the ASAP7 scan flop has no reset pin.
+Each domain has a ``reset_sync`` that asserts asynchronously and releases on its own clock, and ``test_mode`` bypasses it. Two more on ``core_rst_n`` each drive one gate, on ``seg_ready`` at the west edge and on ``evt_valid`` at the east edge, and each is placed at its port. The reset must reach those gates within 354 ps (709 ps less the 355 ps output budget), which neither the core reset tree nor one shared synchronizer 400 um from one of the two ports can do. The reset synchronizers stay out of the scan chains. Every other register has a synchronous reset or none, because the ASAP7 scan flop has no reset pin.
 
 Core reset alone:
 
-* ``seg_ready`` and ``evt_valid`` are gated after their registers by that third synchronizer, so they fall on the reset itself and no transfer completes on the edge at which it is asserted.
+* ``seg_ready`` and ``evt_valid`` are gated after their registers by their own synchronizers, so they fall on the reset itself and no transfer completes on the edge at which it is asserted.
 * Every core register, FIFO and job is reset. The macros are not, so the tables survive, but the list heads and nodes are not trusted.
 * After the release, the tracker writes all 256 list heads and rebuilds the free list (the sweep) while ``seg_ready`` stays low, and every context is degraded. Boundaries pending at the reset are lost without a report, like the bytes and events in flight.
 * ``tables_valid`` is 0, so the input stays closed until load complete is written.
@@ -321,8 +321,8 @@ Clocks and test
 * ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths.
 * ``ring_clk`` clocks only ``reg_ring``, near the west edge. Ring and core are asynchronous. Single bits cross through ``sync_2ff``, and the command, its 128-bit data and the read data are held and qualified by a four-phase request and acknowledge. The crossings are bounded by a maximum delay of one core period.
 * The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
-* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the three ``reset_sync`` is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
-* In ``shift`` the constraints do not hold ``scan_en`` by case analysis, and they time the ring and core registers as one domain on ``core_clk``. Scan capture then gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
+* Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the ``reset_sync`` instances is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
+* In ``shift`` the ring and core registers are timed as one domain on ``core_clk``, with no asynchronous groups. The constraints hold ``scan_en`` at 1, but the kit's scan flop has setup and hold checks at its data input that do not depend on ``scan_en``, so scan capture still gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
 * Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers, and synthesis infers more. Their test enable is ``test_mode`` or ``scan_en``.
 * Scan flops check setup at their scan input whatever ``scan_en`` is, so in ``func`` and ``bist`` the two chain links that cross between the domains are timed as crossings. These are ``scan_in`` into the first ring-domain flop and the last ring-domain flop into the next core flop. They are bounded by one core period with no hold check, because ``scan_en`` is 0 in those modes and the scan input carries no data.
 
