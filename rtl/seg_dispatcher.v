@@ -198,6 +198,7 @@ module seg_dispatcher #(
   reg [SLOTS-1:0] free;
   reg [SLOTS-1:0] empty;
   reg [SLOTS-1:0] run_hit;
+  reg [SLOTS-1:0] run_room;
   integer s;
 
   always @(*) begin
@@ -206,14 +207,16 @@ module seg_dispatcher #(
       free[s] = ~open[s] & ~rescan_busy[s] & (jobs[s] != 2'd3) & (credit[s] != 3'd0);
       empty[s] = free[s] & (jobs[s] == 2'd0);
       run_hit[s] = run_valid[s] & (run_ctx[s] == head_ctx);
+      run_room[s] = ~open[s] & ~rescan_busy[s] & (jobs[s] != 2'd3);
     end
   end
 
   // A segment takes the slot of its context's previous segment when that
-  // slot is free, so that a stream keeps to one slot and an in-order segment
-  // finds its predecessor ahead of it. Otherwise an empty slot comes first,
-  // where the beats do not queue behind another job.
-  wire [SLOTS-1:0] run_free = run_hit & free;
+  // slot has a job place, and waits there for credit like any other beat, so
+  // that a stream keeps to one slot and an in-order segment finds its
+  // predecessor ahead of it. Otherwise an empty slot comes first, where the
+  // beats do not queue behind another job.
+  wire [SLOTS-1:0] run_free = run_hit & run_room;
   wire [SLOTS-1:0] preferred = (|run_free) ? run_free : ((|empty) ? empty : free);
   wire [SLOTS-1:0] pick_onehot = preferred & (~preferred + 1'b1);
   // A rescan job takes a slot with room for all four of its beats, an empty
@@ -231,7 +234,7 @@ module seg_dispatcher #(
   wire [SLOTS-1:0] free_onehot = rescan_choice & (~rescan_choice + 1'b1);
   wire            any_open = |match;
   wire            any_free = |roomy;
-  wire            pick_free = |preferred;
+  wire            pick_free = |(pick_onehot & free);
 
   reg [3:0]  match_slot;
   reg [3:0]  pick_slot;
