@@ -3,7 +3,9 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the slow corner with the func
 constraints. Before layout, WNS is the synthesis tool's estimate of the layout and TNS is summed
-over endpoints with ideal clocks and no repair. Area counts standard cells and macros.
+over endpoints with ideal clocks and no repair. After placement both come from the layout's own
+report, with parasitics estimated from the placement. Area counts the synthesized standard cells
+and macros.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +40,13 @@ over endpoints with ideal clocks and no repair. Area counts standard cells and m
      - not routed
      - 69,446
      - synth-first.rst
+   * - CI on a fresh clone, through placement
+     - 9ff5b9e
+     - detailed placement
+     - -128
+     - -34.3
+     - not timed
+     - not routed
+     - not routed
+     - 69,575
+     - this table
