@@ -1,11 +1,13 @@
 # PROJECT CHECKS
-# Checks that the sign-off command does not make. Each reads the placed DEF by
-# default; give CHECK_DEF and CHECK_NETLIST the routed ones once they exist.
-CHECKS_DIR := $(BUILD)/checks
+# The layout checks read the placed DEF unless CHECK_DEF names the routed one.
+# BIST_NETLIST=$(DEF_NETLIST) runs the BIST session on the netlist written from
+# that DEF instead of the synthesized one.
+CHECKS_DIR ?= $(BUILD)/checks
 CHECK_DEF ?= $(PLACED_DEF)
-CHECK_NETLIST ?= $(SYNTH_NETLIST)
+DEF_NETLIST = $(CHECKS_DIR)/scan/netlist.v
+BIST_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
-BIST_RECORD := runs/bist_record.rst
+BIST_RECORD ?= runs/bist_record.rst
 OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-bist-netlist own-bist-mux
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
@@ -42,7 +44,7 @@ endef
 SIM := poppy sim --timescale 1ns/1ps -nospecify --threads 4
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
-CHECK_MODELS := $(CHECKS_DIR)/models/cells.f
+CHECK_MODELS = $(CHECKS_DIR)/models/cells.f
 SRAM_MODELS := $(abspath tb/models/memory_model.v $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,tb/models/$(macro).v))
 RTL_CELL_MODELS := $(addprefix -v $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v)
 
@@ -57,12 +59,12 @@ $(CHECK_MODELS): $(CELL_MODELS)
 
 # SCAN SHIFT
 # The netlist is written from the DEF, since the chains exist only in the layout.
-SCAN_DIR := $(CHECKS_DIR)/scan
+SCAN_DIR = $(CHECKS_DIR)/scan
 CHECK_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram_256x64.lef \
 	fakeram7_256x32.lef fakeram7_64x21.lef)
 
-$(SCAN_DIR)/netlist.v: $(CHECK_DEF)
+$(DEF_NETLIST): $(CHECK_DEF)
 	@mkdir -p $(SCAN_DIR)
 	{ printf 'read_lef %s\n' $(CHECK_LEFS); printf 'read_def %s\nwrite_verilog %s\n' $(CHECK_DEF) $@; } \
 	  | openroad -no_init -exit /dev/stdin > $(SCAN_DIR)/netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/netlist.log; exit 1; }
@@ -79,16 +81,20 @@ define scan_shift
 	test $$status -eq 0 && grep -q '^scan_shift_tb: PASS' $(abspath $(2))
 endef
 
-own-scan-shift: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
-	$(call scan_shift,$(SCAN_DIR)/netlist.v,$(SCAN_DIR)/shift.log)
+own-scan-shift: $(DEF_NETLIST) $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
+	$(call scan_shift,$(DEF_NETLIST),$(SCAN_DIR)/shift.log)
 
-own-scan-shift-bad: $(SCAN_DIR)/netlist.v $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
+own-scan-shift-bad: $(DEF_NETLIST) $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
 	@mkdir -p $(CHECKS_DIR)/bad
-	python3 scripts/check_scan_shift.py break --netlist $(SCAN_DIR)/netlist.v --out $(CHECKS_DIR)/bad/broken_chain.v
+	python3 scripts/check_scan_shift.py break --netlist $(DEF_NETLIST) --out $(CHECKS_DIR)/bad/broken_chain.v
 	$(call expect_failure,$(call scan_shift,$(CHECKS_DIR)/bad/broken_chain.v,$(CHECKS_DIR)/bad/shift.log),chains do not shift)
 
 # UNKNOWNS AFTER RESET
-X_DIR := $(CHECKS_DIR)/x_reset
+# The RTL and the synthesized netlist are checked. In a stitched netlist each
+# scan_out shows the last flop of its chain, a data register without reset, so
+# it stays unknown in func mode until that register is loaded.
+X_DIR = $(CHECKS_DIR)/x_reset
+X_NETLIST ?= $(SYNTH_NETLIST)
 
 # $(1) Verilog files, $(2) log, $(3) cell models
 define x_reset
@@ -96,9 +102,9 @@ define x_reset
 	  $(abspath tb/x_reset_tb.sv) > $(abspath $(2)) 2>&1 || true
 endef
 
-own-x-reset: $(CHECK_MODELS)
+own-x-reset: $(CHECK_MODELS) | $(X_NETLIST)
 	$(call x_reset,$(RTL_FILES),$(X_DIR)/rtl.log,$(RTL_CELL_MODELS))
-	$(call x_reset,$(CHECK_NETLIST),$(X_DIR)/netlist.log,-f $(abspath $(CHECK_MODELS)))
+	$(call x_reset,$(X_NETLIST),$(X_DIR)/netlist.log,-f $(abspath $(CHECK_MODELS)))
 	python3 scripts/check_x_after_reset.py judge --log $(X_DIR)/rtl.log --log $(X_DIR)/netlist.log
 
 own-x-reset-bad:
@@ -126,23 +132,23 @@ own-vt-share-bad:
 	$(call expect_failure,python3 scripts/check_vt_share.py --def $(CHECK_DEF) --limit 1,above the limit of 1%)
 
 # BIST SESSION ON THE NETLIST
-BIST_DIR := $(CHECKS_DIR)/bist
+BIST_DIR = $(CHECKS_DIR)/bist
 
 # $(1) log, $(2) plusargs
 define bist_session
 	mkdir -p $(BIST_DIR) && cd $(BIST_DIR) && $(SIM) --top bist_netlist_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) \
-	  $(abspath $(CHECK_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
+	  $(abspath $(BIST_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
 endef
 
-own-bist-netlist: $(CHECK_MODELS)
+own-bist-netlist: $(CHECK_MODELS) | $(BIST_NETLIST)
 	$(call bist_session,$(BIST_DIR)/session.log,)
-	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(CHECK_NETLIST) --record $(BIST_RECORD)
+	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(BIST_NETLIST) --record $(BIST_RECORD)
 
 # A stuck-at-1 bit at word 77 of engine 3's bank 2 (macro 17) must fail with that address.
-own-bist-netlist-bad: $(CHECK_MODELS)
+own-bist-netlist-bad: $(CHECK_MODELS) | $(BIST_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(call bist_session,$(CHECKS_DIR)/bad/bist_session.log,+stuck_macro=engine[3].scanner.transition_bank[2] +stuck_address=77 +stuck_bit=5 +stuck_value=1)
-	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log --netlist $(CHECK_NETLIST) \
+	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log --netlist $(BIST_NETLIST) \
 	  --record $(CHECKS_DIR)/bad/bist_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*first failing address 77)
 
 # BIST MUX IN EVERY MACRO PATH
