@@ -54,13 +54,13 @@ module core_ctrl #(
   localparam OP_WRITE_CORE  = 4'd2;
   localparam OP_READ_CORE   = 4'd3;
 
-  localparam ADDR_CONTROL      = 16'h000;
-  localparam ADDR_STATUS       = 16'h001;
-  localparam ADDR_NODES_USED   = 16'h002;
-  localparam ADDR_LIMITS       = 16'h003;
-  localparam ADDR_EVENTS_SENT  = 16'h004;
-  localparam ADDR_ERRORS_SENT  = 16'h005;
-  localparam ADDR_MBIST_CYCLES = 16'h006;
+  localparam [2:0] ADDR_CONTROL      = 3'h0;
+  localparam [2:0] ADDR_STATUS       = 3'h1;
+  localparam [2:0] ADDR_NODES_USED   = 3'h2;
+  localparam [2:0] ADDR_LIMITS       = 3'h3;
+  localparam [2:0] ADDR_EVENTS_SENT  = 3'h4;
+  localparam [2:0] ADDR_ERRORS_SENT  = 3'h5;
+  localparam [2:0] ADDR_MBIST_CYCLES = 3'h6;
 
   localparam [7:0] OPEN_LIMIT = 2 * ENGINES;
   localparam [7:0] ENGINE_COUNT = ENGINES;
@@ -96,7 +96,10 @@ module core_ctrl #(
   reg        executing;
   reg        acting;
   reg [3:0]  command_op;
-  reg [15:0] command_operand;
+  reg [10:0] command_operand;           // table and row
+  reg [6:0]  register_select;           // one-hot, CONTROL to MBIST_CYCLES
+  reg        operand_is_bist;
+  reg [MACROS-1:0] macro_select;        // one-hot, MBIST_RESULT[m]
 
   wire capture = req_seen & ~cmd_ack & ~executing;
 
@@ -119,18 +122,28 @@ module core_ctrl #(
   end
 
   // The request qualifies the held ring fields, so they are taken here
-  // without a synchronizer. The data lands in the table bus register.
+  // without a synchronizer. The data lands in the table bus register, and
+  // the register address is decoded on the way in to keep the read mux short.
+  integer k;
+
   always @(posedge clk) begin
     if (capture) begin
       command_op <= cmd_op;
-      command_operand <= cmd_operand;
+      command_operand <= cmd_operand[10:0];
       tbl_data <= cmd_data;
+      for (k = 0; k < 7; k = k + 1) begin
+        register_select[k] <= (cmd_operand[15:3] == 13'd0) & (cmd_operand[2:0] == k[2:0]);
+      end
+      operand_is_bist <= (cmd_operand[15:8] == 8'h01);
+      for (k = 0; k < MACROS; k = k + 1) begin
+        macro_select[k] <= (cmd_operand[15:8] == 8'h01) & (cmd_operand[7:0] == k[7:0]);
+      end
     end
   end
 
   wire table_command = acting & (command_op == OP_WRITE_TABLE);
   wire write_command = acting & (command_op == OP_WRITE_CORE);
-  wire control_write = write_command & (command_operand == ADDR_CONTROL);
+  wire control_write = write_command & register_select[ADDR_CONTROL];
   wire [2:0] table_select = command_operand[10:8];
   wire [7:0] table_row = command_operand[7:0];
   wire table_in_range = (table_select <= 3'd4) & ((table_select != 3'd0) | (table_row < 8'd64));
@@ -234,16 +247,13 @@ module core_ctrl #(
                              tables_valid, quiesced, initializing};
 
   always @(*) begin
-    case (command_operand)
-      ADDR_CONTROL:      register_value = {30'd0, tables_valid, control_quiesce};
-      ADDR_STATUS:       register_value = status_word;
-      ADDR_NODES_USED:   register_value = {23'd0, nodes_used};
-      ADDR_LIMITS:       register_value = LIMITS_WORD;
-      ADDR_EVENTS_SENT:  register_value = events_sent;
-      ADDR_ERRORS_SENT:  register_value = errors_sent;
-      ADDR_MBIST_CYCLES: register_value = {16'd0, session_cycles};
-      default:           register_value = 32'd0;
-    endcase
+    register_value = {32{register_select[ADDR_CONTROL]}} & {30'd0, tables_valid, control_quiesce};
+    register_value = register_value | ({32{register_select[ADDR_STATUS]}} & status_word);
+    register_value = register_value | ({32{register_select[ADDR_NODES_USED]}} & {23'd0, nodes_used});
+    register_value = register_value | ({32{register_select[ADDR_LIMITS]}} & LIMITS_WORD);
+    register_value = register_value | ({32{register_select[ADDR_EVENTS_SENT]}} & events_sent);
+    register_value = register_value | ({32{register_select[ADDR_ERRORS_SENT]}} & errors_sent);
+    register_value = register_value | ({32{register_select[ADDR_MBIST_CYCLES]}} & {16'd0, session_cycles});
   end
 
   // Macro m belongs to the controller of engine m / 5, or to the last one.
@@ -260,24 +270,29 @@ module core_ctrl #(
     end
   endgenerate
 
-  // Padded to 64 macros, so that numbers past the last read 0.
-  wire [63:0]  done_table = {{(64 - MACROS){1'b0}}, macro_done_all};
-  wire [63:0]  pass_table = {{(64 - MACROS){1'b0}}, mbist_pass};
-  wire [511:0] address_table = {{(512 - 8 * MACROS){1'b0}}, mbist_fail_addr};
-  wire [5:0]   macro_index = command_operand[5:0];
-  wire         macro_exists = (command_operand[7:6] == 2'b00);
-  wire         macro_done = macro_exists & done_table[macro_index];
-  wire         macro_pass = macro_exists & pass_table[macro_index];
-  wire [7:0]   macro_address = macro_exists ? address_table[8 * macro_index +: 8] : 8'd0;
+  // One-hot over the macros, so every result bit is an AND-OR.
+  reg [7:0] macro_address;
+  reg       macro_done;
+  reg       macro_pass;
+  integer   n;
 
-  always @(posedge clk) begin
-    if (acting) begin
-      read_early <= register_value;
-      read_bist <= (command_operand[15:8] == 8'h01);
-      bist_done_selected <= macro_done;
-      bist_pass_selected <= macro_pass;
-      bist_address_selected <= macro_address;
+  always @(*) begin
+    macro_done = |(macro_select & macro_done_all);
+    macro_pass = |(macro_select & mbist_pass);
+    macro_address = 8'd0;
+    for (n = 0; n < MACROS; n = n + 1) begin
+      macro_address = macro_address | ({8{macro_select[n]}} & mbist_fail_addr[8 * n +: 8]);
     end
+  end
+
+  // These load on every cycle, so that acting does not fan out to them. Only
+  // the value taken at the end of the acting cycle is used.
+  always @(posedge clk) begin
+    read_early <= register_value;
+    read_bist <= operand_is_bist;
+    bist_done_selected <= macro_done;
+    bist_pass_selected <= macro_pass;
+    bist_address_selected <= macro_address;
   end
 
   always @(posedge clk) begin
