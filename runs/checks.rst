@@ -1,0 +1,168 @@
+Project checks
+==============
+
+The sign-off command leaves six targets to the project: the scan shift, unknown control outputs
+after reset, the through bus, the SLVT share, the BIST session on a netlist and the BIST mux in
+every macro path. Each has a short script, and ``make own-checks`` runs all six one after the other
+(about one minute on the placed design, under three on a routed one). ``make own-checks-bad`` runs
+each check once on a bad input and passes only if every check fails and names the fault it was
+given.
+
+The layout checks read ``CHECK_DEF``, which is the placed, stitched DEF unless another is given.
+The simulations run in four states from unknown, with the kit's cell models and no timing, on four
+threads. The kit models RVT cells only, so copies renamed for LVT and SLVT are made in the build
+folder. The SRAMs are simulated with the models in ``tb/models``, which write the word as given.
+The kit's own model ORs the new word into the old one, which a March test cannot pass.
+
+What each check holds
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - check
+     - files
+     - rule
+   * - scan shift
+     - ``scripts/check_scan_shift.py``, ``tb/scan_shift_tb.sv``
+     - Each of the 24 chains is followed in the DEF from ``scan_in[i]`` to ``scan_out[i]``, through
+       the buffers and inverters that repair placed on it. The netlist written from the same DEF is
+       then simulated with ``test_mode`` and ``scan_en`` at 1. A pattern of 0011 repeated and a
+       16-bit marker holding the chain number is shifted in, and all 80 bits must appear at
+       ``scan_out[i]`` after the chain's length, inverted when the chain inverts an odd number of
+       times.
+   * - unknowns after reset
+     - ``scripts/check_x_after_reset.py``, ``tb/x_reset_tb.sv``
+     - The RTL and the synthesized netlist start from unknown with both resets low for eight ring
+       cycles. After release and four more cycles of each clock, ``seg_ready``, ``evt_valid`` and
+       every ``scan_out`` bit are sampled on each core cycle and ``ring_out_valid`` on each ring
+       cycle, for 2,000 core cycles with the inputs idle and ``evt_ready`` at 1. None may be X or Z.
+   * - through bus
+     - ``scripts/check_through_bus.py``
+     - Each of the 544 output pins must lead back through buffers or inverters to exactly two flops
+       in series and then to the input pin of the same name and index, with an even number of
+       inversions. Both flops must be clocked from ``core_clk`` through buffers only, have no reset
+       or set pin, and take their scan enable from ``scan_en``. Input pins must be on the south edge,
+       output pins on the north edge, bit i at the same x on both, and the west-to-east order the same.
+   * - SLVT share
+     - ``scripts/check_vt_share.py``
+     - SLVT cells may be at most 28% of the standard cells in the DEF. Tap, filler and decap cells
+       and the macros are not counted.
+   * - BIST session
+     - ``scripts/check_bist_netlist.py``, ``tb/bist_netlist_tb.sv``
+     - The session is run as the interface's BIST procedure gives it, entirely over the ring:
+       quiesce, poll quiesced, raise ``mbist_mode``, write mbist_start, poll mbist_done, then read
+       ``MBIST_RESULT[0]`` to ``[41]`` and ``MBIST_CYCLES`` with ``READ_CORE``. Every result must
+       have done and pass, and the session must take fewer than 40,000 cycles. The script writes
+       ``runs/bist_record.rst``.
+   * - BIST mux
+     - ``scripts/check_bist_mux.py``
+     - For every ``addr_in``, ``wd_in``, ``we_in`` and ``ce_in`` bit of the 42 macros, the logic cone
+       back to registers and ports must hold a BIST controller register (``engine[e].bist`` or
+       ``tracker_bist``), the ``mbist_mode`` port and a functional source. In ``func.sdc``,
+       ``bist.sdc`` and ``shift.sdc`` and the files they source, case analysis may only hold the three
+       mode pins, with ``mbist_mode`` at 0, 1 and 0. No ``set_false_path``, ``set_multicycle_path``,
+       ``set_max_delay``, ``set_min_delay`` or ``set_disable_timing`` may name a macro pin or a cell or
+       register pin of an SRAM wrapper, or cover core_clk to core_clk as a whole.
+
+Results
+-------
+
+Run on the placed, stitched DEF (``build/layout/9_detail_place.def``, from the synthesized netlist
+of 153,978 cells) and on the routed DEF of the first trial route (``build/backend/real3/final.def``,
+from an earlier placement of the same netlist). The routed run used
+``CHECK_DEF=build/backend/real3/final.def BIST_NETLIST=$(DEF_NETLIST)``, so its BIST session ran on
+the netlist written from the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - check
+     - placed
+     - routed trial
+   * - scan shift
+     - pass, 24 chains of 1,828 to 1,829 flops, 80 of 80 bits right on each
+     - pass, same chains, with the clock tree in the netlist
+   * - unknowns after reset
+     - pass on the RTL and on the synthesized netlist
+     - fails on the netlist written from the routed DEF, see below
+   * - through bus
+     - pass, 0 stage faults, 0 pin faults
+     - pass
+   * - SLVT share
+     - pass, 18,405 of 169,448 cells (10.86%)
+     - pass, 1,936 of 177,616 cells (1.09%)
+   * - BIST session
+     - pass on the synthesized netlist, 42 of 42 macros, 2,566 cycles
+     - pass, 42 of 42 macros, 2,566 cycles
+   * - BIST mux
+     - pass, 42 macros, 4,809 pins traced, no constraint faults
+     - pass
+
+The session counts 2,566 cycles in ``MBIST_CYCLES`` here, against 2,567 in the RTL testbench.
+
+Bad inputs
+----------
+
+Each check was seen to fail once, by ``make own-checks-bad`` on the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - check
+     - bad input
+     - output
+   * - scan shift
+     - copy of the netlist with the SI nets of two scan flops swapped
+     - ``chain 2 bit 0 of the pattern: scan_out 0, expected 1`` and
+       ``FAIL, 2 of 24 chains do not shift the pattern``
+   * - unknowns after reset
+     - copy of the RTL without the reset of ``core_ctrl.tables_valid``
+     - ``seg_ready is x at 217.260 ns, core cycle 224 of the watch`` and
+       ``FAIL, 1776 unknown or floating control outputs``
+   * - through bus
+     - copy of the DEF with the pins ``pbuf_out_data[3]`` and ``[4]`` swapped
+     - ``pbuf_out_data[3] at x = 191.724 um, pbuf_in_data[3] at x = 191.696 um`` and
+       ``west-to-east order differs from position 3``
+   * - SLVT share
+     - limit given as 1%
+     - ``FAIL, SLVT is 10.86% of cells, above the limit of 1%``
+   * - BIST session
+     - bit 5 of word 77 stuck at 1 in engine 3's transition bank 2
+     - ``MBIST_RESULT[17] (engine 3 transition bank 2): done 1, pass 0, first failing address 77 (0x4d)``
+   * - BIST mux
+     - copy of the constraints with a false path to ``addr_in[3]`` of engine 2's bank 1
+     - ``func: set_false_path names memory objects``
+
+The netlist side of the BIST mux check was also tried by hand on a DEF copy in which that pin was
+moved onto a net driven by an engine register. It failed with "no BIST source, no mbist_mode
+select in its input cone".
+
+Finding on the stitched netlist
+-------------------------------
+
+In the netlist written from a stitched DEF, each ``scan_out`` pin is the output of the last flop
+of its chain. In func mode that is an ordinary data register without reset, and in the routed
+trial 9 of the 24 bits stayed unknown for all 2,000 cycles
+(``scan_out is xxx11x1111111111111xxxxx``). ``seg_ready``, ``evt_valid`` and ``ring_out_valid``
+stayed known on that netlist too. The check therefore runs on the RTL and the synthesized netlist
+by default (``X_NETLIST``). If ``scan_out`` must be known in func mode on the layout as well, the
+chains need to end on a register that is reset, or ``scan_out`` needs gating by ``scan_en``.
+
+Not covered
+-----------
+
+* The final routed DEF of the flow (``build/layout/final.def``) did not exist yet, so the routed
+  figures above come from the trial route.
+* The simulations have no timing. Scan shift at 10 ns and the BIST session at 709 ps are timed by
+  the sign-off command, not here.
+* The BIST mux check reads only the files of ``constraints/``. The sign-off SDC helper that
+  ``shift.sdc`` sources was looked at by hand: it defines the clock-arrival procedures and no
+  timing exception.
+* The SRAM models hold their read data while the macro is not enabled, where the kit's model gives
+  X. Any X that the hold hides is not seen by the unknowns check on the netlist.
+* The clock figures (insertion delay, skew, SRAM lead) belong to the clock report of the back end
+  and are not among these checks.
