@@ -52,40 +52,66 @@ estimate_parasitics -placement
 # paths the same margin.
 set macro_skew 10
 set macro_lead 50.0
-set lead_tolerance 6.0
+set lead_tolerance 12.0                 ;# half the delay of one delay buffer
 set delay_buffer BUFx4_ASAP7_75t_L
 set clock_pin_driver BUFx16f_ASAP7_75t_L
 set ::clock_tree_built 1
 
+# The register tree's root is found by walking back from a flop's clock pin,
+# through buffers and clock gates, to the cell on the core_clk port net. Flops of
+# the ring domain lead to the clock mux instead and are passed over.
+proc root_behind {flop port_net} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set step 0} {$step < 40 && $net != "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm A]
+    if {$input == "NULL"} {
+      set input [$cell findITerm CLK]
+    }
+    if {$input == "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {$net == $port_net} {
+      return $driver
+    }
+  }
+  return ""
+}
+
+set port_net [[$block findBTerm core_clk] getNet]
 set root_iterm ""
-foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] == $root_buffer} {
-    set root_iterm [[$iterm getInst] findITerm Y]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] != "NULL"} {
+    set root_iterm [root_behind $inst $port_net]
+    if {$root_iterm != ""} {
+      break
+    }
   }
 }
 set root_net [$root_iterm getNet]
 lassign [$root_iterm getAvgXY] found root_x root_y
+puts "cts: register tree root [[$root_iterm getInst] getName]"
 
-# The clock pin of a row macro sits at its far end, at the core edge, and the
-# pin channel has no rows, so its driver stands at the channel mouth on the band
-# side. The 85 um from there to the pin gets wide wires.
-create_ndr -name sram_clock -width *2 -spacing *2
-set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+# Each macro gets a driver of its own beside its clock pin, in the pin channel,
+# so that the tree ends on cells and no tree net carries the 25 fF pin.
 set driver_inputs {}
 dict for {name net} $macro_pins {
-  set inst [$block findInst $name]
-  set pin [$inst findITerm clk]
+  set pin [[$block findInst $name] findITerm clk]
   $pin connect $root_net
   lassign [$pin getAvgXY] found x y
-  if {[[$inst getMaster] getName] == $transition_master} {
-    set box [$inst getBBox]
-    set y [expr {[$box yMin] > $die_middle ? [$box yMin] - [dbu [expr {$macro_halo + 0.3}]] : [$box yMax] + [dbu [expr {$macro_halo + 0.3}]]}]
-  }
   insert_buffer -buffer_cell $clock_pin_driver -load_pins [get_pins $name/clk] -location [list [microns $x] [microns $y]] \
     -buffer_name sram_clk_driver -net_name sram_clk_pin
-  set pin_net [$pin getNet]
-  assign_ndr -ndr sram_clock -net [$pin_net getName]
-  foreach iterm [$pin_net getITerms] {
+  foreach iterm [[$pin getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       lappend driver_inputs [get_pins [[$iterm getInst] getName]/A]
     }
@@ -117,8 +143,8 @@ proc pin_driver {name} {
   }
 }
 
-# The tree builder balances the pin drivers, not the pins, so the macros with a
-# long wire to their pin arrive early. Each early pin gets one delay cell in
+# The tree builder balances the pin drivers, not the pins, so a macro whose pin
+# lies far from its driver arrives early. Each early pin gets one delay cell in
 # front of its driver, which shows the delay that a cell adds, and then as many
 # more as its gap still holds, until the pins lie within the SRAM skew.
 set balance_cell HB1xp67_ASAP7_75t_L
@@ -172,33 +198,43 @@ proc sram_lead {} {
   return [expr {[mean_clock_arrival core_clk slow] - $sram_mean}]
 }
 
-# The loads of the root net on one side of the split: the SRAM tree's root
-# buffer, or everything else.
-proc side_loads {side} {
+# The root net feeds two sides, the SRAM tree's root buffer and everything else.
+# A delay cell for one side takes that side's loads, and its own input becomes
+# the side's only load.
+proc root_loads {} {
   global root_net
   set loads {}
   foreach iterm [$root_net getITerms] {
-    if {![$iterm isInputSignal] && [$iterm getIoType] != "INPUT"} {
-      continue
-    }
-    set name [[$iterm getInst] getName]
-    set sram_side [string match sram_clk_root* $name]
-    if {($side eq "sram") == $sram_side} {
-      lappend loads [get_pins $name/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
   }
   return $loads
+}
+
+set side_loads [dict create sram {} registers {}]
+foreach load [root_loads] {
+  dict lappend side_loads [expr {[string match sram_clk_root* $load] ? "sram" : "registers"}] $load
 }
 
 set lead [sram_lead]
 set delays 0
 while {abs($lead - $macro_lead) > $lead_tolerance && $delays < 12} {
   set side [expr {$lead < $macro_lead ? "registers" : "sram"}]
-  insert_buffer -buffer_cell $delay_buffer -load_pins [side_loads $side] -location [list [microns $root_x] [microns $root_y]] \
-    -buffer_name clock_delay -net_name clock_delay
+  set other [expr {$side eq "sram" ? "registers" : "sram"}]
+  insert_buffer -buffer_cell $delay_buffer -load_pins [lmap load [dict get $side_loads $side] { get_pins $load }] \
+    -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_delay -net_name clock_delay
+  set loads {}
+  foreach load [root_loads] {
+    if {$load ni [dict get $side_loads $other]} {
+      lappend loads $load
+    }
+  }
+  dict set side_loads $side $loads
   estimate_parasitics -placement
   set lead [sram_lead]
   incr delays
+  puts [format "cts: SRAM lead %.1f ps after %d delay buffers" $lead $delays]
 }
 puts [format "cts: SRAM tree %.1f ps ahead of the mean register arrival at the slow corner, %d delay buffers" $lead $delays]
 if {abs($lead - $macro_lead) > $lead_tolerance} {

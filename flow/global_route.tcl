@@ -20,12 +20,14 @@ set_wire_rc -clock -layer M5
 # LAYERS
 # M1 holds only pins and rails. The mesh owns M8 and M9, so every signal and
 # clock wire stays on M2 to M7.
-# The capacity cuts are light, because the detailed router clears the pin
-# access left in the gcells. The platform's 0.25 left 1,205 gcell edges over
-# capacity in the band and corridor.
+# Capacity is held back only on M2 to M4, for the pin access that the detailed
+# router needs. M5 to M7 carry the through bus and the long band wires and keep
+# every track, because a cut there left the lower edge of the stage 2 area and
+# the wires over the node memories over capacity.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment M2 0.2
-set_global_routing_layer_adjustment M3-M7 0.1
+set_global_routing_layer_adjustment M3-M4 0.1
+set_global_routing_layer_adjustment M5-M7 0.0
 
 # GLOBAL ROUTE
 set congestion_report $layout_dir/11_congestion.rpt
