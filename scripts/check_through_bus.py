@@ -105,28 +105,26 @@ class Netlist:
                         self.driver[net] = ("PIN", pin)
 
     def back(self, inst, pin, allow_inverters):
-        # From a cell input back through buffers (and inverters if allowed) to the first other driver.
-        # Returns (driver instance, driver pin, inversions, cells passed).
+        # From a cell input back through buffers (and inverters if allowed) to the first other
+        # driver, counting the inversions on the way
         inversions = 0
-        passed = []
         net = self.net_of.get((inst, pin))
         while True:
             if net is None:
-                return None, None, inversions, passed
+                return None, None, inversions
             source = self.driver.get(net)
             if source is None:
-                return None, None, inversions, passed
+                return None, None, inversions
             source_inst, source_pin = source
             if source_inst == "PIN":
-                return "PIN", source_pin, inversions, passed
+                return "PIN", source_pin, inversions
             master = self.components[source_inst]
             if BUFFER.match(master) or (allow_inverters and INVERTER.match(master)):
                 if INVERTER.match(master):
                     inversions += 1
-                passed.append(source_inst)
                 net = self.net_of.get((source_inst, "A"))
                 continue
-            return source_inst, source_pin, inversions, passed
+            return source_inst, source_pin, inversions
 
 
 def check_flop(netlist, inst, where, faults):
@@ -134,14 +132,14 @@ def check_flop(netlist, inst, where, faults):
     if not FLOP.match(master):
         faults.append(f"{where}: driven by {inst} ({master}), which is not a flop")
         return None
-    clock_inst, clock_pin, _, _ = netlist.back(inst, "CLK", allow_inverters=False)
+    clock_inst, clock_pin, _ = netlist.back(inst, "CLK", allow_inverters=False)
     if clock_inst != "PIN" or clock_pin != "core_clk":
         faults.append(f"{where}: flop {inst} is clocked from {clock_inst} {clock_pin}, not core_clk through buffers")
     extra = set(netlist.directions.get(master, {})) - {"D", "CLK", "QN", "Q", "SE", "SI", "VDD", "VSS"}
     if extra:
         faults.append(f"{where}: flop {inst} ({master}) has pins {sorted(extra)}, so it has a reset or set")
     if "SE" in netlist.directions.get(master, {}):
-        enable_inst, enable_pin, enable_inversions, _ = netlist.back(inst, "SE", allow_inverters=True)
+        enable_inst, enable_pin, enable_inversions = netlist.back(inst, "SE", allow_inverters=True)
         if enable_inst != "PIN" or enable_pin != "scan_en" or enable_inversions % 2:
             faults.append(f"{where}: flop {inst} takes its scan enable from {enable_inst} {enable_pin}, not scan_en through buffers")
     return 0 if FLOP_WITH_Q.match(master) else 1
@@ -151,7 +149,7 @@ def trace_bit(netlist, out_pin, in_pin):
     faults = []
     stages = []
     inversions = 0
-    inst, pin, count, _ = netlist.back("PIN", out_pin, allow_inverters=True)
+    inst, pin, count = netlist.back("PIN", out_pin, allow_inverters=True)
     inversions += count
     while inst not in (None, "PIN") and len(stages) < 3:
         flop_inversions = check_flop(netlist, inst, out_pin, faults)
@@ -162,7 +160,7 @@ def trace_bit(netlist, out_pin, in_pin):
             return faults
         inversions += flop_inversions
         stages.append(inst)
-        inst, pin, count, _ = netlist.back(inst, "D", allow_inverters=True)
+        inst, pin, count = netlist.back(inst, "D", allow_inverters=True)
         inversions += count
     if inst is None:
         faults.append(f"{out_pin}: path ends on an undriven net after {len(stages)} flops")
