@@ -41,7 +41,7 @@ endef
 # SIMULATION SET-UP
 # The kit ships its cell models for RVT only. Copies renamed for LVT and SLVT are
 # made in the build folder, without the UDPs, which the RVT files already declare.
-SIM := poppy sim --timescale 1ns/1ps -nospecify --threads 4
+CHECK_SIM := poppy sim --timescale 1ns/1ps -nospecify --threads 4
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
 CHECK_MODELS = $(CHECKS_DIR)/models/cells.f
@@ -75,7 +75,7 @@ $(SCAN_DIR)/chains.hex: $(CHECK_DEF) scripts/check_scan_shift.py
 
 # $(1) netlist, $(2) log
 define scan_shift
-	cd $(SCAN_DIR) && $(SIM) --top scan_shift_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) $(abspath $(1)) \
+	cd $(SCAN_DIR) && $(CHECK_SIM) --top scan_shift_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) $(abspath $(1)) \
 	  $(abspath tb/scan_shift_tb.sv) +chains=$(abspath $(SCAN_DIR)/chains.hex) > $(abspath $(2)) 2>&1; status=$$?; \
 	grep 'scan_shift_tb: ' $(abspath $(2)) | tail -n 40; \
 	test $$status -eq 0 && grep -q '^scan_shift_tb: PASS' $(abspath $(2))
@@ -98,7 +98,7 @@ X_NETLIST ?= $(SYNTH_NETLIST)
 
 # $(1) Verilog files, $(2) log, $(3) cell models
 define x_reset
-	mkdir -p $(X_DIR) && cd $(X_DIR) && $(SIM) --top x_reset_tb $(3) $(SRAM_MODELS) $(abspath $(1)) \
+	mkdir -p $(X_DIR) && cd $(X_DIR) && $(CHECK_SIM) --top x_reset_tb $(3) $(SRAM_MODELS) $(abspath $(1)) \
 	  $(abspath tb/x_reset_tb.sv) > $(abspath $(2)) 2>&1 || true
 endef
 
@@ -136,7 +136,7 @@ BIST_DIR = $(CHECKS_DIR)/bist
 
 # $(1) log, $(2) plusargs
 define bist_session
-	mkdir -p $(BIST_DIR) && cd $(BIST_DIR) && $(SIM) --top bist_netlist_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) \
+	mkdir -p $(BIST_DIR) && cd $(BIST_DIR) && $(CHECK_SIM) --top bist_netlist_tb -f $(abspath $(CHECK_MODELS)) $(SRAM_MODELS) \
 	  $(abspath $(BIST_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
 endef
 
