@@ -33,10 +33,18 @@ module node_free_list #(
   reg [8:0]   used_count;
   reg [7:0]   next_general;
   reg         next_general_ok;
+  reg [7:0]   next_reserved;
+  reg         next_reserved_ok;
+  reg         general_taken;   // allocations are written into the map a cycle late
+  reg [7:0]   general_taken_node;
+  reg         reserved_taken;
+  reg [7:0]   reserved_taken_node;
 
   // GENERAL SEARCH
   // The lowest free general node is found in two levels of sixteen and
-  // registered, so an allocation uses the choice of the cycle before.
+  // registered, so an allocation uses the choice of the cycle before. The
+  // choice is withheld for two cycles after an allocation, until the map
+  // shows it.
   wire [255:0] general_free = available & {{RESERVED{1'b0}}, {GENERAL{1'b1}}};
   reg  [15:0]  group_any;
   reg  [3:0]   group_low [0:15];
@@ -70,7 +78,7 @@ module node_free_list #(
       next_general_ok <= 1'b0;
     end else begin
       next_general <= {first_group, group_low[first_group]};
-      next_general_ok <= any_group & ~alloc_general;
+      next_general_ok <= any_group & ~alloc_general & ~general_taken;
     end
   end
 
@@ -90,8 +98,18 @@ module node_free_list #(
     end
   end
 
-  assign reserved_node = reserved_pick;
-  assign reserved_ok = |available[255:GENERAL];
+  always @(posedge clk) begin
+    if (rst) begin
+      next_reserved <= 8'd0;
+      next_reserved_ok <= 1'b0;
+    end else begin
+      next_reserved <= reserved_pick;
+      next_reserved_ok <= (|available[255:GENERAL]) & ~alloc_reserved & ~reserved_taken;
+    end
+  end
+
+  assign reserved_node = next_reserved;
+  assign reserved_ok = next_reserved_ok;
 
   // MAP UPDATE
   // A drain returns a whole map of nodes together with its count of general
@@ -105,21 +123,27 @@ module node_free_list #(
     if (rst | clear) begin
       available <= {256{1'b1}};
       used_count <= 9'd0;
+      general_taken <= 1'b0;
+      reserved_taken <= 1'b0;
       counted_alloc <= 1'b0;
       counted_return <= 1'b0;
       counted_drain <= 9'd0;
     end else begin
+      general_taken <= alloc_general;
+      general_taken_node <= next_general;
+      reserved_taken <= alloc_reserved;
+      reserved_taken_node <= next_reserved;
       counted_alloc <= alloc_general;
       counted_return <= free_valid & (free_node < GENERAL);
       counted_drain <= drain ? drain_count : 9'd0;
       if (drain) begin
         available <= available | drain_map;
       end
-      if (alloc_general) begin
-        available[next_general] <= 1'b0;
+      if (general_taken) begin
+        available[general_taken_node] <= 1'b0;
       end
-      if (alloc_reserved) begin
-        available[reserved_pick] <= 1'b0;
+      if (reserved_taken) begin
+        available[reserved_taken_node] <= 1'b0;
       end
       if (free_valid) begin
         available[free_node] <= 1'b1;
