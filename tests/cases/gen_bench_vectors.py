@@ -99,10 +99,18 @@ class Payloads:
             fitting = sorted((rule for rule in self.rules if 2 <= len(rule) <= left_room + right_room), key=len)
             if not fitting:
                 continue
-            rule = self.rng.choice(fitting[len(fitting) // 2:])
+            # Half the joints get the longest pattern that fits, reaching nearly all of the
+            # 32 window bytes on one side, so that every captured head and tail byte is used.
+            if self.rng.random() < 0.5:
+                rule = fitting[-1]
+            else:
+                rule = self.rng.choice(fitting[len(fitting) // 2:])
             low = max(1, len(rule) - right_room)
             high = min(len(rule) - 1, left_room)
-            left = self.rng.randint(low, high)
+            if self.rng.random() < 0.5:
+                left = self.rng.choice([low, high])
+            else:
+                left = self.rng.randint(low, high)
             buffer[joint - left:joint - left + len(rule)] = rule
 
     def dense(self, length):
