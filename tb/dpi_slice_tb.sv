@@ -60,8 +60,6 @@ localparam logic [31:0] CTRL_TABLES_VALID = 32'h2;
 localparam logic [31:0] CTRL_MBIST_START  = 32'h4;
 localparam logic [31:0] CTRL_CLEAR        = 32'h8;
 
-localparam int CS_INITIALIZING = 0;
-localparam int CS_QUIESCED     = 1;
 localparam int CS_TABLES_VALID = 2;
 localparam int CS_MBIST_DONE   = 4;
 localparam int CS_MBIST_FAIL   = 5;
@@ -419,7 +417,6 @@ endtask
 
 // Matches of one segment come from one slot, which reports them in scan order.
 int     segment_total = 0;
-int     segment_ctx   [$];
 logic [31:0] segment_seq [$];
 int     segment_len   [$];
 logic [31:0] segment_last [$];
@@ -427,7 +424,6 @@ bit     segment_any   [$];
 int     context_segments [256][$];
 
 task automatic note_segment(input logic [63:0] side);
-  segment_ctx.push_back(int'(side[7:0]));
   segment_seq.push_back(side[39:8]);
   segment_len.push_back(int'(side[55:40]));
   segment_last.push_back('0);
