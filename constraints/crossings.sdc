@@ -25,17 +25,21 @@ set_false_path -hold -from $core_held_read -to [get_clocks ring_clk]
 
 # SCAN LINKS BETWEEN THE DOMAINS
 # The scan flops' SI checks hold whatever scan_en is, so every chain link is timed here although no
-# SI pin captures in this mode. Where a chain passes from core flops into the ring flops and back,
-# the link crosses between the clocks and gets the same bound as a synchronizer input.
-set ring_scan_inputs [get_pins {ring.*/SI}]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
-set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
+# SI pin captures in this mode. The netlist has scan flops only once the layout has swapped them in,
+# so these bounds are set only where SI pins exist.
+set ring_scan_inputs [get_pins -quiet {ring.*/SI}]
+if {[llength $ring_scan_inputs]} {
+  # Where a chain passes from core flops into the ring flops, the link crosses between the clocks
+  # and gets the same bound as a synchronizer input.
+  set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
+  set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
 
-# A ring flop's scan output reaches only the SI pin of the next flop in its chain, so naming every
-# SI pin here bounds just the link back into the core flops and the links among the ring flops.
-set scan_inputs [get_pins {*/SI}]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_inputs
-set_false_path -hold -from [get_clocks ring_clk] -to $scan_inputs
+  # A ring flop's scan output reaches only the SI pin of the next flop in its chain, so naming every
+  # SI pin bounds just the link back into the core flops and the links among the ring flops.
+  set scan_inputs [get_pins {*/SI}]
+  set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_inputs
+  set_false_path -hold -from [get_clocks ring_clk] -to $scan_inputs
+}
 
 # RESETS
 # Both resets assert asynchronously and release through their synchronizers, so every path from the
