@@ -17,7 +17,7 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21} {
 # CELLS LEFT TO THE LAYOUT
 # The layout swaps every flop for its SDFH twin, so flops without one (DFFHQx4, the falling-edge flops)
 # and latches stay out, and every flop is LVT. Scan flops come only from the layout. DFFASRHQNx1 stays
-# allowed for the two reset synchronizers, which are kept out of the chains.
+# allowed for the reset synchronizers, which are kept out of the chains.
 set_dont_use {DFFHQx4_* DFFLQ* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {*DFF*_ASAP7_75t_R *DFF*_ASAP7_75t_SL}
 
