@@ -90,18 +90,27 @@ module dpi_slice #(
     .rst_n_out(core_rst_n_sync)
   );
 
-  // A second synchronizer on the core reset gates only seg_ready and
-  // evt_valid, so that their output paths do not carry the load of the
-  // reset tree. A metastable release can skew the two by one cycle, which
-  // is harmless because both outputs leave reset low and stay low for the
-  // list-head sweep.
-  wire handshake_enable;
+  // Each handshake output has a synchronizer of its own on the core reset,
+  // placed at its port, so that the asynchronous assertion reaches seg_ready
+  // on the west edge and evt_valid on the east edge without crossing the
+  // block or carrying the reset tree. A metastable release can skew them by
+  // one cycle against the core reset, which is harmless because both outputs
+  // leave reset low and stay low for the list-head sweep.
+  wire seg_enable;
+  wire evt_enable;
 
-  reset_sync handshake_reset (
+  reset_sync seg_reset (
     .clk(core_clk),
     .rst_n_in(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(handshake_enable)
+    .rst_n_out(seg_enable)
+  );
+
+  reset_sync evt_reset (
+    .clk(core_clk),
+    .rst_n_in(core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(evt_enable)
   );
 
   reset_sync ring_reset (
@@ -319,7 +328,7 @@ module dpi_slice #(
 
   // The reset gates the handshake outputs after their registers, so that
   // no transfer completes on the edge at which a core reset is asserted.
-  assign seg_ready = dispatcher_seg_ready & handshake_enable;
+  assign seg_ready = dispatcher_seg_ready & seg_enable;
 
   // GAP TRACKER
   wire                   tracker_idle;
@@ -493,7 +502,7 @@ module dpi_slice #(
     .errors_sent(errors_sent)
   );
 
-  assign evt_valid = merge_evt_valid & handshake_enable;
+  assign evt_valid = merge_evt_valid & evt_enable;
 
   // FEED AND TABLE BUSES
   // Stage k of each chain serves the engines of column k - 1.
