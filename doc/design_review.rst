@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S19 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S20 from writing the specification and from the first implementation.
 
 .. list-table::
    :header-rows: 1
@@ -189,3 +189,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - With one place per job, a piece that ends between a ready left side and a scanned right neighbour creates two boundary jobs at one end report, and the second finds no spare place when the queue is full.
      - The second boundary keeps its left end state in the right neighbour's node and is scanned head-only when the in-order data passes it, or reported as not inspected if the queue is still full then or the stream is released first. Each joint is still covered or reported once.
      - ``ooo_joints``, ``workload``
+   * - S20
+     - low
+     - After stitching, each ``scan_out`` bit is driven by the last flop of its chain, a data register without reset. In ``func``, 9 of the 24 bits stay unknown for the 2,000 cycles after reset that the check simulates, although every control output is known.
+     - Open. ``scan_out`` is read only in ``shift``. If integration needs known values in ``func``, ``scan_out`` can be gated with ``scan_en`` (24 gates).
+     - four-state simulation after reset (on the RTL and the synthesized netlist)

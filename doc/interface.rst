@@ -682,7 +682,7 @@ Where two requests can meet, the outcome is as follows. "Free" means that either
      - a push and a pop in one cycle both take place. Every segment job holds a place until its end report and 4 places stay spare, so the queue never overflows and an end report never waits. A second boundary job at one end report that finds no spare place is scanned later or reported (see Scanning rules)
    * - slots
      - new segments, rescan jobs
-     - rescan jobs go ahead of new segments, into a slot with no segment open, an empty one first. A segment takes its context's previous slot when that slot is free, otherwise an empty slot, and otherwise the lowest-numbered free slot
+     - rescan jobs go ahead of new segments, into a slot with no segment open, an empty one first. A segment takes its context's previous slot whenever that slot has no segment open, no rescan job being fed and fewer than three jobs, and waits there for room. Only when that slot is held does it take an empty slot, and otherwise the lowest-numbered free slot
    * - ring read against traffic
      - ``READ_CORE`` of a status or counter register
      - the value is taken in one core cycle during the command, with no effect on traffic

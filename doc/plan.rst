@@ -25,7 +25,7 @@ Slots
 Slot s is slot A (s = 2e) or B (s = 2e + 1) of engine e. A slot is free when no segment is open in it, fewer than three of its jobs have not yet reported their end, and it has a beat credit. Its FIFO can therefore hold the end of one segment and the start of the next.
 
 * A rescan job goes ahead of any new segment. It takes a slot with no segment open and credit for its four beats, an empty slot (one with no job) first, and so sits between two segments of that slot's stream.
-* A new segment takes its context's previous slot when that slot is free, otherwise an empty slot, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
+* A new segment takes its context's previous slot whenever that slot has no segment open, no rescan job being fed and fewer than three jobs, and then waits there for a beat credit. This keeps a stream in one slot, where the continue start applies. Only when that slot is held does the segment take an empty slot, and otherwise the lowest-numbered free slot. No segment is refused a slot because of its context.
 * A segment waits at the dispatcher only when no slot is free or when rescan queue admission fails (see Sizes and margins).
 
 Three jobs a slot (``SLOT_JOBS`` = 3) let a rescan job sit between two segments of the same lane, so the lane's next segment does not find its slot full and hold up the input. The start queue stays at two, because the tracker sends a slot's start message only while at most one earlier start of that slot has no end report.
@@ -242,7 +242,7 @@ The count matters beyond area. Scan insertion, the clock tree and repair would t
 * The engine filters boundary-job matches itself, which shortens every event FIFO entry from 84 to 47 bits.
 * The engine keeps only the low 8 bits of a job's boundary.
 
-Each unit has a budget after clock gating, which brings the slice to about 95,700 cells:
+Each unit has a budget after clock gating, which brings the slice to about 96,000 cells:
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +250,7 @@ Each unit has a budget after clock gating, which brings the slice to about 95,70
    * - unit
      - budget
    * - scan engine with its collars
-     - 9,000 each, 63,000 for seven
+     - 9,033 each, 63,231 for seven
    * - gap tracker
      - 16,000
    * - dispatcher
@@ -260,7 +260,7 @@ Each unit has a budget after clock gating, which brings the slice to about 95,70
    * - other units, at their first synthesis
      - 9,219
 
-The engine alone came to 9,185 cells at the last count. The tail capture stays, because the requirements call for it (design review, row S11).
+The engine budget was 9,000 cells, and 9,033 was accepted because the per-slot end-report fields lift the rescan figure from 6.05 to 6.12 bytes per cycle. The tail capture stays, because the requirements call for it (design review, row S11).
 
 The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. The macros take 47,131 um2 by their outlines (the Liberty files give 46,145 um2):
 
