@@ -248,7 +248,6 @@ module dpi_slice #(
   wire                   job_valid;
   wire                   job_ready;
   wire [3:0]             job_slot;
-  wire                   job_entry;
   wire [7:0]             job_ctx;
   wire [1:0]             job_kind;
   wire [31:0]            job_seq;
@@ -264,7 +263,6 @@ module dpi_slice #(
   wire [31:0]            rsc_seq;
   wire [31:0]            rsc_boundary;
   wire [3:0]             rsc_slot;
-  wire                   rsc_entry;
   wire                   dsp_ev_valid;
   wire                   dsp_ev_ready;
   wire [1:0]             dsp_ev_type;
@@ -301,7 +299,6 @@ module dpi_slice #(
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_slot(job_slot),
-    .job_entry(job_entry),
     .job_ctx(job_ctx),
     .job_kind(job_kind),
     .job_seq(job_seq),
@@ -317,7 +314,6 @@ module dpi_slice #(
     .rsc_seq(rsc_seq),
     .rsc_boundary(rsc_boundary),
     .rsc_slot(rsc_slot),
-    .rsc_entry(rsc_entry),
     .ev_valid(dsp_ev_valid),
     .ev_ready(dsp_ev_ready),
     .ev_type(dsp_ev_type),
@@ -380,7 +376,6 @@ module dpi_slice #(
     .job_valid(job_valid),
     .job_ready(job_ready),
     .job_slot(job_slot),
-    .job_entry(job_entry),
     .job_ctx(job_ctx),
     .job_kind(job_kind),
     .job_seq(job_seq),
@@ -396,7 +391,6 @@ module dpi_slice #(
     .rsc_seq(rsc_seq),
     .rsc_boundary(rsc_boundary),
     .rsc_slot(rsc_slot),
-    .rsc_entry(rsc_entry),
     .start_valid(start_valid),
     .start_slot(start_slot),
     .start_state(start_state),
@@ -465,8 +459,6 @@ module dpi_slice #(
   wire [8*ENGINES-1:0]  ev_ctx;
   wire [32*ENGINES-1:0] ev_seq;
   wire [ENGINES-1:0]    ev_rescan;
-  wire [32*ENGINES-1:0] ev_boundary;
-  wire [5*ENGINES-1:0]  ev_rule_len;
 
   event_merge #(
     .ENGINES(ENGINES)
@@ -480,8 +472,6 @@ module dpi_slice #(
     .ev_ctx(ev_ctx),
     .ev_seq(ev_seq),
     .ev_rescan(ev_rescan),
-    .ev_boundary(ev_boundary),
-    .ev_rule_len(ev_rule_len),
     .trk_ev_valid(trk_ev_valid),
     .trk_ev_ready(trk_ev_ready),
     .trk_ev_type(trk_ev_type),
@@ -654,8 +644,8 @@ module dpi_slice #(
         .ev_ctx(ev_ctx[8*e+7:8*e]),
         .ev_seq(ev_seq[32*e+31:32*e]),
         .ev_rescan(ev_rescan[e]),
-        .ev_boundary(ev_boundary[32*e+31:32*e]),
-        .ev_rule_len(ev_rule_len[5*e+4:5*e]),
+        .ev_boundary(),
+        .ev_rule_len(),
         .tbl_valid(table_tap_valid),
         .tbl_sel(table_tap[138:136]),
         .tbl_row(table_tap[135:128]),
