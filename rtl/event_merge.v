@@ -13,8 +13,6 @@ module event_merge #(
   input      [8*ENGINES-1:0]  ev_ctx,
   input      [32*ENGINES-1:0] ev_seq,
   input      [ENGINES-1:0]    ev_rescan,
-  input      [32*ENGINES-1:0] ev_boundary,
-  input      [5*ENGINES-1:0]  ev_rule_len,
 
   // TRACKER EVENTS
   input                       trk_ev_valid,

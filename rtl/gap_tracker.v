@@ -16,7 +16,6 @@ module gap_tracker #(
   input                        job_valid,
   output                       job_ready,
   input      [3:0]             job_slot,
-  input                        job_entry,
   input      [7:0]             job_ctx,
   input      [1:0]             job_kind,
   input      [31:0]            job_seq,
@@ -34,7 +33,6 @@ module gap_tracker #(
   output     [31:0]            rsc_seq,
   output     [31:0]            rsc_boundary,
   input      [3:0]             rsc_slot,
-  input                        rsc_entry,
 
   // START BUS
   output                       start_valid,

@@ -39,7 +39,6 @@ module seg_dispatcher #(
   output                     job_valid,
   input                      job_ready,
   output     [3:0]           job_slot,
-  output                     job_entry,
   output     [7:0]           job_ctx,
   output     [1:0]           job_kind,
   output     [31:0]          job_seq,
@@ -57,7 +56,6 @@ module seg_dispatcher #(
   input      [31:0]          rsc_seq,
   input      [31:0]          rsc_boundary,
   output     [3:0]           rsc_slot,
-  output                     rsc_entry,
 
   // ERROR EVENTS
   output                     ev_valid,
@@ -168,7 +166,6 @@ module seg_dispatcher #(
   reg [SLOTS-1:0] open;
   reg [SLOTS-1:0] cut;
   reg [SLOTS-1:0] rescan_busy;
-  reg [SLOTS-1:0] entry;
   reg [SLOTS-1:0] run_valid;
   reg [7:0]       open_ctx [0:SLOTS-1];
   reg [1:0]       open_kind [0:SLOTS-1];
@@ -279,7 +276,6 @@ module seg_dispatcher #(
 
   assign rsc_ready = rescan_go;
   assign rsc_slot = free_slot;
-  assign rsc_entry = entry[free_slot];
 
   // FIRST-BEAT CHECKS
   wire        head_short = (head_len <= 16'd16);
@@ -386,7 +382,6 @@ module seg_dispatcher #(
   // JOB ANNOUNCEMENT REGISTER
   reg        announce_valid;
   reg [3:0]  announce_slot;
-  reg        announce_entry;
   reg [7:0]  announce_ctx;
   reg [1:0]  announce_kind;
   reg [31:0] announce_seq;
@@ -402,7 +397,6 @@ module seg_dispatcher #(
 
   always @(posedge clk) begin
     announce_slot <= beat_slot;
-    announce_entry <= entry[beat_slot];
     announce_ctx <= head_ctx;
     announce_kind <= first_go ? head_kind : restart_kind;
     announce_seq <= first_go ? head_seq : match_next_seq;
@@ -411,7 +405,6 @@ module seg_dispatcher #(
 
   assign job_valid = announce_valid;
   assign job_slot = announce_slot;
-  assign job_entry = announce_entry;
   assign job_ctx = announce_ctx;
   assign job_kind = announce_kind;
   assign job_seq = announce_seq;
@@ -438,7 +431,6 @@ module seg_dispatcher #(
         jobs[s] <= 2'd0;
         credit[s] <= SLOT_BEATS;
       end
-      entry <= {SLOTS{1'b0}};
     end else begin
       reserved <= reserved + {6'd0, dispatched} - returned - {6'd0, rescan_taken};
 
@@ -458,7 +450,6 @@ module seg_dispatcher #(
       // rescan job
       if (rescan_go) begin
         if (rsc_first) begin
-          entry[free_slot] <= ~entry[free_slot];
           rescan_slot <= free_slot;
         end
         rescan_active <= ~rsc_last;
@@ -467,7 +458,6 @@ module seg_dispatcher #(
 
       // segment beats
       if (first_go) begin
-        entry[pick_slot] <= ~entry[pick_slot];
         open[pick_slot] <= ~head_last;
         cut[pick_slot] <= 1'b0;
         open_ctx[pick_slot] <= head_ctx;
@@ -483,7 +473,6 @@ module seg_dispatcher #(
 
       if (restart_go | plain_go) begin
         if (restart_go) begin
-          entry[match_slot] <= ~entry[match_slot];
           cut[match_slot] <= 1'b0;
           open_kind[match_slot] <= restart_kind;
         end

@@ -42,7 +42,6 @@ module tb_gap_tracker;
   logic                     job_valid;
   logic                     job_ready;
   logic [3:0]               job_slot;
-  logic                     job_entry;
   logic [7:0]               job_ctx;
   logic [1:0]               job_kind;
   logic [31:0]              job_seq;
@@ -59,7 +58,6 @@ module tb_gap_tracker;
   logic [31:0]              rsc_seq;
   logic [31:0]              rsc_boundary;
   logic [3:0]               rsc_slot;
-  logic                     rsc_entry;
 
   logic                     start_valid;
   logic [3:0]               start_slot;
@@ -146,7 +144,6 @@ module tb_gap_tracker;
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_slot       (job_slot),
-    .job_entry      (job_entry),
     .job_ctx        (job_ctx),
     .job_kind       (job_kind),
     .job_seq        (job_seq),
@@ -162,7 +159,6 @@ module tb_gap_tracker;
     .rsc_seq        (rsc_seq),
     .rsc_boundary   (rsc_boundary),
     .rsc_slot       (rsc_slot),
-    .rsc_entry      (rsc_entry),
     .ev_valid       (dsp_ev_valid),
     .ev_ready       (dsp_ev_ready),
     .ev_type        (dsp_ev_type),
@@ -184,7 +180,6 @@ module tb_gap_tracker;
     .job_valid        (job_valid),
     .job_ready        (job_ready),
     .job_slot         (job_slot),
-    .job_entry        (job_entry),
     .job_ctx          (job_ctx),
     .job_kind         (job_kind),
     .job_seq          (job_seq),
@@ -200,7 +195,6 @@ module tb_gap_tracker;
     .rsc_seq          (rsc_seq),
     .rsc_boundary     (rsc_boundary),
     .rsc_slot         (rsc_slot),
-    .rsc_entry        (rsc_entry),
     .start_valid      (start_valid),
     .start_slot       (start_slot),
     .start_state      (start_state),
@@ -250,8 +244,6 @@ module tb_gap_tracker;
     .ev_ctx         (ev_ctx),
     .ev_seq         (ev_seq),
     .ev_rescan      (ev_rescan),
-    .ev_boundary    (ev_boundary),
-    .ev_rule_len    (ev_rule_len),
     .trk_ev_valid   (trk_ev_valid),
     .trk_ev_ready   (trk_ev_ready),
     .trk_ev_type    (trk_ev_type),
