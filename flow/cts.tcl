@@ -253,6 +253,7 @@ estimate_parasitics -placement
 # to about 25 ps against the macros' 50 ps hold.
 set hold_margin 10
 set_dont_use $repair_dont_use
+stage_hook cts
 repair_design -case_ports
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import struct
 import sys
@@ -38,7 +39,8 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the global route's use of each gcell as a PNG.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--guide", required=True)
-    parser.add_argument("--report", required=True, help="congestion report of the global route")
+    parser.add_argument("--report", required=True,
+                        help="congestion report of the global route; the router writes none without overflow")
     parser.add_argument("--lef", action="append", default=[], help="macro LEFs, for the outlines")
     parser.add_argument("--gcell", type=float, default=0.57)
     parser.add_argument("--out", required=True)
@@ -102,7 +104,8 @@ def main():
                 pixels[rows - 1 - row][3 * column:3 * column + 3] = [255, 255, 255]
 
     overflow = 0
-    for x0, y0, x1, y1 in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(args.report).read()):
+    report = open(args.report).read() if os.path.exists(args.report) else ""
+    for x0, y0, x1, y1 in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", report):
         overflow += 1
         row, column = int(float(y0) / args.gcell), int(float(x0) / args.gcell)
         for dy in range(-2, 3):
