@@ -6,11 +6,12 @@ ROUTE_TOOL := laypnr
 ROUTE_SDC ?= constraints/func.sdc
 PLACED_STAGE := 9_detail_place
 ROUTE_COMMON := flow/settings.tcl flow/open.tcl
+ROUTE_HOOKS := tools/backend_hooks.tcl
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 
 define route_stage
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(ROUTE_SDC) PLACED_STAGE=$(PLACED_STAGE) \
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(ROUTE_SDC) PLACED_STAGE=$(PLACED_STAGE) LAYOUT_HOOKS=$(ROUTE_HOOKS) \
 	  $(ROUTE_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
@@ -22,7 +23,7 @@ detail-route: $(LAYOUT_DIR)/12_detail_route.odb
 route: $(FINAL_GDS)
 gds: $(FINAL_GDS)
 
-$(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON)
+$(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(ROUTE_HOOKS)
 	$(call route_stage,cts,10_cts)
 
 $(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_cts.odb flow/global_route.tcl
