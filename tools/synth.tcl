@@ -26,6 +26,10 @@ set_thread_count 8
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Enables of four or more register bits become clock gates rather than hold multiplexers. The
+# layout ties each inferred gate's SE pin to the test enable of the RTL's own gates.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 set_reset_inputs {core_rst_n ring_rst_n}
 
 # The netlist is built flat. The units build keeps every module, with logic still optimised across

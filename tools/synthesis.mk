@@ -2,6 +2,7 @@
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dpi_slice.v
 SYNTH_SDC := constraints/func.sdc
+SYNTH_READ_SDC := constraints/synthesis.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: synth
@@ -9,7 +10,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl netlist $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	gatesyn tools/synth.tcl netlist $(SYNTH_DIR) $(SYNTH_READ_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
 
@@ -17,7 +18,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl des
 .PHONY: synth-units
 synth-units:
 	@mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl units $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/units.log 2>&1 || { tail -30 $(SYNTH_DIR)/units.log; exit 1; }
+	gatesyn tools/synth.tcl units $(SYNTH_DIR) $(SYNTH_READ_SDC) $(RTL_FILES) > $(SYNTH_DIR)/units.log 2>&1 || { tail -30 $(SYNTH_DIR)/units.log; exit 1; }
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/units.log
 	@sort $(SYNTH_DIR)/units.rpt
 
