@@ -108,8 +108,35 @@ TNS is summed with ideal clocks before repair, so it moves with the drawn netlis
 the constraint. We keep the disabled arcs, because the reset tree then needs no bound that its
 registers do not use.
 
+Equivalence
+-----------
+
+The first job compared the netlist with a reference of the RTL without naming a reset, and treated
+the reference's unknown values as free. It found no relation between the registers in 20 minutes:
+
+::
+
+  diagnosis: registers without partner (none found): golden _49553_[2], golden _49556_[1], ...
+  Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found; name the reset
+
+The reference's findings list unknowns from reads past an array and FIFO heads read while empty, so
+we let them count as don't-care, and we named both resets, held for four cycles.
+
+======================================  =========================  ===========
+Job                                     Verdict                    Time
+======================================  =========================  ===========
+no reset, unknowns free (12ecf2c)       no answer                  20 min
+resets named, unknowns free (7e43e59)   stopped, no verdict yet    8 min
+resets named, unknowns don't-care       equivalent                 6 min
+one output inverter made a buffer       not equivalent, at that    17 min
+                                        cell
+======================================  =========================  ===========
+
+The last row is the same job on a copy of the netlist with the inverter on ``pbuf_out_data[7]``
+replaced by a buffer, to see the check fail.
+
 Not checked
 -----------
 
-Equivalence of the netlist of commit 12ecf2c with the RTL ended without an answer after 20 minutes,
-with no reset named in the job. No layout has been run on these netlists yet.
+No layout had been run on these netlists when this record was written. Gate-level simulation of
+the synthesized netlist was not run.
