@@ -20,6 +20,7 @@ read_parasitics_model
 set violations_report $layout_dir/12_route_drc.rpt
 detailed_route -output_drc $violations_report -bottom_routing_layer M1 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
+stage_hook detail_route
 
 # CHECKS
 detailed_route -check_only -output_drc $violations_report

@@ -48,6 +48,7 @@ global_route -end_incremental
 # ROUTE AND FILL
 detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer M1 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
+stage_hook eco
 set fillers {}
 foreach flavour {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour

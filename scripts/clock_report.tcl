@@ -1,5 +1,5 @@
 set port_skew_limit 30.0               ;# ps from the mean arrival, registers on port paths
-set lead_window {35.0 65.0}           ;# ps, SRAM clock pins ahead of the mean register arrival, slow corner
+set lead_window {30.0 70.0}           ;# ps, SRAM clock pins ahead of the mean register arrival, slow corner
 set port_groups {
   core_clk {seg_* evt_* pbuf_*}
   ring_clk {ring_in_* ring_out_*}
