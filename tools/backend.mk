@@ -26,10 +26,10 @@ gds: $(FINAL_GDS)
 $(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(ROUTE_HOOKS)
 	$(call route_stage,cts,10_cts)
 
-$(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_cts.odb flow/global_route.tcl
+$(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_cts.odb flow/global_route.tcl $(ROUTE_HOOKS)
 	$(call route_stage,global_route,11_global_route)
 
-$(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail_route.tcl
+$(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail_route.tcl $(ROUTE_HOOKS)
 	$(call route_stage,detail_route,12_detail_route)
 
 $(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
