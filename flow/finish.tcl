@@ -68,4 +68,5 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_wire_length -summary -detailed_route
+report_design_area
 source [file join [file dirname [info script]] .. scripts clock_report.tcl]

@@ -50,3 +50,23 @@ and macros.
      - not routed
      - 69,575
      - this table
+   * - routing trial on the first placement, routed from a global route with overflow
+     - 8e5e33a
+     - GDS
+     - -754
+     - -62.2
+     - 2.1
+     - 23 edges
+     - 12
+     - 76,680
+     - route-trial.rst
+   * - routing trial on the 09:11 placement
+     - 16c850d
+     - GDS
+     - -151
+     - -1.32
+     - 3.3
+     - 0
+     - 0
+     - 77,006
+     - route-trial.rst
