@@ -177,7 +177,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S17
      - high
      - The first synthesis gives 152,654 cells against 85,000 planned. Scan, the clock tree and repair will bring the netlist near the 170,000-cell ceiling, and a whole sign-off run on ASAP7 has been seen to fit this machine only up to about 113,000 cells.
-     - The planned size is corrected to the count, and ``ENGINES`` stays 7. Synthesis infers clock gates (114,689 cells with the same RTL), the engine filters boundary matches itself, and each unit has a budget that brings the slice to about 95,700 cells. Open until a synthesis meets the budgets.
+     - ``ENGINES`` stays 7, and synthesis infers clock gates, which brings the same design to 111,426 cells. The engine filters boundary matches itself, and each unit has a budget that brings the slice to about 96,000 cells. Open: the tracker is at twice its budget, and the design stands at the limit of a whole sign-off run on this machine.
      - first synthesis record, ``make signoff``
    * - S18
      - high

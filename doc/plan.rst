@@ -192,7 +192,15 @@ March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,5
 Cells and area
 ~~~~~~~~~~~~~~
 
-The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,654 cells, 1.8 times that (see the run record of the first synthesis), so the planned size is now 152,654 cells. ``ENGINES`` stays 7.
+The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,654 cells, 1.8 times that (see the run record of the first synthesis). The engines came out 1.5 times and the tracker 2.6 times their estimates, mostly in the hold multiplexers of the flop FIFOs and capture registers. Every kit flop has an inverted output only, which adds an inverter behind many flops (1,088 in the through bus alone).
+
+Scan insertion, the clock tree and repair would have taken that netlist near the locked ceiling of 170,000 cells, and a whole sign-off run on ASAP7 fits this machine only up to about 110,000 cells. We therefore made these changes:
+
+* Synthesis infers clock gates (at least 4 bits a gate) on registers that hold with an enable, instead of hold multiplexers. The scan stage ties the test enable of every inferred gate to ``test_mode`` or ``scan_en``, as for the ``clock_gate`` wrappers.
+* The engine filters boundary-job matches itself, which shortens every event FIFO entry from 84 to 47 bits, and keeps only the low 8 bits of a job's boundary.
+* Each unit has a budget.
+
+The current synthesis, with inferred clock gates, gives 111,426 cells (44,677 registers, 3,436 inferred gates, 6.6% SLVT), and this is the planned size now. ``ENGINES`` stays 7.
 
 .. list-table::
    :header-rows: 1
@@ -200,69 +208,52 @@ The plan estimated 85,000 cells. The first synthesis of the full RTL gave 152,65
    * - unit
      - planned
      - first synthesis
-     - main contents
+     - with clock gates
+     - budget
    * - scan engines with their collars, 7 copies
      - 62,800
      - 98,968
-     - slot FIFOs (2 x 6 x 140 bits), head and tail capture (2 x 64 bytes), event FIFO, start queues, state path, five collars
+     - 63,231
+     - 63,231
    * - gap tracker with its collars and BIST controller
      - 9,900
      - 29,473
-     - request sequencer, free list, 32-entry rescan queue, rescan feeder, seven collars
+     - 32,345
+     - 16,000
    * - dispatcher and bus stages
      - 6,500
      - 12,468
-     - input registers, open-segment table, credits, feed, start and table bus stages
+     - 9,018 without the stages
+     - 6,782
    * - event merge
      - 1,500
      - 4,092
-     - round robin, output slice, counters
+     - 1,745
+     - 2,500
    * - ring node and core control
      - 2,500
      - 2,418
-     - staging word, held command, registers
+     -
+     - 2,418
    * - through bus
      - 1,100
      - 1,632
-     - 2 x 544 flops and their output inverters
+     -
+     - 1,632
    * - top level, resets and clock mux
      - 700
      - 3,387
      -
+     - 3,387
    * - total
      - 85,000
      - 152,654
-     - the unit build, which keeps module borders, gives 152,438
+     - 111,426
+     - 95,950
 
-The engines come out 1.5 times and the tracker 2.6 times their estimates. Most of the engines' excess is in the hold multiplexers of the flop FIFOs and capture registers. Every kit flop has an inverted output only, which adds an inverter behind many flops (1,088 in the through bus alone).
+The figures with clock gates for single units come from each module's own synthesis. The engine budget was 9,000 cells, and 9,033 was accepted because the per-slot end-report fields lift the rescan figure from 6.05 to 6.12 bytes per cycle. The tracker is twice its budget, and about 13,000 of its cells are its 42 job records. The tail capture stays, because the requirements call for it (design review, row S11).
 
-The count matters beyond area. Scan insertion, the clock tree and repair would take the netlist near the locked ceiling of 170,000 cells, and a whole sign-off run on ASAP7 fits this machine only up to about 110,000 cells. We therefore made these changes:
-
-* Synthesis infers clock gates (at least 4 bits a gate) on registers that hold with an enable, instead of hold multiplexers. The same RTL then gives 114,689 cells. The scan stage ties the test enable of every inferred gate to ``test_mode`` or ``scan_en``, as for the ``clock_gate`` wrappers.
-* The engine filters boundary-job matches itself, which shortens every event FIFO entry from 84 to 47 bits.
-* The engine keeps only the low 8 bits of a job's boundary.
-
-Each unit has a budget after clock gating, which brings the slice to about 96,000 cells:
-
-.. list-table::
-   :header-rows: 1
-
-   * - unit
-     - budget
-   * - scan engine with its collars
-     - 9,033 each, 63,231 for seven
-   * - gap tracker
-     - 16,000
-   * - dispatcher
-     - 5,000
-   * - event merge
-     - 2,500
-   * - other units, at their first synthesis
-     - 9,219
-
-The engine budget was 9,000 cells, and 9,033 was accepted because the per-slot end-report fields lift the rescan figure from 6.05 to 6.12 bytes per cycle. The tail capture stays, because the requirements call for it (design review, row S11).
-
-The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. The macros take 47,131 um2 by their outlines (the Liberty files give 46,145 um2):
+The cells take 19,617 um2 in the current synthesis (23,301 um2 at the first, 12,000 um2 planned). The macros take 47,131 um2 by their outlines (the Liberty files give 46,145 um2):
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +279,7 @@ The cells take 23,301 um2 at the first synthesis, against 12,000 um2 planned. Th
      - 5.51 x 11.2
      - 432
 
-At 63% utilization the core needs (23,301 + 47,131) / 0.63 = 111,800 um2. At 1.45:1 that is 402.6 um wide and 277.7 um high, against 368.9 by 254.4 um for the planned 85,000 cells. At the unit budgets, with the first synthesis's average of 0.153 um2 a cell, the cells would take about 14,600 um2 and the core (14,600 + 47,131) / 0.63 = 98,000 um2, 376.9 by 260.0 um. The layout derives the outline from the netlist it places, and the outline is fixed at RTL freeze. The floorplan below uses the outline of the first synthesis.
+At 63% utilization the core needs (19,617 + 47,131) / 0.63 = 105,900 um2, which at 1.45:1 is 392.0 um wide and 270.3 um high (368.9 by 254.4 um for the planned 85,000 cells). The layout derives the outline from the netlist it places, after the scan swap and with the tap cells, and places this netlist in 397.6 by 274.1 um at 63.0%. The floorplan below uses that outline, which is fixed at RTL freeze.
 
 Floorplan
 ---------
@@ -300,14 +291,14 @@ Floorplan
    | E0 E0 | E0 E0 | E1 E1 | E1 E1 |C| E2 E2 | E2 E2 | E3 E3 | E3 E3 |   north row, 16 x 256x128
    |---------------------------------|C|-----------------------------|
    | ring  dispatch  E0 E1 datapaths  |C| gap tracker  E2 E3 datapaths |   middle band
-   | scan  E4 E5 datapaths            |C| E6 datapath  event_merge     |   about 110 um high
+   | scan  E4 E5 datapaths            |C| E6 datapath  event_merge     |   about 106 um high
    |---------------------------------|C|-----------------------------|
    | E4 E4 | E4 E4 | E5 E5 | E5 E5 |C| W  W  | W  W  | E6 E6 | E6 E6 |   south row, 16 x 256x128
    +--------------------------------------------------------------+
    west: seg, ring, scan, clocks      south: pbuf_in      east: evt
 
-* Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 277.7 - 2 x 84 = 109.7 um high.
-* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs abut exactly, because pairs that nearly abut at a rounded site leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 402.6 um, leaving 41.1 um at the outer ends.
+* Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 274.1 - 2 x 84 = 106.1 um high.
+* Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs abut exactly, because pairs that nearly abut at a rounded site leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 397.6 um, leaving 36.1 um at the outer ends.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
 * An engine owns two adjacent pairs. The pin channels hold rows (5.84 um inside the 1.08 um halos, with a tap at each end), joined to the grid through the M7 straps. The engine's 8-entry select and the buffers next to the SRAM clock and address pins stand there, with its bank select, state registers and class map in the band beside them. The SRAM clock pins sit at the far end of each macro, 80 um from the band, so without these rows their last stretch would be bare wire. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
