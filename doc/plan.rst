@@ -32,7 +32,7 @@ Three jobs a slot (``SLOT_JOBS`` = 3) let a rescan job sit between two segments 
 
 Jobs are named by slot and a number that counts per slot. The jobs of one slot end in the order they were given, so an end report names its job by its slot alone.
 
-The dispatcher counts credits per slot and sends a beat only into a FIFO with room. The engine returns a credit when a beat leaves the FIFO and a job credit when a start-queue entry is freed.
+The dispatcher counts credits per slot and sends a beat only into a FIFO with room. The engine returns a beat credit when a beat leaves the FIFO and a job credit when a job's end report has been taken.
 
 State loop
 ----------
@@ -59,7 +59,7 @@ The gap tracker sends every job its start state by message on the start bus, in 
 
 An open segment is announced only once every earlier job of its context has ended, and later announcements wait behind it. The old stream is then released as at a close.
 
-The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason an in-order job's tail is written to the windows from a copy that the engine's two slots share, after the slot has moved on to its next job. A piece's head writes still hold its slot until they are accepted, which costs each piece a few turns. Each slot keeps its own end-report fields, and the window registers and tail copy are shared by the engine's two slots. A job's last byte therefore waits only for its own slot's previous end report and, if the job writes windows, for the shared window registers.
+The continue start exists for throughput. The in-order target equals the engines' peak rate, so a slot must never lose a turn between two jobs in the rate-target order. For the same reason an in-order job's tail is written to the windows from a copy after the slot has moved on to its next job. A piece's head writes still hold its slot until they are accepted, which costs each piece a few turns. Each slot keeps its own end-report fields, and the window registers and the tail copy are shared by the engine's two slots. A job's last byte therefore waits only for its own slot's previous end report and, if the job writes windows, for the shared window registers.
 
 Between segments, a context's in-order state lives only in its list head. A slot holds it live while it scans an in-order segment of that context and writes it back through the end report. Every list-head write is made by the tracker, in segment order for each context.
 
