@@ -67,7 +67,7 @@ localparam int CS_REFUSED      = 6;
 
 // Vector records
 localparam int BEAT_WORDS  = 32768;
-localparam int EVENT_WORDS = 16384;
+localparam int EVENT_WORDS = 32768;
 localparam int TABLE_WORDS = 1280;
 
 localparam logic [7:0] REC_BEAT = 8'h01;

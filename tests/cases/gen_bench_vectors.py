@@ -26,6 +26,8 @@ PIECE = ref_scan.KIND_OUT_OF_ORDER
 CLOSE = ref_scan.KIND_CLOSE
 
 LANES = 14
+BEAT_WORDS = 32768      # record arrays of the bench
+EVENT_WORDS = 32768
 
 # Traffic for the 1,000-cycle delay and the 20,000-cycle window, at a little above each target
 IN_ORDER_BYTES = 7.5 * 22_000
@@ -99,16 +101,18 @@ class Payloads:
             fitting = sorted((rule for rule in self.rules if 2 <= len(rule) <= left_room + right_room), key=len)
             if not fitting:
                 continue
-            # Half the joints get the longest pattern that fits, reaching nearly all of the
-            # 32 window bytes on one side, so that every captured head and tail byte is used.
+            # Half the joints get one of the longest patterns that fit, reaching nearly all of
+            # the 32 window bytes on one side, so that every captured head and tail byte is used.
+            longest = [rule for rule in fitting if len(rule) >= len(fitting[-1]) - 2]
             if self.rng.random() < 0.5:
-                rule = fitting[-1]
+                rule = self.rng.choice(longest)
             else:
                 rule = self.rng.choice(fitting[len(fitting) // 2:])
             low = max(1, len(rule) - right_room)
             high = min(len(rule) - 1, left_room)
             if self.rng.random() < 0.5:
-                left = self.rng.choice([low, high])
+                left = self.rng.choice([low, min(low + 1, high), min(low + 2, high),
+                                        max(high - 2, low), max(high - 1, low), high])
             else:
                 left = self.rng.randint(low, high)
             buffer[joint - left:joint - left + len(rule)] = rule
@@ -163,6 +167,9 @@ class Run:
 
     def write(self):
         self.stop(0)
+        if len(self.records) >= BEAT_WORDS or len(self.events) >= EVENT_WORDS:
+            raise SystemExit(f"{self.name}: {len(self.records)} records and {len(self.events)} events "
+                             f"do not fit the bench's arrays")
         lines = [f"{record:02x}{gap:02x}{side:016x}{data:032x}" for record, gap, side, data in self.records]
         lines.append(f"{REC_END:02x}00{0:016x}{END_MAGIC:032x}")
         write_file(f"bench_{self.name}_beats.hex", lines)
