@@ -59,7 +59,7 @@ define equivalence
 	@echo reference model of the RTL
 	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(2),--remove-port scan_out) --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	sed $(if $(2),-e '/^ *scan_out$(comma)$$/d' -e '/^ *output \[23:0\] scan_out;/d' -e '/^ *assign scan_out\[/d') $(1) > $(EQUIV_DIR)/in/netlist.v
+	$(if $(2),sed -e '/^ *scan_out$(comma)$$/d' -e '/^ *output \[23:0\] scan_out;/d' -e '/^ *assign scan_out\[/d',cat) $(1) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
