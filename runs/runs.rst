@@ -70,3 +70,13 @@ and macros.
      - 0
      - 77,006
      - route-trial.rst
+   * - first routed run, clock-gated netlist, after one ECO round for hold
+     - 96e3912
+     - GDS
+     - -211
+     - -1.55
+     - 4.8
+     - 0
+     - 0
+     - 74,385
+     - route-first.rst
