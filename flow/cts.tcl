@@ -134,63 +134,6 @@ proc clock_arrival {pin corner} {
   return [expr {($early + $late) / 2.0}]
 }
 
-proc pin_driver {name} {
-  set net [[[[ord::get_db_block] findInst $name] findITerm clk] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-}
-
-# The tree builder balances the pin drivers, not the pins, so a macro whose pin
-# lies far from its driver arrives early. Each early pin gets one delay cell in
-# front of its driver, which shows the delay that a cell adds, and then as many
-# more as its gap still holds, until the pins lie within the SRAM skew.
-set balance_cell HB1xp67_ASAP7_75t_L
-set balance_step ""
-set balance_count 0
-for {set pass 0} {$pass < 5} {incr pass} {
-  set arrivals [dict create]
-  foreach name [dict keys $macro_pins] {
-    dict set arrivals $name [clock_arrival [get_pins $name/clk] slow]
-  }
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set added [dict create]
-  dict for {name arrival} $arrivals {
-    set gap [expr {$latest - $arrival}]
-    if {$gap <= $macro_skew} {
-      continue
-    }
-    set count [expr {$balance_step eq "" ? 1 : int(floor($gap / $balance_step + 0.25))}]
-    if {$count == 0} {
-      continue
-    }
-    set driver [pin_driver $name]
-    lassign [$driver getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $balance_cell -load_pins [get_pins [$driver getName]/A] \
-        -location [list [microns $x] [microns $y]] -buffer_name sram_clk_balance -net_name sram_clk_balance
-    }
-    dict set added $name $count
-    incr balance_count $count
-  }
-  if {[dict size $added] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  if {$balance_step eq ""} {
-    set gained 0.0
-    dict for {name count} $added {
-      set gained [expr {$gained + [clock_arrival [get_pins $name/clk] slow] - [dict get $arrivals $name]}]
-    }
-    set balance_step [expr {max(2.0, $gained / [dict size $added])}]
-  }
-}
-set arrivals [lmap pin $sram_pins { clock_arrival $pin slow }]
-puts [format "cts: SRAM clock pins within %.1f ps after %d balance buffers" \
-  [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $balance_count]
-
 proc sram_lead {} {
   global sram_pins
   set arrivals [lmap pin $sram_pins { clock_arrival $pin slow }]
@@ -217,12 +160,10 @@ foreach load [root_loads] {
   dict lappend side_loads [expr {[string match sram_clk_root* $load] ? "sram" : "registers"}] $load
 }
 
-set lead [sram_lead]
-set delays 0
-while {abs($lead - $macro_lead) > $lead_tolerance && $delays < 12} {
-  set side [expr {$lead < $macro_lead ? "registers" : "sram"}]
+proc delay_side {side cell} {
+  global side_loads root_x root_y
   set other [expr {$side eq "sram" ? "registers" : "sram"}]
-  insert_buffer -buffer_cell $delay_buffer -load_pins [lmap load [dict get $side_loads $side] { get_pins $load }] \
+  insert_buffer -buffer_cell $cell -load_pins [lmap load [dict get $side_loads $side] { get_pins $load }] \
     -location [list [microns $root_x] [microns $root_y]] -buffer_name clock_delay -net_name clock_delay
   set loads {}
   foreach load [root_loads] {
@@ -232,6 +173,12 @@ while {abs($lead - $macro_lead) > $lead_tolerance && $delays < 12} {
   }
   dict set side_loads $side $loads
   estimate_parasitics -placement
+}
+
+set lead [sram_lead]
+set delays 0
+while {abs($lead - $macro_lead) > $lead_tolerance && $delays < 12} {
+  delay_side [expr {$lead < $macro_lead ? "registers" : "sram"}] $delay_buffer
   set lead [sram_lead]
   incr delays
   puts [format "cts: SRAM lead %.1f ps after %d delay buffers" $lead $delays]
