@@ -80,8 +80,8 @@ mode = "func"
 workload = "test=workload"
 
 # Bumps of each rail on a 50 um grid, the two grids offset by 25 um, each taken at one point of the
-# M9 strap of its net that runs under it. The points cover the 405.8 x 280.0 um die of the first
-# placement of the full netlist.
+# M9 strap of its net that runs under it. The points cover the 397.6 x 274.1 um die that the netlist
+# of eac69e6 gives, and must follow the die until the outline is frozen.
 [power.sources]
 VDD = [
   ["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0],
@@ -94,18 +94,15 @@ VDD = [
   ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0],
   ["M9", 25.0, 225.0], ["M9", 75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0],
   ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0], ["M9", 375.0, 225.0],
-  ["M9", 25.0, 275.0], ["M9", 75.0, 275.0], ["M9", 125.0, 275.0], ["M9", 175.0, 275.0],
-  ["M9", 225.0, 275.0], ["M9", 275.0, 275.0], ["M9", 325.0, 275.0], ["M9", 375.0, 275.0],
 ]
 VSS = [
   ["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0],
-  ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 400.0, 50.0],
-  ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0],
-  ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0],
-  ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0],
-  ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0],
-  ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0],
-  ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0], ["M9", 400.0, 200.0],
+  ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 50.0, 100.0],
+  ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0],
+  ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0],
+  ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0],
+  ["M9", 350.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0],
+  ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0],
   ["M9", 50.0, 250.0], ["M9", 100.0, 250.0], ["M9", 150.0, 250.0], ["M9", 200.0, 250.0],
-  ["M9", 250.0, 250.0], ["M9", 300.0, 250.0], ["M9", 350.0, 250.0], ["M9", 400.0, 250.0],
+  ["M9", 250.0, 250.0], ["M9", 300.0, 250.0], ["M9", 350.0, 250.0],
 ]
