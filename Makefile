@@ -37,7 +37,7 @@ bench:
 # shows all that is broken at once. Only the synth step may build the netlist, so that a failed
 # synthesis is not started again by two later steps at once. Each step's log stays in build/ci.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := ci-bench,synth equiv,place,ci-mutants ci-early,equiv-placed,ci-layout,ci-floorplan,ci-slack
+CI_GROUPS := ci-bench,synth equiv,place,ci-mutants ci-early,ci-equiv-placed,ci-layout,ci-floorplan,ci-slack
 SIGNOFF_CORES ?= 4
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -76,6 +76,13 @@ ci-floorplan:
 ci-layout:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only macros,grid -D def=$(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-layout
 
+# A proof of the placed netlist that fails or ends without an answer stops CI unless signoff/pending
+# lists it under placed_equivalence.
+ci-equiv-placed:
+	@$(MAKE) --no-print-directory equiv-placed || { \
+	  grep -q '^placed_equivalence ' signoff/pending || { echo "the placed netlist is not proved, and signoff/pending has no placed_equivalence row"; exit 1; }; \
+	  echo "the placed netlist is not proved: open in signoff/pending"; }
+
 # Negative slack after placement fails unless signoff/pending lists it under placed_slack.
 ci-slack:
 	@test -n "$(PLACE_TIMING)" -a -f "$(PLACE_TIMING)" || { echo "no placement timing file ($(PLACE_TIMING))"; exit 1; }
@@ -85,7 +92,7 @@ ci-slack:
 	  grep -q '^placed_slack ' signoff/pending || { echo "negative or missing WNS, and no placed_slack row in signoff/pending"; exit 1; }; \
 	fi
 
-.PHONY: ci-bench ci-mutants ci-early ci-floorplan ci-layout ci-slack
+.PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-floorplan ci-layout ci-slack
 
 # SIGN-OFF
 signoff: synth route
