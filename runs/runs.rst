@@ -80,3 +80,13 @@ and macros.
      - 0
      - 74,385
      - route-first.rst
+   * - CI on a fresh clone, 111,426 cells after the engines shrank
+     - eac69e6
+     - detailed placement
+     - -24.8
+     - -0.07
+     - not timed
+     - not routed
+     - not routed
+     - 66,748
+     - this table
