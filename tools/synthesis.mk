@@ -36,7 +36,8 @@ empty :=
 space := $(empty) $(empty)
 
 # The synthesized netlist is compared as it is. The placed one carries the scan chains, so scan_en
-# is held at 0 and scan_out, which the RTL ties low, is taken off both sides.
+# and test_mode are held at 0 and scan_out, which the RTL ties low, is taken off both sides. test_mode
+# must be held too, since the layout ties the test pin of every inferred clock gate to the test enable.
 .PHONY: equiv equiv-placed
 equiv: $(SYNTH_NETLIST)
 	$(call equivalence,$(SYNTH_NETLIST),)
@@ -75,7 +76,7 @@ define equivalence
 	  "control_rule: off" \
 	  "reset: {core_rst_n: 0, ring_rst_n: 0}" \
 	  "reset_cycles: 4" \
-	  $(if $(2),"constants: {scan_en: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]") \
+	  $(if $(2),"constants: {scan_en: 0$(comma) test_mode: 0}" "ignored_cells: [TAPCELL_ASAP7_75t_R]") \
 	  "hints: [in/stages]" \
 	  "threads: 4" \
 	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
