@@ -18,12 +18,11 @@ read_parasitics_model
 set_wire_rc -clock -layer M5
 
 # LAYERS
-# M1 holds only pins and rails. The mesh owns M8 and M9, so every signal and
-# clock wire stays on M2 to M7.
-# Capacity is held back only on M2, for the pin access that the detailed router
-# needs there. The layers above keep every track, because any cut on them left
-# the lower edge of the stage 2 area or the wires over the node memories over
-# capacity.
+# M1 holds only pins and rails and the mesh owns M8 and M9, so signal and clock
+# wires stay on M2 to M7. Capacity is held back only on M2, for the pin access
+# that the detailed router needs there. The layers above keep every track,
+# because any cut on them left the lower edge of the stage 2 area or the wires
+# over the node memories over capacity.
 set_routing_layers -signal [join $signal_layers -] -clock M4-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment M2 0.2
 set_global_routing_layer_adjustment M3-M7 0.0
