@@ -6,15 +6,16 @@
 
 The picture is the placed block (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The flow reaches detailed placement in CI; clock tree, routing and a whole sign-off run are in progress, and the open items are listed in `signoff/pending` and below.
+**The design is not signed off.** CI runs the flow through detailed placement. `make route` builds the clock tree, routes the block with no router violation and merges the GDS, but the routed design still misses setup and no whole sign-off run has finished on it. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures come from commit f03a707 unless a row says otherwise: synthesis and placement by `make synth place`, bench figures by `signoff run signoff/dpi_slice.toml --only design,bench`.
+Figures come from commit f03a707 unless a row says otherwise: synthesis and placement by `make synth place`, routing by `make route` followed by `make eco` (runs/ has the record of each run), bench figures by `signoff run signoff/dpi_slice.toml --only design,bench`.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 709 ps | placed setup WNS -24.8 ps, TNS -0.07 ns (ideal clocks, func) | open: no routed timing yet |
+| core clock, slow corner | 709 ps | placed: setup WNS -24.8 ps, TNS -0.07 ns (ideal clocks, func); routed (first routed run, one ECO round): setup WNS -211 ps, TNS -1.55 ns, hold +4.8 ps | open |
+| routing | signals on M1 to M7, no violation | router's own check on the first routed run: 0 violations, 0 antenna violations, no overflow at global route | not yet judged by sign-off |
 | in-order throughput | at least 7.0 bytes per cycle | 6.986 | open |
 | throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.182 | met on RTL |
 | BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles (RTL), 2,566 (synthesized netlist), 42 of 42 pass | met |
@@ -22,8 +23,9 @@ Figures come from commit f03a707 unless a row says otherwise: synthesis and plac
 | scan | 24 chains balanced within 5% | 24 chains of 1,860 to 1,861 flops | met at placement |
 | SLVT share | at most 28% of cells | 6.6% after synthesis, 10.9% on the placed first netlist | met |
 | cells | 85,000 planned | 111,426 after synthesis | planned size corrected in the specification |
-| static IR drop | within 2.5% per rail | not run | open |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | not run on a routed layout | open |
+| static IR drop | within 2.5% per rail | not yet judged | open |
+| power on M8 and M9 | supply straps on M8 and M9 only | M8 and M9 mesh, with vertical M7 straps joining the rails to it | open |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | whole run on the first routed layout not finished; it passed bench, equiv, rtl, structure and lvs | open |
 
 ## Building and testing
 
@@ -41,7 +43,7 @@ It runs the bench, lock and design checks of the sign-off command, synthesis, eq
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
 | `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, BIST on the netlist, BIST mux |
-| `make handoff` | LEF abstract, pin order, timing views, netlist and SDC for chip integration |
+| `make handoff` | LEF abstract, pin order, timing views, netlist and SDC for chip integration (see `doc/integration.rst`) |
 | `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run |
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
@@ -69,5 +71,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 - The in-order rate is 0.014 bytes per cycle short of 7.0, which is the engines' peak with no margin for turns lost between jobs.
 - The synthesized netlist has about 111,000 cells against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
-- Clock tree, routing, the GDS, parasitic timing in every mode and corner, IR drop, DRC and LVS have not been judged by a whole sign-off run yet.
+- The routed design misses setup by 211 ps at the slow corner, and DRC, parasitic timing in every mode and corner, power and IR drop have not been judged by a whole sign-off run yet.
+- The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails.
+- RTL freeze has not been declared, so the outline and the hand-off views in `views/` will be generated again at freeze.
 - `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
