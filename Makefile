@@ -58,7 +58,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(SIGNOFF_OUT)/ci-bench
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci-bench
 
 # Mutants take about half an hour on four cores, so they run beside placement.
 ci-mutants:
