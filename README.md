@@ -33,7 +33,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, lock and design checks of the sign-off command, synthesis, equivalence of the synthesized and placed netlists to the RTL, the layout through detailed placement, the early sign-off run on the placed design, the floorplan and scan check, and the placed-slack gate. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, synthesis, equivalence of the synthesized and placed netlists to the RTL, the layout through detailed placement, the early sign-off run on the placed design, the floorplan and scan check, the placed-slack gate and the mutant check. Other targets:
 
 | target | what it does |
 |---|---|
