@@ -5,7 +5,9 @@ SIGNOFF_OUT := $(BUILD)/signoff
 .PHONY: all rtl-lint bench ci signoff
 all: synth
 
-include $(wildcard tools/*.mk)
+# Synthesis first: later includes name its netlist in their prerequisites.
+include tools/synthesis.mk
+include $(filter-out tools/synthesis.mk,$(wildcard tools/*.mk))
 
 # MODELS
 ifneq ($(wildcard model/model.mk),)
