@@ -34,6 +34,11 @@ if {[llength $ring_scan_inputs]} {
   set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
   set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
 
+  # The chain that the ring flops lead starts at a scan_in pin, whose budget counts from the core
+  # registers' mean clock arrival and leaves no room under that bound. In this mode scan_en holds
+  # every SI off its flop, so nothing is captured there; shift times the same link on core_clk.
+  set_false_path -from [get_ports {scan_in[*]}] -to $ring_scan_inputs
+
   # A ring flop's scan output reaches only the SI pin of the next flop in its chain, so naming every
   # SI pin bounds just the link back into the core flops and the links among the ring flops.
   set scan_inputs [get_pins {*/SI}]
