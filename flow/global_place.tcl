@@ -62,6 +62,31 @@ foreach {name ports direction bottom top} [list \
     $corridor_left $corridor_right $bottom $top]
 }
 
+# EAST-EDGE SLICE
+# The event output registers, their queue and the sent counters are held beside the east pins.
+# Left to the placer they sit in the middle of the band with the engines' picks, and evt_ready
+# then crosses half the die and back within its 354 ps to reach the registers it enables.
+set east_slice_cells {merge.out_* merge.output_queue.* merge.sent_count* merge.error_count*}
+lassign [macro_row_edges] - - band_bottom band_top
+set core_right [microns [$core xMax]]
+set region [odb::dbRegion_create $block east_slice]
+odb::dbBox_create $region [dbu [expr {$core_right - $east_slice_depth}]] [dbu $band_bottom] [dbu $core_right] [dbu $band_top]
+set held 0
+foreach inst [$block getInsts] {
+  foreach pattern $east_slice_cells {
+    if {[string match $pattern [$inst getName]]} {
+      $region addInst $inst
+      incr held
+      break
+    }
+  }
+}
+if {$held == 0} {
+  error "east_slice: no cell matches $east_slice_cells"
+}
+puts [format "east_slice: %d cells held to x %.2f to %.2f, y %.2f to %.2f um" $held \
+  [expr {$core_right - $east_slice_depth}] $core_right $band_bottom $band_top]
+
 # PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -98,6 +98,7 @@ set ring_clock ring_clk                ;# flops on this clock lead one chain tog
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
 set place_density 0.70
 set corridor_stage_depth 24.0          ;# height of each through-bus stage area at the corridor ends
+set east_slice_depth 16.0              ;# width of the event output area along the east edge
 set detail_max_displacement 40
 
 # ROUTING LAYERS
