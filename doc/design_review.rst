@@ -97,7 +97,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S1
      - high
      - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
-     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state (``start_continue`` on the start bus), and an in-order job's tail is written from a copy shared by the engine's slots after the slot has moved on.
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state (``start_continue`` on the start bus), and an in-order job's tail is written from a copy shared by the engine's slots after the slot has moved on. Open: the figure stays at 6.985. With this fix the engines lose no turn between jobs, and the shortfall comes from the source order (see Throughput in the specification), which ideal engines also show (6.987).
      - ``workload``
    * - S2
      - medium
