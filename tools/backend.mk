@@ -8,6 +8,8 @@ PLACED_STAGE := 9_detail_place
 ROUTE_COMMON := flow/settings.tcl flow/open.tcl
 ROUTE_HOOKS := tools/backend_hooks.tcl
 FINAL_DEF := $(LAYOUT_DIR)/final.def
+ECO_DEF := $(LAYOUT_DIR)/final_eco.def
+ECO_SUMMARY := $(LAYOUT_DIR)/final_eco.txt
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 
 define route_stage
@@ -38,10 +40,10 @@ $(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
 # ECO
 # A repair round on the routed database for the last violations. Give
 # SIGNOFF_PARASITICS the parasitics folder of a sign-off run to repair on its
-# extraction.
-eco: $(LAYOUT_DIR)/final_eco.odb
+# extraction. Its DEF is the layout that sign-off reads and the GDS is made of.
+eco: $(ECO_DEF)
 
-$(LAYOUT_DIR)/final_eco.odb: $(FINAL_DEF) flow/eco.tcl
+$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl $(ROUTE_HOOKS)
 	$(call route_stage,eco,final_eco)
 
 # GDS
@@ -53,8 +55,8 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DI
 KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 
-$(FINAL_GDS): $(FINAL_DEF) scripts/merge_gds.py
-	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
+$(FINAL_GDS): $(ECO_DEF) scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(ECO_DEF) --lyt $(KIT_DIR)/KLayout/asap7.lyt \
 	  $(addprefix --lef ,$(KIT_LEFS)) $(addprefix --gds ,$(KIT_GDS)) --allow-empty 'fakeram.*' --out $@ \
 	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_DIR)/gds.log
@@ -67,12 +69,14 @@ congestion-picture: $(LAYOUT_DIR)/11_global_route.odb scripts/congestion_map.py
 	cp $(LAYOUT_DIR)/congestion.png doc/congestion.png
 
 # ROUTING CHECK FOR CI
-# Router violations and wiring faults fail unless signoff/pending lists them
-# under router_violations or wiring_faults.
-ci-route: $(LAYOUT_DIR)/12_detail_route.odb
+# Router violations and wiring faults (unrouted or open nets) of the layout after
+# the ECO fail unless signoff/pending lists them under router_violations or
+# wiring_faults.
+ci-route:
+	@test -f $(ECO_SUMMARY) || { echo "no routing summary ($(ECO_SUMMARY))"; exit 1; }
 	@status=0; \
 	for item in router_violations wiring_faults; do \
-	  count=$$(awk -v key=$$item '$$1 == key { print $$2 }' $(LAYOUT_DIR)/12_route.txt); \
+	  count=$$(awk -v key=$$item '$$1 == key { print $$2 }' $(ECO_SUMMARY)); \
 	  echo "$$item $${count:-missing}"; \
 	  if [ -z "$$count" ] || [ "$$count" != 0 ]; then \
 	    grep -q "^$$item " signoff/pending 2>/dev/null || { echo "ci-route: $$item is $${count:-missing} and signoff/pending has no $$item row"; status=1; }; \

@@ -38,7 +38,7 @@ space := $(empty) $(empty)
 # The synthesized netlist is compared as it is. The placed one carries the scan chains, so scan_en
 # and test_mode are held at 0 and scan_out, which the RTL ties low, is taken off both sides. test_mode
 # must be held too, since the layout ties the test pin of every inferred clock gate to the test enable.
-.PHONY: equiv equiv-placed
+.PHONY: equiv equiv-placed equiv-routed
 equiv: $(SYNTH_NETLIST)
 	$(call equivalence,$(SYNTH_NETLIST),)
 
@@ -53,6 +53,19 @@ equiv-placed:
 	{ printf 'read_lef %s\n' $(KIT_LEFS); printf 'read_def %s\nwrite_verilog %s\n' $(PLACED_DEF) $(PLACED_NETLIST); } \
 	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/placed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/placed_netlist.log; exit 1; }
 	$(call equivalence,$(PLACED_NETLIST),scan)
+
+# The routed netlist is written from the layout after the ECO without its fillers,
+# which have no function and no timing view.
+ROUTED_NETLIST := $(SYNTH_DIR)/routed.v
+ROUTED_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+equiv-placed: EQUIV_DIR := $(SYNTH_DIR)/equiv-placed
+equiv-routed: EQUIV_DIR := $(SYNTH_DIR)/equiv-routed
+equiv-routed:
+	@test -f "$(ECO_DEF)" || { echo "no routed DEF ($(ECO_DEF))"; exit 1; }
+	@mkdir -p $(SYNTH_DIR)
+	{ printf 'read_lef %s\n' $(KIT_LEFS); printf 'read_def %s\nwrite_verilog -remove_cells {%s} %s\n' $(ECO_DEF) "$(ROUTED_FILLERS)" $(ROUTED_NETLIST); } \
+	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/routed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/routed_netlist.log; exit 1; }
+	$(call equivalence,$(ROUTED_NETLIST),scan)
 
 # $(1) netlist, $(2) "scan" for a netlist with stitched chains
 define equivalence
