@@ -39,7 +39,7 @@ bench:
 # shows all that is broken at once. Only the synth step may build the netlist, so that a failed
 # synthesis is not started again by two later steps at once. Each step's log stays in build/ci.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := ci-bench,synth equiv,place,ci-mutants ci-early,ci-equiv-placed,ci-layout,ci-floorplan,ci-slack
+CI_GROUPS := ci-bench,synth equiv,route,ci-mutants ci-early,ci-equiv-placed,ci-equiv-routed,ci-layout,ci-floorplan,ci-route,ci-slack
 SIGNOFF_CORES ?= 4
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -76,7 +76,7 @@ ci-floorplan:
 
 # Illegal macros and unconnected supplies
 ci-layout:
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only macros,grid -D def=$(PLACED_DEF) --out $(SIGNOFF_OUT)/ci-layout
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --only macros,grid -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/ci-layout
 
 # A proof of the placed netlist that fails or ends without an answer stops CI unless signoff/pending
 # lists it under placed_equivalence.
@@ -85,16 +85,24 @@ ci-equiv-placed:
 	  grep -q '^placed_equivalence ' signoff/pending || { echo "the placed netlist is not proved, and signoff/pending has no placed_equivalence row"; exit 1; }; \
 	  echo "the placed netlist is not proved: open in signoff/pending"; }
 
-# Negative slack after placement fails unless signoff/pending lists it under placed_slack.
+# A proof of the routed netlist that fails or ends without an answer stops CI unless signoff/pending
+# lists it under routed_equivalence.
+ci-equiv-routed:
+	@$(MAKE) --no-print-directory equiv-routed || { \
+	  grep -q '^routed_equivalence ' signoff/pending || { echo "the routed netlist is not proved, and signoff/pending has no routed_equivalence row"; exit 1; }; \
+	  echo "the routed netlist is not proved: open in signoff/pending"; }
+
+# Negative setup slack of the routed layout after the ECO, on the flow's own extraction, fails
+# unless signoff/pending lists it under routed_slack.
 ci-slack:
-	@test -n "$(PLACE_TIMING)" -a -f "$(PLACE_TIMING)" || { echo "no placement timing file ($(PLACE_TIMING))"; exit 1; }
-	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(PLACE_TIMING)); \
-	echo "placed setup WNS $$wns ps"; \
+	@test -f "$(ECO_SUMMARY)" || { echo "no routed timing summary ($(ECO_SUMMARY))"; exit 1; }
+	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(ECO_SUMMARY)); \
+	echo "routed setup WNS $$wns ps"; \
 	if awk -v wns="$$wns" 'BEGIN { exit !(wns == "" || wns < 0) }'; then \
-	  grep -q '^placed_slack ' signoff/pending || { echo "negative or missing WNS, and no placed_slack row in signoff/pending"; exit 1; }; \
+	  grep -q '^routed_slack ' signoff/pending || { echo "negative or missing WNS, and no routed_slack row in signoff/pending"; exit 1; }; \
 	fi
 
-.PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-floorplan ci-layout ci-slack
+.PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-equiv-routed ci-floorplan ci-layout ci-slack
 
 # SIGN-OFF
 signoff: synth route

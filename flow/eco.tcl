@@ -59,6 +59,16 @@ check_placement
 
 save_stage final_eco
 
+# CHECKS
+set violations_report $layout_dir/final_eco_drc.rpt
+detailed_route -check_only -output_drc $violations_report
+set report [open $violations_report]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+set opens [check_wiring]
+set antennas [check_antennas -report_file $layout_dir/final_eco_antennas.rpt]
+puts "eco: $violations router violations, $opens wiring faults, $antennas antenna violations"
+
 # TIMING AFTER THE ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/final_eco.spef
@@ -67,3 +77,11 @@ read_spef -corner fast $layout_dir/final_eco.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+set summary [open $layout_dir/final_eco.txt w]
+puts $summary "router_violations $violations"
+puts $summary "wiring_faults $opens"
+puts $summary "antenna_violations $antennas"
+puts $summary [format "wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
+close $summary

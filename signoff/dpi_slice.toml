@@ -1,9 +1,9 @@
 include = "signoff/dpi_slice.limits.toml"
 design = "design.json"
 
-# CI points def at the placed DEF with -D def=...
+# The routed layout after the ECO. A run on another layout gives -D def=...
 [vars]
-def = "build/layout/final.def"
+def = "build/layout/final_eco.def"
 
 [files]
 synth = "build/synth/dpi_slice.v"
@@ -52,9 +52,9 @@ reason = "the ring's command request, a level held until acknowledged, enters th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["control.cmd_ack", "control.status_*", "core_reset.second"]
+from = ["control.cmd_ack", "control.status_*"]
 modes = ["func", "bist"]
-reason = "the acknowledge, the core status levels and the core reset level enter the ring domain through their own sync_2ff"
+reason = "the acknowledge and the core status levels enter the ring domain through their own sync_2ff, and the core reset reaches the ring only as one of them, the core_clk register control.status_in_reset"
 
 [[crossing]]
 scheme = "qualified"
