@@ -1,14 +1,20 @@
 # PROJECT CHECKS
 # The layout checks read the placed DEF unless CHECK_DEF names the routed one.
 # BIST_NETLIST=$(DEF_NETLIST) runs the BIST session on the netlist written from
-# that DEF instead of the synthesized one.
+# that DEF instead of the synthesized one. CHECK_LAYOUT=routed sets both, and
+# X_NETLIST too, for the layout after the ECO, as make signoff runs them.
 CHECKS_DIR ?= $(BUILD)/checks
-CHECK_DEF ?= $(PLACED_DEF)
 DEF_NETLIST = $(CHECKS_DIR)/scan/netlist.v
+ifeq ($(CHECK_LAYOUT),routed)
+CHECK_DEF ?= $(ECO_DEF)
+BIST_NETLIST ?= $(DEF_NETLIST)
+X_NETLIST ?= $(DEF_NETLIST)
+endif
+CHECK_DEF ?= $(PLACED_DEF)
 BIST_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 BIST_RECORD ?= runs/bist_record.rst
-OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-bist-netlist own-bist-mux
+OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-clocks own-bist-netlist own-bist-mux
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -90,9 +96,10 @@ own-scan-shift-bad: $(DEF_NETLIST) $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
 	$(call expect_failure,$(call scan_shift,$(CHECKS_DIR)/bad/broken_chain.v,$(CHECKS_DIR)/bad/shift.log),chains do not shift)
 
 # UNKNOWNS AFTER RESET
-# The RTL and the synthesized netlist are checked. In a stitched netlist each
-# scan_out shows the last flop of its chain, a data register without reset, so
-# it stays unknown in func mode until that register is loaded.
+# The RTL is checked with the synthesized netlist, or with the routed one under
+# CHECK_LAYOUT=routed. In a stitched netlist each scan_out shows the last flop of
+# its chain, a data register without reset, so it stays unknown in func mode
+# until that register is loaded. The check fails on it until that is mended.
 X_DIR = $(CHECKS_DIR)/x_reset
 X_NETLIST ?= $(SYNTH_NETLIST)
 
@@ -131,6 +138,31 @@ own-vt-share-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(call expect_failure,python3 scripts/check_vt_share.py --def $(CHECK_DEF) --limit 1,above the limit of 1%)
 
+# CLOCK FIGURES
+# The routed database is read with its SPEF at both corners. The placed design
+# has no clock tree yet, so the tree stage's database stands in for it, with
+# estimated wires.
+CLOCK_DIR = $(CHECKS_DIR)/clocks
+CLOCK_DB ?= $(patsubst %/$(PLACED_STAGE).odb,%/10_cts.odb,$(CHECK_DEF:.def=.odb))
+CLOCK_SPEF ?= $(wildcard $(CHECK_DEF:.def=.spef))
+
+# $(1) log, $(2) further settings
+define clock_report
+	mkdir -p $(dir $(1)) && DB=$(abspath $(CLOCK_DB)) SPEF=$(abspath $(CLOCK_SPEF)) SDC=$(abspath $(ROUTE_SDC)) $(2) \
+	  $(ROUTE_TOOL) -threads 4 -exit $(abspath scripts/clock_report.tcl) > $(1) 2>&1; status=$$?; \
+	grep -E '^(corner|slow|fast) |^clock_report: ' $(1); \
+	grep -q '^corner ' $(1) || { tail -5 $(1); exit 1; }; \
+	exit $$status
+endef
+
+own-clocks:
+	$(call clock_report,$(CLOCK_DIR)/clocks.log)
+
+# The same layout against a lead window of 60 to 62 ps must fail on the SRAM lead.
+own-clocks-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call expect_failure,$(call clock_report,$(CHECKS_DIR)/bad/clocks.log,LEAD_WINDOW='60.0 62.0'),SRAM lead .* outside 60.0 62.0)
+
 # BIST SESSION ON THE NETLIST
 BIST_DIR = $(CHECKS_DIR)/bist
 
@@ -140,9 +172,16 @@ define bist_session
 	  $(abspath $(BIST_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
 endef
 
+# The record also says where the netlist came from and at which commit.
+BIST_SOURCE = $(if $(filter $(DEF_NETLIST),$(BIST_NETLIST)),$(if $(filter $(notdir $(ECO_DEF)),$(notdir $(CHECK_DEF))),the routed netlist,the netlist) \
+	written from the layout ``$(CHECK_DEF)``,the synthesized netlist)
+BIST_NOTE = The netlist simulated is $(BIST_SOURCE), and the check ran at commit $(shell git rev-parse --short HEAD).
+
 own-bist-netlist: $(CHECK_MODELS) | $(BIST_NETLIST)
 	$(call bist_session,$(BIST_DIR)/session.log,)
-	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(BIST_NETLIST) --record $(BIST_RECORD)
+	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(BIST_NETLIST) --record $(BIST_RECORD) \
+	  --command 'make own-bist-netlist$(if $(CHECK_LAYOUT), CHECK_LAYOUT=$(CHECK_LAYOUT))'; status=$$?; \
+	sed -i '/Do not edit by hand\./a $(BIST_NOTE)' $(BIST_RECORD); grep -h 'The netlist simulated' $(BIST_RECORD); exit $$status
 
 # A stuck-at-1 bit at word 77 of engine 3's bank 2 (macro 17) must fail with that address.
 own-bist-netlist-bad: $(CHECK_MODELS) | $(BIST_NETLIST)
