@@ -105,5 +105,13 @@ ci-slack:
 .PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-equiv-routed ci-floorplan ci-layout ci-slack
 
 # SIGN-OFF
-signoff: synth route
-	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT)/full
+# Every step runs even after one has failed, and the target fails at the end if any did.
+# The own checks and the hand-off views are made from the layout after the ECO.
+# Note that make -n runs this recipe, sign-off included, because it calls make.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory synth route || failed="$$failed build"; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/full || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=routed HANDOFF_DEF=$(ECO_DEF) HANDOFF_SPEF=$(ECO_DEF:.def=.spef) || failed="$$failed handoff"; \
+	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }

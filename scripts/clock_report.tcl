@@ -6,27 +6,40 @@ set port_groups {
 }
 
 # DESIGN
-# Run alone, the script loads a DEF at both corners, and extracts it once it is
-# routed. Sourced from a flow stage, it reports on the design loaded there.
+# Run alone, the script opens a database (DB) or a DEF with its SPEF at both
+# corners, and the limits above may be given as LEAD_WINDOW and PORT_SKEW_LIMIT.
+# Sourced from a flow stage, it reports on the design loaded there.
 set standalone [expr {[ord::get_db_block] == "NULL"}]
 if {$standalone} {
   source [file join [file dirname [info script]] .. flow settings.tcl]
+  if {[info exists ::env(LEAD_WINDOW)]} {
+    set lead_window $::env(LEAD_WINDOW)
+  }
+  if {[info exists ::env(PORT_SKEW_LIMIT)]} {
+    set port_skew_limit $::env(PORT_SKEW_LIMIT)
+  }
   define_corners slow fast
+  if {[info exists ::env(DB)]} {
+    read_db $::env(DB)
+  } else {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    read_def $::env(DEF)
+  }
   foreach lib $slow_libs {
     read_liberty -corner slow $lib
   }
   foreach lib [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }] {
     read_liberty -corner fast $lib
   }
-  read_lef $tech_lef
-  foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-  }
-  read_def $::env(DEF)
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
+
+  # A routed layout without its SPEF would be timed on placement estimates.
   set routed 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] != "NULL"} {
@@ -34,12 +47,12 @@ if {$standalone} {
       break
     }
   }
-  if {$routed} {
-    set spef [file join [file dirname $::env(DEF)] clock_report.spef]
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+  if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
+    read_spef -corner slow $::env(SPEF)
+    read_spef -corner fast $::env(SPEF)
+  } elseif {$routed} {
+    puts "clock_report: MISS the layout is routed, and no SPEF was given"
+    exit 1
   } else {
     estimate_parasitics -placement
   }
@@ -94,8 +107,8 @@ dict for {clock patterns} $port_groups {
 
 # FIGURES
 set misses {}
-puts [format "%-6s %-9s %8s %8s %8s %8s %7s %6s %9s %20s" \
-  corner clock registers "min ps" "mean ps" "max ps" "skew" "ports" "port skew" "SRAM lead ps"]
+puts [format "%-6s %-9s %9s %21s %7s %6s %9s %20s" \
+  corner clock registers "insertion ps" "skew" "ports" "port skew" "SRAM lead ps"]
 foreach corner {slow fast} {
   dict for {clock pins} $register_pins {
     set arrivals [dict create]
@@ -127,8 +140,8 @@ foreach corner {slow fast} {
     if {$port_skew > $port_skew_limit} {
       lappend misses [format "%s port registers %.1f ps from the mean at the %s corner" $clock $port_skew $corner]
     }
-    puts [format "%-6s %-9s %8d %8.1f %8.1f %8.1f %7.1f %6d %9.1f %20s" $corner $clock [dict size $arrivals] \
-      $earliest $mean $latest [expr {$latest - $earliest}] $port_count $port_skew $lead_text]
+    puts [format "%-6s %-9s %9d %21s %7.1f %6d %9.1f %20s" $corner $clock [dict size $arrivals] \
+      [format "%.1f/%.1f/%.1f" $earliest $mean $latest] [expr {$latest - $earliest}] $port_count $port_skew $lead_text]
   }
 }
 
