@@ -182,14 +182,45 @@ dict for {engine inst} $class_maps {
 # GAP TRACKER MEMORIES
 # Nodes and list heads stand on the south side of the band east of the corridor,
 # above the edge windows, each with a pin channel on its west side. A gap above
-# the windows leaves room for the wires from the corridor to their pins.
+# the windows leaves room for the wires from the corridor to their pins. None of
+# them may stand over a pin channel of the south row, whose wires would otherwise
+# have to turn into that gap to get round it.
+set row_channels {}
+set row_edges {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [microns [$box yMax]] < $band_bottom} {
+    lappend row_edges [list [microns [$box xMin]] [microns [$box xMax]]]
+  }
+}
+set row_edges [lsort -real -index 0 $row_edges]
+foreach left [lrange $row_edges 0 end-1] right [lrange $row_edges 1 end] {
+  if {[lindex $right 0] - [lindex $left 1] > 1.0} {
+    lappend row_channels [list [lindex $left 1] [lindex $right 0]]
+  }
+}
+
+proc over_channel {left right} {
+  global row_channels
+  foreach channel $row_channels {
+    if {$left < [lindex $channel 1] && $right > [lindex $channel 0]} {
+      return [lindex $channel 1]
+    }
+  }
+  return ""
+}
+
 set x [expr {$corridor_right + $pin_channel}]
 foreach inst [concat $nodes $list_heads] {
   set master [$inst getMaster]
+  set width [microns [$master getWidth]]
   set height [microns [$master getHeight]]
   set x [site_x $x up]
+  while {[set channel_end [over_channel $x [expr {$x + $width}]]] ne ""} {
+    set x [site_x $channel_end up]
+  }
   place_at $inst $x [track_y [expr {$band_bottom + $band_macro_gap}] $height R0 up] R0
-  set x [expr {$x + [microns [$master getWidth]] + $pin_channel}]
+  set x [expr {$x + $width + $pin_channel}]
 }
 
 foreach inst [$block getInsts] {
