@@ -315,10 +315,12 @@ def check_stages(checker, settings, layout, sizes, corridors, core):
         for connection in connections:
             net_of.setdefault(connection, []).append(net)
 
+    # Buffers and inverters make no stage, and repair can put two in a row where a stage flop also
+    # drives the end of a scan chain, so up to three of them are followed.
     def flops_near(port, want_pin):
         found = set()
         nets = net_of.get(("PIN", port), [])
-        for _ in range(2):
+        for _ in range(4):
             following = []
             for net in nets:
                 for inst, pin in by_net[net]:
