@@ -43,8 +43,19 @@ set core_width_target [expr {$core_area / $core_height}]
 set site_count [expr {round($core_width_target / $site_width)}]
 set core_width [expr {$site_count * $site_width}]
 
-set die_width [expr {$core_width + 2.0 * $core_inset}]
-set die_height [expr {$core_height + 2.0 * $core_inset}]
+puts [format "outline derived from this netlist: core %.3f x %.3f um" $core_width $core_height]
+
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from the frozen netlist, as derived above,
+# so that the slice row above the block can rely on it.
+lassign $frozen_die die_width die_height
+set row_count [expr {round(($die_height - 2.0 * $core_inset) / $row_height)}]
+set site_count [expr {round(($die_width - 2.0 * $core_inset) / $site_width)}]
+set core_height [expr {$row_count * $row_height}]
+set core_width [expr {$site_count * $site_width}]
+if {abs($core_width + 2.0 * $core_inset - $die_width) > 1e-3 || abs($core_height + 2.0 * $core_inset - $die_height) > 1e-3} {
+  error "floorplan: the frozen die $frozen_die is not a whole number of rows and sites around the core"
+}
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_inset $core_inset [expr {$core_inset + $core_width}] [expr {$core_inset + $core_height}]]
@@ -52,7 +63,7 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $signal_layers -]
 
-puts [format "cells %.1f um2, macros %.1f um2, utilization %.2f" $cell_area $macro_area $target_utilization]
+puts [format "cells %.1f um2, macros %.1f um2, target utilization %.2f" $cell_area $macro_area $target_utilization]
 puts [format "core %.3f x %.3f um (%d rows, %d sites), die %.3f x %.3f um, aspect %.3f" \
   $core_width $core_height $row_count $site_count $die_width $die_height [expr {$die_width / $die_height}]]
 puts [format "utilization of the core %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -28,6 +28,7 @@ set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "bu
 set target_utilization 0.63            ;# cells and macros over the core
 set die_aspect 1.45                    ;# width over height
 set core_inset 1.08                    ;# four rows, room for the rail ends
+set frozen_die {397.602 274.050}       ;# um, fixed at RTL freeze (63.0% of the frozen netlist at 1.451:1)
 
 # MACROS
 set macro_halo 1.08                    ;# keep-out on every side of every macro
