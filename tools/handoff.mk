@@ -1,16 +1,16 @@
 # HAND-OFF VIEWS
 # Built from the layout DEF that HANDOFF_DEF names, the placed one by default.
-# HANDOFF_LAYOUT=routed takes the final DEF with its SPEF and GDS instead, and
-# rebuilds every layout stage that is out of date unless make is given
-# -o build/layout/final.def.
+# HANDOFF_LAYOUT=routed takes the layout after the ECO with its SPEF and the GDS
+# instead, and rebuilds every layout stage that is out of date unless make is
+# given -o build/layout/final_eco.def.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_TOOL := laypnr
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES := func bist shift
 HANDOFF_LAYOUT ?= placed
 ifeq ($(HANDOFF_LAYOUT),routed)
-HANDOFF_DEF ?= $(BUILD)/layout/final.def
-HANDOFF_SPEF ?= $(BUILD)/layout/final.spef
+HANDOFF_DEF ?= $(BUILD)/layout/final_eco.def
+HANDOFF_SPEF ?= $(BUILD)/layout/final_eco.spef
 HANDOFF_GDS ?= $(BUILD)/layout/final.gds
 $(HANDOFF_SPEF): $(HANDOFF_DEF) ;
 else
