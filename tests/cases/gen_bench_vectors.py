@@ -373,22 +373,48 @@ def build_limits(tables, payloads):
                        for segment in directed(payloads, ctx, [(0, 150, OPEN), (150, 300, CLOSE)])]))
     run.stop(2)
 
-    # Node pool exhausted by pieces that wait for their fillers. The last context sends a long
-    # in-order segment and a short one before its piece finds the pool empty, so that the short
-    # one still waits for its start state when the context degrades. It then starts from state
-    # 0 and reports its left end, which the model gives when the piece comes first.
+    # Node pool exhausted by pieces that wait for their fillers, while jobs of other contexts
+    # wait for their start state each time a context finds the pool empty. Those jobs keep their
+    # state and report nothing. Each waiting context holds a stored piece, so that none of its
+    # segments continues its slot's state, and each round puts one more short segment ahead of
+    # the long one, which moves the waiting jobs through a slot's three job records.
     run.group = 3
     streams = []
-    for index, count in enumerate([61, 61, 61, 59]):
+    counts = [58, 58, 58, 56]
+    for index, count in enumerate(counts):
         cuts = [(0, 64, OPEN)] + [(4096 + 128 * k, 4096 + 128 * k + 64, PIECE) for k in range(count)]
         if index == 3:
             cuts += [(64, 1088, IN_ORDER), (1088, 1104, IN_ORDER), (4096 + 128 * count, 4096 + 128 * count + 64, PIECE)]
         streams.append(directed(payloads, 110 + index, cuts))
+    rounds = []
+    offset = 64
+    for extra in range(3):
+        lengths = [16] * extra + [128, 16, 16]
+        rounds.append([(offset + sum(lengths[:k]), offset + sum(lengths[:k + 1]), IN_ORDER) for k in range(len(lengths))])
+        offset += sum(lengths)
+    waiters = [directed(payloads, 160 + lane, [(0, 64, OPEN), (8192, 8256, PIECE)] + sum(rounds, []))
+               for lane in range(12)]
+    empty = [directed(payloads, 180 + index, [(0, 64, OPEN), (200, 264, PIECE)]) for index in range(3)]
     run.send(round_robin([stream[:1] for stream in streams]))
-    for stream in streams[:3]:
-        run.send(beats_of(stream[1:]))
+    run.send(round_robin([stream[:2] for stream in waiters]) + beats_of(stream[0] for stream in empty))
+    for stream, count in zip(streams, counts):
+        run.send(beats_of(stream[1:1 + count]))
+
+    # A pause ahead of each round lets the jobs of the round before end, so that each context
+    # finds its slot empty and keeps it.
+    first = 2
+    for index, cuts in enumerate(rounds):
+        beats = round_robin([stream[first:first + len(cuts)] for stream in waiters]) + empty[index][1].beats
+        run.beat(*beats[0], gap=250)
+        run.send(beats[1:])
+        first += len(cuts)
+
+    # The last pool context sends a long in-order segment and a short one before its piece
+    # finds the pool empty, so that the short one still waits for its start state when the
+    # context degrades. It then starts from state 0 and reports its left end, which the model
+    # gives when the piece comes first.
     late = streams[3]
-    run.send(beats_of(late[1:-3] + late[-3:-2]))
+    run.send(late[-3].beats)
     for side, data in late[-2].beats + late[-1].beats:
         run.beat(side, data, model=False)
     for side, data in late[-1].beats + late[-2].beats:
@@ -400,6 +426,8 @@ def build_limits(tables, payloads):
     for index, stream in enumerate(streams):
         in_order_end = 1104 if index == 3 else 64
         run.send(Segment(110 + index, stream[0].seq + in_order_end, CLOSE, payloads.background(64)).beats)
+    for lane, stream in enumerate(waiters):
+        run.send(Segment(160 + lane, stream[0].seq + offset, CLOSE, payloads.background(64)).beats)
     lanes = [directed(payloads, 120 + lane, in_order_cuts(rng, 1_600, (512, 640)), spacing=160) for lane in range(4)]
     segments = [lane[turn] for turn in range(max(map(len, lanes))) for lane in lanes if turn < len(lane)]
     beats = beats_of(segments)
