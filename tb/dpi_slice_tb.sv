@@ -21,6 +21,10 @@ localparam int RESCAN_QUEUE = 32;
 localparam int RESERVED_NODES = 14;
 localparam real BACK_TO_BACK_RATE = 0.45;
 
+// The tables run loads with core_clk slower than ring_clk, at a period unrelated to the ring's
+// 4 ns, so that the core takes each held command word at a varying phase of the ring clock.
+localparam real SLOW_CORE_NS = 9.3;
+
 // A frame whose header arrives on this ring_clk edge after ring_rst_n rises, or later, is served.
 localparam int RING_WAKE_EDGES = 3;
 
@@ -1282,10 +1286,12 @@ endtask
 task automatic run_tables();
   logic [31:0] data;
   int          refused_row;
+  real         nominal_ns;
 
   read_beat_file();
   read_event_file();
   power_up();
+  nominal_ns = period_ns;
   ring_frame_checks();
   evt_ready_percent = 85;
 
@@ -1294,7 +1300,9 @@ task automatic run_tables();
   quiesce();
   refuse_write(3'd5, 8'd0, "table 5");
   refuse_write(3'd0, 8'd64, "class map row 64");
+  period_ns = SLOW_CORE_NS;
   load_tables(0, table_rows - 1);
+  period_ns = nominal_ns;
   check_not_refused("base");
   load_complete();
 
@@ -1322,7 +1330,9 @@ task automatic run_tables();
   wait_quiet(500, 20_000);
   clear_counters();
   read_table_file("alt");
+  period_ns = SLOW_CORE_NS;
   load_tables(0, table_rows - 1);
+  period_ns = nominal_ns;
   check_not_refused("alt");
   load_complete();
   wait_events(20_000, "second table load");
