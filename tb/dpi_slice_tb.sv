@@ -20,6 +20,7 @@ localparam int ENGINES = 7;
 localparam int RESCAN_QUEUE = 32;
 localparam int RESERVED_NODES = 14;
 localparam real BACK_TO_BACK_RATE = 0.45;
+localparam real RESCAN_RATE = 6.0;          // one boundary closing per 512 bytes
 
 // The tables run loads with core_clk slower than ring_clk, at a period unrelated to the ring's
 // 4 ns, so that the core takes each held command word at a varying phase of the ring clock.
@@ -919,7 +920,8 @@ task automatic wait_input_backpressure(input int limit_cycles, input int held_cy
   note($sformatf("seg_ready held low after %0d cycles without evt_ready", waited));
 endtask
 
-task automatic measure_window(input int mark, input int cycles, input int next_mark, input string figure);
+task automatic measure_window(input int mark, input int cycles, input int next_mark, input string figure,
+                              input real floor);
   longint start_cycle;
   longint start_bytes;
   real    rate;
@@ -937,6 +939,8 @@ task automatic measure_window(input int mark, input int cycles, input int next_m
     fail($sformatf("%s: the source ran dry inside the window", figure));
   note($sformatf("%s: %0d bytes in %0d cycles", figure, bytes_accepted - start_bytes, core_cycle - start_cycle));
   $display("FIGURE %s %0.3f", figure, rate);
+  if (rate < floor)
+    fail($sformatf("%s: %0.3f bytes per cycle, below the stated %0.3f", figure, rate, floor));
 endtask
 
 // WORKLOAD
@@ -950,8 +954,10 @@ task automatic run_workload();
   expect_group(0);
   source_running = 1'b1;
 
-  measure_window(1, WINDOW_CYCLES, 2, "inorder_bytes_per_cycle");
-  measure_window(2, WINDOW_CYCLES, -1, "rescan_bytes_per_cycle");
+  // The in-order target of 7.0 is the engines' peak and is followed as a goal, so that window
+  // has no floor here.
+  measure_window(1, WINDOW_CYCLES, 2, "inorder_bytes_per_cycle", 0.0);
+  measure_window(2, WINDOW_CYCLES, -1, "rescan_bytes_per_cycle", RESCAN_RATE);
 
   send_to_stop(0, 200_000);
   wait_events(20_000, "workload");
