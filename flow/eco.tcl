@@ -35,8 +35,11 @@ report_tns
 
 # REPAIR
 # The fillers go first to give the new and resized cells room. The legalizer
-# moves only cells that are not legal, so the routed neighbours stay.
-set hold_margin 10
+# moves only cells that are not legal, so the routed neighbours stay. The earlier
+# stages already repair hold with a 10 ps margin, so this round repairs only
+# what misses on the extraction it reads. Padding every end back to 10 ps took
+# about 6,000 buffers, and the route around them left opens at the corridor.
+set hold_margin 0
 remove_fillers
 global_route -start_incremental
 repair_design
@@ -46,9 +49,40 @@ detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $layout_dir/eco_drc.rpt -bottom_routing_layer M1 \
+# The incremental route can leave a few shorts between a rerouted net and its
+# untouched neighbours (two in the first ECO on the corridor's south end). The
+# wires of every net named in a violation are then taken out and routed again
+# along their guides, up to three times.
+set eco_drc $layout_dir/eco_drc.rpt
+detailed_route -output_drc $eco_drc -bottom_routing_layer M1 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
 stage_hook eco
+
+proc violating_nets {report_file} {
+  detailed_route -check_only -output_drc $report_file
+  set report [open $report_file]
+  set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  close $report
+  return [lmap name $nets { string range $name 4 end }]
+}
+
+set block [ord::get_db_block]
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [violating_nets $eco_drc]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "eco: routing again [llength $nets] nets with violations, round $round: [join $nets { }]"
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $eco_drc -bottom_routing_layer M1 \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+  stage_hook eco
+}
 set fillers {}
 foreach flavour {R L SL} {
   lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
