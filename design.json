@@ -45,7 +45,8 @@
       "+test=limits",
       "+test=resets",
       "+test=tables",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_faults +stuck_seed=1191"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,17 +11,23 @@ def = "$def"
 gds = "build/layout/final.gds"
 
 # MACROS
+# The project's own models, which the netlist checks also use, take a stuck bit from
+# plusargs for the BIST run with faults. The kit's models have no fault to inject.
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v", "tb/models/memory_model.v"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v", "tb/models/memory_model.v"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v", "tb/models/memory_model.v"]
 
 [[macro]]
 name = "fakeram7_64x21"
+model = ["tb/models/fakeram7_64x21.v", "tb/models/memory_model.v"]
 
 # MODES
 [[mode]]

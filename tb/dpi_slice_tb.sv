@@ -1353,13 +1353,38 @@ endtask
 
 // MEMORY BIST
 
+// Starts a session with mbist_mode already high and returns the ring STATUS that shows it done.
+task automatic mbist_session(output logic [31:0] status);
+  logic [31:0] data;
+  longint      start_cycle = core_cycle;
+  longint      seen_cycles;
+  bit          busy_seen = 1'b0;
+
+  core_write(CORE_CONTROL, CTRL_QUIESCE | CTRL_MBIST_START);
+  do begin
+    ring_status(status);
+    busy_seen |= status[ST_MBIST_BUSY];
+  end while (!status[ST_MBIST_DONE] && core_cycle - start_cycle < 2 * MBIST_LIMIT);
+  seen_cycles = core_cycle - start_cycle;
+  if (!status[ST_MBIST_DONE])
+    fail($sformatf("BIST not done after %0d core cycles", seen_cycles));
+  if (!busy_seen)
+    fail("STATUS.mbist_busy never seen during the session");
+
+  core_read(CORE_MBIST_CYCLES, data);
+  $display("FIGURE mbist_cycles %0d", data);
+  note($sformatf("BIST done after %0d cycles by MBIST_CYCLES, %0d seen by the bench", data, seen_cycles));
+  if (data >= MBIST_LIMIT)
+    fail($sformatf("MBIST_CYCLES is %0d, the session must end within %0d cycles", data, MBIST_LIMIT));
+  if (data < MARCH_CYCLES)
+    fail($sformatf("MBIST_CYCLES is %0d, below the %0d accesses of March C- over 256 words", data, MARCH_CYCLES));
+  if (data > seen_cycles)
+    fail($sformatf("MBIST_CYCLES %0d exceeds the %0d cycles the bench waited", data, seen_cycles));
+endtask
+
 task automatic run_mbist();
   logic [31:0] data;
   logic [31:0] status;
-  longint      start_cycle;
-  longint      seen_cycles;
-  bit          busy_seen = 1'b0;
-  int          polls = 0;
 
   read_beat_file();
   read_event_file();
@@ -1378,30 +1403,9 @@ task automatic run_mbist();
   source_running = 1'b1;
   core_cycles(8);
 
-  start_cycle = core_cycle;
-  core_write(CORE_CONTROL, CTRL_QUIESCE | CTRL_MBIST_START);
-  do begin
-    ring_status(status);
-    busy_seen |= status[ST_MBIST_BUSY];
-    polls++;
-  end while (!status[ST_MBIST_DONE] && core_cycle - start_cycle < 2 * MBIST_LIMIT);
-  seen_cycles = core_cycle - start_cycle;
-  if (!status[ST_MBIST_DONE])
-    fail($sformatf("BIST not done after %0d core cycles", seen_cycles));
-  if (!busy_seen)
-    fail("STATUS.mbist_busy never seen during the session");
+  mbist_session(status);
   if (status[ST_MBIST_FAIL])
     fail("STATUS.mbist_fail set on fault-free memories");
-
-  core_read(CORE_MBIST_CYCLES, data);
-  $display("FIGURE mbist_cycles %0d", data);
-  note($sformatf("BIST done after %0d cycles by MBIST_CYCLES, %0d seen by the bench", data, seen_cycles));
-  if (data >= MBIST_LIMIT)
-    fail($sformatf("MBIST_CYCLES is %0d, the session must end within %0d cycles", data, MBIST_LIMIT));
-  if (data < MARCH_CYCLES)
-    fail($sformatf("MBIST_CYCLES is %0d, below the %0d accesses of March C- over 256 words", data, MARCH_CYCLES));
-  if (data > seen_cycles)
-    fail($sformatf("MBIST_CYCLES %0d exceeds the %0d cycles the bench waited", data, seen_cycles));
 
   for (int macro = 0; macro <= MACROS; macro++) begin
     core_read(CORE_MBIST_RESULT + 16'(macro), data);
@@ -1439,6 +1443,116 @@ task automatic run_mbist();
   read_identity();
 endtask
 
+// MEMORY BIST WITH STUCK BITS
+
+// Instance paths below dut, in MBIST_RESULT order. The memory model hashes the same text.
+function automatic string macro_path(input int macro);
+  if (macro < 5 * ENGINES && macro % 5 == 4)
+    return $sformatf("engine[%0d].scanner.class_map.memory", macro / 5);
+  if (macro < 5 * ENGINES)
+    return $sformatf("engine[%0d].scanner.transition_bank[%0d].memory.memory", macro / 5, macro % 5);
+  if (macro == 35)
+    return "tracker.list_heads.memory";
+  if (macro == 36)
+    return "tracker.nodes_low.memory";
+  if (macro == 37)
+    return "tracker.nodes_high.memory";
+  return $sformatf("tracker.window[%0d].macro.memory", macro - 38);
+endfunction
+
+// Groups of macros of one size: 256x128, 64x21, 256x64 and 256x32
+function automatic int macro_kind(input int macro);
+  if (macro < 5 * ENGINES)
+    return (macro % 5 == 4) ? 1 : 0;
+  if (macro == 35)
+    return 3;
+  if (macro < 38)
+    return 2;
+  return 0;
+endfunction
+
+// Must match the hash in the memory model
+function automatic int unsigned path_hash(input string path, input int unsigned seed);
+  int unsigned hash = 32'h811C_9DC5 ^ seed;
+  for (int position = 0; position < path.len(); position++)
+    hash = (hash ^ {24'd0, path[position]}) * 32'h0100_0193;
+  hash = hash ^ (hash >> 16);
+  hash = hash * 32'h7FEB_352D;
+  hash = hash ^ (hash >> 15);
+  return hash;
+endfunction
+
+// Every macro has one stuck bit from +stuck_seed, so every collar must report fail with the
+// stuck word as its first failing address. The seed is chosen so that within each group of
+// more than one macro every address bit is 1 somewhere and 0 elsewhere, no fault sits at
+// address 0 (which a pass also reads), and both stuck values occur.
+task automatic run_mbist_faults();
+  localparam int KINDS = 4;
+  localparam int WORDS [KINDS] = '{256, 64, 256, 256};
+  localparam int BITS [KINDS] = '{128, 21, 64, 32};
+  logic [31:0] data;
+  logic [31:0] status;
+  int unsigned seed;
+  int unsigned hash;
+  int          kind;
+  logic [7:0]  address [MACROS];
+  logic [7:0]  address_or [KINDS] = '{default: '0};
+  logic [7:0]  address_and [KINDS] = '{default: '1};
+  logic [1:0]  values [KINDS] = '{default: '0};
+  int          members [KINDS] = '{default: 0};
+
+  if (!$value$plusargs("stuck_seed=%d", seed))
+    fail("run mbist_faults needs +stuck_seed=N");
+
+  // Expected first failing addresses
+  for (int macro = 0; macro < MACROS; macro++) begin
+    kind = macro_kind(macro);
+    hash = path_hash(macro_path(macro), seed);
+    address[macro] = 8'(hash % WORDS[kind]);
+    address_or[kind] |= address[macro];
+    address_and[kind] &= address[macro];
+    values[kind][(hash >> 16) & 1] = 1'b1;
+    members[kind]++;
+    if (address[macro] == 0)
+      fail($sformatf("seed %0d puts the fault of macro %0d at address 0", seed, macro));
+  end
+  for (kind = 0; kind < KINDS; kind++) begin
+    if (members[kind] > 1 && (address_or[kind] != 8'(WORDS[kind] - 1) || address_and[kind] != 0 || values[kind] != 2'b11))
+      fail($sformatf("seed %0d leaves an address bit or a stuck value untested among the %0dx%0d macros",
+                     seed, WORDS[kind], BITS[kind]));
+  end
+
+  power_up();
+  quiesce();
+  @(negedge core_clk);
+  mbist_mode = 1'b1;
+  core_cycles(8);
+  mbist_session(status);
+  if (!status[ST_MBIST_FAIL])
+    fail("STATUS.mbist_fail not set with a stuck bit in every macro");
+
+  for (int macro = 0; macro <= MACROS; macro++) begin
+    core_read(CORE_MBIST_RESULT + 16'(macro), data);
+    if (macro < MACROS && (!data[31] || data[30] || data[7:0] !== address[macro]))
+      fail($sformatf("MBIST_RESULT[%0d] (%s) is %h, expected done, fail and first failing address %0d",
+                     macro, macro_path(macro), data, address[macro]));
+    if (macro == MACROS && data != 0)
+      fail($sformatf("MBIST_RESULT[%0d] is %h, beyond the last macro it reads 0", macro, data));
+  end
+  core_read(CORE_STATUS, data);
+  if (!data[CS_MBIST_DONE] || !data[CS_MBIST_FAIL] || data[CS_TABLES_VALID])
+    fail($sformatf("core STATUS %h after BIST, expected done, fail and no valid tables", data));
+  note($sformatf("all %0d macros failed at their stuck words", MACROS));
+
+  // Leaving BIST starts the list-head sweep
+  @(negedge core_clk);
+  mbist_mode = 1'b0;
+  ring_cycles(8);
+  core_read(CORE_STATUS, data);
+  if (data[CS_TABLES_VALID])
+    fail("tables_valid set after BIST without a table load");
+endtask
+
 // RUN SELECTION
 
 initial begin
@@ -1453,13 +1567,14 @@ initial begin
   join_none
 
   case (test_name)
-    "workload":   run_workload();
-    "ooo_joints": run_ooo_joints();
-    "limits":     run_limits();
-    "resets":     run_resets();
-    "tables":     run_tables();
-    "mbist":      run_mbist();
-    default:      fail($sformatf("unknown run '%s', give +test=NAME", test_name));
+    "workload":     run_workload();
+    "ooo_joints":   run_ooo_joints();
+    "limits":       run_limits();
+    "resets":       run_resets();
+    "tables":       run_tables();
+    "mbist":        run_mbist();
+    "mbist_faults": run_mbist_faults();
+    default:        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
   endcase
 
   if (!failed) begin

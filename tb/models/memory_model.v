@@ -17,6 +17,10 @@ module memory_model #(
   // STUCK BIT
   // +stuck_macro=TEXT picks every instance whose path contains TEXT, and
   // +stuck_address, +stuck_bit and +stuck_value place the fault.
+  //
+  // +stuck_seed=N instead gives every instance one stuck bit, placed by a hash of N and
+  // the macro's own path below dut, so that each macro fails at an address of its own.
+  // The testbench computes the same hash, which must stay as it is here.
   reg     stuck = 1'b0;
   integer stuck_address = 0;
   integer stuck_bit = 0;
@@ -31,13 +35,60 @@ module memory_model #(
     return 1'b0;
   endfunction
 
+  // The macro is the parent of this array. A netlist escapes its flattened name, so
+  // backslashes and spaces are dropped to give the same text as the RTL.
+  function automatic string macro_path(input string full);
+    string text = "";
+    int    first = 0;
+    int    last = full.len();
+    for (int position = 0; position + 5 <= full.len(); position++) begin
+      if (first == 0 && full.substr(position, position + 4) == ".dut.") begin
+        first = position + 5;
+      end
+    end
+    for (int position = first; position < full.len(); position++) begin
+      if (full[position] == ".") begin
+        last = position;
+      end
+    end
+    for (int position = first; position < last; position++) begin
+      if (full[position] != "\\" && full[position] != " ") begin
+        text = {text, full.substr(position, position)};
+      end
+    end
+    return text;
+  endfunction
+
+  // FNV-1a, then a multiply and shifts so that the low bits depend on every character
+  function automatic int unsigned path_hash(input string path, input int unsigned seed);
+    int unsigned hash = 32'h811C_9DC5 ^ seed;
+    for (int position = 0; position < path.len(); position++) begin
+      hash = (hash ^ {24'd0, path[position]}) * 32'h0100_0193;
+    end
+    hash = hash ^ (hash >> 16);
+    hash = hash * 32'h7FEB_352D;
+    hash = hash ^ (hash >> 15);
+    return hash;
+  endfunction
+
+  // No declarations inside the block, or %m names the block instead of this instance
+  string       stuck_macro;
+  int unsigned stuck_seed;
+  int unsigned stuck_hash;
+
   initial begin
-    string macro;
-    if ($value$plusargs("stuck_macro=%s", macro) && contains($sformatf("%m"), macro)) begin
+    if ($value$plusargs("stuck_macro=%s", stuck_macro) && contains($sformatf("%m"), stuck_macro)) begin
       stuck = 1'b1;
       void'($value$plusargs("stuck_address=%d", stuck_address));
       void'($value$plusargs("stuck_bit=%d", stuck_bit));
       void'($value$plusargs("stuck_value=%d", stuck_value));
+      $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+    end else if ($value$plusargs("stuck_seed=%d", stuck_seed)) begin
+      stuck_hash = path_hash(macro_path($sformatf("%m")), stuck_seed);
+      stuck = 1'b1;
+      stuck_address = stuck_hash % WORDS;
+      stuck_bit = (stuck_hash >> 8) % BITS;
+      stuck_value = (stuck_hash >> 16) & 1;
       $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
     end
   end
