@@ -191,6 +191,6 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - ``ooo_joints``, ``workload``
    * - S20
      - low
-     - After stitching, each ``scan_out`` bit is driven by the last flop of its chain, a data register without reset. In ``func``, 9 of the 24 bits stay unknown for the 2,000 cycles after reset that the check simulates, although every control output is known.
+     - After stitching, each ``scan_out`` bit is driven by the last flop of its chain, a data register without reset. In ``func``, 16 of the 24 bits stay unknown on the routed netlist at freeze for the 2,000 cycles after reset that the check simulates, although every control output is known.
      - Open. ``scan_out`` is read only in ``shift``. If integration needs known values in ``func``, ``scan_out`` can be gated with ``scan_en`` (24 gates).
-     - four-state simulation after reset (on the RTL and the synthesized netlist)
+     - four-state simulation after reset (on the RTL and the routed netlist)

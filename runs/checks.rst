@@ -1,10 +1,12 @@
 Project checks
 ==============
 
-The sign-off command leaves six targets to the project: the scan shift, unknown control outputs
-after reset, the through bus, the SLVT share, the BIST session on a netlist and the BIST mux in
-every macro path. Each has a short script, and ``make own-checks`` runs all six one after the other
-(about one minute on the placed design, under three on a routed one). ``make own-checks-bad`` runs
+The sign-off command leaves seven targets to the project: the scan shift, unknown control outputs
+after reset, the through bus, the SLVT share, the clock figures, the BIST session on a netlist and
+the BIST mux in every macro path. Each has a short script, and ``make own-checks`` runs all seven
+one after the other (about one and a half minutes on the routed layout). ``make signoff`` runs them
+on the routed layout after the whole sign-off run (``CHECK_LAYOUT=routed``), so that the scan shift,
+the unknowns check and the BIST session simulate the netlist written from that layout. ``make own-checks-bad`` runs
 each check once on a bad input and passes only if every check fails and names the fault it was
 given.
 
@@ -66,8 +68,43 @@ What each check holds
        ``set_max_delay``, ``set_min_delay`` or ``set_disable_timing`` may name a macro pin or a cell or
        register pin of an SRAM wrapper, or cover core_clk to core_clk as a whole.
 
-Results
--------
+Results at RTL freeze
+---------------------
+
+``make own-checks CHECK_LAYOUT=routed`` on the routed layout after the ECO of the layout scripts at
+6612893 (checks at e845fbd):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 24 chains of 1,860 to 1,861 flops, 80 of 80 bits right on each, 1,941 cycles
+   * - unknowns after reset
+     - pass on the RTL. Fails on the routed netlist: 16 of the 24 ``scan_out`` bits stay unknown
+       (``1xxxxxxxxxxx111xxxx1111x``), see the finding below. ``seg_ready``, ``evt_valid`` and
+       ``ring_out_valid`` are known.
+   * - through bus
+     - pass, 544 bits, 0 stage faults, 0 pin faults
+   * - SLVT share
+     - pass, 16,890 of 140,803 cells (12.00%)
+   * - clock figures
+     - pass. Slow corner: core_clk insertion 432.3 to 470.4 ps (mean 444.4), skew 38.1 ps at the
+       registers and 21.1 ps at the 1,418 port registers, SRAM lead 42.0 to 62.2 ps (mean 51.7).
+       Fast corner: 257.6 to 282.4 ps (mean 266.4), skew 24.9 ps, port skew 15.4 ps, SRAM lead
+       25.5 to 38.5 ps. ring_clk: skew 12.4 and 9.7 ps.
+   * - BIST session
+     - pass, 42 of 42 macros, 2,567 cycles (``runs/bist_record.rst``)
+   * - BIST mux
+     - pass, 42 macros, 4,809 pins traced, no constraint faults
+
+The clock check passes when the port registers stay within 30 ps of the mean at both corners and
+the SRAM lead lies between 30 and 70 ps at the slow corner.
+
+Earlier results
+---------------
 
 Run on the placed, stitched DEF (``build/layout/9_detail_place.def``, from the synthesized netlist
 of 153,978 cells) and on the routed DEF of the first trial route (``build/backend/real3/final.def``,
@@ -155,8 +192,8 @@ chains need to end on a register that is reset, or ``scan_out`` needs gating by 
 Not covered
 -----------
 
-* The final routed DEF of the flow (``build/layout/final.def``) did not exist yet, so the routed
-  figures above come from the trial route.
+* The earlier results predate the flow's own routed layout, so their routed column comes from a
+  trial route.
 * The simulations have no timing. Scan shift at 10 ns and the BIST session at 709 ps are timed by
   the sign-off command, not here.
 * The BIST mux check reads only the files of ``constraints/``. The sign-off SDC helper that
@@ -164,5 +201,3 @@ Not covered
   timing exception.
 * The SRAM models hold their read data while the macro is not enabled, where the kit's model gives
   X. Any X that the hold hides is not seen by the unknowns check on the netlist.
-* The clock figures (insertion delay, skew, SRAM lead) belong to the clock report of the back end
-  and are not among these checks.
