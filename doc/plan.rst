@@ -280,7 +280,19 @@ The cells take 19,617 um2 in the current synthesis (23,301 um2 at the first, 12,
      - 5.51 x 11.2
      - 432
 
-At 63% utilization the core needs (19,617 + 47,131) / 0.63 = 105,900 um2, which at 1.45:1 is 392.0 um wide and 270.3 um high (368.9 by 254.4 um for the planned 85,000 cells). The layout derives the outline from the netlist it places, after the scan swap and with the tap cells, and places this netlist in 397.6 by 274.1 um at 63.0%. The floorplan below uses that outline, which is fixed at RTL freeze.
+At 63% utilization the core needs (19,617 + 47,131) / 0.63 = 105,900 um2, which at 1.45:1 is 392.0 um wide and 270.3 um high (368.9 by 254.4 um for the planned 85,000 cells). The layout derived the outline from the netlist it places, with the areas as its floorplan stage reads them (20,603 um2 of cells and 47,131 um2 of macros), and rounded the core to whole rows and sites.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen with the RTL files of 0eae464, whose synthesized netlist has 111,426 cells. The outline is now fixed, and the floorplan stage only prints the outline that the netlist it reads would give:
+
+* Core area at 63%: (20,603 + 47,131) / 0.63 = 107,514 um2.
+* With an inset of 1.08 um on every side and the die at 1.45:1, the die height h solves (1.45 h - 2.16)(h - 2.16) = 107,514, so h = 274.1 um.
+* The core takes 1,007 rows of 0.27 um (271.890 um) and 7,323 sites of 0.054 um (395.442 um).
+* The die is 397.602 um wide and 274.050 um high, 1.451:1, with a die area of 108,963 um2 and a core area of 107,517 um2, at 63.00% utilization of the frozen netlist.
+
+Placement repair, the clock tree and hold repair raise the utilization to about 69% in the routed layout.
 
 Floorplan
 ---------
