@@ -90,3 +90,43 @@ and macros.
      - not routed
      - 66,748
      - this table
+   * - routed run with the scan-link bound and the evt_ready path open
+     - c27c57c
+     - ECO
+     - -144
+     - -1.21
+     - 3.4
+     - 0
+     - 0
+     - 73,979
+     - route-second.rst
+   * - scan_in false in func, event output strip at the east edge
+     - 7dd231f
+     - global route
+     - -34 (tree)
+     - -1.23 (tree)
+     - 5.0 (tree)
+     - 1 edge
+     - not routed
+     - not routed
+     - route-second.rst
+   * - gap under the tracker memories widened to 12 um (not kept)
+     - 7dd231f
+     - global route
+     - -17 (tree)
+     - -0.06 (tree)
+     - 8.1 (tree)
+     - 9 edges
+     - not routed
+     - not routed
+     - route-second.rst
+   * - tracker memories off the south row's pin channels, ECO without hold padding
+     - 6612893
+     - GDS
+     - +0.7
+     - 0
+     - 9.0
+     - 0
+     - 0
+     - 74,381
+     - route-second.rst
