@@ -36,7 +36,9 @@ module memory_model #(
   endfunction
 
   // The macro is the parent of this array. A netlist escapes its flattened name, so
-  // backslashes and spaces are dropped to give the same text as the RTL.
+  // backslashes and spaces are dropped to give the same text as the RTL. A netlist
+  // flattened for simulation can also carry a u_ prefix on the first name below dut,
+  // which no instance of the RTL has, so that prefix is dropped too.
   function automatic string macro_path(input string full);
     string text = "";
     int    first = 0;
@@ -55,6 +57,9 @@ module memory_model #(
       if (full[position] != "\\" && full[position] != " ") begin
         text = {text, full.substr(position, position)};
       end
+    end
+    if (text.len() > 2 && text.substr(0, 1) == "u_") begin
+      text = text.substr(2, text.len() - 1);
     end
     return text;
   endfunction
