@@ -29,21 +29,21 @@ set_false_path -hold -from $core_held_read -to [get_clocks ring_clk]
 # so these bounds are set only where SI pins exist.
 set ring_scan_inputs [get_pins -quiet {ring.*/SI}]
 if {[llength $ring_scan_inputs]} {
-  # Where a chain passes from core flops into the ring flops, the link crosses between the clocks
-  # and gets the same bound as a synchronizer input.
+  # Where a chain passes from a core flop into the ring flops, the link crosses between the clocks
+  # and gets the same bound as a synchronizer input. No chain enters a ring flop from scan_in.
   set_max_delay 709 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_scan_inputs
   set_false_path -hold -from [get_clocks core_clk] -to $ring_scan_inputs
 
-  # The chain that the ring flops lead starts at a scan_in pin, whose budget counts from the core
-  # registers' mean clock arrival and leaves no room under that bound. In this mode scan_en holds
-  # every SI off its flop, so nothing is captured there; shift times the same link on core_clk.
-  set_false_path -from [get_ports {scan_in[*]}] -to $ring_scan_inputs
-
-  # A ring flop's scan output reaches only the SI pin of the next flop in its chain, so naming every
-  # SI pin bounds just the link back into the core flops and the links among the ring flops.
-  set scan_inputs [get_pins {*/SI}]
-  set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $scan_inputs
-  set_false_path -hold -from [get_clocks ring_clk] -to $scan_inputs
+  # The link from the last ring flop back into the core flops. The links among the ring flops stay
+  # inside ring_clk and are timed as they are.
+  set core_scan_inputs {}
+  foreach pin [get_pins {*/SI}] {
+    if {![string match {ring.*} [get_full_name $pin]]} {
+      lappend core_scan_inputs $pin
+    }
+  }
+  set_max_delay 709 -ignore_clock_latency -from [get_clocks ring_clk] -to $core_scan_inputs
+  set_false_path -hold -from [get_clocks ring_clk] -to $core_scan_inputs
 }
 
 # RESETS

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # SCAN FLOPS
 # Ring-domain flops are given the centre of their group as their place, so that
-# they stay together at the start of one chain and the chains cross between the
+# they stay together near the start of one chain and the chains cross between the
 # two clocks as seldom as possible.
 set ring_flops [dict create]
 foreach register [all_registers -clock $ring_clock] {
@@ -64,7 +64,14 @@ foreach strip [split_even [lsort -real -index 2 $flops] $scan_chain_count] {
     }
   }
   lassign [split_even [lsort -real -index 2 $core] 2] lower upper
-  set ordered [concat [lsort -real -index 1 $ring] [lsort -real -index 1 $lower] [lsort -real -decreasing -index 1 $upper]]
+  set lower [lsort -real -index 1 $lower]
+  set upper [lsort -real -decreasing -index 1 $upper]
+
+  # The ring flops follow the first core flop of their chain instead of the scan_in
+  # pin. In func and bist that pin's budget counts from core_clk's mean arrival, so
+  # a link from it into a ring flop could never meet the one-period crossing bound,
+  # while a link from a core flop meets it easily.
+  set ordered [concat [lrange $lower 0 0] [lsort -real -index 1 $ring] [lrange $lower 1 end] $upper]
   lappend chains [lmap flop $ordered { lindex $flop 0 }]
 }
 
