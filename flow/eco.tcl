@@ -50,9 +50,10 @@ global_route -end_incremental
 
 # ROUTE AND FILL
 # The incremental route can leave a few shorts between a rerouted net and its
-# untouched neighbours (two in the first ECO on the corridor's south end). The
-# wires of every net named in a violation are then taken out and routed again
-# along their guides, up to three times.
+# untouched neighbours (two in the first ECO on the corridor's south end), and
+# the router can close a clock net's M1 wire into a loop that the wiring check
+# counts. The wires of every net named in a violation or a wiring fault are then
+# taken out and routed again along their guides, up to three times.
 set eco_drc $layout_dir/eco_drc.rpt
 detailed_route -output_drc $eco_drc -bottom_routing_layer M1 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
@@ -61,9 +62,13 @@ stage_hook eco
 proc violating_nets {report_file} {
   detailed_route -check_only -output_drc $report_file
   set report [open $report_file]
-  set nets [lsort -unique [regexp -all -inline {net:[^ \n]+} [read $report]]]
+  set nets [lmap name [regexp -all -inline {net:[^ \n]+} [read $report]] { string range $name 4 end }]
   close $report
-  return [lmap name $nets { string range $name 4 end }]
+  with_output_to_variable wiring check_wiring
+  foreach {line name} [regexp -all -inline -line {^[A-Z][a-z]+ (\S+) M[0-9]+ \(} $wiring] {
+    lappend nets $name
+  }
+  return [lsort -unique $nets]
 }
 
 set block [ord::get_db_block]
