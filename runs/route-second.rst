@@ -113,3 +113,43 @@ Wiring faults                   0                0
 
 Both columns are the flow's own figures, from one extraction read for both corners. Sign-off
 extracts each corner itself, and its figures are in the record of the whole sign-off run.
+
+Fourth run: the scan_in link
+----------------------------
+
+The early sign-off run in CI then failed on the false path from ``scan_in`` to the ring flops:
+
+.. code-block:: text
+
+   FAIL  constrained  24 of 26 items passed
+     fail crossings/func: core_clk to ring_clk: no bound on the paths to ring.in_data[26]$_DFF_P_/SI
+
+A crossing must keep a bound, and a false path overrides it. The cause was the chain order, not the
+constraint. The chain that holds the ring flops started at a ``scan_in`` pin, whose budget counts
+from core_clk's mean arrival, so that link could never meet a one-period bound. The ring flops now
+follow the first core flop of their chain, the false path is gone, and the links among the ring
+flops are timed inside ring_clk without an exception (5fde5ee).
+
+The new chain order moved the placement, and this layout misses setup where the third run met it:
+
+==============================  ==========  ==========
+Figure                          run 3       run 4
+==============================  ==========  ==========
+Placed WNS (ps)                 -7.4        -7.5
+Global-route WNS (ps)           +2.2        -42.1
+Routed WNS before the ECO (ps)  +0.7        -22.5
+Routed WNS after the ECO (ps)   +0.7        -19.9
+Routed TNS after the ECO (ns)   0           -0.51
+Hold after the ECO (ps)         +9.0        +9.8
+Router violations               0           0
+Wiring faults                   0           0
+Design area (um2)               74,381      74,473
+SLVT share                      12.0%       9.4%
+==============================  ==========  ==========
+
+The worst ends are the gap tracker's SRAM enables (``window[3]`` and ``list_heads`` ``ce_in``),
+about 20 levels from the announce queue's read index, which the third run met by less than the
+fourth misses. The routed run also left one clock net closed into a loop on M1, which the ECO now
+routes again along with any net that a violation names. The routed slack stands in
+``signoff/pending`` under ``routed_slack``. Shortening the enable logic is an RTL change after freeze,
+and the timing report above is its reason, but it was not made in this run.

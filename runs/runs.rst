@@ -130,3 +130,13 @@ and macros.
      - 0
      - 74,381
      - route-second.rst
+   * - ring flops behind a core flop in their chain, no scan_in false path
+     - 003e2c9
+     - GDS
+     - -19.9
+     - -0.51
+     - 9.8
+     - 0
+     - 0
+     - 74,473
+     - route-second.rst
