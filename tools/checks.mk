@@ -200,3 +200,15 @@ own-bist-mux-bad:
 	echo 'set_false_path -to [get_pins {engine[2].scanner.transition_bank[1].memory.memory/addr_in[3]}]' >> $(CHECKS_DIR)/bad/constraints/func.sdc
 	$(call expect_failure,python3 scripts/check_bist_mux.py --def $(CHECK_DEF) --sdc $(CHECKS_DIR)/bad/constraints/func.sdc \
 	  --sdc constraints/bist.sdc --sdc constraints/shift.sdc,func: set_false_path names memory objects)
+
+# TIMING BY MODE AND CORNER
+# The flow's own look at every mode and corner of the routed layout, one corner a
+# session. Sign-off's timing check is the judge; this only reports.
+MODE_TIMING_DB ?= $(LAYOUT_DIR)/final_eco.odb
+MODE_TIMING_SPEF ?= $(LAYOUT_DIR)/final_eco.spef
+.PHONY: mode-timing
+mode-timing:
+	@for mode in func bist shift; do for corner in slow fast; do \
+	  DB=$(MODE_TIMING_DB) SPEF=$(MODE_TIMING_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=$$corner LAYOUT_DIR=$(LAYOUT_DIR) \
+	    laypnr -exit scripts/mode_timing.tcl 2>&1 | grep '^mode_timing:' || exit 1; \
+	done; done
