@@ -25,7 +25,16 @@ set_propagated_clock [all_clocks]
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set tns [sta::total_negative_slack -max]
-set worst_setup [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
-set worst_hold [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
+proc worst_path {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 1] {
+    if {$worst eq "" || [$path slack] < [$worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+set worst_setup [worst_path max]
+set worst_hold [worst_path min]
 puts [format "mode_timing: %s %s setup %.1f ps (TNS %.1f ps) at %s, hold %.1f ps at %s" $::env(MODE) $corner \
   $setup $tns [get_full_name [$worst_setup pin]] $hold [get_full_name [$worst_hold pin]]]
