@@ -4,28 +4,33 @@
 
 <img src="doc/layout.png" alt="Placed slice" width="480">
 
-The picture is the placed block (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, and the corridor at the centre that carries the through bus.
+The picture is the placed block at RTL freeze (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the gap tracker memories east of the corridor, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** CI runs the flow through detailed placement. `make route` builds the clock tree, routes the block with no router violation and merges the GDS, but the routed design still misses setup and no whole sign-off run has finished on it. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. A whole sign-off run on the routed layout passed the bench, coverage, mutant, equivalence, RTL, structure, placement, supply grid and LVS checks, but its timing, power, IR drop and DRC results had not come when the session ended. The flow's own timing of the routed layout misses setup by 19.9 ps in `func` and by 521 ps in `bist` at the slow corner, and hold by 66 ps in `shift` at the ring reset synchronizer. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures come from commit f03a707 unless a row says otherwise: synthesis and placement by `make synth place`, routing by `make route` followed by `make eco` (runs/ has the record of each run), bench figures by `signoff run signoff/dpi_slice.toml --only design,bench`.
+Layout figures come from the routed layout of the layout scripts at 5fde5ee after the ECO (`make route`, runs/route-second.rst), the timing rows from `make mode-timing` on it, the own checks from `make own-checks CHECK_LAYOUT=routed` (runs/checks.rst), and the sign-off rows from the whole run on the layout of 6612893, which differs only in the scan chain order (runs/signoff-first.rst). Bench figures come from `signoff run signoff/dpi_slice.toml --only design,bench` at 1e90fce.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner | 709 ps | placed: setup WNS -24.8 ps, TNS -0.07 ns (ideal clocks, func); routed (first routed run, one ECO round): setup WNS -211 ps, TNS -1.55 ns, hold +4.8 ps | open |
-| routing | signals on M1 to M7, no violation | router's own check on the first routed run: 0 violations, 0 antenna violations, no overflow at global route | not yet judged by sign-off |
-| in-order throughput | at least 7.0 bytes per cycle | 6.986 | open |
-| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.182 | met on RTL |
-| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles (RTL), 2,566 (synthesized netlist), 42 of 42 pass | met |
-| outline | 1.45:1 at 63% starting utilization | 397.6 x 274.1 um, 1.451, 63.0% | met at placement |
-| scan | 24 chains balanced within 5% | 24 chains of 1,860 to 1,861 flops | met at placement |
-| SLVT share | at most 28% of cells | 6.6% after synthesis, 10.9% on the placed first netlist | met |
+| core clock, slow corner, func | 709 ps | routed: setup WNS -19.9 ps, TNS -0.51 ns (flow's extraction); hold +22.5 ps slow, +9.8 ps fast | open |
+| at-speed BIST, slow corner | 709 ps | routed: setup WNS -521 ps on the BIST write data into the transition banks | open |
+| scan shift | 10 ns | setup met; hold -65.8 ps (slow) and -50.6 ps (fast) at the ring reset synchronizer's reset pin | open |
+| routing | signals on M1 to M7, no violation | 0 router violations, 0 wiring faults, no overflow at global route, signals on M2 to M7 | router clean, DRC not yet judged by sign-off |
+| in-order throughput | at least 7.0 bytes per cycle | 6.985 | open |
+| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.090 | met on RTL |
+| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the RTL and on the routed netlist, 42 of 42 pass | met |
+| outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451, 63.0% of the frozen netlist | met, frozen |
+| scan | 24 chains balanced within 5% | 24 chains of 1,860 to 1,861 flops, all shifting on the routed netlist | met |
+| clock tree | SRAM pins about 50 ps ahead, port registers near the mean | SRAM lead 40.5 to 61.8 ps (mean 50.4), port-register skew 20.5 ps, register skew 44.4 ps (slow) | met by the project's check |
+| SLVT share | at most 28% of cells | 9.4% of 142,983 routed cells | met |
 | cells | 85,000 planned | 111,426 after synthesis | planned size corrected in the specification |
 | static IR drop | within 2.5% per rail | not yet judged | open |
 | power on M8 and M9 | supply straps on M8 and M9 only | M8 and M9 mesh, with vertical M7 straps joining the rails to it | open |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | whole run on the first routed layout not finished; it passed bench, equiv, rtl, structure and lvs | open |
+| mutants | 26 of 30 caught | 26 of 30, control set 17 of 20 | met |
+| coverage | 90% of lines and branches | 95.6% of lines, 94.8% of branches | met |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | whole run not finished; of the checks it finished, only gatesim failed an item (the BIST run under injected faults, whose model is corrected since), and placement failed on a pending row that had gone stale | open |
 
 ## Building and testing
 
@@ -33,18 +38,19 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, synthesis, equivalence of the synthesized and placed netlists to the RTL, the layout through detailed placement, the early sign-off run on the placed design, the floorplan and scan check, the placed-slack gate and the mutant check. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run takes about an hour on 15 cores. Other targets:
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis of the RTL to `build/synth/dpi_slice.v` |
 | `make place` | floorplan, power grid, pins, scan swap, placement and chain stitching into `build/layout/` |
-| `make route` | clock tree, global and detailed routing, fill and the GDS |
+| `make route` | clock tree, global and detailed routing, fill, the ECO stage and the GDS |
+| `make eco` | the ECO stage alone, on the routed database (`SIGNOFF_PARASITICS` points it at a sign-off run's extraction) |
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
-| `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, BIST on the netlist, BIST mux |
+| `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
 | `make handoff` | LEF abstract, pin order, timing views, netlist and SDC for chip integration (see `doc/integration.rst`) |
-| `make signoff` | every level from a clean checkout to GDS, then the whole sign-off run |
+| `make signoff` | the build from a clean checkout to GDS, the whole sign-off run, the own checks on the routed layout and the hand-off views |
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
@@ -69,9 +75,10 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- The in-order rate is 0.014 bytes per cycle short of 7.0, which is the engines' peak with no margin for turns lost between jobs.
-- The synthesized netlist has about 111,000 cells against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
-- The routed design misses setup by 211 ps at the slow corner, and DRC, parasitic timing in every mode and corner, power and IR drop have not been judged by a whole sign-off run yet.
+- The in-order rate is 6.985 bytes per cycle against 7.0. The engines lose 35 of 140,000 turns, and the rest comes from the workload's source order, under which ideal engines also stay at 6.987 (specification, Throughput).
+- The synthesized netlist has 111,426 cells against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
+- Setup misses by 19.9 ps in `func` on the gap tracker's SRAM enables, and by 521 ps in `bist`, where each engine's BIST controller drives its write data from one flop to about 530 macro pins and the flow repairs only `func`. A repair pass under the `bist` constraints inside the `func` stages undid the `func` repair and was not kept. Hold misses by 66 ps in `shift` at the ring reset synchronizer.
+- No whole sign-off run has finished on the routed layout. Its timing runs one session after another on one thread, about 35 minutes for each mode and corner at this size, and DRC splits the GDS into 224 windows.
 - The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails.
-- RTL freeze has not been declared, so the outline and the hand-off views in `views/` will be generated again at freeze.
+- In `func`, 16 of the 24 `scan_out` bits of the routed netlist stay unknown after reset, because each chain ends on a data register without reset. Every control output is known.
 - `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
