@@ -140,3 +140,13 @@ and macros.
      - 0
      - 74,473
      - route-second.rst
+   * - whole sign-off run on the routed layout of 6612893 (not finished)
+     - e845fbd
+     - sign-off
+     - -162.6 (bist, typical)
+     - not reached
+     - -111.7 (shift, slow)
+     - 0
+     - not reached
+     - 74,381
+     - signoff-first.rst
