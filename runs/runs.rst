@@ -1,6 +1,9 @@
 Runs
 ====
 
+RTL freeze is declared with the RTL files of 0eae464. Rows from c27c57c on take that RTL, and an RTL
+change from now on needs a reason from a report, a review or a failing test.
+
 Each row is a run that decided something. Timing is setup at the slow corner with the func
 constraints. Before layout, WNS is the synthesis tool's estimate of the layout and TNS is summed
 over endpoints with ideal clocks and no repair. After placement both come from the layout's own
