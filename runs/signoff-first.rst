@@ -5,7 +5,7 @@ First whole sign-off run
 6612893 (after the ECO, 140,803 cells without fillers, GDS merged), with the configuration of
 e845fbd. It did not finish within the session. Its static timing runs one session a mode and
 corner, one after another on one thread, and each took about 35 minutes at this size (func at TT
-from 15:47 to 16:25). Its DRC splits the GDS into 224 windows, which it had not started.
+from 15:47 to 16:25). Its DRC ran the deck on 224 windows drawn from the die's 1,120.
 
 Verdicts it gave
 ----------------
@@ -28,6 +28,12 @@ Verdicts it gave
    PASS  mutants      2 of 2 items passed
    PASS  lvs          7 of 7 items passed
    PASS  crossings    9 of 9 items passed
+   OPEN  drc          3 of 4 items passed
+           fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the
+             direction perpendicular to the M1 length' at (164.89, 142.15), (358.64, 147.56),
+             (359.39, 132.44); stock blocks have none
+           note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+           note: 203657 markers lie in 19 rules that stock blocks break too, and are not judged
 
 * The placement row of ``signoff/pending`` had gone stale and is removed.
 * The gate-level failure was the SRAM model's, not the netlist's. The sign-off flattens the netlist
@@ -36,10 +42,10 @@ Verdicts it gave
   passes on the synthesized netlist in the sign-off's own gate-level build.
 * LVS traced the GDS's metal and vias to the cells' pins, since the kit has no LVS deck, and took
   the macros as their LEF pins.
-* An earlier run with two jobs, stopped to free the machine, had checked 12 of the 224 DRC windows
-  of the same GDS. They held 16,636 markers, mostly V5.M6.AUX.2 (5,368), V7.M8.AUX.2 (4,382),
-  M4.S.5 (1,638), LIG.S.4-5 (1,158), V2.M3.AUX.2 and V6.M7.AUX.2 (984 each). V7.M8 vias exist only
-  where the rail stacks join the M8 mesh through the M7 straps.
+* DRC fails one rule that stock blocks do not break, V0.M1.AUX.3, with three markers. The
+  detailed route may use M1 as its bottom layer, where the stock flow starts at M2, which is the
+  likely source, and was not tried in this session. The 203,657 markers of the 19 rules that stock
+  blocks break too (V5.M6.AUX.2, V7.M8.AUX.2, M4.S.5, LIG.S.4-5 and others) are not judged.
 
 Timing reports it had written
 -----------------------------
@@ -67,6 +73,6 @@ netlist (``make mode-timing``) gives the figures in the README until they are.
 Not run or not reached
 ----------------------
 
-DRC, parasitic timing at the slow corner in func and bist, the fast corner in bist and shift,
+Parasitic timing at the slow corner in func and bist, the fast corner in bist and shift,
 electrical checks, power, IR drop, the clock checks and the record row. The verdict line was not
 reached, so ``runs/signoff.csv`` has no row.
