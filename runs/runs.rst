@@ -150,6 +150,6 @@ and macros.
      - not reached
      - -111.7 (shift, slow)
      - 0
-     - not reached
+     - 3 (V0.M1.AUX.3)
      - 74,381
      - signoff-first.rst

@@ -78,7 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 - The in-order rate is 6.985 bytes per cycle against 7.0. The engines lose 35 of 140,000 turns, and the rest comes from the workload's source order, under which ideal engines also stay at 6.987 (specification, Throughput).
 - The synthesized netlist has 111,426 cells against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - Setup misses by 19.9 ps in `func` on the gap tracker's SRAM enables, and by 521 ps in `bist`, where each engine's BIST controller drives its write data from one flop to about 530 macro pins and the flow repairs only `func`. A repair pass under the `bist` constraints inside the `func` stages undid the `func` repair and was not kept. Hold misses by 66 ps in `shift` at the ring reset synchronizer.
-- No whole sign-off run has finished on the routed layout. Its timing runs one session after another on one thread, about 35 minutes for each mode and corner at this size, and DRC splits the GDS into 224 windows.
+- No whole sign-off run has finished on the routed layout. Its timing runs one session after another on one thread, about 35 minutes for each mode and corner at this size.
 - The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails.
 - In `func`, 16 of the 24 `scan_out` bits of the routed netlist stay unknown after reset, because each chain ends on a data register without reset. Every control output is known.
 - `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
