@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S20 from writing the specification and from the first implementation.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S23 from writing the specification, the first implementation and the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +194,18 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - After stitching, each ``scan_out`` bit is driven by the last flop of its chain, a data register without reset. In ``func``, 16 of the 24 bits stay unknown on the routed netlist at freeze for the 2,000 cycles after reset that the check simulates, although every control output is known.
      - Open. ``scan_out`` is read only in ``shift``. If integration needs known values in ``func``, ``scan_out`` can be gated with ``scan_en`` (24 gates).
      - four-state simulation after reset (on the RTL and the routed netlist)
+   * - S21
+     - medium
+     - The chain that holds the ring flops started at a ``scan_in`` pin. In ``func`` and ``bist`` that pin's budget counts from core_clk's mean arrival, so its link into the first ring flop could never meet the one-period crossing bound, and a false path in its place left the crossing unbounded, which the early sign-off run fails.
+     - The ring flops follow the first core flop of their chain, so every link between the domains starts at a flop and keeps its bound.
+     - early sign-off run in CI (constrained), scan shift check
+   * - S22
+     - high
+     - Each engine's BIST controller sends its write data from one flop to every data pin of its four banks and class map, about 530 pins. The flow repairs only ``func``, where ``mbist_mode`` holds the collars on the functional side, so the at-speed BIST path misses setup by 521 ps at the slow corner on the routed layout (162.6 ps at the typical corner in sign-off).
+     - Open. A write-data register per bank in the controller, next to its collar, would cut the fan-out; it is an RTL change after freeze, with the timing reports as its reason. A repair pass under the ``bist`` constraints inside the ``func`` stages undid the ``func`` repair.
+     - sign-off timing in ``bist``, ``make mode-timing``
+   * - S23
+     - low
+     - In ``shift`` the tester drives both reset pins against core_clk with a minimum input delay of 0, and their removal at the reset synchronizers misses by up to 111.7 ps, because only ``func`` and ``bist`` exempt the reset pins from hold.
+     - Open. Delay on the reset nets ahead of the synchronizers would meet it within the one-period bound that ``func`` sets on the resets.
+     - sign-off timing in ``shift``
