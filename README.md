@@ -6,7 +6,7 @@
 
 The picture is the placed block at RTL freeze (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the gap tracker memories east of the corridor, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. A whole sign-off run on the routed layout passed the bench, coverage, mutant, equivalence, RTL, structure, placement, supply grid and LVS checks, and its DRC found 3 markers of one rule beyond a stock block's, but its timing, power and IR drop results had not come when the session ended. The flow's own timing of the routed layout misses setup by 19.9 ps in `func` and by 521 ps in `bist` at the slow corner, and hold by 66 ps in `shift` at the ring reset synchronizer. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. A whole sign-off run on the routed layout passed the bench, coverage, mutant, equivalence, RTL, structure, crossing, placement, supply grid and LVS checks (placement failed only on a pending row that had gone stale), and its DRC found 3 markers of one rule beyond a stock block's, but its timing, power and IR drop results had not come when the session ended. The flow's own timing of the routed layout misses setup by 19.9 ps in `func` and by 521 ps in `bist` at the slow corner, and hold by 66 ps in `shift` at the ring reset synchronizer. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -78,6 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 - The in-order rate is 6.985 bytes per cycle against 7.0. The engines lose 35 of 140,000 turns, and the rest comes from the workload's source order, under which ideal engines also stay at 6.987 (specification, Throughput).
 - The synthesized netlist has 111,426 cells against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - Setup misses by 19.9 ps in `func` on the gap tracker's SRAM enables, and by 521 ps in `bist`, where each engine's BIST controller drives its write data from one flop to about 530 macro pins and the flow repairs only `func`. A repair pass under the `bist` constraints inside the `func` stages undid the `func` repair and was not kept. Hold misses by 66 ps in `shift` at the ring reset synchronizer.
+- The sign-off DRC finds 3 markers of V0.M1.AUX.3, a rule that stock blocks do not break, likely where the router's M1 wires meet the cells' V0 cuts.
 - No whole sign-off run has finished on the routed layout. Its timing runs one session after another on one thread, about 35 minutes for each mode and corner at this size.
 - The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails.
 - In `func`, 16 of the 24 `scan_out` bits of the routed netlist stay unknown after reset, because each chain ends on a data register without reset. Every control output is known.
