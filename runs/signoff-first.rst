@@ -55,6 +55,7 @@ Worst slack from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
 =======  =======  ===========  ===========  ==================================================
 Mode     Corner   Setup (ps)   Hold (ps)    Worst end
 =======  =======  ===========  ===========  ==================================================
+func     slow     +5.3         +20.8        setup: evt_ready to merge.sent_count[18]
 func     fast     +142.7       +8.7         hold: feed_column[3].table_slice.data_out[78]/D
 shift    slow     +3,526       -111.7       hold: ring_rst_n to ring_reset.first (removal)
 func     typical  +100.5       +12.8        setup: core_rst_n to evt_valid
@@ -67,12 +68,13 @@ seg_reset). func and bist exempt the reset pins from hold, but shift does not.
 
 The typical corner is the sign-off's power corner. Even there, bist misses setup by 162.6 ps on the
 BIST write data, which each engine's controller sends from one flop to about 530 macro data pins.
-The slow-corner reports of func and bist had not been written. The flow's own timing of the same
-netlist (``make mode-timing``) gives the figures in the README until they are.
+So func meets setup and hold at both corners on the sign-off's own extraction of this layout. The
+slow-corner report of bist and the fast-corner reports of bist and shift had not been written. The
+flow's own timing (``make mode-timing``) gives the figures of the final layout in the README.
 
 Not run or not reached
 ----------------------
 
-Parasitic timing at the slow corner in func and bist, the fast corner in bist and shift,
+Timing at the slow corner in bist, the fast corner in bist and shift,
 electrical checks, power, IR drop, the clock checks and the record row. The verdict line was not
 reached, so ``runs/signoff.csv`` has no row.

@@ -6,7 +6,7 @@
 
 The picture is the placed block at RTL freeze (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the gap tracker memories east of the corridor, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. A whole sign-off run on the routed layout passed the bench, coverage, mutant, equivalence, RTL, structure, crossing, placement, supply grid and LVS checks (placement failed only on a pending row that had gone stale), and its DRC found 3 markers of one rule beyond a stock block's, but its timing, power and IR drop results had not come when the session ended. The flow's own timing of the routed layout misses setup by 19.9 ps in `func` and by 521 ps in `bist` at the slow corner, and hold by 66 ps in `shift` at the ring reset synchronizer. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. A whole sign-off run on the routed layout passed the bench, coverage, mutant, equivalence, RTL, structure, crossing, placement, supply grid and LVS checks (placement failed only on a pending row that had gone stale), and its DRC found 3 markers of one rule beyond a stock block's, and its timing met setup and hold in `func` at both corners, but its other timing, power and IR drop results had not come when the session ended. The flow's own timing of the final routed layout, whose scan chain order changed after that run, misses setup by 19.9 ps in `func` and by 521 ps in `bist` at the slow corner, and hold by 66 ps in `shift` at the ring reset synchronizer. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -14,7 +14,7 @@ Layout figures come from the routed layout of the layout scripts at 5fde5ee afte
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, slow corner, func | 709 ps | routed: setup WNS -19.9 ps, TNS -0.51 ns (flow's extraction); hold +22.5 ps slow, +9.8 ps fast | open |
+| core clock, slow corner, func | 709 ps | sign-off on the layout of 6612893: setup +5.3 ps, hold +20.8 ps slow, +8.7 ps fast; final layout (5fde5ee), flow's extraction: setup -19.9 ps, TNS -0.51 ns | open |
 | at-speed BIST, slow corner | 709 ps | routed: setup WNS -521 ps on the BIST write data into the transition banks | open |
 | scan shift | 10 ns | setup met; hold -65.8 ps (slow) and -50.6 ps (fast) at the ring reset synchronizer's reset pin | open |
 | routing and DRC | signals on M1 to M7, no violation | 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 sampled windows: 3 markers of V0.M1.AUX.3 beyond a stock block's rules; LVS 7 of 7 | open |
