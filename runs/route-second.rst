@@ -153,3 +153,15 @@ fourth misses. The routed run also left one clock net closed into a loop on M1, 
 routes again along with any net that a violation names. The routed slack stands in
 ``signoff/pending`` under ``routed_slack``. Shortening the enable logic is an RTL change after freeze,
 and the timing report above is its reason, but it was not made in this run.
+
+Trial, not kept: detailed route from M2
+---------------------------------------
+
+The sign-off DRC of the first whole run found three markers of V0.M1.AUX.3, a rule that stock
+blocks do not break, and the detailed route here may use M1 where the stock flow starts at M2. A
+scratch copy of the fourth run's layout was routed again from the global route with the detailed
+route's bottom layer at M2. It routed with 0 violations and 0 wiring faults and setup -26.8 ps
+after the ECO (against -19.9 ps). Its sign-off DRC had checked 65 of the 224 windows when the
+session ended, among them the three windows that held the V0.M1.AUX.3 markers in the first run,
+and had found none. The two layouts differ in their chain order as well, so this is not yet a
+result, and the flow still routes from M1.
