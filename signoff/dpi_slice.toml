@@ -30,6 +30,8 @@ name = "fakeram7_64x21"
 model = ["tb/models/fakeram7_64x21.v", "tb/models/memory_model.v"]
 
 # MODES
+# func is timed at the slow, fast and typical corners (typical for clock slew and power);
+# bist and shift at the slow and fast corners, which the specification's sign-off names
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -37,10 +39,12 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+corners = ["SS", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+corners = ["SS", "FF"]
 
 # SCAN
 [[inserted]]
