@@ -356,7 +356,7 @@ module dpi_slice #(
   wire                   tracker_bist_ce;
   wire                   tracker_bist_we;
   wire [7:0]             tracker_bist_addr;
-  wire                   tracker_bist_data;
+  wire [6:0]             tracker_bist_data;
   wire                   tracker_bist_check;
   wire                   tracker_bist_expect;
   wire                   tracker_bist_clear;
@@ -593,7 +593,7 @@ module dpi_slice #(
       wire       bist_ce;
       wire       bist_we;
       wire [7:0] bist_addr;
-      wire       bist_data;
+      wire [4:0] bist_data;
       wire       bist_check;
       wire       bist_expect;
       wire       bist_clear;

@@ -11,7 +11,7 @@ module mbist_ctrl #(
   output reg                bist_ce,
   output reg                bist_we,
   output reg [7:0]          bist_addr,
-  output reg                bist_data,
+  output reg [MACROS-1:0]   bist_data,     // one copy for each macro
   output reg                bist_check,
   output reg                bist_expect,
   output reg                bist_clear,
@@ -104,13 +104,16 @@ module mbist_ctrl #(
 
   // COLLAR DRIVE
   // Every collar input comes straight from a flop, because the pins are
-  // spread over the macros of a whole engine.
+  // spread over the macros of a whole engine. The data bit fans out to every
+  // data pin of a macro, up to 128, so each macro gets its own copy of it; one
+  // flop for all of them drove about 530 pins across the engine and missed the
+  // period by 0.52 ns in bist at the slow corner.
   always @(posedge clk) begin
     if (rst) begin
       bist_ce <= 1'b0;
       bist_we <= 1'b0;
       bist_addr <= 8'd0;
-      bist_data <= 1'b0;
+      bist_data <= {MACROS{1'b0}};
       bist_clear <= 1'b1;               // collars have no reset of their own
       bist_check <= 1'b0;
       bist_expect <= 1'b0;
@@ -118,10 +121,10 @@ module mbist_ctrl #(
       bist_ce <= busy & ~draining;
       bist_we <= busy & ~draining & ~op_is_read;
       bist_addr <= address;
-      bist_data <= op_value;            // expected value on a read
+      bist_data <= {MACROS{op_value}};  // expected value on a read
       bist_clear <= start_seen & ~busy;
       bist_check <= bist_ce & ~bist_we;
-      bist_expect <= bist_data;
+      bist_expect <= bist_data[0];
     end
   end
 

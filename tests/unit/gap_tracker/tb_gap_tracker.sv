@@ -224,7 +224,7 @@ module tb_gap_tracker;
     .bist_ce          (1'b0),
     .bist_we          (1'b0),
     .bist_addr        (8'd0),
-    .bist_data        (1'b0),
+    .bist_data        (7'd0),
     .bist_check       (1'b0),
     .bist_expect      (1'b0),
     .bist_clear       (1'b0),

@@ -64,7 +64,7 @@ module tb_scan_engine;
   logic         bist_ce = 0;
   logic         bist_we = 0;
   logic [7:0]   bist_addr = 0;
-  logic         bist_data = 0;
+  logic [4:0]   bist_data = 0;
   logic         bist_check = 0;
   logic         bist_expect = 0;
   logic         bist_clear = 1;
@@ -625,7 +625,7 @@ module tb_scan_engine;
       bist_ce = 1;
       bist_we = 1;
       bist_addr = 8'(a);
-      bist_data = value;
+      bist_data = {5{value}};
       bist_check = 0;
       @(negedge clk);
     end

@@ -109,7 +109,7 @@ module mbist_tb;
   wire       engine_ce;
   wire       engine_we;
   wire [7:0] engine_addr;
-  wire       engine_data;
+  wire [4:0] engine_data;
   wire       engine_check;
   wire       engine_expect;
   wire       engine_clear;
@@ -140,7 +140,7 @@ module mbist_tb;
     sram_256x128 wrapper (
       .clk(core_clk), .ce(1'b0), .we(1'b0), .addr(8'd0), .wdata(128'd0), .rdata(),
       .bist_mode(mbist_mode), .bist_ce(engine_ce), .bist_we(engine_we), .bist_addr(engine_addr),
-      .bist_data(engine_data), .bist_check(engine_check), .bist_expect(engine_expect),
+      .bist_data(engine_data[k]), .bist_check(engine_check), .bist_expect(engine_expect),
       .bist_clear(engine_clear), .bist_fail(engine_fail[k]), .bist_fail_addr(engine_fail_addr[8*k+7:8*k])
     );
   end
@@ -148,7 +148,7 @@ module mbist_tb;
   sram_64x21 class_map (
     .clk(core_clk), .ce(1'b0), .we(1'b0), .addr(6'd0), .wdata(21'd0), .rdata(),
     .bist_mode(mbist_mode), .bist_ce(engine_ce), .bist_we(engine_we), .bist_addr(engine_addr),
-    .bist_data(engine_data), .bist_check(engine_check), .bist_expect(engine_expect),
+    .bist_data(engine_data[4]), .bist_check(engine_check), .bist_expect(engine_expect),
     .bist_clear(engine_clear), .bist_fail(engine_fail[4]), .bist_fail_addr(engine_fail_addr[39:32])
   );
 
@@ -156,7 +156,7 @@ module mbist_tb;
   wire       tracker_ce;
   wire       tracker_we;
   wire [7:0] tracker_addr;
-  wire       tracker_data;
+  wire [6:0] tracker_data;
   wire       tracker_check;
   wire       tracker_expect;
   wire       tracker_clear;
@@ -186,7 +186,7 @@ module mbist_tb;
   sram_256x32 list_heads (
     .clk(core_clk), .ce(1'b0), .we(1'b0), .addr(8'd0), .wdata(32'd0), .rdata(),
     .bist_mode(mbist_mode), .bist_ce(tracker_ce), .bist_we(tracker_we), .bist_addr(tracker_addr),
-    .bist_data(tracker_data), .bist_check(tracker_check), .bist_expect(tracker_expect),
+    .bist_data(tracker_data[0]), .bist_check(tracker_check), .bist_expect(tracker_expect),
     .bist_clear(tracker_clear), .bist_fail(tracker_fail[0]), .bist_fail_addr(tracker_fail_addr[7:0])
   );
 
@@ -194,7 +194,7 @@ module mbist_tb;
     sram_256x64 wrapper (
       .clk(core_clk), .ce(1'b0), .we(1'b0), .addr(8'd0), .wdata(64'd0), .rdata(),
       .bist_mode(mbist_mode), .bist_ce(tracker_ce), .bist_we(tracker_we), .bist_addr(tracker_addr),
-      .bist_data(tracker_data), .bist_check(tracker_check), .bist_expect(tracker_expect),
+      .bist_data(tracker_data[1+k]), .bist_check(tracker_check), .bist_expect(tracker_expect),
       .bist_clear(tracker_clear), .bist_fail(tracker_fail[1+k]), .bist_fail_addr(tracker_fail_addr[8*k+15:8*k+8])
     );
   end
@@ -203,7 +203,7 @@ module mbist_tb;
     sram_256x128 wrapper (
       .clk(core_clk), .ce(1'b0), .we(1'b0), .addr(8'd0), .wdata(128'd0), .rdata(),
       .bist_mode(mbist_mode), .bist_ce(tracker_ce), .bist_we(tracker_we), .bist_addr(tracker_addr),
-      .bist_data(tracker_data), .bist_check(tracker_check), .bist_expect(tracker_expect),
+      .bist_data(tracker_data[3+k]), .bist_check(tracker_check), .bist_expect(tracker_expect),
       .bist_clear(tracker_clear), .bist_fail(tracker_fail[3+k]), .bist_fail_addr(tracker_fail_addr[8*k+31:8*k+24])
     );
   end
