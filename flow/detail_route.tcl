@@ -17,8 +17,11 @@ set_propagated_clock [all_clocks]
 read_parasitics_model
 
 # DETAILED ROUTE
+# Wires start at M2, as in the global route. Routed from M1, the router left
+# three V0 cuts narrower than their M1 wire (V0.M1.AUX.3 in the sign-off DRC of
+# 6612893's layout), a rule that stock blocks do not break.
 set violations_report $layout_dir/12_route_drc.rpt
-detailed_route -output_drc $violations_report -bottom_routing_layer M1 \
+detailed_route -output_drc $violations_report -bottom_routing_layer M2 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
 stage_hook detail_route
 

@@ -55,7 +55,7 @@ global_route -end_incremental
 # counts. The wires of every net named in a violation or a wiring fault are then
 # taken out and routed again along their guides, up to three times.
 set eco_drc $layout_dir/eco_drc.rpt
-detailed_route -output_drc $eco_drc -bottom_routing_layer M1 \
+detailed_route -output_drc $eco_drc -bottom_routing_layer M2 \
   -top_routing_layer [lindex $signal_layers 1] -verbose 1
 stage_hook eco
 
@@ -84,7 +84,7 @@ for {set round 1} {$round <= 3} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route -output_drc $eco_drc -bottom_routing_layer M1 \
+  detailed_route -output_drc $eco_drc -bottom_routing_layer M2 \
     -top_routing_layer [lindex $signal_layers 1] -verbose 1
   stage_hook eco
 }

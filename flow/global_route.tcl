@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open.tcl]
 define_corners slow fast
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 set_thread_count $thread_count
-read_db $layout_dir/10_cts.odb
+read_db $layout_dir/10_test_hold.odb
 foreach lib $slow_libs {
   read_liberty -corner slow $lib
 }
