@@ -4,6 +4,7 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 ROUTE_TOOL := laypnr
 ROUTE_SDC ?= constraints/func.sdc
+TEST_SDC ?= constraints/shift.sdc
 PLACED_STAGE := 9_detail_place
 ROUTE_COMMON := flow/settings.tcl flow/open.tcl
 ROUTE_HOOKS := tools/backend_hooks.tcl
@@ -13,7 +14,7 @@ ECO_SUMMARY := $(LAYOUT_DIR)/final_eco.txt
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
 
 define route_stage
-	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(ROUTE_SDC) PLACED_STAGE=$(PLACED_STAGE) LAYOUT_HOOKS=$(ROUTE_HOOKS) \
+	LAYOUT_DIR=$(LAYOUT_DIR) SDC=$(ROUTE_SDC) TEST_SDC=$(TEST_SDC) PLACED_STAGE=$(PLACED_STAGE) LAYOUT_HOOKS=$(ROUTE_HOOKS) \
 	  $(ROUTE_TOOL) -exit flow/$(1).tcl > $(LAYOUT_DIR)/$(2).log 2>&1 || { tail -30 $(LAYOUT_DIR)/$(2).log; exit 1; }
 endef
 
@@ -28,7 +29,11 @@ gds: $(FINAL_GDS)
 $(LAYOUT_DIR)/10_cts.odb: $(LAYOUT_DIR)/$(PLACED_STAGE).odb flow/cts.tcl scripts/clock_report.tcl $(ROUTE_COMMON) $(ROUTE_HOOKS)
 	$(call route_stage,cts,10_cts)
 
-$(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_cts.odb flow/global_route.tcl $(ROUTE_HOOKS)
+# The reset removal checks of shift, repaired with the shift constraints alone
+$(LAYOUT_DIR)/10_test_hold.odb: $(LAYOUT_DIR)/10_cts.odb flow/test_hold.tcl $(TEST_SDC) $(ROUTE_HOOKS)
+	$(call route_stage,test_hold,10_test_hold)
+
+$(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_test_hold.odb flow/global_route.tcl $(ROUTE_HOOKS)
 	$(call route_stage,global_route,11_global_route)
 
 $(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail_route.tcl $(ROUTE_HOOKS)
