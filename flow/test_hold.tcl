@@ -32,7 +32,30 @@ report_worst_slack -min
 set hold_margin 10
 set_dont_use $repair_dont_use
 stage_hook test_hold
+set block [ord::get_db_block]
+set earlier [dict create]
+foreach inst [$block getInsts] {
+  dict set earlier [$inst getName] 1
+}
 repair_timing -hold -hold_margin $hold_margin
+
+# The func repair of later stages rebuffers core_rst_n for its setup paths, and
+# without this took the delay back off the synchronizer pins. The new buffers and
+# the nets they drive are kept as they are from here on.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[dict exists $earlier [$inst getName]]} {
+    continue
+  }
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+  incr kept
+}
+puts "test hold: $kept buffers kept from later repair"
 detailed_placement -max_displacement $detail_max_displacement
 check_placement
 estimate_parasitics -placement
