@@ -3,7 +3,7 @@
 # reading the previous stage's database in LAYOUT_DIR and writing its own.
 LAYOUT_DIR ?= $(BUILD)/layout
 ROUTE_TOOL := laypnr
-ROUTE_SDC ?= constraints/func.sdc
+ROUTE_SDC ?= constraints/merged.sdc
 TEST_SDC ?= constraints/shift.sdc
 PLACED_STAGE := 9_detail_place
 ROUTE_COMMON := flow/settings.tcl flow/open.tcl

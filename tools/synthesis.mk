@@ -1,7 +1,8 @@
 # SYNTHESIS
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/dpi_slice.v
-SYNTH_SDC := constraints/func.sdc
+# func and bist timed as one mode, also the layout's constraints from placement on
+SYNTH_SDC := constraints/merged.sdc
 SYNTH_READ_SDC := constraints/synthesis.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
