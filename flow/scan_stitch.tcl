@@ -77,7 +77,9 @@ foreach strip [split_even [lsort -real -index 2 $flops] $scan_chain_count] {
 
 # STITCHING
 # SDFH has only QN, so each chain inverts at every stage. The scan outputs are
-# tied low by synthesis; their tie drivers are removed.
+# tied low by synthesis, and their tie drivers are removed. Each chain leaves
+# through an AND2 with scan_en, so scan_out stays low in func and bist as in
+# the RTL, instead of showing a data register that has no reset.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm == "NULL"} {
@@ -89,6 +91,12 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
+}
+
+set enable_net [port_net $scan_enable_port]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+if {$gate_master == "NULL"} {
+  error "scan stitch: no AND2x2_ASAP7_75t_R in the libraries"
 }
 
 set lengths {}
@@ -109,10 +117,22 @@ foreach chain $chains {
   if {$tied != "NULL"} {
     drop_unloaded $tied
   }
-  $out_port connect $previous
+
+  set last [lindex $chain end]
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain_index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain_index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $gated
+  $out_port connect $gated
+  $gate setOrient [$last getOrient]
+  $gate setLocation {*}[$last getLocation]
+  $gate setPlacementStatus PLACED
   lappend lengths [llength $chain]
   incr chain_index
 }
+
+global_connect
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]

@@ -10,8 +10,8 @@ SETTINGS = [
     "target_utilization", "die_aspect", "macro_halo", "corridor_width", "transition_master",
     "engine_pattern", "north_engines", "south_engines", "south_engines_east", "north_orients",
     "south_orients", "west_pins", "east_pins", "south_bus", "north_bus", "scan_chain_count",
-    "scan_balance", "sync_first_stage", "scan_in_port", "scan_out_port", "signal_layers",
-    "mesh_layers", "cell_lefs", "macro_lefs", "macro_masters", "tap_master", "site_name",
+    "scan_balance", "sync_first_stage", "scan_in_port", "scan_out_port", "scan_enable_port",
+    "signal_layers", "mesh_layers", "cell_lefs", "macro_lefs", "macro_masters", "tap_master", "site_name",
     "corridor_stage_depth",
 ]
 
@@ -428,6 +428,7 @@ def check_chains(checker, settings, layout):
     masters = {name: component["master"] for name, component in layout.components.items()}
     loads = {}
     outputs = {}
+    inputs = {}
     for net, connections in layout.nets.items():
         for inst, pin in connections:
             if inst == "PIN":
@@ -436,10 +437,28 @@ def check_chains(checker, settings, layout):
                 outputs[inst] = net
             else:
                 loads.setdefault(net, []).append((inst, pin))
+                inputs[(inst, pin)] = net
+    drivers = {net: inst for inst, net in outputs.items()}
     pin_nets = {pin: net for net, connections in layout.nets.items() for inst, pin in connections if inst == "PIN"}
     follower = re.compile(r"^(BUF|INV|HB)")
+    buffer = re.compile(r"^(BUF|HB)")
+    gate = re.compile(r"^AND2x")
+    enable_net = pin_nets.get(settings["scan_enable_port"])
     sync_first = re.compile(settings["sync_first_stage"])
 
+    def from_enable(net):
+        seen = set()
+        while net is not None and net not in seen:
+            if net == enable_net:
+                return True
+            seen.add(net)
+            driver = drivers.get(net)
+            if driver is None or not buffer.match(masters.get(driver, "")):
+                return False
+            net = inputs.get((driver, "A"))
+        return False
+
+    # Each chain leaves through an AND2 whose other input is scan_en.
     def next_stop(net, seen):
         found = []
         for inst, pin in loads.get(net, []):
@@ -447,9 +466,15 @@ def check_chains(checker, settings, layout):
                 found.append(("PIN", pin))
             elif pin == "SI" and inst in scan_flops:
                 found.append((inst, "SI"))
-            elif follower.match(masters.get(inst, "")) and inst in outputs and inst not in seen:
+            elif inst not in outputs or inst in seen:
+                continue
+            elif follower.match(masters.get(inst, "")):
                 seen.add(inst)
                 found.extend(next_stop(outputs[inst], seen))
+            elif gate.match(masters.get(inst, "")) and pin in ("A", "B"):
+                if from_enable(inputs.get((inst, "B" if pin == "A" else "A"))):
+                    seen.add(inst)
+                    found.extend(next_stop(outputs[inst], seen))
         return found
 
     count = int(settings["scan_chain_count"])

@@ -6,6 +6,8 @@ import sys
 from check_through_bus import BUFFER, INVERTER, read_def
 
 CHAINS = 24
+ENABLE = "scan_en"
+GATE = re.compile(r"^AND2x")
 
 
 def follow_chains(def_path):
@@ -15,8 +17,23 @@ def follow_chains(def_path):
         for term in terms:
             net_of[term] = net
 
+    def from_enable(net):
+        # the scan_en port's net, or a copy of it through buffers
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            terms = nets.get(net, [])
+            if ("PIN", ENABLE) in terms:
+                return True
+            drivers = [inst for inst, pin in terms if inst != "PIN" and pin == "Y"]
+            if len(drivers) != 1 or not BUFFER.match(components.get(drivers[0], "")):
+                return False
+            net = net_of.get((drivers[0], "A"))
+        return False
+
     def next_links(net):
-        # SI pins and scan_out ports that a net reaches through buffers and inverters
+        # SI pins and scan_out ports that a net reaches through buffers and inverters, and
+        # through the AND2 with scan_en that gates each scan output
         found = []
         stack = [(net, 0)]
         while stack:
@@ -31,6 +48,9 @@ def follow_chains(def_path):
                     found.append((inst, pin, inversions))
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                     stack.append((net_of.get((inst, "Y")), inversions + bool(INVERTER.match(master))))
+                elif pin in ("A", "B") and GATE.match(master):
+                    if from_enable(net_of.get((inst, "B" if pin == "A" else "A"))):
+                        stack.append((net_of.get((inst, "Y")), inversions))
         return found
 
     chains = []
