@@ -23,5 +23,12 @@ set_input_delay {*}$core_edge -min 0 $tester_inputs
 set_output_delay {*}$core_edge -max 3000 $tester_outputs
 set_output_delay {*}$core_edge -min 0 $tester_outputs
 
+# RESET SYNCHRONIZERS
+# In test mode each domain reset is the OR of its pin and the last synchronizer
+# stage. A low pin clears both stages at once, and while the pin is high the OR
+# is high whatever the stages hold, so their release from the pin has no removal
+# time to meet.
+set_false_path -hold -to [get_pins {core_reset.*/RESETN seg_reset.*/RESETN evt_reset.*/RESETN ring_reset.*/RESETN}]
+
 # DERATES
 source $here/derates.sdc
