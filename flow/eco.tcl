@@ -42,6 +42,57 @@ report_tns
 set hold_margin 0
 remove_fillers
 global_route -start_incremental
+
+# PORT BUFFERS
+# Setup repair in the earlier stages takes a port's buffer or inverter out where
+# the port's own path is short, and leaves the port on a logic gate or a flop.
+# Each such port but the clocks gets a buffer back beside its pin, kept from
+# later repair.
+set block [ord::get_db_block]
+set port_buffer BUFx4_ASAP7_75t_R
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk ring_clk}} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set box [$bterm getBBox]
+  set location [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set unbuffered 0
+    foreach iterm $loads {
+      if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        incr unbuffered
+      }
+    }
+    if {$unbuffered == 0} {
+      continue
+    }
+    set pins [lmap iterm $loads { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    insert_buffer -buffer_cell $port_buffer -load_pins $pins -location $location -buffer_name port_buffer -net_name port_net
+  } else {
+    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -location $location \
+      -buffer_name port_buffer -net_name port_net
+  }
+  incr buffered
+}
+if {$buffered > 0} {
+  set_dont_touch [get_cells port_buffer*]
+}
+puts "eco: $buffered ports buffered"
+
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
