@@ -97,9 +97,8 @@ own-scan-shift-bad: $(DEF_NETLIST) $(SCAN_DIR)/chains.hex $(CHECK_MODELS)
 
 # UNKNOWNS AFTER RESET
 # The RTL is checked with the synthesized netlist, or with the routed one under
-# CHECK_LAYOUT=routed. In a stitched netlist each scan_out shows the last flop of
-# its chain, a data register without reset, so it stays unknown in func mode
-# until that register is loaded. The check fails on it until that is mended.
+# CHECK_LAYOUT=routed. In a stitched netlist each scan_out leaves its chain
+# through an AND with scan_en, so it stays low in func mode as in the RTL.
 X_DIR = $(CHECKS_DIR)/x_reset
 X_NETLIST ?= $(SYNTH_NETLIST)
 
