@@ -94,9 +94,34 @@ proc port_names {patterns} {
   return $names
 }
 
-set band [format "%.3f-%.3f" $band_bottom $band_top]
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# The pins of the west and east edges keep the places handed off at RTL freeze.
+# Before the freeze the pin placer chose them within the band.
+if {$frozen_pins ne ""} {
+  set pin_file [open $frozen_pins]
+  set placed 0
+  foreach line [split [read $pin_file] "\n"] {
+    if {[llength $line] != 5 || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line edge order name layer position
+    if {$edge ni {west east} || $name eq "core_clk"} {
+      continue
+    }
+    set x [expr {$edge eq "west" ? 0.0 : $die_width}]
+    place_pin -pin_name $name -layer $layer -location [list $x $position] -force_to_die_boundary
+    incr placed
+  }
+  close $pin_file
+  set expected [llength [lsort -unique [concat [port_names $west_pins] [port_names $east_pins]]]]
+  if {$placed != $expected} {
+    error "pins: $frozen_pins places $placed west and east pins, the netlist has $expected"
+  }
+  puts "pins: $placed west and east pins from $frozen_pins"
+} else {
+  set band [format "%.3f-%.3f" $band_bottom $band_top]
+  set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$band
+  set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$band
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 save_stage 3_pins

@@ -55,6 +55,7 @@ set east_pins {evt_*}
 set south_bus {pbuf_in_data pbuf_in_side}
 set north_bus {pbuf_out_data pbuf_out_side}
 set bus_tracks_apart 2                 ;# tracks between through-bus pins on one layer
+set frozen_pins views/dpi_slice.pins  ;# pin order handed off at RTL freeze
 
 # POWER
 set power_net VDD
