@@ -30,7 +30,7 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(wildcard constraints/*.sdc) f
 $(LAYOUT_DIR)/2_macros.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/macros.tcl
 	$(call layout_stage,macros,2_macros)
 
-$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl
+$(LAYOUT_DIR)/3_pins.odb: $(LAYOUT_DIR)/2_macros.odb flow/pins.tcl $(wildcard views/dpi_slice.pins)
 	$(call layout_stage,pins,3_pins)
 
 $(LAYOUT_DIR)/4_taps.odb: $(LAYOUT_DIR)/3_pins.odb flow/taps.tcl
