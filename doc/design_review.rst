@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S23 from writing the specification, the first implementation and the routed layout.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S26 from writing the specification, the first implementation and the routed layouts.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +192,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S20
      - low
      - After stitching, each ``scan_out`` bit is driven by the last flop of its chain, a data register without reset. In ``func``, 16 of the 24 bits stay unknown on the routed netlist at freeze for the 2,000 cycles after reset that the check simulates, although every control output is known.
-     - Open. ``scan_out`` is read only in ``shift``. If integration needs known values in ``func``, ``scan_out`` can be gated with ``scan_en`` (24 gates).
-     - four-state simulation after reset (on the RTL and the routed netlist)
+     - Fixed. Each chain leaves through an AND with ``scan_en`` placed beside its last flop (24 gates), so ``scan_out`` stays low in ``func`` and ``bist`` as the RTL ties it. The chain checks pass the gate only when its other input is ``scan_en``.
+     - four-state simulation after reset (on the RTL and the routed netlist), scan shift check, floorplan check
    * - S21
      - medium
      - The chain that holds the ring flops started at a ``scan_in`` pin. In ``func`` and ``bist`` that pin's budget counts from core_clk's mean arrival, so its link into the first ring flop could never meet the one-period crossing bound, and a false path in its place left the crossing unbounded, which the early sign-off run fails.
@@ -202,10 +202,25 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S22
      - high
      - Each engine's BIST controller sends its write data from one flop to every data pin of its four banks and class map, about 530 pins. The flow repairs only ``func``, where ``mbist_mode`` holds the collars on the functional side, so the at-speed BIST path misses setup by 521 ps at the slow corner on the routed layout (162.6 ps at the typical corner in sign-off).
-     - Open. A write-data register per bank in the controller, next to its collar, would cut the fan-out; it is an RTL change after freeze, with the timing reports as its reason. A repair pass under the ``bist`` constraints inside the ``func`` stages undid the ``func`` repair.
-     - sign-off timing in ``bist``, ``make mode-timing``
+     - Fixed. The controller keeps one copy of the data bit for each macro, an RTL change after freeze with the timing reports as its reason (runs/route-third.rst). The March C- sequence and its 2,567 cycles are unchanged.
+     - sign-off timing in ``bist``, ``make mode-timing``, BIST runs of the bench
    * - S23
      - low
      - In ``shift`` the tester drives both reset pins against core_clk with a minimum input delay of 0, and their removal at the reset synchronizers misses by up to 111.7 ps, because only ``func`` and ``bist`` exempt the reset pins from hold.
-     - Open. Delay on the reset nets ahead of the synchronizers would meet it within the one-period bound that ``func`` sets on the resets.
-     - sign-off timing in ``shift``
+     - Fixed by a proof. In test mode each domain reset is the OR of its pin and the last synchronizer stage. A low pin clears both stages at once, and while the pin is high the OR is high whatever the stages hold, so the stages' release from the pin never reaches the domain. ``shift`` drops the removal check at the synchronizer reset pins alone. Delay on the reset nets was tried and broke the one-period bound from ``core_rst_n`` to ``evt_valid`` in ``func`` (-103.6 ps).
+     - sign-off timing in ``shift``, scan shift check
+   * - S24
+     - high
+     - Synthesis and layout timed only ``func``, where ``mbist_mode`` holds every collar on its functional side. The 128-bit read compare behind each bank was then built as an untimed chain of OR gates far from its flop, and missed setup in ``bist`` by 367 ps at the slow corner once the write data was fixed.
+     - Fixed. Synthesis and every layout stage read one constraint set that times ``func`` and ``bist`` together with ``mbist_mode`` free. Sign-off holds that pin by case analysis in both modes, so its own paths are a false path there too.
+     - sign-off timing in ``bist``, ``make mode-timing``
+   * - S25
+     - medium
+     - The detailed route could use M1, and left three V0 cuts narrower than their M1 wire (V0.M1.AUX.3 in the sign-off DRC), a rule that stock blocks do not break.
+     - Fixed. Detailed routing and the ECO route from M2, as the global route does.
+     - sign-off DRC
+   * - S26
+     - low
+     - Setup repair takes a port's buffer out where the port's own path is short, and left 28 ports on a logic gate or a flop, among them the gated scan outputs and ``ring_rst_n``. An integrator expects each switching port to see one buffer.
+     - Fixed. The ECO stage puts a buffer back beside each such pin and keeps it from its own repair.
+     - sign-off electrical check

@@ -188,7 +188,7 @@ Sweep and BIST
 
 The sweep writes one list head per cycle, 256 cycles and a few more. After a table load the node RAM is trusted, so the tracker also walks the held nodes at about 3 cycles each and reports their open left boundaries. With all 242 general nodes held that is about 256 + 3 x 242 = 982 cycles, within the 1,024 that the interface allows. After a core reset or BIST the nodes are freed without a walk.
 
-March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes 2,560 cycles plus 7 to start and finish, 2,567 in simulation, against the 40,000-cycle limit. The last three of these let a collar register its compare before the fail flag is read.
+March C- makes 10 accesses per word, so a macro of N = 256 words takes 10N = 2,560 cycles. All 42 macros run at once. The 64-word class maps follow the same address sequence with addresses 64 to 255 ignored, so they finish together with the others. A session takes 2,560 cycles plus 7 to start and finish, 2,567 in simulation, against the 40,000-cycle limit. The last three of these let a collar register its compare before the fail flag is read. Every collar input comes from a flop of the controller, and the data bit has one copy for each macro, because it fans out to every data pin of the macro (up to 128). One shared bit for an engine's five macros drove about 530 pins and missed the period by 0.52 ns in ``bist`` at the slow corner.
 
 Cells and area
 ~~~~~~~~~~~~~~
@@ -328,6 +328,9 @@ Clocks and test
 * Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the ``reset_sync`` instances is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.
 * In ``shift`` the ring and core registers are timed as one domain on ``core_clk``, with no asynchronous groups. The constraints hold ``scan_en`` at 1, but the kit's scan flop has setup and hold checks at its data input that do not depend on ``scan_en``, so scan capture still gets setup and hold checks on the paths between the two domains, which ``func`` and ``bist`` treat as asynchronous.
 * Clock gates (``clock_gate``, an ICG with test enable) cover the wide capture registers, and synthesis infers more. Their test enable is ``test_mode`` or ``scan_en``.
+* Each chain leaves through an AND with ``scan_en`` beside its last flop, so ``scan_out`` stays low in ``func`` and ``bist``, as the RTL ties it, instead of showing a data register without reset.
+* In test mode each domain reset is the OR of its pin and the last synchronizer stage. A low pin clears both stages at once, and while the pin is high the OR is high whatever the stages hold. The stages' release from the pin therefore never reaches the domain, and ``shift`` does not check removal at their reset pins.
+* Synthesis and layout time ``func`` and ``bist`` as one mode, with ``mbist_mode`` free, so both sides of every collar mux and the read compare behind each SRAM are sized and placed for the period. Sign-off times the three modes apart. A stage after the clock tree repairs hold under the ``shift`` constraints alone, for the scan links between the domains.
 * Scan flops check setup at their scan input whatever ``scan_en`` is, so in ``func`` and ``bist`` the two chain links that cross between the domains are timed as crossings. These are ``scan_in`` into the first ring-domain flop and the last ring-domain flop into the next core flop. They are bounded by one core period with no hold check, because ``scan_en`` is 0 in those modes and the scan input carries no data.
 
 Power

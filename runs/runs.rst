@@ -153,3 +153,43 @@ and macros.
      - 3 (V0.M1.AUX.3)
      - 74,381
      - signoff-first.rst
+   * - one BIST data flop a macro, shift hold stage, detailed route from M2
+     - d9e71c4
+     - GDS
+     - -23.7
+     - -0.38
+     - 9.4
+     - 0
+     - 0
+     - 67,074
+     - route-third.rst
+   * - func and bist as one mode in synthesis and layout, shift hold buffers kept
+     - 2691ff0
+     - GDS
+     - -103.6
+     - -2.24
+     - 9.1
+     - 0
+     - 0
+     - 67,065
+     - route-third.rst
+   * - no removal check at the bypassed synchronizers, gated scan outputs, port buffers
+     - 676ed5f
+     - GDS
+     - +8.0
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 67,065
+     - route-third.rst
+   * - west and east pins of the freeze
+     - 2170cfb
+     - GDS
+     - +8.5
+     - 0
+     - 8.8
+     - 0
+     - 0
+     - 67,065
+     - route-third.rst
