@@ -100,6 +100,10 @@ handoff-check-bad: $(HANDOFF_DIR)/dpi_slice.lef
 	@echo "handoff-check-bad: both bad copies failed"
 
 # COMMITTED VIEWS
+# A view is copied only when its content changed, because the pin stage of the
+# layout reads the committed pin order and would otherwise be redone.
 handoff-commit: handoff
 	@mkdir -p views
-	cp $(HANDOFF_DIR)/dpi_slice.lef $(HANDOFF_DIR)/dpi_slice.pins views/
+	@for view in dpi_slice.lef dpi_slice.pins; do \
+	  cmp -s $(HANDOFF_DIR)/$$view views/$$view && echo "views/$$view unchanged" || { cp $(HANDOFF_DIR)/$$view views/$$view; echo "views/$$view written"; }; \
+	done
