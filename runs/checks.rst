@@ -68,6 +68,42 @@ What each check holds
        ``set_max_delay``, ``set_min_delay`` or ``set_disable_timing`` may name a macro pin or a cell or
        register pin of an SRAM wrapper, or cover core_clk to core_clk as a whole.
 
+Results on the final layout
+---------------------------
+
+``make own-checks CHECK_LAYOUT=routed`` on the routed layout after the ECO of the layout scripts at
+9bbe772, the layout of the whole sign-off run. All seven pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 24 chains of 1,862 to 1,863 flops (44,694 in all), 80 of 80 bits right on each, 1,943
+       cycles, through the ``scan_en`` gate at the end of each chain
+   * - unknowns after reset
+     - pass on the RTL and on the routed netlist, with every ``scan_out`` bit low
+   * - through bus
+     - pass, 544 bits, 0 stage faults, 0 pin faults
+   * - SLVT share
+     - pass, 17,531 of 145,686 cells (12.03%)
+   * - clock figures
+     - pass. Slow corner: core_clk insertion 433.9 to 469.6 ps (mean 448.5), skew 35.7 ps at the
+       registers and 13.9 ps at the 1,418 port registers, SRAM lead 49.3 to 65.6 ps (mean 57.4).
+       Fast corner: 259.4 to 281.8 ps (mean 268.0), skew 22.4 ps, port skew 12.0 ps, SRAM lead
+       28.3 to 41.2 ps. ring_clk: skew 10.1 and 10.4 ps.
+   * - BIST session
+     - pass, 42 of 42 macros, 2,567 cycles (``runs/bist_record.rst``)
+   * - BIST mux
+     - pass, 42 macros, 4,809 pins traced, no constraint faults
+
+The scan chain tracers pass the AND at the end of each chain only when its other input comes from
+the ``scan_en`` port through buffers. A copy of the placed layout with one gate's other input moved
+to ``test_mode`` failed both tracers (``chain 5: does not reach a scan_out port``). That bad input
+was made by hand and is not a make target.
+
 Results at RTL freeze
 ---------------------
 
@@ -179,8 +215,11 @@ The netlist side of the BIST mux check was also tried by hand on a DEF copy in w
 moved onto a net driven by an engine register. It failed with "no BIST source, no mbist_mode
 select in its input cone".
 
-Finding on the stitched netlist
--------------------------------
+Finding on the stitched netlist (fixed)
+---------------------------------------
+
+Each chain now leaves through an AND with ``scan_en`` (e7991f3), and the check passes on the routed
+netlist. What follows is the finding as it stood.
 
 In the netlist written from a stitched DEF, each ``scan_out`` pin is the output of the last flop
 of its chain. In func mode that is an ordinary data register without reset, and in the routed
@@ -197,6 +236,9 @@ Not covered
   trial route.
 * The simulations have no timing. Scan shift at 10 ns and the BIST session at 709 ps are timed by
   the sign-off command, not here.
+* The BIST mux check reads the three mode files and what they source. ``merged.sdc``, which
+  synthesis and layout read, adds one false path, from the ``mbist_mode`` port, and was read by hand
+  for memory paths: it names none.
 * The BIST mux check reads only the files of ``constraints/``. The sign-off SDC helper that
   ``shift.sdc`` sources was looked at by hand: it defines the clock-arrival procedures and no
   timing exception.
