@@ -93,7 +93,15 @@ if {$buffered > 0} {
 }
 puts "eco: $buffered ports buffered"
 
-repair_design
+# SLEW ON THE TEST PINS
+# The tester switches scan_en and test_mode, so their nets must meet the slew and
+# load limits although every mode holds them constant. On the layout of 9bbe772,
+# 22 pins of the scan_en tree behind small inverters had 345 ps against 320 ps at
+# the slow corner. The constants are lifted for the design repair and set again.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+repair_design -case_ports -slew_margin 10
+set_case_analysis 0 $test_pins
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $detail_max_displacement
