@@ -63,6 +63,18 @@ pin order of the freeze. The pin stage now places those pins from ``views/dpi_sl
 by a few picoseconds (placed -11.7 ps, routed +1.2 ps on the merged constraints), and the ECO
 buffered 29 ports.
 
+Fifth change: slew on the scan enable tree
+------------------------------------------
+
+The whole sign-off run started on the fourth run's layout reported 22 pins of the ``scan_en``
+buffer tree at up to 345 ps against the 320 ps slew limit at the slow corner, behind inverters of
+size 1 that timing repair had left driving ten loads or more. Every mode holds ``scan_en`` and
+``test_mode`` constant, so the flow never computed a slew on their nets, while the tester does
+switch them. The ECO now lifts those two constants for its design repair, with 10% of each slew
+limit in hand, and sets them again before timing repair (97851b2). It resized 11 drivers and added
+2 buffers, and left setup at +1.7 ps and hold at +9.4 ps on the merged constraints. The run was
+stopped and started again on this layout.
+
 Results
 -------
 
