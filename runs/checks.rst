@@ -72,7 +72,8 @@ Results on the final layout
 ---------------------------
 
 ``make own-checks CHECK_LAYOUT=routed`` on the routed layout after the ECO of the layout scripts at
-9bbe772, the layout of the whole sign-off run. All seven pass.
+97851b2, the layout of the whole sign-off run. All seven pass, with the same figures as on the
+layout of 9bbe772 before the ECO's slew repair but for the SLVT count and the register skew.
 
 .. list-table::
    :header-rows: 1
@@ -88,9 +89,9 @@ Results on the final layout
    * - through bus
      - pass, 544 bits, 0 stage faults, 0 pin faults
    * - SLVT share
-     - pass, 17,531 of 145,686 cells (12.03%)
+     - pass, 17,543 of 145,688 cells (12.04%)
    * - clock figures
-     - pass. Slow corner: core_clk insertion 433.9 to 469.6 ps (mean 448.5), skew 35.7 ps at the
+     - pass. Slow corner: core_clk insertion 433.9 to 469.4 ps (mean 448.5), skew 35.6 ps at the
        registers and 13.9 ps at the 1,418 port registers, SRAM lead 49.3 to 65.6 ps (mean 57.4).
        Fast corner: 259.4 to 281.8 ps (mean 268.0), skew 22.4 ps, port skew 12.0 ps, SRAM lead
        28.3 to 41.2 ps. ring_clk: skew 10.1 and 10.4 ps.

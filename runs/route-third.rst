@@ -120,10 +120,17 @@ Timing is the flow's own extraction after the ECO (``make mode-timing``), worst 
      - +25.7
      - +152.5 / +8.8
      - 114,622
+   * - 97851b2 (slew repair of the test pins)
+     - +8.9 / +25.7
+     - +9.1
+     - +25.7
+     - +151.7 / +8.8
+     - 114,622
 
-Setup in ``shift`` is met by more than 3.2 ns in every run. The last layout's worst setup end is
-``merge.sent_count[20]`` in both ``func`` and ``bist``, and its worst hold at the fast corner is a
-scan link in ``shift`` (+8.8 ps).
+Setup in ``shift`` is met by more than 3.2 ns in every run. The last layout's worst setup ends are
+``tracker.list_heads`` ``ce_in`` in ``func`` and ``merge.sent_count[30]`` in ``bist``, and its worst
+hold at the fast corner is a scan link in ``shift`` (+8.8 ps). Its pin order and LEF abstract equal
+the committed views.
 
 Not checked in these runs
 -------------------------

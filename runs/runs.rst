@@ -193,3 +193,13 @@ and macros.
      - 0
      - 67,065
      - route-third.rst
+   * - slew repair of the test pins in the ECO
+     - 97851b2
+     - GDS
+     - +8.9
+     - 0
+     - 8.8
+     - 0
+     - 0
+     - 67,065
+     - route-third.rst
