@@ -10,6 +10,9 @@ over endpoints with ideal clocks and no repair. After placement both come from t
 report, with parasitics estimated from the placement. Area counts the synthesized standard cells
 and macros.
 
+``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-second.rst.
+
 .. list-table::
    :header-rows: 1
 
@@ -203,3 +206,13 @@ and macros.
      - 0
      - 67,065
      - route-third.rst
+   * - whole sign-off run on the layout of 97851b2: FAIL on IR drop alone
+     - 6b0ff82
+     - sign-off
+     - +10.3
+     - 0
+     - 8.8
+     - 0
+     - 0 (224 windows)
+     - 67,065
+     - signoff-second.rst
