@@ -122,6 +122,19 @@ cells. VSS shows the same two places (3,119 pins over, up to 28.4 mV). The grid 
 block's own: M2 rails, vertical M7 straps and the M8 and M9 mesh on a 10 um pitch. Why the corridor
 ends draw that much more than the band has not been traced further in this run.
 
+The run takes the SRAMs' power from their Liberty views: 3.92 mW each on the workload, 164.7 mW
+for the 42 in ``power/instances.tsv``, against the estimates of the requirements (3.0 mW for a
+256x128, 1.5 for a 256x64, 1.0 for a 256x32 and 0.4 for a 64x21, 102.8 mW in all).
+``power.macro_mw`` can only add to Liberty's figure, so the configuration leaves it unset, and the
+macros' share of the drop is on the high side of the estimate.
+
+Tried on a copy of the layout scripts after the run, not landed: wider mesh straps, which the
+technology LEF refuses on M8 (at most 2.0 um, the width in use); a second set of M8 and M9 straps a
+quarter pitch on, which the grid builder does not build, whether as a second strap command on the
+same layer or as a second grid (the grid was the same file as before). A finer mesh pitch in these
+scripts also halves the pitch of the M7 straps, which carry signals beside them, and must keep
+each bump on a strap of its own net.
+
 DRC and LVS
 -----------
 
@@ -146,7 +159,7 @@ macros as their LEF pins: 0 shorts, 0 of 151,011 nets open, 0 of 1,471 ports wit
 
 Four further draws of the DRC windows (``signoff run ... --only drc --seed N`` with N = 2 to 5,
 224 windows each, drawn independently, so they may overlap) also passed: no marker in the judged
-rules, and 194,333 to 196,182 markers in the rules that stock blocks break too.
+rules, and 194,333 to 198,800 markers in 17 rules that stock blocks break too.
 
 Table row
 ---------
