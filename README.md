@@ -16,8 +16,8 @@ Layout figures come from the routed layout of the layout scripts at 97851b2 afte
 |---|---|---|---|
 | core clock, func | 709 ps at both corners | sign-off: setup +10.3 ps, hold +25.6 ps (slow); setup +152.2 ps, hold +8.8 ps (fast); flow's extraction: setup +8.9 ps, hold +25.7 ps (slow); setup +151.7 ps, hold +9.4 ps (fast) | met |
 | at-speed BIST | 709 ps at both corners | sign-off: setup +10.3 ps, hold +25.6 ps (slow); setup +152.2 ps, hold +8.8 ps (fast); flow's extraction: setup +9.1 ps (slow), +151.7 ps (fast) | met |
-| scan shift | 10 ns | sign-off: setup +3,450 ps, hold +25.6 ps (slow); setup +3,675 ps, hold +8.8 ps (fast) | met |
-| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: no marker in the rules it judges (198,428 in 14 rules that stock blocks break too, not judged); LVS 7 of 7 | met on the sampled windows |
+| scan shift | 10 ns | sign-off: setup +3,450 ps at the outputs and +5,920 ps between registers, hold +25.6 ps (slow); setup +3,675 ps and +6,371 ps, hold +8.8 ps (fast) | met |
+| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: no marker in the rules it judges (198,428 in 14 rules that stock blocks break too, not judged), and the same on four more draws of 224 windows; LVS 7 of 7 | met on the sampled windows |
 | in-order throughput | at least 7.0 bytes per cycle | 6.985 | open |
 | throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.090 | met on RTL |
 | BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the RTL and on the routed netlist, 42 of 42 pass | met |
