@@ -50,7 +50,9 @@ Verdict
 
 The verdict is FAIL on the static IR drop alone. Every timing, electrical, clock, DRC, LVS, routing,
 equivalence and gate-level item passes. The goals item stays open under its pending row (the
-in-order rate). The IR items now stand in ``signoff/pending`` with their figures. The gate-level
+in-order rate). The IR items now stand in ``signoff/pending`` with their figures. Run again alone with that
+list (``--only ir``, 23 minutes), the check gave the same figures and ``OPEN  ir  0 of 2 items
+passed``, so every item that failed in the whole run is now on the pending list. The gate-level
 BIST run under injected faults, which failed in the first run, passes (14 of 14).
 
 Worst paths per mode and corner
