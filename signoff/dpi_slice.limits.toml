@@ -76,11 +76,9 @@ load_ff = 5.0
 top_layer = "M7"                        # signals on M1 to M7
 top_supply_layer = "M9"                 # power on M8 and M9
 
-[power.macro_mw]                        # estimates added to each macro's own power
-fakeram_256x128 = 3.0
-fakeram_256x64 = 1.5
-fakeram7_256x32 = 1.0
-fakeram7_64x21 = 0.4
+# No power.macro_mw: it adds to each macro's Liberty power, and the kit's SRAM views
+# already give 3.92 mW per macro on the workload, above each of the estimates
+# (3.0 mW per 256x128, 1.5 per 256x64, 1.0 per 256x32, 0.4 per 64x21).
 
 # GOALS
 [[goal]]
@@ -94,3 +92,8 @@ min = 6.0
 [[goal]]
 figure = "bench_mbist_cycles"               # one session over all 42 macros
 max = 39999
+
+[[goal]]
+figure = "die_area_um2"                     # outline fixed at RTL freeze, 397.602 x 274.050 um
+min = 108950
+max = 108970
