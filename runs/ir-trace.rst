@@ -98,8 +98,8 @@ These are directions, and none of them was built or run:
 
 * Keep the row-end tap cells clear of the x 185 strap (or move the corridor edge by more than
   the strap's half width), so that every corridor rail gets its third VDD stack. By hand, this
-  halves the worst rail run and the current in its stack, which is about 20 mV at the north end,
-  not enough on its own.
+  halves the worst rail run and the current in its stack. That would take roughly 20 to 30 mV
+  off the north end and leave about 30 mV, still over the limit on its own.
 * Spread the north output inverters over the stage's own 24 um instead of 9 rows below it.
 * Use two cuts at V5 in the rail stacks, as the other via levels have.
 * The bump rows stop 49 um short of the north edge for VDD and 50 um short of the south edge for
