@@ -1,12 +1,21 @@
 IR drop trace of the second whole sign-off run
 ==============================================
 
-The static IR drop of the second whole sign-off run (``runs/signoff-second.rst``: routed layout of
-97851b2 after the ECO, ``build/layout/final_eco.def`` and ``build/signoff/full/layout/final.odb``)
-fails at the two ends of the through-bus corridor. We traced it back from the worst pins to the
-bumps. All figures below are written by ``scripts/ir_trace.py`` from the run's own output in
-``build/signoff/full/ir`` (``VDD.current.csv``, ``VSS.current.csv``, the voltage files and the
-solver scripts) and from the DEF.
+The static IR drop of the second whole sign-off run (the routed layout of 97851b2 after the ECO,
+``build/layout/final_eco.def``, solved on ``build/signoff/full/layout/final.odb``) fails at the
+two ends of the through-bus corridor. We traced it back from the worst pins to the bumps. Every
+figure below is written by ``scripts/ir_trace.py``, as committed with this record, from the run's
+own output in ``build/signoff/full/ir`` (current and voltage files and the solver scripts, which
+give the layer resistances, the bump boxes and the instance powers) and from the DEF.
+
+.. code-block:: text
+
+   scripts/ir_trace.py --ir build/signoff/full/ir --def build/layout/final_eco.def \
+     --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+     --lef $FLOW_HOME/platforms/asap7/lef/{fakeram_256x128,fakeram_256x64,fakeram7_256x32,fakeram7_64x21}.lef \
+     --pin VDD:185.517,248.13 --pin VDD:100,137 --pin VSS:194.238,25.38 --pin VSS:100,137
+
+The run reported:
 
 .. code-block:: text
 
@@ -17,24 +26,28 @@ Method
 ------
 
 Every row of a current file is one resistor of the solver's grid model with its current, without
-sign. The script starts at the grid node under the pin on M1 and walks to a bump: at each node it
-takes the unvisited branch with the largest current, never steps down a layer except from M9 to
-M8, and stops on a node inside a source box. A branch drop is its current times its resistance:
+sign. The script starts at the M1 grid node nearest the pin and walks to a bump. At each node it
+takes the branch with the largest current to an unvisited node on the same or a higher layer (or
+from M9 down to M8), and it stops on an M9 node inside a bump box. With a feed that only spreads
+out toward the loads, that branch is the one that carries the current into the node. A branch
+drop is its current times its resistance:
 
 - wires: sheet ohms (from the solver script) times length over the width of the DEF shape under
   the branch (0.018 um rails, 0.544 um M7 straps, 2.0 um M8 and M9 straps);
 - vias: per-cut ohms over the cuts of the branch. The solver splits one cut array over several
   branches, so each branch gets an equal share of the cuts of the DEF array under it.
 
-The sum of the parts is checked against the pin drop in the voltage file. It comes out 1.0 to
-1.2 mV high on every traced pin, which is the error of the equal cut share and of a walk that can
-take a small current against its direction. No re-solve was needed.
+The sum of the parts is checked against the pin drop in the voltage file. It comes out 0.3 to
+1.2 mV high (2 % and 4 % at the two corridor-end pins), which is the error of the equal cut share
+and of a walk that can take a small current against its direction. No re-solve was needed.
 
 Traced pins
 -----------
 
-Drops in mV. The typical pins sit in the middle band (100, 137), where the drop is close to the
-run's average of 6.0 mV. "Rail stack" is the M2 to M7 stack where the trace leaves the rail.
+Drops in mV. The VDD pin lies at the west edge of the corridor, 0.8 um below the north stage area.
+The typical pins are the nearest to (100, 137) um in the middle band, with 5.9 mV on VDD (run
+average 6.0 mV) and 4.7 mV on VSS (run average 7.3 mV). The rail stack is the M2 to M7 stack
+where the trace leaves the rail.
 
 .. list-table::
    :header-rows: 1
@@ -136,18 +149,20 @@ run's average of 6.0 mV. "Rail stack" is the M2 to M7 stack where the trace leav
      - 4.66
 
 The stack at the north pin carries 0.45 mA through two cuts on every level, and the one at the
-south pin 0.23 mA. A typical stack carries 0.02 mA. No traced path ran on M9 near its bump. Each
-reached the bump through V8 from an M8 strap that crosses under it, so the spreading part is zero
-in this model.
+south pin 0.23 mA. A typical stack carries 0.02 mA. No traced path ran on M9 within 2 um of its
+bump. Each reached the bump box through V8 from the M8 strap that crosses under it, so the
+spreading part is zero on these paths.
 
 Current density
 ---------------
 
 Currents are the run's instance powers over 0.7 V. Standard cells are counted at their pin,
 macros by the part of their outline inside the area. The stage areas are the ``south_stage`` and
-``north_stage`` regions of the DEF (184.93 to 212.67 um, 24 um deep), the corridor ends take x 175
-to 225 um over the same depth, and the band is the full die width over that depth. Stacks are the
-VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
+``north_stage`` regions of the DEF (x 184.93 to 212.67 um, 24 um deep). The corridor ends take x
+175 to 225 um over the same depth, and the band is the full die width over that depth. Stacks are
+the M2 to M7 stacks of each net in the DEF, per rail and per 10 um of row. Every stack of both
+nets, in these areas and on the whole die, has two cuts on V2, V3, V4 and V6 and a single cut on
+V5.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +174,8 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - A/cm2
      - A/cm2, cells only
      - Macro share
-     - Stacks per rail per 10 um
+     - VDD stacks
+     - VSS stacks
    * - south stage area
      - 666
      - 6.70
@@ -168,6 +184,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 1,007
      - 0 %
      - 0.82
+     - 1.09
    * - south corridor end
      - 1,200
      - 6.70
@@ -176,6 +193,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 559
      - 34 %
      - 0.45
+     - 0.61
    * - south band
      - 9,542
      - 8.84
@@ -184,6 +202,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 93
      - 84 %
      - 0.35
+     - 0.36
    * - north stage area
      - 666
      - 2.88
@@ -192,6 +211,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 432
      - 0 %
      - 0.81
+     - 1.07
    * - north corridor end
      - 1,200
      - 2.88
@@ -200,6 +220,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 240
      - 54 %
      - 0.45
+     - 0.59
    * - north band
      - 9,542
      - 3.85
@@ -207,6 +228,7 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 513
      - 40
      - 92 %
+     - 0.34
      - 0.34
    * - die
      - 108,963
@@ -216,12 +238,14 @@ VDD M2 to M7 stacks of the DEF. VDD rails are counted one per 0.54 um of height.
      - 107
      - 77 %
      - 0.56
+     - 0.55
 
-Every stack has two cuts on each level from V2 to V6. The stage areas draw 4 to 9 times the
-standard-cell density of the die, and in their bands the stage areas hold 76 % (south) and 75 %
-(north) of the cell current. Both stage areas have about 0.8 stacks per rail per 10 um, against
-the one stack per rail per 10 um of the strap pitch, because the corridor edge strap is lost to
-the macro halo on one side.
+The stage areas draw 4 to 9 times the standard-cell density of the die, and each holds three
+quarters of the cell current of its band. The rails in the corridor run from x 184.95 to 212.65
+um. VSS straps at 190, 200 and 210 um have a stack on every rail. VDD has full stacks only at 195
+and 205 um, because on the strap at 185 um, which lies across the rail ends, the grid builder
+placed a stack on only 13 of the 44 VDD rails of each stage depth. The rail of the north pin (y
+248.13 um) is one without, so it is fed from x 195 um, 9.4 um away.
 
 Macro share
 -----------
@@ -229,26 +253,28 @@ Macro share
 The run adds the requirements' estimates to the macros' own power (4.32 mW for a 64x21, 6.92 mW
 for a 256x128, 267.5 mW for the 42 macros), so 38 % of the macro current in these figures is
 estimate. The stage areas hold no macro, so the rails and stacks at the traced pins carry cell
-current alone. Only the M7, M8 and M9 parts carry macro current. Taking the Liberty power alone
-lowers those parts by at most 43 % (the 256x128 estimate share): at most 5.6 mV at the north pin
-and 5.9 mV at the south pin.
+current alone. Only the M7 to M9 parts, with V7 and V8, carry macro current. Taking the Liberty power alone
+lowers those parts by at most 43 % (the 256x128 estimate share): at most 5.7 mV at the north pin
+and 6.0 mV at the south pin. The other parts (46.0 mV north, 15.8 mV south) do not change.
 
 Cause
 -----
 
 - At the north end the M2 rail dominates (28.4 mV, 49 %). The pin is 9.4 um from the nearest VDD
-  stack because the corridor edge strap (x 185 um) has no stack there, and a 0.018 um rail has
-  46 ohm per um.
-- The rail stack cuts come next (17.6 mV north, 8.9 mV south, about 30 % of the drop). Two cuts
-  per level carry a stage area's current, 10 to 20 times a typical stack's.
-- The M7, M8 and M9 mesh and the bump distance add 13.2 mV north and 13.7 mV south. They set the
-  typical drop (4 to 6 mV, mostly M8 or M7), but at the corridor ends they are under a quarter of
-  the drop.
+  stack, and a 0.018 um M2 rail has 46 ohm per um. At the south end the rail takes 6.9 mV, with a
+  stack 4.3 um away.
+- The rail stack cuts come next (17.6 mV north, 8.9 mV south, about 30 % of the drop). The stacks
+  at the traced pins carry 12 to 25 times the current of a typical stack. The single V5 cut
+  (11.8 ohm) takes the largest share, then V2 and V3 (8.6 ohm each with two cuts).
+- The M7 to M9 mesh and the distance to the bump add 13.2 mV north and 13.7 mV south. They set
+  the typical drop (mostly M8 on VDD and M7 on VSS), but they are under a quarter of the drop at
+  the north end and about half at the south end.
 
-So the corridor ends need more stacks per rail, more cuts per stack and shorter rail runs to a
-stack. A lower mesh sheet resistance or a bump closer to the corridor ends would not bring either
-pin within 2.5 % (17.5 mV), since the rail and stack parts alone are 46.0 mV north and 15.8 mV
-south.
+For the grid this means that the north end is a matter of the rails and the rail stacks: even a
+mesh without resistance would leave 46.0 mV there, against the 17.5 mV of 2.5 %. It needs a stack
+on every VDD rail near the corridor edge, shorter rail runs to a stack and more cuts per stack
+(V5 first). At the south end the rail and stack parts (15.8 mV) already take most of the 17.5 mV,
+so the mesh sheet resistance and the distance from the bump row matter there as well.
 
 Not traced
 ----------
@@ -256,4 +282,7 @@ Not traced
 - Only one path per pin was traced, the path of the largest current. The rest of the current
   reaches the pin in parallel with the same total drop.
 - Via resistance uses an equal share of each array's cuts per branch, not the solver's own split.
-- Stacks were counted for VDD only, and the macros' M4 to M7 joins were not traced.
+- The south end on VDD (28.2 mV in the run) and the north end on VSS were not traced, nor were
+  the macros' M4 to M7 joins.
+- The bump model is that of the run (ideal sources on the M9 boxes). Package and bump resistance
+  are not in it.

@@ -11,6 +11,7 @@ import pandas as pd
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 LEVEL = {name: index + 1 for index, name in enumerate(LAYERS)}
 SPREAD_REACH = 2.0  # um beyond a source box that still counts as bump spreading
+RAIL_PITCH = 0.54  # um between rails of one net, two rows
 
 
 def fail(message):
@@ -22,6 +23,24 @@ def need(path):
     if not path.is_file():
         fail(f"missing file {path}")
     return path
+
+
+def read_table(path, columns, numeric, layers):
+    try:
+        table = pd.read_csv(need(path), dtype=str)
+    except pd.errors.ParserError as error:
+        fail(f"{path}: {error}")
+    if list(table.columns) != columns:
+        fail(f"{path}: unexpected columns {list(table.columns)}")
+    for column in numeric:
+        table[column] = pd.to_numeric(table[column], errors="coerce")
+    bad = table[numeric].isnull().any(axis=1)
+    for column in layers:
+        bad |= ~table[column].str.fullmatch(r"M\d").fillna(False).astype(bool)
+    if bad.any():
+        line = int(np.flatnonzero(bad.to_numpy())[0]) + 2
+        fail(f"{path}: unparsed line {line}")
+    return table
 
 
 # SIGN-OFF SCRIPT
@@ -57,7 +76,6 @@ def read_def(path, net, tech_vias):
     die = None
     section = None
     in_net = False
-    layer = None
     with open(need(path)) as stream:
         for line in stream:
             text = line.strip()
@@ -178,17 +196,19 @@ def read_macro_sizes(paths):
 
 # GRID MODEL
 
+def node_keys(table, end):
+    x = table[f"{end} X location"].map("{:.4f}".format)
+    y = table[f"{end} Y location"].map("{:.4f}".format)
+    return table[f"{end} Layer"] + ":" + x + ":" + y
+
+
 class Grid:
     def __init__(self, path):
-        table = pd.read_csv(need(path))
-        expected = ["Node0 Layer", "Node0 X location", "Node0 Y location",
-                    "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
-        if list(table.columns) != expected:
-            fail(f"{path}: unexpected columns {list(table.columns)}")
-        if table.isnull().values.any():
-            fail(f"{path}: unparsed rows")
-        keys0 = table["Node0 Layer"] + ":" + table["Node0 X location"].map("{:.4f}".format) + ":" + table["Node0 Y location"].map("{:.4f}".format)
-        keys1 = table["Node1 Layer"] + ":" + table["Node1 X location"].map("{:.4f}".format) + ":" + table["Node1 Y location"].map("{:.4f}".format)
+        columns = ["Node0 Layer", "Node0 X location", "Node0 Y location",
+                   "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
+        table = read_table(path, columns, columns[1:3] + columns[4:], ["Node0 Layer", "Node1 Layer"])
+        keys0 = node_keys(table, "Node0")
+        keys1 = node_keys(table, "Node1")
         codes, names = pd.factorize(pd.concat([keys0, keys1], ignore_index=True))
         count = len(table)
         self.a = codes[:count]
@@ -203,7 +223,6 @@ class Grid:
         ends = np.concatenate([self.a, self.b])[order]
         self.branch_of = np.concatenate([np.arange(count), np.arange(count)])[order]
         self.start = np.searchsorted(ends, np.arange(len(names) + 1))
-        self.table = table
 
     def branches(self, node):
         return self.branch_of[self.start[node]:self.start[node + 1]]
@@ -356,11 +375,16 @@ def trace(grid, resistance, sources, pin_x, pin_y):
 
 def stacks(placed_vias, vias, box):
     x0, y0, x1, y1 = box
-    found = [vias[name][1] for name, x, y in placed_vias
-             if vias[name][0] == "V2" and x0 <= x < x1 and y0 <= y < y1]
-    rails = (y1 - y0) / 0.54
-    per_rail = len(found) / rails / ((x1 - x0) / 10.0)
-    return len(found), per_rail, (sum(found) / len(found) if found else 0.0)
+    cuts = {f"V{level}": [] for level in range(2, 7)}
+    for name, x, y in placed_vias:
+        cut_layer, count = vias[name][:2]
+        if cut_layer in cuts and x0 <= x < x1 and y0 <= y < y1:
+            cuts[cut_layer].append(count)
+    found = len(cuts["V2"])
+    rails = (y1 - y0) / RAIL_PITCH
+    per_rail = found / rails / ((x1 - x0) / 10.0)
+    levels = "/".join(f"{sum(c) / len(c):.1f}" if c else "-" for c in cuts.values())
+    return found, per_rail, levels
 
 
 def density(pins, watts, volts, macros, sizes, boxes, die):
@@ -386,65 +410,77 @@ def density(pins, watts, volts, macros, sizes, boxes, die):
     return rows
 
 
+def report_pin(net, grid, resistance, sources, volts, pins, pin_x, pin_y):
+    distance = np.hypot(pins["X location"] - pin_x, pins["Y location"] - pin_y)
+    pin = pins.iloc[int(np.argmin(distance))]
+    # The ground file holds the rise above 0 V, the power file the voltage itself.
+    drop = pin["Voltage"] if net == "VSS" else volts - pin["Voltage"]
+    parts, source, stack = trace(grid, resistance, sources, pin["X location"], pin["Y location"])
+    total = sum(p[0] for p in parts.values())
+    print(f"# {net} pin {pin['Instance']} ({pin['X location']:.3f}, {pin['Y location']:.3f})"
+          f" drop {drop * 1e3:.2f} mV, rail stack at ({stack[0]:.3f}, {stack[1]:.3f}),"
+          f" source reached at ({source[0]:.3f}, {source[1]:.3f})")
+    print("part,branches,max current (mA),drop (mV),share (%)")
+    order = sorted(parts, key=lambda name: (name.startswith("bump"), name[0] == "M", name))
+    for name in order:
+        value, count, peak = parts[name]
+        print(f"{name},{count},{peak * 1e3:.3f},{value * 1e3:.2f},{100 * value / drop:.1f}")
+    print(f"sum,,,{total * 1e3:.2f},{100 * total / drop:.1f}")
+    print(f"mismatch,,,{(total - drop) * 1e3:+.2f},")
+    print()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ir", required=True, help="sign-off ir/ folder")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs for their sizes")
-    parser.add_argument("--net", action="append", required=True, help="NET:X,Y of a pin to trace, repeatable")
-    parser.add_argument("--corridor", default="175,225")
+    parser.add_argument("--pin", action="append", required=True, help="NET:X,Y of a pin to trace, repeatable")
+    parser.add_argument("--corridor", default="175,225", help="x range of the corridor in um")
     args = parser.parse_args()
 
     sizes = read_macro_sizes(args.lef)
     tech_vias = read_tech_vias(args.tech_lef)
     corridor = [float(v) for v in args.corridor.split(",")]
-    for request in args.net:
-        net, where = request.split(":")
-        pin_x, pin_y = (float(v) for v in where.split(","))
-        ir = Path(args.ir)
+    ir = Path(args.ir)
+    requests = {}
+    for request in args.pin:
+        match = re.fullmatch(r"(\w+):([\d.]+),([\d.]+)", request)
+        if not match:
+            fail(f"bad --pin {request}")
+        requests.setdefault(match.group(1), []).append((float(match.group(2)), float(match.group(3))))
+
+    for net, places in requests.items():
         ohms, sources, watts, volts = read_script(ir / f"{net}.tcl")
         die, vias, shapes, placed_vias, regions, macros = read_def(args.def_file, net, tech_vias)
-        pins = pd.read_csv(need(ir / f"{net}.voltage.csv"))
+        columns = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
+        pins = read_table(ir / f"{net}.voltage.csv", columns, columns[3:], ["Layer"])
         pins["Instance"] = pins["Instance"].str.replace("\\", "", regex=False)
         grid = Grid(ir / f"{net}.current.csv")
         resistance = Resistance(grid, ohms, shapes, vias, placed_vias)
+        for pin_x, pin_y in places:
+            report_pin(net, grid, resistance, sources, volts, pins, pin_x, pin_y)
 
-        distance = np.hypot(pins["X location"] - pin_x, pins["Y location"] - pin_y)
-        pin = pins.iloc[int(np.argmin(distance))]
-        # The ground file holds the rise above 0 V, the power file the voltage itself.
-        drop = pin["Voltage"] if net == "VSS" else volts - pin["Voltage"]
-        parts, source, stack = trace(grid, resistance, sources, pin["X location"], pin["Y location"])
-        total = sum(p[0] for p in parts.values())
-        print(f"# {net} pin {pin['Instance']} ({pin['X location']:.3f}, {pin['Y location']:.3f})"
-              f" drop {drop * 1e3:.2f} mV, rail stack at ({stack[0]:.3f}, {stack[1]:.3f}),"
-              f" source reached at ({source[0]:.3f}, {source[1]:.3f})")
-        print("part,branches,max current (mA),drop (mV),share (%)")
-        order = sorted(parts, key=lambda name: (name.startswith("bump"), name[0] == "M", name))
-        for name in order:
-            value, count, peak = parts[name]
-            print(f"{name},{count},{peak * 1e3:.3f},{value * 1e3:.2f},{100 * value / drop:.1f}")
-        print(f"sum,,,{total * 1e3:.2f},{100 * total / drop:.1f}")
-        print(f"mismatch,,,{(total - drop) * 1e3:+.2f},")
+        # CURRENT DENSITY
+        boxes = []
+        for name in ("south_stage", "north_stage"):
+            if name not in regions:
+                fail(f"no region {name} in the DEF")
+            x0, y0, x1, y1 = regions[name]
+            boxes.append((f"{name} area", (x0, y0, x1, y1)))
+            boxes.append((f"{name} corridor end", (corridor[0], y0, corridor[1], y1)))
+            boxes.append((f"{name} band", (die[0], y0, die[2], y1)))
+        boxes.append(("die", die))
+        print(f"# current density and {net} rail stacks")
+        print("area,um2,cells (mA),macros (mA),A/cm2 (all),A/cm2 (cells),macro share (%),"
+              "stacks,stacks per rail per 10 um,cuts V2/V3/V4/V5/V6")
+        for label, area, cell_amps, macro_amps in density(pins, watts, volts, macros, sizes, boxes, die):
+            total = cell_amps + macro_amps
+            count, per_rail, cuts = stacks(placed_vias, vias, dict(boxes)[label])
+            print(f"{label},{area:.0f},{cell_amps * 1e3:.2f},{macro_amps * 1e3:.2f},{total / area * 1e8:.1f},"
+                  f"{cell_amps / area * 1e8:.1f},{100 * macro_amps / total:.1f},{count},{per_rail:.2f},{cuts}")
         print()
-
-    boxes = []
-    for name in ("south_stage", "north_stage"):
-        if name not in regions:
-            fail(f"no region {name} in the DEF")
-        x0, y0, x1, y1 = regions[name]
-        boxes.append((f"{name} area", (x0, y0, x1, y1)))
-        boxes.append((f"{name} corridor end", (corridor[0], y0, corridor[1], y1)))
-        boxes.append((f"{name} band", (die[0], y0, die[2], y1)))
-    boxes.append(("die", die))
-    print("# current density, " + net)
-    print("area,um2,cells (mA),macros (mA),A/cm2 (all),A/cm2 (cells),macro share (%),stacks,stacks per rail per 10 um,cuts per stack")
-    for label, area, cell_amps, macro_amps in density(pins, watts, volts, macros, sizes, boxes, die):
-        total = cell_amps + macro_amps
-        box = dict(boxes)[label]
-        count, per_rail, cuts = stacks(placed_vias, vias, box)
-        print(f"{label},{area:.0f},{cell_amps * 1e3:.2f},{macro_amps * 1e3:.2f},{total / area * 1e8:.1f},"
-              f"{cell_amps / area * 1e8:.1f},{100 * macro_amps / total:.1f},{count},{per_rail:.2f},{cuts:.1f}")
 
 
 if __name__ == "__main__":
