@@ -13,7 +13,9 @@ give the layer resistances, the bump boxes and the instance powers) and from the
    scripts/ir_trace.py --ir build/signoff/full/ir --def build/layout/final_eco.def \
      --tech-lef $FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef \
      --lef $FLOW_HOME/platforms/asap7/lef/{fakeram_256x128,fakeram_256x64,fakeram7_256x32,fakeram7_64x21}.lef \
-     --pin VDD:185.517,248.13 --pin VDD:100,137 --pin VSS:194.238,25.38 --pin VSS:100,137
+     --pin VDD:185.517,248.13 --pin VDD:100,137 --pin VSS:194.238,25.38 --pin VSS:100,137 \
+     --area "north rows below the stage:184.93,239.97,212.67,248.97" \
+     --area "south rows above the stage:184.93,25.08,212.67,34.08"
 
 The run reported:
 
@@ -230,6 +232,24 @@ V5.
      - 92 %
      - 0.34
      - 0.34
+   * - north rows below the stage area (y 239.97 to 248.97)
+     - 250
+     - 2.54
+     - 0
+     - 1,016
+     - 1,016
+     - 0 %
+     - 0.89
+     - 1.10
+   * - south rows above the stage area (y 25.08 to 34.08)
+     - 250
+     - 1.33
+     - 0
+     - 531
+     - 531
+     - 0 %
+     - 0.89
+     - 1.10
    * - die
      - 108,963
      - 116.36
@@ -241,11 +261,26 @@ V5.
      - 0.55
 
 The stage areas draw 4 to 9 times the standard-cell density of the die, and each holds three
-quarters of the cell current of its band. The rails in the corridor run from x 184.95 to 212.65
-um. VSS straps at 190, 200 and 210 um have a stack on every rail. VDD has full stacks only at 195
-and 205 um, because on the strap at 185 um, which lies across the rail ends, the grid builder
-placed a stack on only 13 of the 44 VDD rails of each stage depth. The rail of the north pin (y
-248.13 um) is one without, so it is fed from x 195 um, 9.4 um away.
+quarters of the cell current of its band. At the north end the densest cells are not in the
+stage area but in the nine rows just below it, which draw 2.54 mA (1,016 A/cm2, 9.5 times the
+die's cell density). The worst VDD pin is there: ``_132242_`` is an inverter on the QN output of
+``through_bus.north_stage[11]``.
+
+The rails in the corridor run from x 184.95 to 212.65 um. VSS straps at 190, 200 and 210 um have
+a stack on every rail. VDD has full stacks only at 195 and 205 um. On the VDD strap at 185 um,
+which lies across the rail ends and the row-end tap cells at x 184.95 um, the grid builder placed
+a stack on only 13 of the 44 VDD rails of each stage depth. Its report
+(``build/layout/5_pdn_failed_vias.rpt``) lists the rest:
+
+.. code-block:: text
+
+   violation type: Obstructed - core - M2 -> M7
+   	srcs: net:VDD
+   	bbox = (184.9500, 1.3410) - (185.2720, 1.3590) on Layer -
+
+It holds 214 such VDD stacks at x 184.95 um over the height of the die, 63 of them within the
+two stage depths, and the rail of the north pin (y 248.13 um) among them. That rail is therefore
+fed from x 195 um, 9.4 um away.
 
 Macro share
 -----------
@@ -261,7 +296,7 @@ Cause
 -----
 
 - At the north end the M2 rail dominates (28.4 mV, 49 %). The pin is 9.4 um from the nearest VDD
-  stack, and a 0.018 um M2 rail has 46 ohm per um. At the south end the rail takes 6.9 mV, with a
+  stack because the stack at x 185 um is obstructed, and a 0.018 um M2 rail has 46 ohm per um. At the south end the rail takes 6.9 mV, with a
   stack 4.3 um away.
 - The rail stack cuts come next (17.6 mV north, 8.9 mV south, about 30 % of the drop). The stacks
   at the traced pins carry 12 to 25 times the current of a typical stack. The single V5 cut
@@ -284,5 +319,6 @@ Not traced
 - Via resistance uses an equal share of each array's cuts per branch, not the solver's own split.
 - The south end on VDD (28.2 mV in the run) and the north end on VSS were not traced, nor were
   the macros' M4 to M7 joins.
+- What obstructs the stacks at x 185 um was not checked beyond the tap cells under the strap.
 - The bump model is that of the run (ideal sources on the M9 boxes). Package and bump resistance
   are not in it.

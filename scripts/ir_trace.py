@@ -438,6 +438,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="macro LEFs for their sizes")
     parser.add_argument("--pin", action="append", required=True, help="NET:X,Y of a pin to trace, repeatable")
     parser.add_argument("--corridor", default="175,225", help="x range of the corridor in um")
+    parser.add_argument("--area", action="append", default=[], help="NAME:X0,Y0,X1,Y1 of a further area, repeatable")
     args = parser.parse_args()
 
     sizes = read_macro_sizes(args.lef)
@@ -471,6 +472,11 @@ def main():
             boxes.append((f"{name} area", (x0, y0, x1, y1)))
             boxes.append((f"{name} corridor end", (corridor[0], y0, corridor[1], y1)))
             boxes.append((f"{name} band", (die[0], y0, die[2], y1)))
+        for request in args.area:
+            match = re.fullmatch(r"([^:]+):([\d.]+),([\d.]+),([\d.]+),([\d.]+)", request)
+            if not match:
+                fail(f"bad --area {request}")
+            boxes.append((match.group(1), tuple(float(v) for v in match.groups()[1:])))
         boxes.append(("die", die))
         print(f"# current density and {net} rail stacks")
         print("area,um2,cells (mA),macros (mA),A/cm2 (all),A/cm2 (cells),macro share (%),"
