@@ -2,7 +2,7 @@ BUILD ?= build
 SIGNOFF := signoff/dpi_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all rtl-lint bench ci signoff
+.PHONY: all rtl-lint bench rate-bench rate-bench-bad ci signoff
 all: synth
 
 # Synthesis first: later includes name its netlist in their prerequisites.
@@ -33,6 +33,16 @@ rtl-lint:
 # TESTBENCH
 bench:
 	signoff run $(SIGNOFF) --only design,bench --out $(SIGNOFF_OUT)/bench
+
+# The workload run with the turn and buffer probe bound in. It fails on a turn lost to a full
+# event queue in the in-order window, and the bad variant must fail with the old depth of 8.
+rate-bench:
+	scripts/rate_bench.sh $(BUILD)/rate
+
+rate-bench-bad:
+	@if scripts/rate_bench.sh $(BUILD)/rate-bad 8; then echo "the rate harness passed with an event queue of 8"; exit 1; fi
+	@grep -q "^BENCH FAIL: .* full event queue" $(BUILD)/rate-bad/workload.log
+	@echo "the rate harness failed on lost turns with an event queue of 8, as it must"
 
 # CONTINUOUS INTEGRATION
 # Steps in one group run side by side, and every group runs even after a step fails, so a landing

@@ -2,7 +2,8 @@
 module scan_engine #(
   parameter ENGINE_ID = 0,
   parameter SLOT_BEATS = 6,
-  parameter SLOT_JOBS = 3               // jobs a slot holds from first beat to end report
+  parameter SLOT_JOBS = 3,              // jobs a slot holds from first beat to end report
+  parameter EVENT_DEPTH = 15            // bytes in flight and queued events
 ) (
   input          clk,
   input          rst,
@@ -84,7 +85,9 @@ module scan_engine #(
   localparam       JOB_BITS = 49;
   localparam       START_BITS = 20;
   localparam       EVENT_BITS = 47;
-  localparam [3:0] EVENT_DEPTH = 4'd8;
+  localparam       EVENT_COUNT_BITS = $clog2(EVENT_DEPTH + 1);
+  localparam [31:0] EVENT_FULL_WORD = EVENT_DEPTH;
+  localparam [EVENT_COUNT_BITS-1:0] EVENT_FULL = EVENT_FULL_WORD[EVENT_COUNT_BITS-1:0];
   localparam [255:0] ODD_BYTES = {16{16'hff00}};
 
   // TURN
@@ -391,8 +394,8 @@ module scan_engine #(
   wire                  beat_end = slot_beat_end[phase];
   wire                  job_end = slot_job_end[phase];
 
-  reg  [3:0] event_reserved;
-  wire       event_room = (event_reserved != EVENT_DEPTH);
+  reg  [EVENT_COUNT_BITS-1:0] event_reserved;
+  wire       event_room = (event_reserved != EVENT_FULL);
   wire       issue_byte = slot_ready[phase] & ~rule_request & event_room;
   wire       issue_first = issue_byte & ~job_active[phase];
   wire       issue_last = issue_byte & job_end;
@@ -683,8 +686,8 @@ module scan_engine #(
 
   fifo_sync #(
     .WIDTH      (EVENT_BITS),
-    .DEPTH      (8),
-    .COUNT_BITS (4)
+    .DEPTH      (EVENT_DEPTH),
+    .COUNT_BITS (EVENT_COUNT_BITS)
   ) event_fifo (
     .clk       (clk),
     .rst       (rst),
@@ -717,12 +720,12 @@ module scan_engine #(
   reg        release_dropped;
   wire       release_unmatched = match_byte & ~match_hit;
   wire [1:0] released = {1'b0, release_unmatched} + {1'b0, release_dropped} + {1'b0, event_pop};
-  wire [3:0] reserved_kept = event_reserved - {2'd0, released};
-  wire [3:0] reserved_issued = reserved_kept + 4'd1;
+  wire [EVENT_COUNT_BITS-1:0] reserved_kept = event_reserved - {{(EVENT_COUNT_BITS-2){1'b0}}, released};
+  wire [EVENT_COUNT_BITS-1:0] reserved_issued = reserved_kept + 1'b1;
 
   always @(posedge clk) begin
     if (rst) begin
-      event_reserved <= 4'd0;
+      event_reserved <= {EVENT_COUNT_BITS{1'b0}};
       release_dropped <= 1'b0;
     end else begin
       event_reserved <= issue_byte ? reserved_issued : reserved_kept;

@@ -903,7 +903,7 @@ module tb_scan_engine;
       submit(job);
     end
     repeat (600) @(negedge clk);
-    if (dut.event_reserved != 8)
+    if (dut.event_reserved != dut.EVENT_DEPTH)
       fail($sformatf("event queue did not fill while held (%0d reserved, %0d events expected)",
                      dut.event_reserved, event_queue[0].size() + event_queue[1].size()));
     event_ready_percent = 100;
