@@ -216,3 +216,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 (224 windows)
      - 67,065
      - signoff-second.rst
+   * - event queue of 15 entries after RTL freeze: no turn lost to it in the in-order window
+     - 380650e
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - rate.rst

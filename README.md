@@ -6,7 +6,7 @@
 
 The picture is the placed block of the layout scripts at 9bbe772, whose placement the layout of 97851b2 keeps (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the gap tracker memories east of the corridor, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with one change after freeze at 08d1323, whose reason is a timing report) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. The routed layout of the layout scripts at 97851b2 meets setup and hold in `func`, `bist` and `shift` at both corners, on the flow's own extraction and in the whole sign-off run. A whole sign-off run on that layout (runs/signoff-second.rst) passed 26 groups, timing, electrical, clocks, DRC on its sampled windows and LVS among them, and failed only the static IR drop (8.29% on VDD and 4.05% on VSS against 2.5%, at the two ends of the through-bus corridor); the in-order rate stays open. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze: 08d1323, whose reason is a timing report, and the event queue depth at 380650e, whose reason is the in-order rate goal, runs/rate.rst) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. The routed layout of the layout scripts at 97851b2 meets setup and hold in `func`, `bist` and `shift` at both corners, on the flow's own extraction and in the whole sign-off run. A whole sign-off run on that layout (runs/signoff-second.rst) passed 26 groups, timing, electrical, clocks, DRC on its sampled windows and LVS among them, and failed only the static IR drop (8.29% on VDD and 4.05% on VSS against 2.5%, at the two ends of the through-bus corridor); the in-order rate stays open. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
