@@ -19,3 +19,13 @@ $(MODEL_DIR)/%.ok: $(MODEL_DIR)/%
 	grep -q "No error found" $(MODEL_DIR)/$*.log
 	grep "states," $(MODEL_DIR)/$*.log
 	touch $@
+
+# RATE MODEL
+# Ideal engines on the workload's in-order phase, over the testbench's window, after the
+# model's own rate tests.
+.PHONY: rate-model
+rate-model:
+	@mkdir -p $(MODEL_DIR)
+	python3 model/test_model.py RateModelTest
+	python3 model/rate_model.py --sweep > $(MODEL_DIR)/rate.log
+	cat $(MODEL_DIR)/rate.log

@@ -9,6 +9,7 @@ from collections import Counter
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 import dfa_compile
+import rate_model
 import ref_scan
 from dfa_compile import RuleError
 from ref_scan import (KIND_OPEN, KIND_IN_ORDER, KIND_OUT_OF_ORDER, KIND_CLOSE,
@@ -509,6 +510,80 @@ class CoverageTest(unittest.TestCase):
                 start = end + 1 - len(rules[rule])
                 crossed = any(0 < ref_scan.ahead(boundary_seq, start) <= end - start for boundary_seq in skipped)
                 self.assertTrue(crossed, f"context {ctx}: match at {end:#x} lost without a report")
+
+
+# RATE MODEL
+
+def lane_beats(ctx, lengths):
+    beats = []
+    seq = 0
+    for index, length in enumerate(lengths):
+        kind = KIND_OPEN if index == 0 else KIND_CLOSE if index == len(lengths) - 1 else KIND_IN_ORDER
+        for side, _ in segment_beats(ctx, seq, bytes(length), kind):
+            beats.append(rate_model.Beat(side, 0))
+        seq += length
+    return beats
+
+
+def round_robin(lanes):
+    beats = []
+    for turn in range(max(map(len, lanes))):
+        beats += [lane[turn] for lane in lanes if turn < len(lane)]
+    return beats
+
+
+def first_beat(beats, count):
+    return [index for index, beat in enumerate(beats) if beat.first][count - 1]
+
+
+class RateModelTest(unittest.TestCase):
+    def window(self, beats, **options):
+        result = rate_model.measure(beats, first_beat(beats, 14), cycles=4_000, **options)
+        return rate_model.window_figures(result)
+
+    def test_full_beats_keep_every_turn(self):
+        beats = round_robin([lane_beats(ctx, [4096] * 3) for ctx in range(14)])
+        figures = self.window(beats, slot_beats=2)
+        self.assertEqual(figures["turns"]["used"], 7 * 4_000)
+        self.assertEqual(figures["corrected"], 7.0)
+        self.assertEqual(figures["input"] - figures["scanned"], figures["change"])
+
+    # One stream in two ends a segment on a one-byte beat every other round, so its slot gets
+    # 17 bytes where the others get 32. No depth of slot can make up for that.
+    def test_uneven_streams_starve_any_slot(self):
+        lanes = [lane_beats(ctx, [17] * 600 if ctx % 2 else [8192] * 2) for ctx in range(14)]
+        beats = round_robin(lanes)
+        for slot_beats in (2, 6, 24):
+            figures = self.window(beats, slot_beats=slot_beats)
+            self.assertGreater(figures["turns"]["blocked"], 1_000)
+            self.assertLess(figures["corrected"], 6.0)
+
+    # Random segment lengths give every stream the same bytes per round on average, so only
+    # the spread between them has to be buffered.
+    def test_random_lengths_starve_only_small_slots(self):
+        rng = random.Random(5)
+        lanes = [lane_beats(ctx, [rng.randint(600, 1460) for _ in range(10)]) for ctx in range(14)]
+        beats = round_robin(lanes)
+        small = self.window(beats, slot_beats=2)
+        large = self.window(beats, slot_beats=6)
+        self.assertGreater(small["turns"]["blocked"], 0)
+        self.assertEqual(large["turns"]["used"], 7 * 4_000)
+
+    def test_workload_window(self):
+        beats, marks = rate_model.in_order_beats(rate_model.read_records(rate_model.WORKLOAD), until_mark=2)
+        figures = rate_model.window_figures(rate_model.measure(beats, marks[1] - 1))
+        self.assertEqual(figures["cycles"], rate_model.WINDOW_CYCLES)
+        self.assertEqual(sum(figures["turns"].values()), 7 * rate_model.WINDOW_CYCLES)
+        self.assertEqual(figures["scanned"], figures["turns"]["used"])
+        self.assertLessEqual(abs(figures["change"]), (14 * 6 + 5) * 16)
+
+    def test_bad_records_refused(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "beats.hex")
+            with open(path, "w") as handle:
+                handle.write("01" + "00" * 25 + "\n")
+            with self.assertRaises(rate_model.ModelError):
+                rate_model.read_records(path)
 
 
 if __name__ == "__main__":
