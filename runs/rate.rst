@@ -3,6 +3,129 @@ In-order rate
 
 The in-order goal reads the workload's ``FIGURE inorder_bytes_per_cycle``, which stood at 6.985 against 7.0. We counted where the bytes of that window go, on the RTL and on a cycle model of ideal engines, and changed the depth of the engines' event queues after RTL freeze, with the failing goal as the reason.
 
+Where the bytes go
+------------------
+
+Both runs use the testbench's window, from 1,000 cycles after the cycle that takes the fourteenth first beat, for 20,000 cycles, on ``tests/cases/bench_workload_beats.hex``. Buffered bytes are those taken at the segment input and not yet scanned. The RTL columns come from ``make rate-bench`` at 380650e and from ``make rate-bench-bad`` (the same RTL with the old event queue of 8), and the model column from ``make rate-model`` at 782a4f2 (six-beat slots, five beats of input queue, no feed or credit latency).
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - RTL, event queue of 8
+     - RTL, event queue of 15
+     - ideal engines
+   * - cycles (of the run)
+     - 49,757 to 69,757
+     - 49,757 to 69,757
+     - 1,013 to 21,013
+   * - bytes taken at the input
+     - 139,701
+     - 139,829
+     - 139,683
+   * - bytes scanned (turns used)
+     - 139,965
+     - 140,000
+     - 140,000
+   * - buffered bytes at start and end
+     - 1,218 and 954
+     - 1,218 and 1,047
+     - 1,333 and 1,016
+   * - change in buffered bytes
+     - -264
+     - -171
+     - -317
+   * - turns lost, and their cause
+     - 35, full event queue
+     - 0
+     - 0
+   * - plain rate at the input
+     - 6.9851
+     - 6.9915
+     - 6.9841
+   * - corrected rate (input less the change in buffered bytes)
+     - 6.9982
+     - 7.0000
+     - 7.0000
+
+The RTL's turn causes are read by a probe bound into the testbench: used, boundary-job byte, starved (the slot's beat queue was empty when its readiness was registered), job change, full event queue and rule-length read. The model's are blocked (the input queue's head waits for another slot's credit), queued, in flight and source. Every cause other than the event queue is 0 in all three columns.
+
+The plain rate is low in all three because the buffered bytes fall during the window. At its start, 1,000 cycles after the streams open, the slots still hold full beats only. Later they also hold the partial last beats of segments, which take a whole entry for a few bytes. In the model they start the window at 1,333 bytes, close to the 1,344 of 14 slots of full beats, and fall as low as 825 inside it.
+
+Source order
+------------
+
+The specification blamed the remaining shortfall on the source order, from a model run that was not kept. With one beat of each stream per round, a stream whose segment has just ended on a short beat gets fewer bytes in that round, and its slot can drain while the input waits on a full slot of another stream. The segment lengths are random, so this spread has no drift, and a slot of a few beats absorbs it. ``make rate-model`` at 782a4f2 repeats the window for other depths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slot beats
+     - input queue beats
+     - feed latency
+     - turns lost (blocked, queued)
+     - plain rate
+     - corrected rate
+   * - 2
+     - 5
+     - 0
+     - 253 (124, 129)
+     - 6.9818
+     - 6.9874
+   * - 3
+     - 5
+     - 0
+     - 55 (20, 35)
+     - 6.9851
+     - 6.9973
+   * - 4
+     - 5
+     - 0
+     - 0
+     - 6.9851
+     - 7.0000
+   * - 6
+     - 1
+     - 0
+     - 0
+     - 6.9841
+     - 7.0000
+   * - 6
+     - 5
+     - 0
+     - 0
+     - 6.9841
+     - 7.0000
+   * - 6
+     - 5
+     - 4
+     - 0
+     - 6.9809
+     - 7.0000
+   * - 24
+     - 5
+     - 0
+     - 0
+     - 6.9863
+     - 7.0000
+   * - 6
+     - 64
+     - 0
+     - 0
+     - 6.9845
+     - 7.0000
+
+Ideal engines with the six-beat slots of the design therefore lose no turn under the stated order, and no buffering or dispatch change is needed. The 6.987 and 6.988 of the earlier model were plain counts, which move by several thousandths with the depths (6.9809 to 6.9863 above) while the turns do not change. The source order and the traffic are unchanged.
+
+Error bound
+-----------
+
+The slice buffers at most 89 beats, or 1,424 bytes: six in each of the 14 slots, four in the dispatcher's input register and queue, and one in its head register. The plain count over 20,000 cycles is therefore within 0.071 bytes per cycle of the bytes scanned, which is more than the shortfall it showed. The corrected count takes the change in buffered bytes from the accepted and scanned counts, both exact to the byte, so its error is only the printed rounding (below 0.0001 at four decimals). The model checks on every cycle that the bytes in its queues equal the accepted less the scanned bytes. The slice interface, section Rate, now states the rate for the corrected count and gives the bound of the plain one.
+
+The testbench sees only the ports, because the sign-off runs it on netlists too, so it still prints only the plain count (``FIGURE inorder_bytes_per_cycle 6.991`` at 380650e), which is what the goal reads. The corrected count is printed by the rate harness::
+
+   RATE inorder bytes per cycle: input 6.9915, corrected 7.0000
+
 Event queue depth
 -----------------
 
@@ -92,8 +215,11 @@ and ``make rate-bench-bad`` prints::
 
 Checks at 380650e: ``make rtl-lint`` is clean, ``make bench`` passes the design and bench groups (figures 6.991, 6.066 and 2,567 cycles), and the unit benches of the engine and of the slice (``tests/unit/scan_engine/run.sh``, ``tests/unit/top/run.sh``) pass. The engine's unit bench now checks that its held queue fills to ``EVENT_DEPTH``.
 
-Open after this change:
+Open
+----
 
 * The check covers the in-order window only. In the rescan window the boundary jobs send one event per 19 bytes in bursts, and the engines still lose 285 turns to the event queue. A queue of 32 entries loses none there, and one of 29 still loses one. The rescan goal is met without it, so we did not grow the queue that far.
 * The rescan figure moves by up to 0.11 bytes per cycle between these depths (5.992 to 6.106), although its traffic is the same. Its margin against 6.0 is of the same size, so the figure is less certain than its three decimals suggest.
+* The goal still reads the plain count, 6.991, and stays in ``signoff/pending``. The testbench could print the corrected count only if the slice gave the bytes it has scanned at its ports or registers, which would be another RTL change and has not been made.
+* The model covers the in-order phase only, not the rescan window.
 * Synthesis, layout and the whole sign-off run have not been repeated with the deeper queue.

@@ -226,3 +226,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - not routed
      - not synthesized
      - rate.rst
+   * - model of ideal engines and rate harness on the in-order window: no turn lost, 7.000 scanned, 6.991 at the input
+     - 782a4f2
+     - model and RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - rate.rst
