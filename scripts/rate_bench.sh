@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: scripts/rate_bench.sh OUT [EVENT_DEPTH]
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)

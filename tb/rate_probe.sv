@@ -1,6 +1,3 @@
-// Turn and buffer counts of the workload run, bound into the top-level testbench.
-// It reads engine internals, so it runs only in the rate harness and never in the sign-off bench,
-// which must also run on netlists.
 module rate_probe;
 
 localparam int ENGINES = 7;
@@ -20,12 +17,14 @@ longint events_pushed [ENGINES];
 
 function automatic longint cause_total(input int cause);
   longint total = 0;
-  for (int e = 0; e < ENGINES; e++)
-    total += turns[e][cause];
+  for (int k = 0; k < ENGINES; k++)
+    total += turns[k][cause];
   return total;
 endfunction
 
 // ENGINE TAPS
+// These read engine internals, which the sign-off bench must not do because it also runs on
+// netlists, so only the rate harness binds the probe in.
 // A slot's readiness is registered during the other slot's turn, so a turn counts as starved
 // when the slot's beat queue was empty one cycle before it.
 genvar e;
