@@ -216,3 +216,23 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 (224 windows)
      - 67,065
      - signoff-second.rst
+   * - event queue of 15 entries after RTL freeze: no turn lost to it in the in-order window
+     - 380650e
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - rate.rst
+   * - model of ideal engines and rate harness on the in-order window: no turn lost, 7.000 scanned, 6.991 at the input
+     - 782a4f2
+     - model and RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - rate.rst
