@@ -14,7 +14,7 @@ CHECK_DEF ?= $(PLACED_DEF)
 BIST_NETLIST ?= $(SYNTH_NETLIST)
 CHECK_SDC := constraints/func.sdc constraints/bist.sdc constraints/shift.sdc
 BIST_RECORD ?= runs/bist_record.rst
-OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-clocks own-bist-netlist own-bist-mux
+OWN_CHECKS := own-scan-shift own-x-reset own-through-bus own-vt-share own-power-layers own-clocks own-bist-netlist own-bist-mux
 
 .PHONY: own-checks own-checks-bad $(OWN_CHECKS) $(addsuffix -bad,$(OWN_CHECKS))
 
@@ -136,6 +136,18 @@ own-vt-share:
 own-vt-share-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(call expect_failure,python3 scripts/check_vt_share.py --def $(CHECK_DEF) --limit 1,above the limit of 1%)
+
+# SUPPLY LAYERS
+own-power-layers:
+	python3 scripts/check_power_layers.py --def $(CHECK_DEF) --lef $(firstword $(CHECK_LEFS))
+
+# One VDD strap on M7, 58.65 um long and over no via, is added after the first wire of the first
+# supply net, so that it is the first offender listed.
+own-power-layers-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk '/^SPECIALNETS/ { inside = 1 } inside && !added && /\+ ROUTED/ { print; print "      NEW M7 544 + SHAPE STRIPE ( 12288 1350 ) ( 12288 60000 )"; added = 1; next } { print }' \
+	  $(CHECK_DEF) > $(CHECKS_DIR)/bad/m7_strap.def
+	$(call expect_failure,python3 scripts/check_power_layers.py --def $(CHECKS_DIR)/bad/m7_strap.def --lef $(firstword $(CHECK_LEFS)),M7 STRIPE 0.544 x 58.650 um from (12.016, 1.350))
 
 # CLOCK FIGURES
 # The routed database is read with its SPEF at both corners. The placed design
