@@ -1,10 +1,10 @@
 Project checks
 ==============
 
-The sign-off command leaves seven targets to the project: the scan shift, unknown control outputs
-after reset, the through bus, the SLVT share, the clock figures, the BIST session on a netlist and
-the BIST mux in every macro path. Each has a short script, and ``make own-checks`` runs all seven
-one after the other (about one and a half minutes on the routed layout). ``make signoff`` runs them
+The sign-off command leaves eight targets to the project: the scan shift, unknown control outputs
+after reset, the through bus, the SLVT share, the supply layers, the clock figures, the BIST session
+on a netlist and the BIST mux in every macro path. Each has a short script, and ``make own-checks``
+runs all eight one after the other (about one and a half minutes on the routed layout). ``make signoff`` runs them
 on the routed layout after the whole sign-off run (``CHECK_LAYOUT=routed``), so that the scan shift,
 the unknowns check and the BIST session simulate the netlist written from that layout. ``make own-checks-bad`` runs
 each check once on a bad input and passes only if every check fails and names the fault it was
@@ -51,6 +51,19 @@ What each check holds
      - ``scripts/check_vt_share.py``
      - SLVT cells may be at most 28% of the standard cells in the DEF. Tap, filler and decap cells
        and the macros are not counted.
+   * - supply layers
+     - ``scripts/check_power_layers.py``
+     - The special wiring of every net of USE POWER or USE GROUND is read from the DEF, and on M3 to
+       M7 it may only be via metal or pads. Rectangles of one net on one layer that overlap or abut
+       form a group. A group is a pad when its bounding box is no longer than the layer's limit in
+       either direction and one of its rectangles overlaps a cut of the same net on the cut layer
+       just below or above. The limit is the larger of the minimum-area length at minimum width
+       (AREA over WIDTH) and the longest side of the kit's single-cut via metal on the layer plus
+       one cut pitch of 0.078 um, so that a pad holds two cuts. From the technology LEF that gives
+       0.112 um on M3, 0.124 um on M4 and 0.132 um on M5 to M7. A via counts as a via only if it
+       has a cut layer. The SRAMs' M4 supply bars are pins of the macro LEFs, not wiring of the
+       block's grid, and are not read. The check fails on any other shape, on a missing file and
+       on a line of SPECIALNETS or VIAS that it cannot read.
    * - BIST session
      - ``scripts/check_bist_netlist.py``, ``tb/bist_netlist_tb.sv``
      - The session is run as the interface's BIST procedure gives it, entirely over the ring:
@@ -72,8 +85,9 @@ Results on the final layout
 ---------------------------
 
 ``make own-checks CHECK_LAYOUT=routed`` on the routed layout after the ECO of the layout scripts at
-97851b2, the layout of the whole sign-off run. All seven pass, with the same figures as on the
-layout of 9bbe772 before the ECO's slew repair but for the SLVT count and the register skew.
+97851b2, the layout of the whole sign-off run. The seven checks that existed then pass, with the
+same figures as on the layout of 9bbe772 before the ECO's slew repair but for the SLVT count and
+the register skew. The supply layers check, added later at fc63826, fails on that layout.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +104,9 @@ layout of 9bbe772 before the ECO's slew repair but for the SLVT count and the re
      - pass, 544 bits, 0 stage faults, 0 pin faults
    * - SLVT share
      - pass, 17,543 of 145,688 cells (12.04%)
+   * - supply layers
+     - fail, 104 M7 straps (22,511.8 um, 12,246.4 um2), no other offender, 68,002 pads
+       (runs/power-layers.rst)
    * - clock figures
      - pass. Slow corner: core_clk insertion 433.9 to 469.4 ps (mean 448.5), skew 35.6 ps at the
        registers and 13.9 ps at the 1,418 port registers, SRAM lead 49.3 to 65.6 ps (mean 57.4).
@@ -205,6 +222,9 @@ Each check was seen to fail once, by ``make own-checks-bad`` on the placed desig
    * - SLVT share
      - limit given as 1%
      - ``FAIL, SLVT is 10.86% of cells, above the limit of 1%``
+   * - supply layers
+     - copy of the routed DEF of 97851b2 with one 58.65 um VDD strap on M7 (at fc63826)
+     - ``VDD M7 STRIPE 0.544 x 58.650 um from (12.016, 1.350)`` listed first of 105 offenders
    * - BIST session
      - bit 5 of word 77 stuck at 1 in engine 3's transition bank 2
      - ``MBIST_RESULT[17] (engine 3 transition bank 2): done 1, pass 0, first failing address 77 (0x4d)``

@@ -216,3 +216,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 (224 windows)
      - 67,065
      - signoff-second.rst
+   * - supply layers check on the layout of 97851b2: 104 M7 straps
+     - fc63826
+     - GDS, as 97851b2
+     - not timed
+     - not timed
+     - not timed
+     - as 97851b2
+     - as 97851b2
+     - 67,065
+     - power-layers.rst

@@ -27,7 +27,7 @@ Layout figures come from the routed layout of the layout scripts at 97851b2 afte
 | SLVT share | at most 28% of cells | 12.0% of 145,688 routed cells | met |
 | cells | 85,000 planned | 114,622 after synthesis (111,426 at freeze) | planned size corrected in the specification |
 | static IR drop | within 2.5% per rail | sign-off, fed from the bump model: VDD 8.29% (58.1 mV), VSS 4.05% (28.4 mV), at the north and south ends of the corridor; average on VDD 0.86% | open |
-| power on M8 and M9 | supply straps on M8 and M9 only | M8 and M9 mesh, with vertical M7 straps joining the rails to it | open |
+| power on M8 and M9 | supply straps on M8 and M9 only | M8 and M9 mesh, with 104 vertical M7 straps (22,512 um) joining the rails to it, the only offenders of the supply layers check (runs/power-layers.rst) | open |
 | mutants | 26 of 30 caught | 26 of 30, control set 17 of 20 | met |
 | coverage | 90% of lines and branches | 95.6% of lines, 94.8% of branches | met |
 | sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; ir fails; goals open | open |
@@ -49,7 +49,7 @@ It runs the bench, coverage, lock and design checks of the sign-off command, the
 | `make mode-timing` | worst setup and hold of the routed layout in each mode at each corner, on the flow's extraction |
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
-| `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
+| `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, supply layers, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
 | `make handoff` | LEF abstract, pin order, timing views, netlist and SDC for chip integration (see `doc/integration.rst`) |
 | `make signoff` | the build from a clean checkout to GDS, the whole sign-off run, the own checks on the routed layout and the hand-off views |
 
