@@ -50,7 +50,7 @@ It runs the bench, coverage, lock and design checks of the sign-off command, the
 | `make bench` | the testbench runs through the sign-off command |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
 | `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, supply layers, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
-| `make handoff` | LEF abstract, pin order, timing views, netlist and SDC for chip integration (see `doc/integration.rst`) |
+| `make handoff` | GDS, LEF abstract, pin order, timing views at both corners, netlist, SPEF, the SDC of each mode and the BIST record for chip integration, with the abstract and each SDC and Liberty view read back alone (`HANDOFF_LAYOUT=routed` for the routed layout, see `doc/integration.rst`) |
 | `make signoff` | the build from a clean checkout to GDS, the whole sign-off run, the own checks on the routed layout and the hand-off views |
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
