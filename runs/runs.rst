@@ -236,3 +236,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - not routed
      - not synthesized
      - rate.rst
+   * - supply layers check on the layout of 97851b2: 104 M7 straps
+     - fc63826
+     - GDS, as 97851b2
+     - not timed
+     - not timed
+     - not timed
+     - as 97851b2
+     - as 97851b2
+     - 67,065
+     - power-layers.rst
