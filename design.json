@@ -46,7 +46,10 @@
       "+test=resets",
       "+test=tables",
       "+test=mbist",
-      "+test=mbist_faults +stuck_seed=1191"
+      "+test=mbist_faults +stuck_seed=1191",
+      "+test=short_segments",
+      "+test=piece_at_end",
+      "+test=walk_cache"
     ]
   },
   "spec": "doc/plan.rst",

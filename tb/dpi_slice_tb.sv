@@ -1553,6 +1553,113 @@ task automatic run_mbist_faults();
     fail("tables_valid set after BIST without a table load");
 endtask
 
+// SHORT SEGMENTS
+
+localparam int  SHORT_WINDOW_CYCLES = 5_000;
+localparam real SHORT_SEGMENT_CYCLES = 15.0;    // start request and end report in the tracker
+localparam real RUN_SLOT_RATE = 0.49;           // 0.5 less one beat of FIFO fill over the window
+
+task automatic measure_short_lanes(input int first_mark, input int last_mark, input int length);
+  longint start_cycle;
+  longint start_bytes;
+  int     start_segments;
+  real    rate;
+  real    segment_cycles;
+
+  wait_mark(first_mark, 100_000);
+  while (core_cycle < mark_cycle[first_mark] + WINDOW_DELAY)
+    @(posedge core_clk);
+  start_cycle = core_cycle;
+  start_bytes = bytes_accepted;
+  start_segments = segment_total;
+  while (core_cycle < start_cycle + SHORT_WINDOW_CYCLES)
+    @(posedge core_clk);
+  if (beat_index > mark_index[last_mark])
+    fail($sformatf("%0d-byte segments: the window ran past the end of the lanes", length));
+  rate = real'(bytes_accepted - start_bytes) / real'(core_cycle - start_cycle);
+  segment_cycles = real'(core_cycle - start_cycle) / real'(segment_total - start_segments);
+  note($sformatf("%0d-byte segments: %0d segments and %0d bytes in %0d cycles", length,
+                 segment_total - start_segments, bytes_accepted - start_bytes, core_cycle - start_cycle));
+  $display("FIGURE short%0d_bytes_per_cycle %0.3f", length, rate);
+  $display("FIGURE short%0d_cycles_per_segment %0.2f", length, segment_cycles);
+  if (segment_cycles > SHORT_SEGMENT_CYCLES)
+    fail($sformatf("%0d-byte segments: %0.2f cycles per segment, above the stated %0.1f", length,
+                   segment_cycles, SHORT_SEGMENT_CYCLES));
+endtask
+
+task automatic run_short_segments();
+  real rate;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+
+  // Fourteen lanes of 32-byte segments, then of 64-byte segments
+  expect_group(1);
+  source_running = 1'b1;
+  measure_short_lanes(1, 2, 32);
+  send_to_stop(1, 100_000);
+  wait_events(20_000, "32-byte segments");
+  pass_stop();
+  expect_group(2);
+  source_running = 1'b1;
+  measure_short_lanes(5, 6, 64);
+  send_to_stop(2, 100_000);
+  wait_events(20_000, "64-byte segments");
+
+  // One stream alone, from its eighth segment to its fortieth
+  pass_stop();
+  expect_group(3);
+  source_running = 1'b1;
+  wait_mark(4, 50_000);
+  rate = real'(mark_bytes[4] - mark_bytes[3]) / real'(mark_cycle[4] - mark_cycle[3]);
+  note($sformatf("one stream: %0d bytes in %0d cycles", mark_bytes[4] - mark_bytes[3], mark_cycle[4] - mark_cycle[3]));
+  $display("FIGURE run_slot_bytes_per_cycle %0.3f", rate);
+  if (rate < RUN_SLOT_RATE)
+    fail($sformatf("one stream of short segments: %0.3f bytes per cycle, below the stated %0.3f", rate, RUN_SLOT_RATE));
+  send_to_stop(0, 50_000);
+  wait_events(20_000, "one stream");
+  settle_events(2_000, "short_segments");
+  check_idle_counters("short_segments");
+endtask
+
+// PIECE AT THE END OF THE IN-ORDER DATA
+
+// The in-order data must have been scanned before the piece arrives, or the piece is joined.
+task automatic run_piece_at_end();
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+
+  expect_group(1);
+  send_to_stop(1, 20_000);
+  wait_events(5_000, "open segments");
+  core_cycles(1_000);
+
+  pass_stop();
+  expect_group(2);
+  send_to_stop(0, 20_000);
+  wait_events(10_000, "piece at the end of the in-order data");
+  settle_events(2_000, "piece_at_end");
+  check_idle_counters("piece_at_end");
+endtask
+
+// WALK START
+
+task automatic run_walk_cache();
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+  expect_group(0);
+  send_to_stop(0, 50_000);
+  wait_events(10_000, "walk_cache");
+  settle_events(2_000, "walk_cache");
+  check_idle_counters("walk_cache");
+endtask
+
 // RUN SELECTION
 
 initial begin
@@ -1574,6 +1681,9 @@ initial begin
     "tables":       run_tables();
     "mbist":        run_mbist();
     "mbist_faults": run_mbist_faults();
+    "short_segments": run_short_segments();
+    "piece_at_end": run_piece_at_end();
+    "walk_cache":   run_walk_cache();
     default:        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
   endcase
 

@@ -185,7 +185,8 @@ class Segment:
         self.ctx = ctx
         self.seq = seq & 0xFFFFFFFF
         self.kind = kind
-        self.beats = ref_scan.segment_beats(ctx, self.seq, bytes(payload), kind)
+        self.payload = bytes(payload)
+        self.beats = ref_scan.segment_beats(ctx, self.seq, self.payload, kind)
 
 
 def beats_of(segments):
@@ -506,6 +507,84 @@ def build_mbist(tables, payloads):
     return run
 
 
+# Lanes of short in-order segments in the rate source order, 32 bytes long, where the tracker
+# sets the rate, and 64 bytes long. Then one stream of 64-byte segments alone, which stays in
+# one slot. Patterns are only sprinkled, since one across every joint would give far more than
+# the one event per eight bytes that the rates assume.
+def build_short_segments(tables, payloads):
+    run = Run("short_segments", tables["base"])
+    rng = payloads.rng
+
+    def stream(ctx, length, count):
+        content = payloads.background(length * count)
+        payloads.sprinkle(content, 320)
+        base = rng.randrange(1 << 32)
+        cuts = in_order_cuts(rng, length * count, (length, length))
+        return [Segment(ctx, base + start, kind, content[start:end]) for start, end, kind in cuts]
+
+    for group, length, marks in [(1, 32, (1, 2)), (2, 64, (5, 6))]:
+        run.group = group
+        beats = round_robin([stream(20 + lane, length, 60) for lane in range(LANES)])
+        run.send(beats, {first_beat_index(beats, LANES): (marks[0],), len(beats) - 1: (marks[1],)})
+        run.stop(group)
+
+    run.group = 3
+    beats = beats_of(stream(40, 64, 48))
+    run.send(beats, {4 * 8 - 1: (3,), 4 * 40 - 1: (4,)})
+    return run
+
+
+# A piece sent at the end of in-order data that has already been scanned breaks the stream rules.
+# The slice stores it without joining it, the next in-order segment continues from the state
+# before it, and the close reports its left end. The model joins such a piece, so the events of
+# that stream are worked out here. A second stream runs beside it to show that it is not affected.
+def build_piece_at_end(tables, payloads):
+    run = Run("piece_at_end", tables["base"])
+    table = tables["base"]
+    ctx = 50
+
+    cuts = [(0, 100, OPEN), (100, 200, PIECE), (200, 300, IN_ORDER), (300, 400, CLOSE)]
+    segments = directed(payloads, ctx, cuts)
+    beside = directed(payloads, ctx + 1, [(0, 96, OPEN), (160, 288, PIECE), (96, 160, IN_ORDER), (288, 400, CLOSE)])
+
+    run.group = 1
+    run.send(segments[0].beats + beside[0].beats)
+    run.stop(1)
+
+    run.group = 2
+    for side, data in round_robin([segments[1:], beside[1:]]):
+        run.beat(side, data, model=(side & 0xFF) != ctx)
+
+    def scan(state, segment):
+        for offset, value in enumerate(segment.payload):
+            state, rule = table.step(state, value)
+            if rule is not None:
+                run.events.append((run.group, ref_scan.event_word(ref_scan.EVENT_MATCH, rule, ctx, segment.seq + offset)))
+        return state
+
+    left_state = run.scanner.contexts[ctx].state
+    scan(0, segments[1])
+    scan(scan(left_state, segments[2]), segments[3])
+    run.events.append((run.group, ref_scan.event_word(ref_scan.EVENT_NOT_INSPECTED, 0, ctx, segments[1].seq)))
+    return run
+
+
+# The walk that places a piece starts at the piece stored last when that piece is of the same
+# context. Here the piece stored last is another context's, lies before the new piece, and its
+# context is 0 or 255, the ends of the range.
+def build_walk_cache(tables, payloads):
+    run = Run("walk_cache", tables["base"])
+    for ctx, other in [(255, 7), (0, 9)]:
+        base = payloads.rng.randrange(1 << 32)
+        mine = directed(payloads, ctx, [(0, 64, OPEN), (200, 300, PIECE), (400, 500, PIECE), (64, 200, IN_ORDER),
+                                        (300, 400, IN_ORDER), (500, 564, CLOSE)], base=base)
+        theirs = directed(payloads, other, [(0, 64, OPEN), (200, 300, PIECE), (64, 200, IN_ORDER), (300, 364, CLOSE)],
+                          base=base)
+        order = [mine[0], theirs[0], mine[1], theirs[1], mine[2], theirs[2], mine[3], theirs[3], mine[4], mine[5]]
+        run.send(beats_of(order))
+    return run
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench's table, beat and event files.")
     parser.add_argument("--seed", type=int, default=1)
@@ -517,7 +596,8 @@ def main(argv=None):
         rows = write_tables(name, tables[name])
         print(f"tables {name}: {len(patterns)} rules, {tables[name].state_count} states, {rows} rows")
 
-    for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist]:
+    for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist,
+                    build_short_segments, build_piece_at_end, build_walk_cache]:
         payloads = Payloads(tables["base"], random.Random(f"{arguments.seed}:{builder.__name__}"))
         builder(tables, payloads).write()
     return 0
