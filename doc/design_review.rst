@@ -143,7 +143,7 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - low
      - A segment costs the tracker about 15 cycles (start and end report). At 7 bytes per cycle, segments averaging under about 105 bytes outrun it, and the input slows.
      - None. The rate targets assume reassembled traffic, whose segments are far longer, and the lower rate is stated.
-     - not covered by a run
+     - ``short_segments`` at a6c309e: 8.0 cycles a segment with 32-byte segments (3.97 bytes per cycle), so 64-byte segments still give 6.99 bytes per cycle. The run holds the stated 15 cycles.
    * - S11
      - medium
      - A full 64-byte job from state 0 and a head-only job from the left side's exact end state give the same events, because patterns are at most 32 bytes. The left end state is always at hand when a boundary closes (in the end report, or kept in the piece's node), so full jobs are never needed. They cost twice the scan time (6.22 instead of 6.59 bytes per cycle at one boundary per 512 bytes), and the tail writes behind them make the engine skip turns after in-order jobs.
@@ -157,8 +157,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S13
      - low
      - A piece starts exactly at the end of in-order data that has already been scanned. The list head has no room for the in-order end's sequence number, so the piece is not joined, its left boundary stays open and the next in-order segment continues from the state before it.
-     - None in the slice. Such a segment is in order by definition, and the interface requires the source to send it as one.
-     - not covered by a run
+     - None in the slice. Such a segment is in order by definition, and the interface requires the source to send it as one. The interface gives the outcome under Rule-breaking input.
+     - ``piece_at_end`` at a6c309e: the piece is stored unjoined, the next in-order segment continues from the state before it, and the close reports the piece's left end as type 2. It passes.
    * - S14
      - medium
      - One synchronizer gates both ``seg_ready`` (west edge) and ``evt_valid`` (east edge), about 400 um apart, and ``core_rst_n`` enters on the west edge. After placement the assertion path to ``evt_valid`` misses its bound by 130 to 230 ps and the one to ``seg_ready`` by 70 ps.

@@ -273,6 +273,8 @@ The rate targets hold for this source order: 14 segments open, one beat of each 
 
 Other orders are scanned correctly at a lower rate. For whole segments sent back to back (every beat of one segment before the first beat of the next), each at least 512 bytes long, the slice takes at least 0.45 bytes per cycle, counted at the segment input over at least 8,000 cycles from the first segment's first transfer. That is one slot's rate (16 bytes every 32 cycles) less the turn between jobs.
 
+Each segment also costs the gap tracker a start request and an end report. In the order above the slice takes at least one segment every 15 cycles, so streams whose segments average under 105 bytes may run below the in-order rate. A stream's in-order segments that follow each other in one slot lose no turn between them. One stream sent alone, its in-order segments back to back and each at least 64 bytes long, stays in one slot and is taken at 0.5 bytes per cycle from its second segment on. Shorter segments can fill the slot's three job places and spread over other slots, where each waits for its predecessor's end state.
+
 Rule-breaking input
 ~~~~~~~~~~~~~~~~~~~
 
@@ -306,7 +308,15 @@ Every first beat is checked, and the remaining beats of a segment are matched to
 
 The open-segment count of case 1 includes the effect of every earlier transfer, so a last beat taken on the cycle before frees its slot in time. Each row sends exactly one error event, except the stray-beat row, which sends one per beat. Error events carry the context and sequence number of the beat's own ``seg_side``. Fields of non-first beats other than the flags are not checked. When a first beat breaks several rules, the checks are made in this order and only the first that applies counts: a segment already open, then the other malformed cases, then the open-segment limit.
 
-Some violations are not detected: an in-order segment whose sequence number does not follow the stream, a piece that overlaps stored data, and a piece that starts at the end of the in-order data. Their events are undefined, but the slice does not hang and no other context is affected. In the last case the piece's left boundary stays open until the stream is released, and the next in-order segment continues from the state before the piece.
+Some violations are not detected: an in-order segment whose sequence number does not follow the stream, a piece that overlaps stored data, and a piece that starts at the end of the in-order data. In each case the slice does not hang and no other context is affected. The events of the first two are undefined.
+
+A piece that starts at the end of in-order data whose scan has already ended is stored but never joined, because the list head does not keep the sequence number of the in-order end. The outcome is then:
+
+* The piece is scanned from state 0 and reports its matches as type 0. A pattern across its left end is not reported.
+* The next in-order segment continues from the end state of the in-order data before the piece, as if the piece had not been sent. A pattern begun before the piece can therefore be completed by that segment and reported as type 0.
+* The piece's left end stays open. When the stream is released, it is reported as type 2 with the piece's first sequence number, and the node is freed.
+
+A piece that arrives while the in-order data before it is still being scanned can be joined instead, with its left end scanned as a boundary.
 
 Match events
 ------------

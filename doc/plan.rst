@@ -181,7 +181,7 @@ Throughput
 * Measured at the segment input, the in-order figure stays just under 7.0 even with engines that never lose a turn. Under the stated source order every stream gets one beat per round, and segments end on partial last beats, so the streams carry different numbers of bytes for the same number of beats. The stream with the most bytes fills its slot and holds the input on credit while the other slots drain. A cycle model of ideal engines, run once on the workload vectors and not kept in the repository, gives 6.987 with six-beat slots and 6.988 with 24-beat slots. The RTL gives 6.985 at b24ba3d, and its engines lose 35 of 140,000 slot turns in the window, all to a full event queue.
 * With one boundary closing per 512 bytes, every 512 new bytes cost 576 bytes of scanning, giving 7 x 512 / 576 = 6.22 bytes per cycle. The margin against 6.0 is 3.7%. A head-only job costs 32 bytes instead of 64.
 * Whole segments back to back load one slot at a time. A long segment holds the input at its slot's rate of 0.5 bytes per cycle once its FIFO is full, less the turn between jobs.
-* Each segment costs the tracker a start request (about 5 cycles) and an end report (8 to 10), about 15 cycles in all. At 7 bytes per cycle the tracker keeps up while segments average at least 7 x 15 = 105 bytes. Streams of shorter segments are scanned correctly at a lower rate.
+* Each segment costs the tracker a start request (about 5 cycles) and an end report (8 to 10), about 15 cycles in all. At 7 bytes per cycle the tracker keeps up while segments average at least 7 x 15 = 105 bytes. Streams of shorter segments are scanned correctly at a lower rate. Measured in the testbench, a segment costs the tracker about 8 cycles (design review, row S10), so 64-byte segments still reach 7 bytes per cycle.
 
 Sweep and BIST
 ~~~~~~~~~~~~~~
