@@ -216,3 +216,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 (224 windows)
      - 67,065
      - signoff-second.rst
+   * - mutant check after the tracker runs of the testbench (26 of 30, control 19 of 20)
+     - 4351c0b
+     - mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - mutants.rst
