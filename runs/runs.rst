@@ -219,6 +219,9 @@ figures of a whole run there, one row a figure. Its content is that of the run i
    * - event queue of 15 entries after RTL freeze: no turn lost to it in the in-order window
      - 380650e
      - RTL simulation
+   * - mutant check after the tracker runs of the testbench (26 of 30, control 19 of 20)
+     - 4351c0b
+     - mutants
      - not timed
      - not timed
      - not timed
@@ -246,3 +249,4 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - as 97851b2
      - 67,065
      - power-layers.rst
+     - mutants.rst
