@@ -2,7 +2,7 @@ BUILD ?= build
 SIGNOFF := signoff/dpi_slice.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 
-.PHONY: all rtl-lint bench rate-bench rate-bench-bad ci signoff
+.PHONY: all rtl-lint bench rate-bench rate-bench-bad rate-window-bad ci signoff
 all: synth
 
 # Synthesis first: later includes name its netlist in their prerequisites.
@@ -35,7 +35,9 @@ bench:
 	signoff run $(SIGNOFF) --only design,bench --out $(SIGNOFF_OUT)/bench
 
 # The workload run with the turn and buffer probe bound in. It fails on a turn lost to a full
-# event queue in the in-order window, and the bad variant must fail with the old depth of 8.
+# event queue in the in-order window, or when that window's ends differ in buffered bytes. The bad
+# variants must fail with the old depth of 8 and with the window started 1,000 cycles after the
+# fourteenth first beat.
 rate-bench:
 	scripts/rate_bench.sh $(BUILD)/rate
 
@@ -43,6 +45,11 @@ rate-bench-bad:
 	@if scripts/rate_bench.sh $(BUILD)/rate-bad 8; then echo "the rate harness passed with an event queue of 8"; exit 1; fi
 	@grep -q "^BENCH FAIL: .* full event queue" $(BUILD)/rate-bad/workload.log
 	@echo "the rate harness failed on lost turns with an event queue of 8, as it must"
+
+rate-window-bad:
+	@if scripts/rate_bench.sh $(BUILD)/rate-window-bad "" 1000; then echo "the rate harness passed with the window at 1,000 cycles"; exit 1; fi
+	@grep -q "^BENCH FAIL: the inorder window's buffered bytes change" $(BUILD)/rate-window-bad/workload.log
+	@echo "the rate harness failed on the buffered bytes of the window at 1,000 cycles, as it must"
 
 # CONTINUOUS INTEGRATION
 # Steps in one group run side by side, and every group runs even after a step fails, so a landing

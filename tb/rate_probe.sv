@@ -2,6 +2,8 @@ module rate_probe;
 
 localparam int ENGINES = 7;
 localparam int DEPTH_BINS = 33;
+localparam int WINDOWS = 3;
+localparam real BUFFERED_LIMIT = 0.0015;   // change in buffered bytes per window cycle
 
 // TURN CAUSES
 typedef enum int {USED, RESCAN, STARVED, JOB_CHANGE, EVENT_QUEUE, RULE_LENGTH, CAUSES} cause_t;
@@ -10,8 +12,8 @@ longint turns [ENGINES][CAUSES];
 longint scanned = 0;                       // segment bytes, all engines
 longint reserved_cycles [DEPTH_BINS];      // engine cycles at each event reservation
 int     reserved_peak [ENGINES];
-bit     window_open [2] = '{0, 0};
-int     window_peak [2][ENGINES];         // event reservation inside each window
+bit     window_open [WINDOWS] = '{0, 0, 0};
+int     window_peak [WINDOWS][ENGINES];   // event reservation inside each window
 int     queue_peak [ENGINES];
 longint events_pushed [ENGINES];
 
@@ -63,7 +65,7 @@ generate
         reserved_cycles[(event_reserved < DEPTH_BINS) ? event_reserved : DEPTH_BINS - 1]++;
         if (event_reserved > reserved_peak[e])
           reserved_peak[e] = event_reserved;
-        for (int w = 0; w < 2; w++)
+        for (int w = 0; w < WINDOWS; w++)
           if (window_open[w] && event_reserved > window_peak[w][e])
             window_peak[w][e] = event_reserved;
         if (event_fill > queue_peak[e])
@@ -74,17 +76,20 @@ generate
 endgenerate
 
 // WINDOWS
-// The same windows as the testbench's figures: from 1,000 cycles after a mark, 20,000 cycles.
-// Buffered bytes are those accepted at the segment input and not yet scanned.
-string  window_name [2] = '{"inorder", "rescan"};
-bit     window_done [2] = '{0, 0};
-longint start_cycle [2];
-longint start_input [2];
-longint start_scanned [2];
-longint start_turns [2][ENGINES][CAUSES];
-longint start_events [2][ENGINES];
-longint buffered_low [2];
-longint buffered_high [2];
+// The same windows as the testbench's figures. Buffered bytes are those accepted at the segment
+// input and not yet scanned.
+string  window_name [WINDOWS] = '{"inorder startup", "inorder", "rescan"};
+int     window_mark [WINDOWS] = '{1, 1, 2};
+int     window_delay [WINDOWS] = '{dpi_slice_tb.WINDOW_DELAY, dpi_slice_tb.INORDER_DELAY, dpi_slice_tb.WINDOW_DELAY};
+int     window_cycles [WINDOWS] = '{dpi_slice_tb.WINDOW_CYCLES, dpi_slice_tb.INORDER_CYCLES, dpi_slice_tb.WINDOW_CYCLES};
+bit     window_done [WINDOWS] = '{0, 0, 0};
+longint start_cycle [WINDOWS];
+longint start_input [WINDOWS];
+longint start_scanned [WINDOWS];
+longint start_turns [WINDOWS][ENGINES][CAUSES];
+longint start_events [WINDOWS][ENGINES];
+longint buffered_low [WINDOWS];
+longint buffered_high [WINDOWS];
 
 function automatic longint buffered_now();
   return dpi_slice_tb.bytes_accepted - scanned;
@@ -122,27 +127,35 @@ task automatic report_window(input int w);
            real'(input_bytes) / real'(cycles), real'(input_bytes - buffered_change) / real'(cycles));
 
   // In-order traffic with evt_ready at 1 must not lose a single turn to a full event queue.
-  if (w == 0 && lost[EVENT_QUEUE] != 0)
-    dpi_slice_tb.fail($sformatf("%0d turns lost to a full event queue in the in-order window", lost[EVENT_QUEUE]));
+  if (window_mark[w] == 1 && lost[EVENT_QUEUE] != 0)
+    dpi_slice_tb.fail($sformatf("%0d turns lost to a full event queue in the %s window", lost[EVENT_QUEUE],
+                                window_name[w]));
+
+  // The goal's window must start and end with nearly the same bytes buffered, or its count at
+  // the input is not the scanned rate to within 0.002 after rounding to three decimals.
+  if (window_name[w] == "inorder" && real'(buffered_change < 0 ? -buffered_change : buffered_change)
+                                     >= BUFFERED_LIMIT * real'(cycles))
+    dpi_slice_tb.fail($sformatf("the %s window's buffered bytes change by %0d, the limit is under %0.1f",
+                                window_name[w], buffered_change, BUFFERED_LIMIT * real'(cycles)));
 endtask
 
 always @(negedge dpi_slice_tb.core_clk) begin
-  for (int w = 0; w < 2; w++) begin
+  for (int w = 0; w < WINDOWS; w++) begin
     int mark;
-    mark = w + 1;
+    mark = window_mark[w];
     if (window_open[w]) begin
       if (buffered_now() < buffered_low[w])
         buffered_low[w] = buffered_now();
       if (buffered_now() > buffered_high[w])
         buffered_high[w] = buffered_now();
-      if (dpi_slice_tb.core_cycle >= start_cycle[w] + dpi_slice_tb.WINDOW_CYCLES) begin
+      if (dpi_slice_tb.core_cycle >= start_cycle[w] + window_cycles[w]) begin
         window_open[w] = 1'b0;
         window_done[w] = 1'b1;
         report_window(w);
       end
     end else if (!window_done[w] && dpi_slice_tb.mark_index[mark] >= 0
                  && dpi_slice_tb.beat_index > dpi_slice_tb.mark_index[mark]
-                 && dpi_slice_tb.core_cycle >= dpi_slice_tb.mark_cycle[mark] + dpi_slice_tb.WINDOW_DELAY) begin
+                 && dpi_slice_tb.core_cycle >= dpi_slice_tb.mark_cycle[mark] + window_delay[w]) begin
       window_open[w] = 1'b1;
       start_cycle[w] = dpi_slice_tb.core_cycle;
       start_input[w] = dpi_slice_tb.bytes_accepted;
