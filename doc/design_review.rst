@@ -97,8 +97,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S1
      - high
      - The in-order target of 7.0 bytes per cycle is the engines' peak. A slot that waits about 10 cycles per job for its predecessor's end report and the start message after it gives about 6.98 with 1,460-byte segments.
-     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state (``start_continue`` on the start bus), and an in-order job's tail is written from a copy shared by the engine's slots after the slot has moved on. With this fix the engines lose no turn between jobs. The 35 turns that a full event queue still took are recovered by a queue of 15 entries, and the source order costs ideal engines no turn with six-beat slots (see Throughput in the specification). Open: the goal reads the plain count at the input, 6.991, whose window loses 171 buffered bytes, while the count corrected by that change is 7.000.
-     - ``workload``, ``make rate-bench``, ``make rate-model``
+     - An in-order segment placed in its run slot right behind its predecessor continues the slot's live state (``start_continue`` on the start bus), and an in-order job's tail is written from a copy shared by the engine's slots after the slot has moved on. With this fix the engines lose no turn between jobs. The 35 turns that a full event queue still took are recovered by a queue of 15 entries, and the source order costs ideal engines no turn with six-beat slots (see Throughput in the specification). The testbench counts the in-order rate over a window whose ends hold the same buffered bytes, so the count at the input equals the bytes scanned, 7.000 at f56b4a1 (see Rate in the interface).
+     - ``workload``, ``make rate-bench`` (which checks the window's ends), ``make rate-model``
    * - S2
      - medium
      - With all 14 reserved nodes held by queued boundary jobs, an in-order segment that reaches a piece finds no node for its tail and, under a plain node rule, would degrade its context.

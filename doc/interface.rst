@@ -259,7 +259,7 @@ The slice scans every segment in order of its bytes. Its own view of the stream 
 Rate
 ~~~~
 
-The rate targets hold for this source order: 14 segments open, one beat of each sent in turn, with a context's next segment sent in the turn that follows the last beat of the one before. We count bytes transferred at the segment input over a window of at least 20,000 ``core_clk`` cycles that starts once every one of the 14 slots has begun to scan (we take 1,000 cycles after the fourteenth first beat), and correct that count by the change in buffered bytes between the window's ends. Buffered bytes are those transferred at the segment input and not yet scanned, so the corrected count is the number of segment bytes that the engines scan in the window. With the events averaging at most one per eight bytes and ``evt_ready`` held at 1, the slice takes:
+The rate targets hold for this source order: 14 segments open, one beat of each sent in turn, with a context's next segment sent in the turn that follows the last beat of the one before. The rate is the number of segment bytes that the engines scan per ``core_clk`` cycle over a window of at least 20,000 cycles that starts once every one of the 14 slots has begun to scan. Seen at the ports, it is the count of bytes transferred at the segment input, corrected by the change in buffered bytes between the window's ends. Buffered bytes are those transferred at the segment input and not yet scanned. With the events averaging at most one per eight bytes and ``evt_ready`` held at 1, the slice takes:
 
 .. list-table::
    :header-rows: 1
@@ -271,9 +271,35 @@ The rate targets hold for this source order: 14 segments open, one beat of each 
    * - one boundary closing per 512 bytes
      - at least 6.0
 
-The slice buffers at most 89 beats (1,424 bytes): six in each slot, which also cover beats on their way to it, four in the input register and queue, and one in the dispatcher's head register. The plain count at the input therefore differs from the corrected count by at most 1,424 bytes, or 0.071 bytes per cycle over 20,000 cycles. The in-order target equals the engines' peak, so a plain count can fall short of it by that much with no byte left unscanned, and it cannot decide the target. The corrected count has no such error, because both of its parts are counted to the byte, and the figure is given to four decimals (an error below 0.0001 bytes per cycle). The plain count is still reported beside it.
+The slice buffers at most 89 beats (1,424 bytes): six in each slot, which also cover beats on their way to it, four in the input register and queue, and one in the dispatcher's head register. A plain count at the input can therefore differ from the scanned count by up to 1,424 bytes, or 0.071 bytes per cycle over 20,000 cycles. The in-order target equals the engines' peak, so an error of that size can decide it. The plain count is exact only over a window whose two ends hold the same number of buffered bytes.
 
-Note that the plain count is biased low when the window starts soon after the streams open. The slots then hold full beats only, and later they also hold the partial last beats of segments, so the buffered bytes fall during the window. In the workload run at 380650e the fall is 171 bytes (0.009 bytes per cycle).
+We measure the in-order rate over such a window. Its start is timed from the ports alone, as a fixed number of cycles after the transfer of the fourteenth first beat. The buffered bytes at its ends are read in the RTL with a probe of the engines (``make rate-bench``), which fails when they differ by 0.0015 bytes per window cycle or more. With the rounding of the printed figure to three decimals (0.0005), the figure then lies within 0.002 bytes per cycle of the scanned rate.
+
+.. list-table:: Workload windows
+   :header-rows: 1
+
+   * - window
+     - start
+     - cycles
+     - buffered bytes at start and end (f56b4a1)
+     - error of the plain count
+   * - in order
+     - 5,400 cycles after the fourteenth first beat
+     - 20,250
+     - 1,049 and 1,049
+     - 0 bytes, below 0.002 bytes per cycle with rounding
+   * - in order from start-up (logged only)
+     - 1,000 cycles after the fourteenth first beat
+     - 20,000
+     - 1,218 and 1,047
+     - 171 bytes low (0.009 bytes per cycle)
+   * - one boundary per 512 bytes
+     - 1,000 cycles after the phase starts
+     - 20,000
+     - 906 and 698
+     - 208 bytes low (0.010 bytes per cycle)
+
+Note that the plain count runs low when the window starts soon after the streams open. The slots then hold full beats only, and later they also hold the partial last beats of segments, so the buffered bytes fall during the window. The start-up window of the in-order phase shows this and is kept in the log for comparison. A change of the workload or of the design's buffering moves the buffered bytes at the window's ends, and the in-order window must then be chosen again with the probe.
 
 Other orders are scanned correctly at a lower rate. For whole segments sent back to back (every beat of one segment before the first beat of the next), each at least 512 bytes long, the slice takes at least 0.45 bytes per cycle, counted at the segment input over at least 8,000 cycles from the first segment's first transfer. That is one slot's rate (16 bytes every 32 cycles) less the turn between jobs.
 

@@ -180,7 +180,7 @@ Throughput
 * In order: 7 engines x 1 byte per cycle = 7 bytes per cycle. This is the peak, with no margin against the 7.0 target, so the continue start and background end reports are required (see Start states).
 * Under the stated source order every stream gets one beat per round, and segments end on partial last beats, so the streams carry different numbers of bytes for the same number of beats. The stream with the most bytes fills its slot and holds the input on credit while the other slots drain. The segment lengths are random, so this spread has no drift and only has to be buffered. The cycle model of ideal engines (``make rate-model`` at 782a4f2) loses 124 blocked and 129 queued turns of 140,000 in the workload's window with two-beat slots, 55 with three, and none with four or more. With six-beat slots the source order therefore costs no turn.
 * The engines' event queues hold 15 entries. Each fetched byte reserves an entry for about five cycles until it is known not to match, and the workload's in-order bursts reach 13 reserved entries. With the 8 entries of the freeze the RTL lost 35 of 140,000 turns in the window to a full event queue (6.985 at the input, 6.998 corrected, ``make rate-bench-bad``). With 15 it loses none and scans 7.000 bytes per cycle (``make rate-bench`` at 380650e). The deeper queues add 7 x 7 x 47 = 2,303 flops inside the fixed outline, and synthesis has not been run on them yet.
-* The plain count at the input is 6.991 in that window, because the buffered bytes fall by 171 as partial beats take slot entries that held full beats at the window's start. The interface therefore states the rate for the count corrected by the change in buffered bytes, and gives the bound of the plain count.
+* The plain count at the input is 6.991 in that window, because the buffered bytes fall by 171 as partial beats take slot entries that held full beats at the window's start. The interface therefore states the rate for the count corrected by the change in buffered bytes. The testbench, which sees only the ports, counts the in-order rate over a later window whose ends hold the same buffered bytes, and gets 7.000 (f56b4a1).
 * With one boundary closing per 512 bytes, every 512 new bytes cost 576 bytes of scanning, giving 7 x 512 / 576 = 6.22 bytes per cycle. The margin against 6.0 is 3.7%. A head-only job costs 32 bytes instead of 64.
 * Whole segments back to back load one slot at a time. A long segment holds the input at its slot's rate of 0.5 bytes per cycle once its FIFO is full, less the turn between jobs.
 * Each segment costs the tracker a start request (about 5 cycles) and an end report (8 to 10), about 15 cycles in all. At 7 bytes per cycle the tracker keeps up while segments average at least 7 x 15 = 105 bytes. Streams of shorter segments are scanned correctly at a lower rate.

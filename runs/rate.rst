@@ -215,11 +215,64 @@ and ``make rate-bench-bad`` prints::
 
 Checks at 380650e: ``make rtl-lint`` is clean, ``make bench`` passes the design and bench groups (figures 6.991, 6.066 and 2,567 cycles), and the unit benches of the engine and of the slice (``tests/unit/scan_engine/run.sh``, ``tests/unit/top/run.sh``) pass. The engine's unit bench now checks that its held queue fills to ``EVENT_DEPTH``.
 
+Window with equal ends
+----------------------
+
+The goal still read 6.991 after the deeper queue, because the testbench counted bytes at the input over a window in which the buffered bytes fall by 171. The testbench runs on netlists too and sees only the ports, so it cannot correct the count. We moved the window instead, to two instants that hold the same buffered bytes, with the same workload file and source order.
+
+We traced the buffered bytes of every cycle of the in-order phase with a scratch copy of the probe at c69c854. The engines scan 7 bytes in every cycle of the phase, which ends 26,482 cycles after the fourteenth first beat. The buffered bytes drift down from about 1,200 to about 1,000 over the first 10,000 cycles and then swing between about 870 and 1,140. No 20,000-cycle window inside the phase has equal ends (the closest differ by 1 byte, from 4,299 to 4,303 cycles after the mark), but longer ones do. We chose the start at 5,400 cycles and a length of 20,250, which ends 832 cycles before the phase does. Its ends both hold 1,049 bytes, and the equality also holds with the whole window moved by up to four cycles earlier or one later.
+
+The testbench takes the new window for ``FIGURE inorder_bytes_per_cycle`` and runs the old one beside it, logged as ``inorder_input_bytes_per_cycle_startup``. The probe reports both windows and fails when the ends of the new one differ by 0.0015 bytes per window cycle or more (30 bytes here). ``make rate-window-bad`` runs the harness with the window started at 1,000 cycles and passes only if that fails::
+
+   RATE inorder window: cycles 49757 to 70007 (20250)
+   RATE inorder bytes: input 141615, scanned 141750, buffered 1218 to 1083 (change -135, range 870 to 1280)
+   BENCH FAIL: the inorder window's buffered bytes change by -135, the limit is under 30.4
+
+We first printed the start-up count as a second FIGURE line. The sign-off parses it without complaint in the bench group, but its record check then fails (``fail listed: 1 figures are not in runs/signoff.csv``), so the count is a log line. ``make rate-bench`` at f56b4a1 prints::
+
+   RATE inorder startup bytes: input 139829, scanned 140000, buffered 1218 to 1047 (change -171, range 870 to 1280)
+   [49528000 ps] workload: inorder_input_bytes_per_cycle_startup: 139829 bytes in 20000 cycles, 6.9915 bytes per cycle
+   RATE inorder window: cycles 54157 to 74407 (20250)
+   RATE inorder bytes: input 141750, scanned 141750, buffered 1049 to 1049 (change 0, range 870 to 1190)
+   RATE inorder turns: 141750, used 141750, rescan 0, starved 0, job change 0, event queue 0, rule length 0
+   FIGURE inorder_bytes_per_cycle 7.000
+   FIGURE rescan_bytes_per_cycle 6.066
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - c69c854
+     - f56b4a1
+   * - in-order window (cycles after the fourteenth first beat)
+     - 1,000 to 21,000
+     - 5,400 to 25,650
+   * - buffered bytes at its ends
+     - 1,218 and 1,047
+     - 1,049 and 1,049
+   * - ``FIGURE inorder_bytes_per_cycle``
+     - 6.991
+     - 7.000
+   * - scanned bytes per cycle in that window
+     - 7.0000
+     - 7.0000
+   * - plain count over the start-up window
+     - 6.991 (the figure)
+     - 6.9915 (log line)
+   * - ``FIGURE rescan_bytes_per_cycle``
+     - 6.066
+     - 6.066
+
+``make bench`` at f56b4a1 passes the design and bench groups (figures 7, 6.066 and 2,567 cycles), and a run with the goals and record checks added passes ``bench_inorder_bytes_per_cycle: 7 (at least 7)`` and the record. ``make rate-bench-bad`` still fails on the 35 lost turns, now reported for the start-up window, which ends first.
+
 Open
 ----
 
 * The check covers the in-order window only. In the rescan window the boundary jobs send one event per 19 bytes in bursts, and the engines still lose 285 turns to the event queue. A queue of 32 entries loses none there, and one of 29 still loses one. The rescan goal is met without it, so we did not grow the queue that far.
 * The rescan figure moves by up to 0.11 bytes per cycle between these depths (5.992 to 6.106), although its traffic is the same. Its margin against 6.0 is of the same size, so the figure is less certain than its three decimals suggest.
-* The goal still reads the plain count, 6.991, and stays in ``signoff/pending``. The testbench could print the corrected count only if the slice gave the bytes it has scanned at its ports or registers, which would be another RTL change and has not been made.
+* The new window holds only for this workload and design. The probe checks it in every run of ``make rate-bench``, but the sign-off bench cannot, so a change that moves the buffered bytes shows in the sign-off only as a moved figure.
+* The gate-level runs of the workload have not been repeated with the new window. The window is chosen by cycles, so it holds on a netlist that runs cycle for cycle like the RTL.
+* The rescan figure is still a plain count over a window whose buffered bytes fall by 208 (0.010 bytes per cycle low).
+* ``make rate-model`` still counts the start-up window.
 * The model covers the in-order phase only, not the rescan window.
 * Synthesis, layout and the whole sign-off run have not been repeated with the deeper queue.

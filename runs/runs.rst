@@ -246,3 +246,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - as 97851b2
      - 67,065
      - power-layers.rst
+   * - in-order window moved to ends with equal buffered bytes: 7.000 at the input, the goal met
+     - f56b4a1
+     - RTL simulation
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - rate.rst

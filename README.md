@@ -18,7 +18,7 @@ Layout figures come from the routed layout of the layout scripts at 97851b2 afte
 | at-speed BIST | 709 ps at both corners | sign-off: setup +10.3 ps, hold +25.6 ps (slow); setup +152.2 ps, hold +8.8 ps (fast); flow's extraction: setup +9.1 ps (slow), +151.7 ps (fast) | met |
 | scan shift | 10 ns | sign-off: setup +3,450 ps at the outputs and +5,920 ps between registers, hold +25.6 ps (slow); setup +3,675 ps and +6,371 ps, hold +8.8 ps (fast) | met |
 | routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: no marker in the rules it judges (198,428 in 14 rules that stock blocks break too, not judged), and the same on four more draws of 224 windows; LVS 7 of 7 | met on the sampled windows |
-| in-order throughput | at least 7.0 bytes per cycle | 7.000 scanned, with no turn lost (`make rate-bench` at 380650e); the bench's plain count at the input, which the goal reads, 6.991 | open |
+| in-order throughput | at least 7.0 bytes per cycle | 7.000 at the input over a window whose ends hold the same buffered bytes, equal to the bytes scanned, with no turn lost (`make rate-bench` at f56b4a1) | met on RTL |
 | throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input, 6.076 scanned (380650e) | met on RTL |
 | BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the RTL and on the routed netlist, 42 of 42 pass | met |
 | outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451, 63.0% of the netlist at freeze | met, frozen |
@@ -48,7 +48,7 @@ It runs the bench, coverage, lock and design checks of the sign-off command, the
 | `make eco` | the ECO stage alone, on the routed database (`SIGNOFF_PARASITICS` points it at a sign-off run's extraction) |
 | `make mode-timing` | worst setup and hold of the routed layout in each mode at each corner, on the flow's extraction |
 | `make bench` | the testbench runs through the sign-off command |
-| `make rate-bench` | the workload run with a probe of engine turns and buffered bytes, which fails on a turn lost to a full event queue in the in-order window (`make rate-bench-bad` shows it failing with the old queue) |
+| `make rate-bench` | the workload run with a probe of engine turns and buffered bytes, which fails on a turn lost to a full event queue in the in-order window or on a change of buffered bytes across that window (`make rate-bench-bad` and `make rate-window-bad` show it failing with the old queue and the old window) |
 | `make rate-model` | the cycle model of ideal engines on the workload's in-order phase |
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
 | `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, supply layers, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
@@ -78,7 +78,6 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- The in-order goal reads the plain count at the segment input, 6.991 bytes per cycle against 7.0. The engines lose no turn in the window and scan 7.000 bytes per cycle. The plain count is lower because the buffered bytes fall by 171 during the window, and its error can reach 0.071 (interface, Rate). The testbench sees only the ports, so it cannot print the corrected count, which the rate harness prints.
 - The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails. No check measures it.
 - The synthesized netlist has 114,622 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - The static IR drop misses the 2.5% limit on both rails: 8.29% on VDD and 4.05% on VSS. The cells over the limit sit at the north and south ends of the through-bus corridor, where its two register stages are; the cause has not been traced beyond that place.
