@@ -453,9 +453,12 @@ def other_layer(technology, name, layer, line):
 
 # PADS
 # Supply rectangles of one net on one layer that overlap or abut form a group. A group is a pad
-# when its bounding box is no longer than the layer's limit in either direction and one of its
-# rectangles overlaps a cut of the same net on the cut layer just below or above. Everything else
-# on M3 to M7 fails, apart from the metal of vias that have a cut.
+# when one of its rectangles overlaps a cut of the same net on the cut layer just below or above,
+# and its bounding box is either no longer than the layer's limit in either direction or within
+# the outline of the same net's via metal on that layer that it overlaps, where that via metal
+# shares a point (the pad that merges the different enclosures of one stack's vias into one
+# rectangle). Everything else on M3 to M7 fails,
+# apart from the metal of vias that have a cut.
 
 def pad_limits(technology, units):
     # The larger of the minimum-area length at minimum width and the longest side of the kit's
@@ -529,6 +532,7 @@ def judge(nets, technology, limits, units):
         relevant[name] = (has_cut, dict(cuts), outlines, metal)
 
     cut_index = collections.defaultdict(list)
+    metal_index = collections.defaultdict(list)
     via_metal = collections.defaultdict(lambda: [0, 0])
     for net in nets:
         for name, orientation, x, y, line in net.vias:
@@ -543,6 +547,8 @@ def judge(nets, technology, limits, units):
             for layer, box in placed(metal, orientation, x, y):
                 via_metal[layer][0] += 1
                 via_metal[layer][1] = max(via_metal[layer][1], box[2] - box[0], box[3] - box[1])
+                for key in bins(box):
+                    metal_index[(net.name, layer, key)].append(box)
 
     def over_cut(net, layer, box):
         for cut_layer in neighbours[layer]:
@@ -553,6 +559,19 @@ def judge(nets, technology, limits, units):
                                 [(cut_layer, c) for c in relevant[name][1][cut_layer]], orientation, x, y)):
                         return True
         return False
+
+    def within_via_metal(net, layer, box):
+        # the group adds no metal outside the outline of the via metal that it overlaps
+        touching = {tuple(metal) for key in bins(box) for metal in metal_index.get((net, layer, key), ())
+                    if overlaps(box, metal)}
+        if not touching:
+            return False
+        # and that via metal belongs to one stack: its rectangles share a point
+        if (max(m[0] for m in touching) > min(m[2] for m in touching)
+                or max(m[1] for m in touching) > min(m[3] for m in touching)):
+            return False
+        return (box[0] >= min(m[0] for m in touching) and box[1] >= min(m[1] for m in touching)
+                and box[2] <= max(m[2] for m in touching) and box[3] <= max(m[3] for m in touching))
 
     pads = collections.Counter()
     offenders = []
@@ -565,12 +584,14 @@ def judge(nets, technology, limits, units):
             for group in groups_of(wires):
                 box = rect(min(w[1][0] for w in group), min(w[1][1] for w in group),
                            max(w[1][2] for w in group), max(w[1][3] for w in group))
-                small = max(box[2] - box[0], box[3] - box[1]) <= limits[layer]
+                small = (max(box[2] - box[0], box[3] - box[1]) <= limits[layer]
+                         or within_via_metal(net.name, layer, box))
                 fake_via = [w[2] for w in group if w[2].startswith("via ")]
                 if fake_via:
                     reason = fake_via[0]
                 elif not small:
-                    reason = f"longer than the pad limit of {microns(limits[layer], units)} um"
+                    reason = (f"longer than the pad limit of {microns(limits[layer], units)} um"
+                              " and reaching outside the via metal that it covers")
                 elif not any(over_cut(net.name, layer, wire[1]) for wire in group):
                     reason = f"over no {' or '.join(sorted(neighbours[layer]))} cut of {net.name}"
                 else:
