@@ -36,28 +36,37 @@ proc track_slots {layer_name every left right} {
   return $slots
 }
 
-# Slots under the M7 supply straps are left out.
-proc clear_of_straps {slots} {
-  global mesh_phase mesh_pitch stack_layer stack_width
-  set clear {}
-  foreach slot $slots {
-    lassign $slot x layer
-    set phase [expr {fmod($x - $mesh_phase + $mesh_pitch, $mesh_pitch / 2.0)}]
-    set distance [expr {min($phase, $mesh_pitch / 2.0 - $phase)}]
-    if {$layer ne $stack_layer || $distance > $stack_width / 2.0 + 0.1} {
-      lappend clear $slot
+# The through bus keeps the slots handed off at RTL freeze.
+proc frozen_slots {path edge} {
+  set slots {}
+  set pin_file [open $path]
+  foreach line [split [read $pin_file] "\n"] {
+    if {[llength $line] == 5 && [lindex $line 0] eq $edge} {
+      lassign $line edge order name layer position
+      lappend slots [list $position $layer]
     }
   }
-  return $clear
+  close $pin_file
+  return [lsort -real -index 0 $slots]
 }
 
 set slots {}
+set m5_every frozen
+set m7_every frozen
+if {$frozen_pins ne ""} {
+  set slots [frozen_slots $frozen_pins south]
+  if {$slots ne [frozen_slots $frozen_pins north]} {
+    error "pins: $frozen_pins gives the through bus different slots on the north and south edges"
+  }
+}
 foreach spacing [list [list $bus_tracks_apart $bus_tracks_apart] [list $bus_tracks_apart 1] {1 1}] {
+  if {[llength $slots] == $bus_count} {
+    break
+  }
   lassign $spacing m5_every m7_every
   set slots [lsort -real -index 0 [concat \
     [track_slots [lindex $pin_layers_vertical 0] $m5_every $corridor_left $corridor_right] \
     [track_slots [lindex $pin_layers_vertical 1] $m7_every $corridor_left $corridor_right]]]
-  set slots [clear_of_straps $slots]
   if {[llength $slots] >= $bus_count} {
     break
   }
@@ -67,7 +76,7 @@ if {[llength $slots] < $bus_count} {
 }
 set first [expr {([llength $slots] - $bus_count) / 2}]
 set slots [lrange $slots $first [expr {$first + $bus_count - 1}]]
-puts [format "through bus: %d bits from x %.3f to %.3f um, M5 every %d tracks, M7 every %d" \
+puts [format "through bus: %d bits from x %.3f to %.3f um, M5 every %s tracks, M7 every %s" \
   $bus_count [lindex $slots 0 0] [lindex $slots end 0] $m5_every $m7_every]
 
 foreach in_port $bus_ports slot $slots {
