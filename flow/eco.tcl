@@ -98,6 +98,7 @@ puts "eco: $buffered ports buffered"
 # load limits although every mode holds them constant. On the layout of 9bbe772,
 # 22 pins of the scan_en tree behind small inverters had 345 ps against 320 ps at
 # the slow corner. The constants are lifted for the design repair and set again.
+stage_hook eco_repair
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 repair_design -case_ports -slew_margin 10
