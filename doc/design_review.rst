@@ -3,7 +3,7 @@ Design review
 
 The plan was read against the requirements by working concrete cases through it. Each row below gives a failing case, the fix now in the specification (or why there is none) and the testbench run or check that covers it. Runs are named by their ``+test`` plusarg. No requirement was eased.
 
-Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, and S1 to S26 from writing the specification, the first implementation and the routed layouts.
+Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a second reading, M1 and M2 from the protocol models, S1 to S26 from writing the specification, the first implementation and the routed layouts, and P1 to P8 from a review of the redesigned supply grid (specification, section Power) against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +152,8 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
    * - S12
      - medium
      - The grid builder cannot join the M2 rails to the M8 straps, which run parallel to them, so the rail stacks stop on vertical M7 straps. The requirements put power on M8 and M9, and the M7 straps take signal tracks.
-     - Open. Joining the rails to the vertical M9 straps by via stacks, with M8 joined to M9, would keep supply metal off M7.
-     - floorplan check (routing layers), sign-off power grid
+     - Fixed. The grid was redesigned (rows P1 to P8): stacks join the rails to M9 straps and to an M8 strap over every rail, and M3 to M7 hold only via stacks and their pads.
+     - ``power_layers`` check, floorplan check (routing layers), sign-off power grid and IR drop
    * - S13
      - low
      - A piece starts exactly at the end of in-order data that has already been scanned. The list head has no room for the in-order end's sequence number, so the piece is not joined, its left boundary stays open and the next in-order segment continues from the state before it.
@@ -224,3 +224,43 @@ Rows D1 to D9 come from the first reading of the plan, rows R1 to R5 from a seco
      - Setup repair takes a port's buffer out where the port's own path is short, and left 28 ports on a logic gate or a flop, among them the gated scan outputs and ``ring_rst_n``. An integrator expects each switching port to see one buffer.
      - Fixed. The ECO stage puts a buffer back beside each such pin and keeps it from its own repair.
      - sign-off electrical check
+   * - P1
+     - high
+     - A macro bar's M8 pad that ends 0.01 to 0.04 um short of an M8 strap of the other net would need a notch shallower than the 0.04 um minimum step, and a notch inside a 0.2 um strap can leave a neck narrower than the minimum width.
+     - Fixed. The other net's strap is cut through its full width around the pad, 0.04 um clear of it, and a pad sticks out of its own strap by nothing or by at least 0.04 um.
+     - router DRC after detailed routing, sign-off DRC
+   * - P2
+     - high
+     - Three cuts per level cannot fit in pads of 0.17 um if they are packed two by two, and pads of that height would close the M4 and M6 tracks between the rails.
+     - Fixed in the text. The cuts stand in one row along the rail. The pads are 0.132 um (M3), 0.162 x 0.024 um (M4), 0.14 x 0.046 um (M5), 0.186 x 0.032 um (M6) and 0.188 x 0.054 um (M7), with one cut at V5, and a landing pad at each level merges the enclosures into one rectangle.
+     - ``power_layers`` check, router DRC, global route without overflow
+   * - P3
+     - medium
+     - At the corridor ends the halfway stacks of one net stand under the M9 straps of the other, so the columns there hold both nets on alternate rails and are 2.778 um apart, not 1.39 um.
+     - Fixed in the text. Halfway stacks are kept to the corridor ends between the macro rows, where the tracks across the corridor are few, and the engine feeds cross in the band.
+     - global route without overflow
+   * - P4
+     - low
+     - The predicted drop was not given, so the margin was unsupported.
+     - Fixed. The sign-off's IR model was solved with the grid drawn on the routed layout of 97851b2 (VDD 16.1 mV, VSS 14.5 mV), and the margin is stated, 8% on VDD.
+     - sign-off IR drop
+   * - P5
+     - medium
+     - 10 uA/um2 is 3.1 times the die's average of 3.2 uA/um2, not ten times.
+     - Fixed in the text.
+     - none needed
+   * - P6
+     - low
+     - If M1 and M2 met only at the stacks, the M2 rail would carry nothing and the rail drop would be 1.5 mV rather than 0.6 mV.
+     - Fixed in the text. V1 cuts join M1 and M2 every 0.036 um along every rail.
+     - sign-off IR drop
+   * - P7
+     - low
+     - The 64x21 macro's stacks and V8 cuts were not stated, and one pad per macro with three V8 cuts would drop 12 mV.
+     - Fixed in the text. Each bar has its own pad with three or four stacks within 1.2 um of its M9 strap, and joins the M8 strap of its net, whose V8 cuts at every M9 crossing carry it up.
+     - sign-off IR drop
+   * - P8
+     - low
+     - M9 straps at x = 0 um and 397.25 um would reach outside the die.
+     - Fixed in the text. The M9 straps lie within the core, so the VSS bumps on the west die edge meet no strap, which the text states.
+     - sign-off IR drop

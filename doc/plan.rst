@@ -315,7 +315,7 @@ Floorplan
 * Each macro row holds 16 of the 256x128 macros, 84 um high, against the north or south core edge. The band between the rows is 274.1 - 2 x 84 = 106.1 um high.
 * Macros stand in face-to-face pairs with a pin channel of about 8 um. Neighbouring pairs abut exactly, because pairs that nearly abut at a rounded site leave slivers of M4 obstruction (0.02 um) that the router's checker marks as spacing errors. Across a row, 16 x 16.72 = 267.5 um of macros, 8 channels of 8 um and the 30 um corridor take 361.5 um of the 397.6 um, leaving 36.1 um at the outer ends.
 * The pins lie on one long edge of each macro (M4). A pair is placed MY and R0 in the north row and R180 and MX in the south row, so the read data pins, which fill the lower 37 um of an R0 macro, face the band.
-* An engine owns two adjacent pairs. The pin channels hold rows (5.84 um inside the 1.08 um halos, with a tap at each end), joined to the grid through the M7 straps. The engine's 8-entry select and the buffers next to the SRAM clock and address pins stand there, with its bank select, state registers and class map in the band beside them. The SRAM clock pins sit at the far end of each macro, 80 um from the band, so without these rows their last stretch would be bare wire. The edge-window pairs (W) sit next to the corridor in the south row.
+* An engine owns two adjacent pairs. The pin channels hold rows (5.84 um inside the 1.08 um halos, with a tap at each end). The engine's 8-entry select and the buffers next to the SRAM clock and address pins stand there, with its bank select, state registers and class map in the band beside them. The SRAM clock pins sit at the far end of each macro, 80 um from the band, so without these rows their last stretch would be bare wire. The edge-window pairs (W) sit next to the corridor in the south row.
 * The corridor (C), about 30 um wide at the die center, holds no macro. The through bus runs in it on M5 and M7, with stage 1 at its south end and stage 2 at its north end. Its 544 wires use half of the about 1,094 M5 and M7 tracks there. Engine feeds and window writes run east and west on M4 and M6, so they cross the bus on other layers.
 * The list-head, node and class-map macros sit in the band near the units that use them. The node and list-head macros stand 8 um above the south row, and the through-bus stage areas at the corridor ends are 24 um deep, to clear two global-route hot spots (the wires over a window macro and the bus entering stage 2).
 * Pins: segment input, ring, scan, clocks and resets on the west edge, events on the east edge, the through bus on the south and north edges in the same bit order and at the same x.
@@ -338,21 +338,50 @@ Clocks and test
 Power
 -----
 
-The mesh is on M8 and M9, with 2.0 um straps in pairs every 10 um (VSS at multiples of 10 um and VDD 5 um further on). The plan had no supply metal below M8 except the M1 and M2 followpin rails, their via stacks and the macros' M4 supply pins. As built, the rail stacks stop on vertical M7 straps (0.544 um, one pair every 10 um) that join M8 and M9, and the macros' M4 supply bars join the M7 straps. The grid builder cannot join the M2 rails to the M8 straps, which run parallel to them. The requirements put power on M8 and M9, so these M7 straps are an open item of the design review. The chip feeds the slice from its bump array, with VDD and VSS bumps each on a 50 um grid and the two grids offset by 25 um. Static drop must stay within 2.5% on each rail, with these estimates added to the simulated workload's power:
+The chip feeds the slice from its bump array: VDD and VSS bumps each on a 50 um grid, the two grids 25 um apart, VSS at multiples of 50 um from the die origin. Static drop must stay within 2.5% (17.5 mV) on each rail. The SRAM power comes from the kit's Liberty views, 3.92 mW per macro on the workload, which is above each of the requirements' estimates (3.0, 1.5, 1.0 and 0.4 mW), so it stands for them. The workload then draws 246 mW at the typical corner, 351 mA per rail, of which 165 mW is in the 42 macros. The die's average is 3.2 uA/um2.
+
+Signals use M2 to M7 and the supply metal is on M1, M2, M8 and M9. Between the M2 rails and M8 there are only via stacks and their pads.
 
 .. list-table::
    :header-rows: 1
 
-   * - macro
-     - power per macro
-   * - 256x128
-     - 3.0 mW
-   * - 256x64
-     - 1.5 mW
-   * - 256x32
-     - 1.0 mW
-   * - 64x21
-     - 0.4 mW
+   * - layer
+     - shapes
+     - share of the layer per net
+   * - M1, M2
+     - 0.018 um rails along every row, joined by V1 cuts every 0.036 um along their length
+     - rails only
+   * - M8
+     - one 0.2 um strap over every rail, of the rail's net, across the core, 0.07 um from its neighbours
+     - 37%
+   * - M9
+     - 1.5 um straps, one VSS and one VDD every 5.556 um (nine to the bump pitch), VSS at multiples of 5.556 um from the die origin, within the core
+     - 27%
+   * - M2 to M9
+     - a stack at each crossing of a rail with an M9 strap of its net
+     - every 5.556 um along a rail
+   * - M2 to M8
+     - a stack within 2 um of each rail end, and at the corridor ends between the macro rows halfway between the M9 crossings
+     - every 2.778 um at the corridor ends
+   * - M4 to M8
+     - a stack on each macro supply bar under each M9 strap of its net, with an M8 pad to the nearest M8 strap of the net, whose V8 at that M9 strap joins it to the mesh
+     - about 3 stacks per bar
+
+Every bump lands on an M9 strap of its own net, because the M9 pitch divides the bump pitch an odd number of times, except the VSS bumps on the west die edge (x = 0), which lie outside the core. The spacing between M9 straps is 1.28 um, above the 1.0 um that the technology asks between wires wider than 1 um. The stacks have their cuts in one row along the rail: three cuts at V2, V3, V4, V6, V7 and V8, and one at V5, where the grid builder fits no more. Their pads are at most 0.19 um long along the rail and 0.054 um across it. Where the M8 pad of a macro stack would come within 0.04 um of an M8 strap of the other net, that strap is cut through its full width around the pad. A bar of a 64x21 macro lies under a single M9 strap of each net, so it gets a stack every 0.8 um along it within 1.2 um of that strap, all on one M8 pad per bar. The pads of the two nets stay apart because their M9 straps are half a pitch apart. The pads stick out of their M8 strap by nothing or by at least the 0.04 um minimum step. At each level of a stack a landing pad covers the enclosures of the vias above and below, because M3 to M7 allow rectangles only.
+
+Sizing
+~~~~~~
+
+We sized the grid from the trace of the previous grid's drop (run record of the IR trace). With its M7 straps, that grid dropped 58 mV on VDD at the north end of the corridor. Of that, 28 mV was on the M2 rail, because the rails there reached a stack only every 10 um and some stacks beside the row-end taps were never built, and 18 mV was in a single stack that carried 0.45 mA through two cuts per level and one at V5. The rows just below the north through-bus stage draw about 10 uA/um2, three times the die's average.
+
+* Rail. A VDD rail serves a 0.54 um band, so those rows load it with 5.5 uA per um. The M1 and M2 rails together have 28 ohm/um. Between stacks L apart the drop is i r L^2 / 8, so 0.6 mV at the 5.556 um crossing pitch and 0.15 mV at the 2.778 um pitch of the corridor ends.
+* Stack. The cuts give 32.7 ohm from M2 to M8, 11.8 ohm of it in the single V5 cut, and 2.1 ohm more through V8. A stack at the corridor ends then carries 15 uA, which drops 0.5 mV.
+* Mesh. The M9 straps give 1.49 ohm/sq along y for each net and the M8 straps 1.08 ohm/sq along x. The bumps carry 8.8 mA on average. Most of the remaining drop lies in the mesh between the bumps. The largest is at the corridor ends, between the die edge and the last bump row of the rail.
+* Macros. A 256x128 macro carries 5.6 mA on about 330 stacks, about 0.3 mV. A 64x21 macro carries the same current on 15 bars per net, each with three or four stacks.
+
+Before the new grid was laid out, the sign-off's IR model was solved with it, drawn by the flow's grid script on the routed layout of 97851b2 with the same cells and powers: VDD 16.1 mV (2.31%) and VSS 14.5 mV (2.07%), so 1.4 mV (8%) and 3.0 mV (17%) under the limit. Both worst points lie at the corridor ends.
+
+The stack columns stand every 2.778 um, alternating between the nets, except at the corridor ends, where both nets share each column on alternate rails. The through bus and the engine feeds cross the corridor on M5 and M7 and on M4 and M6 between the pads, which block at most 5 tracks of M3, 4 of M5 and M7 and one of M4 and M6 at each.
 
 Budgets
 -------
