@@ -1,3 +1,13 @@
+# SETUP REPAIR IN THE ECO
+# With the supply grid on M8 and M9 and the deeper event queues, the ECO's setup
+# repair on the grid's first routed layout stopped at -26.8 ps with 26,445 um2
+# free, because at its default price a step of period was not worth its area
+# (RSZ-9933). The ECO's repair pays ten times more area for period. The same
+# price in the repairs before routing left a global-route overflow.
+proc hook_eco_repair {} {
+  set_opt_config -area_per_period 12
+}
+
 # AFTER DETAILED ROUTE
 # The router leaves a few wires closed in rings on M1 (five in the first routed
 # trial), which the wiring check counts. finish_route opens them.
