@@ -128,7 +128,7 @@ ci-slack:
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory synth route || failed="$$failed build"; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/full || failed="$$failed sign-off"; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/full || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=routed HANDOFF_DEF=$(ECO_DEF) HANDOFF_SPEF=$(ECO_DEF:.def=.spef) || failed="$$failed handoff"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }

@@ -1,0 +1,83 @@
+Supply grid on M8 and M9
+========================
+
+The grid of 97851b2 stopped its rail stacks on vertical M7 straps and dropped 58.1 mV on VDD and
+28.4 mV on VSS against 17.5 mV (runs/signoff-second.rst). The trace of that run (runs/ir-trace.rst)
+put 49% of the VDD drop at the north end of the corridor on the M2 rail, 30% in one stack and 21%
+in the mesh. We redesigned the grid so that M3 to M7 carry only via stacks and their pads, and
+sized it against that trace (specification, section Power).
+
+How the candidates were judged
+------------------------------
+
+Each candidate was drawn on a copy of the routed database of 97851b2 (the sign-off run's own
+``final.odb``, with the old grid and its M9 pins removed) and the sign-off run's static IR model was
+solved again on it with OpenROAD's ``analyze_power_grid``: the same cells, instance powers and bump
+sources, with each SRAM's Liberty power alone (the estimates that the old limits added were taken
+off). The scratch scripts of these solves are not kept in the repository, since they re-solve the
+sign-off's own solver input; the figures are estimates for choosing the grid, and the sign-off's
+``ir`` group on the new layout is the judge. With the old grid and these powers the solve gives
+VDD 55.6 mV and VSS 25.7 mV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - what it showed
+   * - old grid, M7 straps
+     - 55.6
+     - 25.7
+     - reference, same powers
+   * - M8 strap over each rail segment only, stacks M2 to M9 and M4 to M9 at M9 crossings
+     - 73.4
+     - 49.6
+     - M8 stops at every macro, so no metal carries current across the macro rows to the corridor
+   * - M8 straps across the core, macro stacks only where the bar lies under an M8 strap of its net
+     - 83.7
+     - 68.5
+     - the 64x21 macros get three or four stacks and drop the most
+   * - M8 straps along the macro bars over the macros
+     - 70.9
+     - 38.7
+     - the corridor is again cut off from the bumps over the macros
+   * - M8 straps across the core, every bar stacked with an M8 pad, other net's strap cut at the pad
+     - 24.5
+     - 21.8
+     - the grid's structure; the rest is rail ends and the 64x21 macros
+   * - as above, three cuts per level
+     - 21.1
+     - 19.6
+     - the cuts help where the stacks carry much current
+   * - plus stacks near rail ends, halfway stacks in the corridor, stacks along the 64x21 bars
+     - 15.0
+     - 19.7
+     - the 64x21 bars under two partial M9 straps still had one stack
+   * - the flow's grid script, halfway stacks at the corridor ends only (62366b5)
+     - 16.1
+     - 14.5
+     - chosen; 1.4 mV (8%) and 3.0 mV (17%) under the limit
+
+Layouts of the chosen grid
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - global route
+     - detailed route
+     - setup after the ECO (slow, flow's extraction)
+   * - halfway stacks along the whole corridor
+     - 14 edges over capacity, across the corridor in the band
+     - not run
+     - not run
+   * - halfway stacks at the corridor ends, vias of differing enclosures
+     - no overflow
+     - 210,343 violations (rectangle-only pads, V8 cut spacing, M8 steps, a few shorts at the 64x21 macros)
+     - not judged
+   * - landing pads, no V8 on the macro stacks, pads of the 64x21 bars kept near their strap
+     - no overflow
+     - 0 violations, 0 wiring faults
+     - func -26.8 ps, bist -20.5 ps, hold +6.5 ps
