@@ -18,16 +18,21 @@ def follow_chains(def_path):
             net_of[term] = net
 
     def from_enable(net):
-        # the scan_en port's net, or a copy of it through buffers
+        # the scan_en port's net, or a copy of it through buffers and an even number of inverters
         seen = set()
+        inversions = 0
         while net is not None and net not in seen:
             seen.add(net)
             terms = nets.get(net, [])
             if ("PIN", ENABLE) in terms:
-                return True
+                return inversions % 2 == 0
             drivers = [inst for inst, pin in terms if inst != "PIN" and pin == "Y"]
-            if len(drivers) != 1 or not BUFFER.match(components.get(drivers[0], "")):
+            if len(drivers) != 1:
                 return False
+            master = components.get(drivers[0], "")
+            if not (BUFFER.match(master) or INVERTER.match(master)):
+                return False
+            inversions += bool(INVERTER.match(master))
             net = net_of.get((drivers[0], "A"))
         return False
 
