@@ -8,6 +8,19 @@ proc hook_eco_repair {} {
   set_opt_config -area_per_period 12
 }
 
+# SETUP REPAIR AFTER THE CLOCK TREE AND ON GLOBAL ROUTES
+# One path into the window macros' chip enable misses by more than 4% of the
+# period after the clock tree (-59 ps on the grid's first layout), and the repair,
+# which goes by the worst end, then left 217 other ends open that were within
+# reach (RSZ-9945). It now closes those as well.
+proc hook_cts {} {
+  set_opt_config -close_reachable 1
+}
+
+proc hook_global_route {} {
+  set_opt_config -close_reachable 1
+}
+
 # AFTER DETAILED ROUTE
 # The router leaves a few wires closed in rings on M1 (five in the first routed
 # trial), which the wiring check counts. finish_route opens them.
