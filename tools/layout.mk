@@ -52,9 +52,11 @@ $(LAYOUT_DIR)/9_detail_place.odb: $(LAYOUT_DIR)/8_scan_stitch.odb flow/detail_pl
 	$(call layout_stage,detail_place,9_detail_place)
 
 # PICTURE
-# The place-and-route tool draws no picture, so OpenROAD renders the placed DEF.
-layout-picture: $(LAYOUT_DIR)/9_detail_place.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
+# The place-and-route tool draws no picture, so OpenROAD renders the placed DEF,
+# or with PICTURE_LAYOUT=routed the layout after the ECO.
+PICTURE_DEF := $(if $(filter routed,$(PICTURE_LAYOUT)),$(LAYOUT_DIR)/final_eco.def,$(PLACED_DEF))
+layout-picture: $(PICTURE_DEF)
+	LAYOUT_DIR=$(LAYOUT_DIR) PICTURE_DEF=$(PICTURE_DEF) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -20 $(LAYOUT_DIR)/picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/layout.png -resize 900x doc/layout.png
 
 # FLOORPLAN AND SCAN TARGETS
