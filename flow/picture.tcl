@@ -4,7 +4,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $layout_dir/9_detail_place.def
+set picture_def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "$layout_dir/9_detail_place.def"}]
+read_def $picture_def
 
 # VIEW
 # Supply straps, tracks and instance names would hide the cells. Cells are drawn
