@@ -188,29 +188,54 @@ BIST_SOURCE = $(if $(filter $(DEF_NETLIST),$(BIST_NETLIST)),$(if $(filter $(notd
 	written from the layout ``$(CHECK_DEF)``,the synthesized netlist)
 BIST_NOTE = The netlist simulated is $(BIST_SOURCE), and the check ran at commit $(shell git rev-parse --short HEAD).
 
+# One stuck bit in a macro of each type, as path text:word:bit:value. The first
+# takes the plain plusargs and the others the same ones numbered 2 to 4.
+BIST_FAULTS := engine[5].scanner.transition_bank[1]:141:99:0 tracker.nodes_high:13:63:1 \
+	tracker.list_heads:255:31:0 engine[2].scanner.class_map:42:20:1
+fault_field = $(word $(2),$(subst :, ,$(1)))
+fault_plusargs = '+stuck_macro$(2)=$(call fault_field,$(1),1)' +stuck_address$(2)=$(call fault_field,$(1),2) \
+	+stuck_bit$(2)=$(call fault_field,$(1),3) +stuck_value$(2)=$(call fault_field,$(1),4)
+BIST_FAULT_PLUSARGS := $(call fault_plusargs,$(word 1,$(BIST_FAULTS)),) \
+	$(foreach number,2 3 4,$(call fault_plusargs,$(word $(number),$(BIST_FAULTS)),$(number)))
+BIST_FAULT_CHECK := $(foreach fault,$(BIST_FAULTS),--fault '$(fault)')
+
 own-bist-netlist: $(CHECK_MODELS) | $(BIST_NETLIST)
 	$(call bist_session,$(BIST_DIR)/session.log,)
-	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --netlist $(BIST_NETLIST) --record $(BIST_RECORD) \
+	$(call bist_session,$(BIST_DIR)/faults.log,$(BIST_FAULT_PLUSARGS))
+	python3 scripts/check_bist_netlist.py --log $(BIST_DIR)/session.log --fault-log $(BIST_DIR)/faults.log $(BIST_FAULT_CHECK) \
+	  --netlist $(BIST_NETLIST) --record $(BIST_RECORD) \
 	  --command 'make own-bist-netlist$(if $(CHECK_LAYOUT), CHECK_LAYOUT=$(CHECK_LAYOUT))'; status=$$?; \
 	sed -i '/Do not edit by hand\./a $(BIST_NOTE)' $(BIST_RECORD); grep -h 'The netlist simulated' $(BIST_RECORD); exit $$status
 
 # A stuck-at-1 bit at word 77 of engine 3's bank 2 (macro 17) must fail with that address.
+# The same log, judged as the session with the four stuck bits, must fail on macro 17,
+# which has a stuck bit that was not asked for.
 own-bist-netlist-bad: $(CHECK_MODELS) | $(BIST_NETLIST)
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(call bist_session,$(CHECKS_DIR)/bad/bist_session.log,+stuck_macro=engine[3].scanner.transition_bank[2] +stuck_address=77 +stuck_bit=5 +stuck_value=1)
 	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log --netlist $(BIST_NETLIST) \
 	  --record $(CHECKS_DIR)/bad/bist_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*first failing address 77)
+	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log \
+	  --fault-log $(CHECKS_DIR)/bad/bist_session.log $(BIST_FAULT_CHECK) --netlist $(BIST_NETLIST) \
+	  --record $(CHECKS_DIR)/bad/bist_faults_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*where no stuck bit was placed)
 
 # BIST MUX IN EVERY MACRO PATH
-own-bist-mux:
-	python3 scripts/check_bist_mux.py --def $(CHECK_DEF) $(addprefix --sdc ,$(CHECK_SDC))
+# BIST_MUX_SDC can name each mode's SDC as the timer applied it, which make handoff
+# writes as $(BUILD)/handoff/dpi_slice_<mode>.sdc. The mode is the end of the file name.
+BIST_MUX_SDC ?= $(CHECK_SDC)
+BIST_MUX_BAD_SDC = $(CHECKS_DIR)/bad/constraints/$(notdir $(firstword $(BIST_MUX_SDC)))
 
+own-bist-mux:
+	python3 scripts/check_bist_mux.py --def $(CHECK_DEF) $(addprefix --sdc ,$(BIST_MUX_SDC))
+
+# The functional file gets a false path to one address pin of a macro.
 own-bist-mux-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
 	rm -rf $(CHECKS_DIR)/bad/constraints && cp -r constraints $(CHECKS_DIR)/bad/constraints
-	echo 'set_false_path -to [get_pins {engine[2].scanner.transition_bank[1].memory.memory/addr_in[3]}]' >> $(CHECKS_DIR)/bad/constraints/func.sdc
-	$(call expect_failure,python3 scripts/check_bist_mux.py --def $(CHECK_DEF) --sdc $(CHECKS_DIR)/bad/constraints/func.sdc \
-	  --sdc constraints/bist.sdc --sdc constraints/shift.sdc,func: set_false_path names memory objects)
+	cp $(firstword $(BIST_MUX_SDC)) $(BIST_MUX_BAD_SDC)
+	echo 'set_false_path -to [get_pins {engine[2].scanner.transition_bank[1].memory.memory/addr_in[3]}]' >> $(BIST_MUX_BAD_SDC)
+	$(call expect_failure,python3 scripts/check_bist_mux.py --def $(CHECK_DEF) --sdc $(BIST_MUX_BAD_SDC) \
+	  $(addprefix --sdc ,$(wordlist 2,3,$(BIST_MUX_SDC))),func: set_false_path names memory objects)
 
 # TIMING BY MODE AND CORNER
 # The flow's own look at every mode and corner of the routed layout, one corner a
