@@ -123,7 +123,8 @@ ci-slack:
 
 # SIGN-OFF
 # Every step runs even after one has failed, and the target fails at the end if any did.
-# The own checks and the hand-off views are made from the layout after the ECO.
+# The own checks and the hand-off views are made from the layout after the ECO, and the BIST mux
+# check runs again on each mode's constraints as the timer applied them there.
 # Note that make -n runs this recipe, sign-off included, because it calls make.
 signoff:
 	@failed=""; \
@@ -131,4 +132,6 @@ signoff:
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/full || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || failed="$$failed own-checks"; \
 	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=routed HANDOFF_DEF=$(ECO_DEF) HANDOFF_SPEF=$(ECO_DEF:.def=.spef) || failed="$$failed handoff"; \
+	$(MAKE) --no-print-directory own-bist-mux CHECK_LAYOUT=routed BIST_MUX_SDC="$(HANDOFF_MODES:%=$(HANDOFF_DIR)/dpi_slice_%.sdc)" \
+	  || failed="$$failed bist-mux-applied"; \
 	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }

@@ -153,7 +153,8 @@ def check_constraints(sdc_paths, netlist, macros):
     notes = set()
     wrappers, macro_pins, wrapper_cells = memory_objects(netlist, macros)
     for sdc_path in sdc_paths:
-        mode = os.path.splitext(os.path.basename(sdc_path))[0]
+        name = os.path.splitext(os.path.basename(sdc_path))[0]
+        mode = next((mode for mode in BIST_SIDE if name == mode or name.endswith("_" + mode)), name)
         variables = {}
         try:
             commands = sdc_commands(sdc_path, variables, notes)

@@ -1,4 +1,4 @@
-// Behavioural single-port SRAM array with an optional stuck bit.
+// Behavioural single-port SRAM array with optional stuck bits.
 module memory_model #(
   parameter WORDS = 256,
   parameter BITS = 128,
@@ -14,17 +14,20 @@ module memory_model #(
 
   reg [BITS-1:0] array [0:WORDS-1];
 
-  // STUCK BIT
+  // STUCK BITS
   // +stuck_macro=TEXT picks every instance whose path contains TEXT, and
-  // +stuck_address, +stuck_bit and +stuck_value place the fault.
+  // +stuck_address, +stuck_bit and +stuck_value place the fault. Three more faults
+  // can be placed by the same plusargs with 2, 3 or 4 after the name (+stuck_macro2=TEXT).
   //
   // +stuck_seed=N instead gives every instance one stuck bit, placed by a hash of N and
   // the macro's own path below dut, so that each macro fails at an address of its own.
   // The testbench computes the same hash, which must stay as it is here.
-  reg     stuck = 1'b0;
-  integer stuck_address = 0;
-  integer stuck_bit = 0;
-  integer stuck_value = 0;
+  localparam FAULTS = 4;
+
+  reg     stuck [0:FAULTS-1];
+  integer stuck_address [0:FAULTS-1];
+  integer stuck_bit [0:FAULTS-1];
+  integer stuck_value [0:FAULTS-1];
 
   function automatic bit contains(input string text, input string part);
     for (int start = 0; start + part.len() <= text.len(); start++) begin
@@ -78,23 +81,37 @@ module memory_model #(
 
   // No declarations inside the block, or %m names the block instead of this instance
   string       stuck_macro;
+  string       suffix;
   int unsigned stuck_seed;
   int unsigned stuck_hash;
 
   initial begin
-    if ($value$plusargs("stuck_macro=%s", stuck_macro) && contains($sformatf("%m"), stuck_macro)) begin
-      stuck = 1'b1;
-      void'($value$plusargs("stuck_address=%d", stuck_address));
-      void'($value$plusargs("stuck_bit=%d", stuck_bit));
-      void'($value$plusargs("stuck_value=%d", stuck_value));
-      $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
-    end else if ($value$plusargs("stuck_seed=%d", stuck_seed)) begin
+    for (int fault = 0; fault < FAULTS; fault++) begin
+      stuck[fault] = 1'b0;
+      stuck_address[fault] = 0;
+      stuck_bit[fault] = 0;
+      stuck_value[fault] = 0;
+    end
+
+    for (int fault = 0; fault < FAULTS; fault++) begin
+      suffix = fault == 0 ? "" : $sformatf("%0d", fault + 1);
+      if ($value$plusargs({"stuck_macro", suffix, "=%s"}, stuck_macro) && contains($sformatf("%m"), stuck_macro)) begin
+        stuck[fault] = 1'b1;
+        void'($value$plusargs({"stuck_address", suffix, "=%d"}, stuck_address[fault]));
+        void'($value$plusargs({"stuck_bit", suffix, "=%d"}, stuck_bit[fault]));
+        void'($value$plusargs({"stuck_value", suffix, "=%d"}, stuck_value[fault]));
+        $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit[fault], stuck_address[fault],
+                 stuck_value[fault]);
+      end
+    end
+
+    if (!stuck[0] && $value$plusargs("stuck_seed=%d", stuck_seed)) begin
       stuck_hash = path_hash(macro_path($sformatf("%m")), stuck_seed);
-      stuck = 1'b1;
-      stuck_address = stuck_hash % WORDS;
-      stuck_bit = (stuck_hash >> 8) % BITS;
-      stuck_value = (stuck_hash >> 16) & 1;
-      $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit, stuck_address, stuck_value);
+      stuck[0] = 1'b1;
+      stuck_address[0] = stuck_hash % WORDS;
+      stuck_bit[0] = (stuck_hash >> 8) % BITS;
+      stuck_value[0] = (stuck_hash >> 16) & 1;
+      $display("memory_model: %m has bit %0d of word %0d stuck at %0d", stuck_bit[0], stuck_address[0], stuck_value[0]);
     end
   end
 
@@ -108,11 +125,13 @@ module memory_model #(
       end else begin
         rd_out <= array[addr_in];
       end
-      if (stuck && addr_in == stuck_address) begin
-        if (we_in) begin
-          array[addr_in][stuck_bit] <= stuck_value[0];
-        end else begin
-          rd_out[stuck_bit] <= stuck_value[0];
+      for (int fault = 0; fault < FAULTS; fault++) begin
+        if (stuck[fault] && addr_in == stuck_address[fault]) begin
+          if (we_in) begin
+            array[addr_in][stuck_bit[fault]] <= stuck_value[fault][0];
+          end else begin
+            rd_out[stuck_bit[fault]] <= stuck_value[fault][0];
+          end
         end
       end
     end else if (ce_in !== 1'b0) begin
