@@ -217,7 +217,7 @@ own-bist-netlist-bad: $(CHECK_MODELS) | $(BIST_NETLIST)
 	  --record $(CHECKS_DIR)/bad/bist_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*first failing address 77)
 	$(call expect_failure,python3 scripts/check_bist_netlist.py --log $(CHECKS_DIR)/bad/bist_session.log \
 	  --fault-log $(CHECKS_DIR)/bad/bist_session.log $(BIST_FAULT_CHECK) --netlist $(BIST_NETLIST) \
-	  --record $(CHECKS_DIR)/bad/bist_faults_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*where no stuck bit was placed)
+	  --record $(CHECKS_DIR)/bad/bist_faults_record.rst --command 'make own-bist-netlist-bad',MBIST_RESULT\[17\] (engine 3 transition bank 2).*where no stuck bit was asked for)
 
 # BIST MUX IN EVERY MACRO PATH
 # BIST_MUX_SDC can name each mode's SDC as the timer applied it, which make handoff
