@@ -105,7 +105,7 @@ def judge_session(results, cycles, verdict, expected, placed=frozenset()):
         elif not (done and passed) and number not in placed:
             faults.append(f"MBIST_RESULT[{number}] ({macro_name(number)}): done {done}, pass {passed}, "
                           f"first failing address {address} (0x{address:02x})"
-                          + (", where no stuck bit was placed" if expected else ""))
+                          + (", where no stuck bit was asked for" if expected else ""))
     if cycles is None:
         faults.append("MBIST_CYCLES was not read")
     elif not 0 < cycles < CYCLE_LIMIT:
@@ -121,7 +121,7 @@ def injected_faults(wanted, injected):
     # Each wanted fault must sit in exactly one macro, with the address, bit and value asked for
     expected = {}
     faults = []
-    placed = {macro_number(entry[0]) for entry in injected}
+    placed = set()
     for text, address, bit, value in wanted:
         hits = [entry for entry in injected if text in entry[0].replace("\\", "").replace(" ", "")]
         if len(hits) != 1:
@@ -129,6 +129,7 @@ def injected_faults(wanted, injected):
             continue
         path, placed_address, placed_bit, placed_value = hits[0]
         number = macro_number(path)
+        placed.add(number)
         if number is None:
             faults.append(f"stuck bit in {path}, which is not one of the {MACROS} macros")
         elif (placed_address, placed_bit, placed_value) != (address, bit, value):
