@@ -79,7 +79,7 @@ def parse_fault(text):
     return parts[0], int(parts[1]), int(parts[2]), int(parts[3])
 
 
-def judge_session(results, cycles, verdict, expected, placed=frozenset()):
+def judge_session(results, cycles, verdict, expected, placed=None):
     # expected maps macro number to (address, bit, value) of its stuck bit
     faults = []
     rows = []
@@ -102,17 +102,17 @@ def judge_session(results, cycles, verdict, expected, placed=frozenset()):
             if not (done and not passed and address == stuck_address):
                 faults.append(f"MBIST_RESULT[{number}] ({macro_name(number)}): done {done}, pass {passed}, "
                               f"first failing address {address}, expected a failure at {stuck_address}")
-        elif not (done and passed) and number not in placed:
+        elif not (done and passed) and number not in (placed or ()):
             faults.append(f"MBIST_RESULT[{number}] ({macro_name(number)}): done {done}, pass {passed}, "
                           f"first failing address {address} (0x{address:02x})"
-                          + (", where no stuck bit was asked for" if expected else ""))
+                          + (", where no stuck bit was asked for" if placed is not None else ""))
     if cycles is None:
         faults.append("MBIST_CYCLES was not read")
     elif not 0 < cycles < CYCLE_LIMIT:
         faults.append(f"session of {cycles} cycles against the limit of {CYCLE_LIMIT}")
     if verdict is None:
         faults.append("the simulation did not finish its session")
-    elif verdict == "FAIL" and not faults and not expected:
+    elif verdict == "FAIL" and not faults and placed is None:
         faults.append("the testbench reports a failure")
     return rows, faults
 
