@@ -69,7 +69,10 @@ What each check holds
      - The session is run as the interface's BIST procedure gives it, entirely over the ring:
        quiesce, poll quiesced, raise ``mbist_mode``, write mbist_start, poll mbist_done, then read
        ``MBIST_RESULT[0]`` to ``[41]`` and ``MBIST_CYCLES`` with ``READ_CORE``. Every result must
-       have done and pass, and the session must take fewer than 40,000 cycles. The script writes
+       have done and pass, and the session must take fewer than 40,000 cycles. A second session on
+       the same netlist has one stuck bit in a macro of each of the four types (``BIST_FAULTS`` in
+       the check targets). Exactly those four macros must read done 1 and pass 0 with the stuck word
+       as first failing address, and the other 38 must pass. The script writes both sessions into
        ``runs/bist_record.rst``.
    * - BIST mux
      - ``scripts/check_bist_mux.py``
@@ -80,6 +83,85 @@ What each check holds
        mode pins, with ``mbist_mode`` at 0, 1 and 0. No ``set_false_path``, ``set_multicycle_path``,
        ``set_max_delay``, ``set_min_delay`` or ``set_disable_timing`` may name a macro pin or a cell or
        register pin of an SRAM wrapper, or cover core_clk to core_clk as a whole.
+       ``BIST_MUX_SDC`` can name other files instead, such as each mode's SDC as the timer applied
+       it on the layout (``build/handoff/dpi_slice_<mode>.sdc``), whose mode is the end of the name.
+       ``make signoff`` runs the check on those after the hand-off.
+
+BIST on the layout of 6f5d7d7
+-----------------------------
+
+The routed layout after the ECO at 6f5d7d7 (layout scripts of e942149) was checked with
+``make own-bist-netlist CHECK_LAYOUT=routed`` and ``make own-bist-mux CHECK_LAYOUT=routed`` at
+febd524. The clean session gives 2,567 cycles, the same figure as ``bench_mbist_cycles`` of the RTL
+testbench. In the session with stuck bits exactly the four macros below fail, each at its stuck
+word, and the other 38 pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - macro
+     - type
+     - word
+     - bit
+     - stuck at
+     - ``MBIST_RESULT``
+     - result
+   * - 14
+     - engine 2 class map
+     - 64x21
+     - 42
+     - 20
+     - 1
+     - ``8000002a``
+     - fail at 42
+   * - 26
+     - engine 5 transition bank 1
+     - 256x128
+     - 141
+     - 99
+     - 0
+     - ``8000008d``
+     - fail at 141
+   * - 35
+     - list heads
+     - 256x32
+     - 255
+     - 31
+     - 0
+     - ``800000ff``
+     - fail at 255
+   * - 37
+     - nodes high
+     - 256x64
+     - 13
+     - 63
+     - 1
+     - ``8000000d``
+     - fail at 13
+
+The mux check was run once by hand on the SDCs that the hand-off wrote for this layout
+(``BIST_MUX_SDC`` set to ``build/handoff/dpi_slice_func.sdc``, ``dpi_slice_bist.sdc`` and
+``dpi_slice_shift.sdc``)::
+
+  check_bist_mux: build/layout/final_eco.def, 42 macros, 4809 muxed pins traced
+  netlist faults 0, constraint faults 0
+  check_bist_mux: PASS
+
+The applied files hold the case analysis of each mode (``mbist_mode`` at 0, 1 and 0) and 15, 15
+and 1 exceptions. In ``func`` and ``bist`` the largest pair bounds the scan links from ring_clk into
+46,605 core ``SI`` pins, which include the collar registers of the SRAM wrappers. Those pins take
+scan data only, so they are not on a functional memory path and the check passes them. No exception
+names a macro pin or the data, clock or output pin of a wrapper register.
+
+Bad inputs, run on the same layout:
+
+* ``make own-bist-netlist-bad``: the stuck bit at word 77 of macro 17 gives
+  ``MBIST_RESULT[17] (engine 3 transition bank 2): done 1, pass 0, first failing address 77``, and
+  the same log judged as the session with the four stuck bits fails with those four not placed and
+  macro 17 failing where no stuck bit was asked for.
+* ``make own-bist-mux-bad`` with the applied SDCs: a false path to one macro address pin added to
+  ``dpi_slice_func.sdc`` gives ``func: set_false_path names memory objects``.
 
 Results on the final layout
 ---------------------------
