@@ -148,6 +148,9 @@ The mux check was run once by hand on the SDCs that the hand-off wrote for this 
   netlist faults 0, constraint faults 0
   check_bist_mux: PASS
 
+The hand-off was run with ``HANDOFF_LAYOUT=routed`` on the DEF and SPEF of that layout. Every view
+was written and read back, but the GDS was not at hand, so its copy failed and no GDS was handed over.
+
 The applied files hold the case analysis of each mode (``mbist_mode`` at 0, 1 and 0) and 15, 15
 and 1 exceptions. In ``func`` and ``bist`` the largest pair bounds the scan links from ring_clk into
 46,605 core ``SI`` pins, which include the collar registers of the SRAM wrappers. Those pins take
