@@ -12,7 +12,7 @@ SETTINGS = [
     "south_orients", "west_pins", "east_pins", "south_bus", "north_bus", "scan_chain_count",
     "scan_balance", "sync_first_stage", "scan_in_port", "scan_out_port", "scan_enable_port",
     "signal_layers", "mesh_layers", "cell_lefs", "macro_lefs", "macro_masters", "tap_master", "site_name",
-    "corridor_stage_depth",
+    "corridor_stage_depth", "frozen_die",
 ]
 
 # DEF names of the orientations that the settings give in OpenDB terms
@@ -166,16 +166,28 @@ def core_of(layout, row_height):
             max(row[2] for row in layout.rows), max(row[1] for row in layout.rows) + row_height)
 
 
-def check_outline(checker, settings, floorplan, sizes, core):
+def check_outline(checker, settings, lists, floorplan, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(sizes[component["master"]][0] * sizes[component["master"]][1]
                for component in floorplan.components.values())
     utilization = used / core_area
     target = float(settings["target_utilization"])
     misses = []
-    if abs(utilization - target) > 0.01:
-        misses.append(f"starting utilization {100 * utilization:.2f}% against {100 * target:.0f}% within a point")
-    checker.check("utilization", misses, f"{100 * utilization:.2f}% of the core at the floorplan")
+    frozen = lists["frozen_die"]
+    if frozen:
+        # After RTL freeze the outline is the one derived then, and a netlist changed
+        # after freeze gives whatever utilization it has in that outline.
+        width, height = (float(value) for value in frozen)
+        die = floorplan.die
+        if abs(die[2] - die[0] - width) > 0.001 or abs(die[3] - die[1] - height) > 0.001:
+            misses.append(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um against the outline frozen at "
+                          f"{width:.3f} x {height:.3f} um")
+        detail = f"{100 * utilization:.2f}% of the core at the floorplan, in the outline frozen at RTL freeze"
+    else:
+        if abs(utilization - target) > 0.01:
+            misses.append(f"starting utilization {100 * utilization:.2f}% against {100 * target:.0f}% within a point")
+        detail = f"{100 * utilization:.2f}% of the core at the floorplan"
+    checker.check("utilization", misses, detail)
 
     die = floorplan.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
@@ -446,15 +458,18 @@ def check_chains(checker, settings, layout):
     enable_net = pin_nets.get(settings["scan_enable_port"])
     sync_first = re.compile(settings["sync_first_stage"])
 
+    # scan_en itself, or a copy through buffers and an even number of inverters
     def from_enable(net):
         seen = set()
+        inversions = 0
         while net is not None and net not in seen:
             if net == enable_net:
-                return True
+                return inversions % 2 == 0
             seen.add(net)
             driver = drivers.get(net)
-            if driver is None or not buffer.match(masters.get(driver, "")):
+            if driver is None or not follower.match(masters.get(driver, "")):
                 return False
+            inversions += not buffer.match(masters.get(driver, ""))
             net = inputs.get((driver, "A"))
         return False
 
@@ -573,7 +588,7 @@ def main():
         return 1
 
     checker = Checker()
-    check_outline(checker, settings, floorplan, sizes, core)
+    check_outline(checker, settings, lists, floorplan, sizes, core)
     boxes = check_macros(checker, settings, lists, layout, sizes)
     corridors, engine_spans = check_rows(checker, settings, lists, layout, boxes, core)
     check_band(checker, settings, layout, boxes, corridors, engine_spans)
