@@ -74,12 +74,31 @@ proc summary {values} {
 
 # SINKS
 # Registers are the tree's sinks. Clock gates and the SRAMs are counted apart.
+# The ECO delays the clock of a macro whose input setup misses (sram_clk_delay
+# in front of its clock driver). Such macros are reported apart from the lead
+# window, since their fast-corner input hold is what bounds them.
+proc delayed_by_eco {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    return 0
+  }
+  set driver_input [get_pins -quiet -of_objects [$driver instance] -filter "direction == input"]
+  if {$driver_input eq ""} {
+    return 0
+  }
+  set source [get_pins -quiet -of_objects [get_nets -of_objects $driver_input] -filter "direction == output"]
+  return [expr {$source ne "" && [string match sram_clk_delay* [get_full_name [$source instance]]]}]
+}
+
 set register_pins [dict create]
 set macro_pins {}
+set delayed_pins {}
 foreach clock [dict keys $port_groups] {
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set inst [$pin instance]
-    if {[get_property $inst ref_name] in $macro_masters} {
+    if {[get_property $inst ref_name] in $macro_masters && [delayed_by_eco $pin]} {
+      lappend delayed_pins $pin
+    } elseif {[get_property $inst ref_name] in $macro_masters} {
       lappend macro_pins $pin
     } elseif {![string match ICG* [get_property $inst ref_name]]} {
       dict lappend register_pins $clock $pin
@@ -142,6 +161,27 @@ foreach corner {slow fast} {
     }
     puts [format "%-6s %-9s %9d %21s %7.1f %6d %9.1f %20s" $corner $clock [dict size $arrivals] \
       [format "%.1f/%.1f/%.1f" $earliest $mean $latest] [expr {$latest - $earliest}] $port_count $port_skew $lead_text]
+  }
+}
+
+foreach corner {slow fast} {
+  if {[llength $delayed_pins] == 0} {
+    break
+  }
+  set arrivals {}
+  foreach pin [dict get $register_pins core_clk] {
+    set arrival [arrival_at $pin core_clk $corner]
+    if {$arrival != ""} {
+      lappend arrivals $arrival
+    }
+  }
+  set mean [lindex [summary $arrivals] 1]
+  foreach pin $delayed_pins {
+    set lead [expr {$mean - [arrival_at $pin core_clk $corner]}]
+    puts [format "%-6s SRAM clock delayed by the ECO: %s, lead %.1f ps" $corner [get_full_name [$pin instance]] $lead]
+    if {$lead <= 0} {
+      lappend misses [format "%s clock after the registers' mean at the %s corner (%.1f ps)" [get_full_name [$pin instance]] $corner $lead]
+    }
   }
 }
 
