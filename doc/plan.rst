@@ -367,7 +367,7 @@ Signals use M2 to M7 and the supply metal is on M1, M2, M8 and M9. Between the M
      - a stack on each macro supply bar under each M9 strap of its net, with an M8 pad to the nearest M8 strap of the net, whose V8 at that M9 strap joins it to the mesh
      - about 3 stacks per bar
 
-Every bump lands on an M9 strap of its own net, because the M9 pitch divides the bump pitch an odd number of times, except the VSS bumps on the west die edge (x = 0), which lie outside the core. The spacing between M9 straps is 1.28 um, above the 1.0 um that the technology asks between wires wider than 1 um. The stacks have their cuts in one row along the rail: three cuts at V2, V3, V4, V6, V7 and V8, and one at V5, where the grid builder fits no more. Their pads are at most 0.19 um long along the rail and 0.054 um across it. Where the M8 pad of a macro stack would come within 0.04 um of an M8 strap of the other net, that strap is cut through its full width around the pad. A bar of a 64x21 macro lies under a single M9 strap of each net, so it gets a stack every 0.8 um along it within 1.2 um of that strap, all on one M8 pad per bar. The pads of the two nets stay apart because their M9 straps are half a pitch apart. The pads stick out of their M8 strap by nothing or by at least the 0.04 um minimum step. At each level of a stack a landing pad covers the enclosures of the vias above and below, because M3 to M7 allow rectangles only.
+Every bump lands on an M9 strap of its own net, because the M9 pitch divides the bump pitch an odd number of times, except the VSS bumps on the west die edge (x = 0), which lie outside the core. The spacing between M9 straps is 1.28 um, above the 1.0 um that the technology asks between wires wider than 1 um. The stacks have their cuts in one row along the rail, 0.078 um apart, because the DRC deck asks 45 nm between V6 cuts: three cuts at V2, V3, V4, V6, V7 and V8, and one at V5, where the grid builder fits no more. Their pads are at most 0.25 um long along the rail and 0.054 um across it. Where the M8 pad of a macro stack would come within 0.08 um of an M8 strap of the other net, that strap is cut through its full width around the pad, 0.08 um clear of it, because the DRC deck asks 60 to 80 nm between M8 edges shorter than 120 nm. A bar of a 64x21 macro lies under a single M9 strap of each net, so it gets a stack every 0.8 um along it within 1.2 um of that strap, all on one M8 pad per bar. The pads of the two nets stay apart because their M9 straps are half a pitch apart. The pads stick out of their M8 strap by nothing or by at least the 0.04 um minimum step. At each level of a stack a landing pad covers the enclosures of the vias above and below, because M3 to M7 allow rectangles only.
 
 Sizing
 ~~~~~~

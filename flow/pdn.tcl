@@ -24,7 +24,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $mesh_layer_name -width $mesh_width -pitch $mesh_pitch \
   -offset $mesh_offset -spacing $mesh_spacing -starts_with GROUND -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $mesh_layer_name] -max_columns $stack_columns
+add_pdn_connect -grid core -layers [list M2 $mesh_layer_name] -cut_pitch $stack_cut_pitch -max_columns $stack_columns
 pdngen -failed_via_report $layout_dir/5_pdn_failed_vias.rpt
 
 # M8 STRAPS, MACRO STACKS AND EXTRA RAIL STACKS

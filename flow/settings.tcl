@@ -63,11 +63,12 @@ set ground_net VSS
 set rail_width 0.018
 set mesh_layers {M8 M9}                ;# M8 straps over the rails, M9 mesh
 set strap_width 0.2                     ;# one M8 strap over every rail, across the core
-set strap_spacing 0.04                  ;# M8 minimum spacing, kept by the notches at macro stacks
+set strap_spacing 0.08                  ;# M8 spacing of short edges in the DRC deck, kept by the cuts at macro stacks
 set mesh_width 1.5
 set mesh_pitch [expr {50.0 / 9}]        ;# one VSS and one VDD M9 strap per pitch, nine to the bump pitch
 set mesh_phase 0.0                      ;# VSS straps at die x = k pitches, VDD half a pitch on, under the bumps
 set stack_columns 3                     ;# cut columns at each level of a rail or macro stack
+set stack_cut_pitch 0.078               ;# V6 spacing of the DRC deck (45 nm) with its 32 nm cuts
 set rail_end_stack 2.0                  ;# farthest a rail end lies from a stack
 set mesh_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
