@@ -81,3 +81,29 @@ Layouts of the chosen grid
      - no overflow
      - 0 violations, 0 wiring faults
      - func -26.8 ps, bist -20.5 ps, hold +6.5 ps
+   * - SRAM clock delay in the ECO for macros whose input setup misses (afd8114)
+     - no overflow
+     - 0 violations, 0 wiring faults
+     - func -1.7 ps (window macro 3 chip enable, one end), bist +0.8 ps, hold +8.9 ps
+   * - stack cuts 0.078 um apart, M8 cuts 0.08 um clear of the macro pads (b3d2a70)
+     - no overflow
+     - 0 violations, 0 wiring faults
+     - func +1.2 ps, bist +4.8 ps, hold +9.1 ps (slow +21.6 ps); shift met
+
+The whole sign-off run started on the layout of afd8114 was stopped after 43 minutes, once its DRC
+group had failed. Lock, size, structure, bench, design, equivalence, coverage, RTL, gate-level
+simulation and mutants had passed. The deck found two faults of the new grid that the router's own
+check does not model:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 1502 s
+         fail rule/M8.S.4: 154 of 'Min. spacing between two M8' edges, when one of the edges is >= 60 nm and < 80 nm : 60nm'
+         fail rule/M8.S.5: 333 of 'Min. spacing between two M8' edges, when one of the edges is >= 80 nm and < 120 nm : 80nm'
+         fail rule/V6.S.1-2-3: 32482 of 'Min. spacing between V6 : 45nm'
+
+The stack cuts now stand 0.078 um apart, as the old grid's did, and the cuts of the M8 straps beside
+the macro stacks' pads keep 0.08 um. The layout of b3d2a70 routes clean and meets setup and hold in
+every mode at both corners on the flow's extraction (``make mode-timing``), and the own checks all
+pass on it, the supply layers check with 147,730 pads and no other shape on M3 to M7.
+
