@@ -219,9 +219,6 @@ figures of a whole run there, one row a figure. Its content is that of the run i
    * - event queue of 15 entries after RTL freeze: no turn lost to it in the in-order window
      - 380650e
      - RTL simulation
-   * - mutant check after the tracker runs of the testbench (26 of 30, control 19 of 20)
-     - 4351c0b
-     - mutants
      - not timed
      - not timed
      - not timed
@@ -239,6 +236,16 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - not routed
      - not synthesized
      - rate.rst
+   * - mutant check after the tracker runs of the testbench (26 of 30, control 19 of 20)
+     - 4351c0b
+     - mutants
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+     - mutants.rst
    * - supply layers check on the layout of 97851b2: 104 M7 straps
      - fc63826
      - GDS, as 97851b2
@@ -249,7 +256,6 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - as 97851b2
      - 67,065
      - power-layers.rst
-     - mutants.rst
    * - in-order window moved to ends with equal buffered bytes: 7.000 at the input, the goal met
      - f56b4a1
      - RTL simulation
@@ -260,3 +266,43 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - not routed
      - not synthesized
      - rate.rst
+   * - IR drop of the whole run on 97851b2 traced to the rails and stacks at the corridor ends
+     - 0099812
+     - trace of the run's solver output
+     - not timed
+     - not timed
+     - not timed
+     - as 97851b2
+     - as 97851b2
+     - as 97851b2
+     - ir-trace.rst
+   * - grid on M8 and M9 only, first route with landing pads and macro pads
+     - 62366b5 to f2fdbd9
+     - ECO
+     - -26.3
+     - -0.06
+     - +8.9
+     - 0
+     - 0 router violations
+     - 67,959
+     - grid.rst
+   * - SRAM clock delay in the ECO for the window macros
+     - afd8114
+     - ECO, sign-off DRC
+     - -1.7
+     - -0.002
+     - +8.9
+     - 0
+     - sign-off DRC fail: V6 and M8 spacing
+     - 67,959
+     - grid.rst
+   * - stack cuts 0.078 um apart, M8 cuts 0.08 um clear of macro pads
+     - b3d2a70
+     - ECO
+     - +1.2
+     - 0
+     - +9.1
+     - 0
+     - 0 router violations
+     - 67,959
+     - grid.rst
