@@ -21,7 +21,7 @@ Views
      - layout, streamed from the routed DEF with the kit's cell layouts. The SRAMs have no layout in the kit and stay empty instances of their masters.
      - as the cell ``dpi_slice``, placed in R0, with the chip's own SRAM layouts merged in
    * - ``dpi_slice.lef``
-     - abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on M8 and M9, and an obstruction over the whole die on M1 to M9
+     - abstract: outline, signal pins, ``VDD`` and ``VSS`` pins on the M9 straps, and an obstruction over the whole die on M1 to M9
      - ``read_lef`` after the kit's technology LEF, as a block macro
    * - ``dpi_slice_slow.lib``, ``dpi_slice_fast.lib``
      - timing model of mode ``func``, one Liberty cell a corner (libraries ``dpi_slice_slow`` and ``dpi_slice_fast``)
@@ -41,7 +41,7 @@ Views
 
 Every view but the GDS and the SPEF names its generator and the layout in its first line.
 
-The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` at 0d3c0f2 on the routed layout of the layout scripts at 97851b2, the layout of the whole sign-off run (runs/signoff-second.rst). That layout is not signed off (see Status). The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at 6b0ff82 from the netlist of the same layout, and ``make handoff`` copies it.
+The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` on the routed layout of the layout scripts at b3d2a70, the layout of the third whole sign-off run (runs/signoff-third.rst). That layout is not signed off (see Status). The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at cc1a4c2 from the netlist of the same layout, and ``make handoff`` copies it.
 
 Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view:
 
@@ -61,7 +61,7 @@ Two checks run inside ``make handoff``. OpenROAD reads the abstract back and com
    build/handoff/bad/renamed_pin.lib: 1 ports without a pin (seg_valid), 1 pins without a port (seg_valid_renamed)
    check_handoff_view: FAIL, 1 faults in build/handoff/bad/renamed_pin.lib
 
-The committed ``views/dpi_slice.lef`` and ``views/dpi_slice.pins`` are written by ``make handoff-commit HANDOFF_LAYOUT=routed``, which copies a view only when its content changed. The pin stage places the west and east pins at the order frozen in ``views/dpi_slice.pins``, so the views stay the same from layout to layout. Those from the layout of 97851b2 are byte for byte the committed ones, which came from the layout of 9bbe772 (805599f).
+The committed ``views/dpi_slice.lef`` and ``views/dpi_slice.pins`` are written by ``make handoff-commit HANDOFF_LAYOUT=routed``, which copies a view only when its content changed. The pin stage places the west and east pins at the order frozen in ``views/dpi_slice.pins``, so the views stay the same from layout to layout. The pin order from the layout of b3d2a70 is byte for byte the committed one. The abstract changed with the supply grid (5d817cf) and is the same for the layouts of afd8114 and b3d2a70.
 
 Abstract
 ~~~~~~~~
@@ -77,14 +77,14 @@ Abstract
      - 1.08 um on every side
    * - signal routing
      - M2 to M7
-   * - supply mesh
-     - M8 (horizontal) and M9 (vertical), 2.0 um straps, one VSS and one VDD strap every 10 um
+   * - supply grid
+     - M1 and M2 rails, a 0.2 um M8 strap over every rail, and vertical 1.5 um M9 straps, one VSS and one VDD every 5.556 um; between M2 and M8 only via stacks
    * - supply pins
-     - ``VDD`` and ``VSS`` on the M9 straps across the whole die and on the M8 straps
+     - ``VDD`` and ``VSS`` on the M9 straps, across the die from south to north edge
    * - edge pins
      - 1,469 signal pins: 0.084 x 0.024 um on M4 and 0.070 x 0.032 um on M6 (west, east), 0.024 x 0.084 um on M5 and 0.032 x 0.070 um on M7 (south, north)
 
-VSS straps lie at multiples of 10 um in x and y from the die origin, and VDD straps 5 um further on. The block also has vertical 0.544 um supply straps on M7 below the mesh, which are an open item (see Status). They lie under the M1 to M9 obstruction and change nothing in the abstract.
+VSS M9 straps lie at multiples of 50/9 um (5.556 um) in x from the die origin, within the core, and VDD straps half a pitch further on, so each bump of the 50 um grids lands on a strap of its own net, except the VSS bumps at x = 0, which lie outside the core.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -220,7 +220,7 @@ Reset and mode sequences
      -
      - active low, asserted asynchronously, released on the second rising edge of the domain's own clock
 
-The port budgets count from the mean clock arrival at the slice's registers, so the chip must balance its clock to the neighbors' registers against that arrival and not against the ``core_clk`` pin. On the layout of 97851b2 the project's clock check (runs/checks.rst) found the ``core_clk`` insertion delay at the registers to be 433.9 to 469.4 ps (mean 448.5 ps) at the slow corner and 259.4 to 281.8 ps (mean 268.0 ps) at the fast corner.
+The port budgets count from the mean clock arrival at the slice's registers, so the chip must balance its clock to the neighbors' registers against that arrival and not against the ``core_clk`` pin. On the layout of b3d2a70 the project's clock check (``make own-clocks CHECK_LAYOUT=routed``) found the ``core_clk`` insertion delay at the registers to be 488.1 to 525.0 ps (mean 502.5 ps) at the slow corner and 285.8 to 307.9 ps (mean 295.1 ps) at the fast corner.
 
 Reset
 ~~~~~
@@ -264,7 +264,7 @@ The three static pins select the mode. Each SDC holds them by case analysis as f
 
 * ``func`` to ``bist``: the slice is quiesced first, then ``mbist_mode`` rises (see BIST over the ring). Raising it while the slice is not quiesced corrupts the scans in progress, and only a core reset recovers from that.
 * ``bist`` to ``func``: ``mbist_mode`` falls, the list-head sweep runs, and the tables are loaded again, because BIST overwrites every macro.
-* ``shift``: the tester raises ``test_mode``, which bypasses both reset synchronizers, moves the ring domain onto ``core_clk`` and forces every clock gate on, and shifts with ``scan_en`` at 1 and ``core_clk`` at 10 ns. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,862 or 1,863 flops each on the layout of 97851b2, and invert at every flop. ``scan_out`` is held low whenever ``scan_en`` is 0. Leaving ``shift`` leaves every register with scan data, so both resets and a table load follow before ``func``.
+* ``shift``: the tester raises ``test_mode``, which bypasses both reset synchronizers, moves the ring domain onto ``core_clk`` and forces every clock gate on, and shifts with ``scan_en`` at 1 and ``core_clk`` at 10 ns. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,958 or 1,959 flops each on the layout of b3d2a70, and invert at every flop. ``scan_out`` is held low whenever ``scan_en`` is 0. Leaving ``shift`` leaves every register with scan data, so both resets and a table load follow before ``func``.
 
 BIST over the ring
 ------------------
@@ -281,7 +281,7 @@ A session runs March C- on all 42 macros at once at ``core_clk``. It is controll
 
 A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
 
-The BIST record handed over with the views gives the session on the routed netlist of the layout of 97851b2: all 42 macros pass in 2,567 cycles. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
+The BIST record handed over with the views gives the session on the routed netlist of the layout of b3d2a70: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
 
 What the chip provides
 ----------------------
@@ -289,15 +289,15 @@ What the chip provides
 * The slice is placed in orientation R0, since a mirrored copy would swap its west and east edges.
 * The chip's bumps feed the slice from above, VSS bumps on a 50 um grid at (50 i, 50 j) um from the die origin and VDD bumps on the same grid offset by 25 um in x and y. Each bump lands on an M9 strap of its own net, so the slice origin must lie on a VSS bump site.
 * Nothing of the chip is routed over the slice, because the abstract blocks every layer. Signals reach it only at the edge pins.
-* Static drop within the slice must stay within 2.5% of VDD (15.75 mV at 0.63 V) on each rail, counted from the bumps. The chip's drop ahead of the bumps adds to this, so the two levels must share the chip's own limit.
-* The sign-off power adds these macro estimates to the simulated workload: 3.0 mW for each of the 32 macros of 256x128, 1.5 mW for each of the two of 256x64, 1.0 mW for the 256x32 and 0.4 mW for each of the seven of 64x21, 102.8 mW in all.
+* Static drop within the slice must stay within 2.5% of VDD (17.5 mV at the typical 0.7 V) on each rail, counted from the bumps. The chip's drop ahead of the bumps adds to this, so the two levels must share the chip's own limit.
+* The sign-off power takes each SRAM's power from its Liberty view on the simulated workload (3.92 mW a macro, 165 mW in all), which is above each of the requirements' estimates (3.0 mW for a 256x128, 1.5 for a 256x64, 1.0 for the 256x32 and 0.4 for a 64x21).
 
 Status
 ------
 
-The views of this revision come from the routed layout of 97851b2, which is not signed off. The whole sign-off run on it (runs/signoff-second.rst) met setup and hold in ``func``, ``bist`` and ``shift`` at both corners (worst setup +10.3 ps, worst hold +8.8 ps) and passed DRC on its sampled windows and LVS. It failed the static IR drop (8.29% on VDD and 4.05% on VSS against 2.5%). The M7 supply straps break the rule that puts supply metal above the rails on M8 and M9 only (runs/power-layers.rst), and the in-order rate stays at 6.985 bytes per cycle. ``signoff/pending`` lists these items.
+The views of this revision come from the routed layout of b3d2a70, which is not signed off. Its layout meets setup and hold in ``func``, ``bist`` and ``shift`` at both corners on the flow's extraction (``make mode-timing``: worst setup +1.2 ps in ``func`` at the slow corner, worst hold +9.1 ps at the fast corner), routes without violations and passes LVS. The third whole sign-off run on it (runs/signoff-third.rst) had judged 17 groups when this revision was made: the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), the DRC deck finds two M8 spacing markers in its sampled windows, and every other group judged passes. Its timing, electrical and clock groups had not been judged. ``signoff/pending`` lists the open items.
 
-The timing-model sessions of ``make handoff`` at 0d3c0f2 report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
+The timing-model sessions of ``make handoff`` on this layout report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +306,10 @@ The timing-model sessions of ``make handoff`` at 0d3c0f2 report this worst slack
      - setup
      - hold
    * - slow
-     - +9.0 ps
-     - +17.0 ps
+     - +1.3 ps
+     - -3.3 ps
    * - fast
-     - +161.2 ps
-     - +1.5 ps
+     - +164.2 ps
+     - -2.7 ps
 
-The grid is being redesigned to remove the M7 straps and bring the drop within the limit. The final views, the figures in these notes and the BIST record will then be made again from the signed-off layout with ``make handoff HANDOFF_LAYOUT=routed``, ``make handoff-commit HANDOFF_LAYOUT=routed`` and ``make own-bist-netlist CHECK_LAYOUT=routed``. The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.
+The hold figures of these views are below zero where the flow's own timing of the same layout, which gives the inputs their driving cells, has +21.6 ps and +9.1 ps. Which ends they are was not looked at. The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.

@@ -107,3 +107,7 @@ the macro stacks' pads keep 0.08 um. The layout of b3d2a70 routes clean and meet
 every mode at both corners on the flow's extraction (``make mode-timing``), and the own checks all
 pass on it, the supply layers check with 147,730 pads and no other shape on M3 to M7.
 
+The whole run on the layout of b3d2a70 (runs/signoff-third.rst) found the drop at 25.0 mV on VDD and
+25.1 mV on VSS. Solved on the placement of 97851b2 with the same IR model, the grid of b3d2a70
+gives 25.6 and 23.7 mV, so the clearances and cut pitch of the DRC fixes, which cut the M8 straps over
+the macro rows into short pieces, took the margin that the chosen candidate had.

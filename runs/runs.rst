@@ -306,3 +306,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 router violations
      - 67,959
      - grid.rst
+   * - third whole sign-off run on the layout of b3d2a70, unfinished: ir and drc fail, 15 groups pass, timing not reached
+     - b3d2a70
+     - sign-off
+     - +1.2 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 2 markers (M8.S.5)
+     - 67,959
+     - signoff-third.rst

@@ -2,35 +2,35 @@
 
 `dpi_slice` is the out-of-order boundary-rescan inspection slice of an intrusion-prevention chip: one flat ASAP7 block at 1.41 GHz with 42 SRAM macros, memory BIST and full scan. Seven scan engines run a 512-state, 16-class DFA over reassembled TCP payload at one byte per cycle each. Segments that arrive out of order are scanned on their own, and each boundary between them is scanned again from its edge windows once both sides have been seen, so that matches across the boundary are still reported. The block sits between the reassembly block (west) and the policy block (east), and the packet-buffer write bus crosses it from south to north in two register stages.
 
-<img src="doc/layout.png" alt="Placed slice" width="480">
+<img src="doc/layout.png" alt="Routed slice" width="480">
 
-The picture is the placed block of the layout scripts at 9bbe772, whose placement the layout of 97851b2 keeps (`make layout-picture`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the gap tracker memories east of the corridor, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
+The picture is the routed block of b3d2a70 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze: 08d1323, whose reason is a timing report, and the event queue depth at 380650e, whose reason is the in-order rate goal, runs/rate.rst) and the outline is fixed at 397.602 x 274.050 um. CI runs the flow at full size through detailed routing and the ECO, and proves the routed netlist equal to the RTL. The routed layout of the layout scripts at 97851b2 meets setup and hold in `func`, `bist` and `shift` at both corners, on the flow's own extraction and in the whole sign-off run. A whole sign-off run on that layout (runs/signoff-second.rst) passed 26 groups, timing, electrical, clocks, DRC on its sampled windows and LVS among them, and failed only the static IR drop (8.29% on VDD and 4.05% on VSS against 2.5%, at the two ends of the through-bus corridor); the in-order rate stays open. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The supply grid now has no supply metal on M3 to M7 but via stacks and their pads (runs/grid.rst). The routed layout of b3d2a70 meets setup and hold in `func`, `bist` and `shift` at both corners on the flow's extraction, routes without a violation, passes LVS and all eight own checks, and builds the same DEF from a clean clone. The third whole sign-off run on it (runs/signoff-third.rst) was still running when this revision was made: of the 17 groups it had judged, the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%) and DRC finds two M8 spacing markers; the other 15 pass. Its timing groups had not been judged. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Layout figures come from the routed layout of the layout scripts at 97851b2 after the ECO (`make route`, runs/route-third.rst), the flow's timing figures from `make mode-timing` on it, the own checks from `make own-checks CHECK_LAYOUT=routed` on it (runs/checks.rst), and the sign-off figures from the whole run on the same layout (runs/signoff-second.rst). Bench, coverage and mutant figures come from `signoff run signoff/dpi_slice.toml --only design,bench` and `--only coverage,mutants` at 08d1323.
+Layout figures come from the routed layout of b3d2a70 after the ECO (`make route`; a clean clone builds the same DEF, runs/grid.rst), the flow's timing figures from `make mode-timing` on it, the own checks from `make own-checks CHECK_LAYOUT=routed` on it (runs/checks.rst), and the sign-off figures from the whole run on the same layout (runs/signoff-third.rst). Rate figures come from `make bench` and `make rate-bench` at 961bbae, mutant figures from `--only mutants` at 4351c0b (runs/mutants.rst).
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, func | 709 ps at both corners | sign-off: setup +10.3 ps, hold +25.6 ps (slow); setup +152.2 ps, hold +8.8 ps (fast); flow's extraction: setup +8.9 ps, hold +25.7 ps (slow); setup +151.7 ps, hold +9.4 ps (fast) | met |
-| at-speed BIST | 709 ps at both corners | sign-off: setup +10.3 ps, hold +25.6 ps (slow); setup +152.2 ps, hold +8.8 ps (fast); flow's extraction: setup +9.1 ps (slow), +151.7 ps (fast) | met |
-| scan shift | 10 ns | sign-off: setup +3,450 ps at the outputs and +5,920 ps between registers, hold +25.6 ps (slow); setup +3,675 ps and +6,371 ps, hold +8.8 ps (fast) | met |
-| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: no marker in the rules it judges (198,428 in 14 rules that stock blocks break too, not judged), and the same on four more draws of 224 windows; LVS 7 of 7 | met on the sampled windows |
-| in-order throughput | at least 7.0 bytes per cycle | 7.000 at the input over a window whose ends hold the same buffered bytes, equal to the bytes scanned, with no turn lost (`make rate-bench` at f56b4a1) | met on RTL |
-| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input, 6.076 scanned (380650e) | met on RTL |
-| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the RTL and on the routed netlist, 42 of 42 pass | met |
-| outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451, 63.0% of the netlist at freeze | met, frozen |
-| scan | 24 chains balanced within 5% | 24 chains of 1,862 to 1,863 flops, all shifting on the routed netlist, scan outputs low in func | met |
-| clock tree | SRAM pins about 50 ps ahead, port registers near the mean | SRAM lead 49.3 to 65.6 ps (mean 57.4), port-register skew 13.9 ps, register skew 35.6 ps (slow) | met by the project's check |
-| SLVT share | at most 28% of cells | 12.0% of 145,688 routed cells | met |
-| cells | 85,000 planned | 114,622 after synthesis (111,426 at freeze) | planned size corrected in the specification |
-| static IR drop | within 2.5% per rail | sign-off, fed from the bump model: VDD 8.29% (58.1 mV), VSS 4.05% (28.4 mV), at the north and south ends of the corridor; average on VDD 0.86% | open |
-| power on M8 and M9 | supply straps on M8 and M9 only | M8 and M9 mesh, with 104 vertical M7 straps (22,512 um) joining the rails to it, the only offenders of the supply layers check (runs/power-layers.rst) | open |
-| mutants | 26 of 30 caught | 26 of 30, control set 17 of 20 | met |
-| coverage | 90% of lines and branches | 95.6% of lines, 94.8% of branches | met |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | SIGNOFF FAIL: 26 groups pass; ir fails; goals open | open |
+| core clock, func | 709 ps at both corners | flow's extraction: setup +1.2 ps, hold +21.6 ps (slow); setup +156.0 ps, hold +9.1 ps (fast) | met on the flow's extraction; sign-off not yet judged |
+| at-speed BIST | 709 ps at both corners | flow's extraction: setup +4.8 ps (slow), +156.0 ps (fast), hold as func | met on the flow's extraction; sign-off not yet judged |
+| scan shift | 10 ns | flow's extraction: setup +3,360 ps, hold +21.6 ps (slow); setup +3,635 ps, hold +9.1 ps (fast) | met on the flow's extraction; sign-off not yet judged |
+| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 3.57% (25.0 mV), VSS 3.59% (25.1 mV), at SRAM clock drivers in the pin channels at the die edges; 10 to 25 mV over the macro rows | open |
+| power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 strap over every rail and 1.5 um M9 straps; M3 to M7 hold only via metal and 147,730 landing pads (`make own-power-layers`) | met |
+| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: 2 markers of M8.S.5 at a 64x21 macro's pads (233,628 in 20 rules that stock blocks break too, not judged); LVS 7 of 7 | open |
+| in-order throughput | at least 7.0 bytes per cycle | 7.000 over a window whose ends hold the same buffered bytes (bound 0.0015 bytes per cycle), no turn lost (`make rate-bench` at f56b4a1); 6.9915 at the input over the start-up window | met |
+| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input (f56b4a1) | met |
+| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the routed netlist, 42 of 42 pass; with stuck bits in four macros (one of each type) exactly those fail, at the injected words (runs/bist_record.rst) | met |
+| outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451; 63.0% of the netlist at freeze, 64.1% of the netlist with the event queues of 15 entries | met, frozen |
+| scan | 24 chains balanced within 5% | 24 chains of 1,958 to 1,959 flops, all shifting on the routed netlist, scan outputs low in func | met |
+| clock tree | SRAM pins about 50 ps ahead, port registers near the mean | SRAM lead 35.8 to 59.6 ps (slow); the three window macros that the ECO delays 16.8 to 20.5 ps (slow) and 2.2 to 6.0 ps (fast); port-register skew 16.9 ps, register skew 36.9 ps (slow) | met by the project's check |
+| SLVT share | at most 28% of cells | 12.9% of 146,360 routed cells | met |
+| cells | 85,000 planned | 117,830 after synthesis (111,426 at freeze) | planned size corrected in the specification |
+| mutants | 26 of 30 caught | 26 of 30, control set 19 of 20; every survivor answered (runs/mutants.rst) | met |
+| coverage | 90% of lines and branches | 95.6% of lines (1,600 of 1,674), 94.8% of branches (758 of 800), `--only coverage` at 73d17a3 | met |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | third whole run unfinished: 15 groups pass, ir and drc fail, timing not yet judged | open |
 
 ## Building and testing
 
@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run on a clean clone of 6b0ff82 (the layout scripts of 97851b2) passed all 12 steps in 17 minutes on this machine (15 cores), beside the whole sign-off run, and after another build of the same layout; a run on a clean clone of 9bbe772 took 31 minutes. The routed layout of such a run is the same file as the one that the whole sign-off run judged. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run on a clean clone of cc1a4c2 passed all 12 steps in 17 minutes on this machine (15 cores), beside the whole sign-off run, and its routed layout is the same file (SHA-256) as the one that run judged. Other targets:
 
 | target | what it does |
 |---|---|
@@ -78,9 +78,14 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- The power grid joins the M2 rails to the M8 and M9 mesh through vertical M7 straps, where the specification allows supply metal only on M8 and M9 above the rails. No check measures it.
-- The synthesized netlist has 114,622 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
-- The static IR drop misses the 2.5% limit on both rails: 8.29% on VDD and 4.05% on VSS. The cells over the limit sit at the north and south ends of the through-bus corridor, where its two register stages are; the cause has not been traced beyond that place.
-- The sign-off DRC ran the deck on 224 of the die's 1,120 windows, and does not judge the 198,428 markers that lie in 14 rules that stock blocks break too. The other windows were not run.
-- The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views and the sign-off configuration state.
+- Static IR drop: 3.57% on VDD and 3.59% on VSS against 2.5% on the layout of b3d2a70. The grid as first chosen gave 16.1 and 14.5 mV (2.3% and 2.1%) on the placement of 97851b2, but the clearances and cut pitch that the DRC deck asks for cut the M8 straps over the macro rows into short pieces (runs/grid.rst, runs/signoff-third.rst). The macro rows need another way from the M9 mesh to the SRAM supply bars.
+- DRC: two markers of M8.S.5 at the pads of engine 4's class map macro, in the 224 sampled windows. The other windows were not run.
+- The third whole sign-off run had not judged timing, electrical, clocks, the constraint audits and the goals when this revision was made. The flow's timing of the same layout meets every mode and corner with little margin (+1.2 ps in `func` at the slow corner, at a window macro's chip enable), after the ECO delays the clock of three window macros.
+- The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
+- The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views state.
+- The hand-off timing views report hold of -3.3 ps (slow) and -2.7 ps (fast) in their own sessions, which give the inputs no driving cell; which ends these are was not looked at.
 - `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
+
+## Release 1.0
+
+Not released: the block has no SIGNOFF PASS. The candidate is the layout of b3d2a70 with the records of cc1a4c2 and later. Its hand-off views are built by `make handoff HANDOFF_LAYOUT=routed` (GDS, LEF abstract, pin order, Liberty at the slow and fast corners, netlist, SPEF, the SDC of each mode as the timer applied it, and the BIST record), and `make handoff-commit HANDOFF_LAYOUT=routed` writes the committed abstract and pin order in `views/`; `doc/integration.rst` describes them. `make signoff` runs the whole release flow from a clean checkout (build, whole sign-off run with `--record`, own checks and hand-off). It was not run as one command: its parts were run on the same layout (CI on a clean clone for the build, the third whole run, the own checks and the hand-off).
