@@ -295,7 +295,7 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout of b3d2a70, which is not signed off. Its layout meets setup and hold in ``func``, ``bist`` and ``shift`` at both corners on the flow's extraction (``make mode-timing``: worst setup +1.2 ps in ``func`` at the slow corner, worst hold +9.1 ps at the fast corner), routes without violations and passes LVS. The third whole sign-off run on it (runs/signoff-third.rst) had judged 17 groups when this revision was made: the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), the DRC deck finds two M8 spacing markers in its sampled windows, and every other group judged passes. Its timing, electrical and clock groups had not been judged. ``signoff/pending`` lists the open items.
+The views of this revision come from the routed layout of b3d2a70, which is not signed off. Its layout meets setup and hold in ``func``, ``bist`` and ``shift`` at both corners on the flow's extraction (``make mode-timing``: worst setup +1.2 ps in ``func`` at the slow corner, worst hold +9.1 ps at the fast corner), routes without violations and passes LVS. The third whole sign-off run on it (runs/signoff-third.rst) was still auditing constraints when this revision was made. The static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), the DRC deck finds two M8 spacing markers in its sampled windows, setup in ``func`` at the slow corner misses by 0.8 ps at one end (window macro 2's chip enable), and every other group judged passes, hold and electrical among them. ``signoff/pending`` lists the open items.
 
 The timing-model sessions of ``make handoff`` on this layout report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 

@@ -32,7 +32,57 @@ Groups judged
    PASS  lvs          7 of 7 items passed, 4022 s
    PASS  crossings    9 of 9 items passed, 4188 s
    FAIL  ir           0 of 2 items passed, 4290 s
-   RUN_TAIL
+   PASS  parasitics   3 of 3 items passed, 5007 s
+   PASS  electrical   15 of 15 items passed, 5007 s
+   PASS  corners      14 of 14 items passed, 5010 s
+   FAIL  slack        48 of 49 items passed, 5012 s
+
+A run of ``--only ir,lvs,routing,macros`` on the same layout beside it gave the same IR figures and
+passed ``routing`` (6 of 6) and ``macros`` (19 of 19). At 07:45 the whole run was auditing the
+``shift`` constraints at the slow corner, with the ``func`` and ``bist`` audits, ``clocks``,
+``goals`` and ``record`` still to come.
+
+Timing
+------
+
+.. code-block:: text
+
+   FAIL  slack        48 of 49 items passed, 5012 s
+         fail setup/func/SS: -0.000794 ns (at least 0), tracker.announce_queue.read_index[0]$_SDFFE_PP0P_/QN to tracker.window[2].macro.memory/ce_in; 1 of 102943 endpoints miss, by 0.000794 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - worst setup, sign-off
+     - worst hold, sign-off
+     - setup and hold, flow (``make mode-timing``)
+   * - func
+     - SS
+     - -0.8 ps (window macro 2 chip enable)
+     - +21.6 ps
+     - +1.2 ps, +21.6 ps
+   * - func
+     - FF
+     - met
+     - +8.8 ps
+     - +156.0 ps, +9.1 ps
+   * - bist
+     - SS
+     - met
+     - +21.6 ps
+     - +4.8 ps, +21.6 ps
+   * - shift
+     - SS and FF
+     - met
+     - +21.6 ps, +8.8 ps
+     - +3,359.8 ps and +3,635.1 ps, +21.6 ps and +9.1 ps
+
+The one miss is the path that the ECO's SRAM clock delay treats. On the flow's extraction window
+macro 2 met by 1.2 ps, so the ECO delayed only the clocks of windows 0, 1 and 3; on the sign-off's
+extraction its path misses by 0.8 ps. Electrical (15 of 15, slew and capacitance) and the corner
+set (14 of 14) pass.
 
 The power on the workload is 247 mW at the typical corner, with each SRAM's power taken from its
 Liberty view alone (3.92 mW a macro on the workload), as the locked limits now ask.

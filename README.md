@@ -6,7 +6,7 @@
 
 The picture is the routed block of b3d2a70 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The supply grid now has no supply metal on M3 to M7 but via stacks and their pads (runs/grid.rst). The routed layout of b3d2a70 meets setup and hold in `func`, `bist` and `shift` at both corners on the flow's extraction, routes without a violation, passes LVS and all eight own checks, and builds the same DEF from a clean clone. The third whole sign-off run on it (runs/signoff-third.rst) was still running when this revision was made: of the 17 groups it had judged, the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%) and DRC finds two M8 spacing markers; the other 15 pass. Its timing groups had not been judged. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The supply grid now has no supply metal on M3 to M7 but via stacks and their pads (runs/grid.rst). The routed layout of b3d2a70 meets setup and hold in `func`, `bist` and `shift` at both corners on the flow's extraction, routes without a violation, passes LVS and all eight own checks, and builds the same DEF from a clean clone. The third whole sign-off run on it (runs/signoff-third.rst) was still auditing constraints when this revision was made. Of the groups it had judged, the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), DRC finds two M8 spacing markers, and setup in `func` at the slow corner misses by 0.8 ps at one of 102,943 ends; the other 18 pass (routing and macros in a run of their own on the same layout), hold among them. The open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
@@ -14,9 +14,9 @@ Layout figures come from the routed layout of b3d2a70 after the ECO (`make route
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, func | 709 ps at both corners | flow's extraction: setup +1.2 ps, hold +21.6 ps (slow); setup +156.0 ps, hold +9.1 ps (fast) | met on the flow's extraction; sign-off not yet judged |
-| at-speed BIST | 709 ps at both corners | flow's extraction: setup +4.8 ps (slow), +156.0 ps (fast), hold as func | met on the flow's extraction; sign-off not yet judged |
-| scan shift | 10 ns | flow's extraction: setup +3,360 ps, hold +21.6 ps (slow); setup +3,635 ps, hold +9.1 ps (fast) | met on the flow's extraction; sign-off not yet judged |
+| core clock, func | 709 ps at both corners | sign-off: setup -0.8 ps at window macro 2's chip enable (1 of 102,943 ends), hold +21.6 ps (slow); hold +8.8 ps (fast); flow's extraction: setup +1.2 ps, hold +21.6 ps (slow); setup +156.0 ps, hold +9.1 ps (fast) | open by 0.8 ps |
+| at-speed BIST | 709 ps at both corners | sign-off: setup and hold met at both corners (hold +21.6 ps slow, +8.8 ps fast); flow's extraction: setup +4.8 ps (slow), +156.0 ps (fast) | met |
+| scan shift | 10 ns | sign-off: setup and hold met at both corners; flow's extraction: setup +3,360 ps, hold +21.6 ps (slow); setup +3,635 ps, hold +9.1 ps (fast) | met |
 | static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 3.57% (25.0 mV), VSS 3.59% (25.1 mV), at SRAM clock drivers in the pin channels at the die edges; 10 to 25 mV over the macro rows | open |
 | power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 strap over every rail and 1.5 um M9 straps; M3 to M7 hold only via metal and 147,730 landing pads (`make own-power-layers`) | met |
 | routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: 2 markers of M8.S.5 at a 64x21 macro's pads (233,628 in 20 rules that stock blocks break too, not judged); LVS 7 of 7 | open |
@@ -30,7 +30,7 @@ Layout figures come from the routed layout of b3d2a70 after the ECO (`make route
 | cells | 85,000 planned | 117,830 after synthesis (111,426 at freeze) | planned size corrected in the specification |
 | mutants | 26 of 30 caught | 26 of 30, control set 19 of 20; every survivor answered (runs/mutants.rst) | met |
 | coverage | 90% of lines and branches | 95.6% of lines (1,600 of 1,674), 94.8% of branches (758 of 800), `--only coverage` at 73d17a3 | met |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | third whole run unfinished: 15 groups pass, ir and drc fail, timing not yet judged | open |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | third whole run unfinished: 18 groups pass, ir, drc and slack fail, the constraint audits, clocks and goals not yet judged | open |
 
 ## Building and testing
 
@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run on a clean clone of cc1a4c2 passed all 12 steps in 17 minutes on this machine (15 cores), beside the whole sign-off run, and its routed layout is the same file (SHA-256) as the one that run judged. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run on a clean clone of cc1a4c2 passed all 12 steps in 17 minutes on this machine (15 cores), beside the whole sign-off run, and so did a clean clone of 1ee4cbe in 14 minutes; the routed layout of each is the same file (SHA-256) as the one that run judged. Other targets:
 
 | target | what it does |
 |---|---|
@@ -80,7 +80,8 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 - Static IR drop: 3.57% on VDD and 3.59% on VSS against 2.5% on the layout of b3d2a70. The grid as first chosen gave 16.1 and 14.5 mV (2.3% and 2.1%) on the placement of 97851b2, but the clearances and cut pitch that the DRC deck asks for cut the M8 straps over the macro rows into short pieces (runs/grid.rst, runs/signoff-third.rst). The macro rows need another way from the M9 mesh to the SRAM supply bars.
 - DRC: two markers of M8.S.5 at the pads of engine 4's class map macro, in the 224 sampled windows. The other windows were not run.
-- The third whole sign-off run had not judged timing, electrical, clocks, the constraint audits and the goals when this revision was made. The flow's timing of the same layout meets every mode and corner with little margin (+1.2 ps in `func` at the slow corner, at a window macro's chip enable), after the ECO delays the clock of three window macros.
+- Setup in `func` at the slow corner misses by 0.8 ps on the sign-off's extraction at window macro 2's chip enable, which met by 1.2 ps on the flow's extraction, so the ECO delayed only the clocks of windows 0, 1 and 3.
+- The third whole sign-off run had not judged the constraint audits, clocks and goals when this revision was made.
 - The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views state.
 - The hand-off timing views report hold of -3.3 ps (slow) and -2.7 ps (fast) in their own sessions, which give the inputs no driving cell; which ends these are was not looked at.
