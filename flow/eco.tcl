@@ -47,14 +47,17 @@ global_route -start_incremental
 # The window macros' chip enable comes from the gap tracker's choice of its next
 # job, 22 gates deep, and their clock arrives about 120 ps before the launching
 # register's at the slow corner (-26.3 ps on the grid's first routed layout).
-# A macro whose input setup misses at the slow corner gets one delay buffer in
-# front of its clock driver, where its input hold at the fast corner and its read
-# paths at the slow corner have more room than the buffer takes (about 25 ps
-# slow, 15 ps fast, with 5 ps kept in hand).
+# A macro whose input setup at the slow corner misses, or meets by less than
+# the 3 ps that the sign-off's extraction read worse than the flow's at window
+# macro 2 (+1.2 ps here, -0.8 ps there, on the layout of b3d2a70), gets one delay
+# buffer in front of its clock driver, where its input hold at the fast corner
+# and its read paths at the slow corner have more room than the buffer takes
+# (about 25 ps slow, 15 ps fast, with 5 ps kept in hand).
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_delay_slow 25.0
 set sram_delay_fast 15.0
 set sram_delay_margin 5.0
+set sram_setup_margin 3.0
 proc worst_path_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -72,13 +75,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set inputs [get_pins -quiet "$name/*_in*"]
   set setup [worst_path_slack -path_delay max -corner slow -to $inputs]
-  if {$setup eq "" || $setup >= 0} {
+  if {$setup eq "" || $setup >= $sram_setup_margin} {
     continue
   }
   set hold [worst_path_slack -path_delay min -corner fast -to $inputs]
   set read [worst_path_slack -path_delay max -corner slow -from [get_pins "$name/clk"]]
   if {$hold eq "" || $read eq "" || $hold < $sram_delay_fast + $sram_delay_margin || $read < $sram_delay_slow + $sram_delay_margin} {
-    puts [format "eco: %s misses setup by %.1f ps, but its hold (%s) or read paths (%s) leave no room" $name $setup $hold $read]
+    puts [format "eco: %s has setup %.1f ps, but its hold (%s) or read paths (%s) leave no room" $name $setup $hold $read]
     continue
   }
   set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins "$name/clk"]] -filter "direction == output"]]
@@ -87,7 +90,7 @@ foreach inst [$block getInsts] {
   insert_buffer -buffer_cell $sram_delay_buffer -load_pins $driver_input \
     -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_clk_delay -net_name sram_clk_delayed
   lappend delayed $name
-  puts [format "eco: %s misses setup by %.1f ps, hold %.1f ps, read paths %.1f ps; clock delayed" $name $setup $hold $read]
+  puts [format "eco: %s has setup %.1f ps, hold %.1f ps, read paths %.1f ps; clock delayed" $name $setup $hold $read]
 }
 puts "eco: [llength $delayed] SRAM clocks delayed"
 
