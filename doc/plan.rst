@@ -364,10 +364,10 @@ Signals use M2 to M7 and the supply metal is on M1, M2, M8 and M9. Between the M
      - a stack within 2 um of each rail end, and at the corridor ends between the macro rows halfway between the M9 crossings
      - every 2.778 um at the corridor ends
    * - M4 to M8
-     - a stack on each macro supply bar under each M9 strap of its net, with an M8 pad to the nearest M8 strap of the net, whose V8 at that M9 strap joins it to the mesh
-     - about 3 stacks per bar
+     - a stack every 0.4 um along each macro supply bar that lies under an M8 strap of its net, with the M8 metal of its top via inside the strap; the strap's V8 at each crossing with an M9 strap of its net joins it to the mesh
+     - about a third of the bars; the macro joins the others
 
-Every bump lands on an M9 strap of its own net, because the M9 pitch divides the bump pitch an odd number of times, except the VSS bumps on the west die edge (x = 0), which lie outside the core. The spacing between M9 straps is 1.28 um, above the 1.0 um that the technology asks between wires wider than 1 um. The stacks have their cuts in one row along the rail, 0.078 um apart, because the DRC deck asks 45 nm between V6 cuts: three cuts at V2, V3, V4, V6, V7 and V8, and one at V5, where the grid builder fits no more. Their pads are at most 0.25 um long along the rail and 0.054 um across it. Where the M8 pad of a macro stack would come within 0.08 um of an M8 strap of the other net, that strap is cut through its full width around the pad, 0.08 um clear of it, because the DRC deck asks 60 to 80 nm between M8 edges shorter than 120 nm. A bar of a 64x21 macro lies under a single M9 strap of each net, so it gets a stack every 0.8 um along it within 1.2 um of that strap, all on one M8 pad per bar. The pads of the two nets stay apart because their M9 straps are half a pitch apart. The pads stick out of their M8 strap by nothing or by at least the 0.04 um minimum step. At each level of a stack a landing pad covers the enclosures of the vias above and below, because M3 to M7 allow rectangles only.
+Every bump lands on an M9 strap of its own net, because the M9 pitch divides the bump pitch an odd number of times, except the VSS bumps on the west die edge (x = 0), which lie outside the core. The spacing between M9 straps is 1.28 um, above the 1.0 um that the technology asks between wires wider than 1 um. The stacks have their cuts in one row along the rail, 0.078 um apart, because the DRC deck asks 45 nm between V6 cuts: three cuts at V2, V3, V4, V6, V7 and V8, and one at V5, where the grid builder fits no more. Their pads are at most 0.25 um long along the rail and 0.054 um across it. The M8 straps run on across the macros at the rail pitch of 0.27 um, and the macros' M4 supply bars lie at their own pitch of 0.384 um, alternating between the nets. A stack stands straight on a bar only where an M8 strap of the bar's net lies over it with the M8 metal of the stack's top via inside the strap, that is, with the bar's centre within 0.084 um of the strap's centre. About a third of the bars qualify (2,428 of 7,541 on the placement of 97851b2), and every macro has such bars of each net; the grid script stops if one has none. Each of them gets a stack every 0.4 um along its length. The grid draws no other M8 metal, so no strap is cut and no M8 edge comes closer to the other net than the straps' own 0.07 um gap, whose edges are all longer than the 120 nm to which the DRC deck's 80 nm spacing of short edges applies. An earlier form of this grid carried a stack from each bar under an M9 strap to the nearest strap of its net on an M8 pad and cut the other net's straps 0.08 um clear of each pad; over the macro rows the cuts left the straps in short pieces, which raised the drop from 16.1 to 25.0 mV, and two pad edges broke that spacing rule (run record of the grids). At each level of a stack a landing pad covers the enclosures of the vias above and below, because M3 to M7 allow rectangles only.
 
 Sizing
 ~~~~~~
@@ -377,9 +377,9 @@ We sized the grid from the trace of the previous grid's drop (run record of the 
 * Rail. A VDD rail serves a 0.54 um band, so those rows load it with 5.5 uA per um. The M1 and M2 rails together have 28 ohm/um. Between stacks L apart the drop is i r L^2 / 8, so 0.6 mV at the 5.556 um crossing pitch and 0.15 mV at the 2.778 um pitch of the corridor ends.
 * Stack. The cuts give 32.7 ohm from M2 to M8, 11.8 ohm of it in the single V5 cut, and 2.1 ohm more through V8. A stack at the corridor ends then carries 15 uA, which drops 0.5 mV.
 * Mesh. The M9 straps give 1.49 ohm/sq along y for each net and the M8 straps 1.08 ohm/sq along x. The bumps carry 8.8 mA on average. Most of the remaining drop lies in the mesh between the bumps. The largest is at the corridor ends, between the die edge and the last bump row of the rail.
-* Macros. A 256x128 macro carries 5.6 mA on about 330 stacks, about 0.3 mV. A 64x21 macro carries the same current on 15 bars per net, each with three or four stacks.
+* Macros. Each macro draws 5.6 mA per rail whatever its size. A 256x128 macro carries it on about 37 stacked bars per net with 41 stacks each, so its drop is in the mesh above it. A 64x21 macro, 5.5 um wide under one M9 strap of each net, carries it on about 5 bars per net with 13 stacks each, and its bars are where the drop of the macro rows is largest. With a stack every 0.8 um instead of 0.4 um the drop there was 2.4 mV higher on VSS, and every 1.6 um 6.9 mV higher (the IR model below).
 
-Before the new grid was laid out, the sign-off's IR model was solved with it, drawn by the flow's grid script on the routed layout of 97851b2 with the same cells and powers: VDD 16.1 mV (2.31%) and VSS 14.5 mV (2.07%), so 1.4 mV (8%) and 3.0 mV (17%) under the limit. Both worst points lie at the corridor ends.
+Before each form of the grid was laid out, the sign-off's IR model was solved with it, drawn by the flow's grid script on the routed layout of 97851b2 with the same cells and powers. The first form, with M8 pads and cuts narrower than the DRC deck allows, gave VDD 16.1 mV (2.31%) and VSS 14.5 mV (2.07%), both worst at the corridor ends; with the cuts that the deck asks, 25.6 and 23.7 mV. The present form, with straight stacks on the bars under the straps, gives VDD 13.6 mV (1.94%) and VSS 14.2 mV (2.03%), so 3.9 mV (22%) and 3.3 mV (19%) under the limit; the average drop is 4.8 and 5.6 mV. The worst VSS points are the 64x21 macros at the inner edge of the south row, the worst VDD points the clock buffers below the north through-bus stage.
 
 The stack columns stand every 2.778 um, alternating between the nets, except at the corridor ends, where both nets share each column on alternate rails. The through bus and the engine feeds cross the corridor on M5 and M7 and on M4 and M6 between the pads, which block at most 5 tracks of M3, 4 of M5 and M7 and one of M4 and M6 at each.
 

@@ -39,7 +39,6 @@ set strap_layer [$tech findLayer $strap_layer_name]
 set mesh_layer [$tech findLayer $mesh_layer_name]
 set dbu [$block getDbUnitsPerMicron]
 set strap_half [expr {round($strap_width * $dbu) / 2}]
-set strap_space [expr {round($strap_spacing * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [$core yMin]
 set core_left [$core xMin]
@@ -78,7 +77,6 @@ foreach net_name [list $power_net $ground_net] {
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         lappend rails($net_name) [list [$box xMin] [$box xMax] $y]
         set row_net($y) $net_name
-        set notches($y) {}
       }
     }
   }
@@ -99,9 +97,6 @@ foreach layer {M2 M3 M4 M5 M6 M7 M8} {
 }
 set mesh_via_box [$stack_via($strap_layer_name) getBBox]
 set mesh_via_half [expr {([$mesh_via_box xMax] - [$mesh_via_box xMin]) / 2}]
-set min_step [expr {round(0.04 * $dbu)}]
-set foot_pitch [expr {round(0.8 * $dbu)}]
-set foot_reach [expr {round(1.2 * $dbu)}]
 set pad_half 0
 foreach layer {M4 M5 M6 M7} {
   set box [$stack_via($layer) getBBox]
@@ -122,14 +117,26 @@ proc strap_centres {straps y x0 x1} {
 }
 
 # Macro stacks
-# A stack stands on a supply bar under each M9 strap of its net, and an M8 pad
-# carries it to the M8 strap of its net nearest the bar, whose V8 at that M9
-# strap joins it to the mesh. M8 straps of the other net that the pad would come
-# too close to are cut there. A bar under one M9 strap only (the 64x21 macros)
-# gets a stack every 0.8 um along it within 1.2 um of that strap, all on one M8
-# pad, because a single stack drops too much of its current. The pads of the two
-# nets then stay apart, as their M9 straps are half a pitch apart.
+# The M8 straps run on across the macros at the rail pitch (0.27 um) and the
+# macros' M4 supply bars lie at their own pitch (0.384 um), so a stack can only
+# stand straight on a bar where an M8 strap of the bar's net lies over it, with
+# the M8 metal of its top via inside the strap. Such a bar gets a stack every
+# macro_foot_pitch along it, and the strap's V8 at each crossing of an M9 strap
+# of the net joins it to the mesh. No M8 metal but the straps is drawn, so no
+# strap is cut and no M8 edge lies closer to the other net than the straps' own
+# gap. The macro's own bars join those that get no stack. Every macro must have
+# bars of each net with stacks; the script stops otherwise.
 set macro_stacks {}
+set v7_half 0
+foreach via_box [$stack_via(M7) getBoxes] {
+  if {[$via_box getTechLayer] eq $strap_layer} {
+    set v7_half [expr {max($v7_half, ([$via_box yMax] - [$via_box yMin]) / 2)}]
+  }
+}
+set align_reach [expr {$strap_half - $v7_half}]
+set foot_step [expr {round($macro_foot_pitch * $dbu)}]
+set bars_total 0
+set bars_stacked 0
 foreach net_name [list $power_net $ground_net] {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -138,6 +145,7 @@ foreach net_name [list $power_net $ground_net] {
     }
     lassign [$inst getLocation] inst_x inst_y
     set orient [$inst getOrient]
+    set stacked_here 0
     foreach mpin [[$master findMTerm $net_name] getMPins] {
       foreach geometry [$mpin getGeometry] {
         if {[$geometry getTechLayer] ne $m4} {
@@ -156,119 +164,63 @@ foreach net_name [list $power_net $ground_net] {
         set x0 [expr {$inst_x + $bar_x0 + $pad_half + 40}]
         set x1 [expr {$inst_x + $bar_x1 - $pad_half - 40}]
         set y [expr {$inst_y + ($bar_y0 + $bar_y1) / 2}]
-
+        incr bars_total
         set row [expr {round(($y - $core_bottom) / double($row_height))}]
         set own ""
         foreach index [list [expr {$row - 1}] $row [expr {$row + 1}]] {
           set row_y [expr {$core_bottom + $index * $row_height}]
-          if {[info exists row_net($row_y)] && $row_net($row_y) eq $net_name
-              && ($own eq "" || abs($row_y - $y) < abs($own - $y))} {
+          if {[info exists row_net($row_y)] && $row_net($row_y) eq $net_name && abs($row_y - $y) <= $align_reach} {
             set own $row_y
           }
         }
         if {$own eq ""} {
           continue
         }
-        # DEF writes special wires by centre line, so pad edges go to even units
-        # The pad reaches from the bar to the strap, and where it sticks out of
-        # the strap it does so by at least the minimum step.
-        set pad_y0 [expr {min($y - $pad_half, $own - $strap_half)}]
-        set pad_y1 [expr {max($y + $pad_half, $own + $strap_half)}]
-        if {$pad_y0 < $own - $strap_half} {
-          set pad_y0 [expr {min($pad_y0, $own - $strap_half - $min_step)}]
+        set feet {}
+        set count [expr {max(1, int(($x1 - $x0) / $foot_step))}]
+        for {set i 0} {$i <= $count} {incr i} {
+          lappend feet [expr {$x0 + round(($x1 - $x0) * $i / double($count))}]
         }
-        if {$pad_y1 > $own + $strap_half} {
-          set pad_y1 [expr {max($pad_y1, $own + $strap_half + $min_step)}]
-        }
-        set pad_y0 [expr {$pad_y0 - $pad_y0 % 2}]
-        set pad_y1 [expr {$pad_y1 + $pad_y1 % 2}]
-
-        set crossings {}
-        foreach x [strap_centres $straps($net_name) $y [expr {$x0 - $mesh_via_half}] [expr {$x1 + $mesh_via_half}]] {
-          lappend crossings [list [expr {min(max($x, $x0), $x1)}]]
-        }
-        if {[llength $crossings] == 1} {
-          set centre [lindex $crossings 0 0]
-          set feet {}
-          for {set x [expr {max($x0, $centre - $foot_reach)}]} {$x <= min($x1, $centre + $foot_reach)} {incr x $foot_pitch} {
-            lappend feet $x
-          }
-          set crossings [list $feet]
-        }
-        foreach feet $crossings {
-          set pad_x0 [expr {[tcl::mathfunc::min {*}$feet] - $pad_half}]
-          set pad_x1 [expr {[tcl::mathfunc::max {*}$feet] + $pad_half}]
-          set pad_x0 [expr {$pad_x0 - $pad_x0 % 2}]
-          set pad_x1 [expr {$pad_x1 + $pad_x1 % 2}]
-          lappend macro_stacks [list $net_name $feet $y $pad_x0 $pad_y0 $pad_x1 $pad_y1]
-          foreach index [list [expr {$row - 2}] [expr {$row - 1}] $row [expr {$row + 1}] [expr {$row + 2}]] {
-            set row_y [expr {$core_bottom + $index * $row_height}]
-            if {[info exists row_net($row_y)] && $row_net($row_y) ne $net_name
-                && $row_y - $strap_half - $strap_space < $pad_y1 && $row_y + $strap_half + $strap_space > $pad_y0} {
-              lappend notches($row_y) [list [expr {$pad_x0 - $strap_space}] [expr {$pad_x1 + $strap_space}]]
-            }
-          }
-        }
+        lappend macro_stacks [list $net_name $feet $y]
+        incr bars_stacked
+        incr stacked_here
       }
+    }
+    if {$stacked_here == 0} {
+      error "pdn: no $net_name supply bar of [$inst getName] lies under an M8 strap of its net"
     }
   }
 }
-
-# x0 to x1 less the notches
-proc cut_notches {x0 x1 notches} {
-  set pieces [list [list $x0 $x1]]
-  foreach notch $notches {
-    lassign $notch notch_x0 notch_x1
-    set kept {}
-    foreach piece $pieces {
-      lassign $piece piece_x0 piece_x1
-      if {$notch_x1 <= $piece_x0 || $notch_x0 >= $piece_x1} {
-        lappend kept $piece
-        continue
-      }
-      if {$notch_x0 > $piece_x0} {
-        lappend kept [list $piece_x0 $notch_x0]
-      }
-      if {$notch_x1 < $piece_x1} {
-        lappend kept [list $notch_x1 $piece_x1]
-      }
-    }
-    set pieces $kept
-  }
-  return $pieces
-}
+puts "pdn: $bars_stacked of $bars_total macro supply bars lie under an M8 strap of their net and get stacks"
 
 foreach net_name [list $power_net $ground_net] {
   set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
 
   # M8 straps, with a V8 at each M9 crossing of the net that has none yet. A
-  # piece between two cuts that no M9 strap crosses is left out.
+  # strap that no M9 strap of its net crosses is left out.
   set strap_count 0
   set mesh_vias 0
   foreach row_y [lsort -integer [array names row_net]] {
     if {$row_net($row_y) ne $net_name} {
       continue
     }
-    foreach piece [cut_notches $core_left $core_right $notches($row_y)] {
-      lassign $piece x0 x1
-      set centres [strap_centres $straps($net_name) $row_y [expr {$x0 + $mesh_via_half}] [expr {$x1 - $mesh_via_half}]]
-      if {[llength $centres] == 0} {
-        continue
-      }
-      odb::dbSBox_create $swire $strap_layer $x0 [expr {$row_y - $strap_half}] $x1 [expr {$row_y + $strap_half}] STRIPE
-      incr strap_count
-      foreach x $centres {
-        if {![info exists mesh_via([list $net_name [expr {2 * $x}] [expr {2 * $row_y}]])]} {
-          odb::dbSBox_create $swire $stack_via($strap_layer_name) $x $row_y STRIPE
-          incr mesh_vias
-        }
+    set centres [strap_centres $straps($net_name) $row_y [expr {$core_left + $mesh_via_half}] [expr {$core_right - $mesh_via_half}]]
+    if {[llength $centres] == 0} {
+      continue
+    }
+    odb::dbSBox_create $swire $strap_layer $core_left [expr {$row_y - $strap_half}] $core_right [expr {$row_y + $strap_half}] STRIPE
+    incr strap_count
+    foreach x $centres {
+      if {![info exists mesh_via([list $net_name [expr {2 * $x}] [expr {2 * $row_y}]])]} {
+        odb::dbSBox_create $swire $stack_via($strap_layer_name) $x $row_y STRIPE
+        incr mesh_vias
       }
     }
   }
 
   set stacks 0
   foreach macro_stack $macro_stacks {
-    lassign $macro_stack stack_net feet y pad_x0 pad_y0 pad_x1 pad_y1
+    lassign $macro_stack stack_net feet y
     if {$stack_net ne $net_name} {
       continue
     }
@@ -277,7 +229,6 @@ foreach net_name [list $power_net $ground_net] {
         odb::dbSBox_create $swire $stack_via($layer) $foot $y STRIPE
       }
     }
-    odb::dbSBox_create $swire $strap_layer $pad_x0 $pad_y0 $pad_x1 $pad_y1 STRIPE
     incr stacks
   }
 

@@ -63,7 +63,7 @@ set ground_net VSS
 set rail_width 0.018
 set mesh_layers {M8 M9}                ;# M8 straps over the rails, M9 mesh
 set strap_width 0.2                     ;# one M8 strap over every rail, across the core
-set strap_spacing 0.08                  ;# M8 spacing of short edges in the DRC deck, kept by the cuts at macro stacks
+set macro_foot_pitch 0.4               ;# stacks along a macro supply bar that lies under an M8 strap of its net
 set mesh_width 1.5
 set mesh_pitch [expr {50.0 / 9}]        ;# one VSS and one VDD M9 strap per pitch, nine to the bump pitch
 set mesh_phase 0.0                      ;# VSS straps at die x = k pitches, VDD half a pitch on, under the bumps
