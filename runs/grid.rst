@@ -111,3 +111,62 @@ The whole run on the layout of b3d2a70 (runs/signoff-third.rst) found the drop a
 25.1 mV on VSS. Solved on the placement of 97851b2 with the same IR model, the grid of b3d2a70
 gives 25.6 and 23.7 mV, so the clearances and cut pitch of the DRC fixes, which cut the M8 straps over
 the macro rows into short pieces, took the margin that the chosen candidate had.
+
+Straight stacks on the bars under the straps (43a9597)
+------------------------------------------------------
+
+The pads and cuts were the cause of both misses, so the grid now draws no M8 metal but the straps.
+A macro supply bar gets stacks only where an M8 strap of its net lies over it with the M8 metal of
+the stack's top via inside the strap (bar centre within 0.084 um of the strap centre). That is 2,428
+of the 7,541 bars, and every macro has such bars of each net. An earlier candidate of this kind (the
+third row of the first table) had a stack only at each M9 crossing and dropped 83.7 mV; the drop
+followed the number of stacks on the 64x21 macros, so the stacks now stand along the whole bar. The
+IR model on the placement of 97851b2, as above, with the flow's grid script at 43a9597 for the last
+row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stacks along a bar under a strap of its net
+     - VDD worst (mV)
+     - VSS worst (mV)
+     - average VDD / VSS (mV)
+   * - every 1.6 um
+     - 18.5
+     - 21.1
+     - 4.80 / 5.69
+   * - every 0.8 um
+     - 15.1
+     - 16.6
+     - 4.78 / 5.63
+   * - every 0.55 um
+     - 14.2
+     - 15.3
+     - 4.78 / 5.61
+   * - every 0.4 um (chosen)
+     - 13.6
+     - 14.2
+     - 4.77 / 5.58
+
+With 0.4 um the worst VSS points are the 64x21 class map macros at the inner edge of the south row
+(14.2 mV), the worst VDD points clock buffers below the north through-bus stage (13.6 mV); the pin
+channels at the die edges, worst on the layout of b3d2a70, are at 8 to 13 mV.
+
+The layout (``make route`` at 43a9597, 6 min 10 s on 8 threads) has no overflow at global route, 0
+router violations, 0 wiring faults and 0 antenna violations after the ECO. The supply layers check
+passes with 294,318 pads and no other shape on M3 to M7. The ECO delays the clocks of six macros
+(list heads, low nodes and the four windows). On the flow's extraction (``make mode-timing``):
+
+.. code-block:: text
+
+   mode_timing: func slow setup 6.8 ps (TNS 0.0 ps) at tracker.nodes_high.memory/wd_in[23], hold 20.7 ps
+   mode_timing: func fast setup 162.6 ps (TNS 0.0 ps) at evt_valid, hold 9.0 ps
+   mode_timing: bist slow setup 8.7 ps (TNS 0.0 ps) at tracker.window[1].macro.memory/ce_in, hold 20.7 ps
+   mode_timing: bist fast setup 162.6 ps (TNS 0.0 ps) at evt_valid, hold 9.0 ps
+   mode_timing: shift slow setup 3375.3 ps (TNS 0.0 ps) at evt_valid, hold 20.7 ps
+   mode_timing: shift fast setup 3639.7 ps (TNS 0.0 ps) at evt_valid, hold 7.5 ps
+
+The project's clock check misses on this layout: the SRAM clock pins lead the registers' mean
+arrival by 54.5 to 72.9 ps at the slow corner, against the window of 30 to 70 ps. The registers'
+mean insertion fell to 483.8 ps (502.5 ps on the layout of b3d2a70) while the macros' did not. The
+cause in the tree has not been traced. The other seven own checks pass.
