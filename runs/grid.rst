@@ -170,3 +170,15 @@ The project's clock check misses on this layout: the SRAM clock pins lead the re
 arrival by 54.5 to 72.9 ps at the slow corner, against the window of 30 to 70 ps. The registers'
 mean insertion fell to 483.8 ps (502.5 ps on the layout of b3d2a70) while the macros' did not. The
 cause in the tree has not been traced. The other seven own checks pass.
+
+Sign-off groups on the layout of 43a9597, each in a run of its own (``signoff run ... --only ir``
+and ``--only drc``, ``-D def=build/layout/final_eco.def``):
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1113 s     (VDD 1.94%, VSS 2.11% against 2.5%)
+   PASS  drc          3 of 3 items passed, 1270 s
+         note: the deck ran on 224 of the die's 1120 windows; --seed draws others
+
+``--only slack`` on the same layout had not finished when this record was written, and no whole
+run has judged this layout.

@@ -6,7 +6,7 @@
 
 The picture is the routed block of b3d2a70 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The supply grid now has no supply metal on M3 to M7 but via stacks and their pads (runs/grid.rst). The routed layout of b3d2a70 meets setup and hold in `func`, `bist` and `shift` at both corners on the flow's extraction, routes without a violation, passes LVS and all eight own checks, and builds the same DEF from a clean clone. The third whole sign-off run on it (runs/signoff-third.rst) was still auditing constraints when this revision was made. Of the groups it had judged, the static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), DRC finds two M8 spacing markers, and setup in `func` at the slow corner misses by 0.8 ps at one of 102,943 ends; the other 18 pass (routing and macros in a run of their own on the same layout), hold among them. The open items are listed in `signoff/pending` and below.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The current layout is that of 43a9597: its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps, the macro bars being stacked straight where a strap of their net lies over them (runs/grid.rst). It routes with no violation, meets setup and hold in every mode at both corners on the flow's extraction, and passes the sign-off's `ir` group (VDD 1.94%, VSS 2.11%) and `drc` group in runs of their own; no whole sign-off run has judged it, and the project's clock check misses on it (SRAM lead up to 72.9 ps against 70 ps). The figures in the table below still come from the layout of b3d2a70 and its unfinished third whole run (runs/signoff-third.rst), where IR (3.57%/3.59%), two M8 spacing markers and 0.8 ps of setup failed.
 
 ## Targets and measured results
 
