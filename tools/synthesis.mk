@@ -37,7 +37,8 @@ empty :=
 space := $(empty) $(empty)
 
 # The synthesized netlist is compared as it is. The placed one carries the scan chains, so scan_en
-# and test_mode are held at 0 and scan_out, which the RTL ties low, is taken off both sides. test_mode
+# and test_mode are held at 0 and scan_out, which the RTL ties low, is taken off both sides. In the
+# netlist it becomes an inner wire, since a hold buffer of the layout may drive a scan_out bit. test_mode
 # must be held too, since the layout ties the test pin of every inferred clock gate to the test enable.
 .PHONY: equiv equiv-placed equiv-routed
 equiv: $(SYNTH_NETLIST)
@@ -74,7 +75,7 @@ define equivalence
 	@echo reference model of the RTL
 	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(2),--remove-port scan_out) --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	$(if $(2),sed -e '/^ *scan_out$(comma)$$/d' -e '/^ *output \[23:0\] scan_out;/d' -e '/^ *assign scan_out\[/d',cat) $(1) > $(EQUIV_DIR)/in/netlist.v
+	$(if $(2),sed -e '/^ *scan_out$(comma)$$/d' -e 's/^\( *\)output \[23:0\] scan_out;/\1wire [23:0] scan_out;/' -e '/^ *assign scan_out\[/d',cat) $(1) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
