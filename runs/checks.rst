@@ -166,6 +166,49 @@ Bad inputs, run on the same layout:
 * ``make own-bist-mux-bad`` with the applied SDCs: a false path to one macro address pin added to
   ``dpi_slice_func.sdc`` gives ``func: set_false_path names memory objects``.
 
+Results on the layout of 43a9597
+--------------------------------
+
+``make own-checks CHECK_LAYOUT=routed`` at 822b15d on the routed layout after the ECO of the layout
+scripts at 43a9597 (supply grid without M8 pads or strap cuts), built from an empty build folder
+(DEF SHA-256 8511834f..., the same file as the session before built). Seven of the eight checks
+pass; the clock figures miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 24 chains of 1,958 to 1,959 flops, 80 of 80 bits right on each, 2,039 cycles
+   * - unknowns after reset
+     - pass on the RTL and on the routed netlist
+   * - through bus
+     - pass, 544 bits, 0 stage faults, 0 pin faults
+   * - SLVT share
+     - pass, 23,768 of 155,781 cells (15.26%)
+   * - supply layers
+     - pass, supply metal on M3 to M7 is via metal and 294,318 pads
+   * - clock figures
+     - **fail**. Slow corner: core_clk insertion 458.0 to 507.4 ps (mean 483.8), skew 49.4 ps at
+       the registers and 22.9 ps at the 1,418 port registers, SRAM lead 54.5 to 72.9 ps (mean 63.9)
+       against the window of 30 to 70 ps. Fast corner: 278.3 to 309.4 ps (mean 291.0), skew 31.1
+       ps, port skew 12.2 ps, SRAM lead 29.0 to 43.3 ps. The six macros whose clock the ECO delays
+       (list heads, nodes low, windows 0 to 3) lead by 34.5 to 51.1 ps slow and 18.0 to 30.3 ps fast.
+       ring_clk: skew 20.6 and 15.8 ps.
+   * - BIST session
+     - pass, 42 of 42 macros, 2,567 cycles; with stuck bits exactly macros 14, 26, 35 and 37 fail,
+       each at its stuck word (``runs/bist_record.rst``)
+   * - BIST mux
+     - pass, 42 macros, 4,809 pins traced, no constraint faults
+
+The miss of the clock figures: the registers' mean insertion at the slow corner is 483.8 ps, 18.7 ps
+below the 502.5 ps of the layout of b3d2a70, while the macros' clock pins kept their arrival, so the
+lead grew past the window's upper end. Where in the tree the registers gained was not traced. The
+timing that the window stands for (macro input hold and read paths) is judged by the sign-off's
+``slack`` group on the same layout (runs/signoff-fourth.rst).
+
 Results on the final layout
 ---------------------------
 
