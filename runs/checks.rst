@@ -205,7 +205,14 @@ pass; the clock figures miss.
 
 The miss of the clock figures: the registers' mean insertion at the slow corner is 483.8 ps, 18.7 ps
 below the 502.5 ps of the layout of b3d2a70, while the macros' clock pins kept their arrival, so the
-lead grew past the window's upper end. Where in the tree the registers gained was not traced. The
+lead grew past the window's upper end. A one-off query in the same kind of timer session as the
+check (slow corner, the layout's SPEF; the query is not a make target) listed each macro's clock
+arrival: three macros lie above 70 ps, engine 6's transition banks 0, 1 and 3 at the east end of
+the south row (72.9, 72.3 and 70.1 ps, clock arrival 410.8 to 413.6 ps). By quarter of the die's
+width, the registers' mean insertion is 486.6 to 494.1 ps in the west quarter, 487.9 to 490.7 ps
+and 480.2 to 488.4 ps in the middle two, and 472.8 to 478.9 ps in the east quarter, so against the
+registers around them those macros lead by about 60 ps; the check measures against the mean of all
+registers. Why the east registers come earlier than on the layout of b3d2a70 was not traced. The
 timing that the window stands for (macro input hold and read paths) is judged by the sign-off's
 ``slack`` group on the same layout (runs/signoff-fourth.rst).
 
