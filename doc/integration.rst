@@ -41,9 +41,9 @@ Views
 
 Every view but the GDS and the SPEF names its generator and the layout in its first line.
 
-The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` on the routed layout of the layout scripts at b3d2a70, the layout of the third whole sign-off run (runs/signoff-third.rst). That layout is not signed off (see Status). The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at cc1a4c2 from the netlist of the same layout, and ``make handoff`` copies it.
+The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` at 822b15d on the routed layout of the layout scripts at 43a9597, the layout of the fourth whole sign-off run (runs/signoff-fourth.rst); see Status for its verdict. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at 822b15d from the netlist of the same layout, and ``make handoff`` copies it.
 
-Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view:
+Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view, and again at 822b15d on the views of the layout of 43a9597:
 
 .. code-block:: text
 
@@ -61,7 +61,7 @@ Two checks run inside ``make handoff``. OpenROAD reads the abstract back and com
    build/handoff/bad/renamed_pin.lib: 1 ports without a pin (seg_valid), 1 pins without a port (seg_valid_renamed)
    check_handoff_view: FAIL, 1 faults in build/handoff/bad/renamed_pin.lib
 
-The committed ``views/dpi_slice.lef`` and ``views/dpi_slice.pins`` are written by ``make handoff-commit HANDOFF_LAYOUT=routed``, which copies a view only when its content changed. The pin stage places the west and east pins at the order frozen in ``views/dpi_slice.pins``, so the views stay the same from layout to layout. The pin order from the layout of b3d2a70 is byte for byte the committed one. The abstract changed with the supply grid (5d817cf) and is the same for the layouts of afd8114 and b3d2a70.
+The committed ``views/dpi_slice.lef`` and ``views/dpi_slice.pins`` are written by ``make handoff-commit HANDOFF_LAYOUT=routed``, which copies a view only when its content changed. The pin stage places the west and east pins at the order frozen in ``views/dpi_slice.pins``, so the views stay the same from layout to layout. The abstract changed with the supply grid (5d817cf). The abstract and the pin order written from the layout of 43a9597 are byte for byte the committed ones.
 
 Abstract
 ~~~~~~~~
@@ -220,7 +220,7 @@ Reset and mode sequences
      -
      - active low, asserted asynchronously, released on the second rising edge of the domain's own clock
 
-The port budgets count from the mean clock arrival at the slice's registers, so the chip must balance its clock to the neighbors' registers against that arrival and not against the ``core_clk`` pin. On the layout of b3d2a70 the project's clock check (``make own-clocks CHECK_LAYOUT=routed``) found the ``core_clk`` insertion delay at the registers to be 488.1 to 525.0 ps (mean 502.5 ps) at the slow corner and 285.8 to 307.9 ps (mean 295.1 ps) at the fast corner.
+The port budgets count from the mean clock arrival at the slice's registers, so the chip must balance its clock to the neighbors' registers against that arrival and not against the ``core_clk`` pin. On the layout of 43a9597 the project's clock check (``make own-clocks CHECK_LAYOUT=routed``, at 822b15d) found the ``core_clk`` insertion delay at the registers to be 458.0 to 507.4 ps (mean 483.8 ps) at the slow corner and 278.3 to 309.4 ps (mean 291.0 ps) at the fast corner.
 
 Reset
 ~~~~~
@@ -264,7 +264,7 @@ The three static pins select the mode. Each SDC holds them by case analysis as f
 
 * ``func`` to ``bist``: the slice is quiesced first, then ``mbist_mode`` rises (see BIST over the ring). Raising it while the slice is not quiesced corrupts the scans in progress, and only a core reset recovers from that.
 * ``bist`` to ``func``: ``mbist_mode`` falls, the list-head sweep runs, and the tables are loaded again, because BIST overwrites every macro.
-* ``shift``: the tester raises ``test_mode``, which bypasses both reset synchronizers, moves the ring domain onto ``core_clk`` and forces every clock gate on, and shifts with ``scan_en`` at 1 and ``core_clk`` at 10 ns. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,958 or 1,959 flops each on the layout of b3d2a70, and invert at every flop. ``scan_out`` is held low whenever ``scan_en`` is 0. Leaving ``shift`` leaves every register with scan data, so both resets and a table load follow before ``func``.
+* ``shift``: the tester raises ``test_mode``, which bypasses both reset synchronizers, moves the ring domain onto ``core_clk`` and forces every clock gate on, and shifts with ``scan_en`` at 1 and ``core_clk`` at 10 ns. The 24 chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,958 or 1,959 flops each on the layout of 43a9597, and invert at every flop. ``scan_out`` is held low whenever ``scan_en`` is 0. Leaving ``shift`` leaves every register with scan data, so both resets and a table load follow before ``func``.
 
 BIST over the ring
 ------------------
@@ -281,7 +281,7 @@ A session runs March C- on all 42 macros at once at ``core_clk``. It is controll
 
 A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
 
-The BIST record handed over with the views gives the session on the routed netlist of the layout of b3d2a70: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
+The BIST record handed over with the views gives the session on the routed netlist of the layout of 43a9597: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
 
 What the chip provides
 ----------------------
@@ -297,7 +297,7 @@ Status
 
 The views of this revision come from the routed layout of b3d2a70, which is not signed off. Its layout meets setup and hold in ``func``, ``bist`` and ``shift`` at both corners on the flow's extraction (``make mode-timing``: worst setup +1.2 ps in ``func`` at the slow corner, worst hold +9.1 ps at the fast corner), routes without violations and passes LVS. The third whole sign-off run on it (runs/signoff-third.rst) was still auditing constraints when this revision was made. The static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), the DRC deck finds two M8 spacing markers in its sampled windows, setup in ``func`` at the slow corner misses by 0.8 ps at one end (window macro 2's chip enable), and every other group judged passes, hold and electrical among them. ``signoff/pending`` lists the open items.
 
-The timing-model sessions of ``make handoff`` on this layout report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
+The timing-model sessions of ``make handoff`` on the layout of 43a9597 (run at 822b15d) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -306,10 +306,12 @@ The timing-model sessions of ``make handoff`` on this layout report this worst s
      - setup
      - hold
    * - slow
-     - +1.3 ps
-     - -3.3 ps
+     - +6.9 ps
+     - -12.6 ps
    * - fast
-     - +164.2 ps
-     - -2.7 ps
+     - +167.2 ps
+     - -4.1 ps
 
-The hold figures of these views are below zero where the flow's own timing of the same layout, which gives the inputs their driving cells, has +21.6 ps and +9.1 ps. Which ends they are was not looked at. The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.
+The ends below zero are the ``seg_data`` and ``seg_side`` inputs into the dispatcher's input registers. A report of the 20 worst hold ends of ``core_clk`` in the same session, one per corner, lists 15 of them below zero at the slow corner (-12.6 to -0.6 ps) and all 20 at the fast corner (down to -4.1 ps), each one of these input registers; the ``ring_clk`` ends keep +19.0 ps or more. The input budget of the segment interface is a hold of 0 ps after the mean clock arrival with a ``BUFx2_ASAP7_75t_R`` driving the pin (Port budgets), and the flow's own timing of the same layout, with that driver on every input, finds no hold end under +20.7 ps (slow) or +9.0 ps (fast) (``make mode-timing``, ``func``). The view leaves the driver out, so its hold arcs on these pins ask the chip for the delay of the driver that the budget assumes: the chip's timer adds its own driver and wire to the view and must find hold met there. The worst path at the slow corner runs from ``seg_data[123]`` through two inverters and a hold buffer (84.1 ps) into a register whose clock arrives 77.8 ps after the budget's reference.
+
+The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.
