@@ -92,6 +92,62 @@ foreach inst [$block getInsts] {
   lappend delayed $name
   puts [format "eco: %s has setup %.1f ps, hold %.1f ps, read paths %.1f ps; clock delayed" $name $setup $hold $read]
 }
+
+# A macro whose clock leads the registers' mean arrival by more than the
+# specification's window (about 50 ps, at most 70 ps at the slow corner, as the
+# project's clock check judges it) gets the same buffer, where its input hold
+# and read paths have the room. Macros at the east end of a row led by up to
+# 72.9 ps on the layout of 43a9597, where the registers around them are clocked
+# earlier than the die's mean.
+set sram_lead_max 68.0
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+set arrivals {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set master [get_property [$pin instance] ref_name]
+  if {$master in $macro_masters || [string match ICG* $master]} {
+    continue
+  }
+  set arrival [clock_arrival $pin slow]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "eco: registers' mean core_clk arrival %.1f ps at the slow corner (%d registers)" $register_mean [llength $arrivals]]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] ni $macro_masters || $name in $delayed} {
+    continue
+  }
+  set arrival [clock_arrival [get_pins "$name/clk"] slow]
+  if {$arrival eq ""} {
+    continue
+  }
+  set lead [expr {$register_mean - $arrival}]
+  if {$lead <= $sram_lead_max} {
+    continue
+  }
+  set inputs [get_pins -quiet "$name/*_in*"]
+  set hold [worst_path_slack -path_delay min -corner fast -to $inputs]
+  set read [worst_path_slack -path_delay max -corner slow -from [get_pins "$name/clk"]]
+  if {$hold eq "" || $read eq "" || $hold < $sram_delay_fast + $sram_delay_margin || $read < $sram_delay_slow + $sram_delay_margin} {
+    puts [format "eco: %s leads by %.1f ps, but its hold (%s) or read paths (%s) leave no room" $name $lead $hold $read]
+    continue
+  }
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins "$name/clk"]] -filter "direction == output"]]
+  set driver_input [get_pins -of_objects $driver -filter "direction == input"]
+  set box [[$block findInst [get_full_name $driver]] getBBox]
+  insert_buffer -buffer_cell $sram_delay_buffer -load_pins $driver_input \
+    -location [list [microns [$box xMin]] [microns [$box yMin]]] -buffer_name sram_clk_delay -net_name sram_clk_delayed
+  lappend delayed $name
+  puts [format "eco: %s leads by %.1f ps, hold %.1f ps, read paths %.1f ps; clock delayed" $name $lead $hold $read]
+}
 puts "eco: [llength $delayed] SRAM clocks delayed"
 
 

@@ -216,6 +216,35 @@ registers. Why the east registers come earlier than on the layout of b3d2a70 was
 timing that the window stands for (macro input hold and read paths) is judged by the sign-off's
 ``slack`` group on the same layout (runs/signoff-fourth.rst).
 
+ECO for the SRAM lead, on the routed layout of 43a9597
+------------------------------------------------------
+
+The ECO stage (``flow/eco.tcl``) now also delays the clock of a macro whose clock leads the
+registers' mean arrival by more than 68 ps at the slow corner on the ECO's own extraction, with the
+same buffer and the same room rules as for a macro whose input setup misses. It was run on a copy of
+the build folder of the layout of 43a9597, from its ``final.def`` (``make -o build/layout/final.def
+route``), so every stage before the ECO is the one of the fourth whole run. DEF SHA-256 7e9c545c...
+
+.. code-block:: text
+
+   eco: registers' mean core_clk arrival 483.7 ps at the slow corner (46612 registers)
+   eco: engine\[6\].scanner.transition_bank\[1\].memory.memory leads by 74.0 ps, hold 39.6 ps, read paths 103.7 ps; clock delayed
+   eco: 14 SRAM clocks delayed           (6 before: list heads, nodes low, windows 0 to 3)
+   eco: 0 router violations, 0 wiring faults, 0 antenna violations
+
+The eight new ones are the transition banks of engines 1 and 6. ``make mode-timing`` on that layout:
+``func`` slow setup +6.6 ps at window macro 1's chip enable, hold +20.7 ps; fast +161.9 ps and
++9.0 ps; ``bist`` the same; ``shift`` +3,375.3/+20.7 ps slow and +3,639.7/+7.5 ps fast (before: +6.8
+ps ``func`` slow setup, holds the same). ``make own-checks CHECK_LAYOUT=routed`` on it passes all
+eight checks; the clock figures give SRAM lead 54.5 to 68.9 ps (mean 62.5) at the slow corner and
+29.0 to 40.4 ps at the fast corner for the 28 undelayed macros, and 23.8 to 53.7 ps slow and 18.0 to
+31.6 ps fast for the 14 delayed ones; register insertion and skew are unchanged. The BIST session
+gives 42 of 42 in 2,567 cycles and the four stuck bits are found, the scan shift 2,039 cycles, SLVT
+15.26%, supply layers 294,318 pads.
+
+This layout is what ``make route`` builds from the commit that brings the change. No whole sign-off
+run has judged it: the fourth whole run (runs/signoff-fourth.rst) judged the layout before it.
+
 Results on the final layout
 ---------------------------
 
