@@ -5,9 +5,11 @@ Fourth whole sign-off run
 16:22 on the routed layout of the layout scripts at 43a9597 after the ECO: the supply grid without
 M8 pads or strap cuts (runs/grid.rst). The layout was built by ``make synth route`` at 03e4fbf from
 an empty build folder (DEF SHA-256 8511834f13c29fac...), and ``.ci/run`` on a clean clone of 822b15d
-built the same DEF beside the run and passed 12 of 12 steps in 26 minutes. The commits between
-03e4fbf and the run's record change only the equivalence job's netlist edit and the records, not
-the layout scripts, the constraints, the RTL or the sign-off configuration.
+built the same DEF beside the run and passed 12 of 12 steps in 26 minutes. ``make route`` at any
+commit from 03e4fbf to ecc8c75 rebuilds the judged layout: those commits change only the
+equivalence job's netlist edit and the records. 15451cc changes the ECO stage (eight more SRAM
+clocks delayed, runs/checks.rst), so from there on ``make route`` builds a layout that this run has
+not judged.
 
 The run's report lines are quoted as the run printed them. A group not listed had not been judged
 when this revision of the record was written.
@@ -34,6 +36,8 @@ Groups judged
    PASS  drc          3 of 3 items passed, 2498 s
          note: the deck ran on 224 of the die's 1120 windows; --seed draws others
          note: 258743 markers lie in 19 rules that stock blocks break too, and are not judged
+   PASS  placement    4 of 4 items passed, 5154 s
+   PASS  lvs          7 of 7 items passed, 8050 s
 
 Mutants: of 31 drawn over all modules 26 were caught, 4 survived and 1 is equivalent; of 22 drawn in
 control logic 19 were caught, 1 survived and 2 are equivalent (``mutants/mutants.csv``). The

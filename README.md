@@ -4,33 +4,33 @@
 
 <img src="doc/layout.png" alt="Routed slice" width="480">
 
-The picture is the routed block of b3d2a70 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
+The picture is the routed block of 43a9597 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The current layout is that of 43a9597: its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps, the macro bars being stacked straight where a strap of their net lies over them (runs/grid.rst). It routes with no violation, meets setup and hold in every mode at both corners on the flow's extraction, and passes the sign-off's `ir` group (VDD 1.94%, VSS 2.11%) and `drc` group in runs of their own; no whole sign-off run has judged it, and the project's clock check misses on it (SRAM lead up to 72.9 ps against 70 ps). The figures in the table below still come from the layout of b3d2a70 and its unfinished third whole run (runs/signoff-third.rst), where IR (3.57%/3.59%), two M8 spacing markers and 0.8 ps of setup failed.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The layout judged is that of the layout scripts at 43a9597 (`make route` at any commit from 03e4fbf to ecc8c75 builds it; a clean clone of 822b15d built the same DEF): its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The fourth whole sign-off run on it (runs/signoff-fourth.rst) had passed every group it had judged when this revision was made, and had not yet given its verdict. The project's clock check misses on that layout (SRAM lead up to 72.9 ps against 70 ps); the ECO of 15451cc delays eight more SRAM clocks and passes it, but changes the layout, and no whole run has judged that layout yet.
 
 ## Targets and measured results
 
-Layout figures come from the routed layout of b3d2a70 after the ECO (`make route`; a clean clone builds the same DEF, runs/grid.rst), the flow's timing figures from `make mode-timing` on it, the own checks from `make own-checks CHECK_LAYOUT=routed` on it (runs/checks.rst), and the sign-off figures from the whole run on the same layout (runs/signoff-third.rst). Rate figures come from `make bench` and `make rate-bench` at 961bbae, mutant figures from `--only mutants` at 4351c0b (runs/mutants.rst).
+Layout figures come from the routed layout of 43a9597 after the ECO (`make route` at 03e4fbf, rebuilt from an empty build folder), the flow's timing figures from `make mode-timing` on it, the own checks from `make own-checks CHECK_LAYOUT=routed` at 822b15d on it (runs/checks.rst), and the sign-off figures from the fourth whole run on the same layout (runs/signoff-fourth.rst). Rate figures come from `make bench` and `make rate-bench` at 961bbae, mutant figures from the fourth whole run.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, func | 709 ps at both corners | sign-off: setup -0.8 ps at window macro 2's chip enable (1 of 102,943 ends), hold +21.6 ps (slow); hold +8.8 ps (fast); flow's extraction: setup +1.2 ps, hold +21.6 ps (slow); setup +156.0 ps, hold +9.1 ps (fast) | open by 0.8 ps |
-| at-speed BIST | 709 ps at both corners | sign-off: setup and hold met at both corners (hold +21.6 ps slow, +8.8 ps fast); flow's extraction: setup +4.8 ps (slow), +156.0 ps (fast) | met |
-| scan shift | 10 ns | sign-off: setup and hold met at both corners; flow's extraction: setup +3,360 ps, hold +21.6 ps (slow); setup +3,635 ps, hold +9.1 ps (fast) | met |
-| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 3.57% (25.0 mV), VSS 3.59% (25.1 mV), at SRAM clock drivers in the pin channels at the die edges; 10 to 25 mV over the macro rows | open |
-| power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 strap over every rail and 1.5 um M9 straps; M3 to M7 hold only via metal and 147,730 landing pads (`make own-power-layers`) | met |
-| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no overflow at global route; sign-off DRC on 224 of the die's 1,120 windows: 2 markers of M8.S.5 at a 64x21 macro's pads (233,628 in 20 rules that stock blocks break too, not judged); LVS 7 of 7 | open |
+| core clock, func | 709 ps at both corners | flow's extraction: setup +6.8 ps at nodes high's write data, hold +20.7 ps (slow); setup +162.6 ps, hold +9.0 ps (fast); sign-off: the fourth run's slack group had not reported | met on the flow's extraction |
+| at-speed BIST | 709 ps at both corners | flow's extraction: setup +8.7 ps, hold +20.7 ps (slow); +162.6 ps, +9.0 ps (fast) | met on the flow's extraction |
+| scan shift | 10 ns | flow's extraction: setup +3,375 ps, hold +20.7 ps (slow); setup +3,640 ps, hold +7.5 ps (fast) | met on the flow's extraction |
+| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | `--only ir` on the same layout: VDD 1.94% (13.6 mV), VSS 2.11% (14.8 mV), with 3.92 mW a macro from Liberty (runs/grid.rst) | met |
+| power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 straps over the rails and 1.5 um M9 straps; M3 to M7 hold only via metal and 294,318 landing pads (`make own-power-layers`) | met |
+| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no edge over capacity at global route; sign-off DRC 3 of 3 on 224 of the die's 1,120 windows (258,743 markers in 19 rules that stock blocks break too, not judged); LVS 7 of 7 | met in the sampled windows |
 | in-order throughput | at least 7.0 bytes per cycle | 7.000 over a window whose ends hold the same buffered bytes (bound 0.0015 bytes per cycle), no turn lost (`make rate-bench` at f56b4a1); 6.9915 at the input over the start-up window | met |
 | throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input (f56b4a1) | met |
-| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the routed netlist, 42 of 42 pass; with stuck bits in four macros (one of each type) exactly those fail, at the injected words (runs/bist_record.rst) | met |
+| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the routed netlist, 42 of 42 pass; with stuck bits in four macros (one of each type) exactly those fail, at the injected words (runs/bist_record.rst, 822b15d) | met |
 | outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451; 63.0% of the netlist at freeze, 64.1% of the netlist with the event queues of 15 entries | met, frozen |
 | scan | 24 chains balanced within 5% | 24 chains of 1,958 to 1,959 flops, all shifting on the routed netlist, scan outputs low in func | met |
-| clock tree | SRAM pins about 50 ps ahead, port registers near the mean | SRAM lead 35.8 to 59.6 ps (slow); the three window macros that the ECO delays 16.8 to 20.5 ps (slow) and 2.2 to 6.0 ps (fast); port-register skew 16.9 ps, register skew 36.9 ps (slow) | met by the project's check |
-| SLVT share | at most 28% of cells | 12.9% of 146,360 routed cells | met |
+| clock tree | SRAM pins about 50 ps ahead (30 to 70 ps), port registers near the mean | SRAM lead 54.5 to 72.9 ps (slow), engine 6's transition banks 0, 1 and 3 above 70 ps; port-register skew 22.9 ps, register skew 49.4 ps (slow); with the ECO of 15451cc, on its own layout: lead 54.5 to 68.9 ps | missed on the judged layout, met by the project's check after 15451cc |
+| SLVT share | at most 28% of cells | 15.26% of 155,781 routed cells | met |
 | cells | 85,000 planned | 117,830 after synthesis (111,426 at freeze) | planned size corrected in the specification |
-| mutants | 26 of 30 caught | 26 of 30, control set 19 of 20; every survivor answered (runs/mutants.rst) | met |
+| mutants | 26 of 30 caught | 26 of 30 (one more equivalent), control set 19 of 20 (two more equivalent); every survivor answered (runs/mutants.rst) | met |
 | coverage | 90% of lines and branches | 95.6% of lines (1,600 of 1,674), 94.8% of branches (758 of 800), `--only coverage` at 73d17a3 | met |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | third whole run unfinished: 18 groups pass, ir, drc and slack fail, the constraint audits, clocks and goals not yet judged | open |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | fourth whole run on the layout of 43a9597: every group judged so far passes, verdict not yet given (runs/signoff-fourth.rst) | open |
 
 ## Building and testing
 
@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run on a clean clone of cc1a4c2 passed all 12 steps in 17 minutes on this machine (15 cores), beside the whole sign-off run, and so did a clean clone of 1ee4cbe in 14 minutes; the routed layout of each is the same file (SHA-256) as the one that run judged. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. A run of `.ci/run` with an empty HOME on a clean clone of 822b15d passed all 12 steps in 26 minutes on this machine (15 cores), beside the fourth whole sign-off run, and its routed layout is the same file (SHA-256) as the one that run judged. Other targets:
 
 | target | what it does |
 |---|---|
@@ -78,15 +78,15 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- Static IR drop: 3.57% on VDD and 3.59% on VSS against 2.5% on the layout of b3d2a70. The grid as first chosen gave 16.1 and 14.5 mV (2.3% and 2.1%) on the placement of 97851b2, but the clearances and cut pitch that the DRC deck asks for cut the M8 straps over the macro rows into short pieces (runs/grid.rst, runs/signoff-third.rst). The macro rows need another way from the M9 mesh to the SRAM supply bars.
-- DRC: two markers of M8.S.5 at the pads of engine 4's class map macro, in the 224 sampled windows. The other windows were not run.
-- Setup in `func` at the slow corner misses by 0.8 ps on the sign-off's extraction at window macro 2's chip enable, which met by 1.2 ps on the flow's extraction, so the ECO delayed only the clocks of windows 0, 1 and 3.
-- The third whole sign-off run had not judged the constraint audits, clocks and goals when this revision was made.
+- SIGNOFF PASS: the fourth whole run on the layout of 43a9597 had not given its verdict when this revision was made (runs/signoff-fourth.rst).
+- The project's clock check misses on the layout that the fourth run judged: engine 6's transition banks 0, 1 and 3 lead the registers' mean by 70.1 to 72.9 ps at the slow corner, against the window's 70 ps, since the registers at the east end are clocked 10 to 15 ps earlier than the die's mean. The ECO of 15451cc delays those and five more macro clocks and passes all eight own checks on its layout (runs/checks.rst), but that layout has had no whole sign-off run.
+- The release run (`make signoff` from a clean clone as one command) has not been run; its parts were run on the same layout (the build from an empty folder and CI on a clean clone, the whole run, the own checks and the hand-off).
+- DRC ran on 224 of the die's 1,120 windows; the others were not run.
 - The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views state.
-- The hand-off timing views report hold of -3.3 ps (slow) and -2.7 ps (fast) in their own sessions, which give the inputs no driving cell; which ends these are was not looked at.
+- The hand-off timing views, which leave out the inputs' driving cell, show hold of -12.6 ps (slow) and -4.1 ps (fast) at the `seg_data` and `seg_side` inputs into the dispatcher's input registers. With the driver that the port budget assumes the flow's timing has no hold end under +20.7 and +9.0 ps; the chip must time these pins with its own driver (`doc/integration.rst`, Status).
 - `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
 
 ## Release 1.0
 
-Not released: the block has no SIGNOFF PASS. The candidate is the layout of b3d2a70 with the records of cc1a4c2 and later. Its hand-off views are built by `make handoff HANDOFF_LAYOUT=routed` (GDS, LEF abstract, pin order, Liberty at the slow and fast corners, netlist, SPEF, the SDC of each mode as the timer applied it, and the BIST record), and `make handoff-commit HANDOFF_LAYOUT=routed` writes the committed abstract and pin order in `views/`; `doc/integration.rst` describes them. `make signoff` runs the whole release flow from a clean checkout (build, whole sign-off run with `--record`, own checks and hand-off). It was not run as one command: its parts were run on the same layout (CI on a clean clone for the build, the third whole run, the own checks and the hand-off).
+Not released: the block has no SIGNOFF PASS yet. The candidate is the layout of 43a9597 with the records of 822b15d and later. Its hand-off views are built by `make handoff HANDOFF_LAYOUT=routed` (GDS, LEF abstract, pin order, Liberty at the slow and fast corners, netlist, SPEF, the SDC of each mode as the timer applied it, and the BIST record), and `make handoff-commit HANDOFF_LAYOUT=routed` writes the committed abstract and pin order in `views/`; `doc/integration.rst` describes them. At 822b15d the hand-off of that layout wrote and read back every view, and its abstract and pin order are byte for byte the committed ones. `make signoff` runs the whole release flow from a clean checkout (build, whole sign-off run with `--record`, own checks and hand-off); it was not run as one command.
