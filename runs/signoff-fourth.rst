@@ -38,8 +38,86 @@ Groups judged
          note: 258743 markers lie in 19 rules that stock blocks break too, and are not judged
    PASS  placement    4 of 4 items passed, 5154 s
    PASS  lvs          7 of 7 items passed, 8050 s
+   PASS  crossings    9 of 9 items passed, 9640 s
+   PASS  power        4 of 4 items passed, 10021 s
+   PASS  parasitics   3 of 3 items passed, 10890 s
+   PASS  electrical   15 of 15 items passed, 10890 s
+   PASS  slack        49 of 49 items passed, 10902 s
+         note: paths that touch fakeram7_256x32, fakeram7_64x21, fakeram_256x128 and 1 more are estimates: the timing views are typical only
+   PASS  corners      14 of 14 items passed, 10903 s
+   PASS  ir           2 of 2 items passed, 11024 s
 
 Mutants: of 31 drawn over all modules 26 were caught, 4 survived and 1 is equivalent; of 22 drawn in
 control logic 19 were caught, 1 survived and 2 are equivalent (``mutants/mutants.csv``). The
 survivors are numbers 11, 17, 22, 30 and 106, each answered in runs/mutants.rst; 95 and 100 of the
 earlier run are now caught.
+
+Timing
+------
+
+Worst slack per mode and corner, read from the run's timing sessions
+(``timing/MODE/CORNER/sta.tsv``, the lowest of each check), beside the flow's figures on its own
+extraction of the same layout (``make mode-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, sign-off
+     - hold, sign-off
+     - setup and hold, flow
+   * - func
+     - SS
+     - +12.8 ps, window macro 1's chip enable from the announce queue
+     - +19.7 ps
+     - +6.8 ps, +20.7 ps
+   * - func
+     - FF
+     - +158.7 ps
+     - +8.4 ps
+     - +162.6 ps, +9.0 ps
+   * - func
+     - TT
+     - +114.6 ps
+     - +14.6 ps
+     - not run
+   * - bist
+     - SS
+     - +12.8 ps
+     - +19.7 ps
+     - +8.7 ps, +20.7 ps
+   * - bist
+     - FF
+     - +158.7 ps
+     - +8.4 ps
+     - +162.6 ps, +9.0 ps
+   * - shift
+     - SS
+     - +3,467.6 ps (output), +5,918.9 ps (registers)
+     - +19.7 ps
+     - +3,375.3 ps, +20.7 ps
+   * - shift
+     - FF
+     - +3,690.9 ps (output), +6,382.2 ps (registers)
+     - +8.4 ps
+     - +3,639.7 ps, +7.5 ps
+
+Output hold at the through bus is +8.5 ps (SS) and +4.3 ps (FF) at ``pbuf_out_data``; recovery at
+the core reset synchronizer +489.6 ps (SS). The worst hold at FF is a scan link inside engine 5's
+slot storage. Electrical (15 of 15, slew and capacitance) and the corner set (14 of 14) pass.
+
+IR drop and power
+-----------------
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 11024 s
+   VDD: worst drop 13.6 mV (1.94 %), average 5.20 mV
+   VSS: worst drop 14.8 mV (2.11 %), average 6.15 mV
+
+The lines below the report line are from ``ir/VDD.log`` and ``ir/VSS.log``. The limit is 2.5% (17.5
+mV at 0.7 V). The power that the run took is 246.8 mW at the typical corner on the simulated
+workload (sum of ``power/instances.tsv``), of which the 42 SRAM macros are 164.7 mW, 3.92 mW each,
+from their Liberty views alone as the locked limits ask; that is above each estimate of the
+specification. The same figures came from ``--only ir`` on this layout in the session before.
