@@ -103,7 +103,7 @@ extraction of the same layout (``make mode-timing``):
      - +8.4 ps
      - +3,639.7 ps, +7.5 ps
 
-Output hold at the through bus is +8.5 ps (SS) and +4.3 ps (FF) at ``pbuf_out_data``; recovery at
+Output hold at the through bus is +85.0 ps (SS) and +42.8 ps (FF) at ``pbuf_out_data``; recovery at
 the core reset synchronizer +489.6 ps (SS). The worst hold at FF is a scan link inside engine 5's
 slot storage. Electrical (15 of 15, slew and capacitance) and the corner set (14 of 14) pass.
 
