@@ -14,10 +14,10 @@ Layout figures come from the routed layout of 43a9597 after the ECO (`make route
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, func | 709 ps at both corners | flow's extraction: setup +6.8 ps at nodes high's write data, hold +20.7 ps (slow); setup +162.6 ps, hold +9.0 ps (fast); sign-off: the fourth run's slack group had not reported | met on the flow's extraction |
-| at-speed BIST | 709 ps at both corners | flow's extraction: setup +8.7 ps, hold +20.7 ps (slow); +162.6 ps, +9.0 ps (fast) | met on the flow's extraction |
-| scan shift | 10 ns | flow's extraction: setup +3,375 ps, hold +20.7 ps (slow); setup +3,640 ps, hold +7.5 ps (fast) | met on the flow's extraction |
-| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | `--only ir` on the same layout: VDD 1.94% (13.6 mV), VSS 2.11% (14.8 mV), with 3.92 mW a macro from Liberty (runs/grid.rst) | met |
+| core clock, func | 709 ps at both corners | sign-off: setup +12.8 ps at window macro 1's chip enable, hold +19.7 ps (slow); setup +158.7 ps, hold +8.4 ps (fast); flow's extraction: setup +6.8 ps, hold +20.7 ps (slow); +162.6 ps, +9.0 ps (fast) | met |
+| at-speed BIST | 709 ps at both corners | sign-off: setup +12.8 ps, hold +19.7 ps (slow); +158.7 ps, +8.4 ps (fast); flow's extraction: setup +8.7 ps (slow), +162.6 ps (fast) | met |
+| scan shift | 10 ns | sign-off: setup +3,468 ps at `evt_valid`, hold +19.7 ps (slow); +3,691 ps, +8.4 ps (fast); flow's extraction: +3,375 ps, +20.7 ps (slow); +3,640 ps, +7.5 ps (fast) | met |
+| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 1.94% (13.6 mV), VSS 2.11% (14.8 mV), with 246.8 mW at the typical corner, 3.92 mW a macro from Liberty | met |
 | power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 straps over the rails and 1.5 um M9 straps; M3 to M7 hold only via metal and 294,318 landing pads (`make own-power-layers`) | met |
 | routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no edge over capacity at global route; sign-off DRC 3 of 3 on 224 of the die's 1,120 windows (258,743 markers in 19 rules that stock blocks break too, not judged); LVS 7 of 7 | met in the sampled windows |
 | in-order throughput | at least 7.0 bytes per cycle | 7.000 over a window whose ends hold the same buffered bytes (bound 0.0015 bytes per cycle), no turn lost (`make rate-bench` at f56b4a1); 6.9915 at the input over the start-up window | met |
