@@ -316,3 +316,33 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 2 markers (M8.S.5)
      - 67,959
      - signoff-third.rst
+   * - grid without M8 pads or strap cuts, macro stacks on the bars under a strap of their net
+     - 43a9597
+     - ECO, sign-off IR and DRC
+     - +6.8
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations; sign-off DRC 3 of 3, IR 1.94%/2.11%
+     - 67,959
+     - grid.rst
+   * - fourth whole sign-off run on the layout of 43a9597
+     - 03e4fbf to ecc8c75
+     - sign-off
+     - +12.8 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7
+     - 67,959
+     - signoff-fourth.rst
+   * - ECO also delays the SRAM clocks that lead the registers' mean by more than 68 ps
+     - 15451cc
+     - ECO
+     - +6.6
+     - 0
+     - +9.0
+     - 0
+     - 0 router violations
+     - 67,959
+     - checks.rst
