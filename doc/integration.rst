@@ -295,7 +295,7 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout of b3d2a70, which is not signed off. Its layout meets setup and hold in ``func``, ``bist`` and ``shift`` at both corners on the flow's extraction (``make mode-timing``: worst setup +1.2 ps in ``func`` at the slow corner, worst hold +9.1 ps at the fast corner), routes without violations and passes LVS. The third whole sign-off run on it (runs/signoff-third.rst) was still auditing constraints when this revision was made. The static IR drop fails (3.57% on VDD and 3.59% on VSS against 2.5%), the DRC deck finds two M8 spacing markers in its sampled windows, setup in ``func`` at the slow corner misses by 0.8 ps at one end (window macro 2's chip enable), and every other group judged passes, hold and electrical among them. ``signoff/pending`` lists the open items.
+The views of this revision come from the routed layout of 43a9597. The fourth whole sign-off run on it (runs/signoff-fourth.rst) passed every group that it had judged when this revision was made, timing, IR, DRC in its sampled windows, LVS and crossings among them, and had not yet given its verdict. Sign-off's worst setup is +12.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.4 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.8 ps and +9.0 ps. The project's clock check misses on this layout (SRAM lead up to 72.9 ps at the slow corner, against 70 ps); a later change of the ECO passes it on a layout that no whole run has judged. ``signoff/pending`` lists the open sign-off items.
 
 The timing-model sessions of ``make handoff`` on the layout of 43a9597 (run at 822b15d) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 

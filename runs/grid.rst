@@ -180,5 +180,5 @@ and ``--only drc``, ``-D def=build/layout/final_eco.def``):
    PASS  drc          3 of 3 items passed, 1270 s
          note: the deck ran on 224 of the die's 1120 windows; --seed draws others
 
-``--only slack`` on the same layout had not finished when this record was written, and no whole
-run has judged this layout.
+``--only slack`` on the same layout had not finished when this record was first written. The
+fourth whole run judged this layout (runs/signoff-fourth.rst) and gives the same IR figures.
