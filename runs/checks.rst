@@ -242,6 +242,17 @@ eight checks; the clock figures give SRAM lead 54.5 to 68.9 ps (mean 62.5) at th
 gives 42 of 42 in 2,567 cycles and the four stuck bits are found, the scan shift 2,039 cycles, SLVT
 15.26%, supply layers 294,318 pads.
 
+``signoff run signoff/dpi_slice.toml -j 4 --only slack,clocks`` on that layout, with an ``--out``
+of its own:
+
+.. code-block:: text
+
+   PASS  slack        49 of 49 items passed, 7884 s
+
+Worst setup +10.8 ps (``func`` and ``bist`` at SS, window macro 1's chip enable; +12.8 ps on the
+layout before), worst hold +8.5 ps (FF; +8.4 ps before), read from its timing sessions as in
+runs/signoff-fourth.rst.
+
 This layout is what ``make route`` builds from the commit that brings the change. No whole sign-off
 run has judged it: the fourth whole run (runs/signoff-fourth.rst) judged the layout before it.
 
