@@ -295,7 +295,7 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout of 43a9597. The fourth whole sign-off run on it (runs/signoff-fourth.rst) passed every group that it had judged when this revision was made, timing, IR, DRC in its sampled windows, LVS and crossings among them, and had not yet given its verdict. Sign-off's worst setup is +12.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.4 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.8 ps and +9.0 ps. The project's clock check misses on this layout (SRAM lead up to 72.9 ps at the slow corner, against 70 ps); a later change of the ECO passes it on a layout that no whole run has judged. ``signoff/pending`` lists the open sign-off items.
+The views of this revision come from the routed layout of 43a9597. The fourth whole sign-off run on it (runs/signoff-fourth.rst) passed all 21 groups that it judged, timing, IR, DRC in its sampled windows, LVS and crossings among them, but was stopped before its constraint audits, ``clocks`` and ``goals`` had reported, so it gave no verdict and the block is not signed off. Sign-off's worst setup is +12.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.4 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.8 ps and +9.0 ps. The project's clock check misses on this layout (SRAM lead up to 72.9 ps at the slow corner, against 70 ps); a later change of the ECO passes it on a layout that no whole run has judged. ``signoff/pending`` lists the open sign-off items.
 
 The timing-model sessions of ``make handoff`` on the layout of 43a9597 (run at 822b15d) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 

@@ -326,7 +326,7 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 router violations; sign-off DRC 3 of 3, IR 1.94%/2.11%
      - 67,959
      - grid.rst
-   * - fourth whole sign-off run on the layout of 43a9597
+   * - fourth whole sign-off run on the layout of 43a9597, unfinished: 21 groups pass, the audits, clocks and goals not reached
      - 03e4fbf to ecc8c75
      - sign-off
      - +12.8 (sign-off)

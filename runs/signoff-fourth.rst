@@ -11,8 +11,14 @@ equivalence job's netlist edit and the records. 15451cc changes the ECO stage (e
 clocks delayed, runs/checks.rst), so from there on ``make route`` builds a layout that this run has
 not judged.
 
-The run's report lines are quoted as the run printed them. A group not listed had not been judged
-when this revision of the record was written.
+The run's report lines are quoted as the run printed them. The run had not finished when the work
+had to be landed: it audits each mode's constraints in a timing session of its own, one at a time,
+about 55 minutes each here. At 21:31 the audits of ``func`` and ``shift`` were done and the one of
+``bist`` had started, and the groups ``routing``, ``macros``, ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``levels``, ``faults``, ``goals`` and ``record`` had not reported. So this run gives no
+verdict, and ``runs/signoff.csv`` was not written by it. ``macros`` (19 of 19) and ``grid`` (7 of 7)
+passed on the same DEF in CI's layout step on a clean clone of 822b15d; ``routing`` was not judged
+in this session (the router's own count is 0 violations, 0 wiring faults).
 
 Groups judged
 -------------

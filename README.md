@@ -6,7 +6,7 @@
 
 The picture is the routed block of 43a9597 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The layout judged is that of the layout scripts at 43a9597 (`make route` at any commit from 03e4fbf to ecc8c75 builds it; a clean clone of 822b15d built the same DEF): its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The fourth whole sign-off run on it (runs/signoff-fourth.rst) had passed every group it had judged when this revision was made, and had not yet given its verdict. The project's clock check misses on that layout (SRAM lead up to 72.9 ps against 70 ps); the ECO of 15451cc delays eight more SRAM clocks and passes it, but changes the layout, and no whole run has judged that layout yet.
+**The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The layout judged is that of the layout scripts at 43a9597 (`make route` at any commit from 03e4fbf to ecc8c75 builds it; a clean clone of 822b15d built the same DEF): its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The fourth whole sign-off run on it (runs/signoff-fourth.rst) passed all 21 groups that it judged, timing, IR, DRC, LVS and crossings among them, but had not finished its constraint audits (`bist`), `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `macros` and `goals` when the work had to be landed, so it gave no verdict. The project's clock check misses on that layout (SRAM lead up to 72.9 ps against 70 ps); the ECO of 15451cc delays eight more SRAM clocks and passes it, but changes the layout, and no whole run has judged that layout yet.
 
 ## Targets and measured results
 
@@ -30,7 +30,7 @@ Layout figures come from the routed layout of 43a9597 after the ECO (`make route
 | cells | 85,000 planned | 117,830 after synthesis (111,426 at freeze) | planned size corrected in the specification |
 | mutants | 26 of 30 caught | 26 of 30 (one more equivalent), control set 19 of 20 (two more equivalent); every survivor answered (runs/mutants.rst) | met |
 | coverage | 90% of lines and branches | 95.6% of lines (1,600 of 1,674), 94.8% of branches (758 of 800), `--only coverage` at 73d17a3 | met |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | fourth whole run on the layout of 43a9597: every group judged so far passes, verdict not yet given (runs/signoff-fourth.rst) | open |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | fourth whole run on the layout of 43a9597: 21 groups judged, all pass; the constraint audits, clocks and goals were not reached before landing, so no verdict (runs/signoff-fourth.rst) | open |
 
 ## Building and testing
 
@@ -78,7 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- SIGNOFF PASS: the fourth whole run on the layout of 43a9597 had not given its verdict when this revision was made (runs/signoff-fourth.rst).
+- SIGNOFF PASS: the fourth whole run on the layout of 43a9597 passed every group it judged but was stopped unfinished, before `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `macros`, `goals` and `record` (runs/signoff-fourth.rst). The next whole run belongs on the layout that `make route` builds at the current commit (with the ECO of 15451cc).
 - The project's clock check misses on the layout that the fourth run judged: engine 6's transition banks 0, 1 and 3 lead the registers' mean by 70.1 to 72.9 ps at the slow corner, against the window's 70 ps, since the registers at the east end are clocked 10 to 15 ps earlier than the die's mean. The ECO of 15451cc delays those and five more macro clocks and passes all eight own checks on its layout (runs/checks.rst), but that layout has had no whole sign-off run.
 - The release run (`make signoff` from a clean clone as one command) has not been run; its parts were run on the same layout (the build from an empty folder and CI on a clean clone, the whole run, the own checks and the hand-off).
 - DRC ran on 224 of the die's 1,120 windows; the others were not run.
