@@ -124,14 +124,23 @@ ci-slack:
 # SIGN-OFF
 # Every step runs even after one has failed, and the target fails at the end if any did.
 # The own checks and the hand-off views are made from the layout after the ECO, and the BIST mux
-# check runs again on each mode's constraints as the timer applied them there.
+# check runs again on each mode's constraints as the timer applied them there. They need only the
+# routed layout, so they run beside the whole sign-off run (four threads more than SIGNOFF_CORES),
+# with their output in $(RELEASE_SIDE_LOG), printed when the sign-off run has ended.
 # Note that make -n runs this recipe, sign-off included, because it calls make.
+RELEASE_SIDE_LOG := $(BUILD)/release_side.log
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory synth route || failed="$$failed build"; \
+	rm -f $(RELEASE_SIDE_LOG) $(RELEASE_SIDE_LOG).failed; \
+	( side=""; \
+	  $(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || side="$$side own-checks"; \
+	  $(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=routed HANDOFF_DEF=$(ECO_DEF) HANDOFF_SPEF=$(ECO_DEF:.def=.spef) || side="$$side handoff"; \
+	  $(MAKE) --no-print-directory own-bist-mux CHECK_LAYOUT=routed BIST_MUX_SDC="$(HANDOFF_MODES:%=$(HANDOFF_DIR)/dpi_slice_%.sdc)" \
+	    || side="$$side bist-mux-applied"; \
+	  echo "$$side" > $(RELEASE_SIDE_LOG).failed ) > $(RELEASE_SIDE_LOG) 2>&1 & side_pid=$$!; \
 	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) --record -D def=$(ECO_DEF) --out $(SIGNOFF_OUT)/full || failed="$$failed sign-off"; \
-	$(MAKE) --no-print-directory own-checks CHECK_LAYOUT=routed || failed="$$failed own-checks"; \
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=routed HANDOFF_DEF=$(ECO_DEF) HANDOFF_SPEF=$(ECO_DEF:.def=.spef) || failed="$$failed handoff"; \
-	$(MAKE) --no-print-directory own-bist-mux CHECK_LAYOUT=routed BIST_MUX_SDC="$(HANDOFF_MODES:%=$(HANDOFF_DIR)/dpi_slice_%.sdc)" \
-	  || failed="$$failed bist-mux-applied"; \
-	test -z "$$failed" || { echo "make signoff failed:$$failed"; exit 1; }
+	wait $$side_pid; cat $(RELEASE_SIDE_LOG); \
+	test -f $(RELEASE_SIDE_LOG).failed || { echo "the own checks and hand-off stopped without a result"; failed="$$failed side"; }; \
+	failed="$$failed $$(cat $(RELEASE_SIDE_LOG).failed 2>/dev/null)"; \
+	test -z "$$(echo $$failed)" || { echo "make signoff failed:$$failed"; exit 1; }

@@ -53,7 +53,7 @@ It runs the bench, coverage, lock and design checks of the sign-off command, the
 | `make model` | the Murphi protocol models (outside CI, needs rumur) |
 | `make own-checks` | the project's own checks: scan shift, four-state after reset, through bus, SLVT share, supply layers, clock figures, BIST on the netlist, BIST mux (`CHECK_LAYOUT=routed` for the routed layout) |
 | `make handoff` | GDS, LEF abstract, pin order, timing views at both corners, netlist, SPEF, the SDC of each mode and the BIST record for chip integration, with the abstract and each SDC and Liberty view read back alone (`HANDOFF_LAYOUT=routed` for the routed layout, see `doc/integration.rst`) |
-| `make signoff` | the build from a clean checkout to GDS, the whole sign-off run, the own checks on the routed layout and the hand-off views |
+| `make signoff` | the build from a clean checkout to GDS, then the whole sign-off run with the own checks on the routed layout and the hand-off views beside it (`SIGNOFF_CORES` cores for the run, four more for the rest) |
 
 `build/` may be a link to a cache folder. Nothing under it is committed.
 
