@@ -183,9 +183,9 @@ define bist_session
 	  $(abspath $(BIST_NETLIST)) $(abspath tb/bist_netlist_tb.sv) $(2) > $(abspath $(1)) 2>&1 || true
 endef
 
-# The record also says where the netlist came from and at which commit.
+# The record also says where the netlist came from (with the layout's SHA-256) and at which commit.
 BIST_SOURCE = $(if $(filter $(DEF_NETLIST),$(BIST_NETLIST)),$(if $(filter $(notdir $(ECO_DEF)),$(notdir $(CHECK_DEF))),the routed netlist,the netlist) \
-	written from the layout ``$(CHECK_DEF)``,the synthesized netlist)
+	written from the layout ``$(CHECK_DEF)`` (SHA-256 $(shell sha256sum $(CHECK_DEF) 2>/dev/null | cut -c1-16)...),the synthesized netlist)
 BIST_NOTE = The netlist simulated is $(BIST_SOURCE), and the check ran at commit $(shell git rev-parse --short HEAD).
 
 # One stuck bit in a macro of each type, as path text:word:bit:value. The first
