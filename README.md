@@ -4,7 +4,7 @@
 
 <img src="doc/layout.png" alt="Routed slice" width="480">
 
-The picture is the routed block of 43a9597 after the ECO (`make layout-picture PICTURE_LAYOUT=routed`): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
+The picture is the routed block that `make route` builds from 15451cc on, with the SRAM-lead ECO (DEF SHA-256 7e9c545c..., `make layout-picture PICTURE_LAYOUT=routed` at b31ba67): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
 **The design is not signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The layout judged is that of the layout scripts at 43a9597 (`make route` at any commit from 03e4fbf to ecc8c75 builds it; a clean clone of 822b15d built the same DEF): its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The fourth whole sign-off run on it (runs/signoff-fourth.rst) passed all 21 groups that it judged, timing, IR, DRC, LVS and crossings among them, but had not finished its constraint audits (`bist`), `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `macros` and `goals` when the work had to be landed, so it gave no verdict. The project's clock check misses on that layout (SRAM lead up to 72.9 ps against 70 ps); the ECO of 15451cc delays eight more SRAM clocks and passes it, but changes the layout, and no whole run has judged that layout yet.
 
