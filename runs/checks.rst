@@ -166,6 +166,51 @@ Bad inputs, run on the same layout:
 * ``make own-bist-mux-bad`` with the applied SDCs: a false path to one macro address pin added to
   ``dpi_slice_func.sdc`` gives ``func: set_false_path names memory objects``.
 
+Results on the layout of 15451cc
+--------------------------------
+
+``make own-checks CHECK_LAYOUT=routed`` at 19b4a59 on the routed layout that ``make synth route``
+builds at that commit (with the SRAM-lead ECO of 15451cc; DEF SHA-256 7e9c545c..., the same file as
+the prototype of the section "ECO for the SRAM lead" below), rebuilt in the build folder of the
+layout of 43a9597, where only the ECO stage and the GDS were redone. All eight checks pass. The BIST
+session was run again at 5e5c221 with the same result, and its record (``runs/bist_record.rst``) names
+that commit and the layout's SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 24 chains, the pattern shifts through in 2,039 cycles
+   * - unknowns after reset
+     - pass on the RTL and on the routed netlist
+   * - through bus
+     - pass, every bit has two ``core_clk`` flops from its own pin, south and north pins match
+   * - SLVT share
+     - pass, 15.26% of cells
+   * - supply layers
+     - pass, supply metal on M3 to M7 is via metal and 294,318 pads
+   * - clock figures
+     - pass. Slow corner: core_clk insertion 458.0 to 507.4 ps (mean 483.8), skew 49.4 ps at the
+       registers and 22.9 ps at the 1,418 port registers, SRAM lead 54.5 to 68.9 ps (mean 62.5) for
+       the 28 undelayed macros and 34.5 to 53.7 ps for the 14 that the ECO delays. Fast corner:
+       278.3 to 309.4 ps (mean 291.0), skew 31.1 ps, port skew 12.2 ps, SRAM lead 29.0 to 40.4 ps
+       and 18.0 to 31.6 ps. ring_clk: skew 20.6 and 15.8 ps.
+   * - BIST session
+     - pass, 42 of 42 macros, 2,567 cycles; with stuck bits exactly macros 14, 26, 35 and 37 fail,
+       each at its stuck word
+   * - BIST mux
+     - pass, every macro input pin has its functional and BIST sources and the ``mbist_mode``
+       select in its cone, and no constraint names a memory path in an exception
+
+``make handoff HANDOFF_LAYOUT=routed`` on the same layout (at b31ba67) wrote and read back every
+view; its abstract and pin order are byte for byte the committed ones in ``views/``. Its timing-model
+sessions, which read no driving cell, give a worst hold of -11.1 ps (slow) and -4.1 ps (fast), at
+the dispatcher's input registers behind ``seg_data`` and ``seg_side`` (``doc/integration.rst``,
+Status).
+
 Results on the layout of 43a9597
 --------------------------------
 
