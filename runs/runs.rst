@@ -346,3 +346,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - 0 router violations
      - 67,959
      - checks.rst
+   * - fifth whole sign-off run on the layout of 15451cc, unfinished: 22 groups pass, the func audit, clocks, routing and goals not reached
+     - 15451cc to d9b05bd
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, macros 19 of 19
+     - 67,959
+     - signoff-fifth.rst
