@@ -13,10 +13,14 @@ rebuilds the judged layout. ``make own-checks CHECK_LAYOUT=routed`` on the same 
 eight checks (runs/checks.rst, section "Results on the layout of 15451cc").
 
 The run's report lines are quoted as the run printed them. The run had not finished when the work
-had to be landed, six hours after the session began. It ran its timing sessions (one a mode and
-corner) and its constraint audits (one a mode, at the slow corner) one at a time on one thread,
+had to be landed, within six hours of the session's start. It ran its timing sessions (one a mode
+and corner) and its constraint audits (one a mode, at the slow corner) one at a time on one thread,
 with the other cores idle: each ``func`` and ``bist`` timing session took about 25 minutes, a
-``shift`` one about 6, and each audit about an hour (``bist`` 00:39 to 01:49, ``shift`` from 01:49).
+``shift`` one about 6, and each audit about an hour (``bist`` 00:39 to 01:49, ``shift`` 01:49 to
+02:52, ``func`` from 02:52). At 03:03, 5 h 07 min after the start, the ``func`` audit was still
+running, and ``clocks``, ``sdc``, ``constrained``, ``exceptions``, ``routing``, ``levels``,
+``faults``, ``goals`` and ``record`` had not reported; by the pace of the other two audits the run
+would have ended after 04:00, more than six hours after its start.
 So this run gives no verdict, and ``runs/signoff.csv`` was not written by it.
 
 Groups judged

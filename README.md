@@ -78,7 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- SIGNOFF PASS: the fifth whole run on the layout of 15451cc passed every group it judged but was stopped unfinished, before its `func` constraint audit had ended and before `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `levels`, `faults`, `goals` and `record` had reported (runs/signoff-fifth.rst). On this machine the run takes its timing sessions and constraint audits one at a time on one thread, about an hour for each mode's audit, and it had not ended 5 h 50 min after its start; a whole run therefore needs more than the six hours of a working session here.
+- SIGNOFF PASS: the fifth whole run on the layout of 15451cc passed every group it judged but was stopped unfinished, before its `func` constraint audit had ended and before `clocks`, `sdc`, `constrained`, `exceptions`, `routing`, `levels`, `faults`, `goals` and `record` had reported (runs/signoff-fifth.rst). On this machine the run takes its timing sessions and constraint audits one at a time on one thread, about an hour for each mode's audit, and it had not ended 5 h 07 min after its start, with the `func` audit (the last of three, about an hour each) still running; a whole run therefore needs more than the six hours of a working session here.
 - The release run (`make signoff` from a clean clone as one command) has not been run; its parts were run on the same layout (the build, CI on a clean clone, the whole run, the own checks and the hand-off).
 - DRC ran on 224 of the die's 1,120 windows; the others were not run.
 - The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
