@@ -256,11 +256,7 @@ for {set round 1} {$round <= 3} {incr round} {
     -top_routing_layer [lindex $signal_layers 1] -verbose 1
   stage_hook eco
 }
-set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+source [file join [file dirname [info script]] fill.tcl]
 global_connect
 check_placement
 

@@ -16,15 +16,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 read_parasitics_model
 
-# FILL
-# Plain fillers only, since decap cells placed after routing can break spacing
-# to the wires above them. Each threshold flavour has its own, because a gap
-# takes the implant of its neighbours.
-set fillers {}
-foreach flavour {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+source [file join [file dirname [info script]] fill.tcl]
 global_connect
 check_placement
 
