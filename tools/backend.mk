@@ -39,7 +39,7 @@ $(LAYOUT_DIR)/11_global_route.odb: $(LAYOUT_DIR)/10_test_hold.odb flow/global_ro
 $(LAYOUT_DIR)/12_detail_route.odb: $(LAYOUT_DIR)/11_global_route.odb flow/detail_route.tcl $(ROUTE_HOOKS)
 	$(call route_stage,detail_route,12_detail_route)
 
-$(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
+$(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl flow/fill.tcl
 	$(call route_stage,finish,final)
 
 # ECO
@@ -48,7 +48,7 @@ $(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl
 # extraction. Its DEF is the layout that sign-off reads and the GDS is made of.
 eco: $(ECO_DEF)
 
-$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl $(ROUTE_HOOKS)
+$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl flow/fill.tcl $(ROUTE_HOOKS)
 	$(call route_stage,eco,final_eco)
 
 # GDS

@@ -56,10 +56,10 @@ equiv-placed:
 	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/placed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/placed_netlist.log; exit 1; }
 	$(call equivalence,$(PLACED_NETLIST),scan)
 
-# The routed netlist is written from the layout after the ECO without its fillers,
-# which have no function and no timing view.
+# The routed netlist is written from the layout after the ECO without its fillers
+# and decaps (flow/fill.tcl), which have no function and no timing view.
 ROUTED_NETLIST := $(SYNTH_DIR)/routed.v
-ROUTED_FILLERS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+ROUTED_FILLERS := $(foreach vt,R L SL,$(foreach width,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(width)_ASAP7_75t_$(vt)))
 equiv-placed: EQUIV_DIR := $(SYNTH_DIR)/equiv-placed
 equiv-routed: EQUIV_DIR := $(SYNTH_DIR)/equiv-routed
 equiv-routed:
