@@ -5,7 +5,7 @@ The sign-off command leaves eight targets to the project: the scan shift, unknow
 after reset, the through bus, the SLVT share, the supply layers, the clock figures, the BIST session
 on a netlist and the BIST mux in every macro path. Each has a short script, and ``make own-checks``
 runs all eight one after the other (about one and a half minutes on the routed layout). ``make signoff`` runs them
-on the routed layout after the whole sign-off run (``CHECK_LAYOUT=routed``), so that the scan shift,
+on the routed layout beside the whole sign-off run (``CHECK_LAYOUT=routed``), so that the scan shift,
 the unknowns check and the BIST session simulate the netlist written from that layout. ``make own-checks-bad`` runs
 each check once on a bad input and passes only if every check fails and names the fault it was
 given.
@@ -165,6 +165,51 @@ Bad inputs, run on the same layout:
   macro 17 failing where no stuck bit was asked for.
 * ``make own-bist-mux-bad`` with the applied SDCs: a false path to one macro address pin added to
   ``dpi_slice_func.sdc`` gives ``func: set_false_path names memory objects``.
+
+Results on the layout of fbad93c
+--------------------------------
+
+``make signoff SIGNOFF_CORES=10`` from a clean clone of fbad93c built the layout with decap cells
+in the fill (``flow/fill.tcl``; DEF SHA-256 2c5d2ab6d35a72e7..., the same file as ``make route``
+wrote in the working tree, where only the fill, the ECO stage and the GDS were redone) and ran
+``make own-checks CHECK_LAYOUT=routed`` on it beside the whole sign-off run. All eight checks pass.
+The ECO stage is the same script as on the layout of 15451cc; with other spacer cells in the
+database its hold repair sizes, names and places about a hundred buffers differently and adds 4
+fewer (175,020 cell, tap and macro instances against 175,024), so the figures below differ from
+those of the section that follows by at most 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - scan shift
+     - pass, 24 chains of 1,958 to 1,959 flops, 80 of 80 bits right on each, 2,039 cycles
+   * - unknowns after reset
+     - pass on the RTL and on the routed netlist
+   * - through bus
+     - pass, 544 bits, two ``core_clk`` flops from each pin, south and north pins match
+   * - SLVT share
+     - pass, 23,768 of 155,786 cells (15.26%)
+   * - supply layers
+     - pass, supply metal on M3 to M7 is via metal and 294,318 pads
+   * - clock figures
+     - pass. Slow corner: core_clk insertion 458.0 to 507.5 ps (mean 483.8), skew 49.5 ps at the
+       registers and 22.9 ps at the 1,418 port registers, SRAM lead 54.5 to 68.9 ps (mean 62.5) for
+       the 28 undelayed macros and 34.5 to 53.8 ps for the 14 that the ECO delays. Fast corner:
+       278.4 to 309.4 ps (mean 291.0), skew 31.0 ps, port skew 12.2 ps, SRAM lead 29.0 to 40.4 ps
+       and 18.0 to 31.6 ps. ring_clk: skew 20.6 and 15.8 ps.
+   * - BIST session
+     - pass, 42 of 42 macros, 2,567 cycles; with stuck bits exactly macros 14, 26, 35 and 37 fail,
+       each at its stuck word (``runs/bist_record.rst``, at fbad93c on this layout)
+   * - BIST mux
+     - pass, 42 macros, 4,809 muxed pins traced, on the layout and on the SDC of each mode as the
+       timer applied it (the hand-off's ``dpi_slice_MODE.sdc``); no constraint names a memory path
+       in an exception
+
+``make handoff HANDOFF_LAYOUT=routed`` in the same run wrote and read back every view; its abstract
+and pin order are byte for byte the committed ones in ``views/``.
 
 Results on the layout of 15451cc
 --------------------------------
