@@ -1,6 +1,10 @@
 include = "signoff/dpi_slice.limits.toml"
 design = "design.json"
 
+# Each timer session has three times the default time-out. At 117,830 cells the constraint audit
+# of one mode, alone on one thread, took 63 to 70 minutes (fifth whole run), past the default of 60.
+patience = 3
+
 # The routed layout after the ECO. A run on another layout gives -D def=...
 [vars]
 def = "build/layout/final_eco.def"
