@@ -356,3 +356,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, macros 19 of 19
      - 67,959
      - signoff-fifth.rst
+   * - sixth whole sign-off run, the release run from a clean clone, layout with decap fill: SIGNOFF FAIL, the constraint audits stopped by the 60-minute time-out (clocks, sdc, constrained, exceptions), 24 groups pass
+     - fbad93c
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
+     - 67,959
+     - signoff-sixth.rst
