@@ -27,7 +27,7 @@ Views
      - timing model of mode ``func``, one Liberty cell a corner (libraries ``dpi_slice_slow`` and ``dpi_slice_fast``)
      - ``read_liberty`` for timing with the slice as a black box, one corner a session
    * - ``dpi_slice.v``
-     - the layout's netlist with its clock tree, repair buffers and scan chains, without taps and fillers. It instantiates kit cells of all three threshold voltages and the four SRAM masters.
+     - the layout's netlist with its clock tree, repair buffers and scan chains, without taps, fillers and decap cells. It instantiates kit cells of all three threshold voltages and the four SRAM masters.
      - ``read_verilog`` with the kit's Liberty for flat timing, or with the kit's cell models for gate-level simulation
    * - ``dpi_slice.spef``
      - parasitics of every net, from the layout's own extraction with the platform's RC rules (one set for both corners)
@@ -41,7 +41,7 @@ Views
 
 Every view but the GDS and the SPEF names its generator and the layout in its first line.
 
-The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` at b31ba67 on the routed layout that ``make route`` builds from 15451cc on (the layout scripts of 43a9597 with the SRAM-lead ECO, DEF SHA-256 7e9c545c...), the layout of the fifth whole sign-off run (runs/signoff-fifth.rst); see Status for its verdict. The abstract and pin order are byte for byte those of the layout of 43a9597, since the ECO adds clock buffers only inside the die. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at 5e5c221 from the netlist of the same layout, and ``make handoff`` copies it.
+The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` inside ``make signoff``, run from a clean clone of fbad93c, on the routed layout that ``make route`` builds from fbad93c on (the layout scripts of 15451cc with decap cells in the fill, DEF SHA-256 2c5d2ab6...), the layout of the sixth and seventh whole sign-off runs (runs/signoff-sixth.rst, runs/signoff-seventh.rst); see Status for the verdict. The abstract and pin order are byte for byte those of the layouts of 43a9597 and 15451cc, since the ECO and the fill change nothing at the die's edge. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at fbad93c from the netlist of the same layout, and ``make handoff`` copies it.
 
 Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view, and again at 822b15d on the views of the layout of 43a9597:
 
@@ -281,7 +281,7 @@ A session runs March C- on all 42 macros at once at ``core_clk``. It is controll
 
 A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
 
-The BIST record handed over with the views gives the session on the routed netlist of the layout of 15451cc: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
+The BIST record handed over with the views gives the session on the routed netlist of the layout of fbad93c: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
 
 What the chip provides
 ----------------------
@@ -295,9 +295,9 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout of 15451cc. The fifth whole sign-off run on it (runs/signoff-fifth.rst) passed all 22 groups that it judged, timing, IR, DRC in its sampled windows, LVS, macros and crossings among them, but was stopped before its ``func`` constraint audit, ``clocks`` and ``goals`` had reported, so it gave no verdict and the block is not signed off. Sign-off's worst setup is +10.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.5 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.6 ps and +9.0 ps. All eight of the project's own checks pass on this layout, the clock figures among them (SRAM lead 34.5 to 68.9 ps at the slow corner). ``signoff/pending`` lists the open sign-off items.
+The views of this revision come from the routed layout of fbad93c. The seventh whole sign-off run on it, the release run (runs/signoff-seventh.rst), ended with SIGNOFF PASS: the block is signed off in ``func``, ``bist`` and ``shift`` at the slow and fast corners. Sign-off's worst setup is +10.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.2 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.5 ps and +9.0 ps. All eight of the project's own checks pass on this layout, the clock figures among them (SRAM lead 34.5 to 68.9 ps at the slow corner).
 
-The timing-model sessions of ``make handoff`` on the layout of 15451cc (run at b31ba67) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
+The timing-model sessions of ``make handoff`` on the layout of fbad93c (inside ``make signoff`` at fbad93c) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +306,12 @@ The timing-model sessions of ``make handoff`` on the layout of 15451cc (run at b
      - setup
      - hold
    * - slow
-     - +6.7 ps
-     - -11.1 ps
+     - +6.6 ps
+     - -11.6 ps
    * - fast
-     - +167.2 ps
-     - -4.1 ps
+     - +167.1 ps
+     - -4.2 ps
 
-The ends below zero are the ``seg_data`` and ``seg_side`` inputs into the dispatcher's input registers. A report of the 20 worst hold ends of ``core_clk`` in the same session, one per corner, lists 13 of them below zero at the slow corner (-11.1 to -1.1 ps) and all 20 at the fast corner (-4.1 to -0.2 ps), each one of these input registers; the ``ring_clk`` ends keep +14.6 ps or more (fast) and +43.6 ps or more (slow). The input budget of the segment interface is a hold of 0 ps after the mean clock arrival with a ``BUFx2_ASAP7_75t_R`` driving the pin (Port budgets), and the flow's own timing of the same layout, with that driver on every input, finds no hold end under +20.7 ps (slow) or +9.0 ps (fast) (``make mode-timing``, ``func``, on the layout of 15451cc). The view leaves the driver out, so its hold arcs on these pins ask the chip for the delay of the driver that the budget assumes: the chip's timer adds its own driver and wire to the view and must find hold met there. The worst path at the slow corner runs from ``seg_data[123]`` through two inverters and a hold buffer into ``dispatcher.input_data[123]``. The figures on the layout of 43a9597 were -12.6 and -4.1 ps; the queries of both layouts were one-off timer sessions like the hand-off's timing step, not a make target.
+The ends below zero are the ``seg_data`` and ``seg_side`` inputs into the dispatcher's input registers. A report of the 20 worst hold ends of ``core_clk`` in the same session, one per corner, lists 14 of them below zero at the slow corner (-11.6 to -0.02 ps) and all 20 at the fast corner (-4.2 to -0.4 ps), each one of these input registers; the ``ring_clk`` ends keep +14.6 ps or more (fast) and +43.6 ps or more (slow). The input budget of the segment interface is a hold of 0 ps after the mean clock arrival with a ``BUFx2_ASAP7_75t_R`` driving the pin (Port budgets), and the flow's own timing of the same layout, with that driver on every input, finds no hold end under +20.6 ps (slow) or +9.0 ps (fast) (``make mode-timing``, ``func``, on the layout of fbad93c); sign-off, with the same driver, finds none under +19.7 and +8.2 ps. The view leaves the driver out, so its hold arcs on these pins ask the chip for the delay of the driver that the budget assumes: the chip's timer adds its own driver and wire to the view and must find hold met there. The worst path at the slow corner runs from ``seg_data[123]`` through two inverters and a hold buffer into ``dispatcher.input_data[123]``. The figures on the layouts of 43a9597 and 15451cc were -12.6 and -4.1 ps, and -11.1 and -4.1 ps; the queries were one-off timer sessions like the hand-off's timing step, not a make target.
 
 The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.

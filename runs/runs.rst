@@ -11,7 +11,7 @@ report, with parasitics estimated from the placement. Area counts the synthesize
 and macros.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
-figures of a whole run there, one row a figure. Its content is that of the run in signoff-second.rst.
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst.
 
 .. list-table::
    :header-rows: 1
@@ -366,3 +366,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
      - 67,959
      - signoff-sixth.rst
+   * - seventh whole sign-off run, the release run at adc913b (patience = 3) on the layout of fbad93c: SIGNOFF PASS, 28 groups pass
+     - adc913b
+     - sign-off
+     - +10.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
+     - 67,959
+     - signoff-seventh.rst

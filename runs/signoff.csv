@@ -1,17 +1,22 @@
 name,figure,value
-dpi_slice,bench_inorder_bytes_per_cycle,6.985
+dpi_slice,bench_inorder_bytes_per_cycle,7
 dpi_slice,bench_mbist_cycles,2567
-dpi_slice,bench_rescan_bytes_per_cycle,6.09
-dpi_slice,cell_area_um2,27170.3
+dpi_slice,bench_rescan_bytes_per_cycle,6.066
+dpi_slice,bench_run_slot_bytes_per_cycle,0.5
+dpi_slice,bench_short32_bytes_per_cycle,3.974
+dpi_slice,bench_short32_cycles_per_segment,8.04
+dpi_slice,bench_short64_bytes_per_cycle,6.992
+dpi_slice,bench_short64_cycles_per_segment,9.16
+dpi_slice,cell_area_um2,28986.3
 dpi_slice,core_area_um2,107517
 dpi_slice,die_area_um2,108963
 dpi_slice,excepted_endpoints,1020
 dpi_slice,exceptions,26
-dpi_slice,hold_slack_ns,0.008798
+dpi_slice,hold_slack_ns,0.008228
 dpi_slice,max_delays_ns,0.709
 dpi_slice,period_ns,0.709
-dpi_slice,power_mw,348.906
-dpi_slice,setup_slack_ns,0.010311
-dpi_slice,synth_cells,114580
-dpi_slice,timed_endpoints,295929
-dpi_slice,wire_length_um,1.62905e+06
+dpi_slice,power_mw,246.817
+dpi_slice,setup_slack_ns,0.010797
+dpi_slice,synth_cells,117788
+dpi_slice,timed_endpoints,310860
+dpi_slice,wire_length_um,1.72117e+06
