@@ -41,7 +41,7 @@ Views
 
 Every view but the GDS and the SPEF names its generator and the layout in its first line.
 
-The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed`` inside ``make signoff``, run from a clean clone of fbad93c, on the routed layout that ``make route`` builds from fbad93c on (the layout scripts of 15451cc with decap cells in the fill, DEF SHA-256 2c5d2ab6...), the layout of the sixth and seventh whole sign-off runs (runs/signoff-sixth.rst, runs/signoff-seventh.rst); see Status for the verdict. The abstract and pin order are byte for byte those of the layouts of 43a9597 and 15451cc, since the ECO and the fill change nothing at the die's edge. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at fbad93c from the netlist of the same layout, and ``make handoff`` copies it.
+The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed``, run from a clean clone of 6c38343 beside the release run (runs/signoff-release.rst), on the routed layout that ``make route`` builds from fbad93c on (the layout scripts of 15451cc with decap cells in the fill, DEF SHA-256 2c5d2ab6...), which that clone rebuilt from committed files: the layout of the sixth and seventh whole sign-off runs and of the release run (runs/signoff-sixth.rst, runs/signoff-seventh.rst, runs/signoff-release.rst); see Status for the verdict. The same views came from ``make signoff`` in a clean clone of fbad93c. The abstract and pin order are byte for byte those of the layouts of 43a9597 and 15451cc, since the ECO and the fill change nothing at the die's edge. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at 6c38343 (and before at fbad93c, with the same result) from the netlist of the same layout, and ``make handoff`` copies it.
 
 Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view, and again at 822b15d on the views of the layout of 43a9597:
 
@@ -295,9 +295,9 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout of fbad93c. The seventh whole sign-off run on it, the release run (runs/signoff-seventh.rst), ended with SIGNOFF PASS: the block is signed off in ``func``, ``bist`` and ``shift`` at the slow and fast corners. Sign-off's worst setup is +10.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.2 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.5 ps and +9.0 ps. All eight of the project's own checks pass on this layout, the clock figures among them (SRAM lead 34.5 to 68.9 ps at the slow corner).
+The views of this revision come from the routed layout of fbad93c. The seventh whole sign-off run on it, the release run ``make signoff`` (runs/signoff-seventh.rst), ended with SIGNOFF PASS, and the run with the release bars, ``signoff run signoff/dpi_slice.toml --release`` from a clean clone of 6c38343 (runs/signoff-release.rst), ended with SIGNOFF PASS as well, with every figure as recorded: the block is signed off in ``func``, ``bist`` and ``shift`` at the slow and fast corners, and this is release 1.0. Sign-off's worst setup is +10.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +8.2 ps at the fast corner; the static drop is 1.94% on VDD and 2.11% on VSS. The flow's own timing (``make mode-timing``) gives +6.5 ps and +9.0 ps. All eight of the project's own checks pass on this layout, the clock figures among them (SRAM lead 34.5 to 68.9 ps at the slow corner).
 
-The timing-model sessions of ``make handoff`` on the layout of fbad93c (inside ``make signoff`` at fbad93c) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
+The timing-model sessions of ``make handoff`` on the layout of fbad93c (inside ``make signoff`` at fbad93c, and again beside the release run at 6c38343 with the same figures) report this worst slack in ``func``. They read the layout's own extraction and no driving cell, so they differ from the sign-off figures.
 
 .. list-table::
    :header-rows: 1

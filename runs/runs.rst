@@ -11,7 +11,8 @@ report, with parasitics estimated from the placement. Area counts the synthesize
 and macros.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
-figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst.
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst,
+and the run with the release bars (signoff-release.rst) found each of its figures again.
 
 .. list-table::
    :header-rows: 1
@@ -376,3 +377,13 @@ figures of a whole run there, one row a figure. Its content is that of the run i
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
      - 67,959
      - signoff-seventh.rst
+   * - release run, ``--release`` from a clean clone of 6c38343 on the layout of fbad93c (rebuilt, same DEF): SIGNOFF PASS, 29 groups pass, record 23 of 23
+     - 6c38343
+     - sign-off, release bars
+     - +10.8 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
+     - 67,959
+     - signoff-release.rst
