@@ -126,3 +126,23 @@ The timing sessions ended by 55 minutes (corners and slack at 3,296 s), the thre
 side by side by 7,767 s (exceptions, constrained, clocks, sdc), and routing at 8,691 s. Memory in
 use, read three times during the run with ``free`` (10:11, 10:19, 10:48), was 35, 26 and 30 GB of
 47; no peak was measured.
+
+More DRC draws
+--------------
+
+After the release run, the same clone ran ``signoff run signoff/dpi_slice.toml -j 3 --only drc
+--seed N -D def=build/layout/final_eco.def`` for N = 2 to 7 on the same layout (two, then four side
+by side, 38 to 40 minutes each). Each drew 224 of the die's 1,120 windows (draws may overlap; which
+windows each drew was not counted), and each ended ``PASS drc 3 of 3`` with 0 markers in the rules
+it judges, with these markers in the rules that stock blocks break too, which are not judged:
+
+.. code-block:: text
+
+   seed 2   257685 markers in 19 rules
+   seed 3   258741 markers in 19 rules
+   seed 4   257186 markers in 19 rules
+   seed 5   260707 markers in 19 rules
+   seed 6   255124 markers in 19 rules
+   seed 7   263738 markers in 18 rules
+
+Each is a partial run (SIGNOFF PARTIAL, drc alone), not a sign-off.

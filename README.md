@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. The last run of `.ci/run` by hand, with an empty HOME on a clean clone of d9b05bd (before the decap fill), passed all 12 steps in 25 minutes on this machine (15 cores). Since the decap fill, `make signoff` from a clean clone of fbad93c built the layout that the sixth and seventh whole runs judged (the same DEF SHA-256 as `make route` in the working tree), and `make equiv-routed` passed on it at d82fa5f. `.ci/run` on a clean checkout of 6c38343, the first with the decap fill, passed in 17 minutes (1,007 s) on this machine; it was not run by hand. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2563665 (the release record, with the decap fill), passed all 12 steps in 18 minutes on this machine (15 cores), and CI's run on a clean checkout of 6c38343 passed in 17 minutes. Other targets:
 
 | target | what it does |
 |---|---|
@@ -78,7 +78,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- DRC ran on 224 of the die's 1,120 windows; the others were not run.
+- DRC ran on 224 of the die's 1,120 windows in each whole run; six more draws of 224 windows each (`--only drc --seed 2` to `7` at 6c38343, on the same layout) passed with 0 judged markers (runs/signoff-release.rst), but the draws may overlap and no run covered every window. Markers in the 18 to 19 rules that stock blocks break too (255,124 to 263,738 a draw) are not judged.
 - The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
 - The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views state.
 - The hand-off timing views, which leave out the inputs' driving cell, show hold of -11.6 ps (slow) and -4.2 ps (fast) at the `seg_data` and `seg_side` inputs into the dispatcher's input registers. With the driver that the port budget assumes, sign-off has no hold end under +19.7 and +8.2 ps and the flow's timing none under +20.6 and +9.0 ps; the chip must time these pins with its own driver (`doc/integration.rst`, Status).
