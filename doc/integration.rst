@@ -274,12 +274,12 @@ A session runs March C- on all 42 macros at once at ``core_clk``. It is controll
 #. Write ``WDATA0`` = 0x1 and ``COMMAND`` = 0x2000_0000, which sets ``CONTROL.quiesce``. Poll the ring-local ``STATUS`` until bit 4 (quiesced) is 1.
 #. Raise the ``mbist_mode`` pin.
 #. Write ``WDATA0`` = 0x5 and ``COMMAND`` = 0x2000_0000, which keeps quiesce and sets mbist_start. The session clears ``tables_valid``.
-#. Poll the ring-local ``STATUS`` until bit 6 (mbist_done) is 1.
+#. Poll the ring-local ``STATUS`` until bit 6 (mbist_done) is 1. Bit 7 (mbist_fail) can still read 0 on that read, so take it from the next one.
 #. For m = 0 to 41, write ``COMMAND`` = 0x3000_0100 + m and read ``RDATA`` once ``cmd_busy`` has fallen. This is ``MBIST_RESULT[m]``, with done in bit 31, pass in bit 30 and the first failing address in bits 7:0. Then read ``MBIST_CYCLES`` the same way with ``COMMAND`` = 0x3000_0006.
 #. Lower ``mbist_mode``. The list-head sweep runs.
 #. Load the tables and write load complete (``WDATA0`` = 0x2, ``COMMAND`` = 0x2000_0000).
 
-A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
+A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0 on the reads after the one that first shows mbist_done. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
 
 The BIST record handed over with the views gives the session on the routed netlist of the layout of fbad93c: all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
 

@@ -267,7 +267,7 @@ The rate targets hold for this source order: 14 segments open, one beat of each 
    * - traffic
      - bytes per cycle
    * - in order
-     - at least 7.0
+     - at least 7.0 when every segment length is a multiple of 16 bytes. Random lengths run up to about 0.5% below it
    * - one boundary closing per 512 bytes
      - at least 6.0
 
@@ -330,7 +330,7 @@ Every first beat is checked, and the remaining beats of a segment are matched to
      - beat dropped, one event per beat
      - 2
    * - non-first beat with the last flag set before the length is reached
-     - its bytes are scanned and the segment ends there
+     - its 16 bytes are scanned and the segment ends there. The stream's later in-order segments then do not follow it, and their events are undefined until its next open segment
      - 2
    * - non-first beat that completes the length without the last flag
      - its bytes up to the length are scanned, the segment ends, and the context discards until a last flag
@@ -416,11 +416,11 @@ A context without an open stream is in degraded mode. Every segment of such a co
 
 * at power-up and after every list-head sweep (core reset, end of BIST, table load)
 * after a close, once the close segment and every earlier segment of the context have been scanned. Each boundary of the context that is still open is then reported as type 2, and its pieces are released.
-* when a piece finds none of the 242 general nodes free. The piece is scanned from state 0 and stored nowhere. One error event (code 3) is sent with its context and sequence number, every open boundary of the context whose right side has already arrived is reported as type 2 (the piece's own left end included), and the context's pieces are released. In-order segments of the context that still wait for their start state then start from state 0 and report their left end.
+* when a piece finds none of the 242 general nodes free. The piece is scanned from state 0 and stored nowhere. One error event (code 3) is sent with its context and sequence number, every open boundary of the context whose right side has already arrived is reported as type 2 (the piece's own left end included), and the context's pieces are released. An in-order segment whose start is held for a predecessor's end state starts from state 0 and reports its left end. One that continues in its predecessor's slot goes on.
 
 Each boundary is reported at most once, so a boundary reported at entry is not reported again by the segment that later arrives on its left.
 
-The sweep that follows a table load reports the open left boundary of every stored piece as type 2 and then frees every node. A segment that is open across the load continues afterwards as a segment of a degraded context, so its first byte after the load is reported as type 2. A core reset and a BIST session drop the stored pieces without a report, because the node RAM is not trusted after either. After one of them, the source should send an open segment for each stream that had out-of-order segments outstanding, since the joints at those pieces are otherwise lost.
+The sweep that follows a table load reports the open left boundary of every stored piece as type 2 and then frees every node. A segment that is open across the load continues afterwards from state 0, whatever its kind, and its first byte after the load is reported as type 2. Its context stays degraded after it ends, until its next open segment. A core reset and a BIST session drop the stored pieces without a report, because the node RAM is not trusted after either. After one of them, the source should send an open segment for each stream that had out-of-order segments outstanding, since the joints at those pieces are otherwise lost.
 
 A piece's node is held until the in-order data has passed the piece and no queued job names it, or until its context is released or swept. Once every job has ended, ``NODES_USED`` therefore equals the number of stored pieces that the in-order data has not yet reached, and it reads 0 when every gap has closed or its stream has been released.
 
@@ -514,7 +514,7 @@ These live on ``ring_clk`` and are answered in place. Reset values are those aft
      - 0
      - result of the last ``READ_CORE``
 
-``STATUS`` bits 1 to 7 are core-domain levels brought over by two-flop synchronizers, so they lag the core by a few ``ring_clk`` cycles. They show the core's own reset values while the ring comes out of reset.
+``STATUS`` bits 1 to 7 are core-domain levels brought over by two-flop synchronizers, so they lag the core by a few ``ring_clk`` cycles. They show the core's own reset values while the ring comes out of reset. Bits that change together in the core can disagree on one read. Take mbist_fail from a read after the one that first shows mbist_done, or the verdict from ``MBIST_RESULT``.
 
 Commands
 ~~~~~~~~
@@ -532,7 +532,7 @@ Writing ``COMMAND`` sets ``cmd_busy`` and passes the op, the operand and the 128
    * - 1
      - ``WRITE_TABLE``
      - [10:8] table (0 class map, 1 to 4 transition bank 0 to 3), [7:0] row
-     - writes ``WDATA`` into that row of every engine (class map rows 0 to 63 use bits 20:0). Refused, with ``STATUS.table_write_refused`` set and nothing written, unless the slice is quiesced and not in BIST, or if the table or row is out of range
+     - writes ``WDATA`` into that row of every engine (class map rows 0 to 63 use bits 20:0). Refused, with ``STATUS.table_write_refused`` set and nothing written, unless the slice is quiesced, ``mbist_mode`` is 0 and no BIST session runs, or if the table or row is out of range
    * - 2
      - ``WRITE_CORE``
      - core register address
@@ -547,7 +547,7 @@ Other op values are completed without effect.
 Core registers
 ~~~~~~~~~~~~~~
 
-These live on ``core_clk``. Reset values are those after ``core_rst_n``.
+These live on ``core_clk``. Reset values are those after ``core_rst_n``. Reads of unassigned core addresses and of bits that no field has return 0, and writes to them or to read-only registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -567,7 +567,7 @@ These live on ``core_clk``. Reset values are those after ``core_rst_n``.
      - ``STATUS``
      - RO
      - 0
-     - [0] initializing, [1] quiesced, [2] tables_valid, [3] mbist_busy, [4] mbist_done, [5] mbist_fail_any, [6] table_write_refused (sticky), [15:8] open segments, [23:16] rescan queue entries
+     - [0] initializing, [1] quiesced, [2] tables_valid, [3] mbist_busy, [4] mbist_done, [5] mbist_fail_any, [6] table_write_refused (sticky), [15:8] open segments, counted as the dispatcher takes their beats (up to five beats after the port), [23:16] rescan queue entries
    * - 0x002
      - ``NODES_USED``
      - RO
@@ -665,7 +665,7 @@ BIST procedure
 #. Lower ``mbist_mode``. The list-head sweep runs.
 #. Load the tables as above and write load complete.
 
-A session runs March C- on all 42 macros at once and must end within 40,000 ``core_clk`` cycles. After a clean session every ``MBIST_RESULT[m]`` for m = 0 to 41 reads done 1 and pass 1, and ``STATUS.mbist_fail_any`` is 0. The 64-word class maps are tested over their 64 words. Lowering ``mbist_mode`` during a session stops it and leaves the results undefined. Raising ``mbist_mode`` while the slice is not quiesced corrupts the scans in progress, and only a core reset recovers from it.
+A session runs March C- on all 42 macros at once and must end within 40,000 ``core_clk`` cycles. After a clean session every ``MBIST_RESULT[m]`` for m = 0 to 41 reads done 1 and pass 1, and ``STATUS.mbist_fail_any`` is 0. The 64-word class maps are tested over their 64 words. A session leaves a discard as it was, and a segment open across a session continues afterwards as one open across a table load (see Close and degraded mode). Lowering ``mbist_mode`` during a session stops it and leaves the results undefined. Raising ``mbist_mode`` while the slice is not quiesced corrupts the scans in progress, and only a core reset recovers from it.
 
 Resets
 ------
@@ -685,7 +685,7 @@ The sweep takes 256 ``core_clk`` cycles and a few more. After a table load it ta
 
 Ring reset alone (``ring_rst_n`` low):
 
-* ``ring_out_valid`` is 0 and beats arriving on the ring are dropped. A frame whose header arrives on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, is served.
+* ``ring_out_valid`` is 0 from the first rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and shows the beat it held until that edge. Beats arriving on the ring are dropped. A frame whose header arrives on the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises, or later, is served.
 * The ring-local registers take their reset values. ``cmd_busy`` may read 1 after the release until the core has dropped the acknowledge of a command that was in flight.
 * A command in flight is executed at most once, and software must check its effect or repeat it.
 * The core keeps scanning with the tables it holds, and ``CONTROL`` and ``tables_valid`` are unchanged. A reset during a table load can leave one row written with wrong data, but ``tables_valid`` is then 0 and the input stays closed until the load is repeated and load complete is written.

@@ -108,7 +108,7 @@ Rule-breaking input and the outcome of each case are given in the interface spec
 Degraded mode
 -------------
 
-A context without an open stream is degraded. This covers power-up, the time after a close or a list-head sweep, and a piece that found no free node. Every segment of a degraded context, except an open segment, starts from state 0 in a free slot, takes no node and reports its left end as not inspected. Each joint is reported once. At entry the tracker reports every joint whose right side has already arrived and which is neither covered nor queued, and each later segment reports its own left joint as it is dispatched. In-order jobs of the context that still wait for their start state start from state 0 and report their own left end. The context leaves degraded mode with its next open segment.
+A context without an open stream is degraded. This covers power-up, the time after a close or a list-head sweep, and a piece that found no free node. Every segment of a degraded context, except an open segment, starts from state 0 in a free slot, takes no node and reports its left end as not inspected. Each joint is reported once. At entry the tracker reports every joint whose right side has already arrived and which is neither covered nor queued, and each later segment reports its own left joint as it is dispatched. An in-order segment whose start is held for a predecessor's end state starts from state 0 and reports its left end. One that continues in its predecessor's slot goes on. The context leaves degraded mode with its next open segment.
 
 Resets of each domain alone
 ---------------------------
@@ -136,10 +136,10 @@ The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``ta
 
 Table loads:
 
-* A table write is refused unless the slice is quiesced and not in BIST. It is written into every engine at once by the table-write broadcast.
+* A table write is refused unless the slice is quiesced, ``mbist_mode`` is 0 and no BIST session runs. It is written into every engine at once by the table-write broadcast.
 * ``tables_valid`` is a ``core_clk`` flag that gates ``seg_ready``. Core reset, the start of a BIST session and the first accepted table write clear it, and load complete sets it. A ring reset leaves it unchanged, so a ring reset in the middle of a load keeps the input closed until the load is repeated, and traffic is never scanned with half-written tables.
 * Load complete starts a sweep. The tracker walks the 256 nodes alongside the list heads, reports the open left boundary of every held node as not inspected and then frees every node. Every context is degraded afterwards, because saved states are numbered for the old DFA.
-* A segment that was open across the load continues as a segment of a degraded context. Its remaining bytes start from state 0 and its left end is reported.
+* A segment that was open across the load continues from state 0, whatever its kind, and its first byte after the load is reported as not inspected. Its context stays degraded after it ends, until its next open segment.
 
 Entering and leaving ``bist``:
 
@@ -178,7 +178,7 @@ Throughput
 ~~~~~~~~~~
 
 * In order: 7 engines x 1 byte per cycle = 7 bytes per cycle. This is the peak, with no margin against the 7.0 target, so the continue start and background end reports are required (see Start states).
-* Under the stated source order every stream gets one beat per round, and segments end on partial last beats, so the streams carry different numbers of bytes for the same number of beats. The stream with the most bytes fills its slot and holds the input on credit while the other slots drain. The segment lengths are random, so this spread has no drift and only has to be buffered. The cycle model of ideal engines (``make rate-model`` at 782a4f2) loses 124 blocked and 129 queued turns of 140,000 in the workload's window with two-beat slots, 55 with three, and none with four or more. With six-beat slots the source order therefore costs no turn.
+* Under the stated source order every stream gets one beat per round, and segments end on partial last beats, so the streams carry different numbers of bytes for the same number of beats. The stream with the most bytes fills its slot and holds the input on credit while the other slots drain. When every length is a multiple of 16 bytes the streams stay level. With other lengths the spread is the sum of the streams' partial last beats, a random walk whose range grows with the number of segments, so the other slots starve once it passes their six beats. Random lengths therefore run up to about 0.5% below 7.0 bytes per cycle over long windows. The cycle model of ideal engines (``make rate-model`` at 782a4f2) loses 124 blocked and 129 queued turns of 140,000 in the workload's window with two-beat slots, 55 with three, and none with four or more.
 * The engines' event queues hold 15 entries. Each fetched byte reserves an entry for about five cycles until it is known not to match, and the workload's in-order bursts reach 13 reserved entries. With the 8 entries of the freeze the RTL lost 35 of 140,000 turns in the window to a full event queue (6.985 at the input, 6.998 corrected, ``make rate-bench-bad``). With 15 it loses none and scans 7.000 bytes per cycle (``make rate-bench`` at 380650e). The deeper queues add 7 x 7 x 47 = 2,303 flops inside the fixed outline, and synthesis has not been run on them yet.
 * The plain count at the input is 6.991 in that window, because the buffered bytes fall by 171 as partial beats take slot entries that held full beats at the window's start. The interface therefore states the rate for the count corrected by the change in buffered bytes. The testbench, which sees only the ports, counts the in-order rate over a later window whose ends hold the same buffered bytes, and gets 7.000 (f56b4a1).
 * With one boundary closing per 512 bytes, every 512 new bytes cost 576 bytes of scanning, giving 7 x 512 / 576 = 6.22 bytes per cycle. The margin against 6.0 is 3.7%. A head-only job costs 32 bytes instead of 64.
