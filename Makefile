@@ -56,7 +56,7 @@ rate-window-bad:
 # shows all that is broken at once. Only the synth step may build the netlist, so that a failed
 # synthesis is not started again by two later steps at once. Each step's log stays in build/ci.
 CI_LOGS := $(BUILD)/ci
-CI_GROUPS := ci-bench,synth equiv,route,ci-mutants ci-early,ci-equiv-placed,ci-equiv-routed,ci-layout,ci-floorplan,ci-route,ci-slack
+CI_GROUPS := ci-bench,synth equiv,route,ci-mutants ci-early,ci-equiv-placed,ci-equiv-routed,ci-layout,ci-floorplan,ci-route,ci-slack,ci-slack-bad
 SIGNOFF_CORES ?= 4
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -109,17 +109,36 @@ ci-equiv-routed:
 	  grep -q '^routed_equivalence ' signoff/pending || { echo "the routed netlist is not proved, and signoff/pending has no routed_equivalence row"; exit 1; }; \
 	  echo "the routed netlist is not proved: open in signoff/pending"; }
 
-# Negative setup slack of the routed layout after the ECO, on the flow's own extraction, fails
-# unless signoff/pending lists it under routed_slack.
+# Negative setup or hold slack of the routed layout after the ECO, on the flow's own extraction,
+# fails unless signoff/pending lists it under routed_slack (setup) or routed_hold_slack (hold).
+# A missing summary or figure fails too. ci-slack-bad runs the gate on a summary with negative
+# hold and no pending rows, and passes only if the gate fails there.
+SLACK_SUMMARY ?= $(ECO_SUMMARY)
+SLACK_PENDING ?= signoff/pending
 ci-slack:
-	@test -f "$(ECO_SUMMARY)" || { echo "no routed timing summary ($(ECO_SUMMARY))"; exit 1; }
-	@wns=$$(awk '$$1 == "wns_ps" { print $$2 }' $(ECO_SUMMARY)); \
-	echo "routed setup WNS $$wns ps"; \
-	if awk -v wns="$$wns" 'BEGIN { exit !(wns == "" || wns < 0) }'; then \
-	  grep -q '^routed_slack ' signoff/pending || { echo "negative or missing WNS, and no routed_slack row in signoff/pending"; exit 1; }; \
-	fi
+	@test -f "$(SLACK_SUMMARY)" || { echo "no routed timing summary ($(SLACK_SUMMARY))"; exit 1; }
+	@failed=0; \
+	for gate in wns_ps:routed_slack:setup hold_wns_ps:routed_hold_slack:hold; do \
+	  key=$${gate%%:*}; row=$$(echo $$gate | cut -d: -f2); kind=$${gate##*:}; \
+	  slack=$$(awk -v key=$$key '$$1 == key { print $$2 }' $(SLACK_SUMMARY)); \
+	  echo "routed $$kind WNS $${slack:-missing} ps"; \
+	  if awk -v slack="$$slack" 'BEGIN { exit !(slack == "" || slack !~ /^-?[0-9.]+$$/ || slack < 0) }'; then \
+	    if grep -q "^$$row " $(SLACK_PENDING); then echo "negative or missing $$kind WNS: open in $(SLACK_PENDING)"; \
+	    else echo "negative or missing $$kind WNS, and no $$row row in $(SLACK_PENDING)"; failed=1; fi; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
 
-.PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-equiv-routed ci-floorplan ci-layout ci-slack
+ci-slack-bad:
+	@mkdir -p $(BUILD)/slack-bad
+	@printf 'wns_ps 6.5\ntns_ps 0.0\nhold_wns_ps -3.2\n' > $(BUILD)/slack-bad/final_eco.txt
+	@printf '# no rows\n' > $(BUILD)/slack-bad/pending
+	@if $(MAKE) --no-print-directory ci-slack SLACK_SUMMARY=$(BUILD)/slack-bad/final_eco.txt SLACK_PENDING=$(BUILD)/slack-bad/pending \
+	  > $(BUILD)/slack-bad/gate.log 2>&1; then cat $(BUILD)/slack-bad/gate.log; echo "the slack gate passed a hold WNS of -3.2 ps"; exit 1; fi
+	@grep -q "negative or missing hold WNS, and no routed_hold_slack row" $(BUILD)/slack-bad/gate.log
+	@echo "the slack gate failed on a hold WNS of -3.2 ps, as it must"
+
+.PHONY: ci-bench ci-mutants ci-early ci-equiv-placed ci-equiv-routed ci-floorplan ci-layout ci-slack ci-slack-bad
 
 # SIGN-OFF
 # Every step runs even after one has failed, and the target fails at the end if any did.

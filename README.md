@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup slack. The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2563665 (the release record, with the decap fill), passed all 12 steps in 18 minutes on this machine (15 cores), and CI's run on a clean checkout of 6c38343 passed in 17 minutes. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2563665 (the release record, with the decap fill), passed all 12 steps in 18 minutes on this machine (15 cores), and CI's run on a clean checkout of 6c38343 passed in 17 minutes. Other targets:
 
 | target | what it does |
 |---|---|
