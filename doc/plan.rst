@@ -395,7 +395,7 @@ Budgets
      - note
    * - transition read
      - 709 - 21 ps
-     - 240 ps access with the 10% derate of a typical-only macro view, then the 8:1 and 4:1 select and about 50 um of wire, helped by the 50 ps macro clock lead (about 29 ps at the fast corner, so short paths into the macros need some hold buffering)
+     - 240 ps access with the 10% derate of a typical-only macro view, then the 8:1 and 4:1 select and about 50 um of wire, helped by the 50 ps macro clock lead (about 29 ps at the fast corner against the macros' 55 ps hold check with its 10% derate, so short paths into the macros need some hold buffering)
    * - state to macro address
      - 709 - 21 ps
      - BIST mux, up to 140 um of wire to the far address pins, 55 ps setup and the 50 ps lead
