@@ -48,8 +48,10 @@
       "+test=mbist",
       "+test=mbist_faults +stuck_seed=1191",
       "+test=short_segments",
-      "+test=piece_at_end",
-      "+test=walk_cache"
+      "+test=piece_at_end,walk_cache",
+      "+test=rescan_places",
+      "+test=quiesce_open",
+      "+test=read_core_reset"
     ]
   },
   "spec": "doc/plan.rst",

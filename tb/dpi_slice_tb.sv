@@ -79,6 +79,9 @@ localparam logic [7:0] REC_BEAT = 8'h01;
 localparam logic [7:0] REC_STOP = 8'h02;
 localparam logic [7:0] REC_MARK = 8'h03;
 localparam logic [7:0] REC_END  = 8'hFF;
+localparam logic [7:0] REC_JOINT_REPORT = 8'h80;   // added to the group number
+localparam logic [7:0] REC_JOINT_MATCH  = 8'h40;
+localparam logic [7:0] REC_JOINT_PAIR   = 8'hC0;
 localparam logic [31:0] END_MAGIC = 32'h0045_4E44;  // "END", so that an unread file never looks complete
 
 // CLOCKS AND RESETS
@@ -325,6 +328,48 @@ longint events_checked = 0;
 
 logic [71:0] event_mem [0:EVENT_WORDS-1];
 
+// A boundary whose job may find no spare place in the rescan queue gives either all of its
+// boundary matches or one not-inspected report, never both and never nothing. Of two boundaries
+// closed by one end report, the first job always has its own place, so at most one of them
+// may be reported.
+typedef enum {JOINT_DUE, JOINT_MATCHED, JOINT_REPORTED} joint_outcome_t;
+
+logic [63:0]    joint_report [$];          // type 2 word, which names the boundary
+int             joint_matches_due [$];
+joint_outcome_t joint_outcome [$];
+int             joint_partner [$];         // -1 for a boundary closed alone
+int             joint_of_report [logic [63:0]];
+int             joint_of_match [logic [63:0]];
+int             joints_open = 0;
+int             joints_reported = 0;
+
+task automatic take_joint_event(input logic [63:0] word);
+  int joint;
+  if (joint_of_match.exists(word)) begin
+    joint = joint_of_match[word];
+    joint_of_match.delete(word);
+    if (joint_outcome[joint] == JOINT_REPORTED)
+      fail($sformatf("boundary match %s after its boundary was reported as not inspected", event_text(word)));
+    joint_outcome[joint] = JOINT_MATCHED;
+    joint_matches_due[joint]--;
+    if (joint_matches_due[joint] == 0)
+      joints_open--;
+  end else if (joint_of_report.exists(word)) begin
+    joint = joint_of_report[word];
+    joint_of_report.delete(word);
+    if (joint_outcome[joint] == JOINT_MATCHED)
+      fail($sformatf("not-inspected report %s after boundary matches of the same boundary", event_text(word)));
+    if (joint_partner[joint] >= 0 && joint_outcome[joint_partner[joint]] == JOINT_REPORTED)
+      fail($sformatf("not-inspected report %s for the second boundary of one end report, after %s", event_text(word),
+                     event_text(joint_report[joint_partner[joint]])));
+    joint_outcome[joint] = JOINT_REPORTED;
+    joints_open--;
+    joints_reported++;
+  end else begin
+    fail($sformatf("unexpected or repeated event %s", event_text(word)));
+  end
+endtask
+
 always @(posedge core_clk) begin
   if (core_reset_acted && core_rst_n && evt_valid && evt_ready) begin
     events_seen++;
@@ -337,7 +382,7 @@ always @(posedge core_clk) begin
       expected_count[evt_data]--;
       expected_outstanding--;
     end else begin
-      fail($sformatf("unexpected or repeated event %s", event_text(evt_data)));
+      take_joint_event(evt_data);
     end
   end
 end
@@ -357,15 +402,49 @@ endtask
 
 task automatic expect_group(input int group);
   int added = 0;
+  int joints = 0;
   for (int i = 0; i < EVENT_WORDS; i++) begin
     if (event_mem[i][71:64] == REC_END)
       break;
     if (event_mem[i][71:64] == group[7:0]) begin
       expect_word(event_mem[i][63:0]);
       added++;
+    end else if (event_mem[i][71:64] == (REC_JOINT_REPORT | group[7:0])) begin
+      expect_joint(event_mem[i][63:0], 1'b0);
+      joints++;
+    end else if (event_mem[i][71:64] == (REC_JOINT_PAIR | group[7:0])) begin
+      expect_joint(event_mem[i][63:0], 1'b1);
+      joints++;
+    end else if (event_mem[i][71:64] == (REC_JOINT_MATCH | group[7:0])) begin
+      expect_joint_match(event_mem[i][63:0]);
     end
   end
-  note($sformatf("expecting %0d events of group %0d", added, group));
+  if (joints > 0)
+    note($sformatf("expecting %0d events and %0d boundaries of group %0d", added, joints, group));
+  else
+    note($sformatf("expecting %0d events of group %0d", added, group));
+endtask
+
+task automatic expect_joint(input logic [63:0] report, input bit paired);
+  int joint = joint_report.size();
+  if (joint_of_report.exists(report) || (paired && joint == 0))
+    fail($sformatf("event file names boundary %s twice or without its pair", event_text(report)));
+  joint_of_report[report] = joint;
+  joint_report.push_back(report);
+  joint_matches_due.push_back(0);
+  joint_outcome.push_back(JOINT_DUE);
+  joint_partner.push_back(paired ? joint - 1 : -1);
+  if (paired)
+    joint_partner[joint - 1] = joint;
+  joints_open++;
+endtask
+
+task automatic expect_joint_match(input logic [63:0] word);
+  int joint = joint_report.size() - 1;
+  if (joint < 0 || joint_of_match.exists(word))
+    fail($sformatf("event file gives boundary match %s without its own boundary", event_text(word)));
+  joint_of_match[word] = joint;
+  joint_matches_due[joint]++;
 endtask
 
 task automatic expect_word(input logic [63:0] word);
@@ -377,14 +456,26 @@ task automatic expect_word(input logic [63:0] word);
 endtask
 
 task automatic forget_expected();
-  note($sformatf("core reset: %0d expected events no longer due", expected_outstanding));
+  note($sformatf("core reset: %0d expected events and %0d boundaries no longer due", expected_outstanding, joints_open));
   expected_count.delete();
   expected_outstanding = 0;
+  forget_joints();
+endtask
+
+task automatic forget_joints();
+  joint_report.delete();
+  joint_matches_due.delete();
+  joint_outcome.delete();
+  joint_partner.delete();
+  joint_of_report.delete();
+  joint_of_match.delete();
+  joints_open = 0;
+  joints_reported = 0;
 endtask
 
 task automatic wait_events(input int limit_cycles, input string where);
   int waited = 0;
-  while (expected_outstanding > 0 && waited < limit_cycles) begin
+  while ((expected_outstanding > 0 || joints_open > 0) && waited < limit_cycles) begin
     @(posedge core_clk);
     waited++;
   end
@@ -397,6 +488,22 @@ task automatic wait_events(input int limit_cycles, input string where);
       end
     end
     fail($sformatf("%s: %0d expected events not seen within %0d cycles", where, expected_outstanding, limit_cycles));
+  end
+  if (joints_open > 0) begin
+    int listed = 0;
+    int silent = 0;
+    foreach (joint_report[joint]) begin
+      if (joint_outcome[joint] == JOINT_DUE)
+        silent++;
+      if (joint_outcome[joint] != JOINT_REPORTED && joint_matches_due[joint] > 0 && listed < 12) begin
+        $display("  boundary at context %0d seq %0d: %s, boundary matches due %0d", joint_report[joint][55:48],
+                 joint_report[joint][31:0], joint_outcome[joint] == JOINT_DUE ? "nothing reported" : "partly matched",
+                 joint_matches_due[joint]);
+        listed++;
+      end
+    end
+    fail($sformatf("%s: %0d boundaries gave neither their boundary matches nor a not-inspected report %s",
+                   where, joints_open, $sformatf("within %0d cycles (%0d of them nothing at all)", limit_cycles, silent)));
   end
 endtask
 
@@ -612,6 +719,7 @@ typedef struct packed {
 
 ring_beat_t  ring_queue [$];
 ring_beat_t  ring_on_wire = '0;
+int          ring_frame_served = -1;       // last frame whose data beat the node has taken
 ring_beat_t  ring_sent_1 = '0;
 ring_beat_t  ring_sent_2 = '0;
 bit          ring_ok_1 = 1'b0;
@@ -652,6 +760,8 @@ always @(posedge ring_side_clk) begin
     ring_frames_back = sent.frame;
   end
 
+  if (ring_on_wire.valid && !ring_on_wire.header && ring_on_wire.served)
+    ring_frame_served = ring_on_wire.frame;
   ring_sent_2 = ring_sent_1;
   ring_ok_2 = ring_ok_1;
   ring_sent_1 = ring_on_wire;
@@ -1672,11 +1782,205 @@ task automatic run_walk_cache();
   check_idle_counters("walk_cache");
 endtask
 
+// RESCAN QUEUE PLACES
+
+// Each attempt stores pieces, waits until they are scanned, and then sends the waves of gap
+// pieces, the in-order segments and the closes. Its boundaries must all be settled within
+// JOINT_LIMIT_CYCLES of the last beat.
+localparam int PIECE_SCAN_CYCLES = 1_000;
+localparam int JOINT_LIMIT_CYCLES = 40_000;
+
+task automatic run_rescan_places();
+  int attempts = 0;
+  int reported_before;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+  for (int i = 0; i < BEAT_WORDS && beat_mem[i][207:200] != REC_END; i++)
+    if (beat_mem[i][207:200] == REC_STOP)
+      attempts++;
+  attempts /= 2;
+
+  for (int attempt = 0; attempt < attempts; attempt++) begin
+    bit last = attempt == attempts - 1;
+
+    // Stored pieces
+    expect_group(2 * attempt + 1);
+    send_to_stop(2 * attempt + 1, 50_000);
+    wait_events(10_000, $sformatf("pieces of attempt %0d", attempt));
+    core_cycles(PIECE_SCAN_CYCLES);
+    pass_stop();
+
+    // Gap pieces, in-order segments and closes
+    reported_before = joints_reported;
+    expect_group(2 * attempt + 2);
+    send_to_stop(last ? 0 : 2 * attempt + 2, 100_000);
+    wait_events(JOINT_LIMIT_CYCLES, $sformatf("attempt %0d", attempt));
+    settle_events(500, $sformatf("attempt %0d", attempt));
+    note($sformatf("attempt %0d: %0d boundaries reported as not inspected", attempt, joints_reported - reported_before));
+    if (!last)
+      pass_stop();
+  end
+  settle_events(1_500, "rescan_places");
+  check_idle_counters("rescan_places");
+endtask
+
+// QUIESCE WITH EVERY SLOT OPEN
+
+// When quiesce is written, every slot holds at most its six beats, and the rescan queue at most
+// 32 jobs. At half a byte per cycle a slot scans its 96 bytes in about 200 cycles, and the 32
+// jobs take three rounds of 128 cycles over 14 slots, so the slice needs about 600 cycles. The
+// rest of the 2,000 covers the ring's status synchronizers and polls.
+localparam int QUIESCE_LIMIT_CYCLES = 2_000;
+
+task automatic run_quiesce_open();
+  logic [31:0] status;
+  longint      start;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+
+  // Fourteen open segments and one boundary job
+  expect_group(1);
+  send_to_stop(1, 20_000);
+  core_read(CORE_STATUS, status);
+  if (status[15:8] != OPEN_LIMIT)
+    fail($sformatf("core STATUS %h shows %0d open segments before quiesce, %0d expected", status, status[15:8], OPEN_LIMIT));
+
+  // Quiesce
+  start = core_cycle;
+  core_write(CORE_CONTROL, CTRL_QUIESCE);
+  quiesce_held = 1'b1;
+  do
+    ring_status(status);
+  while (!status[ST_QUIESCED] && core_cycle < start + QUIESCE_LIMIT_CYCLES);
+  if (status[ST_QUIESCED]) begin
+    note($sformatf("quiesced within %0d cycles of CONTROL.quiesce", core_cycle - start));
+  end else begin
+    core_read(CORE_STATUS, status);
+    fail($sformatf("STATUS.quiesced still 0 %0d cycles after CONTROL.quiesce with %0d segments open (core STATUS %h)",
+                   core_cycle - start, status[15:8], status));
+  end
+
+  // One row written with its own value, then load complete
+  write_table_row(0);
+  tables_missing = 1'b1;
+  wait_command("WRITE_TABLE while quiesced");
+  check_not_refused("row rewritten with 14 segments open");
+  load_complete();
+
+  // Rest of every segment
+  pass_stop();
+  expect_group(2);
+  send_to_stop(0, 100_000);
+  wait_events(JOINT_LIMIT_CYCLES, "quiesce_open");
+  settle_events(2_000, "quiesce_open");
+  note($sformatf("%0d boundaries reported as not inspected", joints_reported));
+  check_idle_counters("quiesce_open");
+endtask
+
+// READ_CORE ACROSS A CORE RESET
+
+// The reset falls at steps of 0.3 ns over the first 36 ns after the COMMAND frame is served,
+// which covers the acknowledge reaching the ring, and is held 10 to 40 ns.
+localparam int  READ_RESET_TRIES = 120;
+localparam real READ_RESET_SPREAD_NS = 36.0;
+
+task automatic run_read_core_reset();
+  localparam logic [31:0] LIMITS_VALUE = {8'(RESERVED_NODES), 8'(RESCAN_QUEUE), 8'(ENGINES), 8'(OPEN_LIMIT)};
+  logic [31:0] data;
+  int          frame;
+  int          wrong = 0;
+  real         delay_ns;
+  real         hold_ns;
+  string       first_wrong = "";
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("base");
+
+  for (int attempt = 0; attempt < READ_RESET_TRIES; attempt++) begin
+    delay_ns = READ_RESET_SPREAD_NS * attempt / READ_RESET_TRIES;
+    hold_ns = 10.0 + (attempt * 7) % 31;
+    ring_post(1'b0, RING_COMMAND, {OP_READ_CORE, 12'h000, CORE_LIMITS}, 6'd0, 1'b0, frame);
+    wait (ring_frame_served == frame);
+    #(delay_ns);
+    core_rst_n = 1'b0;
+    tables_missing = 1'b1;
+    #(hold_ns);
+    core_rst_n = 1'b1;
+    wait_command("READ_CORE LIMITS caught by a core reset");
+    ring_read(RING_RDATA, data);
+    if (data !== LIMITS_VALUE) begin
+      wrong++;
+      if (first_wrong == "")
+        first_wrong = $sformatf("first %h with the reset %0.1f ns after the frame, held %0.1f ns", data, delay_ns, hold_ns);
+    end
+
+    // Load complete, read back so that RDATA holds another value before the next try
+    load_complete(1'b0);
+    core_read(CORE_CONTROL, data);
+    if (data !== CTRL_TABLES_VALID)
+      fail($sformatf("CONTROL reads %h after load complete following a core reset", data));
+  end
+  events_seen = 0;
+  errors_seen = 0;
+  if (wrong == 0)
+    note($sformatf("RDATA read %h in all %0d tries", LIMITS_VALUE, READ_RESET_TRIES));
+  else
+    fail($sformatf("READ_CORE of LIMITS across a core reset: RDATA differs from %h in %0d of %0d tries (%s)",
+                   LIMITS_VALUE, wrong, READ_RESET_TRIES, first_wrong));
+
+  // Traffic on the tables that the resets left
+  expect_group(1);
+  send_to_stop(0, 50_000);
+  wait_events(10_000, "read_core_reset");
+  settle_events(2_000, "read_core_reset");
+  check_idle_counters("read_core_reset");
+endtask
+
 // RUN SELECTION
 
+// Clears what a finished run leaves in the bench, so that the next run of a list starts as
+// from power-up.
+task automatic restart_bench();
+  beat_index = 0;
+  stray_queue.delete();
+  open_left = '{default: 0};
+  source_running = 1'b0;
+  source_gap = 0;
+  stop_reached = -1;
+  expected_count.delete();
+  expected_outstanding = 0;
+  forget_joints();
+  events_seen = 0;
+  errors_seen = 0;
+  segment_total = 0;
+  segment_seq.delete();
+  segment_len.delete();
+  segment_last.delete();
+  segment_any.delete();
+  foreach (context_segments[ctx])
+    context_segments[ctx].delete();
+  quiesce_held = 1'b0;
+  tables_missing = 1'b1;
+  sweep_seen = -1_000_000;
+  wdata_held = '{default: '0};
+  evt_ready_percent = 100;
+endtask
+
+// A run may name several tests, separated by commas, which then follow each other from a
+// power-up each.
+string run_names = "";
+
 initial begin
-  if (!$value$plusargs("test=%s", test_name))
-    test_name = "";
+  if (!$value$plusargs("test=%s", run_names))
+    run_names = "";
 
   fork
     begin
@@ -1685,19 +1989,30 @@ initial begin
     end
   join_none
 
-  case (test_name)
-    "workload":     run_workload();
-    "ooo_joints":   run_ooo_joints();
-    "limits":       run_limits();
-    "resets":       run_resets();
-    "tables":       run_tables();
-    "mbist":        run_mbist();
-    "mbist_faults": run_mbist_faults();
-    "short_segments": run_short_segments();
-    "piece_at_end": run_piece_at_end();
-    "walk_cache":   run_walk_cache();
-    default:        fail($sformatf("unknown run '%s', give +test=NAME", test_name));
-  endcase
+  for (int position = 0, first = 0; position <= run_names.len(); position++) begin
+    if (position < run_names.len() && run_names[position] != ",")
+      continue;
+    if (first > 0)
+      restart_bench();
+    test_name = run_names.substr(first, position - 1);
+    first = position + 1;
+    case (test_name)
+      "workload":        run_workload();
+      "ooo_joints":      run_ooo_joints();
+      "limits":          run_limits();
+      "resets":          run_resets();
+      "tables":          run_tables();
+      "mbist":           run_mbist();
+      "mbist_faults":    run_mbist_faults();
+      "short_segments":  run_short_segments();
+      "piece_at_end":    run_piece_at_end();
+      "walk_cache":      run_walk_cache();
+      "rescan_places":   run_rescan_places();
+      "quiesce_open":    run_quiesce_open();
+      "read_core_reset": run_read_core_reset();
+      default:           fail($sformatf("unknown run '%s', give +test=NAME or a list NAME,NAME", test_name));
+    endcase
+  end
 
   if (!failed) begin
     note($sformatf("%0d beats (%0d bytes) taken, %0d events checked", beats_accepted, bytes_accepted, events_checked));

@@ -20,6 +20,15 @@ REC_MARK = 0x03
 REC_END = 0xFF
 END_MAGIC = 0x454E44
 
+# A boundary that may be reported as not inspected in place of its boundary matches is written
+# as its type 2 word, with JOINT_REPORT added to the group, followed by its type 1 words, with
+# JOINT_MATCH added. JOINT_PAIR in place of JOINT_REPORT marks the second of two boundaries that
+# one end report closes, of which at most one may be reported. Plain events keep the bare group
+# number, which must stay below 0x40.
+JOINT_REPORT = 0x80
+JOINT_MATCH = 0x40
+JOINT_PAIR = 0xC0
+
 OPEN = ref_scan.KIND_OPEN
 IN_ORDER = ref_scan.KIND_IN_ORDER
 PIECE = ref_scan.KIND_OUT_OF_ORDER
@@ -117,6 +126,12 @@ class Payloads:
                 left = self.rng.randint(low, high)
             buffer[joint - left:joint - left + len(rule)] = rule
 
+    # Puts a pattern of 31 or 32 bytes across the joint, at a random offset.
+    def long_across(self, buffer, joint):
+        rule = self.rng.choice([rule for rule in self.rules if len(rule) >= 31])
+        left = self.rng.randint(1, len(rule) - 1)
+        buffer[joint - left:joint - left + len(rule)] = rule
+
     def dense(self, length):
         return bytearray(b"Sa" * (length // 2 + 1))[:length]
 
@@ -130,6 +145,8 @@ class Run:
         self.records = []
         self.events = []
         self.group = 0
+        self.joints = []
+        self.paired = set()
 
     def beat(self, side, data, gap=0, model=True):
         self.records.append((REC_BEAT, gap, side, data))
@@ -165,15 +182,50 @@ class Run:
         for word in self.scanner.table_load(tables):
             self.events.append((self.group, word))
 
+    # The boundary's job may find no spare place in the rescan queue, and it is then scanned
+    # later or reported as not inspected. Its type 1 events are taken out of the plain list.
+    def either(self, ctx, boundary, paired=False):
+        if paired:
+            self.paired.add(len(self.joints))
+        self.joints.append((ctx, boundary & 0xFFFFFFFF))
+
+    def joint_records(self):
+        plain = []
+        found = {joint: [] for joint in self.joints}
+        for group, word in self.events:
+            event = ref_scan.decode_event(word)
+            joint = next((joint for joint in self.joints if event.type == ref_scan.EVENT_BOUNDARY_MATCH
+                          and joint[0] == event.ctx and ref_scan.ahead(event.seq, joint[1]) < ref_scan.WINDOW_HALF),
+                         None)
+            if joint is None:
+                plain.append((group, word))
+            else:
+                found[joint].append((group, word))
+        records = []
+        for index, ((ctx, boundary), matches) in enumerate(found.items()):
+            if not matches:
+                raise SystemExit(f"{self.name}: boundary {boundary:#x} of context {ctx} has no boundary match, "
+                                 f"so its loss would go unseen")
+            groups = {group for group, _ in matches}
+            if len(groups) != 1:
+                raise SystemExit(f"{self.name}: the boundary matches of {boundary:#x} in context {ctx} fall in "
+                                 f"groups {sorted(groups)}")
+            group = groups.pop()
+            report = ref_scan.event_word(ref_scan.EVENT_NOT_INSPECTED, 0, ctx, boundary)
+            records.append((group | (JOINT_PAIR if index in self.paired else JOINT_REPORT), report))
+            records += [(group | JOINT_MATCH, word) for _, word in matches]
+        return plain + records
+
     def write(self):
         self.stop(0)
-        if len(self.records) >= BEAT_WORDS or len(self.events) >= EVENT_WORDS:
-            raise SystemExit(f"{self.name}: {len(self.records)} records and {len(self.events)} events "
+        events = self.joint_records()
+        if len(self.records) >= BEAT_WORDS or len(events) >= EVENT_WORDS:
+            raise SystemExit(f"{self.name}: {len(self.records)} records and {len(events)} events "
                              f"do not fit the bench's arrays")
         lines = [f"{record:02x}{gap:02x}{side:016x}{data:032x}" for record, gap, side, data in self.records]
         lines.append(f"{REC_END:02x}00{0:016x}{END_MAGIC:032x}")
         write_file(f"bench_{self.name}_beats.hex", lines)
-        events = [f"{group:02x}{word:016x}" for group, word in self.events]
+        events = [f"{group:02x}{word:016x}" for group, word in events]
         events.append(f"{REC_END:02x}{END_MAGIC:016x}")
         write_file(f"bench_{self.name}_events.hex", events)
         beats = sum(1 for record in self.records if record[0] == REC_BEAT)
@@ -262,6 +314,18 @@ def mixed_cuts(rng, total, piece, close=True):
     if close:
         cuts.append((offset, offset + 64, CLOSE))
     return cuts
+
+
+# Boundary matches at a joint whose left side is a run scanned from state 0 at run_start
+def crossing_matches(table, content, run_start, joint):
+    state = 0
+    for value in content[run_start:joint]:
+        state, _ = table.step(state, value)
+    found = 0
+    for offset, value in enumerate(content[joint:joint + ref_scan.WINDOW_HALF]):
+        state, rule = table.step(state, value)
+        found += rule is not None and table.rule_length(rule) - 1 > offset
+    return found
 
 
 # RUNS
@@ -585,6 +649,110 @@ def build_walk_cache(tables, payloads):
     return run
 
 
+# Each stream stores eight pieces with a gap of 64 bytes between neighbours, and then fills the
+# seven gaps with one piece per stream in each wave. Every filling piece ends between a scanned
+# left neighbour and a scanned right neighbour, so its end report closes two boundaries, and the
+# second may find no spare place in the rescan queue. The in-order segment that reaches the run
+# then passes all of it. Each attempt uses new contexts and payloads.
+#
+# Most attempts send each wave's pieces whole, one stream after the other, so that their end
+# reports come close together while every slot is busy. With the beats of a wave interleaved,
+# the queue fills as well, but a slot is nearly always free to take a job from it. The last
+# attempts use that order.
+RESCAN_ATTEMPTS = 8
+INTERLEAVED_ATTEMPTS = 2
+
+
+def build_rescan_places(tables, payloads):
+    run = Run("rescan_places", tables["base"])
+    table = tables["base"]
+    rng = payloads.rng
+    pieces = [(100 + 128 * j, 164 + 128 * j) for j in range(8)]
+    fills = [(164 + 128 * j, 228 + 128 * j) for j in range(7)]
+    left_run = {100: 0} | {end: start for start, end in pieces[:-1]} | {end: start for start, end in fills}
+
+    for attempt in range(RESCAN_ATTEMPTS):
+        streams = []
+        for lane in range(LANES):
+            ctx = 32 + LANES * attempt + lane
+            content = payloads.background(1124)
+            for joint in left_run:
+                payloads.long_across(content, joint)
+            for _ in range(100):
+                missing = [joint for joint, start in left_run.items()
+                           if not crossing_matches(table, content, start, joint)]
+                if not missing:
+                    break
+                for joint in missing:
+                    payloads.long_across(content, joint)
+            base = rng.randrange(1 << 32)
+            order = rng.sample(fills, len(fills))
+            cuts = ([(0, 50, OPEN)] + [(start, end, PIECE) for start, end in pieces + order]
+                    + [(50, 100, IN_ORDER), (1060, 1124, CLOSE)])
+            streams.append([Segment(ctx, base + start, kind, content[start:end]) for start, end, kind in cuts])
+            for start, end in fills:
+                run.either(ctx, base + start)
+                run.either(ctx, base + end, paired=True)
+
+        run.group = 2 * attempt + 1
+        run.send(round_robin([stream[:9] for stream in streams]))
+        run.stop(2 * attempt + 1)
+
+        run.group = 2 * attempt + 2
+        if attempt < RESCAN_ATTEMPTS - INTERLEAVED_ATTEMPTS:
+            for wave in range(9, 16):
+                run.send(beats_of(stream[wave] for stream in streams))
+        else:
+            run.send(round_robin([stream[9:16] for stream in streams]))
+        run.send(round_robin([stream[16:] for stream in streams]))
+        if attempt < RESCAN_ATTEMPTS - 1:
+            run.stop(2 * attempt + 2)
+    return run
+
+
+# Thirteen contexts hold a long open segment each. Context 10 closes the left end of a piece,
+# whose job then waits for a slot, and keeps the fourteenth segment open. The bench quiesces
+# the slice there, rewrites one table row, writes load complete and sends the rest of every
+# segment, which then continues in a degraded context.
+def build_quiesce_open(tables, payloads):
+    run = Run("quiesce_open", tables["base"])
+    rng = payloads.rng
+
+    run.group = 1
+    busy = []
+    for ctx in range(60, 73):
+        content = payloads.background(2_000)
+        payloads.sprinkle(content, 160)
+        busy.append(Segment(ctx, rng.randrange(1 << 32), OPEN, content).beats)
+    content = payloads.background(1_200)
+    payloads.sprinkle(content, 160)
+    payloads.across(content, [30, 200])
+    payloads.long_across(content, 100)
+    base = rng.randrange(1 << 32)
+    cuts = [(0, 30, OPEN), (100, 200, PIECE), (30, 100, IN_ORDER), (200, 1_200, IN_ORDER)]
+    own = [Segment(10, base + start, kind, content[start:end]) for start, end, kind in cuts]
+    beats = [lane[turn] for turn in range(3) for lane in busy]
+    beats += beats_of(own[:3]) + own[3].beats[:2]
+    run.send(beats)
+    run.either(10, own[1].seq)
+    run.stop(1)
+    run.table_load(tables["base"])
+
+    run.group = 2
+    rest = [lane[3:] for lane in busy] + [own[3].beats[2:]]
+    run.send([lane[turn] for turn in range(max(map(len, rest))) for lane in rest if turn < len(lane)])
+    return run
+
+
+# Traffic after the core resets of the READ_CORE run, with pieces and fillers
+def build_read_core_reset(tables, payloads):
+    run = Run("read_core_reset", tables["base"])
+    run.group = 1
+    lanes = [directed(payloads, 230 + lane, mixed_cuts(payloads.rng, 800, 150), spacing=160) for lane in range(4)]
+    run.send(round_robin(lanes))
+    return run
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench's table, beat and event files.")
     parser.add_argument("--seed", type=int, default=1)
@@ -597,7 +765,8 @@ def main(argv=None):
         print(f"tables {name}: {len(patterns)} rules, {tables[name].state_count} states, {rows} rows")
 
     for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist,
-                    build_short_segments, build_piece_at_end, build_walk_cache]:
+                    build_short_segments, build_piece_at_end, build_walk_cache, build_rescan_places,
+                    build_quiesce_open, build_read_core_reset]:
         payloads = Payloads(tables["base"], random.Random(f"{arguments.seed}:{builder.__name__}"))
         builder(tables, payloads).write()
     return 0
