@@ -295,10 +295,10 @@ module core_ctrl #(
     bist_address_selected <= macro_address;
   end
 
+  // No reset, so that a read the ring has seen acknowledged keeps its data
+  // through a core reset until the ring takes it.
   always @(posedge clk) begin
-    if (rst) begin
-      cmd_read_data <= 32'd0;
-    end else if (executing & ~acting & (command_op == OP_READ_CORE)) begin
+    if (executing & ~acting & (command_op == OP_READ_CORE)) begin
       cmd_read_data <= read_bist ? {bist_done_selected, bist_pass_selected, 22'd0, bist_address_selected}
                                  : read_early;
     end
