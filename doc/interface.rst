@@ -405,7 +405,7 @@ By kind, a segment starts as follows:
 
 A boundary is the left end of a piece, or the joint between two adjacent pieces. The end of a stream is never a boundary. A boundary closes when the bytes on both of its sides have been scanned. Its job then looks at the first 32 bytes right of the boundary. At each, it takes the match that a scan from the start of the left side's run would give there, and reports it as type 1 if that pattern starts left of the boundary. A crossing pattern is therefore not reported when a non-crossing pattern with a lower rule ID ends at the same byte. When the in-order data reaches a piece, the gap closes, and the in-order state becomes the end state of the last piece that is now contiguous with the in-order data.
 
-One case can leave a closed boundary without a job for a while. When a piece ends between a left side that is ready and a right neighbour that has already been scanned, it closes two boundaries at once, and the second one needs a spare place in the rescan queue. Without one, that boundary is scanned when the in-order data passes it, or reported as type 2 if the queue is still full then or the stream is released first. Its crossing matches are then either reported late or not at all.
+One case can leave a closed boundary without a job for a while. When a piece ends between a left side that is ready and a right neighbour that has already been scanned, it closes two boundaries at once, and the second one needs a spare place in the rescan queue. So does every boundary after the first that the in-order data passes at one end report. Without one, that boundary is scanned when the in-order data passes it, or reported as type 2 if no spare place is free then or the stream is released first. Its crossing matches are then either reported late or not at all.
 
 Matches inside a segment are reported once, as type 0, by the segment's own scan. Together with type 1 and type 2 this gives the coverage rule that the testbench checks: every pair of adjacent bytes of a stream is scanned in one run, covered by exactly one boundary job, or reported once as not inspected.
 
@@ -602,7 +602,7 @@ These live on ``core_clk``. Reset values are those after ``core_rst_n``. Reads o
 Notes on the bits:
 
 * ``tables_valid`` is cleared by core reset, by the start of a BIST session and by the first accepted table write after it was set. Load complete is taken only while it is 0 and no BIST session runs, and it starts a list-head sweep.
-* quiesced means that ``seg_ready`` is held at 0 by quiesce or by ``tables_valid`` at 0, no beat waits anywhere in the slice, no job is queued or running, and no sweep runs. Stored pieces and events still waiting for ``evt_ready`` do not count.
+* quiesced means that ``seg_ready`` is held at 0 by quiesce or by ``tables_valid`` at 0, no beat waits anywhere in the slice, no job is queued or running, and no sweep runs. Stored pieces and events still waiting for ``evt_ready`` do not count. A rescan job runs only in a slot with no segment open, so while the input is closed, no beat waits in the slice and all 14 slots hold an open segment, every waiting job is reported as type 2 at its boundary and dropped. The slice can therefore quiesce with 14 segments open. Such a boundary is not scanned after the input reopens, whether or not the tables were loaded.
 * clear_counters zeroes ``EVENTS_SENT``, ``ERRORS_SENT`` and ``table_write_refused``. An event sent in the cycle of the clear may or may not be counted.
 
 Macro numbers for ``MBIST_RESULT``:
@@ -719,10 +719,10 @@ Where two requests can meet, the outcome is as follows. "Free" means that either
      - as for the class map
    * - rescan queue
      - jobs from closing boundaries, the feeder taking jobs
-     - a push and a pop in one cycle both take place. Every segment job holds a place until its end report and 4 places stay spare, so the queue never overflows and an end report never waits. A second boundary job at one end report that finds no spare place is scanned later or reported (see Scanning rules)
+     - a push and a pop in one cycle both take place. Every segment job holds a place until its end report and 4 places stay spare, so the queue never overflows and an end report never waits. A further boundary job at one end report that finds no spare place is scanned later or reported (see Scanning rules)
    * - slots
      - new segments, rescan jobs
-     - rescan jobs go ahead of new segments, into a slot with no segment open, an empty one first. A segment takes its context's previous slot whenever that slot has no segment open, no rescan job being fed and fewer than three jobs, and waits there for room. Only when that slot is held does it take an empty slot, and otherwise the lowest-numbered free slot
+     - rescan jobs go ahead of new segments, into a slot with no segment open, an empty one first. A job that no slot can take while the input is closed is reported (see the notes on quiesced). A segment takes its context's previous slot whenever that slot has no segment open, no rescan job being fed and fewer than three jobs, and waits there for room. Only when that slot is held does it take an empty slot, and otherwise the lowest-numbered free slot
    * - ring read against traffic
      - ``READ_CORE`` of a status or counter register
      - the value is taken in one core cycle during the command, with no effect on traffic

@@ -132,7 +132,7 @@ Ring reset alone:
 Mode changes
 ------------
 
-The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``tables_valid`` at 0, no unscanned byte is held anywhere, no job is queued or running and no sweep runs. Segments may still be open, because their remaining beats cannot arrive while ``seg_ready`` is low. Stored pieces may remain.
+The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``tables_valid`` at 0, no unscanned byte is held anywhere, no job is queued or running and no sweep runs. Segments may still be open, because their remaining beats cannot arrive while ``seg_ready`` is low. Stored pieces may remain. A rescan job runs only in a slot with no segment open, so when the input is closed, no beat waits in the dispatcher and all 14 slots hold an open segment, no waiting job can run. The tracker then reports the boundary of each such job as not inspected and drops it, which returns its place, so the slice quiesces with 14 segments open and a table load or BIST session can follow. The boundary is not scanned after the input reopens.
 
 Table loads:
 
@@ -163,9 +163,9 @@ We considered two beats a slot with a shared overflow of about 16 beats. That sa
 Rescan queue admission
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. Every dispatched segment job holds one queue place from its dispatch to its end report. The dispatcher admits a first beat only while the places held, the queued jobs and the job in the feeder together stay below 28, which keeps 4 places spare. A job's first boundary job uses its own place. A second one at the same end report (a piece that ends between a ready left side and an already scanned right neighbour) takes a spare place when there is one.
+A segment can close at most two boundaries when it ends. A piece closes its left end and the joint to a stored piece on its right, and an open, in-order or close segment closes at most the left end of the piece it reaches. Every dispatched segment job holds one queue place from its dispatch to its end report. The dispatcher admits a first beat only while the places held, the queued jobs and the job in the feeder together stay below 28, which keeps 4 places spare. A job's first boundary job uses its own place. Each further one at the same end report (a piece that ends between a ready left side and an already scanned right neighbour, or a boundary that the in-order data passes on a walk) takes a spare place when there is one. A place is spare when it lies above both the 28 that admission can fill and the places held, queued and in the feeder, so one end report takes at most 4. The dispatcher registers that count for the tracker. It lags by up to two cycles, which is safe because admission never lifts the count above 28 and the places one end report took reach the tracker before the next end report can push a second job.
 
-An ending job therefore never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. When no spare place is left for a second boundary job, the right neighbour keeps its left side's end state in its node, and its boundary is scanned head-only when the in-order data passes it. If the queue is still full then, or the stream is released first, the boundary is reported as not inspected. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
+An ending job therefore never waits on the queue. Without that, a full queue would stop end reports, so no slot would free and no job would leave the queue. When no spare place is left for a further boundary job, the right neighbour keeps its left side's end state in its node, and its boundary is scanned head-only when the in-order data passes it. If no spare place is free then either, or the stream is released first, the boundary is reported as not inspected. Rescan jobs take free slots ahead of new segments, so the queue drains at the rate that slots free.
 
 We first reserved places only for jobs that can create a boundary job (2 for a piece, 1 for an in-order segment that meets a stored piece), which is the rule that gives 28 of 32 for 14 loaded pieces. The dispatcher cannot know at a first beat whether an in-order segment meets a stored piece, because the lists are in the tracker's RAM, so we reserve one place per job instead. The workload reaches its rescan target with it.
 
@@ -436,5 +436,11 @@ The self-checking testbench is written from the interface specification and the 
      - two loads with traffic between, a table write refused while not quiesced
    * - ``mbist``
      - one session over all 42 macros, results read over the ring, the cycle count
+   * - ``rescan_places``
+     - 14 streams of pieces whose gap pieces each close two boundaries at once, in eight payloads, so that end reports push further jobs with few spare places. Every boundary gives its boundary matches or one not-inspected report, and none gives nothing
+   * - ``quiesce_open``
+     - quiesce with all 14 slots holding an open segment and a boundary job waiting, a table write and load complete while they stay open, then the rest of every segment
+   * - ``read_core_reset``
+     - ``READ_CORE`` of ``LIMITS`` with a core reset 0 to 36 ns after the command frame, 120 tries, and ``RDATA`` read after ``cmd_busy`` falls
 
 The design review lists the failing cases behind these runs.

@@ -253,7 +253,8 @@ module dpi_slice #(
   wire [31:0]            job_seq;
   wire [15:0]            job_len;
   wire                   release_valid;
-  wire [1:0]             release_count;
+  wire [2:0]             release_count;
+  wire [2:0]             spare_places;
   wire                   rsc_valid;
   wire                   rsc_ready;
   wire [127:0]           rsc_data;
@@ -263,6 +264,7 @@ module dpi_slice #(
   wire [31:0]            rsc_seq;
   wire [31:0]            rsc_boundary;
   wire [3:0]             rsc_slot;
+  wire                   rescan_blocked;
   wire                   dsp_ev_valid;
   wire                   dsp_ev_ready;
   wire [1:0]             dsp_ev_type;
@@ -305,6 +307,7 @@ module dpi_slice #(
     .job_len(job_len),
     .release_valid(release_valid),
     .release_count(release_count),
+    .spare_places(spare_places),
     .rsc_valid(rsc_valid),
     .rsc_ready(rsc_ready),
     .rsc_data(rsc_data),
@@ -314,6 +317,7 @@ module dpi_slice #(
     .rsc_seq(rsc_seq),
     .rsc_boundary(rsc_boundary),
     .rsc_slot(rsc_slot),
+    .rescan_blocked(rescan_blocked),
     .ev_valid(dsp_ev_valid),
     .ev_ready(dsp_ev_ready),
     .ev_type(dsp_ev_type),
@@ -382,6 +386,7 @@ module dpi_slice #(
     .job_len(job_len),
     .release_valid(release_valid),
     .release_count(release_count),
+    .spare_places(spare_places),
     .rsc_valid(rsc_valid),
     .rsc_ready(rsc_ready),
     .rsc_data(rsc_data),
@@ -391,6 +396,7 @@ module dpi_slice #(
     .rsc_seq(rsc_seq),
     .rsc_boundary(rsc_boundary),
     .rsc_slot(rsc_slot),
+    .rescan_blocked(rescan_blocked),
     .start_valid(start_valid),
     .start_slot(start_slot),
     .start_state(start_state),

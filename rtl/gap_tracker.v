@@ -21,7 +21,8 @@ module gap_tracker #(
   input      [31:0]            job_seq,
   input      [15:0]            job_len,
   output                       release_valid,
-  output     [1:0]             release_count,
+  output     [2:0]             release_count,
+  input      [2:0]             spare_places,
 
   // RESCAN JOBS
   output                       rsc_valid,
@@ -33,6 +34,7 @@ module gap_tracker #(
   output     [31:0]            rsc_seq,
   output     [31:0]            rsc_boundary,
   input      [3:0]             rsc_slot,
+  input                        rescan_blocked,
 
   // START BUS
   output                       start_valid,
@@ -562,7 +564,7 @@ module gap_tracker #(
   reg         op_tail_used;
   reg [7:0]   op_tail;
   reg         op_long;
-  reg [1:0]   op_queued;
+  reg [2:0]   op_queued;
   reg [5:0]   producer;
   reg [31:0]  lh;
   reg [127:0] cur;
@@ -578,7 +580,7 @@ module gap_tracker #(
   reg         frontier_here;
   reg         right_dirty;
   reg         release_pulse;
-  reg [1:0]   release_amount;
+  reg [2:0]   release_amount;
 
   // Last piece stored, where a walk for the same context starts
   reg         cache_valid;
@@ -744,10 +746,13 @@ module gap_tracker #(
                           & ~lh[LH_FIRST_VALID] & (lh[LH_LAST +: 6] == op_slot_previous);
 
   // Every segment job holds one rescan-queue place from its dispatch to its
-  // end report. A second job pushed at one end report takes a spare place if
-  // the queue has one. Otherwise a right neighbour's boundary waits for the
-  // in-order data, and a boundary that the in-order data passes is reported.
-  wire        push_room = (op_queued == 2'd0) | ~queue_full;
+  // end report, and its first push takes that place. Each further push at the
+  // same end report takes one of the spare places that the dispatcher counts.
+  // Without one, a right neighbour's boundary waits for the in-order data, and
+  // a boundary that the in-order data passes is reported. The spare count is
+  // registered, and the places taken by one end report reach it two cycles
+  // before the next end report can push a second job.
+  wire        push_room = (op_queued <= spare_places);
   wire        advance_pass = (state == S_ADVANCE_CHECK) & (cur_start == frontier) & cur_scanned;
   wire        advance_block = advance_pass & cur_left_open & ~push_room & ~event_room;
   wire        advance_step = advance_pass & ~advance_block;
@@ -765,6 +770,13 @@ module gap_tracker #(
   // The feeder reads the right node's word on the node port, so it starts in
   // a cycle in which the sequencer leaves that port alone.
   wire feed_start = ~feed_loaded & ~feed_reading & ~queue_empty & ~write_valid & (state == S_IDLE) & ~take_end;
+
+  // A job that no slot can take while the input is closed is reported as not
+  // inspected and dropped, which gives its place back. It waits for an idle
+  // sequencer with no end report held, so that its event and its place return
+  // meet no other. rescan_blocked is a cycle old, but no slot can free in that
+  // cycle, since no beat is left to end a segment.
+  wire feed_drop = feed_loaded & (feed_index == 2'd0) & rescan_blocked & (state == S_IDLE) & ~hold_valid & event_room;
 
   wire sweep_records = (state == S_SWEEP_DONE);
   wire release_marks_hold = (state == S_RELEASE_CHECK) & (~cur[ND_LEFT_OPEN] | ~event_full) & ~cur[ND_SCANNED];
@@ -832,7 +844,7 @@ module gap_tracker #(
       sweep_index <= 8'd0;
       prefer_end <= 1'b0;
       release_pulse <= 1'b0;
-      release_amount <= 2'd0;
+      release_amount <= 3'd0;
     end else begin
       release_pulse <= 1'b0;
 
@@ -859,13 +871,13 @@ module gap_tracker #(
             op_tail_valid <= hold_tail_valid;
             op_tail_used <= 1'b0;
             op_long <= hold_long;
-            op_queued <= 2'd0;
+            op_queued <= 3'd0;
             producer <= hold_job;
             if (hold_rescan) begin
               state <= S_IDLE;
             end else if (hold_quick) begin
               release_pulse <= 1'b1;
-              release_amount <= 2'd1;
+              release_amount <= 3'd1;
               state <= S_IDLE;
             end else begin
               state <= S_END_WAIT;
@@ -879,6 +891,10 @@ module gap_tracker #(
             op_seq <= head_seq;
             op_len <= head_len;
             state <= S_ANN_WAIT;
+          end
+          if (feed_drop) begin
+            release_pulse <= 1'b1;
+            release_amount <= 3'd1;
           end
         end
 
@@ -1090,7 +1106,7 @@ module gap_tracker #(
             state <= S_RELEASE_READ;
           end else begin
             release_pulse <= 1'b1;
-            release_amount <= op_need - op_queued;
+            release_amount <= {1'b0, op_need} - op_queued;
             state <= S_IDLE;
           end
         end
@@ -1118,7 +1134,7 @@ module gap_tracker #(
         S_RELEASE_DONE: begin
           if (after_release == AFTER_CLOSE) begin
             release_pulse <= 1'b1;
-            release_amount <= op_need - op_queued;
+            release_amount <= {1'b0, op_need} - op_queued;
           end
           state <= S_IDLE;
         end
@@ -1487,6 +1503,11 @@ module gap_tracker #(
     if ((state == S_SWEEP_CHECK) & cur_left_open & event_room) begin
       fsm_event = 1'b1;
       fsm_event_ctx = cur[ND_CTX +: 8];
+    end
+    if (feed_drop) begin
+      fsm_event = 1'b1;
+      fsm_event_ctx = feed_ctx;
+      fsm_event_seq = feed_boundary;
     end
   end
 
@@ -1868,6 +1889,9 @@ module gap_tracker #(
         if (feed_index == feed_last_index) begin
           feed_loaded <= 1'b0;
         end
+      end
+      if (feed_drop) begin
+        feed_loaded <= 1'b0;
       end
     end
   end

@@ -44,7 +44,8 @@ module seg_dispatcher #(
   output     [31:0]          job_seq,
   output     [15:0]          job_len,
   input                      release_valid,
-  input      [1:0]           release_count,
+  input      [2:0]           release_count,
+  output     [2:0]           spare_places,
 
   // RESCAN JOBS
   input                      rsc_valid,
@@ -56,6 +57,7 @@ module seg_dispatcher #(
   input      [31:0]          rsc_seq,
   input      [31:0]          rsc_boundary,
   output     [3:0]           rsc_slot,
+  output                     rescan_blocked,
 
   // ERROR EVENTS
   output                     ev_valid,
@@ -73,6 +75,9 @@ module seg_dispatcher #(
   localparam KIND_CLOSE = 2'd3;
   localparam ERROR_TOO_MANY_OPEN = 6'd1;
   localparam ERROR_MALFORMED = 6'd2;
+  localparam [6:0] PLACES = QUEUE_DEPTH;
+  localparam [6:0] PLACE_LIMIT = QUEUE_DEPTH - QUEUE_SPARE;
+  localparam [2:0] SPARES = QUEUE_SPARE;
 
   // INPUT REGISTER
   reg         input_valid;
@@ -411,10 +416,11 @@ module seg_dispatcher #(
   assign job_len = announce_len;
 
   // SLOT UPDATE
-  // The tracker gives back one place at an end report, none when it pushed
-  // one job, and takes a spare place (release_count of -1) when it pushed two.
+  // The tracker gives back one place at an end report or a dropped rescan
+  // job, none when an end report pushed one job, and takes a spare place for
+  // every further job that it pushed (release_count down to -4).
   wire       dispatched = first_go | restart_go;
-  wire [6:0] returned = release_valid ? {{5{release_count[1]}}, release_count} : 7'd0;
+  wire [6:0] returned = release_valid ? {{4{release_count[2]}}, release_count} : 7'd0;
   wire       rescan_taken = rescan_go & rsc_first;
 
   always @(posedge clk) begin
@@ -528,8 +534,38 @@ module seg_dispatcher #(
   assign ev_ctx = error_word[39:32];
   assign ev_seq = error_word[31:0];
 
+  // SPARE PLACES
+  // Admission can raise the held places to its limit while the tracker walks,
+  // so the further jobs of one end report may take only the places above both
+  // the limit and the held count. The count is registered here, which leaves
+  // a 3-bit compare in the tracker's push decision.
+  wire [6:0] places_left = PLACES - reserved;
+  reg  [2:0] spare;
+
+  always @(posedge clk) begin
+    if (reserved > PLACE_LIMIT) begin
+      spare <= places_left[2:0];
+    end else begin
+      spare <= SPARES;
+    end
+  end
+
+  // No slot can take a rescan job while every slot holds an open segment and
+  // the closed input leaves no beat to end one.
+  reg slots_held;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      slots_held <= 1'b0;
+    end else begin
+      slots_held <= ~accept & ~ready_q & ~input_valid & queue_empty & ~head_loaded & (&open);
+    end
+  end
+
   // STATUS
   assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
   assign open_segments = {4'd0, open_count};
+  assign spare_places = spare;
+  assign rescan_blocked = slots_held;
 
 endmodule

@@ -47,7 +47,8 @@ module tb_gap_tracker;
   logic [31:0]              job_seq;
   logic [15:0]              job_len;
   logic                     release_valid;
-  logic [1:0]               release_count;
+  logic [2:0]               release_count;
+  logic [2:0]               spare_places;
 
   logic                     rsc_valid;
   logic                     rsc_ready;
@@ -58,6 +59,7 @@ module tb_gap_tracker;
   logic [31:0]              rsc_seq;
   logic [31:0]              rsc_boundary;
   logic [3:0]               rsc_slot;
+  logic                     rescan_blocked;
 
   logic                     start_valid;
   logic [3:0]               start_slot;
@@ -113,7 +115,9 @@ module tb_gap_tracker;
   logic [6:0]               bist_fail;
   logic [55:0]              bist_fail_addr;
 
-  assign accept = ~initializing;
+  logic                     input_hold = 1'b0;
+
+  assign accept = ~initializing & ~input_hold;
 
   seg_dispatcher #(
     .ENGINES (ENGINES)
@@ -150,6 +154,7 @@ module tb_gap_tracker;
     .job_len        (job_len),
     .release_valid  (release_valid),
     .release_count  (release_count),
+    .spare_places   (spare_places),
     .rsc_valid      (rsc_valid),
     .rsc_ready      (rsc_ready),
     .rsc_data       (rsc_data),
@@ -159,6 +164,7 @@ module tb_gap_tracker;
     .rsc_seq        (rsc_seq),
     .rsc_boundary   (rsc_boundary),
     .rsc_slot       (rsc_slot),
+    .rescan_blocked (rescan_blocked),
     .ev_valid       (dsp_ev_valid),
     .ev_ready       (dsp_ev_ready),
     .ev_type        (dsp_ev_type),
@@ -186,6 +192,7 @@ module tb_gap_tracker;
     .job_len          (job_len),
     .release_valid    (release_valid),
     .release_count    (release_count),
+    .spare_places     (spare_places),
     .rsc_valid        (rsc_valid),
     .rsc_ready        (rsc_ready),
     .rsc_data         (rsc_data),
@@ -195,6 +202,7 @@ module tb_gap_tracker;
     .rsc_seq          (rsc_seq),
     .rsc_boundary     (rsc_boundary),
     .rsc_slot         (rsc_slot),
+    .rescan_blocked   (rescan_blocked),
     .start_valid      (start_valid),
     .start_slot       (start_slot),
     .start_state      (start_state),
@@ -802,6 +810,210 @@ module tb_gap_tracker;
 
   logic [7:0] random_bytes [int][int];
 
+  // RESCAN QUEUE PLACES
+  // A push into a full rescan queue is lost, and a place count above the
+  // queue depth means that such a push can come.
+  bit full_push_seen = 1'b0;
+  bit place_count_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst && tracker.queue_push && tracker.queue_full && !full_push_seen) begin
+      $display("ERROR a rescan job was pushed into a full queue");
+      full_push_seen = 1'b1;
+      errors++;
+    end
+    if (!rst && dispatcher.reserved > 7'd32 && !place_count_seen) begin
+      $display("ERROR the dispatcher counts %0d rescan-queue places", dispatcher.reserved);
+      place_count_seen = 1'b1;
+      errors++;
+    end
+  end
+
+  task automatic dotted(int ctx, int start, int length);
+    for (int b = 0; b < length; b++) begin
+      random_bytes[ctx][start + b] = ".";
+    end
+  endtask
+
+  // ABCD across a joint, AB left of it and CD right of it
+  task automatic crossing(int ctx, int joint);
+    random_bytes[ctx][joint - 2] = "A";
+    random_bytes[ctx][joint - 1] = "B";
+    random_bytes[ctx][joint] = "C";
+    random_bytes[ctx][joint + 1] = "D";
+  endtask
+
+  // Beats first to first + count - 1 of a segment
+  task automatic segment_beats(int ctx, int start, int length, int kind, int first, int count);
+    int total = (length + 15) / 16;
+    beat_t b;
+    for (int n = first; n < first + count && n < total; n++) begin
+      b.data = '0;
+      for (int x = 0; x < 16 && 16 * n + x < length; x++) begin
+        b.data[8*x +: 8] = random_bytes[ctx][start + 16 * n + x];
+      end
+      b.side = side_word(ctx, start, length, kind, n == 0, n == total - 1);
+      source.push_back(b);
+    end
+  endtask
+
+  function automatic int count_events(logic [63:0] word);
+    int found = 0;
+    foreach (received[k]) if (received[k] == word) found++;
+    return found;
+  endfunction
+
+  // DEFERRED JOINTS
+  // Fourteen streams of an open segment and eight stored pieces with 64-byte
+  // gaps between them. Seven waves of pieces then fill the gaps in a random
+  // order, so that most of them close two joints at once, and the in-order
+  // data passes the whole run. Every joint must give its boundary match or
+  // one not-inspected event.
+  task automatic deferred_joints(int first_ctx);
+    int base = 3000000;
+    int gaps [int][$];
+    int swap;
+    int matched = 0;
+    int reported = 0;
+    int counted = 0;
+
+    for (int c = first_ctx; c < first_ctx + 14; c++) begin
+      dotted(c, base, 1124);
+      for (int joint = 100; joint <= 1060; joint += 64) begin
+        crossing(c, base + joint);
+      end
+    end
+
+    for (int n = 0; n < 4; n++) begin
+      for (int c = first_ctx; c < first_ctx + 14; c++) segment_beats(c, base, 50, OPEN, n, 1);
+    end
+    for (int j = 0; j < 8; j++) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int c = first_ctx; c < first_ctx + 14; c++) segment_beats(c, base + 100 + 128 * j, 64, PIECE, n, 1);
+      end
+    end
+    wait_quiet(40000);
+
+    for (int c = first_ctx; c < first_ctx + 14; c++) begin
+      for (int w = 0; w < 7; w++) gaps[c].push_back(w);
+      for (int w = 6; w > 0; w--) begin
+        int k = $urandom % (w + 1);
+        swap = gaps[c][w];
+        gaps[c][w] = gaps[c][k];
+        gaps[c][k] = swap;
+      end
+    end
+    for (int w = 0; w < 7; w++) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int c = first_ctx; c < first_ctx + 14; c++) segment_beats(c, base + 164 + 128 * gaps[c][w], 64, PIECE, n, 1);
+      end
+    end
+    wait_quiet(100000);
+
+    for (int n = 0; n < 4; n++) begin
+      for (int c = first_ctx; c < first_ctx + 14; c++) segment_beats(c, base + 50, 50, IN_ORDER, n, 1);
+    end
+    for (int n = 0; n < 4; n++) begin
+      for (int c = first_ctx; c < first_ctx + 14; c++) segment_beats(c, base + 1060, 64, CLOSE, n, 1);
+    end
+    wait_quiet(100000);
+
+    for (int c = first_ctx; c < first_ctx + 14; c++) begin
+      for (int joint = 100; joint < 1060; joint += 64) begin
+        int late = count_events(event_word(1, 5, c, base + joint + 1));
+        int lost = count_events(event_word(2, 0, c, base + joint));
+        if (late + lost != 1) begin
+          $display("ERROR deferred joints: joint %0d of context %0d gave %0d boundary matches and %0d not-inspected events",
+                   joint, c, late, lost);
+          errors++;
+        end
+        matched += late;
+        reported += lost;
+      end
+      if (count_events(event_word(0, 5, c, base + 1061)) != 1) begin
+        $display("ERROR deferred joints: context %0d lost its match at the close", c);
+        errors++;
+      end
+      counted++;
+    end
+    if (received.size() != matched + reported + counted) begin
+      $display("ERROR deferred joints: %0d events received, %0d expected", received.size(), matched + reported + counted);
+      errors++;
+    end
+    $display("CHECKED deferred joints: %0d boundary matches, %0d not inspected", matched, reported);
+    received.delete();
+    seen_boundaries.delete();
+  endtask
+
+  // QUIESCE WITH EVERY SLOT OPEN
+  // Open segments of other streams hold 13 or 12 slots, and a stream whose
+  // in-order data has reached a piece leaves two beats of its next segment in
+  // one more. The input is then closed. With every slot open the piece's
+  // boundary job is reported as not inspected and dropped, and with one slot
+  // free it runs.
+  task automatic quiesce_slots_open(int first_ctx, int others);
+    int  base = 5000000;
+    int  ctx = first_ctx + others;
+    bit  dropped = (others == 13);
+
+    for (int c = first_ctx; c < ctx; c++) dotted(c, base, 2000);
+    dotted(ctx, base, 1200);
+    crossing(ctx, base + 100);
+    crossing(ctx, base + 200);
+
+    for (int n = 0; n < 3; n++) begin
+      for (int c = first_ctx; c < ctx; c++) segment_beats(c, base, 2000, OPEN, n, 1);
+    end
+    segment_beats(ctx, base, 30, OPEN, 0, 2);
+    segment_beats(ctx, base + 100, 100, PIECE, 0, 7);
+    segment_beats(ctx, base + 30, 70, IN_ORDER, 0, 5);
+    segment_beats(ctx, base + 200, 1000, IN_ORDER, 0, 2);
+    while (source.size() != 0 || !dispatcher_idle) @(posedge clk);
+    input_hold <= 1'b1;
+
+    repeat (3000) @(posedge clk);
+    if (!(tracker_idle && dispatcher_idle && rescan_entries == 0)) begin
+      $display("ERROR %0d slots open: the tracker is not idle 3000 cycles after the input closed", others + 1);
+      errors++;
+    end
+    if (dispatched_places() != others + 1) begin
+      $display("ERROR %0d slots open: %0d rescan-queue places held", others + 1, dispatched_places());
+      errors++;
+    end
+    if (nodes_used != 0) begin
+      $display("ERROR %0d slots open: %0d nodes held while the input is closed", others + 1, nodes_used);
+      errors++;
+    end
+    if (count_events(event_word(dropped ? 2 : 1, dropped ? 0 : 5, ctx, base + (dropped ? 100 : 101))) != 1) begin
+      $display("ERROR %0d slots open: the piece's left end is not %s before the input opens", others + 1,
+               dropped ? "reported" : "scanned");
+      errors++;
+    end
+
+    input_hold <= 1'b0;
+    for (int n = 3; n < 125; n++) begin
+      for (int c = first_ctx; c < ctx; c++) segment_beats(c, base, 2000, OPEN, n, 1);
+      segment_beats(ctx, base + 200, 1000, IN_ORDER, n - 1, 1);
+    end
+    wait_quiet(100000);
+
+    if (dropped) begin
+      expected.push_back(event_word(2, 0, ctx, base + 100));
+    end else begin
+      expected.push_back(event_word(1, 5, ctx, base + 101));
+      expected_boundaries.push_back(base + 100);
+    end
+    expected.push_back(event_word(0, 5, ctx, base + 201));
+    if (dispatched_places() != 0) begin
+      $display("ERROR %0d slots open: %0d rescan-queue places held after every segment ended", others + 1, dispatched_places());
+      errors++;
+    end
+  endtask
+
+  function automatic int dispatched_places();
+    return int'(dispatcher.reserved);
+  endfunction
+
   // RESCAN RATE
   // Fourteen streams of an open segment and then pairs of a piece and the
   // filler on its left, one boundary closing per 512 bytes, beats in turn.
@@ -966,6 +1178,18 @@ module tb_gap_tracker;
     wait_quiet(20000);
     check_events("sweep with a stored piece");
 
+    deferred_joints(140);
+    if (nodes_used != 0 || dispatched_places() != 0) begin
+      $display("ERROR deferred joints: %0d nodes and %0d rescan-queue places still held", nodes_used, dispatched_places());
+      errors++;
+    end
+
+    quiesce_slots_open(160, 13);
+    check_events("quiesce with every slot open");
+
+    quiesce_slots_open(180, 12);
+    check_events("quiesce with one slot free");
+
     random_streams(12, 3000);
     wait_quiet(200000);
     check_events("random streams");
@@ -976,6 +1200,10 @@ module tb_gap_tracker;
     end
     if (open_segments != 0) begin
       $display("ERROR %0d segments still open", open_segments);
+      errors++;
+    end
+    if (dispatched_places() != 0) begin
+      $display("ERROR %0d rescan-queue places still held", dispatched_places());
       errors++;
     end
 
