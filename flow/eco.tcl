@@ -50,14 +50,18 @@ global_route -start_incremental
 # A macro whose input setup at the slow corner misses, or meets by less than
 # the 3 ps that the sign-off's extraction read worse than the flow's at window
 # macro 2 (+1.2 ps here, -0.8 ps there, on the layout of b3d2a70), gets one delay
-# buffer in front of its clock driver, where its input hold at the fast corner
-# and its read paths at the slow corner have more room than the buffer takes
-# (about 25 ps slow, 15 ps fast, with 5 ps kept in hand).
+# buffer in front of its clock driver, where its read paths at the slow corner
+# have more room than the buffer takes (about 25 ps slow, 15 ps fast, with 5 ps
+# kept in hand). Its input hold at the fast corner may lack up to 10 ps of that
+# room, because the hold repair below pads the few short paths into the macro,
+# while the setup repair cannot shorten a chip-enable path. The node memories
+# need this since their hold check carries the 10% macro derate.
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set sram_delay_slow 25.0
 set sram_delay_fast 15.0
 set sram_delay_margin 5.0
 set sram_setup_margin 3.0
+set sram_hold_padding 10.0
 proc worst_path_slack {args} {
   set paths [find_timing_paths {*}$args -group_path_count 1]
   if {[llength $paths] == 0} {
@@ -80,7 +84,8 @@ foreach inst [$block getInsts] {
   }
   set hold [worst_path_slack -path_delay min -corner fast -to $inputs]
   set read [worst_path_slack -path_delay max -corner slow -from [get_pins "$name/clk"]]
-  if {$hold eq "" || $read eq "" || $hold < $sram_delay_fast + $sram_delay_margin || $read < $sram_delay_slow + $sram_delay_margin} {
+  if {$hold eq "" || $read eq "" || $hold < $sram_delay_fast + $sram_delay_margin - $sram_hold_padding
+      || $read < $sram_delay_slow + $sram_delay_margin} {
     puts [format "eco: %s has setup %.1f ps, but its hold (%s) or read paths (%s) leave no room" $name $setup $hold $read]
     continue
   }
