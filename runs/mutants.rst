@@ -212,6 +212,45 @@ and 20 mutants came back, with the same three proved equivalent.
 The bench group, run again with ``make bench``, passes 14 of 14 items in 20 s, within the
 40-second budget. All ten runs also pass in the simulator.
 
+Draw on the RTL of f186095
+--------------------------
+
+The RTL changes of 1938f42 and f186095 move lines, so the check draws its mutants again. ``signoff
+run --only mutants`` at f186095 (1,141 s on four cores) and the eighth whole run both give 26 of 30
+(1 more equivalent) and 19 of 20 in control logic (1 more equivalent). The survivors are the same
+five mutations as above under new numbers, and the arguments above hold for them unchanged. Their
+line numbers are those of the earlier RTL; in ``rtl/scan_engine.v`` each now lies three lines
+further down. The check names survivor 29 as "the value after 'if (|slot_reporting) begin' stuck at
+1, in the logic of report_ready". Its netlist (``mutated.v`` of the check) forces the enable of the
+clear of ``report_ready[report_slot]``, the mutation of survivor 30, and with that change made by
+hand in a copy of the RTL all twelve testbench runs pass in Verilator, also with
+``+verilator+rand+reset+0``, ``1`` and ``2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - number at f186095
+     - number above
+     - place now
+   * - 3
+     - 22
+     - ``rtl/gap_tracker.v:1867``, ``window_port[3].read_here`` stuck at 1
+   * - 11
+     - 11
+     - ``rtl/round_robin_arbiter.v:16`` in ``tracker.end_arbiter``
+   * - 17
+     - 17
+     - ``rtl/clock_gate.v:9`` at ``engine[4]``, slot 1, head byte 20
+   * - 29
+     - 30
+     - ``rtl/scan_engine.v:866`` in ``engine[2]``, the clear of ``report_ready[report_slot]`` enabled in every cycle
+   * - 105
+     - 106
+     - ``rtl/mbist_ctrl.v:61`` in ``engine[2].bist``, ``address`` loses its reset
+
+The testbench runs took 52 s in all at f186095, past the 40 s that the check flags, because of the
+three runs that 97d446f adds; the mutant check then took 1,141 s alone on four cores.
+
 Not covered
 -----------
 
