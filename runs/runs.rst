@@ -11,8 +11,8 @@ report, with parasitics estimated from the placement. Area counts the synthesize
 and macros.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
-figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst,
-and the run with the release bars (signoff-release.rst) found each of its figures again.
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst, on the
+layout of fbad93c, since the eighth run was stopped before it wrote its record.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +387,33 @@ and the run with the release bars (signoff-release.rst) found each of its figure
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
      - 67,959
      - signoff-release.rst
+   * - RTL mends of 1938f42 and f186095, SRAM checks derated by 10%: the ECO skips the node memories for their hold room
+     - f186095
+     - ECO
+     - -2.7
+     - -0.004
+     - +9.2
+     - 0
+     - 0 router violations
+     - 68,037
+     - signoff-eighth.rst
+   * - ECO delays a macro whose setup misses even where its hold lacks up to 10 ps (six macro clocks delayed)
+     - 28dd7d2
+     - ECO
+     - +0.3
+     - 0
+     - +9.2
+     - 0
+     - 0 router violations
+     - 68,037
+     - signoff-eighth.rst
+   * - eighth whole sign-off run, ``make signoff`` from a clean clone of 28dd7d2: unfinished, 22 groups pass and none fails, stopped after 3 h 45 min in the constraint audits and the routing check
+     - 28dd7d2
+     - sign-off
+     - +0.8 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing unfinished
+     - 68,037
+     - signoff-eighth.rst

@@ -4,33 +4,33 @@
 
 <img src="doc/layout.png" alt="Routed slice" width="480">
 
-The picture is the routed block that `make route` builds from fbad93c on, with decap cells in the fill (DEF SHA-256 2c5d2ab6..., `make layout-picture PICTURE_LAYOUT=routed` at fbad93c): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
+The picture is the routed block that `make route` builds from 28dd7d2 on (DEF SHA-256 26edca94..., drawn by flow/picture.tcl, the script of `make layout-picture PICTURE_LAYOUT=routed`, at 28dd7d2): the two macro rows of transition and edge-window memories, the middle band with the engines, dispatcher and gap tracker, the event output strip along the east edge, and the corridor at the centre that carries the through bus.
 
-**The design is signed off.** The RTL is frozen (RTL files of 0eae464, with two changes after freeze, each with its reason: 08d1323, from a timing report, and the event queues of 15 entries at 380650e, from the in-order rate goal, runs/rate.rst), and the outline is fixed at 397.602 x 274.050 um. The layout judged is the one that `make route` builds from fbad93c on: the layout scripts of 43a9597 with the ECO stage that also delays the SRAM clocks leading the registers' mean by more than 68 ps (15451cc) and with decap cells in the fill (DEF SHA-256 2c5d2ab6...; `make signoff` built the same file from a clean clone of fbad93c). Its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The seventh whole sign-off run, the release run `make signoff` (runs/signoff-seventh.rst), ended with SIGNOFF PASS on it, and so did the run with the release bars, `signoff run signoff/dpi_slice.toml --release`, from a clean clone of 6c38343 that rebuilt the same layout (runs/signoff-release.rst). All eight of the project's own checks pass on the same layout, the clock figures among them. This is release 1.0.
+**The layout of 28dd7d2 is not yet signed off.** The RTL was frozen with the files of 0eae464 and has changed in four commits since, each with its reason: 08d1323, from a timing report; the event queues of 15 entries at 380650e, from the in-order rate goal (runs/rate.rst); the read data of `READ_CORE` held through a core reset at 1938f42; and the rescan-queue place count and the report of rescan jobs that no slot can take while the input is closed at f186095, each from a testbench run that fails without it (97d446f). The outline is fixed at 397.602 x 274.050 um. The layout judged is the one that `make route` builds from 28dd7d2 on (DEF SHA-256 26edca94...), with the SRAM setup and hold checks derated by 10% (1a36aee) and an ECO that delays the clocks of the two node memories and the four window macros (28dd7d2). Its supply grid has no supply metal on M3 to M7 but via stacks and their pads, and no M8 metal but the straps (runs/grid.rst). The eighth whole sign-off run, `make signoff` from a clean clone of 28dd7d2 (runs/signoff-eighth.rst), passed 22 groups on it, timing slack in every mode and corner, IR drop, DRC, LVS, equivalence, the netlist simulations and mutants among them, and was still in the constraint audits (clocks, sdc, constrained, exceptions) and the routing check after 3 h 45 min, when the record was written and the run was stopped. Those groups and the goals and record that follow them have no verdict, and signoff/pending lists them. All eight of the project's own checks pass on the same layout. The run with the release bars (`--release`) has not been made on this layout. Release 1.0, the tag `release-1.0`, is the earlier layout of fbad93c (runs/signoff-release.rst).
 
 ## Targets and measured results
 
-Layout figures come from the routed layout that `make route` builds from fbad93c on (DEF SHA-256 2c5d2ab6...), the flow's timing figures from `make mode-timing` on it at fbad93c, the own checks from `make own-checks CHECK_LAYOUT=routed` inside `make signoff` at fbad93c on it (runs/checks.rst), and the sign-off figures from the seventh whole run, the release run at adc913b, on the same layout (runs/signoff-seventh.rst); the run with the release bars at 6c38343 gave the same figures (runs/signoff-release.rst). Rate figures come from `make bench` and `make rate-bench` at 961bbae, mutant figures from the seventh whole run.
+Layout figures come from the routed layout that `make route` builds from 28dd7d2 on (DEF SHA-256 26edca94...), the flow's timing figures from the ECO stage's summary on it (all modes merged, both corners), the own checks from `make own-checks CHECK_LAYOUT=routed` inside `make signoff` at 28dd7d2, and the sign-off figures from the eighth whole run on the same layout (runs/signoff-eighth.rst). Rate, mutant and BIST figures come from that run too, except the rate windows of `make rate-bench` at f186095 and coverage from `--only coverage` at f186095.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, func | 709 ps at both corners | sign-off: setup +10.8 ps at window macro 1's chip enable, hold +19.7 ps (slow); setup +158.7 ps, hold +8.2 ps (fast); flow's extraction: setup +6.5 ps, hold +20.6 ps (slow); +162.0 ps, +9.0 ps (fast) | met |
-| at-speed BIST | 709 ps at both corners | sign-off: setup +10.8 ps, hold +19.7 ps (slow); +158.7 ps, +8.2 ps (fast); flow's extraction as in func | met |
-| scan shift | 10 ns | sign-off: setup +3,468 ps at `evt_valid`, hold +19.7 ps (slow); +3,691 ps, +8.4 ps (fast); flow's extraction: +3,372 ps, +20.6 ps (slow); +3,640 ps, +7.5 ps (fast) | met |
-| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 1.94% (13.6 mV), VSS 2.11% (14.8 mV), with 246.8 mW at the typical corner, 3.92 mW a macro from Liberty | met |
+| core clock, func | 709 ps at both corners | sign-off: setup +0.8 ps at a through-bus register (`through_bus.south_stage[239]`), hold +23.7 ps (slow); setup +157.3 ps, hold +9.1 ps (fast); flow's extraction: setup +0.3 ps, hold +9.2 ps | met |
+| at-speed BIST | 709 ps at both corners | sign-off: setup +0.8 ps, hold +23.7 ps (slow); +157.3 ps, +9.1 ps (fast); flow's extraction as in func | met |
+| scan shift | 10 ns | sign-off: setup +3,404 ps at `evt_valid`, +5,917 ps at registers, hold +19.5 ps (slow); +3,654 ps, +6,371 ps, hold +4.2 ps (fast) | met |
+| static IR drop | within 2.5% per rail, SRAM power from Liberty (above the estimates) | sign-off: VDD 1.93% (13.5 mV), VSS 2.12% (14.8 mV), with 245.3 mW at the typical corner, 164.6 mW of it in the 42 macros from Liberty | met |
 | power on M8 and M9 | supply metal above the rails on M8 and M9 only | M8 straps over the rails and 1.5 um M9 straps; M3 to M7 hold only via metal and 294,318 landing pads (`make own-power-layers`) | met |
-| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults, no edge over capacity at global route; sign-off routing 6 of 6; sign-off DRC 3 of 3 on 224 of the die's 1,120 windows (258,749 markers in 19 rules that stock blocks break too, not judged); LVS 7 of 7, macros 19 of 19 | met in the sampled windows |
-| in-order throughput | at least 7.0 bytes per cycle when every segment length is a multiple of 16 bytes; random lengths run up to about 0.5% below it | 7.000 on the workload's random lengths of 600 to 1,460 bytes, over a window whose ends hold the same buffered bytes (bound 0.0015 bytes per cycle), no turn lost (`make rate-bench` at f56b4a1); 6.9915 at the input over the start-up window | met |
-| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input (f56b4a1) | met |
-| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the routed netlist, 42 of 42 pass; with stuck bits in four macros (one of each type) exactly those fail, at the injected words (runs/bist_record.rst, at fbad93c and again at 6c38343, layout 2c5d2ab6...) | met |
-| outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451; 63.0% of the netlist at freeze, 64.1% of the netlist with the event queues of 15 entries | met, frozen |
-| scan | 24 chains balanced within 5% | 24 chains of 1,958 to 1,959 flops, all shifting on the routed netlist, scan outputs low in func | met |
-| clock tree | SRAM pins about 50 ps ahead (30 to 70 ps), port registers near the mean | SRAM lead 54.5 to 68.9 ps for the 28 undelayed macros and 34.5 to 53.8 ps for the 14 that the ECO delays (slow); port-register skew 22.9 ps, register skew 49.5 ps (slow) | met |
-| SLVT share | at most 28% of cells | 15.26% of 155,786 routed cells | met |
-| cells | 85,000 planned | 117,830 after synthesis (111,426 at freeze) | planned size corrected in the specification |
-| mutants | 26 of 30 caught | 26 of 30 (one more equivalent), control set 19 of 20 (two more equivalent), seventh whole run; every survivor answered (runs/mutants.rst) | met |
-| coverage | 90% of lines and branches | 95.6% of lines (1,600 of 1,674), 94.8% of branches (758 of 800), `--only coverage` at 73d17a3 | met |
-| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | SIGNOFF PASS, seventh whole run (the release run `make signoff` at adc913b) on the layout of fbad93c (runs/signoff-seventh.rst); SIGNOFF PASS with the release bars (`--release`, 29 groups, every recorded figure equal) at 6c38343 on the same layout rebuilt from a clean clone (runs/signoff-release.rst) | met |
+| routing and DRC | signals on M1 to M7, no violation | signals on M2 to M7; 0 router violations, 0 wiring faults; sign-off routing not finished in the eighth run; sign-off DRC 3 of 3 on 224 of the die's 1,120 windows (254,665 markers in 19 rules that stock blocks break too, not judged); LVS 7 of 7, macros 19 of 19 | met in the sampled windows |
+| in-order throughput | at least 7.0 bytes per cycle when every segment length is a multiple of 16 bytes; random lengths run up to about 0.5% below it | 7.000 on the workload's random lengths of 600 to 1,460 bytes, over a window whose ends hold the same buffered bytes (bound 0.0015 bytes per cycle), no turn lost (`make rate-bench` at f186095); 6.9915 at the input over the start-up window | met |
+| throughput with one boundary per 512 bytes | at least 6.0 bytes per cycle | 6.066 at the input (eighth whole run; 6.0656 in `make rate-bench` at f186095) | met |
+| BIST session, all 42 macros | under 40,000 cycles | 2,567 cycles on the routed netlist, 42 of 42 pass; with stuck bits in four macros (one of each type) exactly those fail, at the injected words (runs/bist_record.rst, at 28dd7d2, layout 26edca94...) | met |
+| outline | 1.45:1 at 63% starting utilization, fixed at RTL freeze | 397.602 x 274.050 um (108,963 um2), 1.451; 63.0% of the netlist at freeze | met, frozen |
+| scan | 24 chains balanced within 5% | 24 chains of 1,959 to 1,960 flops, all shifting on the routed netlist, scan outputs low in func | met |
+| clock tree | SRAM pins about 50 ps ahead (30 to 70 ps), port registers near the mean | SRAM lead 42.9 to 67.3 ps for the 36 undelayed macros (slow); the six that the ECO delays for setup lead by 29.6 to 35.9 ps (slow) and 7.6 to 13.2 ps (fast); port-register skew 20.6 ps, register skew 53.0 ps (slow) | met for the undelayed macros; the delayed ones lead less, as the specification's clocking section gives (node memory high 0.4 ps under 30 ps) |
+| SLVT share | at most 28% of cells | 13.60% of 152,286 routed cells | met |
+| cells | 85,000 planned | 118,925 after synthesis (111,426 at freeze) | planned size corrected in the specification |
+| mutants | 26 of 30 caught | 26 of 30 (one more equivalent), control set 19 of 20 (one more equivalent), eighth whole run; the five survivors are the mutations answered before (runs/mutants.rst) | met |
+| coverage | 90% of lines and branches | 96.1% of lines (1,625 of 1,691), 95.3% of branches (771 of 809), `--only coverage` at f186095 | met |
+| sign-off in func, bist and shift, slow and fast | SIGNOFF PASS | eighth whole run on the layout of 28dd7d2: 22 groups pass, none fails; clocks, sdc, constrained, exceptions, routing, goals and record unfinished when the run was stopped after 3 h 45 min (runs/signoff-eighth.rst); SIGNOFF PASS on the earlier layout of fbad93c (release 1.0) | open |
 
 ## Building and testing
 
@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2563665 (the release record, with the decap fill), passed all 12 steps in 18 minutes on this machine (15 cores), and CI's run on a clean checkout of 6c38343 passed in 17 minutes. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized, placed and routed netlists to the RTL, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME and `SIGNOFF_CORES=4` on a clean clone of 28dd7d2, passed all 13 steps in 39 minutes on this machine (15 cores) while the eighth whole sign-off run used ten of them; the routed setup and hold WNS were +0.3 and +9.2 ps. Alone, CI took 17 to 18 minutes at the layout of fbad93c. Other targets:
 
 | target | what it does |
 |---|---|
@@ -78,15 +78,18 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 
 ## Open items
 
-- DRC ran on 224 of the die's 1,120 windows in each whole run; six more draws of 224 windows each (`--only drc --seed 2` to `7` at 6c38343, on the same layout) passed with 0 judged markers (runs/signoff-release.rst), but the draws may overlap and no run covered every window. Markers in the 18 to 19 rules that stock blocks break too (255,124 to 263,738 a draw) are not judged.
-- The synthesized netlist has 117,830 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
-- The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, and their power is only what their Liberty views state.
-- The hand-off timing views, which leave out the inputs' driving cell, show hold of -11.6 ps (slow) and -4.2 ps (fast) at the `seg_data` and `seg_side` inputs into the dispatcher's input registers. With the driver that the port budget assumes, sign-off has no hold end under +19.7 and +8.2 ps and the flow's timing none under +20.6 and +9.0 ps; the chip must time these pins with its own driver (`doc/integration.rst`, Status).
-- A whole sign-off run takes 2 h 18 min to 2 h 36 min here (2 h 25 min with the release bars) only since the fill uses decap cells: with the plain fillers of the layout of 15451cc its database was 432 MB and the run took its timer sessions one at a time for more than five hours (runs/signoff-sixth.rst, Run time).
-- `signoff/pending` lists every sign-off item that is not met, with its figure and reason.
+- The setup margin is thin: +0.8 ps in sign-off (a through-bus register, slow corner) and +0.3 ps on the flow's extraction, since the SRAM checks now carry their 10% derate. Hold at the fast corner is +4.2 ps in `shift` and +9.1 ps in `func` and `bist`.
+- DRC ran on 224 of the die's 1,120 windows in the eighth whole run. The six further draws (`--only drc --seed 2` to `7`) were made on the earlier layout of fbad93c, and no run covered every window of either layout. Markers in the 19 rules that stock blocks break too (254,665 in the eighth run) are not judged.
+- The synthesized netlist has 118,925 cells (111,426 at freeze) against 85,000 planned. The gap tracker's job records and the engines' beat buffers account for most of the difference.
+- The SRAMs have typical timing views only, so the sign-off's slack on paths through them is an estimate, although their delays and checks are derated by 10%, and their power is only what their Liberty views state.
+- The hand-off timing views are written from constraints without driving cells, so the clock inputs switch ideally there. Their sessions report setup +2.8 ps (slow) and hold -5.4 ps (fast) at the scan input of a beat FIFO register of engine 4, a path inside the block that the views do not model; sign-off, with the driver of the port budget, has no hold end under +9.1 ps. The chip must time the block with its own clock and input drivers (`doc/integration.rst`, Status).
+- When the input is closed while all 14 slots hold an open segment, a waiting rescan job is reported as type 2 and its boundary is never scanned, even if the input reopens without a table load (interface, Core registers).
+- The runs that catch the three RTL faults have limits. `rescan_places` lost a boundary in about half of its payloads on the faulty RTL, and it accepts a type 2 report for every boundary between two pieces, so it does not show that a deferred boundary is scanned rather than reported. `quiesce_open` writes one table row and runs no BIST session. `read_core_reset` steps the reset time through 0 to 36 ns rather than drawing it at random.
+- The testbench runs take 52 to 57 s in all, past the 40 s at which the sign-off notes that the netlist simulations and the mutant check slow down. The eighth whole sign-off run did not end within 3 h 45 min here, against 2 h 18 min to 2 h 36 min for the layout of fbad93c; its three constraint audits, started side by side after 1 h 52 min, ran past 110 minutes while CI ran beside them for 40 minutes.
+- `signoff/pending` lists every sign-off item that is not met or has no verdict, with its reason.
 
 ## Release 1.0
 
-Release 1.0 is the layout that `make route` builds from fbad93c on (DEF SHA-256 2c5d2ab6...), signed off at 6c38343: `signoff run signoff/dpi_slice.toml -j 10 --release -D def=build/layout/final_eco.def`, from a clean clone of 6c38343 that rebuilt the layout from committed files in 9 minutes, printed `SIGNOFF PASS dpi_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults` after 2 h 25 min, with the lock compared and every figure of `runs/signoff.csv` found again (runs/signoff-release.rst). The commits after 6c38343 change records and documents only; the tag `release-1.0` marks the commit that records the release. Before it, the seventh whole run, the release run `make signoff` (runs/signoff-seventh.rst), gave SIGNOFF PASS on the same layout.
+Release 1.0 is the earlier layout that `make route` builds from fbad93c (DEF SHA-256 2c5d2ab6...), signed off with the release bars at 6c38343 (`signoff run signoff/dpi_slice.toml --release`, 29 groups, every recorded figure found again, runs/signoff-release.rst); the tag `release-1.0` marks the commit that records it. The RTL mends of 1938f42 and f186095, the SRAM check derate and the ECO rule came after it.
 
-The hand-off views are built by `make handoff HANDOFF_LAYOUT=routed`: GDS, LEF abstract, pin order, Liberty at the slow and fast corners (each written in a session of its own, from constraints without driving cells), netlist, SPEF, the SDC of each mode as the timer applied it, and the BIST record. `make handoff-commit HANDOFF_LAYOUT=routed` writes the committed abstract and pin order in `views/`; `doc/integration.rst` describes every view. Beside the release run, the same clone built and read back every view, and its abstract and pin order are byte for byte the committed ones; the own checks and the BIST session on the routed netlist passed there too. `make signoff` runs the whole release flow from a clean checkout (build, then the whole sign-off run with `--record`, with the own checks and the hand-off beside it); the release bars are a second whole run, since `--release` compares the figures with the record that `--record` writes and the command takes only one of them in a run.
+The hand-off views are built by `make handoff HANDOFF_LAYOUT=routed`: GDS, LEF abstract, pin order, Liberty at the slow and fast corners (each written in a session of its own, from constraints without driving cells), netlist, SPEF, the SDC of each mode as the timer applied it, and the BIST record. `make handoff-commit HANDOFF_LAYOUT=routed` writes the committed abstract and pin order in `views/`; `doc/integration.rst` describes every view. Beside the eighth whole run, the clean clone of 28dd7d2 built and read back every view, and its abstract and pin order are byte for byte the committed ones; the own checks and the BIST session on the routed netlist passed there too. `make signoff` runs this whole flow from a clean checkout (build, then the whole sign-off run with `--record`, with the own checks and the hand-off beside it).
