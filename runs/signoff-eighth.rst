@@ -105,7 +105,7 @@ Run
 cache folder. ``make synth route`` rebuilt the layout from committed files, with the same DEF as the
 ``make eco`` above (SHA-256 26edca94c954f69f41e7...). The whole run ``signoff run
 signoff/dpi_slice.toml -j 10 --record -D def=build/layout/final_eco.def`` started at 01:28 and
-was stopped at 05:13 (3 h 45 min), before its end, so that the record could land. The project's own checks, the hand-off and the BIST mux check on the
+was still running at 05:13 (3 h 45 min), when this record was written, and was stopped with the session so that the record could land. The project's own checks, the hand-off and the BIST mux check on the
 applied SDCs ran beside it and all passed: SLVT 13.60% of 152,286 cells; at the slow corner
 register skew 53.0 ps, port-register skew 20.6 ps, SRAM lead 42.9 to 67.3 ps for the 36 undelayed
 macros and 29.6 to 35.9 ps for the six that the ECO delays; 24 chains of 1,959 to 1,960 flops shift;
