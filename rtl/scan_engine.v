@@ -918,9 +918,10 @@ module scan_engine #(
   wire slots_empty = (&beat_empty) & (&start_empty) & (&job_empty) & ~(|slot_busy);
 
   // A job still open with all its bytes scanned counts as idle, so that the slice can
-  // quiesce with a segment open.
+  // quiesce with a segment open. Events in the event queue do not count: they are found
+  // and only wait for ev_ready, and neither a table load nor a BIST session touches them.
   wire slots_quiet = ~report_reserved[0] & ~report_reserved[1];
 
-  assign idle = slots_empty & slots_quiet & event_empty;
+  assign idle = slots_empty & slots_quiet;
 
 endmodule
