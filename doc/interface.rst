@@ -602,7 +602,7 @@ These live on ``core_clk``. Reset values are those after ``core_rst_n``. Reads o
 Notes on the bits:
 
 * ``tables_valid`` is cleared by core reset, by the start of a BIST session and by the first accepted table write after it was set. Load complete is taken only while it is 0 and no BIST session runs, and it starts a list-head sweep.
-* quiesced means that ``seg_ready`` is held at 0 by quiesce or by ``tables_valid`` at 0, no beat waits anywhere in the slice, no job is queued or running, and no sweep runs. Stored pieces and events still waiting for ``evt_ready`` do not count. A rescan job runs only in a slot with no segment open, so while the input is closed, no beat waits in the slice and all 14 slots hold an open segment, every waiting job is reported as type 2 at its boundary and dropped. The slice can therefore quiesce with 14 segments open. Such a boundary is not scanned after the input reopens, whether or not the tables were loaded.
+* quiesced means that ``seg_ready`` is held at 0 by quiesce or by ``tables_valid`` at 0, no beat waits anywhere in the slice, no job is queued or running, and no sweep runs. Stored pieces and events still waiting for ``evt_ready`` do not count. An engine scans a byte only while its event queue of 15 entries has room, and the tracker reports a boundary as not inspected only while its own queue of 4 has room, so a full queue behind a low ``evt_ready`` still holds quiesced at 0. A rescan job runs only in a slot with no segment open, so while the input is closed, no beat waits in the slice and all 14 slots hold an open segment, every waiting job is reported as type 2 at its boundary and dropped. The slice can therefore quiesce with 14 segments open. Such a boundary is not scanned after the input reopens, whether or not the tables were loaded.
 * clear_counters zeroes ``EVENTS_SENT``, ``ERRORS_SENT`` and ``table_write_refused``. An event sent in the cycle of the clear may or may not be counted.
 
 Macro numbers for ``MBIST_RESULT``:
