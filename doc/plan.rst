@@ -440,6 +440,8 @@ The self-checking testbench is written from the interface specification and the 
      - 14 streams of pieces whose gap pieces each close two boundaries at once, in eight payloads, so that end reports push further jobs with few spare places. Every boundary gives its boundary matches or one not-inspected report, and none gives nothing
    * - ``quiesce_open``
      - quiesce with all 14 slots holding an open segment and a boundary job waiting, a table write and load complete while they stay open, then the rest of every segment
+   * - ``quiesce_events``
+     - quiesce with ``evt_ready`` held at 0 while the matches of one segment (8 of a one-byte rule), then of 14 segments in slots of their own (98), wait in the slice. Quiesced must rise within 400 cycles of the command, a table write and load complete follow, and then exactly the expected events arrive
    * - ``read_core_reset``
      - ``READ_CORE`` of ``LIMITS`` with a core reset 0 to 36 ns after the command frame, 120 tries, and ``RDATA`` read after ``cmd_busy`` falls
 

@@ -829,6 +829,12 @@ endtask
 
 logic [31:0] status_seen = '0;
 
+// WDATA is held with each command, so the next row's words go out while the last command
+// is still busy. Words equal to what WDATA already holds are not sent again. Every other write
+// of WDATA0, such as the register value of WRITE_CORE, must update wdata_held too, or a later
+// row whose word equals the stale value is written with the register value.
+logic [31:0] wdata_held [4] = '{default: '0};
+
 task automatic wait_command(input string what);
   logic [31:0] status;
   int polls = 0;
@@ -843,6 +849,7 @@ endtask
 
 task automatic core_write(input logic [15:0] address, input logic [31:0] data);
   ring_write_posted(RING_WDATA0, data);
+  wdata_held[0] = data;
   ring_write(RING_COMMAND, {OP_WRITE_CORE, 12'h000, address});
   wait_command($sformatf("WRITE_CORE %h", address));
 endtask
@@ -870,10 +877,6 @@ task automatic read_table_file(input string name);
   if (table_rows <= 0)
     fail($sformatf("%s is missing or has no end record", path));
 endtask
-
-// WDATA is held with each command, so the next row's words go out while the last command
-// is still busy. Words equal to what WDATA already holds are not sent again.
-logic [31:0] wdata_held [4] = '{default: '0};
 
 task automatic write_table_row(input int index);
   logic [7:0]   select = table_mem[index][143:136];
@@ -1440,6 +1443,7 @@ task automatic run_tables();
   wait_mark(1, 50_000);
   refused_row = int'(beat_mem[mark_index[1]][15:8]);
   ring_write_posted(RING_WDATA0, 32'h0);
+  wdata_held[0] = 32'h0;
   ring_write(RING_COMMAND, {OP_WRITE_TABLE, 12'h000, 5'd0, 3'd0, 8'(refused_row)});
   wait_command("refused WRITE_TABLE");
   core_read(CORE_STATUS, data);
@@ -1883,6 +1887,93 @@ task automatic run_quiesce_open();
   check_idle_counters("quiesce_open");
 endtask
 
+// QUIESCE WITH EVENTS WAITING
+
+// A slot scans one byte every two cycles, so a 128-byte segment takes 256 cycles once its
+// beats are in.
+localparam int EVENTS_SCAN_CYCLES = 500;
+
+// Nothing is left to scan when quiesce is written, so the limit covers the ring alone: two
+// command frames, the request and acknowledge crossing two flops each, the quiesced level
+// crossing back, and status reads of about five ring cycles each. That is about 25 ring cycles,
+// or 140 core cycles, and the limit allows for two more reads and the clocks' phase.
+localparam int EVENTS_QUIESCE_CYCLES = 400;
+localparam int EVENTS_DRAIN_CYCLES = 5_000;
+
+task automatic quiesce_over_events(input int group, input int stop_id, input string part);
+  logic [31:0] status;
+  longint      start;
+  longint      taken;
+  longint      waited;
+  int          beats_due = 0;
+  int          events_due;
+
+  evt_ready_percent = 0;
+  core_cycles(2);
+  expect_group(group);
+  events_due = expected_outstanding;
+  for (int i = beat_index; beat_mem[i][207:200] != REC_STOP; i++)
+    if (beat_mem[i][207:200] == REC_BEAT)
+      beats_due++;
+
+  // Segments with evt_ready held at 0
+  taken = beats_accepted;
+  send_to_stop(stop_id, 20_000);
+  if (beats_accepted - taken != beats_due)
+    fail($sformatf("%s: %0d of %0d beats taken", part, beats_accepted - taken, beats_due));
+  core_cycles(EVENTS_SCAN_CYCLES);
+  if (!evt_valid)
+    fail($sformatf("%s: no event waits at the output %0d cycles after the last beat", part, EVENTS_SCAN_CYCLES));
+
+  // Quiesce
+  start = core_cycle;
+  core_write(CORE_CONTROL, CTRL_QUIESCE);
+  quiesce_held = 1'b1;
+  do
+    ring_status(status);
+  while (!status[ST_QUIESCED] && core_cycle < start + EVENTS_QUIESCE_CYCLES);
+  waited = core_cycle - start;
+  if (status[ST_QUIESCED]) begin
+    note($sformatf("%s: quiesced within %0d cycles of CONTROL.quiesce, %0d events waiting", part, waited,
+                   expected_outstanding));
+  end else begin
+    core_read(CORE_STATUS, status);
+    fail($sformatf("%s: STATUS.quiesced still 0 %0d cycles after CONTROL.quiesce with %0d events waiting for evt_ready (core STATUS %h)",
+                   part, waited, expected_outstanding, status));
+  end
+
+  // One row written with its own value, then load complete
+  write_table_row(0);
+  tables_missing = 1'b1;
+  wait_command("WRITE_TABLE with events waiting");
+  check_not_refused($sformatf("%s: row rewritten with events waiting", part));
+  load_complete();
+  if (expected_outstanding != events_due || !evt_valid)
+    fail($sformatf("%s: %0d of %0d events still due and evt_valid %b after the table load", part,
+                   expected_outstanding, events_due, evt_valid));
+
+  // Events taken
+  evt_ready_percent = 100;
+  wait_events(EVENTS_DRAIN_CYCLES, part);
+endtask
+
+task automatic run_quiesce_events();
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("single");
+
+  // Eight matches in one segment
+  quiesce_over_events(1, 1, "one segment");
+  settle_events(500, "one segment");
+  pass_stop();
+
+  // Fourteen segments, 98 matches
+  quiesce_over_events(2, 0, "fourteen segments");
+  settle_events(2_000, "quiesce_events");
+  check_idle_counters("quiesce_events");
+endtask
+
 // READ_CORE ACROSS A CORE RESET
 
 // The reset falls at steps of 0.3 ns over the first 36 ns after the COMMAND frame is served,
@@ -2010,6 +2101,7 @@ initial begin
       "rescan_places":   run_rescan_places();
       "quiesce_open":    run_quiesce_open();
       "read_core_reset": run_read_core_reset();
+      "quiesce_events":  run_quiesce_events();
       default:           fail($sformatf("unknown run '%s', give +test=NAME or a list NAME,NAME", test_name));
     endcase
   end

@@ -38,6 +38,9 @@ LANES = 14
 BEAT_WORDS = 32768      # record arrays of the bench
 EVENT_WORDS = 32768
 
+# The one-byte rule of the quiesce_events run
+QUIESCE_MATCH = 0x5A
+
 # Traffic for the 1,000-cycle delay and the 20,000-cycle window, at a little above each target
 IN_ORDER_BYTES = 7.5 * 22_000
 RESCAN_BYTES = 7.0 * 22_000
@@ -49,7 +52,8 @@ def rule_sets():
     base = dfa_compile.read_rules(RULES)
     alternate = [rule for index, rule in enumerate(base) if index % 3 != 1]
     small = [base[0], base[1], base[7], base[12], base[23], base[24], base[29], base[31]]
-    return {"base": base, "alt": alternate, "small": small}
+    single = [bytes([QUIESCE_MATCH])]
+    return {"base": base, "alt": alternate, "small": small, "single": single}
 
 
 # Rows of states the DFA never reaches are left out, since no scan reads them.
@@ -744,6 +748,49 @@ def build_quiesce_open(tables, payloads):
     return run
 
 
+# One rule, the byte 0x5A, so that each match is one event at a known byte. The bench holds
+# evt_ready at 0 over each part, quiesces the slice with its events waiting, rewrites a table row
+# and only then takes the events. The first part is one open segment with eight matches. In the
+# second, fourteen open segments are sent one beat of each in turn, so that each takes a slot of
+# its own and no engine holds more than 14 events, one less than its event queue. The 98 events
+# in all are more than one engine's queue holds.
+def build_quiesce_events(tables, payloads):
+    table = tables["single"]
+    run = Run("quiesce_events", table)
+    rng = payloads.rng
+    background = [value for value in range(256) if value != QUIESCE_MATCH]
+
+    def segment(ctx, offsets):
+        content = bytearray(rng.choice(background) for _ in range(128))
+        for offset in offsets:
+            content[offset] = QUIESCE_MATCH
+        return Segment(ctx, rng.randrange(1 << 32), OPEN, content)
+
+    def check(segments, offsets):
+        expected = sorted(ref_scan.event_word(ref_scan.EVENT_MATCH, 0, segment.ctx, segment.seq + offset)
+                          for segment, places in zip(segments, offsets) for offset in places)
+        found = sorted(word for group, word in run.events if group == run.group)
+        if found != expected:
+            raise SystemExit(f"{run.name}: the model gives {len(found)} events in group {run.group}, "
+                             f"{len(expected)} matches were placed")
+
+    run.group = 1
+    places = [[8, 22, 36, 50, 64, 78, 92, 106]]
+    alone = [segment(236, places[0])]
+    run.send(beats_of(alone))
+    run.stop(1)
+    run.table_load(table)
+    check(alone, places)
+
+    run.group = 2
+    places = [[lane + 18 * k for k in range(7)] for lane in range(LANES)]
+    lanes = [segment(240 + lane, places[lane]) for lane in range(LANES)]
+    run.send(round_robin([[lane] for lane in lanes]))
+    run.table_load(table)
+    check(lanes, places)
+    return run
+
+
 # Traffic after the core resets of the READ_CORE run, with pieces and fillers
 def build_read_core_reset(tables, payloads):
     run = Run("read_core_reset", tables["base"])
@@ -766,7 +813,7 @@ def main(argv=None):
 
     for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist,
                     build_short_segments, build_piece_at_end, build_walk_cache, build_rescan_places,
-                    build_quiesce_open, build_read_core_reset]:
+                    build_quiesce_open, build_read_core_reset, build_quiesce_events]:
         payloads = Payloads(tables["base"], random.Random(f"{arguments.seed}:{builder.__name__}"))
         builder(tables, payloads).write()
     return 0
