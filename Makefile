@@ -63,7 +63,7 @@ ci:
 	for group in $(CI_GROUPS); do \
 	  steps=$$(echo $$group | tr , ' '); \
 	  for step in $$steps; do \
-	    keep="-o $(SYNTH_NETLIST)"; [ $$step = synth ] && keep=""; \
+	    keep="-o $(SYNTH_NETLIST) -o $(BASE_NETLIST)"; [ $$step = synth ] && keep=""; \
 	    ( $(MAKE) --no-print-directory $$keep $$step > $(CI_LOGS)/$$step.log 2>&1; echo $$? > $(CI_LOGS)/$$step.status ) & \
 	  done; \
 	  wait; \

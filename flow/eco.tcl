@@ -42,6 +42,7 @@ report_tns
 set hold_margin 0
 remove_fillers
 global_route -start_incremental
+source [file join [file dirname [info script]] quiesce_change.tcl]
 
 # SRAM CLOCK DELAY
 # The window macros' chip enable comes from the gap tracker's choice of its next
