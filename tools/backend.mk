@@ -48,7 +48,7 @@ $(FINAL_DEF): $(LAYOUT_DIR)/12_detail_route.odb flow/finish.tcl flow/fill.tcl
 # extraction. Its DEF is the layout that sign-off reads and the GDS is made of.
 eco: $(ECO_DEF)
 
-$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl flow/fill.tcl $(ROUTE_HOOKS)
+$(ECO_DEF): $(FINAL_DEF) flow/eco.tcl flow/quiesce_change.tcl flow/fill.tcl $(ROUTE_HOOKS)
 	$(call route_stage,eco,final_eco)
 
 # GDS

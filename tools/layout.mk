@@ -4,7 +4,7 @@
 # in flow/.
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_TOOL := laypnr
-LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_NETLIST ?= $(BASE_NETLIST)
 LAYOUT_SDC ?= $(SYNTH_SDC)
 LAYOUT_COMMON := flow/settings.tcl flow/open.tcl
 LAYOUT_HOOKS := tools/layout_hooks.tcl

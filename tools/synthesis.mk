@@ -6,14 +6,31 @@ SYNTH_SDC := constraints/merged.sdc
 SYNTH_READ_SDC := constraints/synthesis.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
+# LAYOUT BASE
+# The layout is built from the netlist of the RTL of 28dd7d2, which flow/layout_base.patch
+# restores, and the ECO stage brings it to the current RTL (flow/quiesce_change.tcl). The
+# netlist is the same, byte for byte, as the one synthesized at 28dd7d2.
+BASE_DIR := $(SYNTH_DIR)/base
+BASE_NETLIST := $(BASE_DIR)/dpi_slice.v
+BASE_RTL_FILES := $(patsubst rtl/scan_engine.v,$(BASE_DIR)/rtl/scan_engine.v,$(RTL_FILES))
+
 .PHONY: synth
-synth: $(SYNTH_NETLIST)
+synth: $(SYNTH_NETLIST) $(BASE_NETLIST)
 
 $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl design.json
 	@mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl netlist $(SYNTH_DIR) $(SYNTH_READ_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
+
+$(BASE_DIR)/rtl/scan_engine.v: rtl/scan_engine.v flow/layout_base.patch
+	@mkdir -p $(dir $@)
+	patch -s -o - rtl/scan_engine.v flow/layout_base.patch > $@
+
+$(BASE_NETLIST): $(BASE_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
+	@mkdir -p $(BASE_DIR)
+	gatesyn tools/synth.tcl netlist $(BASE_DIR) $(SYNTH_READ_SDC) $(BASE_RTL_FILES) > $(BASE_DIR)/synth.log 2>&1 || { tail -30 $(BASE_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(BASE_DIR)/synth.log
 
 # Cells by unit, from a second build that keeps the module borders
 .PHONY: synth-units
@@ -29,6 +46,8 @@ synth-units:
 # FIFO heads while empty, see findings.txt), so they count as don't-care, and both resets are named:
 # without them the first job on the full netlist found no relation between the registers in 20 minutes.
 EQUIV_DIR := $(SYNTH_DIR)/equiv
+EQUIV_RTL = $(RTL_FILES)
+EQUIV_HINTS = $(SYNTH_DIR)/stages
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeram7_64x21,$(LIB_DIR)/$(macro).lib)
@@ -62,6 +81,13 @@ ROUTED_NETLIST := $(SYNTH_DIR)/routed.v
 ROUTED_FILLERS := $(foreach vt,R L SL,$(foreach width,FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(width)_ASAP7_75t_$(vt)))
 equiv-placed: EQUIV_DIR := $(SYNTH_DIR)/equiv-placed
 equiv-routed: EQUIV_DIR := $(SYNTH_DIR)/equiv-routed
+
+# The placed netlist is that of the layout base and is compared with its RTL. The routed one
+# carries the ECO stage's change and is compared with the current RTL. Both take the register
+# hints of the base's synthesis.
+equiv-placed: EQUIV_RTL = $(BASE_RTL_FILES)
+equiv-placed equiv-routed: EQUIV_HINTS = $(BASE_DIR)/stages
+equiv-placed: $(BASE_RTL_FILES)
 equiv-routed:
 	@test -f "$(ECO_DEF)" || { echo "no routed DEF ($(ECO_DEF))"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
@@ -74,9 +100,9 @@ define equivalence
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@echo reference model of the RTL
 	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(2),--remove-port scan_out) --findings $(EQUIV_DIR)/findings.txt \
-	  -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	  -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(if $(2),sed -e '/^ *scan_out$(comma)$$/d' -e 's/^\( *\)output \[23:0\] scan_out;/\1wire [23:0] scan_out;/' -e '/^ *assign scan_out\[/d',cat) $(1) > $(EQUIV_DIR)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/reference.v', 'in/reference.v.boxes']" \
