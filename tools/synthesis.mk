@@ -82,18 +82,38 @@ ROUTED_FILLERS := $(foreach vt,R L SL,$(foreach width,FILLER FILLERxp5 DECAPx1 D
 equiv-placed: EQUIV_DIR := $(SYNTH_DIR)/equiv-placed
 equiv-routed: EQUIV_DIR := $(SYNTH_DIR)/equiv-routed
 
-# The placed netlist is that of the layout base and is compared with its RTL. The routed one
-# carries the ECO stage's change and is compared with the current RTL. Both take the register
-# hints of the base's synthesis.
+# The placed netlist is that of the layout base and is compared with its RTL, with the register
+# hints of the base's synthesis. The routed one carries the ECO stage's change. Against the RTL,
+# with the base's hints or the current ones, no relation between the registers was found in
+# 30 minutes, so it is compared register by register with the synthesized netlist of the RTL,
+# which make equiv proves equal to the RTL.
 equiv-placed: EQUIV_RTL = $(BASE_RTL_FILES)
-equiv-placed equiv-routed: EQUIV_HINTS = $(BASE_DIR)/stages
+equiv-placed: EQUIV_HINTS = $(BASE_DIR)/stages
 equiv-placed: $(BASE_RTL_FILES)
-equiv-routed:
+equiv-routed: $(SYNTH_NETLIST)
 	@test -f "$(ECO_DEF)" || { echo "no routed DEF ($(ECO_DEF))"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	{ printf 'read_lef %s\n' $(KIT_LEFS); printf 'read_def %s\nwrite_verilog -remove_cells {%s} %s\n' $(ECO_DEF) "$(ROUTED_FILLERS)" $(ROUTED_NETLIST); } \
 	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/routed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/routed_netlist.log; exit 1; }
-	$(call equivalence,$(ROUTED_NETLIST),scan)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SCAN_OUT_OFF) $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/golden.v
+	$(SCAN_OUT_OFF) $(ROUTED_NETLIST) > $(EQUIV_DIR)/in/candidate.v
+	@printf '%s\n' \
+	  "input_paths: [in/golden.v, in/candidate.v]" \
+	  "verilog_design1_top: 'dpi_slice'" \
+	  "verilog_design2_top: 'dpi_slice'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]" \
+	  "registers: paired" \
+	  "clock: [core_clk, ring_clk]" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0$(comma) test_mode: 0}" \
+	  "ignored_cells: [TAPCELL_ASAP7_75t_R]" \
+	  "threads: 4" \
+	  "budget_wall_s: 1800" > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -15 eqcheck.log; exit $$status; }
+
+# scan_out leaves the port list of either netlist's header and becomes an inner wire
+SCAN_OUT_OFF = sed -e '1,/);/{/^ *scan_out$(comma)$$/d;s/ scan_out$(comma)//}' -e 's/^\( *\)output \[23:0\] scan_out;/\1wire [23:0] scan_out;/' -e '/^ *assign scan_out\[/d'
 
 # $(1) netlist, $(2) "scan" for a netlist with stitched chains
 define equivalence
@@ -101,7 +121,7 @@ define equivalence
 	@echo reference model of the RTL
 	@gatesyn ref --top dpi_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(if $(2),--remove-port scan_out) --findings $(EQUIV_DIR)/findings.txt \
 	  -o $(EQUIV_DIR)/in/reference.v $(EQUIV_RTL) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	$(if $(2),sed -e '/^ *scan_out$(comma)$$/d' -e 's/^\( *\)output \[23:0\] scan_out;/\1wire [23:0] scan_out;/' -e '/^ *assign scan_out\[/d',cat) $(1) > $(EQUIV_DIR)/in/netlist.v
+	$(if $(2),$(SCAN_OUT_OFF),cat) $(1) > $(EQUIV_DIR)/in/netlist.v
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
 	@printf '%s\n' \
 	  "input_paths:" \
