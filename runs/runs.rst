@@ -417,3 +417,33 @@ layout of fbad93c, since the eighth run was stopped before it wrote its record.
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing unfinished
      - 68,037
      - signoff-eighth.rst
+   * - quiesce change of c9ce858 laid out anew from synthesis: placement -10.5 ps, 21 SRAM clocks delayed, 200 failing ends after the ECO, not taken
+     - c9ce858
+     - ECO
+     - -155.0
+     - not kept
+     - not kept
+     - 0
+     - not kept
+     - not kept
+     - quiesce-change.rst
+   * - layout of 28dd7d2 kept (netlist from flow/layout_base.patch), quiesce change as 52 gates copied by the ECO stage
+     - 7c0ef04
+     - ECO
+     - +0.3
+     - 0
+     - +9.2
+     - 0
+     - 0 router violations
+     - 68,037
+     - quiesce-change.rst
+   * - ninth whole sign-off run, ``make signoff`` from a clean clone of 0cd3acd: no verdict, 24 groups pass and none fails, machine shut down in the routing check after 4 h 56 min
+     - 0cd3acd
+     - sign-off
+     - +0.6 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing unfinished
+     - 68,037
+     - signoff-ninth.rst
