@@ -11,8 +11,8 @@ report, with parasitics estimated from the placement. Area counts the synthesize
 and macros.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
-figures of a whole run there, one row a figure. Its content is that of the run in signoff-seventh.rst, on the
-layout of fbad93c, since the eighth run was stopped before it wrote its record.
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-tenth.rst, on the
+layout that ``make route`` builds from c3276bd on.
 
 .. list-table::
    :header-rows: 1
@@ -447,3 +447,13 @@ layout of fbad93c, since the eighth run was stopped before it wrote its record.
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing unfinished
      - 68,037
      - signoff-ninth.rst
+   * - tenth whole sign-off run, ``make signoff`` from a clean clone of c87fe7a on the layout with the quiesce change (rebuilt, same DEF): SIGNOFF PASS, 28 groups pass, record written
+     - c87fe7a
+     - sign-off
+     - +0.6 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
+     - 68,037
+     - signoff-tenth.rst
