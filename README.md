@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized netlist to the RTL, of the placed netlist to the RTL of the layout base and of the routed netlist, register by register, to the synthesized netlist, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME and `SIGNOFF_CORES=4` on a clean clone of c87fe7a, passed all 13 steps in 46 minutes on this machine (15 cores) while the ninth whole sign-off run used ten of them; the routed setup and hold WNS were +0.3 and +9.2 ps. Alone, CI took 17 to 18 minutes at the layout of fbad93c. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized netlist to the RTL, of the placed netlist to the RTL of the layout base and of the routed netlist, register by register, to the synthesized netlist, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2b8d29a, alone on this machine (15 cores), passed all 13 steps in 23 minutes; the routed setup and hold WNS were +0.3 and +9.2 ps. Other targets:
 
 | target | what it does |
 |---|---|
