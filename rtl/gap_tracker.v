@@ -1930,7 +1930,9 @@ module gap_tracker #(
   assign initializing = sweep_pending | (state == S_SWEEP) | (state == S_SWEEP_WAIT)
                         | (state == S_SWEEP_CHECK) | (state == S_SWEEP_DONE);
   assign rescan_entries = {2'd0, queue_count};
+  // An end report counts from the edge that takes it, because the engine stops
+  // counting its job there and the sequencer handles it a few cycles later.
   assign idle = announce_empty & (state == S_IDLE) & queue_empty & ~feed_loaded & ~feed_reading
-                & ~(|(rec_valid & ~rec_sent));
+                & ~(|(rec_valid & ~rec_sent)) & ~hold_valid;
 
 endmodule

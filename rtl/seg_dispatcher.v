@@ -563,7 +563,10 @@ module seg_dispatcher #(
   end
 
   // STATUS
-  assign idle = ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
+  // seg_ready falls two cycles after the input closes, and a beat taken in
+  // those cycles is held by no register until the edge after, so the slice is
+  // idle only once seg_ready is low.
+  assign idle = ~ready_q & ~input_valid & queue_empty & ~head_loaded & ~rescan_active & ~announce_valid;
   assign open_segments = {4'd0, open_count};
   assign spare_places = spare;
   assign rescan_blocked = slots_held;
