@@ -7,6 +7,12 @@
 # merge and the clock gates. The counters' flops hold the count itself, which their reset
 # clears, so empty is every QN at 1. The equivalence of the routed netlist with the RTL
 # proves the copy.
+#
+# The RTL also keeps the slice busy while the tracker holds an end report (hold_valid) and
+# while the dispatcher's seg_ready register is high (ready_q). The copies reach quiesce
+# only through the AND of every queue's empty, so one counter bit that the copies read is
+# given the AND of the two registers' QN in place of its tie, and reads empty only while
+# both are low.
 set block [ord::get_db_block]
 set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_R]
 
@@ -126,6 +132,80 @@ foreach name [lsort [array names copied]] {
   incr count
 }
 
+# Hand-off terms
+proc find_register {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "quiesce change: [llength $found] registers match $pattern, 1 expected"
+  }
+  set inst [lindex $found 0]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [list $inst [$iterm getNet]]
+    }
+  }
+  error "quiesce change: [$inst getName] drives no net"
+}
+lassign [find_register {^tracker\.hold_valid\$}] hold_inst hold_net
+lassign [find_register {^dispatcher\.ready_q\$}] ready_inst ready_net
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+lassign [centre $hold_inst] hold_x hold_y
+lassign [centre $ready_inst] ready_x ready_y
+set source_x [expr {($hold_x + $ready_x) / 2}]
+set source_y [expr {($hold_y + $ready_y) / 2}]
+
+# The counter bit whose copied readers lie nearest the two registers
+set handoff_fill ""
+set handoff_distance 0
+foreach net $fill_nets {
+  set readers {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [info exists copied($name)]} {
+      lappend readers $copy_of($name)
+    }
+  }
+  if {[llength $readers] == 0} {
+    continue
+  }
+  set distance 0
+  set sum_x 0
+  set sum_y 0
+  foreach reader $readers {
+    lassign [centre $reader] x y
+    set distance [expr {max($distance, abs($x - $source_x) + abs($y - $source_y))}]
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {$handoff_fill eq "" || $distance < $handoff_distance} {
+    set handoff_fill [$net getName]
+    set handoff_distance $distance
+    set handoff_x [expr {$sum_x / [llength $readers]}]
+    set handoff_y [expr {$sum_y / [llength $readers]}]
+  }
+}
+if {$handoff_fill eq ""} {
+  error "quiesce change: no copied gate reads a fill counter"
+}
+set handoff_gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] quiesce_handoff_gate]
+$handoff_gate setLocation [expr {($source_x + $handoff_x) / 2}] [expr {($source_y + $handoff_y) / 2}]
+$handoff_gate setPlacementStatus PLACED
+set handoff_net [odb::dbNet_create $block quiesce_handoff_net]
+[$handoff_gate findITerm A] connect $hold_net
+[$handoff_gate findITerm B] connect $ready_net
+[$handoff_gate findITerm Y] connect $handoff_net
+set handoff_inputs 0
+
 # Copy inputs
 set ties 0
 proc tie_net {inst} {
@@ -148,7 +228,10 @@ foreach name [array names copied] {
     }
     set net [$input getNet]
     set net_name [$net getName]
-    if {[info exists fill_net($net_name)]} {
+    if {$net_name eq $handoff_fill} {
+      set net $handoff_net
+      incr handoff_inputs
+    } elseif {[info exists fill_net($net_name)]} {
       if {$tie eq ""} {
         set tie [tie_net $copy]
       }
@@ -163,7 +246,10 @@ foreach name [array names copied] {
 # Controller registers onto the copies
 foreach iterm $consumer_pins {
   set net_name [[$iterm getNet] getName]
-  if {[info exists fill_net($net_name)]} {
+  if {$net_name eq $handoff_fill} {
+    set net $handoff_net
+    incr handoff_inputs
+  } elseif {[info exists fill_net($net_name)]} {
     set net [tie_net [$iterm getInst]]
   } elseif {[info exists copy_net($net_name)]} {
     set net $copy_net($net_name)
@@ -174,3 +260,6 @@ foreach iterm $consumer_pins {
   $iterm connect $net
 }
 puts "quiesce change: $count gates copied with $ties tie cells, [llength $consumer_pins] controller register inputs moved"
+puts [format "quiesce change: %s and %s enter at %s, %d copied inputs, %.1f um from the registers" \
+  [$hold_inst getName] [$ready_inst getName] $handoff_fill $handoff_inputs \
+  [expr {$handoff_distance / double([$block getDbUnitsPerMicron])}]]
