@@ -9,10 +9,12 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # LAYOUT BASE
 # The layout is built from the netlist of the RTL of 28dd7d2, which flow/layout_base.patch
 # restores, and the ECO stage brings it to the current RTL (flow/quiesce_change.tcl). The
-# netlist is the same, byte for byte, as the one synthesized at 28dd7d2.
+# netlist is the same, byte for byte, as the one synthesized at 28dd7d2. Each file that the
+# patch names is patched with its own part of the patch.
 BASE_DIR := $(SYNTH_DIR)/base
 BASE_NETLIST := $(BASE_DIR)/dpi_slice.v
-BASE_RTL_FILES := $(patsubst rtl/scan_engine.v,$(BASE_DIR)/rtl/scan_engine.v,$(RTL_FILES))
+BASE_PATCHED := $(shell sed -n 's|^+++ b/||p' flow/layout_base.patch)
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(BASE_PATCHED)),$(BASE_DIR)/$(file),$(file)))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(BASE_NETLIST)
@@ -23,9 +25,10 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl des
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/vt.rpt
 
-$(BASE_DIR)/rtl/scan_engine.v: rtl/scan_engine.v flow/layout_base.patch
+$(BASE_DIR)/rtl/%.v: rtl/%.v flow/layout_base.patch
 	@mkdir -p $(dir $@)
-	patch -s -o - rtl/scan_engine.v flow/layout_base.patch > $@
+	awk -v file=rtl/$*.v '/^diff --git /{keep = ($$3 == "a/" file)} keep' flow/layout_base.patch > $@.patch
+	patch -s -o - rtl/$*.v $@.patch > $@ || { rm -f $@; exit 1; }
 
 $(BASE_NETLIST): $(BASE_RTL_FILES) $(wildcard constraints/*.sdc) tools/synth.tcl
 	@mkdir -p $(BASE_DIR)
@@ -86,17 +89,19 @@ equiv-routed: EQUIV_DIR := $(SYNTH_DIR)/equiv-routed
 # hints of the base's synthesis. The routed one carries the ECO stage's change. Against the RTL,
 # with the base's hints or the current ones, no relation between the registers was found in
 # 30 minutes, so it is compared register by register with the synthesized netlist of the RTL,
-# which make equiv proves equal to the RTL.
+# which make equiv proves equal to the RTL. Its clock gates take the names of their twins in the
+# layout base's netlist, since synthesis numbers them anew when the RTL changes.
 equiv-placed: EQUIV_RTL = $(BASE_RTL_FILES)
 equiv-placed: EQUIV_HINTS = $(BASE_DIR)/stages
 equiv-placed: $(BASE_RTL_FILES)
-equiv-routed: $(SYNTH_NETLIST)
+equiv-routed: $(SYNTH_NETLIST) $(BASE_NETLIST) scripts/clock_gate_names.py
 	@test -f "$(ECO_DEF)" || { echo "no routed DEF ($(ECO_DEF))"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	{ printf 'read_lef %s\n' $(KIT_LEFS); printf 'read_def %s\nwrite_verilog -remove_cells {%s} %s\n' $(ECO_DEF) "$(ROUTED_FILLERS)" $(ROUTED_NETLIST); } \
 	  | openroad -no_init -exit /dev/stdin > $(SYNTH_DIR)/routed_netlist.log 2>&1 || { tail -20 $(SYNTH_DIR)/routed_netlist.log; exit 1; }
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SCAN_OUT_OFF) $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/golden.v
+	python3 scripts/clock_gate_names.py $(SYNTH_NETLIST) --names-from $(BASE_NETLIST) > $(EQUIV_DIR)/golden_names.v
+	$(SCAN_OUT_OFF) $(EQUIV_DIR)/golden_names.v > $(EQUIV_DIR)/in/golden.v
 	$(SCAN_OUT_OFF) $(ROUTED_NETLIST) > $(EQUIV_DIR)/in/candidate.v
 	@printf '%s\n' \
 	  "input_paths: [in/golden.v, in/candidate.v]" \
