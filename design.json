@@ -50,7 +50,7 @@
       "+test=short_segments",
       "+test=piece_at_end,walk_cache",
       "+test=rescan_places",
-      "+test=quiesce_open,quiesce_events",
+      "+test=quiesce_open,quiesce_events,quiesce_report",
       "+test=read_core_reset"
     ]
   },

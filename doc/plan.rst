@@ -442,6 +442,8 @@ The self-checking testbench is written from the interface specification and the 
      - quiesce with all 14 slots holding an open segment and a boundary job waiting, a table write and load complete while they stay open, then the rest of every segment
    * - ``quiesce_events``
      - quiesce with ``evt_ready`` held at 0 while the matches of one segment (8 of a one-byte rule), then of 14 segments in slots of their own (98), wait in the slice. Quiesced must rise within 400 cycles of the command, a table write and load complete follow, and then exactly the expected events arrive
+   * - ``quiesce_report``
+     - quiesce while an in-order segment that reaches a stored piece is still scanned, so that its end report hands the joint's job to the rescan queue. ``STATUS`` is read back to back over the ring with ``core_clk`` at 9.3 ns, so every core cycle of quiesced is read, and quiesced must never read 1 and then 0 while quiesce stays 1. The joint's boundary match must arrive within 48 cycles of the first 1. Then 120 quiesce and release rounds at random points of four streams of pieces and fillers, at 4.3 ns, with the same check and all events against the reference model
    * - ``read_core_reset``
      - ``READ_CORE`` of ``LIMITS`` with a core reset 0 to 36 ns after the command frame, 120 tries, and ``RDATA`` read after ``cmd_busy`` falls
 

@@ -727,6 +727,8 @@ bit          ring_ok_2 = 1'b0;
 int          ring_frames_posted = 0;
 int          ring_frames_back = -1;
 logic [31:0] ring_result [int];
+bit          status_frame [int];           // served reads of STATUS still on the ring
+bit          feed_frame [int];             // the watch's own reads, whose results nobody takes
 
 always @(posedge ring_side_clk) begin
   ring_beat_t  sent;
@@ -758,6 +760,14 @@ always @(posedge ring_side_clk) begin
     if (sent.served && sent.read)
       ring_result[sent.frame] = ring_out_data;
     ring_frames_back = sent.frame;
+    if (status_frame.exists(sent.frame)) begin
+      status_frame.delete(sent.frame);
+      take_quiesced_sample(sent.frame, ring_out_data[ST_QUIESCED]);
+    end
+    if (feed_frame.exists(sent.frame)) begin
+      feed_frame.delete(sent.frame);
+      ring_result.delete(sent.frame);
+    end
   end
 
   if (ring_on_wire.valid && !ring_on_wire.header && ring_on_wire.served)
@@ -785,6 +795,8 @@ task automatic ring_post(input bit read, input logic [15:0] address, input logic
   ring_beat_t payload;
   frame = ring_frames_posted;
   ring_frames_posted++;
+  if (read && address == RING_STATUS && hop == 0 && !done)
+    status_frame[frame] = 1'b1;
   header = '{valid: 1'b1, header: 1'b1, read: read, served: (hop == 0 && !done), check: 1'b1,
              frame: frame, data: {read, done, hop, 8'h00, address}};
   payload = header;
@@ -825,6 +837,82 @@ endtask
 
 task automatic ring_status(output logic [31:0] status);
   ring_read(RING_STATUS, status);
+endtask
+
+// QUIESCED WATCH
+
+// Every STATUS read that returns is a sample of quiesced. Between the frame of a watched
+// CONTROL.quiesce command and the first frame of the command that clears it, a sample of 0 after
+// one of 1 fails the run. With the ring kept full of STATUS reads, one is served every two ring
+// cycles (8 ns), and a value that the core holds for more than 8 ns is always among them. At 4.3 ns
+// a core cycle every pulse of two cycles or more is therefore read, and at 9.3 ns every cycle.
+localparam real WATCH_READ_NS = 8.0;
+bit      status_feed = 1'b0;
+bit      watch_on = 1'b0;
+string   watch_part = "";
+int      watch_command = 0;
+int      watch_release = 0;
+longint  watch_start = 0;
+longint  watch_first_one = -1;
+int      watch_reads = 0;
+realtime watch_last_read = 0;
+
+always @(posedge ring_side_clk) begin
+  int frame;
+  if (status_feed && ring_queue.size() < 4) begin
+    ring_post(1'b1, RING_STATUS, $urandom, 6'd0, 1'b0, frame);
+    feed_frame[frame] = 1'b1;
+  end
+end
+
+task automatic take_quiesced_sample(input int frame, input bit quiesced);
+  if (!watch_on || frame <= watch_command || frame >= watch_release)
+    return;
+
+  if (watch_reads > 0 && $realtime - watch_last_read > WATCH_READ_NS + 0.5)
+    fail($sformatf("%s: STATUS reads %0.1f ns apart while quiesced is watched", watch_part, $realtime - watch_last_read));
+  watch_reads++;
+  watch_last_read = $realtime;
+
+  if (quiesced && watch_first_one < 0)
+    watch_first_one = core_cycle;
+  else if (!quiesced && watch_first_one >= 0)
+    fail($sformatf("%s: STATUS.quiesced read 1 %0d cycles after the CONTROL.quiesce command and 0 %0d cycles after it, while CONTROL.quiesce stays 1",
+                   watch_part, watch_first_one - watch_start, core_cycle - watch_start));
+endtask
+
+task automatic watched_quiesce(input string part);
+  watch_part = part;
+  watch_first_one = -1;
+  watch_reads = 0;
+  watch_start = core_cycle;
+  watch_release = 32'h7FFF_FFFF;
+  ring_write_posted(RING_WDATA0, CTRL_QUIESCE);
+  wdata_held[0] = CTRL_QUIESCE;
+  watch_command = ring_frames_posted;
+  watch_on = 1'b1;
+  ring_write(RING_COMMAND, {OP_WRITE_CORE, 12'h000, CORE_CONTROL});
+  wait_command("WRITE_CORE CONTROL.quiesce");
+  quiesce_held = 1'b1;
+endtask
+
+task automatic wait_watched_quiesced(input int limit_cycles);
+  while (watch_first_one < 0 && core_cycle < watch_start + limit_cycles)
+    @(posedge core_clk);
+  if (watch_first_one < 0) begin
+    logic [31:0] status;
+    core_read(CORE_STATUS, status);
+    fail($sformatf("%s: STATUS.quiesced still 0 %0d cycles after the CONTROL.quiesce command (core STATUS %h)",
+                   watch_part, core_cycle - watch_start, status));
+  end
+endtask
+
+// Reads posted before the release still see quiesce at 1.
+task automatic watched_release();
+  watch_release = ring_frames_posted;
+  quiesce_held = 1'b0;
+  core_write(CORE_CONTROL, 32'h0);
+  watch_on = 1'b0;
 endtask
 
 logic [31:0] status_seen = '0;
@@ -1974,6 +2062,84 @@ task automatic run_quiesce_events();
   check_idle_counters("quiesce_events");
 endtask
 
+// QUIESCE WHILE A JOINT CLOSES
+
+// A slot scans one byte every two cycles, so the open segment and the piece, 256 bytes each,
+// are scanned well within 1,000 cycles of their last beats.
+localparam int REPORT_SCAN_CYCLES = 1_000;
+localparam int REPORT_DELAY = 90;               // last beat to the CONTROL.quiesce command
+
+// A slot holds at most six beats, 192 cycles of scanning, and a job scans 64 bytes after them.
+localparam int REPORT_LIMIT = 1_500;
+
+// The joint's job reaches its match 42 bytes into its window, 84 cycles after it starts, and the
+// event then takes a few cycles to the output. A job that had not run when quiesced first read 1
+// cannot meet this limit.
+localparam int REPORT_EVENT_CYCLES = 48;
+localparam int REPORT_WATCH = 600;
+localparam int ROUND_HOLD = 16;
+localparam real ROUND_CORE_NS = 4.3;
+
+task automatic run_quiesce_report();
+  longint quiesced_total = 0;
+  longint quiesced_most = 0;
+  int     rounds = 0;
+  real    nominal_ns;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("joint");
+  nominal_ns = period_ns;
+  for (int mark = 1; mark < 256 && mark_index[mark] >= 0; mark++)
+    rounds = mark;
+
+  // Open segment and piece of context 11, both scanned
+  expect_group(1);
+  send_to_stop(1, 10_000);
+  core_cycles(REPORT_SCAN_CYCLES);
+
+  // In-order segment up to the piece, then quiesce while it is scanned
+  pass_stop();
+  expect_group(2);
+  send_to_stop(2, 10_000);
+  period_ns = SLOW_CORE_NS;
+  status_feed = 1'b1;
+  core_cycles(REPORT_DELAY);
+  watched_quiesce("joint at 2512");
+  wait_watched_quiesced(REPORT_LIMIT);
+  note($sformatf("joint at 2512: quiesced read 1 %0d cycles after the CONTROL.quiesce command, %0d events still due",
+                 watch_first_one - watch_start, expected_outstanding));
+  wait_events(REPORT_EVENT_CYCLES, "joint at 2512: events due when quiesced first reads 1");
+  while (core_cycle < watch_first_one + REPORT_WATCH)
+    @(posedge core_clk);
+  watched_release();
+
+  // Quiesce at each mark of the streams of pieces
+  pass_stop();
+  expect_group(3);
+  period_ns = ROUND_CORE_NS;
+  source_running = 1'b1;
+  for (int round = 1; round <= rounds; round++) begin
+    wait_mark(round, 20_000);
+    core_cycles(int'(beat_mem[mark_index[round]][15:8]));
+    watched_quiesce($sformatf("round %0d", round));
+    wait_watched_quiesced(REPORT_LIMIT);
+    quiesced_total += watch_first_one - watch_start;
+    quiesced_most = (watch_first_one - watch_start > quiesced_most) ? watch_first_one - watch_start : quiesced_most;
+    core_cycles(ROUND_HOLD);
+    watched_release();
+  end
+  note($sformatf("%0d rounds: quiesced read 1 %0d cycles after the command on average, at most %0d", rounds,
+                 quiesced_total / rounds, quiesced_most));
+  send_to_stop(0, 50_000);
+  status_feed = 1'b0;
+  period_ns = nominal_ns;
+  wait_events(10_000, "quiesce_report");
+  settle_events(1_000, "quiesce_report");
+  check_idle_counters("quiesce_report");
+endtask
+
 // READ_CORE ACROSS A CORE RESET
 
 // The reset falls at steps of 0.3 ns over the first 36 ns after the COMMAND frame is served,
@@ -2063,6 +2229,8 @@ task automatic restart_bench();
   sweep_seen = -1_000_000;
   wdata_held = '{default: '0};
   evt_ready_percent = 100;
+  status_feed = 1'b0;
+  watch_on = 1'b0;
 endtask
 
 // A run may name several tests, separated by commas, which then follow each other from a
@@ -2102,6 +2270,7 @@ initial begin
       "quiesce_open":    run_quiesce_open();
       "read_core_reset": run_read_core_reset();
       "quiesce_events":  run_quiesce_events();
+      "quiesce_report":  run_quiesce_report();
       default:           fail($sformatf("unknown run '%s', give +test=NAME or a list NAME,NAME", test_name));
     endcase
   end

@@ -53,7 +53,8 @@ def rule_sets():
     alternate = [rule for index, rule in enumerate(base) if index % 3 != 1]
     small = [base[0], base[1], base[7], base[12], base[23], base[24], base[29], base[31]]
     single = [bytes([QUIESCE_MATCH])]
-    return {"base": base, "alt": alternate, "small": small, "single": single}
+    joint = [base[18]]
+    return {"base": base, "alt": alternate, "small": small, "single": single, "joint": joint}
 
 
 # Rows of states the DFA never reaches are left out, since no scan reads them.
@@ -792,6 +793,60 @@ def build_quiesce_events(tables, payloads):
     return run
 
 
+# Context 11 sends an open segment at 2000 and a piece at 2512, which the bench lets the slice
+# scan, and then the in-order segment at 2256 that reaches the piece. The bench quiesces the
+# slice while that segment is still scanned, so the joint's job must run before quiesced reads 1.
+# The one rule crosses the joint, and its boundary match shows that the job ran.
+#
+# Four streams of pieces and their fillers follow, one beat of each in turn with idle cycles
+# between some, and the bench quiesces the slice once at each mark. A mark's aux field adds
+# 0 to 31 cycles, so that the command falls at any point of a beat's scan.
+REPORT_JOINT_LEFT = 5
+QUIESCE_ROUNDS = 120
+
+
+def piece_cuts(rng, total):
+    opening = rng.randint(64, 160)
+    cuts = [(0, opening, OPEN)]
+    offset = opening
+    while offset < total:
+        filler = rng.randint(16, 160)
+        piece = rng.randint(64, 160)
+        cuts += [(offset + filler, offset + filler + piece, PIECE), (offset, offset + filler, IN_ORDER)]
+        offset += filler + piece
+    return cuts + [(offset, offset + rng.randint(16, 96), CLOSE)]
+
+
+def build_quiesce_report(tables, payloads):
+    table = tables["joint"]
+    run = Run("quiesce_report", table)
+    payloads = Payloads(table, payloads.rng)
+    rng = payloads.rng
+    rule = table.rules[0]
+
+    cuts = [(0, 256, OPEN), (512, 768, PIECE), (256, 512, IN_ORDER), (768, 832, CLOSE)]
+    joint = 2512
+    reported = directed(payloads, 11, cuts, [(512 - REPORT_JOINT_LEFT, rule)], base=2000)
+
+    run.group = 1
+    run.send(beats_of(reported[:2]))
+    run.stop(1)
+
+    run.group = 2
+    run.send(reported[2].beats)
+    run.stop(2)
+    crossing = ref_scan.event_word(ref_scan.EVENT_BOUNDARY_MATCH, 0, 11, joint + len(rule) - REPORT_JOINT_LEFT - 1)
+    if (2, crossing) not in run.events:
+        raise SystemExit(f"{run.name}: the model gives no boundary match across {joint}")
+
+    run.group = 3
+    lanes = [directed(payloads, 12 + lane, piece_cuts(rng, 3_000), spacing=200) for lane in range(4)]
+    beats = reported[3].beats + round_robin(lanes)
+    places = sorted(rng.sample(range(8, len(beats) - 8), QUIESCE_ROUNDS))
+    run.send(beats, {place: (round + 1, rng.randrange(32)) for round, place in enumerate(places)}, idle=rng)
+    return run
+
+
 # Traffic after the core resets of the READ_CORE run, with pieces and fillers
 def build_read_core_reset(tables, payloads):
     run = Run("read_core_reset", tables["base"])
@@ -814,7 +869,7 @@ def main(argv=None):
 
     for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist,
                     build_short_segments, build_piece_at_end, build_walk_cache, build_rescan_places,
-                    build_quiesce_open, build_read_core_reset, build_quiesce_events]:
+                    build_quiesce_open, build_read_core_reset, build_quiesce_events, build_quiesce_report]:
         payloads = Payloads(tables["base"], random.Random(f"{arguments.seed}:{builder.__name__}"))
         builder(tables, payloads).write()
     return 0
