@@ -48,7 +48,7 @@
       "+test=mbist",
       "+test=mbist_faults +stuck_seed=1191",
       "+test=short_segments",
-      "+test=piece_at_end,walk_cache",
+      "+test=piece_at_end,walk_cache,quiesce_input",
       "+test=rescan_places",
       "+test=quiesce_open,quiesce_events,quiesce_report",
       "+test=read_core_reset"

@@ -446,5 +446,7 @@ The self-checking testbench is written from the interface specification and the 
      - quiesce while an in-order segment that reaches a stored piece is still scanned, so that its end report hands the joint's job to the rescan queue. ``STATUS`` is read back to back over the ring with ``core_clk`` at 9.3 ns, so every core cycle of quiesced is read, and quiesced must never read 1 and then 0 while quiesce stays 1. The joint's boundary match must arrive within 48 cycles of the first 1. Then 120 quiesce and release rounds at random points of four streams of pieces and fillers, at 4.3 ns, with the same check and all events against the reference model
    * - ``read_core_reset``
      - ``READ_CORE`` of ``LIMITS`` with a core reset 0 to 36 ns after the command frame, 120 tries, and ``RDATA`` read after ``cmd_busy`` falls
+   * - ``quiesce_input``
+     - ``CONTROL.quiesce`` written with the slice idle and a one-beat segment offered 13 to 17 core cycles after the command frame, at eight phases of the clocks, 40 tries. STATUS is read back to back from the write on, and quiesced must never read 1 and then 0 while quiesce is held. Each beat taken then or after the input reopens gives its two matches
 
 The design review lists the failing cases behind these runs.

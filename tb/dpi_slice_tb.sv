@@ -1874,6 +1874,155 @@ task automatic run_walk_cache();
   check_idle_counters("walk_cache");
 endtask
 
+// QUIESCE WITH A BEAT AT THE INPUT
+
+// In simulation seg_ready falls 16 or 17 core cycles after the node takes the COMMAND frame of a
+// CONTROL write, depending on the phase of core_clk against ring_clk. Each try offers its beat 13 to
+// 17 cycles after that frame, with the write sent at one of eight phases, so that some beats arrive
+// just as the write takes effect. The STATUS reads are two ring cycles apart, and only some of them
+// can see quiesced rise for the one or two core cycles before such a beat is taken.
+localparam int INPUT_PHASES = 8;
+localparam int INPUT_FIRST_OFFSET = 13;
+localparam int INPUT_OFFSETS = 5;
+localparam int INPUT_READS = 8;
+localparam int INPUT_POLLS = 40;
+localparam int INPUT_MATCHES = 2;          // events of each segment
+localparam int INPUT_SCAN_LIMIT = 1_000;
+localparam int INPUT_IDLE_CYCLES = 64;
+
+realtime core_edge_ns = 0.0;
+
+always @(posedge core_clk)
+  core_edge_ns = $realtime;
+
+// Returns on a ring_clk edge at which core_clk is in the given eighth of its period.
+task automatic wait_ring_phase(input int phase);
+  int seen = -1;
+  for (int edges = 0; edges < 100 && seen != phase; edges++) begin
+    @(posedge ring_side_clk);
+    seen = int'($floor(($realtime - core_edge_ns) / period_ns * INPUT_PHASES));
+  end
+  if (seen != phase)
+    fail($sformatf("no ring_clk edge at phase %0d of %0d of core_clk within 100 edges", phase, INPUT_PHASES));
+endtask
+
+task automatic quiesce_with_beat(input int attempt, input int offset, input int stop_id, output bit taken_closed);
+  int          command;
+  int          frame;
+  int          reads [$];
+  logic [31:0] status;
+  longint      start;
+  longint      taken = -1;
+  longint      ready_last = -1;
+  bit          quiesced_back = 1'b0;
+  int          polls = 0;
+  int          waited = 0;
+  longint      events_before = events_seen;
+  string       pattern = "";
+  string       beat_text;
+
+  // CONTROL.quiesce with status reads right behind it
+  stop_reached = -1;
+  ring_write_posted(RING_WDATA0, CTRL_QUIESCE);
+  wdata_held[0] = CTRL_QUIESCE;
+  ring_post(1'b0, RING_COMMAND, {OP_WRITE_CORE, 12'h000, CORE_CONTROL}, 6'd0, 1'b0, command);
+  for (int i = 0; i < INPUT_READS; i++) begin
+    ring_post(1'b1, RING_STATUS, $urandom, 6'd0, 1'b0, frame);
+    reads.push_back(frame);
+  end
+
+  // Beat offered as the write takes effect
+  wait (ring_frame_served == command);
+  start = core_cycle;
+  while (ring_frames_back < reads[$]) begin
+    @(negedge core_clk);
+    if (core_cycle - start == offset)
+      source_running = 1'b1;
+    foreach (reads[i])
+      if (ring_frames_back >= reads[i] && ring_result[reads[i]][ST_QUIESCED])
+        quiesced_back = 1'b1;
+    if (seg_ready && quiesced_back)
+      fail($sformatf("quiesce_input: seg_ready is still high %0d core cycles after the CONTROL frame, after STATUS.quiesced was read as 1 (try %0d)",
+                     core_cycle - start, attempt));
+    if (seg_ready)
+      ready_last = core_cycle;
+    if (seg_valid && seg_ready && taken < 0)
+      taken = core_cycle;
+  end
+
+  // Polls until the command is done and the slice quiesced
+  foreach (reads[i]) begin
+    status = ring_result[reads[i]];
+    ring_result.delete(reads[i]);
+    pattern = {pattern, status[ST_QUIESCED] ? "1" : "0"};
+  end
+  while ((status[ST_CMD_BUSY] || !status[ST_QUIESCED]) && polls < INPUT_POLLS) begin
+    ring_status(status);
+    pattern = {pattern, status[ST_QUIESCED] ? "1" : "0"};
+    polls++;
+  end
+  if (status[ST_CMD_BUSY] || !status[ST_QUIESCED])
+    fail($sformatf("quiesce_input: cmd_busy %b and quiesced %b after %0d polls (try %0d)", status[ST_CMD_BUSY],
+                   status[ST_QUIESCED], polls, attempt));
+  quiesce_held = 1'b1;
+
+  // Quiesced never falls again while quiesce is held
+  beat_text = taken < 0 ? "not taken before the input reopened" : $sformatf("taken after %0d", taken - start);
+  for (int i = 1; i < pattern.len(); i++)
+    if (pattern[i - 1] == "1" && pattern[i] == "0")
+      fail($sformatf("quiesce_input: STATUS.quiesced read 1 and then 0 while CONTROL.quiesce stayed 1 and no command was written (try %0d, beat offered %0d core cycles after the CONTROL frame and %s, seg_ready last high after %0d, quiesced in successive reads %s)",
+                     attempt, offset, beat_text, ready_last - start, pattern));
+
+  // Input reopened
+  taken_closed = taken >= 0;
+  quiesce_held = 1'b0;
+  core_write(CORE_CONTROL, 32'h0);
+  while (!(stop_reached == stop_id && events_seen >= events_before + INPUT_MATCHES) && waited < INPUT_SCAN_LIMIT) begin
+    @(posedge core_clk);
+    waited++;
+  end
+  if (stop_reached != stop_id)
+    fail($sformatf("quiesce_input: beat of try %0d not taken within %0d cycles of reopening the input", attempt, INPUT_SCAN_LIMIT));
+  if (events_seen < events_before + INPUT_MATCHES)
+    fail($sformatf("quiesce_input: %0d of the %0d events of try %0d within %0d cycles of reopening the input",
+                   events_seen - events_before, INPUT_MATCHES, attempt, INPUT_SCAN_LIMIT));
+  source_running = 1'b0;
+  core_cycles(INPUT_IDLE_CYCLES);
+  if (stop_id != 0)
+    pass_stop();
+endtask
+
+task automatic run_quiesce_input();
+  int tries = 0;
+  int closed_count = 0;
+  bit taken_closed;
+
+  read_beat_file();
+  read_event_file();
+  power_up();
+  full_table_load("single");
+  for (int i = 0; i < BEAT_WORDS && beat_mem[i][207:200] != REC_END; i++)
+    if (beat_mem[i][207:200] == REC_STOP)
+      tries++;
+  if (tries != INPUT_PHASES * INPUT_OFFSETS)
+    fail($sformatf("quiesce_input: beat file has %0d segments, %0d expected", tries, INPUT_PHASES * INPUT_OFFSETS));
+  expect_group(1);
+  core_cycles(INPUT_IDLE_CYCLES);
+
+  // Every offset at every phase
+  for (int attempt = 0; attempt < tries; attempt++) begin
+    wait_ring_phase(attempt % INPUT_PHASES);
+    quiesce_with_beat(attempt, INPUT_FIRST_OFFSET + attempt / INPUT_PHASES, attempt == tries - 1 ? 0 : attempt + 1,
+                      taken_closed);
+    closed_count += taken_closed;
+  end
+  note($sformatf("%0d of %0d beats taken between the CONTROL frame and the reopening", closed_count, tries));
+
+  wait_events(2_000, "quiesce_input");
+  settle_events(500, "quiesce_input");
+  check_idle_counters("quiesce_input");
+endtask
+
 // RESCAN QUEUE PLACES
 
 // Each attempt stores pieces, waits until they are scanned, and then sends the waves of gap
@@ -2266,6 +2415,7 @@ initial begin
       "short_segments":  run_short_segments();
       "piece_at_end":    run_piece_at_end();
       "walk_cache":      run_walk_cache();
+      "quiesce_input":   run_quiesce_input();
       "rescan_places":   run_rescan_places();
       "quiesce_open":    run_quiesce_open();
       "read_core_reset": run_read_core_reset();

@@ -847,6 +847,36 @@ def build_quiesce_report(tables, payloads):
     return run
 
 
+# One-beat open segments of the one-byte rule, each in a context of its own and followed by a stop.
+# The bench offers each one at another time around a CONTROL.quiesce write, five offsets at eight
+# phases of the clocks. Every segment has two matches, so that a beat lost or scanned twice shows
+# in the events.
+QUIESCE_INPUT_TRIES = 40
+
+
+def build_quiesce_input(tables, payloads):
+    table = tables["single"]
+    run = Run("quiesce_input", table)
+    rng = payloads.rng
+    background = [value for value in range(256) if value != QUIESCE_MATCH]
+
+    run.group = 1
+    for attempt in range(QUIESCE_INPUT_TRIES):
+        content = bytearray(rng.choice(background) for _ in range(16))
+        places = sorted(rng.sample(range(16), 2))
+        for offset in places:
+            content[offset] = QUIESCE_MATCH
+        segment = Segment(100 + attempt, rng.randrange(1 << 32), OPEN, content)
+        run.send(segment.beats)
+        expected = sorted(ref_scan.event_word(ref_scan.EVENT_MATCH, 0, segment.ctx, segment.seq + offset)
+                          for offset in places)
+        if sorted(word for _, word in run.events[-2:]) != expected:
+            raise SystemExit(f"{run.name}: the model differs from the placed matches of context {segment.ctx}")
+        if attempt < QUIESCE_INPUT_TRIES - 1:
+            run.stop(attempt + 1)
+    return run
+
+
 # Traffic after the core resets of the READ_CORE run, with pieces and fillers
 def build_read_core_reset(tables, payloads):
     run = Run("read_core_reset", tables["base"])
@@ -869,7 +899,8 @@ def main(argv=None):
 
     for builder in [build_workload, build_ooo_joints, build_limits, build_resets, build_tables, build_mbist,
                     build_short_segments, build_piece_at_end, build_walk_cache, build_rescan_places,
-                    build_quiesce_open, build_read_core_reset, build_quiesce_events, build_quiesce_report]:
+                    build_quiesce_open, build_read_core_reset, build_quiesce_events, build_quiesce_report,
+                    build_quiesce_input]:
         payloads = Payloads(tables["base"], random.Random(f"{arguments.seed}:{builder.__name__}"))
         builder(tables, payloads).write()
     return 0
