@@ -132,7 +132,7 @@ Ring reset alone:
 Mode changes
 ------------
 
-The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``tables_valid`` at 0, no unscanned byte is held anywhere, no job is queued or running and no sweep runs. Segments may still be open, because their remaining beats cannot arrive while ``seg_ready`` is low. Stored pieces may remain, and so may events that wait for ``evt_ready``. A rescan job runs only in a slot with no segment open, so when the input is closed, no beat waits in the dispatcher and all 14 slots hold an open segment, no waiting job can run. The tracker then reports the boundary of each such job as not inspected and drops it, which returns its place, so the slice quiesces with 14 segments open and a table load or BIST session can follow. The boundary is not scanned after the input reopens.
+The slice is quiesced when its input is closed by ``CONTROL.quiesce`` or by ``tables_valid`` at 0, no unscanned byte is held anywhere, no job is queued or running and no sweep runs. The input counts as closed once ``seg_ready`` is low, two cycles after the command, and each unit counts a beat, job or end report from the edge at which it takes it, so quiesced never reads 1 while work passes from one unit to the next. Segments may still be open, because their remaining beats cannot arrive while ``seg_ready`` is low. Stored pieces may remain, and so may events that wait for ``evt_ready``. A rescan job runs only in a slot with no segment open, so when the input is closed, no beat waits in the dispatcher and all 14 slots hold an open segment, no waiting job can run. The tracker then reports the boundary of each such job as not inspected and drops it, which returns its place, so the slice quiesces with 14 segments open and a table load or BIST session can follow. The boundary is not scanned after the input reopens.
 
 Table loads:
 

@@ -88,7 +88,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 - The testbench runs took 46 s in all in the tenth whole run (44 to 57 s in earlier runs), past the 40 s at which the sign-off notes that the netlist simulations and the mutant check slow down. The tenth whole run took 3 h 3 min here, after 16 minutes of build, against 2 h 18 min to 2 h 36 min for the layout of fbad93c; the ninth, on the same layout with CI beside its constraint audits, had not ended after 4 h 56 min when the machine was shut down (runs/signoff-ninth.rst).
 - The layout is not built from the current RTL. Its netlist is synthesized from the RTL of 28dd7d2 (`flow/layout_base.patch`), and the ECO stage applies the quiesce change of c9ce858 by copying 52 gates (`flow/quiesce_change.tcl`, runs/quiesce-change.rst). A layout built from the netlist of the current RTL ended 155 ps short after its ECO, so a later RTL change needs another change of this kind or new timing closure. The project's own equivalence check proves the routed netlist equal to the synthesized netlist of the RTL, register by register, and that netlist equal to the RTL. Against the RTL directly it found no relation between the registers within 30 minutes. The sign-off's `rtl` and `equiv` checks compare the final netlist with the RTL and the synthesized netlist themselves, and both passed in the tenth whole run.
 - `quiesce_events` never fills an engine's 15-entry event queue or the tracker's 4-entry queue, so it does not show that a full queue holds quiesced at 0. It quiesces with no stored piece and no segment open, after every byte is scanned, and follows with a table write rather than a BIST session. Its second part (14 segments, 98 events) was not seen to fail on the RTL before c9ce858, because the first part stops the run there.
-- `quiesce_report` fails on the current RTL. Quiesced reads 1 for three cycles while the gap tracker hands the joint's job from its end-report hold register to the rescan queue, and 0 again while the job runs. The run sees such a pulse over the ring only with `core_clk` slowed, to 9.3 ns in its first part (every cycle read) and 4.3 ns in its rounds (every pulse of two cycles or more). Its rounds release quiesce 16 cycles after the first 1, so a wrong 1 that lasts longer is seen only in the first part, which covers one hand-off. The 48-cycle bound on the joint's boundary match is the bench's own, since the interface gives no event latency. With the first part's failure turned into a count by hand, the rounds showed the pulse in 2 of 120 quiesces.
+- `quiesce_report` and `quiesce_input` see quiesced read 1 and then 0 over the ring only where their timing lets a ring read fall on the pulse. `quiesce_report` slows `core_clk` to 9.3 ns in its first part (every cycle read) and 4.3 ns in its 120 random rounds (every pulse of two cycles or more), and the rounds release quiesce 16 cycles after the first 1, so a wrong 1 that lasts longer is seen only in the first part, which covers one hand-off. Its 48-cycle bound on the joint's boundary match is the bench's own, since the interface gives no event latency. `quiesce_input` offers one one-beat segment 13 to 17 cycles after the command frame at eight clock phases, tuned to `seg_ready` falling 16 or 17 cycles after the frame, and does not see directly whether quiesced was 1 while `seg_ready` was still high. On the RTL before f80af8b the rounds of `quiesce_report` showed the pulse in 2 of 120 quiesces, and 10 of the 40 tries of `quiesce_input` saw it.
 - `signoff/pending` lists every sign-off item that is not met or has no verdict, with its reason.
 
 ## Release 1.0
