@@ -41,7 +41,7 @@ Views
 
 Every view but the GDS and the SPEF names its generator and the layout in its first line.
 
-The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed``, run inside ``make signoff`` in a clean clone of c87fe7a beside the tenth whole sign-off run (runs/signoff-tenth.rst), on the routed layout that ``make route`` builds from c3276bd on (DEF SHA-256 8ce5b998...), which that clone rebuilt from committed files; see Status for the verdict. The abstract and pin order are byte for byte those of the earlier layouts, since the RTL mends, the ECOs and the fill change nothing at the die's edge. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at c87fe7a from the netlist of the same layout, and ``make handoff`` copies it.
+The views of this revision come from ``make handoff HANDOFF_LAYOUT=routed``, run inside ``make signoff`` in a clean clone of e198583 beside the eleventh whole sign-off run (runs/signoff-eleventh.rst), on the routed layout that ``make route`` builds from e198583 on (DEF SHA-256 688fff9a...), which that clone rebuilt from committed files; see Status for the verdict. The abstract and pin order are byte for byte those of the earlier layouts, since the RTL mends, the ECOs and the fill change nothing at the die's edge. The BIST record is ``runs/bist_record.rst``, written by ``make own-bist-netlist CHECK_LAYOUT=routed`` at e198583 from the netlist of the same layout, and ``make handoff`` copies it.
 
 Two checks run inside ``make handoff``. OpenROAD reads the abstract back and compares its size and every signal pin's position and direction with the DEF (``scripts/check_abstract.tcl``). Then each Liberty view and each SDC is read in a plain timer (OpenROAD's ``sta``) with only the hand-off netlist and the kit's Liberty, the SDCs at both corners (``scripts/check_handoff_view.tcl``). An SDC fails if it sources a file, names the constraints folder or the procedures that placed the port budgets, or draws a warning as it is read. A Liberty view fails if its pins differ from the netlist's ports. At 0d3c0f2 both passed on every view, and again at 822b15d on the views of the layout of 43a9597:
 
@@ -281,7 +281,7 @@ A session runs March C- on all 42 macros at once at ``core_clk``. It is controll
 
 A clean session reads 0xC000_0000 from every ``MBIST_RESULT[m]`` and leaves ``STATUS.mbist_fail`` (ring-local bit 7) at 0 on the reads after the one that first shows mbist_done. It must end within 40,000 ``core_clk`` cycles. Macros 5e to 5e + 3 are the transition banks of engine e (e = 0 to 6) and 5e + 4 its class map, 35 is the list heads, 36 and 37 the nodes and 38 to 41 the edge windows.
 
-The BIST record handed over with the views gives the session on the routed netlist of the current layout (DEF SHA-256 8ce5b998...): all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
+The BIST record handed over with the views gives the session on the routed netlist of the current layout (DEF SHA-256 688fff9a...): all 42 macros pass in 2,567 cycles, and in a second session with a stuck bit in one macro of each of the four types exactly those four report a failure, at the injected word. The project simulates that session with ``make own-bist-netlist CHECK_LAYOUT=routed``, which writes the record. The simulation has no timing. At-speed timing of ``bist`` is judged by the sign-off run with the ``bist`` constraints.
 
 What the chip provides
 ----------------------
@@ -295,7 +295,7 @@ What the chip provides
 Status
 ------
 
-The views of this revision come from the routed layout that ``make route`` builds from c3276bd on: the placement and routing of 28dd7d2 with the quiesce change of c9ce858 made by the ECO stage. The tenth whole sign-off run on it, ``make signoff`` from a clean clone of c87fe7a (runs/signoff-tenth.rst), printed ``SIGNOFF PASS dpi_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the timing of ``func``, ``bist`` and ``shift`` at the slow and fast corners. The run with the release bars has not been made on this layout, and release 1.0 is the earlier layout of fbad93c (runs/signoff-release.rst). Sign-off's worst setup is +0.6 ps in ``func`` and ``bist`` at the slow corner and its worst hold +4.2 ps (``shift``) and +9.1 ps (``func``) at the fast corner; the static drop is 1.93% on VDD and 2.12% on VSS. The flow's own timing after the ECO gives +0.3 ps and +9.2 ps. All eight of the project's own checks pass on this layout.
+The views of this revision come from the routed layout that ``make route`` builds from e198583 on: the placement and routing of 28dd7d2 with the quiesce change of c9ce858 and the idle change of f80af8b made by the ECO stage. The eleventh whole sign-off run on it, ``make signoff`` from a clean clone of e198583 (runs/signoff-eleventh.rst), printed ``SIGNOFF PASS dpi_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the timing of ``func``, ``bist`` and ``shift`` at the slow and fast corners. The run with the release bars has not been made on this layout, and release 1.0 is the earlier layout of fbad93c (runs/signoff-release.rst). Sign-off's worst setup is +0.8 ps in ``func`` and ``bist`` at the slow corner and its worst hold +4.2 ps (``shift``) and +9.1 ps (``func``) at the fast corner; the static drop is 1.93% on VDD and 2.12% on VSS. The flow's own timing after the ECO gives +0.3 ps and +9.2 ps. All eight of the project's own checks pass on this layout.
 
 The timing-model sessions of ``make handoff`` on this layout report the worst slack below in ``func``. They read the layout's own extraction and no driving cell, so the clock inputs switch ideally there and the figures differ from the sign-off ones.
 
@@ -307,11 +307,11 @@ The timing-model sessions of ``make handoff`` on this layout report the worst sl
      - hold
    * - slow
      - +3.0 ps
-     - +7.0 ps
+     - +4.9 ps
    * - fast
-     - +163.6 ps
-     - -5.2 ps
+     - +164.3 ps
+     - -4.6 ps
 
-The hold end below zero is the scan input of a beat FIFO register of engine 4, a register-to-register path inside the block that the views do not model. A one-off timer session on the hand-off netlist and SPEF of the same layout, with the same constraints at the fast corner, puts that end at -4.8 ps, lists one more end below zero in the same FIFO (-1.7 ps), and then the ``seg_data`` inputs into the dispatcher's input registers at +1.7 ps and more. Sign-off, with the ``BUFx2_ASAP7_75t_R`` driver of the port budget on every input and clock, finds no hold end under +9.1 ps in ``func`` at the fast corner. The chip's timer adds its own clock and input drivers to the view and must find hold met there.
+The hold end below zero is the scan input of a beat FIFO register of engine 4, a register-to-register path inside the block that the views do not model. A one-off timer session on the DEF and SPEF of the same layout, with the same constraints at the fast corner, puts that end at -4.6 ps, lists one more end below zero in the same FIFO (-1.5 ps), and then the ``seg_data`` inputs into the dispatcher's input registers at +1.9 ps and more. Sign-off, with the ``BUFx2_ASAP7_75t_R`` driver of the port budget on every input and clock, finds no hold end under +9.1 ps in ``func`` at the fast corner. The chip's timer adds its own clock and input drivers to the view and must find hold met there.
 
 The SRAM views are typical-only, so every figure that passes through a macro is an estimate until sign-off. The chip-level use of the views (placement in the slice row, routing to the pins, flat timing) has not been tried.

@@ -324,7 +324,7 @@ Floorplan
 Clocks and test
 ---------------
 
-* ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths. The ECO delays the clock of a macro whose input setup still misses, by one buffer in front of its clock driver, where its read paths leave room. Its input hold at the fast corner may lack up to 10 ps of the room the buffer takes, because the hold repair that follows pads the short paths into the macro. On the layout that ``make route`` builds from c3276bd on, which keeps the placement and routing of 28dd7d2, this is the two node memories and the four window macros, whose chip enable and address come from the gap tracker's choice of its next job. Their lead is 29.5 to 35.8 ps at the slow corner and 7.5 to 13.1 ps at the fast one, and the other 36 macros lead by 42.8 to 67.2 ps and 18.6 to 31.4 ps (``make own-checks CHECK_LAYOUT=routed``). The same buffer goes in front of a macro whose clock leads the registers' mean arrival by more than 68 ps at the slow corner on the ECO's extraction, 2 ps inside the window's 70 ps, again where its hold and read paths leave room. The registers at the east end of the die are clocked 10 to 15 ps earlier than the die's mean, so engine 6's transition banks led by up to 72.9 ps on the layout of 43a9597 and were delayed. On the current layout no macro leads by more than 67.2 ps, and this rule delays none.
+* ``core_clk`` enters at the middle of the west edge. Its tree runs a trunk east along the band and branches north and south into the macro rows and along the corridor. The SRAM clock pins hang on their own branch, about 50 ps ahead of the registers. That pays the macros' 50 ps input hold and gives the same margin to the read paths. The ECO delays the clock of a macro whose input setup still misses, by one buffer in front of its clock driver, where its read paths leave room. Its input hold at the fast corner may lack up to 10 ps of the room the buffer takes, because the hold repair that follows pads the short paths into the macro. On the layout that ``make route`` builds from e198583 on, which keeps the placement and routing of 28dd7d2, this is the two node memories and the four window macros, whose chip enable and address come from the gap tracker's choice of its next job. Their lead is 29.5 to 35.7 ps at the slow corner and 7.5 to 13.1 ps at the fast one, and the other 36 macros lead by 42.8 to 67.1 ps and 18.6 to 31.4 ps (``make own-checks CHECK_LAYOUT=routed``). The same buffer goes in front of a macro whose clock leads the registers' mean arrival by more than 68 ps at the slow corner on the ECO's extraction, 2 ps inside the window's 70 ps, again where its hold and read paths leave room. The registers at the east end of the die are clocked 10 to 15 ps earlier than the die's mean, so engine 6's transition banks led by up to 72.9 ps on the layout of 43a9597 and were delayed. On the current layout no macro leads by more than 67.1 ps, and this rule delays none.
 * ``ring_clk`` clocks only ``reg_ring``, near the west edge. Ring and core are asynchronous. Single bits cross through ``sync_2ff``, and the command, its 128-bit data and the read data are held and qualified by a four-phase request and acknowledge. The crossings are bounded by a maximum delay of one core period.
 * The gating of ``seg_ready`` and ``evt_valid`` by the reset synchronizer is a path from an asynchronously asserted reset to an output, and it has its own written constraint.
 * Full scan uses 24 chains, balanced within 5%, stitched by location after the first global placement. Every flop except the first stage of each ``sync_2ff`` and the flops of the ``reset_sync`` instances is swapped for a scan flop of the same drive and threshold voltage. The ASAP7 scan flop has only an inverted output, so the chains invert at every flop. The chains run in horizontal strips with both ends at the west edge, and the ring-domain flops sit together in one chain. ``scan_en`` reaches every scan flop and clock gate, so it gets a buffer tree at placement. In ``shift``, ``core_clk`` runs at 10 ns and clocks every register, the ring domain through ``clock_mux``.

@@ -11,8 +11,8 @@ report, with parasitics estimated from the placement. Area counts the synthesize
 and macros.
 
 ``runs/signoff.csv`` is generated: ``signoff run signoff/dpi_slice.toml --record`` writes the
-figures of a whole run there, one row a figure. Its content is that of the run in signoff-tenth.rst, on the
-layout that ``make route`` builds from c3276bd on.
+figures of a whole run there, one row a figure. Its content is that of the run in signoff-eleventh.rst, on the
+layout that ``make route`` builds from e198583 on.
 
 .. list-table::
    :header-rows: 1
@@ -457,3 +457,23 @@ layout that ``make route`` builds from c3276bd on.
      - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
      - 68,037
      - signoff-tenth.rst
+   * - idle change of f80af8b as an ECO on the layout of 28dd7d2: one fill counter input of the copied quiesce gates driven by the AND of hold_valid and ready_q
+     - ca2845b
+     - ECO
+     - +0.3
+     - 0
+     - +9.2
+     - 0
+     - 0 router violations
+     - 68,037
+     - idle-change.rst
+   * - eleventh whole sign-off run, ``make signoff`` from a clean clone of e198583 on the layout with the idle change: SIGNOFF PASS, 28 groups pass, record written
+     - e198583
+     - sign-off
+     - +0.8 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - DRC 3 of 3 on 224 windows, LVS 7 of 7, routing 6 of 6
+     - 68,037
+     - signoff-eleventh.rst
