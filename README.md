@@ -38,7 +38,7 @@ The test command, which CI runs on a clean checkout, is:
 
     make ci
 
-It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized netlist to the RTL, of the placed netlist to the RTL of the layout base and of the routed netlist, register by register, to the synthesized netlist, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 2b8d29a, alone on this machine (15 cores), passed all 13 steps in 23 minutes; the routed setup and hold WNS were +0.3 and +9.2 ps. Other targets:
+It runs the bench, coverage, lock and design checks of the sign-off command, the mutant check, synthesis, equivalence of the synthesized netlist to the RTL, of the placed netlist to the RTL of the layout base and of the routed netlist, register by register, to the synthesized netlist, the layout through detailed routing and the ECO stage, the early sign-off run on the placed design, the macro and supply checks on the routed layout, the floorplan and scan check, and the gates on router violations, wiring faults and routed setup and hold slack (`make ci-slack-bad` shows the slack gate failing on a negative hold figure). The last run of `.ci/run` by hand, with an empty HOME on a clean clone of 25d6704, alone on this machine (15 cores), passed all 13 steps in 24 minutes, with the bench at 16 of 16 items, coverage 96.1% of lines and 95.3% of branches, mutants 26 of 30 and 19 of 20, and routed setup and hold WNS of +0.3 and +9.2 ps; the commits after it change records and documents only. Other targets:
 
 | target | what it does |
 |---|---|
